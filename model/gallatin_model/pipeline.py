@@ -1,0 +1,370 @@
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+from .arith import Table, Values, evaluate, Record
+from .queue import Arrival, RepriceQueue
+
+UNDERLYINGS = 8
+SERIES = 1024
+BANKS = 4
+POOL_DEPTH = 8
+GUARD_LIMIT = 16
+CAPTURE_DELAY = 2
+OUTPUT_DELAY = 11
+
+
+@dataclass
+class Underlying:
+    enable: bool = False
+    base: int = 0
+    count: int = 0
+    table: Table = field(default_factory=Table)
+    values: Values = field(default_factory=Values)
+    position: int = 0
+    remaining: int = 0
+    wait: int = 0
+
+
+@dataclass(eq=False)
+class PoolEntry:
+    series: int
+    word: int
+    stamp: int
+    draining: bool = False
+    merged: bool = False
+    wait: int = 0
+
+
+@dataclass
+class Issued:
+    cycle: int
+    lane: int
+    series: int
+    underlying: int
+    values: Values
+    table: Table
+    word: int = None
+    result: object = None
+
+
+@dataclass
+class CycleOutput:
+    cycle: int
+    tick_ready: bool
+    tick_accepted: bool
+    res_ready: bool
+    res_accepted: bool
+    issued: list
+    theo: list
+    request: tuple
+    request_taken: bool
+    guard: tuple
+
+
+class TheoUpdater:
+    """Cycle-level transaction model of gallatin_tu.
+
+    Cycle numbers count calls of step(). The pool's acceptance timing follows
+    the specification but is not the normative part: the record that each
+    theo uses is checked against the specification's rule at every capture.
+    """
+
+    def __init__(self):
+        self.cycle = 0
+        self.sram = {}
+        self.preset = {}
+        self.history = defaultdict(list)
+        self.reset()
+
+    # configuration between cycles
+
+    def reset(self):
+        self.units = [Underlying() for _ in range(UNDERLYINGS)]
+        self.intake = None
+        self.fresh = None
+        self.round_robin = UNDERLYINGS - 1
+        self.input = None
+        self.pool = []
+        self.stamp = 0
+        self.control = {}
+        self.sampled = {}
+        self.flight = []
+        self.outputs = defaultdict(list)
+        self.res_ready = True
+        self.reserved = {}
+        self.last_guard = -3
+        self.queue = RepriceQueue()
+        self.last_output = [None] * UNDERLYINGS
+
+        # pool entries are lost in reset, so the rule restarts from the SRAM
+        self.preset = dict(self.sram)
+        self.history = defaultdict(list)
+
+    def load(self, series, word):
+        self.sram[series] = word
+        self.preset[series] = word
+        self.history.pop(series, None)
+
+    def write_table(self, underlying, base=None, count=None, table=None):
+        unit = self.units[underlying]
+        if unit.enable:
+            return False
+        if base is not None:
+            unit.base = base % SERIES
+        if count is not None:
+            unit.count = min(count, SERIES)
+        if table is not None:
+            unit.table = table
+        return True
+
+    def set_enable(self, underlying, enable):
+        unit = self.units[underlying]
+        if unit.enable and not enable:
+            unit.remaining = 0
+            unit.wait = 0
+        unit.enable = enable
+
+    def values(self, underlying):
+        return self.units[underlying].values
+
+    # the specification's rule for the record a capture uses
+
+    def rule_word(self, series, capture_cycle):
+        word = self.preset.get(series)
+        for accepted, candidate in self.history[series]:
+            if accepted <= capture_cycle - 1:
+                word = candidate
+        return word
+
+    # one clock cycle
+
+    def step(self, tick=None, result=None, request_ready=False):
+        c = self.cycle
+
+        guard = self._guard_due(c)
+        tick_ready = guard is None
+        if guard is not None:
+            self.reserved[c + 2] = guard
+            self.last_guard = c
+        tick_accepted = tick is not None and tick_ready
+        res_ready = self.res_ready
+        res_accepted = result is not None and res_ready
+
+        theo = self.outputs.pop(c, [])
+        for issued in theo:
+            self.last_output[issued.underlying] = c
+
+        starting = [unit.remaining for unit in self.units]
+        issued = self._issue(c)
+        read_banks = {item.series % BANKS for item in issued}
+        drains = self._choose_drains(read_banks)
+
+        self._capture(c)
+
+        # clock edge
+        self._sram_edge()
+        self._pool_edge(c, drains)
+        self.control = {}
+        for item in issued:
+            self.control[item.series % BANKS] = ("read", item.series)
+        for entry, word in drains:
+            bank = entry.series % BANKS
+            assert bank not in self.control
+            self.control[bank] = ("write", entry.series, word, entry)
+        self.flight.extend(issued)
+
+        self.input = None
+        if res_accepted:
+            series, word = result
+            self.input = (series, word)
+            self.history[series].append((c, word))
+        occupied = len(self.pool)
+        if self.input is not None and not self._entry(self.input[0]):
+            occupied += 1
+        self.res_ready = occupied < POOL_DEPTH
+
+        self._intake_edge(starting, issued)
+        if tick_accepted:
+            underlying = (tick >> 61) & 7
+            self.intake = (underlying, Values.from_tick(tick), self.units[underlying].enable)
+        self._wait_edge(issued)
+
+        arrivals = [Arrival(item.series, item.result.bound, item.result.over)
+                    for item in theo if item.result is not None]
+        request, taken = self.queue.cycle(arrivals, request_ready)
+
+        self.cycle += 1
+        return CycleOutput(cycle=c,
+                           tick_ready=tick_ready,
+                           tick_accepted=tick_accepted,
+                           res_ready=res_ready,
+                           res_accepted=res_accepted,
+                           issued=issued,
+                           theo=theo,
+                           request=request,
+                           request_taken=taken,
+                           guard=guard)
+
+    # sweep sequencer
+
+    def _choose_underlying(self, c):
+        reservation = self.reserved.pop(c, None)
+        if reservation is not None:
+            if reservation[0] == "pool":
+                return None
+            starved = reservation[1]
+            if self.units[starved].remaining:
+                return starved
+        fresh = self.fresh
+        if fresh is not None and self.units[fresh].remaining:
+            return fresh
+        for step in range(1, UNDERLYINGS + 1):
+            underlying = (self.round_robin + step) % UNDERLYINGS
+            if self.units[underlying].remaining:
+                return underlying
+        return None
+
+    def _issue(self, c):
+        underlying = self._choose_underlying(c)
+        self.fresh = None
+        if underlying is None:
+            return []
+        unit = self.units[underlying]
+        first = (unit.base + unit.position) % SERIES
+        following = (unit.position + 1) % unit.count
+        second = (unit.base + following) % SERIES
+        if unit.remaining >= 2 and first % BANKS != second % BANKS:
+            series = [first, second]
+            unit.position = (unit.position + 2) % unit.count
+            unit.remaining -= 2
+        else:
+            series = [first]
+            unit.position = following
+            unit.remaining -= 1
+        self.round_robin = underlying
+        return [Issued(c, lane, number, underlying, unit.values, unit.table)
+                for lane, number in enumerate(series)]
+
+    def _intake_edge(self, starting, issued):
+        intake, self.intake = self.intake, None
+        if intake is None:
+            return
+        underlying, values, enabled_at_accept = intake
+        unit = self.units[underlying]
+        if not (enabled_at_accept and unit.enable):
+            return
+        unit.values = values
+        if starting[underlying] == 0:
+            unit.position = 0
+        unit.remaining = unit.count
+        if unit.count:
+            self.fresh = underlying
+
+    # starvation guard
+
+    def _guard_due(self, c):
+        if c - self.last_guard <= 2:
+            return None
+        waiting = [(unit.wait, -number) for number, unit in enumerate(self.units) if unit.remaining]
+        if waiting and max(waiting)[0] >= GUARD_LIMIT:
+            return ("sweep", -max(waiting)[1])
+        if any(entry.wait >= GUARD_LIMIT for entry in self.pool if not entry.draining):
+            return ("pool",)
+        return None
+
+    def _wait_edge(self, issued):
+        served = {item.underlying for item in issued}
+        for number, unit in enumerate(self.units):
+            if unit.remaining and number not in served:
+                unit.wait += 1
+            else:
+                unit.wait = 0
+
+    # write pool and banks
+
+    def _entry(self, series):
+        for entry in self.pool:
+            if entry.series == series:
+                return entry
+        return None
+
+    def _choose_drains(self, read_banks):
+        chosen = []
+        busy = set(read_banks)
+        for entry in sorted(self.pool, key=lambda item: item.stamp):
+            if len(chosen) == 2:
+                break
+            bank = entry.series % BANKS
+            if entry.draining or bank in busy:
+                continue
+            chosen.append((entry, entry.word))
+            busy.add(bank)
+        return chosen
+
+    def _sram_edge(self):
+        self.sampled = {}
+        self.written = []
+        for bank, operation in self.control.items():
+            if operation[0] == "read":
+                series = operation[1]
+                self.sampled[bank] = (series, self.sram.get(series))
+            else:
+                _, series, word, entry = operation
+                self.sram[series] = word
+                self.written.append(entry)
+
+    def _pool_edge(self, c, drains):
+        for entry in self.written:
+            if entry.merged:
+                entry.merged = False
+                entry.draining = False
+            else:
+                self.pool.remove(entry)
+        for entry, _ in drains:
+            entry.draining = True
+            entry.wait = 0
+        for entry in self.pool:
+            if not entry.draining:
+                entry.wait += 1
+
+        if self.input is None:
+            return
+        series, word = self.input
+        entry = self._entry(series)
+        if entry is None:
+            for written in self.written:
+                if written.series == series:
+                    entry = written
+        if entry is None:
+            assert len(self.pool) < POOL_DEPTH, "write pool overflow"
+            self.pool.append(PoolEntry(series, word, self.stamp))
+            self.stamp += 1
+            return
+        entry.word = word
+        if entry not in self.pool:
+            # written at this edge and merged at the same edge: stays valid
+            entry.draining = False
+            entry.wait = 0
+            self.pool.append(entry)
+            self.pool.sort(key=lambda item: item.stamp)
+        elif entry.draining:
+            entry.merged = True
+
+    def _capture(self, c):
+        due = [item for item in self.flight if item.cycle + CAPTURE_DELAY == c]
+        self.flight = [item for item in self.flight if item.cycle + CAPTURE_DELAY > c]
+        for item in due:
+            bank = item.series % BANKS
+            sampled_series, word = self.sampled[bank]
+            assert sampled_series == item.series
+            entry = self._entry(item.series)
+            if self.input is not None and self.input[0] == item.series:
+                word = self.input[1]
+            elif entry is not None:
+                word = entry.word
+            assert word == self.rule_word(item.series, c), \
+                f"series {item.series} captured in cycle {c} breaks the record rule"
+            item.word = word
+            if word is not None:
+                item.result = evaluate(Record.unpack(word), item.values, item.table)
+            self.outputs[item.cycle + OUTPUT_DELAY].append(item)

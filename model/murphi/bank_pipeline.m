@@ -1,0 +1,376 @@
+-- one bank, two series, one lane; one rule firing is one clock cycle
+
+const
+  LAST_VERSION: 3;
+  POOL_DEPTH: 2;
+  GUARD_LIMIT: 16;
+
+type
+  series_t: 0..1;
+  version_t: 0..LAST_VERSION;
+  slot_t: 1..POOL_DEPTH;
+  place_t: 0..1;
+  bound_t: 0..2;
+  wait_t: 0..GUARD_LIMIT + 2;
+  choice_t: 0..2;
+  operation_t: enum { IDLE, READ, WRITE };
+
+  entry_t: record
+    valid: boolean;
+    series: series_t;
+    version: version_t;
+    draining: boolean;
+    merged: boolean;
+  end;
+
+  word_t: record
+    valid: boolean;
+    series: series_t;
+    version: version_t;
+  end;
+
+  control_t: record
+    operation: operation_t;
+    series: series_t;
+    version: version_t;
+  end;
+
+  result_t: record
+    valid: boolean;
+    series: series_t;
+    stale: boolean;
+  end;
+
+  queued_t: record
+    valid: boolean;
+    series: series_t;
+    bound: bound_t;
+  end;
+
+var
+  ready: boolean;
+  input: word_t;
+  pool: array [slot_t] of entry_t;
+  control: control_t;
+  sram: array [series_t] of version_t;
+  data: word_t;
+  lane: result_t;
+  stage: queued_t;
+  queue: array [place_t] of queued_t;
+  request: queued_t;
+  starve: wait_t;
+  hold: array [0..1] of boolean;
+  accepted: array [series_t] of version_t;
+
+function find(series: series_t): 0..POOL_DEPTH;
+begin
+  for i: slot_t do
+    if pool[i].valid & pool[i].series = series then
+      return i;
+    endif;
+  endfor;
+  return 0;
+end;
+
+function newest(series: series_t): version_t;
+var
+  slot: 0..POOL_DEPTH;
+begin
+  if input.valid & input.series = series then
+    return input.version;
+  endif;
+  slot := find(series);
+  if slot != 0 then
+    return pool[slot].version;
+  endif;
+  return sram[series];
+end;
+
+procedure clear_word(var word: word_t);
+begin
+  word.valid := false;
+  undefine word.series;
+  undefine word.version;
+end;
+
+procedure clear_queued(var item: queued_t);
+begin
+  item.valid := false;
+  undefine item.series;
+  undefine item.bound;
+end;
+
+procedure clear_entry(var entry: entry_t);
+begin
+  entry.valid := false;
+  undefine entry.series;
+  undefine entry.version;
+  undefine entry.draining;
+  undefine entry.merged;
+end;
+
+-- pool slots stay packed, oldest first
+procedure remove_entry(slot: slot_t);
+begin
+  for i: slot_t do
+    if i >= slot & i < POOL_DEPTH then
+      pool[i] := pool[i + 1];
+    endif;
+  endfor;
+  clear_entry(pool[POOL_DEPTH]);
+end;
+
+procedure remove_queued(series: series_t);
+begin
+  if queue[0].valid & queue[0].series = series then
+    queue[0] := queue[1];
+    clear_queued(queue[1]);
+  elsif queue[1].valid & queue[1].series = series then
+    clear_queued(queue[1]);
+  endif;
+end;
+
+-- after every entry of equal or larger bound, so equal bounds keep arrival order
+procedure insert_queued(series: series_t; bound: bound_t);
+begin
+  if !queue[0].valid then
+    queue[0].valid := true;
+    queue[0].series := series;
+    queue[0].bound := bound;
+  elsif queue[0].bound >= bound then
+    assert !queue[1].valid "queue holds more entries than series";
+    queue[1].valid := true;
+    queue[1].series := series;
+    queue[1].bound := bound;
+  else
+    assert !queue[1].valid "queue holds more entries than series";
+    queue[1] := queue[0];
+    queue[0].series := series;
+    queue[0].bound := bound;
+  endif;
+end;
+
+ruleset issue: choice_t; offer: choice_t; take: boolean; bound: bound_t do
+rule "cycle"
+  (issue = 0 | !hold[0]) &
+  (offer = 0 | (ready & accepted[offer - 1] < LAST_VERSION)) &
+  (take -> request.valid) &
+  (lane.valid | bound = 0)
+==>
+var
+  captured: version_t;
+  slot: 0..POOL_DEPTH;
+  drain: 0..POOL_DEPTH;
+  written: 0..POOL_DEPTH;
+  waiting: boolean;
+  fire: boolean;
+  used: 0..POOL_DEPTH + 1;
+  held: queued_t;
+  fresh: result_t;
+begin
+  -- capture with bypass, input register first
+  fresh.valid := false;
+  undefine fresh.series;
+  undefine fresh.stale;
+  if data.valid then
+    captured := data.version;
+    slot := find(data.series);
+    if input.valid & input.series = data.series then
+      captured := input.version;
+    elsif slot != 0 then
+      captured := pool[slot].version;
+    endif;
+    assert captured = accepted[data.series] "capture missed a result accepted before the capture cycle";
+    fresh.valid := true;
+    fresh.series := data.series;
+    fresh.stale := offer = data.series + 1;
+  endif;
+
+  -- drain only into a bank that is not read this cycle
+  drain := 0;
+  waiting := false;
+  for i: slot_t do
+    if pool[i].valid & !pool[i].draining then
+      waiting := true;
+      if drain = 0 & issue = 0 then
+        drain := i;
+      endif;
+    endif;
+  endfor;
+
+  -- starvation guard, from the registered count
+  fire := starve = GUARD_LIMIT;
+  if drain != 0 | !waiting then
+    starve := 0;
+  else
+    starve := starve + 1;
+  endif;
+  hold[0] := hold[1];
+  hold[1] := fire;
+
+  -- macro edge
+  written := 0;
+  if control.operation = READ then
+    data.valid := true;
+    data.series := control.series;
+    data.version := sram[control.series];
+  else
+    clear_word(data);
+  endif;
+  if control.operation = WRITE then
+    assert control.version > sram[control.series] "writes of one series out of order";
+    sram[control.series] := control.version;
+    written := find(control.series);
+    assert written != 0 & pool[written].draining "write for no draining entry";
+  endif;
+
+  -- control register for the next cycle
+  if issue != 0 then
+    control.operation := READ;
+    control.series := issue - 1;
+    undefine control.version;
+  elsif drain != 0 then
+    control.operation := WRITE;
+    control.series := pool[drain].series;
+    control.version := pool[drain].version;
+    pool[drain].draining := true;
+  else
+    control.operation := IDLE;
+    undefine control.series;
+    undefine control.version;
+  endif;
+
+  -- the written entry leaves at its write edge unless a newer result merged
+  if written != 0 then
+    if pool[written].merged | (input.valid & input.series = pool[written].series) then
+      pool[written].draining := false;
+      pool[written].merged := false;
+    else
+      remove_entry(written);
+    endif;
+  endif;
+
+  -- input register into the pool
+  if input.valid then
+    slot := find(input.series);
+    if slot != 0 then
+      pool[slot].version := input.version;
+      if pool[slot].draining then
+        pool[slot].merged := true;
+      endif;
+    else
+      assert !pool[POOL_DEPTH].valid "result accepted with no free pool entry";
+      for i: slot_t do
+        if slot = 0 & !pool[i].valid then
+          slot := i;
+        endif;
+      endfor;
+      pool[slot].valid := true;
+      pool[slot].series := input.series;
+      pool[slot].version := input.version;
+      pool[slot].draining := false;
+      pool[slot].merged := false;
+    endif;
+  endif;
+
+  -- result port
+  if offer != 0 then
+    accepted[offer - 1] := accepted[offer - 1] + 1;
+    input.valid := true;
+    input.series := offer - 1;
+    input.version := accepted[offer - 1];
+  else
+    clear_word(input);
+  endif;
+  used := 0;
+  for i: slot_t do
+    if pool[i].valid then
+      used := used + 1;
+    endif;
+  endfor;
+  if input.valid & find(input.series) = 0 then
+    used := used + 1;
+  endif;
+  ready := used < POOL_DEPTH;
+
+  -- request register loads from the head when empty or taken
+  held := request;
+  if !request.valid | take then
+    request := queue[0];
+    if queue[0].valid then
+      queue[0] := queue[1];
+      clear_queued(queue[1]);
+    endif;
+  endif;
+  if held.valid & !take then
+    assert request = held "request changed before it was taken";
+  endif;
+
+  -- last cycle's arrival is placed behind the pop
+  if stage.valid then
+    remove_queued(stage.series);
+    if stage.bound > 0 then
+      insert_queued(stage.series, stage.bound);
+    endif;
+  endif;
+
+  -- this cycle's lane result arrives
+  if lane.valid then
+    stage.valid := true;
+    stage.series := lane.series;
+    stage.bound := bound;
+  else
+    clear_queued(stage);
+  endif;
+  lane := fresh;
+
+end;
+end;
+
+startstate
+begin
+  ready := true;
+  clear_word(input);
+  for i: slot_t do
+    clear_entry(pool[i]);
+  endfor;
+  control.operation := IDLE;
+  undefine control.series;
+  undefine control.version;
+  for s: series_t do
+    sram[s] := 0;
+    accepted[s] := 0;
+  endfor;
+  clear_word(data);
+  lane.valid := false;
+  undefine lane.series;
+  undefine lane.stale;
+  clear_queued(stage);
+  clear_queued(queue[0]);
+  clear_queued(queue[1]);
+  clear_queued(request);
+  starve := 0;
+  hold[0] := false;
+  hold[1] := false;
+end;
+
+invariant "no accepted result lost"
+  forall s: series_t do newest(s) = accepted[s] endforall;
+
+invariant "one pool entry per series"
+  forall i: slot_t do forall j: slot_t do
+    (i < j & pool[i].valid & pool[j].valid) -> pool[i].series != pool[j].series
+  endforall endforall;
+
+invariant "pool packed"
+  forall i: slot_t do (i < POOL_DEPTH & !pool[i].valid) -> !pool[i + 1].valid endforall;
+
+invariant "queue sorted and unique"
+  queue[1].valid -> (queue[0].valid & queue[0].bound >= queue[1].bound &
+                     queue[0].series != queue[1].series);
+
+invariant "starvation bounded"
+  starve <= GUARD_LIMIT + 2;
+
+cover "lane result from a replaced record reaches the queue"
+  lane.valid & lane.stale;

@@ -1,0 +1,238 @@
+import random
+import unittest
+
+from gallatin_model.arith import Record, Table, Values
+from gallatin_model.pipeline import TheoUpdater
+
+# e_0 = 15 and G_0 = 2 make theo = T0 + spot move
+DELTA_ONE = Table(exponents=(15, 0, 0, 0, 0, 0, 0, 0), tolerance=100)
+
+
+def record(t0, coefficient=0):
+    return Record(t0=t0, greeks=(2, 0, 0, 0, 0, 0, 0, 0), coefficient=coefficient).pack()
+
+
+def loaded():
+    model = TheoUpdater()
+    for series in range(1024):
+        model.load(series, record(10 * series))
+    return model
+
+
+def configure(model, underlying, base, count, table=DELTA_ONE):
+    model.write_table(underlying, base=base, count=count, table=table)
+    model.set_enable(underlying, True)
+
+
+def tick(underlying, spot):
+    return Values(spot, 0, 0).tick(underlying)
+
+
+def run(model, cycles, ticks=None, results=None, request_ready=True):
+    ticks = ticks or {}
+    results = results or {}
+    trace = []
+    for _ in range(cycles):
+        cycle = model.cycle
+        trace.append(model.step(tick=ticks.get(cycle), result=results.get(cycle),
+                                request_ready=request_ready))
+    return trace
+
+
+def issued(trace):
+    return [tuple(item.series for item in out.issued) for out in trace if out.issued]
+
+
+class Sweep(unittest.TestCase):
+
+    def test_first_theo_13_cycles_after_the_tick(self):
+        model = loaded()
+        configure(model, 0, base=100, count=8)
+        trace = run(model, 30, ticks={3: tick(0, 7)})
+        first = next(out for out in trace if out.theo)
+        self.assertEqual(first.cycle, 16)
+        self.assertEqual([(item.lane, item.series, item.result.theo) for item in first.theo],
+                         [(0, 100, 1007), (1, 101, 1017)])
+
+    def test_wrap_single_and_retick(self):
+        model = loaded()
+        configure(model, 0, base=10, count=5)
+        trace = run(model, 12, ticks={0: tick(0, 1), 2: tick(0, 2)})
+        # the second tick reaches the sweep state at the end of cycle 3 and
+        # restarts the count from the position then reached
+        self.assertEqual(issued(trace), [(10, 11), (12, 13), (14,), (10, 11), (12, 13)])
+        spots = {}
+        for out in trace:
+            for item in out.issued:
+                spots.setdefault(item.series, []).append(item.values.spot)
+        self.assertEqual(spots, {10: [1, 2], 11: [1, 2], 12: [1, 2], 13: [1, 2], 14: [2]})
+
+    def test_pair_across_the_wrap(self):
+        model = loaded()
+        configure(model, 0, base=1020, count=6)
+        trace = run(model, 10, ticks={0: tick(0, 1)})
+        self.assertEqual(issued(trace), [(1020, 1021), (1022, 1023), (0, 1)])
+        model = loaded()
+        configure(model, 0, base=0, count=3)
+        trace = run(model, 10, ticks={0: tick(0, 1), 1: tick(0, 2)})
+        self.assertEqual(issued(trace), [(0, 1), (2, 0), (1,)])
+
+    def test_round_robin_and_fresh_priority(self):
+        model = loaded()
+        configure(model, 0, base=0, count=8)
+        configure(model, 1, base=100, count=8)
+        configure(model, 2, base=200, count=8)
+        trace = run(model, 14, ticks={0: tick(0, 1), 1: tick(1, 1), 4: tick(2, 1)})
+        owners = [out.issued[0].underlying for out in trace if out.issued]
+        self.assertEqual(owners, [0, 1, 0, 1, 2, 0, 1, 2, 0, 1, 2, 2])
+
+    def test_disabled_tick_is_dropped(self):
+        model = loaded()
+        model.write_table(4, base=0, count=8, table=DELTA_ONE)
+        trace = run(model, 20, ticks={0: tick(4, 9)})
+        self.assertTrue(trace[0].tick_accepted)
+        self.assertEqual(issued(trace), [])
+        self.assertEqual(model.values(4), Values())
+
+    def test_cancel_stops_the_sweep(self):
+        model = loaded()
+        configure(model, 0, base=0, count=64)
+        run(model, 6, ticks={0: tick(0, 1)})
+        self.assertFalse(model.write_table(0, count=4))
+        model.set_enable(0, False)
+        cancel = model.cycle
+        trace = run(model, 20)
+        self.assertEqual(issued(trace), [])
+        self.assertEqual(model.last_output[0], cancel - 1 + 11)
+
+    def test_sustained_workload(self):
+        model = loaded()
+        configure(model, 0, base=0, count=512)
+        results = {cycle: ((5 * cycle + 1) % 1024, record(7)) for cycle in range(600)}
+        trace = run(model, 400, ticks={5: tick(0, 1000)}, results=results)
+        outputs = [out for out in trace if out.theo]
+        first, last = outputs[0].cycle, outputs[-1].cycle
+        series = {item.series for out in outputs for item in out.theo}
+        accepted = sum(out.res_accepted for out in trace[first:last + 1])
+        self.assertEqual(first - 5, 13)
+        self.assertEqual(last - first + 1, 256)
+        self.assertEqual(len(series), 512)
+        self.assertEqual(accepted, 256)
+
+
+class RecordRule(unittest.TestCase):
+
+    def sweep_with_result(self, offsets):
+        model = loaded()
+        configure(model, 0, base=8, count=2)
+        # the tick in cycle 0 issues series 8 in cycle 2, captured in cycle 4
+        results = {2 + 2 + offset: (8, record(5000 + offset)) for offset in offsets}
+        trace = run(model, 30, ticks={0: tick(0, 0)}, results=results)
+        theo = [item.result.theo for out in trace for item in out.theo if item.series == 8]
+        return theo[0], model
+
+    def test_result_around_the_capture_cycle(self):
+        for offset in range(-3, 4):
+            with self.subTest(offset=offset):
+                theo, _ = self.sweep_with_result([offset])
+                expected = 5000 + offset if offset <= -1 else 80
+                self.assertEqual(theo, expected)
+
+    def test_two_results_back_to_back(self):
+        for first in range(-4, 2):
+            with self.subTest(first=first):
+                theo, model = self.sweep_with_result([first, first + 1])
+                if first + 1 <= -1:
+                    expected = 5000 + first + 1
+                elif first <= -1:
+                    expected = 5000 + first
+                else:
+                    expected = 80
+                self.assertEqual(theo, expected)
+                run(model, 10)
+                self.assertEqual(Record.unpack(model.sram[8]).t0, 5000 + first + 1)
+
+
+class WritePool(unittest.TestCase):
+
+    def test_single_bank_burst_applies_back_pressure(self):
+        model = loaded()
+        configure(model, 0, base=0, count=512)
+        burst = {cycle: (4 * (cycle % 200), record(20000 + cycle)) for cycle in range(8, 120)}
+        trace = run(model, 300, ticks={5: tick(0, 1)}, results=burst)
+        refused = [out.cycle for out in trace if not out.res_ready]
+        accepted = [out.cycle for out in trace if out.res_accepted]
+        self.assertTrue(refused)
+        self.assertLess(len(accepted), len(burst))
+        self.assertEqual(model.pool, [])
+        for cycle in accepted:
+            self.assertEqual(Record.unpack(model.sram[4 * cycle]).t0, 20000 + cycle)
+        series = {item.series for out in trace for item in out.theo}
+        self.assertEqual(len(series), 512)
+
+    def test_random_traffic_keeps_the_rule(self):
+        rng = random.Random(11)
+        model = loaded()
+        ranges = [(0, 1), (4, 2), (16, 5), (40, 7), (100, 64), (300, 13), (512, 300), (900, 124)]
+        for underlying, (base, count) in enumerate(ranges):
+            configure(model, underlying, base, count)
+        latest = {}
+        for cycle in range(6000):
+            tick_word = tick(rng.randrange(8), rng.randint(-500, 500)) if rng.random() < 0.3 else None
+            result = None
+            if cycle < 5800 and rng.random() < 0.8:
+                series = rng.choice([rng.randrange(1024), 4 * rng.randrange(4), 8])
+                result = (series, record(rng.randint(-(1 << 20), 1 << 20)))
+            out = model.step(tick=tick_word, result=result, request_ready=rng.random() < 0.5)
+            if out.res_accepted:
+                latest[result[0]] = result[1]
+        for series, word in latest.items():
+            self.assertEqual(model.sram[series], word)
+
+
+class StarvationGuard(unittest.TestCase):
+
+    def test_starved_sweep_gets_the_slot(self):
+        model = loaded()
+        configure(model, 0, base=0, count=2)
+        configure(model, 1, base=100, count=8)
+        ticks = {cycle: tick(0, cycle) for cycle in range(1, 60)}
+        ticks[0] = tick(1, 1)
+        trace = run(model, 60, ticks=ticks)
+        holds = [out.cycle for out in trace if not out.tick_ready]
+        owners = {out.cycle: out.issued[0].underlying for out in trace if out.issued}
+        self.assertTrue(holds)
+        self.assertEqual(owners[holds[0] + 2], 1)
+        self.assertEqual(sum(1 for owner in owners.values() if owner == 1), 4)
+
+    def test_starved_pool_entry_frees_every_bank(self):
+        model = loaded()
+        configure(model, 0, base=0, count=2)
+        ticks = {cycle: tick(0, cycle) for cycle in range(0, 60)}
+        trace = run(model, 60, ticks=ticks, results={10: (4, record(-9))})
+        holds = [out.cycle for out in trace if not out.tick_ready]
+        self.assertEqual(trace[holds[0]].guard, ("pool",))
+        self.assertEqual(trace[holds[0] + 2].issued, [])
+        self.assertEqual(Record.unpack(model.sram[4]).t0, -9)
+
+
+class Reprice(unittest.TestCase):
+
+    def test_over_tolerance_reaches_the_request_port(self):
+        model = TheoUpdater()
+        for series in range(8):
+            model.load(series, Record(coefficient=series, anchor_spot=-10).pack())
+        configure(model, 0, base=0, count=8, table=Table(tolerance=3000))
+        trace = run(model, 30, ticks={0: tick(0, 0)}, request_ready=False)
+        # bounds are 1000 * series; series 4 to 7 are over, issued as pairs
+        # (4, 5) in cycle 4 and (6, 7) in cycle 5, one cycle too late for the first load
+        requests = [(out.cycle, out.request) for out in trace if out.request]
+        self.assertEqual(requests[0], (18, (5, 5000)))
+        model.step(request_ready=True)
+        model.step(request_ready=True)
+        self.assertEqual(model.queue.request, (6, 6000))
+        self.assertEqual(model.queue.entries, [(4, 4000)])
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,19 @@
+module tu_sram (
+  input clk,
+  input ce,
+  input we,
+  input [7:0] addr,
+  input [127:0] wdata,
+  output [127:0] rdata
+);
+
+  fakeram_256x128 macro (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

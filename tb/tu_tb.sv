@@ -1,0 +1,3319 @@
+`timescale 1ns/1ps
+
+class tb_random;
+  static logic [63:0] state;
+
+  static function logic [31:0] rnd();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[31:0] ^ state[63:32];
+  endfunction
+
+  static function int rrange(int lo, int hi);
+    logic [31:0] r;
+    r = rnd();
+    return lo + int'(r % 32'(hi - lo + 1));
+  endfunction
+
+  static function bit chance(int percent);
+    return rrange(0, 99) < percent;
+  endfunction
+
+  static function logic [255:0] rnd256();
+    logic [255:0] r;
+    for (int k = 0; k < 8; k++)
+      r[32*k +: 32] = rnd();
+    return r;
+  endfunction
+
+  static function logic [15:0] ext16();
+    case (rrange(0, 6))
+      0: return 16'h7fff;
+      1: return 16'h8000;
+      2: return 16'h0000;
+      3: return 16'hffff;
+      4: return 16'h0001;
+      5: return 16'h8001;
+      default: return 16'(rnd());
+    endcase
+  endfunction
+
+  static function logic [23:0] ext24();
+    case (rrange(0, 6))
+      0: return 24'h7fffff;
+      1: return 24'h800000;
+      2: return 24'h000000;
+      3: return 24'hffffff;
+      4: return 24'h008000;
+      5: return 24'hff7fff;
+      default: return 24'(rnd());
+    endcase
+  endfunction
+
+  static function logic [31:0] exps(int style);
+    logic [31:0] e;
+    for (int k = 0; k < 8; k++)
+      if (style == 1)
+        e[4*k +: 4] = chance(30) ? (chance(50) ? 4'd15 : 4'd0) : 4'(rnd());
+      else
+        e[4*k +: 4] = (k < 3) ? 4'(rrange(0, 8)) : 4'(rrange(0, 12));
+    return e;
+  endfunction
+
+  // style 0: anchors near the market, style 1: extremes likely
+  static function logic [255:0] rec(logic [23:0] ms, logic [15:0] mv, logic [15:0] mt, int style);
+    logic [31:0] t0;
+    logic [127:0] g;
+    logic [23:0] as;
+    logic [23:0] av;
+    logic [23:0] at;
+    logic [15:0] c;
+    for (int k = 0; k < 8; k++)
+      g[16*k +: 16] = (style == 1 && chance(40)) ? ext16() : 16'(rnd());
+    if (style == 1) begin
+      t0 = chance(30) ? (chance(50) ? 32'h7fff_ffff - 32'(rrange(0, 3)) : 32'h8000_0000 + 32'(rrange(0, 3))) : rnd();
+      as = chance(40) ? ext24() : ms + 24'(rrange(-40000, 40000));
+      av = chance(40) ? ext24() : {{8{mv[15]}}, mv} + 24'(rrange(-40000, 40000));
+      at = chance(40) ? ext24() : {{8{mt[15]}}, mt} + 24'(rrange(-40000, 40000));
+      c = chance(40) ? ext16() : 16'(rnd());
+    end else begin
+      t0 = 32'(rrange(-'h1000_0000, 'h1000_0000));
+      as = ms + 24'(rrange(-3000, 3000));
+      av = {{8{mv[15]}}, mv} + 24'(rrange(-2000, 2000));
+      at = {{8{mt[15]}}, mt} + 24'(rrange(-2000, 2000));
+      c = 16'(rnd());
+    end
+    return {8'(rnd()), c, at, av, as, g, t0};
+  endfunction
+endclass
+
+typedef struct {
+  bit          write;
+  logic [11:0] addr;
+  logic [31:0] wdata;
+  logic [2:0]  size;
+  bit          pipe;
+  bit          other;
+  int          other_wait;
+  bit          done;
+  bit          aborted;
+  bit          resp;
+  logic [31:0] rdata;
+  realtime     ta;
+  realtime     tc;
+  int          ek;
+  int          cls;
+  int          u;
+  int          r;
+  int          waits;
+} op_t;
+
+class tb_ops;
+  static op_t ops [8192];
+  static int  n;
+
+  static function int push(bit write, int addr, logic [31:0] data, logic [2:0] size, bit pipe, bit other,
+                           int other_wait);
+    int id;
+    int k;
+    id = n;
+    k = id % 8192;
+    ops[k].write = write;
+    ops[k].addr = 12'(addr);
+    ops[k].wdata = data;
+    ops[k].size = size;
+    ops[k].pipe = pipe;
+    ops[k].other = other;
+    ops[k].other_wait = other_wait;
+    ops[k].done = 0;
+    ops[k].aborted = 0;
+    ops[k].resp = 0;
+    ops[k].rdata = 0;
+    ops[k].ta = 0;
+    ops[k].tc = 0;
+    ops[k].ek = 0;
+    ops[k].cls = -1;
+    ops[k].u = 0;
+    ops[k].r = 0;
+    ops[k].waits = 0;
+    n++;
+    return id;
+  endfunction
+endclass
+
+module tu_tb;
+
+  localparam int RING = 512;
+  localparam int OPMAX = 8192;
+  localparam int MAXCYC = 262144;
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+  logic         tick_valid;
+  wire          tick_ready;
+  logic [63:0]  tick_data;
+  wire  [1:0]   theo_valid;
+  wire  [19:0]  theo_series;
+  wire  [63:0]  theo_value;
+  wire  [31:0]  theo_bound;
+  wire          reprice_req_valid;
+  logic         reprice_req_ready;
+  wire  [9:0]   reprice_req_series;
+  wire  [15:0]  reprice_req_bound;
+  logic         reprice_res_valid;
+  wire          reprice_res_ready;
+  logic [9:0]   reprice_res_series;
+  logic [255:0] reprice_res_record;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  wire          hready;
+  wire          hreadyout;
+  wire          hresp;
+  wire  [31:0]  hrdata;
+
+  gallatin_tu dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .tick_valid         (tick_valid),
+    .tick_ready         (tick_ready),
+    .tick_data          (tick_data),
+    .theo_valid         (theo_valid),
+    .theo_series        (theo_series),
+    .theo_value         (theo_value),
+    .theo_bound         (theo_bound),
+    .reprice_req_valid  (reprice_req_valid),
+    .reprice_req_ready  (reprice_req_ready),
+    .reprice_req_series (reprice_req_series),
+    .reprice_req_bound  (reprice_req_bound),
+    .reprice_res_valid  (reprice_res_valid),
+    .reprice_res_ready  (reprice_res_ready),
+    .reprice_res_series (reprice_res_series),
+    .reprice_res_record (reprice_res_record),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hsize              (hsize),
+    .hwdata             (hwdata),
+    .hready             (hready),
+    .hreadyout          (hreadyout),
+    .hresp              (hresp),
+    .hrdata             (hrdata)
+  );
+
+  // run control
+  string test_name;
+  int    errors;
+  int    max_errors;
+  bit    finished;
+  int    unchecked;
+  int    theos_checked;
+  int    max_cycles;
+  int    trace_from;
+  int    trace_to;
+  real   htrace_from;
+
+  // clocks
+  real clk_period;
+  real clk_hi;
+  real clk_lo;
+  real clk_eps;
+  real hclk_period;
+  real hclk_hi;
+  real hclk_lo;
+  real hclk_eps;
+  real hclk_phase;
+  bit  clocks_go;
+  int  cyc;
+  int  hcyc;
+
+  // random numbers
+  function automatic logic [31:0] rnd();
+    return tb_random::rnd();
+  endfunction
+
+  function automatic int rrange(int lo, int hi);
+    return tb_random::rrange(lo, hi);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return tb_random::chance(percent);
+  endfunction
+
+  function automatic logic [255:0] rnd256();
+    return tb_random::rnd256();
+  endfunction
+
+  // failures
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL test=%s clk_cycle=%0d time=%0t: %s", test_name, cyc, $realtime, msg);
+    if (errors >= max_errors)
+      finish_run();
+  endfunction
+
+  function automatic void note(string msg);
+    $display("note test=%s clk_cycle=%0d: %s", test_name, cyc, msg);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("summary test=%s clk_cycles=%0d hclk_cycles=%0d theos_checked=%0d unchecked=%0d errors=%0d",
+             test_name, cyc, hcyc, theos_checked, unchecked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test=%s errors=%0d", test_name, errors);
+    $finish;
+  endfunction
+
+  // arithmetic of the specification
+
+  function automatic logic [15:0] sat16(input longint x);
+    /* verilator no_inline_task */
+    if (x > 32767)
+      return 16'h7fff;
+    if (x < -32768)
+      return 16'h8000;
+    return x[15:0];
+  endfunction
+
+  function automatic void theo_calc(input logic [255:0] rec,
+                                    input logic [23:0] sp, input logic [15:0] vo, input logic [15:0] tm,
+                                    input logic [31:0] ex, input logic [3:0] ns, input logic [3:0] nv,
+                                    input logic [3:0] nt, input logic [5:0] bx,
+                                    output logic [31:0] theo, output logic [15:0] bound, output logic [3:0] flags);
+    /* verilator no_inline_task */
+    longint ds;
+    longint dv;
+    longint dt;
+    longint mv [8];
+    longint g;
+    longint prod;
+    longint t0;
+    logic signed [127:0] sum;
+    logic signed [127:0] term;
+    logic signed [127:0] q;
+    logic signed [127:0] maxv;
+    logic signed [127:0] minv;
+    logic [31:0] frac;
+    int sh;
+    longint ms;
+    longint mvv;
+    longint mt;
+    longint m;
+    logic [63:0] cm;
+
+    ds = longint'($signed(sat16(longint'($signed(sp)) - longint'($signed(rec[183:160])))));
+    dv = longint'($signed(sat16(longint'($signed(vo)) - longint'($signed(rec[207:184])))));
+    dt = longint'($signed(sat16(longint'($signed(tm)) - longint'($signed(rec[231:208])))));
+    mv[0] = ds;
+    mv[1] = dv;
+    mv[2] = dt;
+    mv[3] = ds * ds;
+    mv[4] = dv * dv;
+    mv[5] = ds * dv;
+    mv[6] = ds * dt;
+    mv[7] = dv * dt;
+
+    t0 = longint'($signed(rec[31:0]));
+    sum = {{64{t0[63]}}, t0};
+    sum = sum <<< 32;
+    for (int k = 0; k < 8; k++) begin
+      g = longint'($signed(rec[16*k+32 +: 16]));
+      prod = g * mv[k];
+      term = {{64{prod[63]}}, prod};
+      sh = int'(ex[4*k +: 4]) + ((k < 3) ? 16 : 0);
+      sum = sum + (term <<< sh);
+    end
+
+    q = sum >>> 32;
+    frac = sum[31:0];
+    if (frac > 32'h8000_0000 || (frac == 32'h8000_0000 && q[0]))
+      q = q + 1;
+    maxv = 128'sd2147483647;
+    minv = -128'sd2147483648;
+    if (q > maxv)
+      theo = 32'h7fff_ffff;
+    else if (q < minv)
+      theo = 32'h8000_0000;
+    else
+      theo = q[31:0];
+
+    ms = (ds < 0) ? -ds : ds;
+    mvv = (dv < 0) ? -dv : dv;
+    mt = (dt < 0) ? -dt : dt;
+    ms = ms >> ns;
+    mvv = mvv >> nv;
+    mt = mt >> nt;
+    m = ms;
+    if (mvv > m)
+      m = mvv;
+    if (mt > m)
+      m = mt;
+    cm = 64'(rec[247:232]) * 64'(m) * 64'(m) * 64'(m);
+    cm = cm >> bx;
+    bound = (cm > 64'd65535) ? 16'hffff : cm[15:0];
+    flags = {m == 32768, cm > 64'd65535, q > maxv || q < minv, frac == 32'h8000_0000};
+  endfunction
+
+  // underlying table, as software last wrote it
+  bit          t_en    [8];
+  int          t_base  [8];
+  int          t_cnt   [8];
+  logic [31:0] t_exps  [8];
+  logic [3:0]  t_ns    [8];
+  logic [3:0]  t_nv    [8];
+  logic [3:0]  t_nt    [8];
+  logic [5:0]  t_b     [8];
+  logic [15:0] t_tol   [8];
+  bit          t_amb   [8][5];
+  logic [31:0] t_alt   [8][5];
+  bit          en_busy [8];
+
+  // latest tick values per underlying, with history for register reads
+  logic [23:0] v_spot  [8][8];
+  logic [31:0] v_vt    [8][8];
+  realtime     v_time  [8][8];
+  int          v_n     [8];
+
+  // sweep state, advanced at issue time
+  int          sw_pos   [8];
+  int          sw_rem   [8];
+  int          sw_alt   [8];
+  bit          sw_amb   [8];
+  logic [23:0] sw_s     [8];
+  logic [15:0] sw_v     [8];
+  logic [15:0] sw_t     [8];
+  int          sw_epoch [8];
+  int          sw_tick_a[8];
+  int          sw_srv   [8];
+  int          sw_last  [8];
+  bit          sw_starve_told [8];
+  int          rr_last;
+  bit [7:0]    rr_fresh;
+  bit          cancel_pend [8];
+  int          epoch_count;
+  int          lat_epoch_done [8];
+  int          lat_max;
+  int          lat_count;
+
+  typedef struct {
+    int          a;
+    int          u;
+    logic [23:0] s;
+    logic [15:0] v;
+    logic [15:0] t;
+    int          id;
+  } tick_ev_t;
+  tick_ev_t ptick[$];
+
+  // records: candidates for what a capture reads
+  logic [255:0] rcand  [1024][6];
+  int           rncand [1024];
+  logic [255:0] hrec   [1024][6];
+  int           hr_r   [1024][6];
+  int           hr_n   [1024];
+
+  typedef struct {
+    int           r;
+    int           s;
+    logic [255:0] rec;
+  } res_ev_t;
+  res_ev_t pres[$];
+
+  // reprice queue model
+  int  q_s   [40];
+  int  q_b   [40];
+  int  q_seq [40];
+  int  q_n;
+  int  q_arrivals;
+  bit  r_v;
+  int  r_s;
+  int  r_b;
+  int  q2_n;
+  int  q2_s [2];
+  int  q2_b [2];
+  bit  q2_o [2];
+  int  q1_n;
+  int  q1_s [2];
+  int  q1_b [2];
+  bit  q1_o [2];
+  int  q_drops;
+  int  q_updates;
+  int  q_removals;
+  int  q_ties;
+  int  q_max_fill;
+  bit  req_prev_wait;
+  int  req_prev_s;
+  int  req_prev_b;
+
+  // write pool model, for ready and guard checks
+  bit  pl_v   [16];
+  int  pl_s   [16];
+  int  pl_age [16];
+  bit  pl_dr  [16];
+  int  pl_wend[16];
+  typedef struct {
+    int r;
+    int s;
+  } pin_t;
+  pin_t pin[$];
+
+  // histories by clk cycle
+  bit  h_tr   [RING];
+  bit  h_rr   [RING];
+  bit  h_rw   [RING];
+  int  h_occ  [RING];
+  int  h_pw   [RING];
+  int  h_sw   [RING];
+  int  acc_cum[MAXCYC];
+
+  // compute reset tracking
+  bit      c_checking;
+  bit      c_in_reset;
+  int      c_fall_cyc;
+  int      c_rise_cyc;
+  realtime c_ev_t [$];
+  bit      c_ev_v [$];
+  int      res_acc_total;
+  int      res_recent_s [64];
+  int      res_recent_r [64];
+  int      res_recent_n;
+
+  // stimulus queues
+  typedef struct {
+    int          at;
+    logic [63:0] data;
+  } tick_item_t;
+  tick_item_t tq[$];
+  bit tick_taken;
+  typedef struct {
+    int           at;
+    int           s;
+    logic [255:0] rec;
+  } res_item_t;
+  res_item_t rq[$];
+  bit res_taken;
+  int eng_mode;
+  int eng_pct;
+  int tick_gap_pct;
+
+  // figures and coverage
+  int  fig_epoch;
+  int  fig_first;
+  int  fig_last;
+  int  fig_count;
+  bit  fig_seen [1024];
+  int  fig_distinct;
+  int  cov_off  [7];
+  int  cov_b2b;
+  int  res_low_cycles;
+  int  tick_low_cycles;
+  int  guard_slots_empty;
+  int  guard_slots_sweep;
+  int  max_sweep_wait;
+  int  max_pool_wait;
+  int  pairs_seen;
+  int  singles_seen;
+  int  rr_checked;
+  int  fresh_checked;
+  int  cancels_done;
+
+  // range helpers
+  function automatic int last_series(int u);
+    return (t_base[u] + t_cnt[u] + 1023) % 1024;
+  endfunction
+
+  function automatic int nxt(int u, int p);
+    if (p == last_series(u))
+      return t_base[u];
+    return (p + 1) % 1024;
+  endfunction
+
+  function automatic int owner(int s);
+    int d;
+    for (int u = 0; u < 8; u++) begin
+      d = (s - t_base[u] + 1024) % 1024;
+      if (t_cnt[u] > 0 && d < t_cnt[u])
+        return u;
+    end
+    return -1;
+  endfunction
+
+  // record history, kept at acceptance
+  function automatic void rec_hist_push(int s, logic [255:0] rec, int r);
+    for (int k = 5; k > 0; k--) begin
+      hrec[s][k] = hrec[s][k-1];
+      hr_r[s][k] = hr_r[s][k-1];
+    end
+    hrec[s][0] = rec;
+    hr_r[s][0] = r;
+    hr_n[s] = hr_n[s] + 1;
+    res_recent_s[res_recent_n % 64] = s;
+    res_recent_r[res_recent_n % 64] = r;
+    res_recent_n++;
+  endfunction
+
+  function automatic void rec_apply(res_ev_t ev);
+    rcand[ev.s][0] = ev.rec;
+    rncand[ev.s] = 1;
+  endfunction
+
+  // results near a compute reset may or may not have reached the SRAM
+  function automatic void rec_reset_ambiguity(int fall);
+    int s;
+    int nw;
+    int nstored;
+    int lim;
+    lim = (res_recent_n > 64) ? 64 : res_recent_n;
+    for (int k = 0; k < lim; k++) begin
+      s = res_recent_s[k];
+      if (s >= 0 && res_recent_r[k] >= fall - 48) begin
+        nstored = (hr_n[s] > 6) ? 6 : hr_n[s];
+        nw = 0;
+        for (int j = 0; j < nstored; j++)
+          if (hr_r[s][j] >= fall - 48)
+            nw++;
+        if (nw >= nstored)
+          rncand[s] = 0;
+        else begin
+          for (int j = 0; j <= nw; j++)
+            rcand[s][j] = hrec[s][j];
+          rncand[s] = nw + 1;
+        end
+      end
+    end
+    for (int k = 0; k < 64; k++)
+      res_recent_s[k] = -1;
+  endfunction
+
+  // register view of latest tick values
+  function automatic void vals_push(int u, logic [23:0] sp, logic [31:0] vt);
+    for (int k = 7; k > 0; k--) begin
+      v_spot[u][k] = v_spot[u][k-1];
+      v_vt[u][k] = v_vt[u][k-1];
+      v_time[u][k] = v_time[u][k-1];
+    end
+    v_spot[u][0] = sp;
+    v_vt[u][0] = vt;
+    v_time[u][0] = $realtime;
+    if (v_n[u] < 8)
+      v_n[u]++;
+  endfunction
+
+  // compute reset: everything but the SRAM rows is cleared
+  function automatic void model_creset();
+    for (int u = 0; u < 8; u++) begin
+      t_en[u] = 0;
+      t_base[u] = 0;
+      t_cnt[u] = 0;
+      t_exps[u] = 0;
+      t_ns[u] = 0;
+      t_nv[u] = 0;
+      t_nt[u] = 0;
+      t_b[u] = 0;
+      t_tol[u] = 0;
+      for (int r = 0; r < 5; r++)
+        t_amb[u][r] = 0;
+      vals_push(u, 24'd0, 32'd0);
+      sw_pos[u] = 0;
+      sw_rem[u] = 0;
+      sw_amb[u] = 0;
+      sw_s[u] = 0;
+      sw_v[u] = 0;
+      sw_t[u] = 0;
+      sw_epoch[u] = -1;
+      sw_srv[u] = cyc;
+      sw_last[u] = -100;
+      cancel_pend[u] = 0;
+    end
+    rr_last = -1;
+    rr_fresh = 0;
+    ptick.delete();
+    while (pres.size() > 0)
+      void'(pres.pop_front());
+    rec_reset_ambiguity(cyc);
+    q_n = 0;
+    r_v = 0;
+    q2_n = 0;
+    q1_n = 0;
+    req_prev_wait = 0;
+    for (int k = 0; k < 16; k++)
+      pl_v[k] = 0;
+    pin.delete();
+  endfunction
+
+  // reprice queue
+  function automatic int q_find(int s);
+    for (int k = 0; k < q_n; k++)
+      if (q_s[k] == s)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic void q_remove(int idx);
+    for (int k = idx; k < q_n - 1; k++) begin
+      q_s[k] = q_s[k+1];
+      q_b[k] = q_b[k+1];
+      q_seq[k] = q_seq[k+1];
+    end
+    q_n--;
+  endfunction
+
+  function automatic void q_insert(int s, int b);
+    int p;
+    p = q_n;
+    for (int k = 0; k < q_n; k++)
+      if (q_b[k] < b) begin
+        p = k;
+        break;
+      end
+    if (p > 0 && q_b[p-1] == b)
+      q_ties++;
+    for (int k = q_n; k > p; k--) begin
+      q_s[k] = q_s[k-1];
+      q_b[k] = q_b[k-1];
+      q_seq[k] = q_seq[k-1];
+    end
+    q_s[p] = s;
+    q_b[p] = b;
+    q_arrivals++;
+    q_seq[p] = q_arrivals;
+    q_n++;
+    if (q_n > 32) begin
+      q_n = 32;
+      q_drops++;
+    end
+    if (q_n > q_max_fill)
+      q_max_fill = q_n;
+  endfunction
+
+  function automatic void q_apply(int s, int b, bit over);
+    int idx;
+    idx = q_find(s);
+    if (idx >= 0) begin
+      q_remove(idx);
+      if (over) begin
+        q_insert(s, b);
+        q_updates++;
+      end else
+        q_removals++;
+    end else if (over)
+      q_insert(s, b);
+  endfunction
+
+  function automatic void queue_step();
+    bit acc;
+    if (reprice_req_valid !== r_v)
+      fail($sformatf("reprice_req_valid expected %0d got %0d (queue %0d entries)", r_v, reprice_req_valid, q_n));
+    else if (r_v && (reprice_req_series !== 10'(r_s) || reprice_req_bound !== 16'(r_b)))
+      fail($sformatf("reprice request expected series %0d bound %0d got series %0d bound %0d",
+                     r_s, r_b, reprice_req_series, reprice_req_bound));
+    if (req_prev_wait && (reprice_req_valid !== 1'b1 || reprice_req_series !== 10'(req_prev_s)
+                          || reprice_req_bound !== 16'(req_prev_b)))
+      fail("reprice request changed or withdrawn before reprice_req_ready");
+    req_prev_wait = reprice_req_valid === 1'b1 && !reprice_req_ready;
+    req_prev_s = int'(reprice_req_series);
+    req_prev_b = int'(reprice_req_bound);
+    acc = r_v && reprice_req_ready;
+    if (!r_v || acc) begin
+      if (q_n > 0) begin
+        r_v = 1;
+        r_s = q_s[0];
+        r_b = q_b[0];
+        q_remove(0);
+      end else
+        r_v = 0;
+    end
+    for (int k = 0; k < q2_n; k++)
+      q_apply(q2_s[k], q2_b[k], q2_o[k]);
+    q2_n = q1_n;
+    for (int k = 0; k < q1_n; k++) begin
+      q2_s[k] = q1_s[k];
+      q2_b[k] = q1_b[k];
+      q2_o[k] = q1_o[k];
+    end
+    q1_n = 0;
+  endfunction
+
+  // write pool, advanced at issue time with the banks each slot read
+  function automatic void pool_step(int i, bit [3:0] rd);
+    bit [3:0] used;
+    int best;
+    int occ;
+    int maxw;
+    bit merged;
+    pin_t ev;
+    used = rd;
+    for (int n = 0; n < 2; n++) begin
+      best = -1;
+      for (int k = 0; k < 16; k++)
+        if (pl_v[k] && !pl_dr[k] && !used[pl_s[k] % 4] && (best < 0 || pl_age[k] < pl_age[best]))
+          best = k;
+      if (best >= 0) begin
+        pl_dr[best] = 1;
+        pl_wend[best] = i + 1;
+        used[pl_s[best] % 4] = 1;
+      end
+    end
+    while (pin.size() > 0 && pin[0].r <= i - 1) begin
+      ev = pin.pop_front();
+      merged = 0;
+      for (int k = 0; k < 16; k++)
+        if (pl_v[k] && pl_s[k] == ev.s) begin
+          pl_dr[k] = 0;
+          merged = 1;
+        end
+      if (!merged)
+        for (int k = 0; k < 16; k++)
+          if (!pl_v[k]) begin
+            pl_v[k] = 1;
+            pl_s[k] = ev.s;
+            pl_age[k] = i + 1;
+            pl_dr[k] = 0;
+            break;
+          end
+    end
+    for (int k = 0; k < 16; k++)
+      if (pl_v[k] && pl_dr[k] && pl_wend[k] == i)
+        pl_v[k] = 0;
+    occ = 0;
+    maxw = 0;
+    for (int k = 0; k < 16; k++)
+      if (pl_v[k]) begin
+        occ++;
+        if (!pl_dr[k] && i - pl_age[k] > maxw)
+          maxw = i - pl_age[k];
+      end
+    if (pin.size() > 0 && pin[0].r == i)
+      occ++;
+    if (i >= 0) begin
+      h_occ[(i + 1) % RING] = occ;
+      h_pw[i % RING] = maxw;
+    end
+    if (maxw > max_pool_wait)
+      max_pool_wait = maxw;
+  endfunction
+
+  // tick reaches the sweep state at the end of its intake cycle
+  function automatic void apply_tick(tick_ev_t tv, int i);
+    int u;
+    u = tv.u;
+    if (sw_rem[u] == 0) begin
+      if (sw_last[u] == i - 1 && sw_pos[u] != t_base[u]) begin
+        sw_amb[u] = 1;
+        sw_alt[u] = t_base[u];
+      end else
+        sw_pos[u] = t_base[u];
+    end
+    sw_rem[u] = t_cnt[u];
+    sw_s[u] = tv.s;
+    sw_v[u] = tv.v;
+    sw_t[u] = tv.t;
+    sw_epoch[u] = tv.id;
+    sw_tick_a[u] = tv.a;
+    sw_srv[u] = i;
+  endfunction
+
+  function automatic void check_value(int lane, int u, int s, logic [31:0] got_t, logic [15:0] got_b);
+    logic [31:0] et;
+    logic [15:0] eb;
+    logic [31:0] e0t;
+    logic [15:0] e0b;
+    logic [3:0] fl;
+    if (rncand[s] == 0) begin
+      unchecked++;
+      return;
+    end
+    for (int k = 0; k < rncand[s]; k++) begin
+      theo_calc(rcand[s][k], sw_s[u], sw_v[u], sw_t[u], t_exps[u], t_ns[u], t_nv[u], t_nt[u], t_b[u], et, eb, fl);
+      if (k == 0) begin
+        e0t = et;
+        e0b = eb;
+      end
+      if (et === got_t && eb === got_b) begin
+        theos_checked++;
+        calc_ties += int'(fl[0]);
+        calc_sat += int'(fl[1]);
+        calc_clamp += int'(fl[2]);
+        calc_mmax += int'(fl[3]);
+        if (k != 0) begin
+          rcand[s][0] = rcand[s][k];
+        end
+        rncand[s] = 1;
+        return;
+      end
+    end
+    fail($sformatf("theo lane %0d series %0d (underlying %0d, issued in cycle %0d): expected theo %0d bound %0d, got theo %0d bound %0d%s",
+                   lane, s, u, cyc - 11, $signed(e0t), e0b, $signed(got_t), got_b,
+                   (rncand[s] > 1) ? " (other candidate records after a reset also tried)" : ""));
+  endfunction
+
+  function automatic bit rr_allowed(int gu);
+    int x;
+    bit any_ref;
+    bit ok;
+    ok = 0;
+    any_ref = 0;
+    for (int r = -1; r < 8; r++) begin
+      if (r < 0)
+        x = rr_last;
+      else
+        x = rr_fresh[r] ? r : -1;
+      if (x >= 0) begin
+        any_ref = 1;
+        for (int k = 1; k <= 8; k++)
+          if (sw_rem[(x + k) % 8] > 0) begin
+            if ((x + k) % 8 == gu)
+              ok = 1;
+            break;
+          end
+      end
+    end
+    if (!any_ref)
+      ok = (gu >= 0) && sw_rem[gu] > 0;
+    return ok;
+  endfunction
+
+  // the issue slot whose results leave in this cycle
+  function automatic void slot_process();
+    int i;
+    int fresh_u;
+    bit fresh_empty;
+    bit guard;
+    int gu;
+    int s0;
+    int s1;
+    bit v0;
+    bit v1;
+    bit pair;
+    int p;
+    int nq;
+    bit [3:0] rd;
+    int nwait;
+    int maxw;
+    bit legal;
+    tick_ev_t tv;
+    string why;
+
+    i = cyc - 11;
+    fresh_u = -1;
+    fresh_empty = 0;
+    while (ptick.size() > 0 && ptick[0].a <= i - 2) begin
+      tv = ptick.pop_front();
+      apply_tick(tv, i);
+      if (tv.a == i - 2) begin
+        if (t_cnt[tv.u] > 0)
+          fresh_u = tv.u;
+        else
+          fresh_empty = 1;
+      end
+    end
+    while (pres.size() > 0 && pres[0].r <= i + 1)
+      rec_apply(pres.pop_front());
+
+    v0 = theo_valid[0];
+    v1 = theo_valid[1];
+    s0 = int'(theo_series[9:0]);
+    s1 = int'(theo_series[19:10]);
+    guard = (i >= 2) && !h_tr[(i - 2) % RING] && !h_rw[(i - 2) % RING];
+
+    nwait = 0;
+    maxw = 0;
+    for (int u = 0; u < 8; u++)
+      if (sw_rem[u] > 0) begin
+        nwait++;
+        if (i - sw_srv[u] > maxw)
+          maxw = i - sw_srv[u];
+      end
+    if (maxw > max_sweep_wait)
+      max_sweep_wait = maxw;
+
+    gu = -1;
+    if (v0)
+      for (int u = 0; u < 8; u++)
+        if (sw_rem[u] > 0 && (sw_pos[u] == s0 || (sw_amb[u] && sw_alt[u] == s0)))
+          if (gu < 0 || u == fresh_u)
+            gu = u;
+
+    if (theo_valid === 2'b10)
+      fail("theo_valid[1] high while theo_valid[0] is low");
+
+    // starvation guard must be justified by a waiting sweep or pool entry
+    if (guard) begin
+      if (maxw < 12 && h_pw[(i - 2) % RING] < 10 && h_pw[(i - 3) % RING] < 10 && h_pw[(i - 4) % RING] < 10)
+        fail($sformatf("tick_ready low in cycle %0d with no starved sweep (longest wait %0d) or pool entry (%0d)",
+                       i - 2, maxw, h_pw[(i - 2) % RING]));
+    end
+
+    legal = 1;
+    why = "";
+    if (v0 && gu < 0) begin
+      legal = 0;
+      why = $sformatf("lane 0 series %0d is not the position of any sweep with series remaining", s0);
+    end else if (fresh_u >= 0) begin
+      fresh_checked++;
+      if (gu != fresh_u) begin
+        legal = 0;
+        why = $sformatf("underlying %0d was ticked in cycle %0d and must take this slot at series %0d", fresh_u, i - 2,
+                        sw_pos[fresh_u]);
+      end
+    end else if (nwait > 0) begin
+      if (guard) begin
+        if (gu < 0 && maxw >= 24) begin
+          legal = 0;
+          why = $sformatf("starvation slot issued nothing while a sweep waited %0d cycles", maxw);
+        end
+      end else if (gu < 0 && fresh_empty) begin
+        legal = 1;
+      end else if (!rr_allowed(gu)) begin
+        for (int u = 0; u < 8; u++)
+          if (cancel_pend[u] && sw_rem[u] > 0 && u != gu)
+            sw_rem[u] = 0;
+        legal = (gu < 0) ? 1 : rr_allowed(gu);
+        for (int u = 0; u < 8; u++)
+          if (sw_rem[u] > 0 && gu < 0)
+            legal = 0;
+        if (!legal)
+          why = (gu < 0) ? "no series issued although sweeps have series remaining"
+                         : $sformatf("round robin order: underlying %0d issued out of turn (last round robin grant %0d)",
+                                     gu, rr_last);
+      end else
+        rr_checked++;
+    end
+    if (!legal) begin
+      fail($sformatf("issue slot %0d: %s (theo_valid %b series %0d/%0d)", i, why, theo_valid, s0, s1));
+    end
+
+    rd = 0;
+    nq = 0;
+    if (gu >= 0) begin
+      if (sw_amb[gu]) begin
+        if (s0 == sw_alt[gu])
+          sw_pos[gu] = sw_alt[gu];
+        sw_amb[gu] = 0;
+      end
+      p = sw_pos[gu];
+      pair = (sw_rem[gu] >= 2) && ((p % 4) != (nxt(gu, p) % 4));
+      if (pair) begin
+        pairs_seen++;
+        if (!v1)
+          fail($sformatf("lane 1 idle; expected series %0d paired with %0d", nxt(gu, p), p));
+        else if (s1 != nxt(gu, p))
+          fail($sformatf("lane 1 series expected %0d got %0d", nxt(gu, p), s1));
+      end else begin
+        singles_seen++;
+        if (v1)
+          fail($sformatf("lane 1 valid (series %0d) where series %0d is issued alone", s1, p));
+      end
+      if (legal) begin
+        check_value(0, gu, s0, theo_value[31:0], theo_bound[15:0]);
+        q1_s[nq] = s0;
+        q1_b[nq] = int'(theo_bound[15:0]);
+        q1_o[nq] = theo_bound[15:0] > t_tol[gu];
+        nq++;
+        rd[s0 % 4] = 1;
+        cov_capture(s0, i + 2);
+        if (fig_epoch >= 0 && sw_epoch[gu] == fig_epoch)
+          fig_note(s0);
+      end
+      if (pair && v1 && s1 == nxt(gu, p)) begin
+        check_value(1, gu, s1, theo_value[63:32], theo_bound[31:16]);
+        q1_s[nq] = s1;
+        q1_b[nq] = int'(theo_bound[31:16]);
+        q1_o[nq] = theo_bound[31:16] > t_tol[gu];
+        nq++;
+        rd[s1 % 4] = 1;
+        cov_capture(s1, i + 2);
+        if (fig_epoch >= 0 && sw_epoch[gu] == fig_epoch)
+          fig_note(s1);
+      end
+      if (legal && lat_epoch_done[gu] != sw_epoch[gu]) begin
+        lat_epoch_done[gu] = sw_epoch[gu];
+        lat_count++;
+        if (cyc - sw_tick_a[gu] > lat_max)
+          lat_max = cyc - sw_tick_a[gu];
+        if (cyc - sw_tick_a[gu] > 16)
+          fail($sformatf("first theo of the tick accepted in cycle %0d left after %0d cycles", sw_tick_a[gu],
+                         cyc - sw_tick_a[gu]));
+      end
+      for (int k = 0; k < (pair ? 2 : 1); k++) begin
+        sw_pos[gu] = nxt(gu, sw_pos[gu]);
+        sw_rem[gu]--;
+      end
+      if (sw_rem[gu] < 0)
+        sw_rem[gu] = 0;
+      if (fresh_u == gu || guard)
+        rr_fresh[gu] = 1;
+      else begin
+        rr_last = gu;
+        rr_fresh = 0;
+      end
+      sw_srv[gu] = i;
+      sw_last[gu] = i;
+      if (guard)
+        guard_slots_sweep++;
+    end else if (guard)
+      guard_slots_empty++;
+    q1_n = nq;
+
+    for (int u = 0; u < 8; u++)
+      if (sw_rem[u] > 0 && i - sw_srv[u] > 20 * nwait + 10 && !sw_starve_told[u]) begin
+        sw_starve_told[u] = 1;
+        fail($sformatf("sweep of underlying %0d not served for %0d cycles", u, i - sw_srv[u]));
+      end
+    pool_step(i, rd);
+  endfunction
+
+  // results accepted within three cycles of a capture of their series
+  function automatic void cov_capture(int s, int c);
+    int n;
+    int prev;
+    n = (hr_n[s] > 6) ? 6 : hr_n[s];
+    prev = -1000;
+    for (int j = n - 1; j >= 0; j--)
+      if (hr_r[s][j] >= c - 3 && hr_r[s][j] <= c + 3) begin
+        cov_off[hr_r[s][j] - c + 3]++;
+        if (hr_r[s][j] == prev + 1)
+          cov_b2b++;
+        prev = hr_r[s][j];
+      end
+  endfunction
+
+  function automatic void fig_note(int s);
+    if (fig_first < 0)
+      fig_first = cyc;
+    fig_last = cyc;
+    fig_count++;
+    if (!fig_seen[s]) begin
+      fig_seen[s] = 1;
+      fig_distinct++;
+    end
+  endfunction
+
+  // clk domain, sampled just before each rising edge
+  function automatic void clk_sample();
+    bit t_acc;
+    bit r_acc;
+    bit rw;
+    int u;
+    int c;
+    int occ;
+    tick_ev_t tv;
+    res_ev_t rv;
+    pin_t pv;
+
+    cyc++;
+    if (cyc >= max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d clk cycles", max_cycles));
+      finish_run();
+    end
+    if (cyc < MAXCYC)
+      acc_cum[cyc] = res_acc_total;
+
+    if (!rst_n) begin
+      if (!c_in_reset) begin
+        c_in_reset = 1;
+        c_fall_cyc = cyc;
+        c_checking = 1;
+        model_creset();
+      end
+      if (tick_ready !== 1'b0)
+        fail("tick_ready high while rst_n is asserted");
+      if (reprice_res_ready !== 1'b0)
+        fail("reprice_res_ready high while rst_n is asserted");
+      if (reprice_req_valid !== 1'b0)
+        fail("reprice_req_valid high while rst_n is asserted");
+      if (theo_valid !== 2'b00)
+        fail("theo_valid high while rst_n is asserted");
+      h_tr[cyc % RING] = 0;
+      h_rr[cyc % RING] = 0;
+      h_rw[cyc % RING] = 1;
+      h_occ[(cyc + 1) % RING] = 0;
+      h_pw[cyc % RING] = 0;
+      return;
+    end
+    if (c_in_reset) begin
+      c_in_reset = 0;
+      c_rise_cyc = cyc;
+    end
+    if (!c_checking)
+      return;
+
+    rw = (cyc - c_rise_cyc) < 7;
+    h_rw[cyc % RING] = rw;
+    h_tr[cyc % RING] = tick_ready === 1'b1;
+    h_rr[cyc % RING] = reprice_res_ready === 1'b1;
+    if (!rw) begin
+      if (tick_ready !== 1'b1) begin
+        tick_low_cycles++;
+        if (!h_tr[(cyc - 1) % RING] && !h_rw[(cyc - 1) % RING])
+          fail("tick_ready low for a second consecutive cycle");
+      end
+      if (reprice_res_ready !== 1'b1)
+        res_low_cycles++;
+    end
+
+    t_acc = tick_valid && tick_ready === 1'b1;
+    r_acc = reprice_res_valid && reprice_res_ready === 1'b1;
+    if (t_acc) begin
+      tick_taken = 1;
+      last_tick_a = cyc;
+      u = int'(tick_data[63:61]);
+      if (en_busy[u])
+        fail($sformatf("bench: tick for underlying %0d accepted while its ENABLE write is in flight", u));
+      if (t_en[u]) begin
+        tv.a = cyc;
+        tv.u = u;
+        tv.s = tick_data[60:37];
+        tv.v = tick_data[36:21];
+        tv.t = tick_data[20:5];
+        epoch_count++;
+        tv.id = epoch_count;
+        ptick.push_back(tv);
+        vals_push(u, tick_data[60:37], tick_data[36:5]);
+      end
+    end
+    if (r_acc) begin
+      res_taken = 1;
+      rv.r = cyc;
+      rv.s = int'(reprice_res_series);
+      rv.rec = reprice_res_record;
+      pres.push_back(rv);
+      pv.r = cyc;
+      pv.s = rv.s;
+      pin.push_back(pv);
+      rec_hist_push(rv.s, rv.rec, cyc);
+      res_acc_total++;
+      if (cyc < MAXCYC)
+        acc_cum[cyc] = res_acc_total;
+    end
+
+    if (cyc >= trace_from && cyc <= trace_to)
+      trace_line();
+    slot_process();
+    queue_step();
+
+    // reprice_res_ready may drop only when the pool is full
+    c = cyc - 12;
+    if (c > 3 && !h_rw[c % RING] && !h_rw[(c - 1) % RING] && !h_rr[c % RING]) begin
+      occ = h_occ[c % RING];
+      if (h_occ[(c - 1) % RING] > occ)
+        occ = h_occ[(c - 1) % RING];
+      if (h_occ[(c - 2) % RING] > occ)
+        occ = h_occ[(c - 2) % RING];
+      if (occ < 6)
+        fail($sformatf("reprice_res_ready low in cycle %0d while the write pool holds at most %0d entries", c, occ));
+    end
+  endfunction
+
+  function automatic void trace_line();
+    string qs;
+    qs = "";
+    for (int k = 0; k < q_n && k < 8; k++)
+      qs = {qs, $sformatf(" %0d:%0d", q_s[k], q_b[k])};
+    $display("trace %0d: rst %b tv %b tr %b rv %b rr %b theo %b %0d/%0d b %0d/%0d req %b %0d/%0d rdy %b | model R %b %0d/%0d q%0d%s | rem %0d %0d %0d %0d",
+             cyc, rst_n, tick_valid, tick_ready, reprice_res_valid, reprice_res_ready, theo_valid, theo_series[9:0],
+             theo_series[19:10], theo_bound[15:0], theo_bound[31:16], reprice_req_valid, reprice_req_series,
+             reprice_req_bound, reprice_req_ready, r_v, r_s, r_b, q_n, qs, sw_rem[0], sw_rem[1], sw_rem[2], sw_rem[3]);
+  endfunction
+
+  function automatic void clk_drive();
+    if (tick_taken) begin
+      void'(tq.pop_front());
+      tick_valid = 0;
+      tick_taken = 0;
+    end
+    if (!tick_valid) begin
+      if (tq.size() > 0 && tq[0].at <= cyc + 1 && !(tick_gap_pct > 0 && chance(tick_gap_pct))) begin
+        tick_valid = 1;
+        tick_data = tq[0].data;
+      end else
+        tick_data = {rnd(), rnd()};
+    end
+    if (res_taken) begin
+      void'(rq.pop_front());
+      reprice_res_valid = 0;
+      res_taken = 0;
+    end
+    if (!reprice_res_valid) begin
+      if (rq.size() > 0 && rq[0].at <= cyc + 1) begin
+        reprice_res_valid = 1;
+        reprice_res_series = 10'(rq[0].s);
+        reprice_res_record = rq[0].rec;
+      end else begin
+        reprice_res_series = 10'(rnd());
+        reprice_res_record = rnd256();
+      end
+    end
+    case (eng_mode)
+      0: reprice_req_ready = 0;
+      1: reprice_req_ready = 1;
+      default: reprice_req_ready = chance(eng_pct);
+    endcase
+  endfunction
+
+  // AHB master
+  int  op_issue;
+  int  a_op;
+  int  d_op;
+  bit  dp_ours;
+  bit  dp_ours_nx;
+  int  d_op_nx;
+  bit  a_taken;
+  bit  err1;
+  int  dwait;
+  bit  other_dp_nx;
+  int  other_wait_nx;
+  int  other_left;
+  bit  other_active;
+  logic other_rdy;
+  bit  h_in_reset;
+  bit  h_checking;
+  bit  h_reset_edge_seen;
+  int  ahb_errors_seen;
+  int  ahb_okays_seen;
+  int  ahb_max_wait;
+
+  assign hready = dp_ours ? hreadyout : other_rdy;
+
+  function automatic int reg_class(logic [11:0] a, output int u, output int r);
+    int off;
+    u = 0;
+    r = 0;
+    if (a == 12'h000)
+      return 0;
+    if (a == 12'h004)
+      return 1;
+    if (a >= 12'h100 && a < 12'h200) begin
+      u = (int'(a) - 'h100) / 32;
+      off = (int'(a) - 'h100) % 32;
+      if (off % 4 == 0 && off / 4 <= 6) begin
+        r = off / 4;
+        return 2;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] reg_value(int u, int r);
+    case (r)
+      0: return {31'b0, t_en[u]};
+      1: return {5'b0, 11'(t_cnt[u]), 6'b0, 10'(t_base[u])};
+      2: return t_exps[u];
+      3: return {10'b0, t_b[u], 4'b0, t_nt[u], t_nv[u], t_ns[u]};
+      4: return {16'b0, t_tol[u]};
+      default: return 32'b0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_mask_write(int r, logic [31:0] w);
+    int c;
+    case (r)
+      0: return {31'b0, w[0]};
+      1: begin
+        c = int'(w[26:16]);
+        if (c > 1024)
+          c = 1024;
+        return {5'b0, 11'(c), 6'b0, w[9:0]};
+      end
+      2: return w;
+      3: return {10'b0, w[21:16], 4'b0, w[11:0]};
+      4: return {16'b0, w[15:0]};
+      default: return 32'b0;
+    endcase
+  endfunction
+
+  function automatic void reg_store(int u, int r, logic [31:0] v);
+    case (r)
+      0: t_en[u] = v[0];
+      1: begin
+        t_base[u] = int'(v[9:0]);
+        t_cnt[u] = int'(v[26:16]);
+      end
+      2: t_exps[u] = v;
+      3: begin
+        t_ns[u] = v[3:0];
+        t_nv[u] = v[7:4];
+        t_nt[u] = v[11:8];
+        t_b[u] = v[21:16];
+      end
+      4: t_tol[u] = v[15:0];
+      default: ;
+    endcase
+  endfunction
+
+  // 1: the AHB side must see the compute side in reset, 0: out of reset, 2: either
+  function automatic int c_view(realtime t);
+    int k;
+    realtime te;
+    bit v;
+    k = -1;
+    for (int j = 0; j < c_ev_t.size(); j++)
+      if (c_ev_t[j] <= t)
+        k = j;
+    if (k < 0)
+      return 2;
+    te = c_ev_t[k];
+    v = c_ev_v[k];
+    if (!v)
+      return (t - te >= 3.0 * hclk_period + clk_period) ? 1 : 2;
+    return (t - te >= 4.0 * clk_period + 4.0 * hclk_period) ? 0 : 2;
+  endfunction
+
+  function automatic string c_history(realtime t);
+    string h;
+    h = "rst_n last changed";
+    for (int j = 0; j < c_ev_t.size(); j++)
+      if (c_ev_t[j] <= t && c_ev_t[j] > t - 2000.0)
+        h = {h, $sformatf(" %0d at %0t", c_ev_v[j], c_ev_t[j])};
+    return h;
+  endfunction
+
+  function automatic bit c_fell_between(realtime t0, realtime t1);
+    for (int j = 0; j < c_ev_t.size(); j++)
+      if (!c_ev_v[j] && c_ev_t[j] > t0 && c_ev_t[j] <= t1)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void ahb_expect(int id);
+    int k;
+    int cls;
+    int u;
+    int r;
+    int cv;
+    bit normal_err;
+    k = id % OPMAX;
+    cls = reg_class(tb_ops::ops[k].addr, u, r);
+    tb_ops::ops[k].cls = cls;
+    tb_ops::ops[k].u = u;
+    tb_ops::ops[k].r = r;
+    tb_ops::ops[k].ek = 0;
+    if (tb_ops::ops[k].size != 3'b010 || cls < 0)
+      tb_ops::ops[k].ek = 1;
+    else if (tb_ops::ops[k].write && (cls < 2 || r >= 5))
+      tb_ops::ops[k].ek = 1;
+    else if (cls == 2) begin
+      cv = c_view(tb_ops::ops[k].ta);
+      normal_err = tb_ops::ops[k].write && r >= 1 && r <= 4 && t_en[u];
+      if (cv == 1)
+        tb_ops::ops[k].ek = 1;
+      else if (cv == 2)
+        tb_ops::ops[k].ek = normal_err ? 1 : 2;
+      else
+        tb_ops::ops[k].ek = normal_err ? 1 : 0;
+      if (tb_ops::ops[k].write && r == 0 && tb_ops::ops[k].ek != 1) begin
+        en_busy[u] = 1;
+        if (t_en[u] && !tb_ops::ops[k].wdata[0])
+          cancel_pend[u] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void ahb_check_read(int k);
+    int u;
+    int r;
+    bit ok;
+    int cv0;
+    int cv1;
+    logic [31:0] e;
+    logic [31:0] d;
+    u = tb_ops::ops[k].u;
+    r = tb_ops::ops[k].r;
+    d = tb_ops::ops[k].rdata;
+    if (tb_ops::ops[k].cls == 0) begin
+      if (d !== 32'h4754_0001)
+        fail($sformatf("ID read 0x%08x", d));
+      return;
+    end
+    if (tb_ops::ops[k].cls == 1) begin
+      cv0 = c_view(tb_ops::ops[k].ta);
+      cv1 = c_view(tb_ops::ops[k].tc);
+      if (d[31:1] !== 0)
+        fail($sformatf("STATUS reserved bits read 0x%08x", d));
+      else if (cv0 == cv1 && cv0 != 2 && d[0] !== cv0[0])
+        fail($sformatf("STATUS.COMPUTE_RESET expected %0d got %0d", cv0, d[0]));
+      return;
+    end
+    if (tb_ops::ops[k].ek == 2) begin
+      unchecked++;
+      return;
+    end
+    if (r <= 4) begin
+      e = reg_value(u, r);
+      if (d === e)
+        t_amb[u][r] = 0;
+      else if (t_amb[u][r] && d === t_alt[u][r]) begin
+        reg_store(u, r, d);
+        t_amb[u][r] = 0;
+      end else
+        fail($sformatf("read of 0x%03x (underlying %0d register %0d) expected 0x%08x%s got 0x%08x", tb_ops::ops[k].addr, u, r,
+                       e, t_amb[u][r] ? $sformatf(" or 0x%08x", t_alt[u][r]) : "", d));
+      return;
+    end
+    ok = 0;
+    for (int j = 0; j < v_n[u]; j++)
+      if (v_time[u][j] <= tb_ops::ops[k].tc && (j == 0 || v_time[u][j-1] >= tb_ops::ops[k].ta - 4.0 * clk_period)) begin
+        e = (r == 5) ? {8'b0, v_spot[u][j]} : v_vt[u][j];
+        if (d === e)
+          ok = 1;
+      end
+    if (v_n[u] == 0 && d === 32'b0)
+      ok = 1;
+    if (!ok)
+      fail($sformatf("read of %s of underlying %0d expected 0x%08x got 0x%08x", (r == 5) ? "SPOT" : "VOL_TIME", u,
+                     (r == 5) ? {8'b0, v_spot[u][0]} : v_vt[u][0], d));
+  endfunction
+
+  function automatic void ahb_complete(int id, bit resp, logic [31:0] rdata);
+    int k;
+    int u;
+    int r;
+    logic [31:0] w;
+    k = id % OPMAX;
+    tb_ops::ops[k].done = 1;
+    tb_ops::ops[k].resp = resp;
+    tb_ops::ops[k].rdata = rdata;
+    tb_ops::ops[k].tc = $realtime;
+    tb_ops::ops[k].waits = dwait;
+    if (dwait > ahb_max_wait)
+      ahb_max_wait = dwait;
+    u = tb_ops::ops[k].u;
+    r = tb_ops::ops[k].r;
+    if (tb_ops::ops[k].cls == 2 && tb_ops::ops[k].ek == 0 && c_fell_between(tb_ops::ops[k].ta - hclk_period, $realtime))
+      tb_ops::ops[k].ek = 2;
+    if ($realtime >= htrace_from && $realtime <= htrace_from + 60.0)
+      $display("htrace complete op %0d addr %03x write %b ek %0d cls %0d u %0d r %0d resp %b rdata %08x", id,
+               tb_ops::ops[k].addr, tb_ops::ops[k].write, tb_ops::ops[k].ek, tb_ops::ops[k].cls, u, r, resp, rdata);
+    if (resp)
+      ahb_errors_seen++;
+    else
+      ahb_okays_seen++;
+    if (tb_ops::ops[k].ek == 1 && !resp)
+      fail($sformatf("%s of 0x%03x size %0d: expected ERROR, got OKAY", tb_ops::ops[k].write ? "write" : "read", tb_ops::ops[k].addr,
+                     tb_ops::ops[k].size));
+    if (tb_ops::ops[k].ek == 0 && resp)
+      fail($sformatf("%s of 0x%03x: expected OKAY, got ERROR (address phase at %0t, %s)",
+                     tb_ops::ops[k].write ? "write" : "read", tb_ops::ops[k].addr, tb_ops::ops[k].ta,
+                     c_history(tb_ops::ops[k].ta)));
+    if (!resp && !tb_ops::ops[k].write)
+      ahb_check_read(k);
+    if (tb_ops::ops[k].cls == 2 && tb_ops::ops[k].write && r <= 4) begin
+      if (!resp && !c_fell_between(tb_ops::ops[k].ta, tb_ops::ops[k].tc) && !c_in_reset) begin
+        w = reg_mask_write(r, tb_ops::ops[k].wdata);
+        if (r == 0 && t_en[u] && !w[0]) begin
+          sw_rem[u] = 0;
+          cancels_done++;
+          for (int j = ptick.size() - 1; j >= 0; j--)
+            if (ptick[j].u == u)
+              ptick.delete(j);
+        end
+        reg_store(u, r, w);
+        t_amb[u][r] = 0;
+      end
+      if (r == 0) begin
+        en_busy[u] = 0;
+        cancel_pend[u] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void bfm_abort();
+    int k;
+    for (int j = 0; j < 2; j++) begin
+      k = (j == 0) ? a_op : d_op;
+      if (k >= 0) begin
+        k = k % OPMAX;
+        tb_ops::ops[k].done = 1;
+        tb_ops::ops[k].aborted = 1;
+        if (tb_ops::ops[k].write && tb_ops::ops[k].cls == 2 && tb_ops::ops[k].r <= 4 && tb_ops::ops[k].ek != 1 && j == 1) begin
+          t_amb[tb_ops::ops[k].u][tb_ops::ops[k].r] = 1;
+          t_alt[tb_ops::ops[k].u][tb_ops::ops[k].r] = reg_mask_write(tb_ops::ops[k].r, tb_ops::ops[k].wdata);
+          if (tb_ops::ops[k].r == 0)
+            note("CTRL write cut by hresetn; ENABLE is ambiguous until read");
+        end
+        if (tb_ops::ops[k].write && tb_ops::ops[k].cls == 2 && tb_ops::ops[k].r == 0) begin
+          en_busy[tb_ops::ops[k].u] = 0;
+          cancel_pend[tb_ops::ops[k].u] = 0;
+        end
+      end
+    end
+    if (a_op >= 0 && op_issue > a_op)
+      ;
+    a_op = -1;
+    d_op = -1;
+    dp_ours = 0;
+    a_taken = 0;
+    other_active = 0;
+    other_rdy = 1;
+    err1 = 0;
+    dwait = 0;
+    for (int j = op_issue; j < tb_ops::n; j++) begin
+      tb_ops::ops[j % OPMAX].done = 1;
+      tb_ops::ops[j % OPMAX].aborted = 1;
+    end
+    op_issue = tb_ops::n;
+  endfunction
+
+  function automatic void hclk_sample();
+    bit hr;
+    int k;
+    hcyc++;
+    if (!hresetn) begin
+      if (!h_in_reset) begin
+        h_in_reset = 1;
+        h_checking = 1;
+        h_reset_edge_seen = 0;
+        bfm_abort();
+      end else if (h_reset_edge_seen) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("hreadyout %b hresp %b during hresetn", hreadyout, hresp));
+      end
+      h_reset_edge_seen = 1;
+      return;
+    end
+    if (h_in_reset)
+      h_in_reset = 0;
+    if (!h_checking)
+      return;
+
+    hr = dp_ours ? hreadyout : other_rdy;
+    if ($realtime >= htrace_from && $realtime <= htrace_from + 60.0)
+      $display("htrace %0t: hsel %b htrans %b haddr %03x hwrite %b hsize %0d hready %b | hreadyout %b hresp %b hrdata %08x | dp %b d_op %0d a_op %0d",
+               $realtime, hsel, htrans, haddr, hwrite, hsize, hr, hreadyout, hresp, hrdata, dp_ours, d_op, a_op);
+    if (dp_ours) begin
+      if (d_op >= 0) begin
+        k = d_op % OPMAX;
+        if (hreadyout !== 1'b1) begin
+          if (hresp === 1'b1) begin
+            if (err1)
+              fail("ERROR response: first cycle (hreadyout low) repeated");
+            err1 = 1;
+          end else if (err1)
+            fail("ERROR response: hresp fell before hreadyout rose");
+          dwait++;
+          if (dwait == 300)
+            fail($sformatf("AHB data phase of 0x%03x held for 300 hclk cycles", tb_ops::ops[k].addr));
+        end else begin
+          if (hresp === 1'b1 && !err1)
+            fail("ERROR response without its first cycle");
+          ahb_complete(d_op, hresp === 1'b1, hrdata);
+        end
+      end else if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("IDLE transfer answered with hreadyout %b hresp %b", hreadyout, hresp));
+    end else if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("hreadyout %b hresp %b outside a data phase", hreadyout, hresp));
+
+    a_taken = hr;
+    if (hr) begin
+      if (a_op >= 0) begin
+        k = a_op % OPMAX;
+        tb_ops::ops[k].ta = $realtime;
+        if (!tb_ops::ops[k].other)
+          ahb_expect(a_op);
+        else begin
+          tb_ops::ops[k].done = 1;
+          tb_ops::ops[k].tc = $realtime;
+        end
+      end
+      dp_ours_nx = hsel;
+      d_op_nx = (hsel && htrans[1] && a_op >= 0) ? a_op : -1;
+      other_dp_nx = !hsel && htrans[1];
+      other_wait_nx = (a_op >= 0) ? tb_ops::ops[a_op % OPMAX].other_wait : 0;
+    end
+  endfunction
+
+  function automatic void hclk_drive();
+    int k;
+    bit present;
+    if (!hresetn) begin
+      hsel = 0;
+      htrans = 2'b00;
+      haddr = 12'(rnd());
+      hwrite = rnd() % 2;
+      hsize = 3'b010;
+      hwdata = rnd();
+      return;
+    end
+    if (a_taken) begin
+      dp_ours = dp_ours_nx;
+      d_op = d_op_nx;
+      err1 = 0;
+      dwait = 0;
+      other_active = other_dp_nx;
+      other_left = other_dp_nx ? other_wait_nx : 0;
+      a_op = -1;
+      a_taken = 0;
+    end
+    if (!dp_ours && other_active) begin
+      if (other_left > 0) begin
+        other_rdy = 0;
+        other_left--;
+      end else begin
+        other_rdy = 1;
+        other_active = 0;
+      end
+    end else
+      other_rdy = 1;
+
+    if (a_op < 0 && op_issue < tb_ops::n) begin
+      k = op_issue % OPMAX;
+      present = tb_ops::ops[k].pipe || (d_op < 0 && !other_active && other_rdy);
+      if (present) begin
+        a_op = op_issue;
+        op_issue++;
+      end
+    end
+    if (a_op >= 0) begin
+      k = a_op % OPMAX;
+      hsel = !tb_ops::ops[k].other;
+      htrans = (tb_ops::ops[k].pipe && chance(50)) ? 2'b11 : 2'b10;
+      haddr = tb_ops::ops[k].addr;
+      hwrite = tb_ops::ops[k].write;
+      hsize = tb_ops::ops[k].size;
+    end else begin
+      hsel = chance(30);
+      htrans = chance(20) ? 2'b01 : 2'b00;
+      haddr = 12'(rnd());
+      hwrite = rnd() % 2;
+      hsize = 3'(rnd());
+    end
+    if (dp_ours && d_op >= 0 && tb_ops::ops[d_op % OPMAX].write)
+      hwdata = tb_ops::ops[d_op % OPMAX].wdata;
+    else
+      hwdata = rnd();
+  endfunction
+
+  // stimulus helpers
+  logic [23:0] mk_s [8];
+  logic [15:0] mk_v [8];
+  logic [15:0] mk_t [8];
+  bit          u_lock [8];
+
+  task automatic wclk(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic whclk(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  function automatic int ahb_push(bit write, int addr, logic [31:0] data, logic [2:0] size, bit pipe, bit other,
+                                  int other_wait);
+    return tb_ops::push(write, addr, data, size, pipe, other, other_wait);
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!tb_ops::ops[id % OPMAX].done)
+      @(posedge hclk);
+  endtask
+
+  task automatic wr(int addr, logic [31:0] data);
+    int id;
+    id = ahb_push(1, addr, data, 3'b010, 0, 0, 0);
+    ahb_wait(id);
+  endtask
+
+  task automatic rd(int addr, output logic [31:0] data);
+    int id;
+    id = ahb_push(0, addr, 0, 3'b010, 0, 0, 0);
+    ahb_wait(id);
+    data = tb_ops::ops[id % OPMAX].rdata;
+  endtask
+
+  task automatic rdc(int addr);
+    logic [31:0] d;
+    rd(addr, d);
+  endtask
+
+  function automatic int a_ctrl(int u);
+    return 'h100 + 32 * u;
+  endfunction
+
+  task automatic program_u(int u, int base, int cnt, logic [31:0] exps, int ns, int nv, int nt, int b, int tol,
+                           bit enable);
+    if (t_en[u])
+      wr(a_ctrl(u), 0);
+    wr(a_ctrl(u) + 4, {5'b0, 11'(cnt), 6'b0, 10'(base)});
+    wr(a_ctrl(u) + 8, exps);
+    wr(a_ctrl(u) + 12, {10'b0, 6'(b), 4'b0, 4'(nt), 4'(nv), 4'(ns)});
+    wr(a_ctrl(u) + 16, 32'(tol));
+    if (enable)
+      wr(a_ctrl(u), 1);
+  endtask
+
+  task automatic set_enable(int u, bit en);
+    u_lock[u] = 1;
+    while (tick_pending_for(u))
+      @(posedge clk);
+    wclk(3);
+    wr(a_ctrl(u), {31'b0, en});
+    u_lock[u] = 0;
+  endtask
+
+  function automatic bit tick_pending_for(int u);
+    for (int k = 0; k < tq.size(); k++)
+      if (int'(tq[k].data[63:61]) == u)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] tick_word(int u, logic [23:0] s, logic [15:0] v, logic [15:0] t);
+    return {3'(u), s, v, t, 5'(rnd())};
+  endfunction
+
+  task automatic tick(int u, logic [23:0] s, logic [15:0] v, logic [15:0] t, int at);
+    tick_item_t it;
+    it.at = at;
+    it.data = tick_word(u, s, v, t);
+    tq.push_back(it);
+  endtask
+
+  task automatic result(int s, logic [255:0] rec, int at);
+    res_item_t it;
+    it.at = at;
+    it.s = s % 1024;
+    it.rec = rec;
+    rq.push_back(it);
+  endtask
+
+  task automatic ticks_drain();
+    while (tq.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic results_drain();
+    while (rq.size() > 0)
+      @(posedge clk);
+  endtask
+
+  function automatic bit sweeps_idle();
+    if (ptick.size() > 0)
+      return 0;
+    for (int u = 0; u < 8; u++)
+      if (sw_rem[u] > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // wait until every offered item is taken and every sweep has left the lanes
+  task automatic settle(int extra);
+    ticks_drain();
+    results_drain();
+    wclk(2);
+    while (!sweeps_idle() && !c_in_reset)
+      @(posedge clk);
+    wclk(14 + extra);
+  endtask
+
+  // values near an underlying's market level
+  function automatic logic [23:0] near_s(int u, int spread);
+    return mk_s[u] + 24'(rrange(-spread, spread));
+  endfunction
+
+  function automatic logic [15:0] near16(logic [15:0] c, int spread);
+    return c + 16'(rrange(-spread, spread));
+  endfunction
+
+
+
+  function automatic logic [255:0] mkrec(logic [31:0] t0, logic [127:0] g, logic [23:0] as, logic [23:0] av,
+                                         logic [23:0] at, logic [15:0] c, logic [7:0] sp);
+    return {sp, c, at, av, as, g, t0};
+  endfunction
+
+
+  function automatic logic [255:0] rand_rec(int u, int style);
+    return tb_random::rec(mk_s[u], mk_v[u], mk_t[u], style);
+  endfunction
+
+  function automatic logic [31:0] rand_exps(int style);
+    return tb_random::exps(style);
+  endfunction
+
+  function automatic logic [15:0] ext16();
+    return tb_random::ext16();
+  endfunction
+
+  function automatic logic [23:0] ext24();
+    return tb_random::ext24();
+  endfunction
+
+  task automatic rand_tick(int u, int style, int at);
+    logic [23:0] s;
+    logic [15:0] v;
+    logic [15:0] t;
+    if (style == 1 && chance(40)) begin
+      s = ext24();
+      v = ext16();
+      t = ext16();
+    end else begin
+      s = near_s(u, 4000);
+      v = near16(mk_v[u], 3000);
+      t = near16(mk_t[u], 3000);
+    end
+    tick(u, s, v, t, at);
+  endtask
+
+  task automatic load_range(int u, int base, int cnt, int style);
+    for (int k = 0; k < cnt; k++)
+      result(base + k, rand_rec(u, style), 0);
+    results_drain();
+  endtask
+
+  // resets
+  real c_min;
+  real h_min;
+
+  task automatic set_rst(bit v);
+    rst_n = v;
+    c_ev_t.push_back($realtime);
+    c_ev_v.push_back(v);
+  endtask
+
+  // a point well clear of the clk sampling window
+  task automatic clk_safe_point();
+    @(posedge clk);
+    #(0.002 + (clk_period - clk_eps - 0.004) * real'(rrange(1, 95)) / 100.0);
+  endtask
+
+  task automatic hclk_safe_point();
+    @(posedge hclk);
+    #(0.002 + (hclk_period - hclk_eps - 0.004) * real'(rrange(1, 95)) / 100.0);
+  endtask
+
+  task automatic creset(real len);
+    clk_safe_point();
+    set_rst(0);
+    #(len);
+    set_rst(1);
+  endtask
+
+  task automatic hreset(real len, bit align);
+    hclk_safe_point();
+    hresetn = 0;
+    #(len);
+    if (align) begin
+      @(posedge hclk);
+      #(hclk_hi - 0.1);
+    end
+    hresetn = 1;
+  endtask
+
+  task automatic both_reset(real extra);
+    realtime t0;
+    clk_safe_point();
+    t0 = $realtime;
+    set_rst(0);
+    hresetn = 0;
+    #(c_min + extra);
+    set_rst(1);
+    #(h_min - c_min);
+    hresetn = 1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int n;
+    n = 0;
+    while (!(rst_n && tick_ready === 1'b1 && reprice_res_ready === 1'b1)) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("tick_ready/reprice_res_ready not high %0d cycles after reset", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    #0.1;
+    set_rst(0);
+    hresetn = 0;
+    #(c_min);
+    set_rst(1);
+    #(h_min - c_min);
+    hresetn = 1;
+    wait_ready(12);
+    whclk(4);
+  endtask
+
+  // background traffic on every enabled underlying
+  bit traffic_on;
+
+  task automatic traffic(int ncyc, int tick_pct, int res_pct, int ahb_pct, int style);
+    int stop;
+    stop = cyc + ncyc;
+    traffic_on = 1;
+    fork
+      begin
+        while (cyc < stop) begin
+          @(posedge clk);
+          if (chance(tick_pct) && tq.size() < 2) begin
+            int u;
+            u = rrange(0, 7);
+            if (!u_lock[u] && !en_busy[u])
+              rand_tick(u, style, 0);
+          end
+        end
+      end
+      begin
+        while (cyc < stop) begin
+          @(posedge clk);
+          if (chance(res_pct) && rq.size() < 2) begin
+            int u;
+            int s;
+            u = rrange(0, 7);
+            if (t_cnt[u] > 0) begin
+              s = (t_base[u] + rrange(0, t_cnt[u] - 1)) % 1024;
+              result(s, rand_rec(u, style), 0);
+            end
+          end
+        end
+      end
+      begin
+        while (cyc < stop) begin
+          @(posedge hclk);
+          if (chance(ahb_pct)) begin
+            int u;
+            u = rrange(0, 7);
+            case (rrange(0, 5))
+              0: rdc(0);
+              1: rdc(4);
+              2: rdc(a_ctrl(u) + 4 * rrange(0, 4));
+              3: rdc(a_ctrl(u) + 20 + 4 * rrange(0, 1));
+              4: if (t_en[u] && !en_busy[u]) wr(a_ctrl(u) + 4 * rrange(1, 4), rnd());
+              default: rdc(a_ctrl(u));
+            endcase
+          end
+        end
+      end
+    join
+    traffic_on = 0;
+  endtask
+
+
+  task automatic market(int u);
+    mk_s[u] = 24'(rrange(-'h300000, 'h300000));
+    mk_v[u] = 16'(rrange(-20000, 20000));
+    mk_t[u] = 16'(rrange(-20000, 20000));
+  endtask
+
+  // common set-ups
+  int env_base [8];
+  int env_cnt  [8];
+  logic [31:0] env_exps [8];
+  int last_tick_a;
+
+  task automatic env_choose();
+    for (int u = 0; u < 8; u++) begin
+      market(u);
+      env_base[u] = (u * 128 + rrange(0, 20)) % 1024;
+      env_cnt[u] = rrange(9, 60);
+      env_exps[u] = rand_exps(0);
+    end
+    env_base[7] = 1000;
+    env_cnt[7] = 41;
+  endtask
+
+  task automatic env_setup(int nu, bit load, bit enable);
+    for (int u = 0; u < nu; u++)
+      program_u(u, env_base[u], env_cnt[u], env_exps[u], 4, 4, 4, 28, 1000, 0);
+    if (load)
+      for (int u = 0; u < nu; u++)
+        load_range(u, env_base[u], env_cnt[u], 0);
+    if (enable)
+      for (int u = 0; u < nu; u++)
+        wr(a_ctrl(u), 1);
+  endtask
+
+  task automatic wait_tick_taken(output int a);
+    ticks_drain();
+    a = last_tick_a;
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int base;
+    int cnt;
+    int t0;
+    int nres;
+    int sweep_cycles;
+    int sweep_results;
+    base = 256;
+    cnt = 512;
+    market(0);
+    eng_mode = 1;
+    program_u(0, base, cnt, rand_exps(0), 4, 4, 4, 28, 1500, 0);
+    load_range(0, base, cnt, 0);
+    wr(a_ctrl(0), 1);
+    t0 = cyc + 12;
+    nres = 4 * 300 + 40;
+    for (int k = 0; k < nres; k++)
+      result(base + (5 * k) % cnt, rand_rec(0, 0), t0 + k);
+    fig_epoch = epoch_count + 2;
+    for (int j = 0; j < 4; j++)
+      tick(0, near_s(0, 4000), near16(mk_v[0], 3000), near16(mk_t[0], 3000), t0 + 4 + 300 * j);
+    settle(10);
+    sweep_cycles = (fig_first < 0) ? 0 : fig_last - fig_first + 1;
+    sweep_results = (fig_first < 1) ? 0 : acc_cum[fig_last] - acc_cum[fig_first - 1];
+    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    $display("FIGURE sweep_series %0d", fig_distinct);
+    $display("FIGURE sweep_results %0d", sweep_results);
+    $display("FIGURE tick_latency_cycles %0d", lat_max);
+    if (sweep_cycles > 256 || sweep_cycles == 0)
+      fail($sformatf("sweep took %0d cycles, more than 256", sweep_cycles));
+    if (fig_distinct < 512)
+      fail($sformatf("sweep covered %0d series, fewer than 512", fig_distinct));
+    if (sweep_results < 256)
+      fail($sformatf("%0d results accepted during the sweep, fewer than 256", sweep_results));
+    if (lat_max > 16 || lat_count < 4)
+      fail($sformatf("tick latency %0d over %0d ticks", lat_max, lat_count));
+  endtask
+
+  // arithmetic corners and random operands
+  int calc_ties;
+  int calc_sat;
+  int calc_clamp;
+  int calc_mmax;
+
+  task automatic arith_round(int round);
+    int base;
+    for (int u = 0; u < 8; u++)
+      if (t_en[u])
+        wr(a_ctrl(u), 0);
+    for (int u = 0; u < 8; u++) begin
+      market(u);
+      base = (u * 16 + round * 128) % 1024;
+      program_u(u, base, 8, rand_exps(1), chance(50) ? 0 : rrange(0, 15), chance(50) ? 0 : rrange(0, 15),
+                chance(50) ? 0 : rrange(0, 15), chance(30) ? rrange(40, 63) : rrange(0, 40), int'(16'(rnd())), 0);
+      load_range(u, base, 8, 1);
+    end
+    for (int u = 0; u < 8; u++)
+      wr(a_ctrl(u), 1);
+    for (int t = 0; t < 48; t++) begin
+      rand_tick(rrange(0, 7), 1, cyc + 2 + 2 * t);
+      if (chance(50))
+        result((rrange(0, 7) * 16 + round * 128 + rrange(0, 7)) % 1024, rand_rec(rrange(0, 7), 1), cyc + 2 + 2 * t);
+    end
+    settle(4);
+  endtask
+
+  task automatic arith_ties();
+    logic [127:0] g;
+    logic [255:0] rec;
+    for (int u = 0; u < 8; u++)
+      if (t_en[u])
+        wr(a_ctrl(u), 0);
+    market(0);
+    market(1);
+    program_u(0, 512, 16, 32'h0000_000f, 0, 0, 0, 0, 65535, 0);
+    program_u(1, 640, 16, 32'h0000_0fff, 0, 0, 0, 0, 65535, 0);
+    for (int s = 0; s < 16; s++) begin
+      g = 0;
+      g[15:0] = 16'(rnd()) | 16'h1;
+      rec = mkrec(chance(25) ? 32'h7fff_ffff : rnd(), g, mk_s[0] + 24'(rrange(-30000, 30000)), 24'(rnd()),
+                  24'(rnd()), 16'(rnd()), 8'(rnd()));
+      result(512 + s, rec, 0);
+      g = 0;
+      for (int k = 0; k < 3; k++)
+        g[16*k +: 16] = 16'(rnd());
+      rec = mkrec(rnd(), g, mk_s[1] + 24'(rrange(-30000, 30000)), {{8{mk_v[1][15]}}, mk_v[1]} + 24'(rrange(-9, 9)),
+                  {{8{mk_t[1][15]}}, mk_t[1]} + 24'(rrange(-9, 9)), 16'(rnd()), 8'(rnd()));
+      result(640 + s, rec, 0);
+    end
+    results_drain();
+    wr(a_ctrl(0), 1);
+    wr(a_ctrl(1), 1);
+    for (int t = 0; t < 24; t++) begin
+      tick(0, near_s(0, 40000), 16'(rnd()), 16'(rnd()), cyc + 4 + 9 * t);
+      tick(1, near_s(1, 40000), near16(mk_v[1], 20), near16(mk_t[1], 20), cyc + 8 + 9 * t);
+    end
+    settle(4);
+  endtask
+
+  task automatic test_arith();
+    corners_run();
+    for (int round = 0; round < 4; round++)
+      arith_round(round);
+    arith_ties();
+    note($sformatf("arithmetic coverage: ties %0d, saturated theos %0d, clamped bounds %0d, m = 32768 %0d",
+                   calc_ties, calc_sat, calc_clamp, calc_mmax));
+    if (calc_ties == 0 || calc_sat == 0 || calc_clamp == 0 || calc_mmax == 0)
+      fail("arithmetic corners not reached (ties, saturation, bound clamp, largest move)");
+  endtask
+
+  // reprice queue order, ties, updates, removals and drops
+  task automatic q_records(int u, int base, int cnt, int first_b, logic [23:0] s_ref, int c_pick);
+    logic [255:0] rec;
+    logic [15:0] c;
+    for (int k = 0; k < cnt; k++) begin
+      case (c_pick == 0 ? rrange(0, 7) : c_pick)
+        0: c = 150;
+        1: c = 300;
+        2: c = 300;
+        3: c = 450;
+        4: c = 600;
+        5: c = 600;
+        6: c = 900;
+        default: c = 16'(rrange(101, 2000));
+      endcase
+      rec = rand_rec(u, 0);
+      rec[183:160] = (k < first_b) ? s_ref - 24'd64 : s_ref + 24'd936;
+      rec[207:184] = {{8{mk_v[u][15]}}, mk_v[u]};
+      rec[231:208] = {{8{mk_t[u][15]}}, mk_t[u]};
+      rec[247:232] = c;
+      result(base + k, rec, 0);
+    end
+  endtask
+
+  task automatic test_queue();
+    logic [23:0] sref0;
+    logic [23:0] sref1;
+    logic [23:0] pick;
+    market(0);
+    market(1);
+    sref0 = mk_s[0];
+    sref1 = mk_s[1];
+    eng_mode = 0;
+    program_u(0, 0, 40, rand_exps(0), 0, 15, 15, 18, 100, 0);
+    program_u(1, 100, 20, rand_exps(0), 0, 15, 15, 18, 100, 0);
+    q_records(0, 0, 40, 28, sref0, 0);
+    q_records(1, 100, 20, 12, sref1, 0);
+    results_drain();
+    wr(a_ctrl(0), 1);
+    wr(a_ctrl(1), 1);
+
+    // fill past 32 with the engine stalled
+    tick(0, sref0, mk_v[0], mk_t[0], cyc + 2);
+    settle(6);
+    tick(1, sref1, mk_v[1], mk_t[1], cyc + 2);
+    settle(6);
+    // new coefficients, then in-place updates
+    q_records(0, 0, 14, 14, sref0, 0);
+    tick(0, sref0, mk_v[0], mk_t[0], cyc + 20);
+    settle(6);
+    // group A falls to zero (removal), group B clamps (tie at 65535)
+    tick(0, sref0 - 24'd64, mk_v[0], mk_t[0], cyc + 2);
+    tick(1, sref1, mk_v[1], mk_t[1], cyc + 3);
+    settle(6);
+    tick(0, sref0, mk_v[0], mk_t[0], cyc + 2);
+    tick(1, sref1 - 24'd64, mk_v[1], mk_t[1], cyc + 3);
+    settle(6);
+
+    // drain with a slow engine, then random rounds
+    eng_mode = 2;
+    eng_pct = 20;
+    wclk(60);
+    for (int round = 0; round < 12; round++) begin
+      eng_mode = chance(40) ? 0 : 2;
+      eng_pct = rrange(5, 60);
+      if (chance(50))
+        q_records(0, rrange(0, 30), 10, rrange(0, 10), sref0, chance(50) ? 0 : 7);
+      if (chance(50))
+        q_records(1, 100 + rrange(0, 10), 10, rrange(0, 10), sref1, chance(50) ? 0 : 7);
+      case (rrange(0, 2))
+        0: pick = sref0;
+        1: pick = sref0 - 24'd64;
+        default: pick = sref0 + 24'(rrange(-80, 80));
+      endcase
+      tick(0, pick, mk_v[0], mk_t[0], cyc + rrange(1, 30));
+      if (chance(60))
+        tick(1, chance(50) ? sref1 : sref1 - 24'd64, mk_v[1], mk_t[1], cyc + rrange(1, 30));
+      settle(rrange(0, 30));
+    end
+    eng_mode = 1;
+    wclk(80);
+    note($sformatf("queue coverage: drops %0d, updates %0d, removals %0d, ties %0d, fill %0d", q_drops, q_updates,
+                   q_removals, q_ties, q_max_fill));
+    if (q_drops == 0 || q_updates == 0 || q_removals == 0 || q_ties == 0 || q_max_fill < 32)
+      fail("queue cases not all reached (drops, updates, removals, ties, full queue)");
+    if (r_v || q_n != 0)
+      fail("queue not empty after the engine drained it");
+  endtask
+
+  // results against reads: offsets, back-to-back results, complement records
+  task automatic test_collide();
+    int a;
+    int j;
+    int c;
+    int n;
+    int ats [64];
+    int sers [64];
+    int tmp;
+    logic [255:0] r0;
+    market(0);
+    eng_mode = 1;
+    program_u(0, 0, 128, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    load_range(0, 0, 128, 0);
+    wr(a_ctrl(0), 1);
+    wclk(20);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 4);
+      wait_tick_taken(a);
+      n = 0;
+      for (int o = -3; o <= 3; o++) begin
+        j = 8 + 6 * (o + 3) + 3 * phase;
+        c = a + 4 + j;
+        sers[n] = 2 * j + phase;
+        ats[n] = c + o;
+        n++;
+      end
+      for (int d = 0; d < 5; d++) begin
+        j = 40 + 6 * d;
+        c = a + 4 + j;
+        sers[n] = 2 * j + phase;
+        ats[n] = c - 3 + d;
+        n++;
+        sers[n] = 2 * j + phase;
+        ats[n] = c - 2 + d;
+        n++;
+      end
+      for (int x = 0; x < n; x++)
+        for (int y = x + 1; y < n; y++)
+          if (ats[y] < ats[x]) begin
+            tmp = ats[x];
+            ats[x] = ats[y];
+            ats[y] = tmp;
+            tmp = sers[x];
+            sers[x] = sers[y];
+            sers[y] = tmp;
+          end
+      for (int x = 0; x < n; x++)
+        result(sers[x], rand_rec(0, 0), ats[x]);
+      settle(4);
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 4);
+      settle(4);
+    end
+
+    // dense results while sweeping, with repeats of one series
+    for (int round = 0; round < 3; round++) begin
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 4);
+      wait_tick_taken(a);
+      for (int k = 0; k < 70; k++) begin
+        tmp = rrange(0, 127);
+        result(tmp, rand_rec(0, 0), a + 1 + k);
+        if (chance(30))
+          result(tmp, rand_rec(0, 0), a + 1 + k);
+      end
+      if (round == 1)
+        tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), a + 30);
+      settle(4);
+    end
+
+    // a record replaced by its complement must read back exactly
+    for (int s = 60; s < 68; s++) begin
+      r0 = rand_rec(0, 0);
+      result(s, r0, 0);
+      results_drain();
+      wclk(8);
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+      settle(2);
+      result(s, ~r0, 0);
+      results_drain();
+      wclk(8);
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+      settle(2);
+      result(s, r0, 0);
+      results_drain();
+      wclk(8);
+    end
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+    settle(4);
+    note($sformatf("capture offsets -3..+3: %0d %0d %0d %0d %0d %0d %0d, back-to-back %0d", cov_off[0], cov_off[1],
+                   cov_off[2], cov_off[3], cov_off[4], cov_off[5], cov_off[6], cov_b2b));
+    for (int o = 0; o < 7; o++)
+      if (cov_off[o] == 0)
+        fail($sformatf("no result accepted at offset %0d from the capture of its series", o - 3));
+    if (cov_b2b == 0)
+      fail("no back-to-back results for one series around its capture");
+  endtask
+
+  // results crowding one bank
+  task automatic test_bankburst();
+    int a;
+    market(0);
+    eng_mode = 1;
+    program_u(0, 0, 256, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    load_range(0, 0, 256, 0);
+    wr(a_ctrl(0), 1);
+    wclk(20);
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
+    wait_tick_taken(a);
+    for (int k = 0; k < 96; k++)
+      result(4 * (k % 64), rand_rec(0, 0), a + 2);
+    results_drain();
+    settle(10);
+    if (res_low_cycles == 0)
+      fail("reprice_res_ready never fell during the single-bank burst");
+    note($sformatf("single-bank burst: reprice_res_ready low for %0d cycles", res_low_cycles));
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
+    settle(4);
+    // a second burst on bank 3 with a retick in the middle
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
+    wait_tick_taken(a);
+    for (int k = 0; k < 64; k++)
+      result(4 * (k % 48) + 3, rand_rec(0, 0), a + 2);
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), a + 40);
+    results_drain();
+    settle(10);
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
+    settle(4);
+  endtask
+
+  // register map, errors, table access during a sweep, cancel
+  task automatic test_ahb();
+    int id;
+    int a;
+    int ids [16];
+    int u;
+    int r;
+    logic [31:0] d;
+    int unm [10] = '{'h008, 'h00c, 'h0fc, 'h11c, 'h13c, 'h1fc, 'h200, 'h204, 'h7f0, 'hffc};
+    rdc(0);
+    rdc(4);
+    for (int uu = 0; uu < 8; uu++)
+      for (int rr = 0; rr < 7; rr++)
+        rdc(a_ctrl(uu) + 4 * rr);
+    for (int k = 0; k < 10; k++) begin
+      rdc(unm[k]);
+      wr(unm[k], rnd());
+    end
+    for (int k = 0; k < 12; k++) begin
+      a = 4 * rrange(0, 1023);
+      if (reg_class(12'(a), u, r) < 0) begin
+        rdc(a);
+        wr(a, rnd());
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      id = ahb_push(rnd() % 2, chance(50) ? 0 : a_ctrl(rrange(0, 7)) + 4 * rrange(0, 6), rnd(),
+                    (k % 2) ? 3'(rrange(3, 7)) : 3'(rrange(0, 1)), 0, 0, 0);
+      ahb_wait(id);
+    end
+    wr(0, rnd());
+    wr(4, rnd());
+    for (int uu = 0; uu < 8; uu++) begin
+      wr(a_ctrl(uu) + 20, rnd());
+      wr(a_ctrl(uu) + 24, rnd());
+    end
+
+    // reserved bits and the COUNT clamp
+    for (int uu = 0; uu < 8; uu++) begin
+      for (int rr = 1; rr <= 4; rr++) begin
+        wr(a_ctrl(uu) + 4 * rr, 32'hffff_ffff);
+        rdc(a_ctrl(uu) + 4 * rr);
+      end
+      wr(a_ctrl(uu), 32'hffff_fffe);
+      rdc(a_ctrl(uu));
+    end
+    for (int k = 0; k < 6; k++) begin
+      case (k)
+        0: d = 32'd1025 << 16;
+        1: d = 32'd2047 << 16;
+        2: d = (32'd1024 << 16) | 32'd1023;
+        3: d = 32'd0;
+        4: d = (32'd1023 << 16) | 32'd5;
+        default: d = rnd();
+      endcase
+      wr(a_ctrl(3) + 4, d);
+      rdc(a_ctrl(3) + 4);
+    end
+
+    // pipelined transfers, other slaves, write then read of one register
+    for (int rep = 0; rep < 20; rep++) begin
+      for (int k = 0; k < 16; k++) begin
+        u = rrange(0, 7);
+        case (rrange(0, 6))
+          0: ids[k] = ahb_push(1, a_ctrl(u) + 16, rnd(), 3'b010, 1, 0, 0);
+          1: ids[k] = ahb_push(0, a_ctrl(u) + 16, 0, 3'b010, 1, 0, 0);
+          2: ids[k] = ahb_push(0, 0, 0, 3'b010, 1, 0, 0);
+          3: ids[k] = ahb_push(rnd() % 2, 4 * rrange(2, 63), rnd(), 3'b010, 1, 0, 0);
+          4: ids[k] = ahb_push(rnd() % 2, rnd(), rnd(), 3'b010, 1, 1, rrange(0, 3));
+          5: ids[k] = ahb_push(1, a_ctrl(u) + 8, rnd(), 3'b010, chance(50), 0, 0);
+          default: ids[k] = ahb_push(0, a_ctrl(u) + 4 * rrange(0, 6), 0, 3'b010, 1, 0, 0);
+        endcase
+      end
+      ahb_wait(ids[15]);
+    end
+
+    // table access during a sweep
+    market(0);
+    market(1);
+    program_u(0, 0, 200, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    program_u(1, 300, 100, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    program_u(3, 600, 8, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    load_range(0, 0, 200, 0);
+    load_range(1, 300, 100, 0);
+    load_range(3, 600, 8, 0);
+    eng_mode = 1;
+    wr(a_ctrl(0), 1);
+    wr(a_ctrl(1), 1);
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+    wait_tick_taken(a);
+    for (int rr = 1; rr <= 4; rr++) begin
+      wr(a_ctrl(0) + 4 * rr, rnd());
+      rdc(a_ctrl(0) + 4 * rr);
+    end
+    wr(a_ctrl(0), 1);
+    rdc(a_ctrl(0) + 20);
+    settle(4);
+    rdc(a_ctrl(0) + 20);
+    rdc(a_ctrl(0) + 24);
+
+    // cancel at several points of a sweep
+    for (int k = 0; k < 8; k++) begin
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+      if (k % 2)
+        tick(1, near_s(1, 3000), near16(mk_v[1], 2000), near16(mk_t[1], 2000), cyc + 3);
+      wait_tick_taken(a);
+      wclk(k * 9);
+      set_enable(0, 0);
+      rdc(a_ctrl(0));
+      settle(4);
+      if (k == 4) begin
+        program_u(0, 0, 200, rand_exps(0), 3, 5, 6, 30, 800, 0);
+      end
+      set_enable(0, 1);
+    end
+    if (cancels_done < 6)
+      fail($sformatf("only %0d sweeps were cancelled by clearing ENABLE", cancels_done));
+    set_enable(0, 0);
+    set_enable(0, 0);
+    program_u(0, 210, 50, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    load_range(0, 210, 50, 0);
+    set_enable(0, 1);
+    tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
+    settle(4);
+
+    // a tick for a disabled underlying is dropped
+    tick(3, near_s(3, 3000), near16(mk_v[3], 2000), near16(mk_t[3], 2000), cyc + 2);
+    settle(4);
+    rdc(a_ctrl(3) + 20);
+    rdc(a_ctrl(3) + 24);
+    set_enable(3, 1);
+    tick(3, near_s(3, 3000), near16(mk_v[3], 2000), near16(mk_t[3], 2000), cyc + 2);
+    settle(4);
+    rdc(a_ctrl(3) + 20);
+    rdc(a_ctrl(3) + 24);
+    rdc(4);
+    note($sformatf("AHB: %0d OKAY, %0d ERROR, longest wait %0d hclk cycles", ahb_okays_seen, ahb_errors_seen,
+                   ahb_max_wait));
+  endtask
+
+  // sweep order: fresh priority, round robin, pairs, wrap singles, reticks
+  task automatic test_sweep();
+    int bases [8] = '{1020, 100, 200, 300, 401, 500, 600, 700};
+    int cnts [8] = '{9, 1, 0, 5, 7, 3, 2, 64};
+    int t0;
+    int a;
+    eng_mode = 1;
+    for (int u = 0; u < 8; u++) begin
+      market(u);
+      program_u(u, bases[u], cnts[u], rand_exps(0), 4, 4, 4, 28, 1000, 0);
+      load_range(u, bases[u], cnts[u], 0);
+    end
+    for (int u = 0; u < 8; u++)
+      wr(a_ctrl(u), 1);
+
+    for (int u = 0; u < 8; u++) begin
+      tick(u, near_s(u, 3000), near16(mk_v[u], 2000), near16(mk_t[u], 2000), cyc + 2);
+      settle(2);
+    end
+    for (int rep = 0; rep < 3; rep++) begin
+      t0 = cyc + 3;
+      for (int u = 0; u < 8; u++)
+        tick((u + rep * 3) % 8, near_s((u + rep * 3) % 8, 3000), mk_v[(u + rep * 3) % 8], mk_t[(u + rep * 3) % 8],
+             t0 + u);
+      settle(2);
+    end
+    // reticks mid-sweep and in consecutive cycles
+    for (int k = 0; k < 12; k++) begin
+      tick(7, near_s(7, 3000), mk_v[7], mk_t[7], cyc + 2);
+      wait_tick_taken(a);
+      tick(7, near_s(7, 3000), mk_v[7], mk_t[7], a + 1 + k * 3);
+      if (k % 3 == 0)
+        tick(7, near_s(7, 3000), mk_v[7], mk_t[7], a + 2 + k * 3);
+      tick(0, near_s(0, 3000), mk_v[0], mk_t[0], a + 2 + k * 3 + k % 4);
+      tick(0, near_s(0, 3000), mk_v[0], mk_t[0], a + 3 + k * 3 + k % 4 + (k % 2) * 3);
+      tick(3, near_s(3, 3000), mk_v[3], mk_t[3], a + 4 + k * 3 + k % 5);
+      tick(3, near_s(3, 3000), mk_v[3], mk_t[3], a + 6 + k * 3 + k % 5);
+      settle(2);
+    end
+    // storms with random gaps
+    t0 = cyc + 2;
+    for (int k = 0; k < 150; k++) begin
+      t0 = t0 + rrange(0, 5);
+      tick(rrange(0, 7), near_s(0, 3000), 16'(rnd()), 16'(rnd()), t0);
+    end
+    settle(2);
+    tick_gap_pct = 50;
+    for (int k = 0; k < 80; k++)
+      tick(rrange(0, 7), near_s(0, 3000), 16'(rnd()), 16'(rnd()), 0);
+    settle(2);
+    tick_gap_pct = 0;
+    // a disabled underlying drops its ticks
+    set_enable(5, 0);
+    tick(5, near_s(5, 3000), mk_v[5], mk_t[5], cyc + 2);
+    settle(2);
+    rdc(a_ctrl(5) + 20);
+    // the whole table in one sweep, with a retick that wraps
+    for (int u = 0; u < 8; u++)
+      if (t_en[u])
+        wr(a_ctrl(u), 0);
+    program_u(2, 512, 2047, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    rdc(a_ctrl(2) + 4);
+    for (int s = 0; s < 1024; s++)
+      result(s, rand_rec(2, 0), 0);
+    results_drain();
+    wr(a_ctrl(2), 1);
+    tick(2, near_s(2, 3000), mk_v[2], mk_t[2], cyc + 2);
+    wait_tick_taken(a);
+    tick(2, near_s(2, 3000), mk_v[2], mk_t[2], a + 300);
+    settle(4);
+  endtask
+
+  // one underlying ticked every cycle while others sweep and results wait
+  task automatic test_starve();
+    int t0;
+    eng_mode = 1;
+    market(0);
+    market(1);
+    market(2);
+    program_u(0, 0, 2, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    program_u(1, 100, 32, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    program_u(2, 206, 16, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    load_range(0, 0, 2, 0);
+    load_range(1, 100, 32, 0);
+    load_range(2, 206, 16, 0);
+    for (int k = 0; k < 64; k++)
+      result(400 + k, rand_rec(0, 0), 0);
+    results_drain();
+    for (int u = 0; u < 3; u++)
+      wr(a_ctrl(u), 1);
+    wclk(10);
+    t0 = cyc + 4;
+    tick(1, near_s(1, 3000), mk_v[1], mk_t[1], t0);
+    tick(2, near_s(2, 3000), mk_v[2], mk_t[2], t0 + 1);
+    for (int k = 0; k < 500; k++)
+      tick(0, near_s(0, 3000), 16'(rnd()), 16'(rnd()), t0 + 2 + k);
+    for (int k = 0; k < 32; k++) begin
+      result(400 + 4 * k, rand_rec(0, 0), t0 + 6);
+      result(401 + 4 * k, rand_rec(0, 0), t0 + 6);
+    end
+    results_drain();
+    ticks_drain();
+    settle(4);
+    note($sformatf("starvation: guard slots to a sweep %0d, empty %0d, longest sweep wait %0d, longest pool wait %0d",
+                   guard_slots_sweep, guard_slots_empty, max_sweep_wait, max_pool_wait));
+    if (guard_slots_sweep == 0)
+      fail("the starvation guard never gave a slot to a waiting sweep");
+    // pool entries alone starve
+    t0 = cyc + 4;
+    for (int k = 0; k < 300; k++)
+      tick(0, near_s(0, 3000), 16'(rnd()), 16'(rnd()), t0 + k);
+    for (int k = 0; k < 24; k++)
+      result(400 + 4 * k + (k % 2), rand_rec(0, 0), t0 + 4);
+    results_drain();
+    ticks_drain();
+    settle(4);
+    tick(1, near_s(1, 3000), mk_v[1], mk_t[1], cyc + 2);
+    settle(4);
+    if (guard_slots_empty == 0)
+      fail("the starvation guard never left a slot empty for a starved pool entry");
+    $display("FIGURE starve_sweep_wait_cycles %0d", max_sweep_wait);
+    $display("FIGURE starve_pool_wait_cycles %0d", max_pool_wait);
+  endtask
+
+  // mixed traffic
+  task automatic test_random();
+    env_choose();
+    eng_mode = 2;
+    eng_pct = 60;
+    env_setup(6, 1, 1);
+    traffic(2000, 6, 40, 20, 0);
+    settle(4);
+    set_enable(2, 0);
+    program_u(2, env_base[2], env_cnt[2], rand_exps(1), 2, 3, 5, 20, 300, 0);
+    set_enable(2, 1);
+    eng_pct = 20;
+    traffic(2000, 12, 60, 20, 0);
+    eng_mode = 1;
+    settle(20);
+  endtask
+
+  // compute reset alone
+  task automatic test_reset_clk();
+    int id;
+    int a;
+    int c0;
+    env_choose();
+    eng_mode = 2;
+    eng_pct = 50;
+    env_setup(4, 1, 1);
+    for (int k = 0; k < 4; k++) begin
+      fork
+        traffic(rrange(200, 400), 10, 40, 30, 0);
+        begin
+          wclk(rrange(60, 180));
+          creset(c_min + ((k == 0) ? 0.0 : real'(rrange(0, 30)) * clk_period));
+          tick(rrange(0, 7), near_s(0, 3000), 0, 0, 0);
+          result(rrange(0, 1023), rand_rec(0, 0), 0);
+        end
+      join
+      settle(4);
+      wait_ready(12);
+      env_setup(4, 1, 1);
+    end
+    // long reset: table accesses fail, status shows the reset
+    clk_safe_point();
+    set_rst(0);
+    whclk(8);
+    rdc(4);
+    rdc(0);
+    rdc(a_ctrl(1));
+    wr(a_ctrl(1) + 16, rnd());
+    rdc(a_ctrl(2) + 20);
+    #(clk_period * 3.0);
+    set_rst(1);
+    whclk(12);
+    rdc(4);
+    rdc(a_ctrl(1) + 16);
+    // reset in each cycle of a table write
+    for (int k = 0; k < 20; k++) begin
+      id = ahb_push(1, a_ctrl(7) + 16, rnd(), 3'b010, 0, 0, 0);
+      while (tb_ops::ops[id % OPMAX].ta == 0 && !tb_ops::ops[id % OPMAX].done)
+        @(posedge clk);
+      wclk(k);
+      creset(c_min);
+      ahb_wait(id);
+      wait_ready(12);
+      whclk(10);
+      rdc(a_ctrl(7) + 16);
+      id = ahb_push(0, a_ctrl(7) + 8, 0, 3'b010, 0, 0, 0);
+      wclk(k);
+      creset(c_min);
+      ahb_wait(id);
+      wait_ready(12);
+      whclk(10);
+    end
+    // reset in each cycle of a tick's path to the theo output
+    env_setup(2, 0, 1);
+    for (int k = 0; k < 16; k++) begin
+      tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
+      wait_tick_taken(a);
+      while (cyc < a + k)
+        @(posedge clk);
+      creset(c_min);
+      tick(1, near_s(1, 3000), mk_v[1], mk_t[1], 0);
+      wait_ready(12);
+      whclk(10);
+      env_setup(2, 0, 1);
+      tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
+      settle(2);
+    end
+    // reset in each cycle after a result is accepted
+    for (int k = 0; k < 12; k++) begin
+      result(env_base[0] + k, rand_rec(0, 0), cyc + 2);
+      results_drain();
+      c0 = cyc;
+      while (cyc < c0 + k)
+        @(posedge clk);
+      creset(c_min);
+      wait_ready(12);
+      whclk(10);
+      env_setup(1, 0, 1);
+      tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
+      settle(2);
+    end
+  endtask
+
+  // AHB reset alone
+  task automatic test_reset_ahb();
+    int id;
+    env_choose();
+    eng_mode = 2;
+    eng_pct = 50;
+    env_setup(4, 1, 1);
+    program_u(7, 900, 10, rand_exps(0), 4, 4, 4, 28, 1000, 0);
+    for (int k = 0; k < 4; k++) begin
+      fork
+        traffic(rrange(200, 400), 10, 40, 30, 0);
+        begin
+          whclk(rrange(30, 100));
+          hreset(h_min + ((k == 0) ? 0.0 : real'(rrange(0, 10)) * hclk_period), 0);
+          rdc(a_ctrl(7) + 16);
+        end
+      join
+      settle(4);
+    end
+    // a transfer in the first hclk cycle after hresetn rises
+    for (int k = 0; k < 6; k++) begin
+      hclk_safe_point();
+      hresetn = 0;
+      whclk(2);
+      id = ahb_push(1, (k % 3 == 2) ? 0 : a_ctrl(7) + 4 * (1 + k % 4), rnd(), 3'b010, 0, 0, 0);
+      #(h_min - 2.0 * hclk_period);
+      @(posedge hclk);
+      #(hclk_hi - 0.1);
+      hresetn = 1;
+      ahb_wait(id);
+      if (tb_ops::ops[id % OPMAX].aborted)
+        fail("transfer presented in the first cycle after hresetn was lost");
+      rdc(a_ctrl(7) + 4 * (1 + k % 4));
+    end
+    // reset in each cycle of a table transfer
+    for (int k = 0; k < 12; k++) begin
+      id = ahb_push(1, a_ctrl(7) + 4 * (1 + k % 4), rnd(), 3'b010, 0, 0, 0);
+      while (tb_ops::ops[id % OPMAX].ta == 0 && !tb_ops::ops[id % OPMAX].done)
+        @(posedge hclk);
+      whclk(k / 2);
+      if (k % 2)
+        #(hclk_period / 2.0);
+      hreset(h_min, 0);
+      rdc(a_ctrl(7) + 4 * (1 + k % 4));
+      rdc(a_ctrl(7) + 4 * (1 + k % 4));
+      id = ahb_push(0, a_ctrl(k % 4) + 4 * (k % 5), 0, 3'b010, 0, 0, 0);
+      whclk(k / 3);
+      hreset(h_min, 0);
+      rdc(0);
+    end
+    tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
+    settle(4);
+  endtask
+
+  // both resets together
+  task automatic test_reset_both();
+    int id;
+    env_choose();
+    eng_mode = 2;
+    eng_pct = 50;
+    for (int k = 0; k < 6; k++) begin
+      env_setup(4, k == 0, 1);
+      fork
+        traffic(rrange(150, 300), 10, 40, 30, 0);
+        begin
+          wclk(rrange(50, 150));
+          both_reset(0.0);
+          tick(rrange(0, 3), near_s(0, 3000), 0, 0, 0);
+          result(rrange(0, 1023), rand_rec(0, 0), 0);
+          rdc(0);
+        end
+      join
+      settle(4);
+      wait_ready(12);
+      whclk(10);
+      for (int u = 0; u < 4; u++)
+        load_range(u, env_base[u], env_cnt[u], 0);
+    end
+    for (int k = 0; k < 12; k++) begin
+      id = ahb_push(1, a_ctrl(7) + 4 * (1 + k % 4), rnd(), 3'b010, 0, 0, 0);
+      while (tb_ops::ops[id % OPMAX].ta == 0 && !tb_ops::ops[id % OPMAX].done)
+        @(posedge clk);
+      wclk(k);
+      both_reset(0.0);
+      wait_ready(12);
+      whclk(10);
+      rdc(a_ctrl(7) + 4 * (1 + k % 4));
+    end
+    env_setup(2, 1, 1);
+    tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
+    tick(1, near_s(1, 3000), mk_v[1], mk_t[1], cyc + 3);
+    settle(4);
+  endtask
+
+  // arithmetic corner cases from the case file
+  logic [255:0] cv_rec  [4096];
+  logic [23:0]  cv_s    [4096];
+  logic [15:0]  cv_v    [4096];
+  logic [15:0]  cv_t    [4096];
+  logic [31:0]  cv_exps [4096];
+  logic [31:0]  cv_sh   [4096];
+  logic [15:0]  cv_tol  [4096];
+  bit           cv_use  [4096];
+
+  task automatic corners_run();
+    int fd;
+    int n;
+    int sect;
+    int taken;
+    int cap;
+    int got;
+    int sel [$];
+    int batch;
+    string line;
+    logic [31:0] theo;
+    logic [15:0] bound;
+    logic [31:0] over;
+    logic [31:0] et;
+    logic [15:0] eb;
+    logic [3:0] fl;
+    fd = $fopen("tests/cases/arith_corners.txt", "r");
+    if (fd == 0) begin
+      fail("cannot open tests/cases/arith_corners.txt");
+      return;
+    end
+    n = 0;
+    cap = 0;
+    taken = 0;
+    while (!$feof(fd) && n < 4096) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() < 2)
+        continue;
+      if (line.substr(0, 0) == "#") begin
+        if (line.substr(0, 7) == "# random")
+          cap = 8;
+        else if (line.substr(0, 7) == "# round " || line.substr(0, 15) == "# theo saturati")
+          cap = 44;
+        else
+          cap = 32;
+        taken = 0;
+        continue;
+      end
+      got = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h", cv_rec[n], cv_s[n], cv_v[n], cv_t[n], cv_exps[n],
+                    cv_sh[n], cv_tol[n], theo, bound, over);
+      if (got != 10) begin
+        fail($sformatf("arith_corners.txt: unreadable line %s", line));
+        continue;
+      end
+      theo_calc(cv_rec[n], cv_s[n], cv_v[n], cv_t[n], cv_exps[n], cv_sh[n][3:0], cv_sh[n][7:4], cv_sh[n][11:8],
+                cv_sh[n][21:16], et, eb, fl);
+      if (et !== theo || eb !== bound || (eb > cv_tol[n]) !== over[0])
+        fail($sformatf("case %0d: bench arithmetic gives theo %08x bound %04x over %0d, the case file %08x %04x %0d",
+                       n, et, eb, eb > cv_tol[n], theo, bound, over[0]));
+      cv_use[n] = taken < cap;
+      if (cv_use[n]) begin
+        sel.push_back(n);
+        taken++;
+      end
+      n++;
+    end
+    $fclose(fd);
+    if (n < 100)
+      fail($sformatf("arith_corners.txt holds only %0d cases", n));
+    note($sformatf("%0d cases agree with the bench arithmetic; %0d go through the design", n, sel.size()));
+
+    // eight cases at a time, one per underlying with a range of one series
+    eng_mode = 1;
+    for (int u = 0; u < 8; u++) begin
+      if (t_en[u])
+        wr(a_ctrl(u), 0);
+      wr(a_ctrl(u) + 4, {5'b0, 11'd1, 6'b0, 10'(800 + u)});
+    end
+    batch = 0;
+    while (batch < sel.size()) begin
+      for (int u = 0; u < 8 && batch + u < sel.size(); u++)
+        result(800 + u, cv_rec[sel[batch + u]], 0);
+      for (int u = 0; u < 8 && batch + u < sel.size(); u++) begin
+        if (t_en[u])
+          wr(a_ctrl(u), 0);
+        wr(a_ctrl(u) + 8, cv_exps[sel[batch + u]]);
+        wr(a_ctrl(u) + 12, cv_sh[sel[batch + u]]);
+        wr(a_ctrl(u) + 16, {16'b0, cv_tol[sel[batch + u]]});
+        wr(a_ctrl(u), 1);
+      end
+      results_drain();
+      for (int u = 0; u < 8 && batch + u < sel.size(); u++)
+        tick(u, cv_s[sel[batch + u]], cv_v[sel[batch + u]], cv_t[sel[batch + u]], 0);
+      batch += 8;
+    end
+    settle(4);
+  endtask
+
+  // each run in its own process
+  bit start_test;
+  bit test_done;
+
+  initial begin : run_workload
+    wait (start_test);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_arith
+    wait (start_test);
+    if (test_name == "arith") begin
+      test_arith();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_queue
+    wait (start_test);
+    if (test_name == "queue") begin
+      test_queue();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_collide
+    wait (start_test);
+    if (test_name == "collide") begin
+      test_collide();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_bankburst
+    wait (start_test);
+    if (test_name == "bankburst") begin
+      test_bankburst();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_ahb
+    wait (start_test);
+    if (test_name == "ahb") begin
+      test_ahb();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_sweep
+    wait (start_test);
+    if (test_name == "sweep") begin
+      test_sweep();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_starve
+    wait (start_test);
+    if (test_name == "starve") begin
+      test_starve();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_random
+    wait (start_test);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_reset_clk
+    wait (start_test);
+    if (test_name == "reset_clk") begin
+      test_reset_clk();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_reset_ahb
+    wait (start_test);
+    if (test_name == "reset_ahb") begin
+      test_reset_ahb();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_reset_both
+    wait (start_test);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_unknown
+    wait (start_test);
+    if (!(test_name inside {"workload", "arith", "queue", "collide", "bankburst", "ahb", "sweep", "starve", "random", "reset_clk", "reset_ahb", "reset_both"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1;
+    end
+  end
+
+  // main sequence
+  initial begin
+    int seed;
+    errors = 0;
+    max_errors = 20;
+    finished = 0;
+    unchecked = 0;
+    theos_checked = 0;
+    cyc = 0;
+    hcyc = 0;
+    clocks_go = 0;
+    start_test = 0;
+    test_done = 0;
+    rst_n = 1;
+    hresetn = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    tick_valid = 0;
+    tick_data = 0;
+    reprice_req_ready = 0;
+    reprice_res_valid = 0;
+    reprice_res_series = 0;
+    reprice_res_record = 0;
+    hsel = 0;
+    haddr = 0;
+    htrans = 0;
+    hwrite = 0;
+    hsize = 3'b010;
+    hwdata = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace_from = -1;
+    trace_to = -2;
+    if ($value$plusargs("trace=%d", trace_from))
+      trace_to = trace_from + 80;
+    if (!$value$plusargs("htrace=%f", htrace_from))
+      htrace_from = -1000.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.889;
+    tb_random::state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    for (int k = 0; k < test_name.len(); k++)
+      tb_random::state = (tb_random::state ^ 64'(test_name[k])) * 64'h0000_0100_0000_01b3;
+    if (tb_random::state == 0)
+      tb_random::state = 1;
+    init_model();
+    clk_hi = clk_period / 2.0;
+    clk_lo = clk_period - clk_hi;
+    clk_eps = clk_period / 20.0;
+    hclk_period = 2.0;
+    hclk_hi = 1.0;
+    hclk_lo = 1.0;
+    hclk_eps = 0.1;
+    hclk_phase = 0.3137 + real'(rrange(0, 999)) / 1000.0;
+    c_min = 8.0 * clk_period + 4.0 * hclk_period + 0.002;
+    h_min = 8.0 * hclk_period + 4.0 * clk_period + 0.002;
+    max_cycles = 60000;
+    clocks_go = 1;
+    power_on();
+    start_test = 1;
+    wait (test_done);
+    settle(4);
+    if (theos_checked == 0)
+      fail("no theo was checked");
+    finish_run();
+  end
+
+  initial begin : clk_process
+    clk = 0;
+    wait (clocks_go);
+    forever begin
+      #(clk_lo - clk_eps);
+      clk_sample();
+      #(clk_eps);
+      clk = 1;
+      #(clk_hi);
+      clk = 0;
+      clk_drive();
+    end
+  end
+
+  initial begin : hclk_process
+    hclk = 0;
+    wait (clocks_go);
+    #(hclk_phase);
+    forever begin
+      #(hclk_lo - hclk_eps);
+      hclk_sample();
+      #(hclk_eps);
+      hclk = 1;
+      #(hclk_hi);
+      hclk = 0;
+      hclk_drive();
+    end
+  end
+
+  function automatic void init_model();
+    for (int u = 0; u < 8; u++) begin
+      t_en[u] = 0;
+      t_base[u] = 0;
+      t_cnt[u] = 0;
+      t_exps[u] = 0;
+      t_ns[u] = 0;
+      t_nv[u] = 0;
+      t_nt[u] = 0;
+      t_b[u] = 0;
+      t_tol[u] = 0;
+      en_busy[u] = 0;
+      u_lock[u] = 0;
+      v_n[u] = 0;
+      for (int r = 0; r < 5; r++) begin
+        t_amb[u][r] = 0;
+        t_alt[u][r] = 0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        v_spot[u][k] = 0;
+        v_vt[u][k] = 0;
+        v_time[u][k] = 0;
+      end
+      sw_pos[u] = 0;
+      sw_rem[u] = 0;
+      sw_alt[u] = 0;
+      sw_amb[u] = 0;
+      sw_s[u] = 0;
+      sw_v[u] = 0;
+      sw_t[u] = 0;
+      sw_epoch[u] = -1;
+      sw_tick_a[u] = 0;
+      sw_srv[u] = 0;
+      sw_last[u] = -100;
+      sw_starve_told[u] = 0;
+      cancel_pend[u] = 0;
+      lat_epoch_done[u] = -1;
+      mk_s[u] = 0;
+      mk_v[u] = 0;
+      mk_t[u] = 0;
+      env_base[u] = 0;
+      env_cnt[u] = 0;
+      env_exps[u] = 0;
+    end
+    for (int s = 0; s < 1024; s++) begin
+      rncand[s] = 0;
+      hr_n[s] = 0;
+      fig_seen[s] = 0;
+      for (int k = 0; k < 6; k++) begin
+        rcand[s][k] = 0;
+        hrec[s][k] = 0;
+        hr_r[s][k] = -1000;
+      end
+    end
+    for (int k = 0; k < RING; k++) begin
+      h_tr[k] = 1;
+      h_rr[k] = 1;
+      h_rw[k] = 1;
+      h_occ[k] = 0;
+      h_pw[k] = 0;
+      h_sw[k] = 0;
+    end
+    for (int k = 0; k < MAXCYC; k++)
+      acc_cum[k] = 0;
+    for (int k = 0; k < 16; k++) begin
+      pl_v[k] = 0;
+      pl_s[k] = 0;
+      pl_age[k] = 0;
+      pl_dr[k] = 0;
+      pl_wend[k] = 0;
+    end
+    for (int k = 0; k < 40; k++) begin
+      q_s[k] = 0;
+      q_b[k] = 0;
+      q_seq[k] = 0;
+    end
+    for (int k = 0; k < 64; k++) begin
+      res_recent_s[k] = -1;
+      res_recent_r[k] = -1000;
+    end
+    for (int k = 0; k < 7; k++)
+      cov_off[k] = 0;
+    for (int k = 0; k < 2; k++) begin
+      q1_s[k] = 0;
+      q1_b[k] = 0;
+      q1_o[k] = 0;
+      q2_s[k] = 0;
+      q2_b[k] = 0;
+      q2_o[k] = 0;
+    end
+    rr_last = -1;
+    rr_fresh = 0;
+    epoch_count = 0;
+    lat_max = 0;
+    lat_count = 0;
+    q_n = 0;
+    q_arrivals = 0;
+    r_v = 0;
+    r_s = 0;
+    r_b = 0;
+    q2_n = 0;
+    q1_n = 0;
+    q_drops = 0;
+    q_updates = 0;
+    q_removals = 0;
+    q_ties = 0;
+    q_max_fill = 0;
+    req_prev_wait = 0;
+    req_prev_s = 0;
+    req_prev_b = 0;
+    c_checking = 0;
+    c_in_reset = 0;
+    c_fall_cyc = 0;
+    c_rise_cyc = 0;
+    res_acc_total = 0;
+    res_recent_n = 0;
+    tick_taken = 0;
+    res_taken = 0;
+    eng_mode = 1;
+    eng_pct = 50;
+    tick_gap_pct = 0;
+    fig_epoch = -1;
+    fig_first = -1;
+    fig_last = -1;
+    fig_count = 0;
+    fig_distinct = 0;
+    cov_b2b = 0;
+    res_low_cycles = 0;
+    tick_low_cycles = 0;
+    guard_slots_empty = 0;
+    guard_slots_sweep = 0;
+    max_sweep_wait = 0;
+    max_pool_wait = 0;
+    pairs_seen = 0;
+    singles_seen = 0;
+    rr_checked = 0;
+    fresh_checked = 0;
+    cancels_done = 0;
+    tb_ops::n = 0;
+    op_issue = 0;
+    a_op = -1;
+    d_op = -1;
+    dp_ours = 0;
+    dp_ours_nx = 0;
+    d_op_nx = -1;
+    a_taken = 0;
+    err1 = 0;
+    dwait = 0;
+    other_dp_nx = 0;
+    other_wait_nx = 0;
+    other_left = 0;
+    other_active = 0;
+    other_rdy = 1;
+    h_in_reset = 0;
+    h_checking = 0;
+    h_reset_edge_seen = 0;
+    ahb_errors_seen = 0;
+    ahb_okays_seen = 0;
+    ahb_max_wait = 0;
+    traffic_on = 0;
+    last_tick_a = 0;
+    calc_ties = 0;
+    calc_sat = 0;
+    calc_clamp = 0;
+    calc_mmax = 0;
+  endfunction
+
+endmodule
