@@ -49,8 +49,8 @@ set_output_delay {*}$hclk_arrival -min 0 $ahb_outputs
 set scan_clk_inputs {}
 set scan_clk_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
-  lappend scan_clk_inputs [get_ports scan_in[$chain]]
-  lappend scan_clk_outputs [get_ports scan_out[$chain]]
+  lappend scan_clk_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_clk_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$clk_arrival -max 356 $scan_clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $scan_clk_inputs

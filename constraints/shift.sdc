@@ -15,8 +15,8 @@ set clk_arrival [at_mean_arrival clk]
 set clk_inputs [get_ports {tick_valid tick_data[*] reprice_req_ready reprice_res_valid reprice_res_series[*] reprice_res_record[*]}]
 set clk_outputs [get_ports {tick_ready theo_valid[*] theo_series[*] theo_value[*] theo_bound[*] reprice_req_valid reprice_req_series[*] reprice_req_bound[*] reprice_res_ready}]
 for {set chain 0} {$chain < 15} {incr chain} {
-  lappend clk_inputs [get_ports scan_in[$chain]]
-  lappend clk_outputs [get_ports scan_out[$chain]]
+  lappend clk_inputs [get_ports "scan_in\[$chain\]"]
+  lappend clk_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs

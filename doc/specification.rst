@@ -217,9 +217,10 @@ Each cycle the sequencer issues at most one *pair*: the series at the
 position to lane 0 and the next series of the range (wrapping from the last
 series to ``base``) to lane 1. It then advances position by two and
 decrements remaining by two. A pair is issued as a single series, on lane 0,
-when only one series remains or when the two series fall in the same bank
-(which happens only at the wrap of a range whose count is not a multiple of
-four). A sweep of odd length therefore costs one lane slot.
+when only one series remains or when the two series fall in the same bank.
+The second case happens only at the wrap from the last series of a range to
+``base``, when ``count`` is one more than a multiple of four. A sweep of odd
+length therefore costs one lane slot.
 
 The underlying whose tick reached the intake register in the previous cycle
 takes the issue slot (a *fresh* underlying). Otherwise the slot goes round
@@ -285,18 +286,22 @@ Lane stages:
    * - L1
      - differences, saturation, move magnitudes
    * - L2
-     - normalised moves, their maximum, coefficient alignment by ``e_k``
+     - normalised moves and their maximum ``m``
    * - L3
-     - the five move products and ``m^2`` in carry-save form
+     - the five move products, ``m^2`` and ``C * m`` in carry-save form
    * - L4
-     - final adds of the move products and ``m^2``
+     - final adds of those products; products and linear coefficients
+       aligned by ``e_k``; the base row (base theo, sign corrections of the
+       Booth rows and the rounding half)
    * - L5, L6
-     - partial products of the eight terms and the base theo in one
-       carry-save tree, split at about half its depth; ``m^3`` and ``C * m^3``
+     - 64 radix-4 Booth rows of the eight terms and the base row in one
+       carry-save tree, split after three levels of 4:2 compressors;
+       ``C * m^3`` formed as ``(C * m) * m^2``
    * - L7
      - final prefix adder of the theo sum; bound shift
    * - L8
-     - rounding, saturation, bound clamp, tolerance compare, output register
+     - ties made even, saturation, bound clamp, tolerance compare, output
+       register
 
 Writebacks and the record a theo uses
 -------------------------------------
@@ -355,11 +360,25 @@ For each arriving result:
 The series held in the request register counts as sent: it is not "waiting",
 so a new result for it is treated as for any other series not in the queue.
 
-Both results of a cycle are in sorted order at the end of the next cycle. The
-request register loads the head entry, and removes it from the queue, at the
-end of any cycle in which the register is empty or its request is accepted.
-It holds ``reprice_req_valid``, ``reprice_req_series`` and
-``reprice_req_bound`` stable until ``reprice_req_ready`` is high.
+The two results of one cycle are applied one at a time, lane 0 first, each
+with its own drop. A full queue that takes a new lane 0 series therefore drops
+its last entry even when the lane 1 result of the same cycle then removes
+another, and may end the cycle with 31 entries. Both results of a cycle are in
+sorted order at the end of the next cycle.
+
+The request register loads the head entry, and removes it from the queue, at
+the end of any cycle in which the register is empty or its request is
+accepted. The pop comes before the results applied in that cycle: it takes the
+head as it stood during the cycle, and those results then see the popped
+series as sent. A pop and one insertion into a full queue therefore drop
+nothing. The earliest a result reaches the request register is the end of
+cycle 15. The register holds ``reprice_req_valid``, ``reprice_req_series``
+and ``reprice_req_bound`` stable until ``reprice_req_ready`` is high.
+
+Note that a theo computed from a record that a result has since replaced still
+reaches the queue with its bound, so a series that the engine has just
+repriced can be queued again with the old bound. The engine is expected to
+accept such a duplicate request.
 
 Table writes
 ------------

@@ -87,13 +87,80 @@ foreach {cell pin} [concat $::env(TIE_HI_CELL) $::env(TIE_LO_CELL)] {
   repair_tie_fanout -separation 1.0 $library/$cell/$pin
 }
 
+# units of the gates
+# Synthesis names only the registers by unit. Each gate takes the unit of the
+# nearest register that its output reaches, searched backwards from all
+# registers at once.
+set unit {}
+set frontier {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    regsub {^([^.]*)\..*$} [string map {\\ {}} [$inst getName]] {\1} name
+    dict set unit $inst $name
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set name [dict get $unit $inst]
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && ![dict exists $unit $gate]} {
+          dict set unit $gate $name
+          lappend next $gate
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Lane fences. The lanes hold most of the logic, lane 1 over the north macro
+# row and lane 0 over the south one. Between them a band across the middle
+# holds the rotator, the pool and the bank registers, where the read data of
+# both rows meet, and the control logic and the queue keep the west and east
+# flanks. Repair and clock buffers belong to no fence and use the band and
+# the flanks.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set middle [expr {($core_y0 + $core_y1) / 2.0}]
+set band 24.0
+set flank 30.0
+set fences [list \
+  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$core_x1 - $flank}] [expr {$middle - $band}]] \
+  lane1 [list [expr {$core_x0 + $flank}] [expr {$middle + $band}] [expr {$core_x1 - $flank}] $core_y1]]
+foreach {lane box} $fences {
+  set region [odb::dbRegion_create $block $lane]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $lane]
+  set members 0
+  set owner "lane\[[string index $lane end]\]"
+  dict for {inst name} $unit {
+    if {$name eq $owner} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 4 "$lane: $members cells fenced in [join $box { }]"
+}
+
+# rough placement for the scan chains and the pins
+global_placement -skip_io -density [placement_density]
+source [file dirname [info script]]/scan.tcl
+
 # pins: ticks, AHB, clocks, resets and scan on the west edge, result ports on the east
 set west_ports {clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
   tick_* hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
 set east_ports {theo_* reprice_*}
 set_io_pin_constraint -region left:* -pin_names [get_ports $west_ports]
 set_io_pin_constraint -region right:* -pin_names [get_ports $east_ports]
-global_placement -skip_io -density [placement_density]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 report_design_area

@@ -38,7 +38,7 @@ synth -top $top -flatten -run :fine
 synth -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
-# flops keep the names of their registers
+# flops are named after the register or port that they drive
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $::env(SYNTH_DFF_LIB) {*}$dont_use_args

@@ -5,6 +5,7 @@ module tu_bank (
   input rd_en,
   input [7:0] rd_row,
   input wr_en,
+  input wr_load,
   input [7:0] wr_row,
   input [255:0] wr_data,
   output [255:0] rd_data
@@ -27,13 +28,15 @@ module tu_bank (
     end
   end
 
+  // the write enable settles last in the cycle, so the address and data registers
+  // are steered by the read enable and by the offer of a write instead
   always @(posedge clk) begin
-    addr_q <= wr_en ? wr_row : rd_row;
+    addr_q <= rd_en ? rd_row : wr_row;
   end
 
   tu_clock_gate data_gate (
     .clk(clk),
-    .en(wr_en | ~rst_n),
+    .en(wr_load | ~rst_n),
     .test_mode(test_mode),
     .gclk(data_clk)
   );

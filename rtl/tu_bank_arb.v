@@ -11,6 +11,7 @@ module tu_bank_arb (
   input [3:0] rd_en,
 
   output [3:0] wr_en,
+  output [3:0] wr_load,
   output [31:0] wr_row,
   output [1023:0] wr_data,
 
@@ -24,17 +25,16 @@ module tu_bank_arb (
   output pool_starved
 );
 
-  // older[8*i+j] is set when entry i was allocated before entry j
   function [7:0] oldest;
     input [7:0] set;
-    input [63:0] older;
+    input [63:0] age;
     integer i;
     integer k;
     begin
       for (k = 0; k < 8; k = k + 1) begin
         oldest[k] = set[k];
         for (i = 0; i < 8; i = i + 1) begin
-          if (i != k && set[i] && older[8*i+k])
+          if (i != k && set[i] && age[8*i+k])
             oldest[k] = 1'b0;
         end
       end
@@ -44,14 +44,14 @@ module tu_bank_arb (
   function precedes;
     input [7:0] first;
     input [7:0] second;
-    input [63:0] older;
+    input [63:0] age;
     integer i;
     integer k;
     begin
       precedes = 1'b0;
       for (i = 0; i < 8; i = i + 1) begin
         for (k = 0; k < 8; k = k + 1) begin
-          if (i != k && first[i] && second[k] && older[8*i+k])
+          if (i != k && first[i] && second[k] && age[8*i+k])
             precedes = 1'b1;
         end
       end
@@ -62,7 +62,7 @@ module tu_bank_arb (
   reg [7:0] valid;
   reg [7:0] pending;
   reg [7:0] writing;
-  reg [63:0] older;
+  reg [63:0] older;  // bit 8*i+j: entry i was allocated before entry j
 
   wire accept;
   wire in_clk;
@@ -114,11 +114,7 @@ module tu_bank_arb (
   reg [31:0] candidate;
   reg [31:0] winner;
   reg [3:0] has;
-  reg [3:0] open;
-  reg [3:0] drain;
-  reg [7:0] drained;
   reg [15:0] beats;
-  reg [3:0] beaten_by;
   integer b;
   integer c;
   integer e;
@@ -139,20 +135,35 @@ module tu_bank_arb (
   end
 
   // at most two drains, oldest first, into banks not read this cycle
+  // the choice is worked out for every pattern of read enables from registers, and
+  // the enables, which arrive late, only select among the sixteen results
+  reg [63:0] drain_for;
+  reg [3:0] open;
+  reg [3:0] beaten_by;
+  reg [3:0] drain;
+  reg [7:0] drained;
+  integer pattern;
   integer d;
   integer f;
 
   always @* begin
-    open = has & ~rd_en;
-    drained = 8'b0;
-    for (d = 0; d < 4; d = d + 1) begin
-      beaten_by = open & beats[4*d+3 -: 4];
-      drain[d] = open[d] & ~((beaten_by[0] & beaten_by[1]) | (beaten_by[0] & beaten_by[2]) |
-                             (beaten_by[0] & beaten_by[3]) | (beaten_by[1] & beaten_by[2]) |
-                             (beaten_by[1] & beaten_by[3]) | (beaten_by[2] & beaten_by[3]));
-      for (f = 0; f < 8; f = f + 1)
-        drained[f] = drained[f] | (drain[d] & winner[8*d+f]);
+    for (pattern = 0; pattern < 16; pattern = pattern + 1) begin
+      open = has & ~pattern[3:0];
+      for (d = 0; d < 4; d = d + 1) begin
+        beaten_by = open & beats[4*d+3 -: 4];
+        drain_for[4*pattern+d] = open[d] & ~((beaten_by[0] & beaten_by[1]) | (beaten_by[0] & beaten_by[2]) |
+                                             (beaten_by[0] & beaten_by[3]) | (beaten_by[1] & beaten_by[2]) |
+                                             (beaten_by[1] & beaten_by[3]) | (beaten_by[2] & beaten_by[3]));
+      end
     end
+  end
+
+  always @* begin
+    drain = drain_for[4*rd_en+3 -: 4];
+    drained = 8'b0;
+    for (f = 0; f < 8; f = f + 1)
+      drained[f] = (drain[0] & winner[f]) | (drain[1] & winner[8+f]) | (drain[2] & winner[16+f]) |
+                   (drain[3] & winner[24+f]);
   end
 
   // bank write requests
@@ -173,6 +184,7 @@ module tu_bank_arb (
   end
 
   assign wr_en = drain;
+  assign wr_load = has;
   assign wr_row = row_select;
   assign wr_data = data_select;
 

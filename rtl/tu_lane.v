@@ -299,6 +299,8 @@ module tu_lane (
   end
 
   // l4: final adds, alignment by e_k, coefficient digits
+  // the exponents shift the finished products and the linear coefficients
+  // here, so the registers and trees of l2 and l3 stay 16 bits wide
   wire [234:0] aligned_products;
   wire [119:0] coefficient_digits;
   wire [92:0] aligned_coefficients;
@@ -354,11 +356,17 @@ module tu_lane (
     .digits(square_digits)
   );
 
+  // base row terms: base theo, and the +1 of the last digit of every term,
+  // which is set exactly when that term's multiplier is negative
+  wire [2:0] product_count = {2'b0, l3_coefficients[63]} + {2'b0, l3_coefficients[79]} + {2'b0, l3_coefficients[95]} + {2'b0, l3_coefficients[111]} + {2'b0, l3_coefficients[127]};
+  wire [1:0] move_count = {1'b0, l3_spot_digits[23]} + {1'b0, l3_vol_digits[23]} + {1'b0, l3_time_digits[23]};
+  wire [67:0] base_variable = {4'b0, ~l3_base_theo[31], l3_base_theo[30:0], move_count, 13'b0, product_count, 14'b0};
+
   reg [234:0] l4_aligned_products;
   reg [119:0] l4_coefficient_digits;
   reg [92:0] l4_aligned_coefficients;
   reg [71:0] l4_move_digits;
-  reg [31:0] l4_base_theo;
+  reg [67:0] l4_base_variable;
   reg [47:0] l4_square_digits;
   reg [30:0] l4_weighted;
   reg [5:0] l4_bound_exponent;
@@ -370,7 +378,7 @@ module tu_lane (
     l4_coefficient_digits <= coefficient_digits;
     l4_aligned_coefficients <= aligned_coefficients;
     l4_move_digits <= {l3_time_digits, l3_vol_digits, l3_spot_digits};
-    l4_base_theo <= l3_base_theo;
+    l4_base_variable <= base_variable;
     l4_square_digits <= square_digits;
     l4_weighted <= weighted;
     l4_bound_exponent <= l3_bound_exponent;
@@ -381,8 +389,6 @@ module tu_lane (
   // l5: partial products of the eight terms, first half of the tree
   wire [64*68-1:0] theo_rows;
   wire [8*68-1:0] corrections;
-  wire [4:0] product_negative;
-  wire [2:0] move_negative;
 
   generate
     for (p = 0; p < 5; p = p + 1) begin : second_order_rows
@@ -391,11 +397,11 @@ module tu_lane (
         .WIDTH(47),
         .SHIFT(0),
         .TOTAL(68)
-      ) rows (
+      ) partial_rows (
         .digits(l4_coefficient_digits[24*p +: 24]),
         .multiplicand(l4_aligned_products[47*p +: 47]),
         .rows(theo_rows[8*68*p +: 8*68]),
-        .negative_last(product_negative[p]),
+        .negative_last(),
         .correction(corrections[68*p +: 68])
       );
     end
@@ -406,11 +412,11 @@ module tu_lane (
         .WIDTH(31),
         .SHIFT(16),
         .TOTAL(68)
-      ) rows (
+      ) partial_rows (
         .digits(l4_move_digits[24*p +: 24]),
         .multiplicand(l4_aligned_coefficients[31*p +: 31]),
         .rows(theo_rows[8*68*(p+5) +: 8*68]),
-        .negative_last(move_negative[p]),
+        .negative_last(),
         .correction(corrections[68*(p+5) +: 68])
       );
     end
@@ -418,7 +424,7 @@ module tu_lane (
 
   wire [32*68-1:0] theo_level1;
   wire [16*68-1:0] theo_level2;
-  wire [11*68-1:0] theo_level3;
+  wire [8*68-1:0] theo_level3;
 
   tu_lane_reduce42 #(.ROWS(64), .WIDTH(68)) theo_reduce1 (
     .rows_in(theo_rows),
@@ -430,12 +436,12 @@ module tu_lane (
     .rows_out(theo_level2)
   );
 
-  tu_lane_reduce32 #(.ROWS(16), .WIDTH(68)) theo_reduce3 (
+  tu_lane_reduce42 #(.ROWS(16), .WIDTH(68)) theo_reduce3 (
     .rows_in(theo_level2),
     .rows_out(theo_level3)
   );
 
-  // base row: base theo, the last +1 of every term and all constants
+  // base row constants: row sign corrections, the half for rounding, sign of t0
   localparam [67:0] ROUND_HALF = 68'h0_0000_0000_8000_0000;
   localparam [67:0] BASE_SIGN = 68'h0_8000_0000_0000_0000;
 
@@ -449,13 +455,10 @@ module tu_lane (
     end
   endgenerate
 
-  wire [2:0] product_count = {2'b0, product_negative[0]} + {2'b0, product_negative[1]} + {2'b0, product_negative[2]} + {2'b0, product_negative[3]} + {2'b0, product_negative[4]};
-  wire [1:0] move_count = {1'b0, move_negative[0]} + {1'b0, move_negative[1]} + {1'b0, move_negative[2]};
-  wire [67:0] base_variable = {4'b0, ~l4_base_theo[31], l4_base_theo[30:0], move_count, 13'b0, product_count, 14'b0};
   wire [67:0] base_row;
 
   tu_lane_prefix_adder #(.WIDTH(68)) base_add (
-    .a(base_variable),
+    .a(l4_base_variable),
     .b(constant_chain[68*8 +: 68]),
     .carry_in(1'b0),
     .sum(base_row)
@@ -465,9 +468,9 @@ module tu_lane (
   wire [16*61-1:0] bound_rows;
   wire bound_negative_last;
   wire [60:0] bound_correction;
-  wire [12*61-1:0] bound_level1;
-  wire [6*61-1:0] bound_level2;
-  wire [4*61-1:0] bound_level3;
+  wire [8*61-1:0] bound_level1;
+  wire [4*61-1:0] bound_level2;
+  wire [2*61-1:0] bound_level3;
 
   tu_lane_booth_rows #(
     .DIGITS(16),
@@ -482,26 +485,25 @@ module tu_lane (
     .correction(bound_correction)
   );
 
-  wire [60:0] bound_closing = bound_correction | {30'b0, bound_negative_last, 30'b0};
-
-  tu_lane_reduce32 #(.ROWS(17), .WIDTH(61)) bound_reduce1 (
-    .rows_in({bound_closing, bound_rows}),
+  tu_lane_reduce42 #(.ROWS(16), .WIDTH(61)) bound_reduce1 (
+    .rows_in(bound_rows),
     .rows_out(bound_level1)
   );
 
-  tu_lane_reduce42 #(.ROWS(12), .WIDTH(61)) bound_reduce2 (
+  tu_lane_reduce42 #(.ROWS(8), .WIDTH(61)) bound_reduce2 (
     .rows_in(bound_level1),
     .rows_out(bound_level2)
   );
 
-  tu_lane_reduce32 #(.ROWS(6), .WIDTH(61)) bound_reduce3 (
+  tu_lane_reduce42 #(.ROWS(4), .WIDTH(61)) bound_reduce3 (
     .rows_in(bound_level2),
     .rows_out(bound_level3)
   );
 
-  reg [11*68-1:0] l5_theo_rows;
+  reg [8*68-1:0] l5_theo_rows;
   reg [67:0] l5_base_row;
-  reg [4*61-1:0] l5_bound_rows;
+  reg [2*61-1:0] l5_bound_rows;
+  reg l5_bound_negative_last;
   reg [5:0] l5_bound_exponent;
   reg [15:0] l5_tolerance;
   reg [9:0] l5_series;
@@ -510,23 +512,24 @@ module tu_lane (
     l5_theo_rows <= theo_level3;
     l5_base_row <= base_row;
     l5_bound_rows <= bound_level3;
+    l5_bound_negative_last <= bound_negative_last;
     l5_bound_exponent <= l4_bound_exponent;
     l5_tolerance <= l4_tolerance;
     l5_series <= l4_series;
   end
 
   // l6: second half of the tree, final add of the bound product
-  wire [8*68-1:0] theo_level4;
+  wire [6*68-1:0] theo_level4;
   wire [4*68-1:0] theo_level5;
   wire [67:0] theo_sum;
   wire [67:0] theo_carry;
 
-  tu_lane_reduce32 #(.ROWS(12), .WIDTH(68)) theo_reduce4 (
+  tu_lane_reduce32 #(.ROWS(9), .WIDTH(68)) theo_reduce4 (
     .rows_in({l5_base_row, l5_theo_rows}),
     .rows_out(theo_level4)
   );
 
-  tu_lane_reduce42 #(.ROWS(8), .WIDTH(68)) theo_reduce5 (
+  tu_lane_reduce32 #(.ROWS(6), .WIDTH(68)) theo_reduce5 (
     .rows_in(theo_level4),
     .rows_out(theo_level5)
   );
@@ -536,12 +539,14 @@ module tu_lane (
     .rows_out({theo_carry, theo_sum})
   );
 
+  // the sign corrections of the bound rows join here, where the stage has room
+  wire [60:0] bound_closing = bound_correction | {30'b0, l5_bound_negative_last, 30'b0};
   wire [60:0] bound_sum;
   wire [60:0] bound_carry;
   wire [60:0] bound_product;
 
-  tu_lane_reduce42 #(.ROWS(4), .WIDTH(61)) bound_reduce4 (
-    .rows_in(l5_bound_rows),
+  tu_lane_reduce32 #(.ROWS(3), .WIDTH(61)) bound_reduce4 (
+    .rows_in({bound_closing, l5_bound_rows}),
     .rows_out({bound_carry, bound_sum})
   );
 

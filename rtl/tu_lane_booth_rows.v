@@ -16,7 +16,7 @@ module tu_lane_booth_rows #(
   // each row keeps its sign bit inverted, and this constant takes back the
   // 2^top of every row instead of sign-extending the rows
   localparam [SPAN-1:0] TOPS = {{(SPAN-2*DIGITS){1'b0}}, {DIGITS{2'b01}}} << (SHIFT + WIDTH);
-  localparam [TOTAL-1:0] TOP_BITS = TOPS;
+  localparam [TOTAL-1:0] TOP_BITS = TOPS[TOTAL-1:0];
 
   assign correction = ~TOP_BITS + 1'b1;
 

@@ -18,7 +18,7 @@ module tu_lane_multiply #(
     .WIDTH(WIDTH),
     .SHIFT(0),
     .TOTAL(32)
-  ) rows (
+  ) partial_rows (
     .digits(digits),
     .multiplicand(multiplicand),
     .rows(partials),

@@ -1,8 +1,3 @@
-// han-carlson prefix: kogge-stone over the odd bits, then one level for the
-// even bits. against a full kogge-stone this halves the prefix cells and the
-// long horizontal tracks for one extra level, which is the better point on the
-// delay against area frontier where wires dominate (Choosing an Adder,
-// "Prefix adders" and "Delay against area").
 module tu_lane_prefix_adder #(
   parameter WIDTH = 32
 ) (
@@ -25,6 +20,11 @@ module tu_lane_prefix_adder #(
     end
   endfunction
 
+  // han-carlson prefix: kogge-stone over the odd bits, then one level for the
+  // even bits. against a full kogge-stone this halves the prefix cells and the
+  // long horizontal tracks for one extra level, which is the better point on the
+  // delay against area frontier where wires dominate (Choosing an Adder,
+  // "Prefix adders" and "Delay against area").
   localparam STAGES = span_levels(WIDTH) + 1;
 
   wire [WIDTH-1:0] propagate = a ^ b;

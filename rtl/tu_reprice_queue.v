@@ -70,8 +70,7 @@ module tu_reprice_queue (
   wire [319:0] entry_series;
   wire [511:0] entry_bound;
 
-  reg [1:0] held_valid;
-  reg [1:0] held_over;
+  reg [1:0] held_insert;
   reg [19:0] held_series;
   reg [31:0] held_bound;
   reg held_order;
@@ -88,9 +87,13 @@ module tu_reprice_queue (
 
   // Q1: broadcast the arriving bounds and series
   // a word is {series, bound, match[1:0], ahead[1:0]}, where ahead[k] is set
-  // when arriving result k goes before that entry and match[k] when it names it
+  // when arriving result k is inserted before that entry and match[k] when it
+  // names it
+  wire [1:0] arriving_insert;
   wire [959:0] entry_word;
   wire [59:0] held_word;
+
+  assign arriving_insert = res_valid & res_over;
 
   generate
     for (j = 0; j < 32; j = j + 1) begin : compare
@@ -98,8 +101,8 @@ module tu_reprice_queue (
       wire [1:0] match;
 
       for (k = 0; k < 2; k = k + 1) begin : lane
-        assign ahead[k] = res_bound[16*k+15 -: 16] > entry_bound[16*j+15 -: 16];
-        assign match[k] = res_series[10*k+9 -: 10] == entry_series[10*j+9 -: 10];
+        assign ahead[k] = arriving_insert[k] & (res_bound[16*k+15 -: 16] > entry_bound[16*j+15 -: 16]);
+        assign match[k] = res_valid[k] & (res_series[10*k+9 -: 10] == entry_series[10*j+9 -: 10]);
       end
 
       assign entry_word[30*j+29 -: 30] = {entry_series[10*j+9 -: 10], entry_bound[16*j+15 -: 16], match, ahead};
@@ -110,8 +113,8 @@ module tu_reprice_queue (
       wire [1:0] match;
 
       for (k = 0; k < 2; k = k + 1) begin : lane
-        assign ahead[k] = res_bound[16*k+15 -: 16] > held_bound[16*j+15 -: 16];
-        assign match[k] = res_series[10*k+9 -: 10] == held_series[10*j+9 -: 10];
+        assign ahead[k] = arriving_insert[k] & (res_bound[16*k+15 -: 16] > held_bound[16*j+15 -: 16]);
+        assign match[k] = res_valid[k] & (res_series[10*k+9 -: 10] == held_series[10*j+9 -: 10]);
       end
 
       assign held_word[30*j+29 -: 30] = {held_series[10*j+9 -: 10], held_bound[16*j+15 -: 16], match, ahead};
@@ -120,13 +123,12 @@ module tu_reprice_queue (
 
   always @(posedge clk) begin
     if (!rst_n)
-      held_valid <= 2'b0;
+      held_insert <= 2'b0;
     else
-      held_valid <= res_valid;
+      held_insert <= arriving_insert;
   end
 
   always @(posedge clk) begin
-    held_over <= res_over;
     held_series <= res_series;
     held_bound <= res_bound;
     held_order <= res_bound[31:16] > res_bound[15:0];
@@ -148,37 +150,37 @@ module tu_reprice_queue (
   wire before0;
   wire before1;
 
-  assign insert = held_valid & held_over;
-  assign remove0 = held_match[31:0] & {32{held_valid[0]}};
-  assign remove1 = held_match[63:32] & {32{held_valid[1]}};
+  assign insert = held_insert;
+  assign remove0 = held_match[31:0];
+  assign remove1 = held_match[63:32];
   assign prior0 = {prefix_or(remove0), 1'b0};
   assign prior1 = {prefix_or(remove1), 1'b0};
-  assign lead0 = held_ahead[31:0] & {32{insert[0]}};
-  assign lead1 = held_ahead[63:32] & {32{insert[1]}};
+  assign lead0 = held_ahead[31:0];
+  assign lead1 = held_ahead[63:32];
   assign keep = entry_valid & ~remove0 & ~remove1;
 
   // insertion points, after every entry with an equal or larger bound
-  assign stay0 = entry_valid & ~held_ahead[31:0];
-  assign stay1 = entry_valid & ~held_ahead[63:32];
+  assign stay0 = entry_valid & ~lead0;
+  assign stay1 = entry_valid & ~lead1;
   assign edge0 = {stay0, 1'b1} & ~{1'b0, stay0};
   assign edge1 = {stay1, 1'b1} & ~{1'b0, stay1};
   assign before0 = insert[1] & held_order;
   assign before1 = insert[0] & ~held_order;
 
   // results apply one at a time, so a full queue that takes lane 0 drops its
-  // last entry even if lane 1 then frees a place; without a pop this touches
-  // only entry 31 and the insertion point after it
+  // last entry even if lane 1 then frees a place
+  // without a pop this touches only entry 31 and the insertion point after it
   wire overflow;
   wire drop_last;
   wire drop_new;
 
   assign overflow = entry_valid[31] & insert[0] & ~prior0[32];
-  assign drop_last = overflow & held_ahead[31];
-  assign drop_new = overflow & ~held_ahead[31];
+  assign drop_last = overflow & lead0[31];
+  assign drop_new = overflow & ~lead0[31];
 
   // shift codes of the old entries and the two insertions
-  // the kept view is the next order without a pop and takes the overflow; the
-  // popped view has no overflow, so it differs from the kept one only at the tail
+  // the kept view is the next order without a pop and takes the overflow
+  // the popped view has no overflow and differs from the kept one only at the tail
   wire [159:0] move_kept;
   wire [164:0] first_kept;
   wire [164:0] second_kept;
@@ -249,8 +251,11 @@ module tu_reprice_queue (
   assign slot_popped = {slot_popped_tail, slot_kept[898:0]};
 
   // pop of the head into the request register
-  // the head left in the queue has moved back by the insertions ahead of it,
-  // and a popped head that a held result removes leaves nothing to close up
+  // the pop goes before the held results, which see the popped series as sent
+  // reprice_req_ready arrives late in the cycle, so it only selects between the
+  // two orders at the last level
+  // a popped head has moved back by the insertions ahead of it, and one that a
+  // held result removes leaves nothing to close up
   wire pop;
   wire pop_head;
   wire [31:0] close_up;

@@ -22,8 +22,7 @@ module tu_sweep_seq (
   output reg [121:0] iss_side
 );
 
-  reg fresh;
-  reg [2:0] fresh_index;
+  reg [7:0] fresh;
   reg [7:0] rr_mask;
   reg hold;
   reg hold_gap;
@@ -35,59 +34,102 @@ module tu_sweep_seq (
   wire [79:0] first_of;
   wire [79:0] second_of;
   wire [7:0] pair_of;
+  wire [31:0] reads_of;
 
   // per-underlying sweep state
+  // the pair to issue next (position, follower, pair) is kept in registers so that
+  // the issue cycle only arbitrates and selects
   genvar u;
   generate
     for (u = 0; u < 8; u = u + 1) begin : sweep
       reg [9:0] position;
+      reg [9:0] follower;
       reg [10:0] remaining;
+      reg busy;
+      reg pair;
+      reg [3:0] reads;
+      reg [9:0] last;
       reg [4:0] waited;
 
       wire [9:0] base;
       wire [10:0] count;
-      wire [9:0] last;
-      wire [9:0] second;
+      wire [9:0] step_one;
+      wire [9:0] step_two;
       wire [9:0] third;
-      wire pair;
-      wire [9:0] moved;
-      wire [10:0] left;
+      wire [9:0] fourth;
+      wire [9:0] start_follower;
       wire ticked;
+      reg [9:0] position_next;
+      reg [9:0] follower_next;
+      reg [10:0] remaining_next;
+      reg busy_next;
+      wire pair_next;
 
       assign base = tbl_base[10*u+9:10*u];
       assign count = tbl_count[11*u+10:11*u];
-      assign last = base + count[9:0] - 10'd1;
+      // the table only changes while the underlying is disabled, long before its
+      // next tick, so its last series can be taken from a register
+      always @(posedge clk) begin
+        last <= base + count[9:0] - 10'd1;
+      end
 
       // the range wraps from its last series back to base
-      assign second = (position == last) ? base : position + 10'd1;
-      assign third = (second == last) ? base : second + 10'd1;
-
-      // a pair whose two series share a bank goes out as a single
-      assign pair = (remaining[10:1] != 10'd0) & (second[1:0] != position[1:0]);
-
-      assign active[u] = (remaining != 11'd0) & tbl_enable[u] & ~cancel[u];
-      assign starved[u] = waited[4];
-      assign first_of[10*u+9:10*u] = position;
-      assign second_of[10*u+9:10*u] = second;
-      assign pair_of[u] = pair;
-
-      assign moved = grant[u] ? (pair ? third : second) : position;
-      assign left = grant[u] ? remaining - (pair ? 11'd2 : 11'd1) : remaining;
+      assign step_one = follower + 10'd1;
+      assign step_two = follower + 10'd2;
+      assign third = (follower == last) ? base : step_one;
+      assign start_follower = (base == last) ? base : base + 10'd1;
+      assign fourth = (follower == last) ? start_follower : (step_one == last) ? base : step_two;
       assign ticked = fresh_valid & (fresh_u == u);
 
       // a tick mid-sweep keeps the position and renews the count
+      always @* begin
+        position_next = position;
+        follower_next = follower;
+        remaining_next = remaining;
+        busy_next = busy;
+        if (grant[u] & pair) begin
+          position_next = third;
+          follower_next = fourth;
+          remaining_next = remaining - 11'd2;
+          busy_next = remaining > 11'd2;
+        end else if (grant[u]) begin
+          position_next = follower;
+          follower_next = third;
+          remaining_next = remaining - 11'd1;
+          busy_next = remaining > 11'd1;
+        end
+        if (ticked) begin
+          if (!busy_next) begin
+            position_next = base;
+            follower_next = start_follower;
+          end
+          remaining_next = count;
+          busy_next = count != 11'd0;
+        end
+        if (cancel[u] | ~tbl_enable[u]) begin
+          remaining_next = 11'd0;
+          busy_next = 1'b0;
+        end
+      end
+
+      // a pair whose two series share a bank goes out as a single
+      assign pair_next = (remaining_next > 11'd1) & (follower_next[1:0] != position_next[1:0]);
+
       always @(posedge clk) begin
         if (!rst_n) begin
           position <= 10'd0;
+          follower <= 10'd0;
           remaining <= 11'd0;
-        end else if (cancel[u] | ~tbl_enable[u]) begin
-          remaining <= 11'd0;
-        end else if (ticked) begin
-          position <= (left == 11'd0) ? base : moved;
-          remaining <= count;
+          busy <= 1'b0;
+          pair <= 1'b0;
+          reads <= 4'b0;
         end else begin
-          position <= moved;
-          remaining <= left;
+          position <= position_next;
+          follower <= follower_next;
+          remaining <= remaining_next;
+          busy <= busy_next;
+          pair <= pair_next;
+          reads <= (4'b0001 << position_next[1:0]) | ({4{pair_next}} & (4'b0001 << follower_next[1:0]));
         end
       end
 
@@ -97,19 +139,22 @@ module tu_sweep_seq (
         else if (~waited[4])
           waited <= waited + 5'd1;
       end
+
+      assign active[u] = busy & tbl_enable[u] & ~cancel[u];
+      assign starved[u] = waited[4];
+      assign first_of[10*u+9:10*u] = position;
+      assign second_of[10*u+9:10*u] = follower;
+      assign pair_of[u] = pair;
+      assign reads_of[4*u+3:4*u] = reads;
     end
   endgenerate
 
   // fresh underlying
   always @(posedge clk) begin
     if (!rst_n)
-      fresh <= 1'b0;
+      fresh <= 8'b0;
     else
-      fresh <= fresh_valid & tbl_enable[fresh_u] & ~cancel[fresh_u];
-  end
-
-  always @(posedge clk) begin
-    fresh_index <= fresh_u;
+      fresh <= {8{fresh_valid}} & (8'd1 << fresh_u) & tbl_enable & ~cancel;
   end
 
   // issue slot
@@ -118,15 +163,13 @@ module tu_sweep_seq (
   wire [7:0] request;
   wire [7:0] masked;
   wire [7:0] pick;
-  wire [7:0] fresh_grant;
   wire use_fresh;
 
   assign request = slot ? (active & starved) : active;
   assign masked = request & rr_mask;
   assign pick = (|masked) ? (masked & (~masked + 8'd1)) : (request & (~request + 8'd1));
-  assign fresh_grant = 8'd1 << fresh_index;
-  assign use_fresh = ~slot & fresh & (|(active & fresh_grant));
-  assign grant = use_fresh ? fresh_grant : pick;
+  assign use_fresh = ~slot & (|(active & fresh));
+  assign grant = use_fresh ? fresh : pick;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -160,16 +203,19 @@ module tu_sweep_seq (
   assign issue = |grant;
 
   // bank read requests
+  // the banks each underlying would read are kept decoded, because the drain
+  // choice in the arbiter waits for these enables
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
-      wire first_here;
-      wire second_here;
+      wire [7:0] reader;
 
-      assign first_here = lane0_series[1:0] == b;
-      assign second_here = lane1_series[1:0] == b;
-      assign rd_en[b] = issue & (first_here | (issue_pair & second_here));
-      assign rd_row[8*b+7:8*b] = first_here ? lane0_series[9:2] : lane1_series[9:2];
+      for (u = 0; u < 8; u = u + 1) begin : column
+        assign reader[u] = reads_of[4*u+b];
+      end
+
+      assign rd_en[b] = |(grant & reader);
+      assign rd_row[8*b+7:8*b] = (lane0_series[1:0] == b) ? lane0_series[9:2] : lane1_series[9:2];
     end
   endgenerate
 

@@ -1,12 +1,11 @@
-# usage: openroad -exit scripts/check_floorplan.tcl, with CHECK_DB set to a placed
-# database and CHECK_SCAN to 1 once the chains are stitched
+# usage: openroad -exit scripts/check_floorplan.tcl, with CHECK_DB set to a placed database
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   read_db $::env(CHECK_DB)
   set block [ord::get_db_block]
 }
-set dbu [double [[ord::get_db_tech] getDbUnitsPerMicron]]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set failures 0
 
 proc result {ok name text} {
@@ -166,12 +165,98 @@ set max_level [$block getMaxRoutingLayer]
 result [expr {$max_level > 0 && $max_level <= $top_level}] router_layers \
   "maximum routing level $max_level, M7 is $top_level"
 
-# scan chains
-if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)} {
-  source [file dirname [info script]]/check_chains.tcl
-} else {
-  puts "open  chains  not checked: the database has no scan chains yet"
+# scan chains: 16 from scan_in[n] to scan_out[n], each on one clock, 0 to 14 on
+# clk and 15 on hclk, every flop but the reset synchronizers in exactly one
+# chain, and no chain ending on a synchronizer's first stage
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
 }
+
+# the scan inputs and output ports that a net reaches through buffers
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $iterm
+      } elseif {[regexp {^BUF} [$master getName]] && [$iterm isInputSignal]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr flops
+  } elseif {[string match DFFHQN* $name]} {
+    incr plain
+  }
+}
+result [expr {$plain == 0}] scan_flops "$flops scan flops, $plain flops without scan"
+
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set expected [expr {$chain < 15 ? "clk" : "hclk"}]
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set length 0
+  set wrong 0
+  set last ""
+  set end ""
+  while {$length <= $flops} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads after [expr {$last eq {} ? {the port} : $last}]"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match "*BTerm*" $load]} {
+      set end [$load getName]
+      break
+    }
+    set flop [$load getInst]
+    if {[clock_root [$flop findITerm CLK]] ne $expected} {
+      incr wrong
+    }
+    set last [$flop getName]
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  set ok [expr {$end eq "scan_out\[$chain\]" && $wrong == 0 && ![string match *sync.first* $last]}]
+  result $ok chain "$chain: $length flops on $expected, $wrong on another clock, ends at $end after $last"
+  incr chained $length
+}
+result [expr {$chained == $flops}] chained "$chained of $flops scan flops in chains"
 
 puts "$failures failures"
 if {$failures > 0} {

@@ -142,6 +142,96 @@ class tb_ops;
   endfunction
 endclass
 
+// arithmetic of the specification
+class tb_arith;
+
+  static function logic [15:0] sat16(input longint x);
+    if (x > 32767)
+      return 16'h7fff;
+    if (x < -32768)
+      return 16'h8000;
+    return x[15:0];
+  endfunction
+
+  static function void theo_calc(input logic [255:0] rec,
+                                   input logic [23:0] sp, input logic [15:0] vo, input logic [15:0] tm,
+                                   input logic [31:0] ex, input logic [3:0] ns, input logic [3:0] nv,
+                                   input logic [3:0] nt, input logic [5:0] bx,
+                                   output logic [31:0] theo, output logic [15:0] bound, output logic [3:0] flags);
+    longint ds;
+    longint dv;
+    longint dt;
+    longint mv [8];
+    longint g;
+    longint prod;
+    longint t0;
+    logic signed [127:0] sum;
+    logic signed [127:0] term;
+    logic signed [127:0] q;
+    logic signed [127:0] maxv;
+    logic signed [127:0] minv;
+    logic [31:0] frac;
+    int sh;
+    longint ms;
+    longint mvv;
+    longint mt;
+    longint m;
+    logic [63:0] cm;
+
+    ds = longint'($signed(sat16(longint'($signed(sp)) - longint'($signed(rec[183:160])))));
+    dv = longint'($signed(sat16(longint'($signed(vo)) - longint'($signed(rec[207:184])))));
+    dt = longint'($signed(sat16(longint'($signed(tm)) - longint'($signed(rec[231:208])))));
+    mv[0] = ds;
+    mv[1] = dv;
+    mv[2] = dt;
+    mv[3] = ds * ds;
+    mv[4] = dv * dv;
+    mv[5] = ds * dv;
+    mv[6] = ds * dt;
+    mv[7] = dv * dt;
+
+    t0 = longint'($signed(rec[31:0]));
+    sum = {{64{t0[63]}}, t0};
+    sum = sum <<< 32;
+    for (int k = 0; k < 8; k++) begin
+      g = longint'($signed(rec[16*k+32 +: 16]));
+      prod = g * mv[k];
+      term = {{64{prod[63]}}, prod};
+      sh = int'(ex[4*k +: 4]) + ((k < 3) ? 16 : 0);
+      sum = sum + (term <<< sh);
+    end
+
+    q = sum >>> 32;
+    frac = sum[31:0];
+    if (frac > 32'h8000_0000 || (frac == 32'h8000_0000 && q[0]))
+      q = q + 1;
+    maxv = 128'sd2147483647;
+    minv = -128'sd2147483648;
+    if (q > maxv)
+      theo = 32'h7fff_ffff;
+    else if (q < minv)
+      theo = 32'h8000_0000;
+    else
+      theo = q[31:0];
+
+    ms = (ds < 0) ? -ds : ds;
+    mvv = (dv < 0) ? -dv : dv;
+    mt = (dt < 0) ? -dt : dt;
+    ms = ms >> ns;
+    mvv = mvv >> nv;
+    mt = mt >> nt;
+    m = ms;
+    if (mvv > m)
+      m = mvv;
+    if (mt > m)
+      m = mt;
+    cm = 64'(rec[247:232]) * 64'(m) * 64'(m) * 64'(m);
+    cm = cm >> bx;
+    bound = (cm > 64'd65535) ? 16'hffff : cm[15:0];
+    flags = {m == 32768, cm > 64'd65535, q > maxv || q < minv, frac == 32'h8000_0000};
+  endfunction
+endclass
+
 module tu_tb;
 
   localparam int RING = 512;
@@ -280,101 +370,14 @@ module tu_tb;
     finished = 1;
     $display("summary test=%s clk_cycles=%0d hclk_cycles=%0d theos_checked=%0d unchecked=%0d errors=%0d",
              test_name, cyc, hcyc, theos_checked, unchecked, errors);
+    $display("summary slots: pairs %0d singles %0d fresh %0d round robin %0d guard %0d/%0d; ready low: tick %0d result %0d",
+             pairs_seen, singles_seen, fresh_checked, rr_checked, guard_slots_sweep, guard_slots_empty,
+             tick_low_cycles, res_low_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL test=%s errors=%0d", test_name, errors);
     $finish;
-  endfunction
-
-  // arithmetic of the specification
-
-  function automatic logic [15:0] sat16(input longint x);
-    /* verilator no_inline_task */
-    if (x > 32767)
-      return 16'h7fff;
-    if (x < -32768)
-      return 16'h8000;
-    return x[15:0];
-  endfunction
-
-  function automatic void theo_calc(input logic [255:0] rec,
-                                    input logic [23:0] sp, input logic [15:0] vo, input logic [15:0] tm,
-                                    input logic [31:0] ex, input logic [3:0] ns, input logic [3:0] nv,
-                                    input logic [3:0] nt, input logic [5:0] bx,
-                                    output logic [31:0] theo, output logic [15:0] bound, output logic [3:0] flags);
-    /* verilator no_inline_task */
-    longint ds;
-    longint dv;
-    longint dt;
-    longint mv [8];
-    longint g;
-    longint prod;
-    longint t0;
-    logic signed [127:0] sum;
-    logic signed [127:0] term;
-    logic signed [127:0] q;
-    logic signed [127:0] maxv;
-    logic signed [127:0] minv;
-    logic [31:0] frac;
-    int sh;
-    longint ms;
-    longint mvv;
-    longint mt;
-    longint m;
-    logic [63:0] cm;
-
-    ds = longint'($signed(sat16(longint'($signed(sp)) - longint'($signed(rec[183:160])))));
-    dv = longint'($signed(sat16(longint'($signed(vo)) - longint'($signed(rec[207:184])))));
-    dt = longint'($signed(sat16(longint'($signed(tm)) - longint'($signed(rec[231:208])))));
-    mv[0] = ds;
-    mv[1] = dv;
-    mv[2] = dt;
-    mv[3] = ds * ds;
-    mv[4] = dv * dv;
-    mv[5] = ds * dv;
-    mv[6] = ds * dt;
-    mv[7] = dv * dt;
-
-    t0 = longint'($signed(rec[31:0]));
-    sum = {{64{t0[63]}}, t0};
-    sum = sum <<< 32;
-    for (int k = 0; k < 8; k++) begin
-      g = longint'($signed(rec[16*k+32 +: 16]));
-      prod = g * mv[k];
-      term = {{64{prod[63]}}, prod};
-      sh = int'(ex[4*k +: 4]) + ((k < 3) ? 16 : 0);
-      sum = sum + (term <<< sh);
-    end
-
-    q = sum >>> 32;
-    frac = sum[31:0];
-    if (frac > 32'h8000_0000 || (frac == 32'h8000_0000 && q[0]))
-      q = q + 1;
-    maxv = 128'sd2147483647;
-    minv = -128'sd2147483648;
-    if (q > maxv)
-      theo = 32'h7fff_ffff;
-    else if (q < minv)
-      theo = 32'h8000_0000;
-    else
-      theo = q[31:0];
-
-    ms = (ds < 0) ? -ds : ds;
-    mvv = (dv < 0) ? -dv : dv;
-    mt = (dt < 0) ? -dt : dt;
-    ms = ms >> ns;
-    mvv = mvv >> nv;
-    mt = mt >> nt;
-    m = ms;
-    if (mvv > m)
-      m = mvv;
-    if (mt > m)
-      m = mt;
-    cm = 64'(rec[247:232]) * 64'(m) * 64'(m) * 64'(m);
-    cm = cm >> bx;
-    bound = (cm > 64'd65535) ? 16'hffff : cm[15:0];
-    flags = {m == 32768, cm > 64'd65535, q > maxv || q < minv, frac == 32'h8000_0000};
   endfunction
 
   // underlying table, as software last wrote it
@@ -445,7 +448,6 @@ module tu_tb;
   // reprice queue model
   int  q_s   [40];
   int  q_b   [40];
-  int  q_seq [40];
   int  q_n;
   int  q_arrivals;
   bit  r_v;
@@ -486,13 +488,11 @@ module tu_tb;
   bit  h_rw   [RING];
   int  h_occ  [RING];
   int  h_pw   [RING];
-  int  h_sw   [RING];
   int  acc_cum[MAXCYC];
 
   // compute reset tracking
   bit      c_checking;
   bit      c_in_reset;
-  int      c_fall_cyc;
   int      c_rise_cyc;
   realtime c_ev_t [$];
   bit      c_ev_v [$];
@@ -523,7 +523,6 @@ module tu_tb;
   int  fig_epoch;
   int  fig_first;
   int  fig_last;
-  int  fig_count;
   bit  fig_seen [1024];
   int  fig_distinct;
   int  cov_off  [7];
@@ -676,7 +675,6 @@ module tu_tb;
     for (int k = idx; k < q_n - 1; k++) begin
       q_s[k] = q_s[k+1];
       q_b[k] = q_b[k+1];
-      q_seq[k] = q_seq[k+1];
     end
     q_n--;
   endfunction
@@ -694,12 +692,10 @@ module tu_tb;
     for (int k = q_n; k > p; k--) begin
       q_s[k] = q_s[k-1];
       q_b[k] = q_b[k-1];
-      q_seq[k] = q_seq[k-1];
     end
     q_s[p] = s;
     q_b[p] = b;
     q_arrivals++;
-    q_seq[p] = q_arrivals;
     q_n++;
     if (q_n > 32) begin
       q_n = 32;
@@ -847,7 +843,7 @@ module tu_tb;
       return;
     end
     for (int k = 0; k < rncand[s]; k++) begin
-      theo_calc(rcand[s][k], sw_s[u], sw_v[u], sw_t[u], t_exps[u], t_ns[u], t_nv[u], t_nt[u], t_b[u], et, eb, fl);
+      tb_arith::theo_calc(rcand[s][k], sw_s[u], sw_v[u], sw_t[u], t_exps[u], t_ns[u], t_nv[u], t_nt[u], t_b[u], et, eb, fl);
       if (k == 0) begin
         e0t = et;
         e0b = eb;
@@ -1105,7 +1101,6 @@ module tu_tb;
     if (fig_first < 0)
       fig_first = cyc;
     fig_last = cyc;
-    fig_count++;
     if (!fig_seen[s]) begin
       fig_seen[s] = 1;
       fig_distinct++;
@@ -1135,7 +1130,6 @@ module tu_tb;
     if (!rst_n) begin
       if (!c_in_reset) begin
         c_in_reset = 1;
-        c_fall_cyc = cyc;
         c_checking = 1;
         model_creset();
       end
@@ -1560,8 +1554,6 @@ module tu_tb;
         end
       end
     end
-    if (a_op >= 0 && op_issue > a_op)
-      ;
     a_op = -1;
     d_op = -1;
     dp_ours = 0;
@@ -1960,12 +1952,10 @@ module tu_tb;
   endtask
 
   // background traffic on every enabled underlying
-  bit traffic_on;
 
   task automatic traffic(int ncyc, int tick_pct, int res_pct, int ahb_pct, int style);
     int stop;
     stop = cyc + ncyc;
-    traffic_on = 1;
     fork
       begin
         while (cyc < stop) begin
@@ -2010,7 +2000,6 @@ module tu_tb;
         end
       end
     join
-    traffic_on = 0;
   endtask
 
 
@@ -2753,6 +2742,7 @@ module tu_tb;
   // AHB reset alone
   task automatic test_reset_ahb();
     int id;
+    realtime t_rise;
     env_choose();
     eng_mode = 2;
     eng_pct = 50;
@@ -2779,9 +2769,14 @@ module tu_tb;
       @(posedge hclk);
       #(hclk_hi - 0.1);
       hresetn = 1;
+      t_rise = $realtime;
       ahb_wait(id);
       if (tb_ops::ops[id % OPMAX].aborted)
         fail("transfer presented in the first cycle after hresetn was lost");
+      else if (tb_ops::ops[id % OPMAX].ta > t_rise + hclk_period)
+        fail("bench: transfer after hresetn was not presented in the first cycle");
+      else if (tb_ops::ops[id % OPMAX].waits == 0)
+        fail("transfer sampled before the AHB logic left reset completed without wait states");
       rdc(a_ctrl(7) + 4 * (1 + k % 4));
     end
     // reset in each cycle of a table transfer
@@ -2899,7 +2894,7 @@ module tu_tb;
         fail($sformatf("arith_corners.txt: unreadable line %s", line));
         continue;
       end
-      theo_calc(cv_rec[n], cv_s[n], cv_v[n], cv_t[n], cv_exps[n], cv_sh[n][3:0], cv_sh[n][7:4], cv_sh[n][11:8],
+      tb_arith::theo_calc(cv_rec[n], cv_s[n], cv_v[n], cv_t[n], cv_exps[n], cv_sh[n][3:0], cv_sh[n][7:4], cv_sh[n][11:8],
                 cv_sh[n][21:16], et, eb, fl);
       if (et !== theo || eb !== bound || (eb > cv_tol[n]) !== over[0])
         fail($sformatf("case %0d: bench arithmetic gives theo %08x bound %04x over %0d, the case file %08x %04x %0d",
@@ -3209,7 +3204,6 @@ module tu_tb;
       h_rw[k] = 1;
       h_occ[k] = 0;
       h_pw[k] = 0;
-      h_sw[k] = 0;
     end
     for (int k = 0; k < MAXCYC; k++)
       acc_cum[k] = 0;
@@ -3223,7 +3217,6 @@ module tu_tb;
     for (int k = 0; k < 40; k++) begin
       q_s[k] = 0;
       q_b[k] = 0;
-      q_seq[k] = 0;
     end
     for (int k = 0; k < 64; k++) begin
       res_recent_s[k] = -1;
@@ -3261,7 +3254,6 @@ module tu_tb;
     req_prev_b = 0;
     c_checking = 0;
     c_in_reset = 0;
-    c_fall_cyc = 0;
     c_rise_cyc = 0;
     res_acc_total = 0;
     res_recent_n = 0;
@@ -3273,7 +3265,6 @@ module tu_tb;
     fig_epoch = -1;
     fig_first = -1;
     fig_last = -1;
-    fig_count = 0;
     fig_distinct = 0;
     cov_b2b = 0;
     res_low_cycles = 0;
@@ -3308,7 +3299,6 @@ module tu_tb;
     ahb_errors_seen = 0;
     ahb_okays_seen = 0;
     ahb_max_wait = 0;
-    traffic_on = 0;
     last_tick_a = 0;
     calc_ties = 0;
     calc_sat = 0;

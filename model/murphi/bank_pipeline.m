@@ -1,4 +1,4 @@
--- one bank, two series, one lane; one rule firing is one clock cycle
+-- one bank, two series and one lane, one rule firing per clock cycle
 
 const
   LAST_VERSION: 3;
@@ -147,6 +147,23 @@ begin
     queue[1] := queue[0];
     queue[0].series := series;
     queue[0].bound := bound;
+  endif;
+end;
+
+-- versions count from the last settled record of the series, so that the
+-- engine may return results without end
+procedure settle(series: series_t);
+begin
+  if sram[series] = accepted[series] &
+     !(input.valid & input.series = series) &
+     find(series) = 0 &
+     !(control.operation = WRITE & control.series = series) &
+     !(data.valid & data.series = series & data.version != accepted[series]) then
+    sram[series] := 0;
+    accepted[series] := 0;
+    if data.valid & data.series = series then
+      data.version := 0;
+    endif;
   endif;
 end;
 
@@ -323,6 +340,10 @@ begin
     clear_queued(stage);
   endif;
   lane := fresh;
+
+  for s: series_t do
+    settle(s);
+  endfor;
 
 end;
 end;

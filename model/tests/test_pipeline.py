@@ -155,6 +155,39 @@ class RecordRule(unittest.TestCase):
 
 class WritePool(unittest.TestCase):
 
+    def directed(self, results):
+        # tick in cycle 9 issues (8, 9) in cycle 11; nothing is read in cycle 12
+        model = loaded()
+        configure(model, 0, base=8, count=2)
+        trace = run(model, 40, ticks={9: tick(0, 0)}, results=results)
+        theo = [(out.cycle, item.result.theo) for out in trace for item in out.theo
+                if item.series == 8]
+        return theo, Record.unpack(model.sram[8]).t0
+
+    def test_input_register_before_a_merged_draining_entry(self):
+        theo, stored = self.directed({10: (8, record(1)), 11: (8, record(2)),
+                                      12: (8, record(3))})
+        self.assertEqual(theo, [(22, 3)])
+        self.assertEqual(stored, 3)
+
+    def test_draining_entry_visible_until_its_write_edge(self):
+        theo, stored = self.directed({10: (8, record(1))})
+        self.assertEqual(theo, [(22, 1)])
+        self.assertEqual(stored, 1)
+
+    def test_ready_counts_the_input_register(self):
+        model = loaded()
+        configure(model, 0, base=0, count=2)
+        ticks = {cycle: tick(0, cycle) for cycle in range(40)}
+        results = {cycle: (4 * (cycle + 1), record(cycle)) for cycle in range(3, 40)}
+        trace = run(model, 40, ticks=ticks, results=results)
+        accepted = [out.cycle for out in trace if out.res_accepted]
+        self.assertEqual(accepted[:9], [3, 4, 5, 6, 7, 8, 9, 10, 25])
+        self.assertFalse(trace[11].res_ready)
+        run(model, 60)
+        for cycle in accepted:
+            self.assertEqual(Record.unpack(model.sram[4 * (cycle + 1)]).t0, cycle)
+
     def test_single_bank_burst_applies_back_pressure(self):
         model = loaded()
         configure(model, 0, base=0, count=512)
