@@ -55,7 +55,7 @@
       "tb/tu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/arith_corners.txt"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

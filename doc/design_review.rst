@@ -56,7 +56,7 @@ First review
      - The specification states the traffic the rate holds for and
        back-pressure without loss beyond it; the workload spreads results
        over the banks.
-     - ``test=burst`` (single-bank burst: back-pressure, no loss, sweep
+     - ``test=bankburst`` (single-bank burst: back-pressure, no loss, sweep
        completes); ``test=workload``
    * - R5
      - With a two-flop synchronizer and registered readies, transfers
@@ -66,8 +66,8 @@ First review
      - Synchronizers assert asynchronously, their output forces the four
        handshake outputs low at once and ``hreadyout`` high, and every clock
        gate's enable includes the reset.
-     - ``test=reset`` (reset in each cycle of a transfer); the four-state
-       reset run
+     - ``test=reset_clk``, ``test=reset_ahb`` and ``test=reset_both`` (reset
+       in each cycle of a transfer); the four-state reset run
    * - R6
      - Two results for one series in consecutive cycles both hit the bypass;
        with the bank draining the first while the second merged, the second
@@ -141,7 +141,7 @@ Second review
      - major
      - The address phase is captured in the release window, held with
        ``hreadyout`` low, and executed when the logic leaves reset.
-     - ``test=reset`` (NONSEQ write in the first ``hclk`` cycle after
+     - ``test=reset_ahb`` (NONSEQ write in the first ``hclk`` cycle after
        ``hresetn`` rises)
    * - S4
      - Ticks for one underlying in every cycle take every issue slot, stall

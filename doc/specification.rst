@@ -211,7 +211,12 @@ issue (position) and the number of series still to issue (remaining).
   remaining to ``count``. The sweep thus wraps past the end of the range and
   every series is computed once more from the newest values; nothing is
   computed for a stale tick.
+- A tick that reaches the intake register in the cycle its sweep issues its
+  last series counts as a tick for an underlying with nothing remaining, and
+  restarts at ``base``.
 - Clearing an underlying's enable bit sets remaining to 0 (see Table writes).
+  Nothing is issued for the underlying from that cycle on, and a tick still
+  in the intake register in that cycle is dropped.
 
 Each cycle the sequencer issues at most one *pair*: the series at the
 position to lane 0 and the next series of the range (wrapping from the last
@@ -231,14 +236,16 @@ Starvation guard
 
 A stream of ticks for one underlying could take every issue slot, stall the
 other sweeps and keep the same banks busy so that waiting writebacks never
-drain. The sequencer counts, for the oldest waiting sweep and the oldest
-waiting pool entry, the cycles since it was last served. When either count
-reaches 16, ``tick_ready`` is low for exactly one cycle. The issue slot that a
-tick accepted in that cycle would have claimed goes to the starved sweep; if
-only a pool entry is starved, the slot issues nothing, which frees every bank.
-Ticks accepted at other times keep the latency below, so every accepted tick
-still meets it, and every sweep and every accepted result is served within a
-bounded time.
+drain. The sequencer therefore counts, for each underlying with series
+remaining, the cycles in which it was active and not granted, and the write
+pool counts, for each entry, the cycles it has waited to drain. When any count
+reaches 16 the sequencer raises its hold request. ``tick_ready`` is low in the
+next cycle, for exactly one cycle, and guards are at least five cycles apart.
+The issue slot that a tick accepted in that cycle would have claimed is
+reserved. It goes round robin over the starved sweeps, and issues nothing when
+no sweep is starved, which frees every bank for the pool. A fresh tick still
+takes every other slot, so every accepted tick keeps the 13-cycle latency, and
+every sweep and every accepted result is served within a bounded time.
 
 Pipeline
 --------
@@ -313,7 +320,11 @@ A pool entry holds one series; a newer result for a series already in the
 pool overwrites the entry's record.
 
 Up to two entries drain per cycle, oldest first, into banks that the
-sequencer does not read in that cycle. A draining entry stays valid and
+sequencer does not read in that cycle. An entry may drain when it holds data
+not yet written and has no write in flight. It is chosen in the issue cycle,
+written one clock edge later, and freed at that edge unless a newer result
+merged into it, in which case it drains again. Age is allocation order; a
+merge keeps the entry's place. A draining entry stays valid and
 visible to the bypass until the SRAM clock edge that writes it. A newer
 result for that series that merges in meanwhile keeps the entry valid, and is
 written after it.
@@ -329,8 +340,8 @@ Gallatin-TU: a theo never uses a record that was replaced by a result
 accepted before its capture cycle.
 
 ``reprice_res_ready`` is registered. It is low only when the pool, counting the
-result in the input register, has no free entry for a new series, and during
-reset. A single-port bank that the sweep reads every other cycle takes at most
+result in the input register and any result accepted in the same cycle as
+needing an entry of its own, has no free entry, and during reset. A single-port bank that the sweep reads every other cycle takes at most
 one write per two cycles. One result per cycle is therefore sustained only
 while results spread over the banks (on average at most one result per bank
 per two cycles, bursts up to the pool depth). Beyond that the port applies

@@ -38,38 +38,70 @@ if {[dict size $srams] != 8} {
   utl::error FLW 1 "found [dict size $srams] of the 8 srams"
 }
 
-# sram columns from west to east
-# Each column gives the gap before it, the side that its pins face, and its
-# macros as bank, record half and edge.
+# Sram columns from west to east. Each column gives the gap before it, the
+# side that its pins face, and its macro as bank, record half and edge. Banks 0
+# and 1 stand in the west half and banks 2 and 3 in the east half, so no north
+# and south macro share a column at any core height. Each group forms two pairs
+# whose pins face a shared 12 um channel, and each channel opens towards the
+# lane that sits in the group's pocket, below the north group and above the
+# south group. The rotator and the pool sit in the full-height strip between
+# the groups, where the read data of all four banks meet.
+# The strip takes the width that the columns, the channels and the two 20 um
+# flanks leave.
 set sram_columns {
-  30.0 east {{0 0 north} {2 0 south}}
-  16.0 west {{1 0 north} {3 0 south}}
-  100.0 east {{0 1 north} {2 1 south}}
-  16.0 west {{1 1 north} {3 1 south}}
+  20.0 east {0 0 north}
+  12.0 west {1 0 north}
+  0.0 east {0 1 north}
+  12.0 west {1 1 north}
+  strip east {2 0 south}
+  12.0 west {3 0 south}
+  0.0 east {2 1 south}
+  12.0 west {3 1 south}
 }
+set flank 20.0
 
 # rd_out sits at the low end of the pin edge in R0, so north macros keep R0 or
-# MY and south macros are flipped (MX, R180) to put their read data at y = 84
+# MY and south macros are flipped (MX, R180), which puts the read data at the
+# channel's open end
 set orientation {north,west R0 north,east MY south,west MX south,east R180}
 
 set sram_width 16.72
 set sram_height 84.0
-set x $core_x0
-foreach {gap side column} $sram_columns {
-  set x [expr {$x + $gap}]
-  foreach macro $column {
-    lassign $macro bank half edge
-    # pins on the M4 tracks, every 48 nm from the die's origin
-    if {$edge eq "north"} {
-      set y [expr {floor(($core_y1 - $sram_height) / 0.048) * 0.048}]
-    } else {
-      set y $core_y0
-    }
-    set inst [dict get $srams $bank,$half]
-    place_macro -macro_name [$inst getName] -location [list $x $y] \
-      -orientation [dict get $orientation $edge,$side]
-    $inst setPlacementStatus FIRM
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set used [expr {$flank}]
+foreach {gap side macro} $sram_columns {
+  if {$gap ne "strip"} {
+    set used [expr {$used + $gap + $sram_width}]
+  } else {
+    set used [expr {$used + $sram_width}]
   }
+}
+set strip [expr {$core_x1 - $core_x0 - $used}]
+if {$strip < 24.0} {
+  utl::error FLW 5 [format "the core leaves a %.1f um strip between the sram groups" $strip]
+}
+set x $core_x0
+set channels {}
+set previous {}
+foreach {gap side macro} $sram_columns {
+  set x [expr {$x + ($gap eq "strip" ? $strip : $gap)}]
+  lassign $macro bank half edge
+  # pins on the M4 tracks, every 48 nm from the die's origin
+  if {$edge eq "north"} {
+    set y [expr {floor(($core_y1 - $sram_height) / 0.048) * 0.048}]
+  } else {
+    set y $core_y0
+  }
+  set inst [dict get $srams $bank,$half]
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation [dict get $orientation $edge,$side]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lappend placed($edge) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {$side eq "west" && [lindex $previous 0] eq "east"} {
+    lappend channels $edge [lindex $previous 1] [$box xMin]
+  }
+  set previous [list $side [$box xMax]]
   set x [expr {$x + $sram_width}]
 }
 
@@ -122,26 +154,33 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
-# Lane fences. The lanes hold most of the logic, lane 1 over the north macro
-# row and lane 0 over the south one. Between them a band across the middle
-# holds the rotator, the pool and the bank registers, where the read data of
-# both rows meet, and the control logic and the queue keep the west and east
-# flanks. Repair and clock buffers belong to no fence and use the band and
-# the flanks.
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
-set band 24.0
-set flank 30.0
+# Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
+# above the south group, each about 60% full. They stop 2 um short of the
+# macros, and the west flank (control logic), the strip between the groups
+# (rotator, pool, bank registers) and the east flank (queue) stay open, also
+# for repair and clock buffers, which join no fence.
+set gap 2.0
+foreach edge {north south} {
+  set xs [lmap {x0 y0 x1 y1} $placed($edge) {list $x0 $x1}]
+  set ys [lmap {x0 y0 x1 y1} $placed($edge) {list $y0 $y1}]
+  set bounds($edge) [lmap value [list \
+      [tcl::mathfunc::min {*}[concat {*}$xs]] [tcl::mathfunc::min {*}[concat {*}$ys]] \
+      [tcl::mathfunc::max {*}[concat {*}$xs]] [tcl::mathfunc::max {*}[concat {*}$ys]]] {
+    expr {$value / double($dbu)}
+  }]
+}
+lassign $bounds(north) north_x0 north_y0 north_x1
+lassign $bounds(south) south_x0 - south_x1 south_y1
 set fences [list \
-  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$core_x1 - $flank}] [expr {$middle - $band}]] \
-  lane1 [list [expr {$core_x0 + $flank}] [expr {$middle + $band}] [expr {$core_x1 - $flank}] $core_y1]]
+  lane0 [list [expr {$core_x0 + $flank}] $core_y0 $north_x1 [expr {$north_y0 - $gap}]] \
+  lane1 [list $south_x0 [expr {$south_y1 + $gap}] $south_x1 $core_y1]]
 foreach {lane box} $fences {
   set region [odb::dbRegion_create $block $lane]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region $lane]
-  set members 0
   set owner "lane\[[string index $lane end]\]"
+  set members 0
   dict for {inst name} $unit {
     if {$name eq $owner} {
       $group addInst $inst
@@ -149,6 +188,21 @@ foreach {lane box} $fences {
     }
   }
   utl::info FLW 4 "$lane: $members cells fenced in [join $box { }]"
+}
+
+# Soft blockages at the channel mouths keep the lanes from crowding the
+# 266-pin edges, so that the bank registers and the read data get out.
+set mouth 8.0
+foreach {edge x0 x1} $channels {
+  set x0 [expr {$x0 / double($dbu)}]
+  set x1 [expr {$x1 / double($dbu)}]
+  if {$edge eq "north"} {
+    set box [list $x0 [expr {$north_y0 - $mouth}] $x1 $north_y0]
+  } else {
+    set box [list $x0 $south_y1 $x1 [expr {$south_y1 + $mouth}]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setSoft
 }
 
 # rough placement for the scan chains and the pins

@@ -4,18 +4,49 @@ open_stage 2_pdn.odb
 set_routing_limits
 set reports $pnr_dir/reports
 
-# Buffers from synthesis go, since repair after placement would take each of
-# them out again, and ports get their own buffers so that port timing does not
-# depend on where the logic lands.
-remove_buffers
+# ports get their own buffers, so port timing does not depend on where the logic lands
 buffer_ports -inputs -outputs
 
-# global placement
-global_placement -timing_driven -density [placement_density] -pad_left 1 -pad_right 1
+# Global placement. Its timing-driven buffering stays virtual, because a buffer
+# added inside a lane during placement belongs to no fence and would be pulled
+# out of it.
+global_placement -timing_driven -keep_resize_below_overflow 0 -max_phi_coef 1.03 \
+  -density [placement_density] -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# electrical repair and legalization
+# electrical repair
+set block [ord::get_db_block]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing $inst 1
+}
 repair_design -verbose
+
+# A repair buffer joins a lane's fence when every older cell on its nets is in
+# that lane, so that legalization keeps it inside.
+foreach inst [$block getInsts] {
+  if {[dict exists $existing $inst]} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[dict exists $existing [$other getInst]]} {
+        lappend groups [[$other getInst] getGroup]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && $groups ne "NULL"} {
+    $groups addInst $inst
+  }
+}
+
+# legalization
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
@@ -27,6 +58,7 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 
 save_stage 3_place.odb
+write_def $pnr_dir/3_place.def
 
 # placed timing at the slow corner
 report_design_area

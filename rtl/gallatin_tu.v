@@ -87,6 +87,7 @@ module gallatin_tu #(
   wire [19:0] iss_series;
   wire [121:0] iss_side;
   wire [3:0] wr_en;
+  wire [3:0] wr_load;
   wire [31:0] wr_row;
   wire [1023:0] wr_data;
   wire [1023:0] bank_data;
@@ -258,6 +259,7 @@ module gallatin_tu #(
     .reprice_res_record(reprice_res_record),
     .rd_en(rd_en),
     .wr_en(wr_en),
+    .wr_load(wr_load),
     .wr_row(wr_row),
     .wr_data(wr_data),
     .in_valid(in_valid),
@@ -279,6 +281,7 @@ module gallatin_tu #(
         .rd_en(rd_en[b]),
         .rd_row(rd_row[8*b+7:8*b]),
         .wr_en(wr_en[b]),
+        .wr_load(wr_load[b]),
         .wr_row(wr_row[8*b+7:8*b]),
         .wr_data(wr_data[256*b+255:256*b]),
         .rd_data(bank_data[256*b+255:256*b])
@@ -349,9 +352,8 @@ module gallatin_tu #(
     .reprice_req_bound(reprice_req_bound)
   );
 
-  // outputs
-  // The four handshake outputs are forced low by the asserted synchronizer output,
-  // which falls with the pin, so no transfer completes before the synchronous reset acts.
+  // the handshake outputs are forced low by the asserted synchronizer output, which falls
+  // with the pin, so no transfer completes before the synchronous reset acts
   assign tick_ready = intake_ready & core_rst_n;
   assign reprice_res_ready = result_ready & core_rst_n;
   assign reprice_req_valid = request_valid & core_rst_n;

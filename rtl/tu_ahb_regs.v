@@ -64,10 +64,9 @@ module tu_ahb_regs (
     reset_q <= in_reset;
   end
 
-  // address phase
-  // These registers have no reset. They are cleared at the first edge of a reset and
-  // keep sampling the bus during it, so that a transfer issued after hresetn rises but
-  // before the synchronizer releases is held and executed afterwards.
+  // the address phase has no reset of its own: it is cleared at the first edge of a reset
+  // and keeps sampling the bus during it, so that a transfer issued after hresetn rises but
+  // before the synchronizer releases is held and executed afterwards
   always @(posedge hclk) begin
     addr_valid <= ~onset & (hready ? (hsel & htrans[1]) : addr_valid);
   end
@@ -85,6 +84,9 @@ module tu_ahb_regs (
   assign status_hit = addr_q == 10'h001;
   assign table_hit = (addr_q[11:8] == 4'h1) & (addr_q[4:2] != 3'd7);
   assign table_read_only = (addr_q[4:2] == 3'd5) | (addr_q[4:2] == 3'd6);
+  // a table access is refused while the compute side shows reset, before any request is
+  // raised, because the status lags the release and a request sent then would be applied
+  // although it ends in ERROR
   assign refused = ~addr_word | ~(id_hit | status_hit | table_hit) | (addr_write & (id_hit | status_hit | table_read_only)) | (table_hit & compute_reset);
   assign local_read = ~refused & ~table_hit;
 

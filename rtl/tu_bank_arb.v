@@ -263,15 +263,18 @@ module tu_bank_arb (
   assign room_one = |free_next;
   assign room_two = |(free_next & (free_next - 8'd1));
 
+  // the pool is empty after reset, so the register resets high; the port itself is
+  // held low by the reset
   always @(posedge clk) begin
     if (!rst_n)
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     else
       ready_q <= accept ? room_two : room_one;
   end
 
   // starvation
-  // every waiting entry counts the cycles since it last became ready to drain
+  // each entry counts the cycles it has been ready to drain; the write in flight after
+  // a drain clears the count, which keeps the late drain decision out of this logic
   wire [7:0] starved;
 
   generate
@@ -279,13 +282,13 @@ module tu_bank_arb (
       reg [4:0] waited;
 
       always @(posedge clk) begin
-        if (!rst_n | ~eligible[j] | drained[j])
+        if (!rst_n | ~eligible[j])
           waited <= 5'd0;
         else if (~waited[4])
           waited <= waited + 5'd1;
       end
 
-      assign starved[j] = waited[4];
+      assign starved[j] = waited[4] & eligible[j];
     end
   endgenerate
 

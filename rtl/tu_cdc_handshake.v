@@ -9,33 +9,28 @@ module tu_cdc_handshake #(
   input start_write,
   input [31:0] start_wdata,
   output acknowledged,
-  output [31:0] reply_rdata,
-  output reply_error,
+  output reg [31:0] reply_rdata,
+  output reg reply_error,
   output compute_reset,
 
   input clk,
   input rst_n,
   input test_mode,
   output access_valid,
-  output [5:0] access_addr,
-  output access_write,
-  output [31:0] access_wdata,
+  output reg [5:0] access_addr,
+  output reg access_write,
+  output reg [31:0] access_wdata,
   input [31:0] access_rdata,
   input access_error,
   input access_slow
 );
 
   reg request;
-  reg [5:0] held_addr;
-  reg held_write;
-  reg [31:0] held_wdata;
-  wire held_clk;
+  wire access_clk;
   wire compute_ready;
 
   reg acknowledge;
   reg [3:0] drain;
-  reg [31:0] reply_rdata_q;
-  reg reply_error_q;
   wire reply_clk;
   wire request_seen;
 
@@ -49,19 +44,19 @@ module tu_cdc_handshake #(
       request <= 1'b0;
   end
 
-  // the held fields keep their value through an AHB reset, because the compute side
+  // the access fields keep their value through an AHB reset, because the compute side
   // may still be acting on a request that the reset has just withdrawn
-  tu_clock_gate held_gate (
+  tu_clock_gate access_gate (
     .clk(hclk),
     .en(start),
     .test_mode(test_mode),
-    .gclk(held_clk)
+    .gclk(access_clk)
   );
 
-  always @(posedge held_clk) begin
-    held_addr <= start_addr;
-    held_write <= start_write;
-    held_wdata <= start_wdata;
+  always @(posedge access_clk) begin
+    access_addr <= start_addr;
+    access_write <= start_write;
+    access_wdata <= start_wdata;
   end
 
   tu_sync acknowledge_sync (
@@ -86,9 +81,6 @@ module tu_cdc_handshake #(
   );
 
   assign access_valid = rst_n & request_seen & ~acknowledge & (drain == 4'd0);
-  assign access_addr = held_addr;
-  assign access_write = held_write;
-  assign access_wdata = held_wdata;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -116,11 +108,8 @@ module tu_cdc_handshake #(
   );
 
   always @(posedge reply_clk) begin
-    reply_rdata_q <= access_rdata;
-    reply_error_q <= access_error;
+    reply_rdata <= access_rdata;
+    reply_error <= access_error;
   end
-
-  assign reply_rdata = reply_rdata_q;
-  assign reply_error = reply_error_q;
 
 endmodule

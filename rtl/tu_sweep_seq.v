@@ -25,14 +25,15 @@ module tu_sweep_seq (
   reg [7:0] fresh;
   reg [7:0] rr_mask;
   reg hold;
-  reg hold_gap;
+  reg refusing;
+  reg intake_empty;
   reg slot;
 
   wire [7:0] active;
   wire [7:0] starved;
   wire [7:0] grant;
-  wire [79:0] first_of;
-  wire [79:0] second_of;
+  wire [79:0] position_of;
+  wire [79:0] follower_of;
   wire [7:0] pair_of;
   wire [31:0] reads_of;
 
@@ -58,15 +59,20 @@ module tu_sweep_seq (
       wire [9:0] third;
       wire [9:0] fourth;
       wire [9:0] start_follower;
+      wire follower_ends;
+      wire third_ends;
       wire ticked;
       reg [9:0] position_next;
       reg [9:0] follower_next;
       reg [10:0] remaining_next;
       reg busy_next;
+      reg ends_next;
+      wire [1:0] next_bank;
       wire pair_next;
 
       assign base = tbl_base[10*u+9:10*u];
       assign count = tbl_count[11*u+10:11*u];
+
       // the table only changes while the underlying is disabled, long before its
       // next tick, so its last series can be taken from a register
       always @(posedge clk) begin
@@ -79,6 +85,8 @@ module tu_sweep_seq (
       assign third = (follower == last) ? base : step_one;
       assign start_follower = (base == last) ? base : base + 10'd1;
       assign fourth = (follower == last) ? start_follower : (step_one == last) ? base : step_two;
+      assign follower_ends = follower == last;
+      assign third_ends = follower_ends ? (base == last) : (step_one == last);
       assign ticked = fresh_valid & (fresh_u == u);
 
       // a tick mid-sweep keeps the position and renews the count
@@ -87,21 +95,25 @@ module tu_sweep_seq (
         follower_next = follower;
         remaining_next = remaining;
         busy_next = busy;
+        ends_next = position == last;
         if (grant[u] & pair) begin
           position_next = third;
           follower_next = fourth;
           remaining_next = remaining - 11'd2;
           busy_next = remaining > 11'd2;
+          ends_next = third_ends;
         end else if (grant[u]) begin
           position_next = follower;
           follower_next = third;
           remaining_next = remaining - 11'd1;
           busy_next = remaining > 11'd1;
+          ends_next = follower_ends;
         end
         if (ticked) begin
           if (!busy_next) begin
             position_next = base;
             follower_next = start_follower;
+            ends_next = base == last;
           end
           remaining_next = count;
           busy_next = count != 11'd0;
@@ -112,8 +124,10 @@ module tu_sweep_seq (
         end
       end
 
-      // a pair whose two series share a bank goes out as a single
-      assign pair_next = (remaining_next > 11'd1) & (follower_next[1:0] != position_next[1:0]);
+      // the two series share a bank only when the position is the last series and
+      // count is 1 modulo 4; such a pair goes out as a single
+      assign pair_next = (remaining_next > 11'd1) & ~(ends_next & (count[1:0] == 2'b01));
+      assign next_bank = ends_next ? base[1:0] : position_next[1:0] + 2'd1;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -129,7 +143,7 @@ module tu_sweep_seq (
           remaining <= remaining_next;
           busy <= busy_next;
           pair <= pair_next;
-          reads <= (4'b0001 << position_next[1:0]) | ({4{pair_next}} & (4'b0001 << follower_next[1:0]));
+          reads <= (4'b0001 << position_next[1:0]) | ({4{pair_next}} & (4'b0001 << next_bank));
         end
       end
 
@@ -142,8 +156,8 @@ module tu_sweep_seq (
 
       assign active[u] = busy & tbl_enable[u] & ~cancel[u];
       assign starved[u] = waited[4];
-      assign first_of[10*u+9:10*u] = position;
-      assign second_of[10*u+9:10*u] = follower;
+      assign position_of[10*u+9:10*u] = position;
+      assign follower_of[10*u+9:10*u] = follower;
       assign pair_of[u] = pair;
       assign reads_of[4*u+3:4*u] = reads;
     end
@@ -191,8 +205,8 @@ module tu_sweep_seq (
     issue_pair = 1'b0;
     issue_side = 122'd0;
     for (i = 0; i < 8; i = i + 1) begin
-      lane0_series = lane0_series | ({10{grant[i]}} & first_of[10*i+9 -: 10]);
-      lane1_series = lane1_series | ({10{grant[i]}} & second_of[10*i+9 -: 10]);
+      lane0_series = lane0_series | ({10{grant[i]}} & position_of[10*i+9 -: 10]);
+      lane1_series = lane1_series | ({10{grant[i]}} & follower_of[10*i+9 -: 10]);
       issue_pair = issue_pair | (grant[i] & pair_of[i]);
       issue_side = issue_side | ({122{grant[i]}} & side_all[122*i+121 -: 122]);
     end
@@ -242,21 +256,23 @@ module tu_sweep_seq (
   end
 
   // starvation guard
-  // hold drops tick_ready for one cycle; the issue slot two cycles later is the
-  // one a tick taken in that cycle would have claimed
+  // the intake registers hold, so tick_ready is low in the cycle after it; the issue
+  // slot two cycles later is the one a tick taken in that cycle would have claimed
   wire trigger;
 
-  assign trigger = ~hold & ~hold_gap & ~slot & ((|(active & starved)) | pool_starved);
+  assign trigger = ~hold & ~refusing & ~intake_empty & ~slot & ((|(active & starved)) | pool_starved);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
-      hold_gap <= 1'b0;
+      refusing <= 1'b0;
+      intake_empty <= 1'b0;
       slot <= 1'b0;
     end else begin
       hold <= trigger;
-      hold_gap <= hold;
-      slot <= hold_gap;
+      refusing <= hold;
+      intake_empty <= refusing;
+      slot <= intake_empty;
     end
   end
 

@@ -53,6 +53,9 @@ with open(placed) as text:
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
 config.instance_property_name = "name"
 config.produce_routing = False
 config.produce_special_routing = False
@@ -60,32 +63,39 @@ layout = db.Layout()
 layout.read(placed, options)
 top = layout.top_cell()
 
-layers = {unit: layout.layer(100 + n, 0) for n, unit in enumerate(colours)}
-macro_layer = layout.layer(200, 0)
-fence_layer = layout.layer(201, 0)
+# a flat picture layout with one box per cell
+picture = db.Layout()
+picture.dbu = layout.dbu
+sheet = picture.create_cell("picture")
+layers = {unit: picture.layer(100 + n, 0) for n, unit in enumerate(colours)}
+macro_layer = picture.layer(200, 0)
+fence_layer = picture.layer(201, 0)
 for instance in top.each_inst():
     box = instance.bbox()
     if instance.cell.name.startswith("fakeram"):
-        top.shapes(macro_layer).insert(box)
+        sheet.shapes(macro_layer).insert(box)
         continue
     name = str(instance.property("name") or "").replace("\\", "")
     unit = groups.get(name) or re.sub(r"^lane\[(\d)\].*$", r"lane\1", name)
     unit = re.sub(r"[\[.].*$", "", unit)
-    top.shapes(layers.get(unit, layers["other"])).insert(box)
+    sheet.shapes(layers.get(unit, layers["other"])).insert(box)
 for box in fences:
-    top.shapes(fence_layer).insert(box)
+    sheet.shapes(fence_layer).insert(box)
+sheet.shapes(fence_layer).insert(db.Box(top.bbox()))
+layout = picture
+top = sheet
 
 view = lay.LayoutView()
+view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
 view.clear_layers()
 
 
 def show(layer, colour, dither, frame, width=1):
     info = layout.get_info(layer)
     node = lay.LayerPropertiesNode()
-    node.source = f"{info.layer}/{info.datatype}"
+    node.source = f"{info.layer}/{info.datatype}@1"
     node.fill_color = int(colour[1:], 16)
     node.frame_color = int(frame[1:], 16)
     node.dither_pattern = dither
@@ -100,6 +110,7 @@ show(fence_layer, "#000000", 1, "#000000", 2)
 
 view.max_hier()
 view.zoom_fit()
+view.update_content()
 width = 1400
 bbox = top.bbox()
 view.save_image(png, width, int(width * bbox.height() / bbox.width()))
