@@ -1,18 +1,29 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-.PHONY: ci ci-bench ci-flow ci-early
+.PHONY: ci ci-bench ci-mutants ci-place ci-early ci-floorplan
 
 # the test command of the README
-ci: ci-bench ci-flow ci-early check-floorplan
+ci: ci-bench ci-mutants ci-place ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
 
-# the flow through placement, which stops on an unconstrained endpoint, an
-# unmatched constraint, an illegal macro or an unconnected supply
-ci-flow: $(PNR_DIR)/3_place.odb
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
 
-ci-early: $(PNR_DIR)/3_place.odb
+# the flow through global placement and legalization
+ci-place: $(PNR_DIR)/3_global.odb
+
+$(PNR_DIR)/3_global.sha256: $(PNR_DIR)/2_pdn.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_place.tcl,$(PNR_VARIABLES))
+
+$(PNR_DIR)/3_global.odb: $(PNR_DIR)/3_global.sha256
+	@$(call run_openroad,global_place)
+
+ci-early: $(PNR_DIR)/3_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
+
+ci-floorplan: $(PNR_DIR)/3_global.odb
+	CHECK_DB=$< timeout 10m openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
