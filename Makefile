@@ -19,4 +19,5 @@ content_stamp = @mkdir -p $(@D); \
 	{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-include $(sort $(wildcard mk/*.mk))
+# stages in flow order, since each names the outputs of the one before
+include mk/synth.mk mk/pnr.mk mk/model.mk mk/ci.mk

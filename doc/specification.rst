@@ -424,8 +424,10 @@ synchronizer output from the moment the reset arrives. No transfer is accepted
 on those ports in any cycle of the reset. The SRAM contents are kept; all
 sweeps, pool entries, queue entries, the request register, the table and the
 tick values are cleared. An AHB access to a table register while the compute
-side is in reset ends with an ERROR response; a table access in flight when
-``rst_n`` arrives ends with ERROR.
+side is in reset ends with an ERROR response, and so does a table access
+that the compute side has not completed when ``rst_n`` arrives. An access
+that the compute side completed just before the reset can still end OKAY,
+and the reset then clears the table.
 
 While the AHB side is in reset, ``hreadyout`` is high and ``hresp`` OKAY from
 the first ``hclk`` edge of the reset on, and the compute side drops a

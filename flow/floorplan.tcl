@@ -155,10 +155,11 @@ while {[llength $frontier] > 0} {
 }
 
 # Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
-# above the south group, each about 60% full. They stop 2 um short of the
-# macros, and the west flank (control logic), the strip between the groups
-# (rotator, pool, bank registers) and the east flank (queue) stay open, also
-# for repair and clock buffers, which join no fence.
+# above the south group, each reaching a third of the way into the strip
+# between the groups, so that a lane is about 52% full before repair. They
+# stop 2 um short of the macros, and the west flank (control logic), the
+# middle of the strip (rotator, pool, bank registers) and the east flank
+# (queue) stay open, also for clock buffers, which join no fence.
 set gap 2.0
 foreach edge {north south} {
   set xs [lmap {x0 y0 x1 y1} $placed($edge) {list $x0 $x1}]
@@ -171,9 +172,10 @@ foreach edge {north south} {
 }
 lassign $bounds(north) north_x0 north_y0 north_x1
 lassign $bounds(south) south_x0 - south_x1 south_y1
+set reach [expr {$strip / 3.0}]
 set fences [list \
-  lane0 [list [expr {$core_x0 + $flank}] $core_y0 $north_x1 [expr {$north_y0 - $gap}]] \
-  lane1 [list $south_x0 [expr {$south_y1 + $gap}] $south_x1 $core_y1]]
+  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$north_x1 + $reach}] [expr {$north_y0 - $gap}]] \
+  lane1 [list [expr {$south_x0 - $reach}] [expr {$south_y1 + $gap}] $south_x1 $core_y1]]
 foreach {lane box} $fences {
   set region [odb::dbRegion_create $block $lane]
   $region setRegionType EXCLUSIVE

@@ -98,6 +98,21 @@ foreach {register slack} [lsort -stride 2 -index 1 -real $worst] {
 }
 close $stages
 
+# Static drop estimate at the slow corner, with each sram at 3 mW and the
+# default activity of the power analysis. Sign-off measures it from the
+# workload's activity.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner slow
+set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file $reports/3_place_ir_$net.csv
+}
+
 # congestion by a quick global route, not kept
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
 

@@ -17,7 +17,48 @@ testbench and a placed trial) is in progress, and the open items are in
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures name the run (a testbench run, or a record under `runs/`) and the
+commit they come from. The placed figures rest on the SRAM's typical-only
+Liberty view with a 10% derate, so they are estimates.
+
+| target | specification | result | run, commit |
+|---|---|---|---|
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-751 ps** WNS, TNS -460 ns (placed, no tree) | `runs/place_trial.rst`, 6220581 |
+| compute clock, hold at FF | 8 ps uncertainty | not run (no clock tree) | |
+| fabric clock | 2.0 ns | +571 ps on `hrdata` (placed) | `runs/place_trial.rst`, 6220581 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC; placed: `theo_valid` -74 ps, `reprice_req_valid` -75 ps, `reprice_res_ready` -47 ps | `runs/place_trial.rst`, 6220581 |
+| modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted | `test=workload`, e67ec06 |
+| tick latency | at most 16 cycles | 13 cycles | `test=workload`, e67ec06 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, e67ec06 |
+| SLVT share | at most 32% of cells | 8.1% at synthesis, before repair | `runs/synth_first.rst`, 7a94710 |
+| size | about 50,000 cells (estimate) | 119,936 cells, 16,070 um2 of standard cells | `runs/synth_first.rst`, 7a94710 |
+| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um, about 50% of the free area | `runs/place_trial.rst`, 6220581 |
+| layers | M1 to M7 | set in the flow; not routed | |
+| static IR drop | 2% per rail, SRAMs at 3 mW | not run | |
+| scan | full scan, 16 chains | scan flops swapped at the floorplan; chains not stitched | |
+
+## Status
+
+Closed: the specification and interface, the reference model and two
+ordering models in Murphi, the complete RTL at full size with `LANES` = 2,
+the self-checking testbench (all twelve runs pass, `signoff --only
+lock,design,bench` PASS), the `mutants` check (PASS with five survivors that
+still need better tests), synthesis, constraints for both modes, floorplan,
+power grid and a legal placement.
+
+Open, each in `signoff/pending`:
+
+- placed setup is 751 ps short, against the milestone's 45 ps. The issue
+  cycle is the cause, then the lanes; `runs/place_trial.rst` gives the RTL
+  changes that follow;
+- placement with lane fences diverged, because the lanes are three times the
+  plan's area;
+- the cell count is 2.4 times the requirements' estimate of about 50,000
+  cells, while the locked planned size is 100,000;
+- no clock tree, routing, GDS or complete sign-off run yet; coverage,
+  scan chains, the four-state reset script and the utilization and SLVT
+  scripts are not in CI yet.
 
 ## Documents
 
@@ -37,7 +78,9 @@ The test command, run by `.ci/run` on every landing, is
     make ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
-the flow through placement (synthesis, floorplan, power grid, placement),
+the flow through global placement (synthesis, floorplan, power grid, and a
+wirelength-driven global placement with legalization, `flow/global_place.tcl`,
+which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
