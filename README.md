@@ -33,7 +33,7 @@ Liberty view with a 10% derate, so they are estimates.
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, e67ec06 |
 | SLVT share | at most 32% of cells | 8.1% at synthesis, before repair | `runs/synth_first.rst`, 7a94710 |
 | size | about 50,000 cells (estimate) | 119,936 cells, 16,070 um2 of standard cells | `runs/synth_first.rst`, 7a94710 |
-| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um, about 50% of the free area | `runs/place_trial.rst`, 6220581 |
+| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um; placed cells 46.0% of the free area (not frozen) | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
 | layers | M1 to M7 | set in the flow; not routed | |
 | static IR drop | 2% per rail, SRAMs at 3 mW | not run | |
 | scan | full scan, 16 chains | scan flops swapped at the floorplan; chains not stitched | |
