@@ -19,7 +19,7 @@ iterations until the run was stopped. The first attempt had also taken out
 the netlist's buffers before placement, which more than doubled the buffers
 that placement added.
 
-Fix. The synthesis buffers stay, the placer's buffering is kept virtual
+Planned fix, not yet in the committed flow. The synthesis buffers stay, the placer's buffering is kept virtual
 (``-keep_resize_below_overflow 0``), and the buffers that repair adds after
 placement join a lane's fence when every older cell on their nets is in that
 lane. The second attempt, with virtual buffering, diverged too, with lane 1's
@@ -45,3 +45,18 @@ fence well behind the rest::
      - kept
      - virtual
      - diverged (GPL-0307) near iteration 400
+   * - 3
+     - kept
+     - virtual, ``-max_phi_coef 1.03``
+     - reverted to iteration 653 (overflow 0.240), then legalization
+       failed (DPL-0017 on a lane 1 register)
+
+Each fence was 8,523 um2 for 5,196 um2 of lane cells, 61% before scan and
+77% with the one-site padding of global placement on each side of every
+cell, above the placer's target density::
+
+   [ERROR DPL-0017] cannot place instance lane\[1\].present.datapath.l5_theo_rows\[447\]_reg.
+
+Planned fix, not yet in the committed flow. Each fence now reaches a third of the way into the strip between the
+groups (10,027 um2, 52% before padding), and scan goes in after global
+placement. That run has not been made.

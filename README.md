@@ -36,7 +36,7 @@ Liberty view with a 10% derate, so they are estimates.
 | outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um; placed cells 46.0% of the free area (not frozen) | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
 | layers | M1 to M7 | set in the flow; not routed | |
 | static IR drop | 2% per rail, SRAMs at 3 mW | not run | |
-| scan | full scan, 16 chains | scan flops swapped at the floorplan; chains not stitched | |
+| scan | full scan, 16 chains | 13,558 scan flops in 16 chains (15 on `clk`, one on `hclk`), stitched after a rough placement; no shift simulation yet | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
 
 ## Status
 
@@ -56,8 +56,8 @@ Open, each in `signoff/pending`:
   plan's area;
 - the cell count is 2.4 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- no clock tree, routing, GDS or complete sign-off run yet; coverage,
-  scan chains, the four-state reset script and the utilization and SLVT
+- no clock tree, routing, GDS or complete sign-off run yet; coverage, the
+  scan shift simulation, the four-state reset script and the utilization and SLVT
   scripts are not in CI yet.
 
 ## Documents
