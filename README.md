@@ -57,8 +57,8 @@ Open, each in `signoff/pending`:
 - the cell count is 2.4 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
 - no clock tree, routing, GDS or complete sign-off run yet; coverage, the
-  scan shift simulation, the four-state reset script and the utilization and SLVT
-  scripts are not in CI yet.
+  scan shift simulation, the four-state reset script and the SLVT share
+  script are not written yet.
 
 ## Documents
 
