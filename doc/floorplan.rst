@@ -61,7 +61,7 @@ towards the pocket that the group leaves free: below the north group and above
 the south group. The north macros are R0 or MY and the south macros MX or R180,
 which puts the read data of every macro at the open end of its channel.
 
-.. list-table:: Macro placement (270 x 180 um core; x of the west edge from the die's origin)
+.. list-table:: Macro placement (270 x 180 um core; x from the core's west edge)
    :header-rows: 1
 
    * - macro
@@ -71,50 +71,47 @@ which puts the read data of every macro at the open end of its channel.
      - pins face
    * - bank 0, bits 127:0
      - north
-     - 21.08
+     - 20.0
      - MY
      - east
    * - bank 1, bits 127:0
      - north
-     - 49.80
+     - 48.7
      - R0
      - west
    * - bank 0, bits 255:128
      - north
-     - 66.52
+     - 65.4
      - MY
      - east
    * - bank 1, bits 255:128
      - north
-     - 95.24
+     - 94.2
      - R0
      - west
    * - bank 2, bits 127:0
      - south
-     - 160.20
+     - 158.9
      - R180
      - east
    * - bank 3, bits 127:0
      - south
-     - 188.92
+     - 187.6
      - MX
      - west
    * - bank 2, bits 255:128
      - south
-     - 205.64
+     - 204.3
      - R180
      - east
    * - bank 3, bits 255:128
      - south
-     - 234.36
+     - 233.0
      - MX
      - west
 
-The west and east flanks are 20 um wide, the channels 12 um, and the strip
-between the groups takes the rest of the core's width (48.2 um in the trial
-core, at least 24 um). Macro positions are snapped so that the pins lie on the
-M4 tracks, and the north macros end at most one M4 pitch below the core's top
-edge.
+Macro positions are snapped so that the pins lie on the M4 tracks. The north
+macros end at most one M4 pitch below the core's top edge.
 
 Arrangements compared
 ~~~~~~~~~~~~~~~~~~~~~
@@ -156,20 +153,20 @@ Synthesis names the registers by unit but not every gate, so the floorplan
 gives each gate the unit of the nearest register that its output reaches, and
 fences each lane by its cells (``odb`` region and group, type EXCLUSIVE).
 
-.. list-table:: Regions (270 x 180 um core; um from the die's origin)
+.. list-table:: Regions (270 x 180 um core)
    :header-rows: 1
 
    * - region
      - area
      - content
    * - lane 0 fence
-     - x 21 to 124, y 1 to 95 (below the north group and a quarter of the strip)
-     - lane 0, 36,718 cells, 5,196 um2
+     - x 21 to 112, y 1 to 95 (below the north group)
+     - lane 0, about 36,700 cells
    * - lane 1 fence
-     - x 148 to 251, y 87 to 181 (above the south group and a quarter of the strip)
-     - lane 1, 36,596 cells, 5,190 um2
+     - x 160 to 251, y 87 to 181 (above the south group)
+     - lane 1, about 36,600 cells
    * - strip between the groups
-     - x 112 to 160, full height, less the fences
+     - x 112 to 160, full height
      - rotator, pool, result input register, bank controls
    * - west flank
      - x 1 to 21, full height
@@ -178,11 +175,8 @@ fences each lane by its cells (``odb`` region and group, type EXCLUSIVE).
      - x 251 to 271
      - reprice queue, theo output path
 
-Each fence (9,650 um2) holds its lane at about 54% before repair, and at
-about 67% with the one-site padding that global placement gives every cell.
-Fences of 8,523 um2, bounded by the macro groups, held the lanes at 77% with
-the padding and the placer diverged (run ``place-fence-divergence``). The fences stop 2 um
-short of the macros and leave the middle of the strip and the flanks open, so that the tree and repair buffers have room near the lanes. A buffer
+The fences stop 2 um short of the macros and leave the strip and the flanks
+open, so that the tree and repair buffers have room near the lanes. A buffer
 that repair adds joins a lane's fence when every older cell on its nets
 belongs to that lane. Global placement keeps its timing-driven buffering
 virtual, because a buffer added inside a fence during placement belongs to no
@@ -199,16 +193,12 @@ macros keep 7.7 um of rows.
 Pins
 ----
 
-Tick, AHB-Lite, the clocks, resets and scan ports are on the west edge below
-the north group (y 1 to 95 um in the trial core), and the theo, reprice
-request and reprice result ports on the east edge above the south group
-(y 87 to 181 um). Over a macro only M5 to M7 are free, so a pin beside a
-macro group would send its wire across the group on M6; with the pins spread
-over the full height the global route overflowed over the south group (run
-``place-pins-beside-macros``). The pins are on M4 and M6, the horizontal
-layers that reach a vertical edge, at least two tracks apart. Their order
-along each edge is chosen by the pin placer from a rough global placement
-after the macros and fences are in place.
+Tick, AHB-Lite, the clocks, resets and scan ports are on the west edge, and
+the theo, reprice request and reprice result ports on the east edge, each
+spread over the full height. The pins are on M4 and M6, the horizontal layers
+that reach a vertical edge, at least two tracks apart. Their order along each
+edge is chosen by the pin placer from a rough global placement, after the
+macros, fences and scan chains are in place.
 
 Power grid
 ----------
@@ -254,11 +244,8 @@ Scan chains
 -----------
 
 Every ``DFFHQN`` flop is replaced by the ``SDFH`` of the same drive and
-threshold voltage after the timing-driven global placement, with its name,
-place, fence and connections kept, and ``SE`` on ``scan_en``. Chains stitched
-after an earlier, rough placement no longer followed the flops once they were
-placed again, and pulled the placement apart (run
-``place-pins-beside-macros``). The reset synchronizers
+threshold voltage after a rough global placement, with its name, place and
+connections kept, and ``SE`` on ``scan_en``. The reset synchronizers
 (``DFFASRHQNx1``) are not in the chains. The clk flops are cut into 15
 vertical strips of equal count, and each strip forms one chain from south to
 north. The hclk flops form chain 15. A chain never ends on the first stage of
@@ -277,25 +264,6 @@ every flop of a chain.
    * - 15
      - ``hclk``
      - 95
-
-Placement
----------
-
-Placement runs with four threads, so that a run repeats. Global placement is
-timing-driven at a target density of 0.60 (raised just above the utilization
-when a netlist does not fit, with a warning), and its buffering stays virtual.
-Scan goes in next, then every port gets its own buffer, repair fixes slew,
-capacitance and long wires, and legalization follows. The flow reads the
-functional constraints with the scan enable and test mode free, so that repair
-buffers the scan enable (13,446 loads) and the shift paths are timed too.
-Cells outside the fences may move up to 100 um in legalization to find room.
-
-The placement stage reports, at the slow corner with placement parasitics,
-the worst and total negative slack, the five worst endpoints of each path
-group, the three worst paths, the slew, capacitance and fanout violators, the
-worst slack of every register with its bit indices folded (so that a failing
-pipeline stage shows by name), a static drop estimate and the overflow of a
-quick global route.
 
 Checks
 ------

@@ -37,11 +37,6 @@ proc read_physical_views {} {
   read_lef $::env(SRAM_LEF)
 }
 
-# Scan enable and test mode stay free in the flow, so that repair buffers the
-# scan enable and sees the shift paths. Sign-off's modes hold them by case
-# analysis.
-set ::test_ports_free 1
-
 proc open_stage {checkpoint} {
   read_db $::pnr_dir/$checkpoint
   read_sdc $::env(PNR_SDC)

@@ -155,8 +155,8 @@ while {[llength $frontier] > 0} {
 }
 
 # Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
-# above the south group, each reaching a quarter of the way into the strip
-# between the groups, so that a lane is about 54% full before repair. They
+# above the south group, each reaching a third of the way into the strip
+# between the groups, so that a lane is about 52% full before repair. They
 # stop 2 um short of the macros, and the west flank (control logic), the
 # middle of the strip (rotator, pool, bank registers) and the east flank
 # (queue) stay open, also for clock buffers, which join no fence.
@@ -172,7 +172,7 @@ foreach edge {north south} {
 }
 lassign $bounds(north) north_x0 north_y0 north_x1
 lassign $bounds(south) south_x0 - south_x1 south_y1
-set reach [expr {$strip / 4.0}]
+set reach [expr {$strip / 3.0}]
 set fences [list \
   lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$north_x1 + $reach}] [expr {$north_y0 - $gap}]] \
   lane1 [list [expr {$south_x0 - $reach}] [expr {$south_y1 + $gap}] $south_x1 $core_y1]]
@@ -207,20 +207,16 @@ foreach {edge x0 x1} $channels {
   $blockage setSoft
 }
 
-# rough placement for the pins
+# rough placement for the scan chains and the pins
 global_placement -skip_io -density [placement_density]
+source [file dirname [info script]]/scan.tcl
 
-# Pins: ticks, AHB, clocks, resets and scan on the west edge, result ports on
-# the east. Each edge keeps its pins beside the pocket that it faces, below the
-# north group on the west and above the south group on the east, because wires
-# from pins beside a macro group could cross it only on M6.
+# pins: ticks, AHB, clocks, resets and scan on the west edge, result ports on the east
 set west_ports {clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
   tick_* hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
 set east_ports {theo_* reprice_*}
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 [expr {$north_y0 - $gap}]] \
-  -pin_names [get_ports $west_ports]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$south_y1 + $gap}] $core_y1] \
-  -pin_names [get_ports $east_ports]
+set_io_pin_constraint -region left:* -pin_names [get_ports $west_ports]
+set_io_pin_constraint -region right:* -pin_names [get_ports $east_ports]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 report_design_area

@@ -4,18 +4,14 @@ open_stage 2_pdn.odb
 set_routing_limits
 set reports $pnr_dir/reports
 
+# ports get their own buffers, so port timing does not depend on where the logic lands
+buffer_ports -inputs -outputs
+
 # Global placement. Its timing-driven buffering stays virtual, because a buffer
 # added inside a lane during placement belongs to no fence and would be pulled
 # out of it.
 global_placement -timing_driven -keep_resize_below_overflow 0 -max_phi_coef 1.03 \
   -density [placement_density] -pad_left 1 -pad_right 1
-
-# Scan goes in after global placement, so that the chains follow the placed
-# flops. The scan flops are a quarter wider, which legalization absorbs.
-source [file dirname [info script]]/scan.tcl
-
-# ports get their own buffers, so port timing does not depend on where the logic lands
-buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # electrical repair
@@ -51,10 +47,8 @@ foreach inst [$block getInsts] {
 }
 
 # legalization
-# Cells between the fences may have to move up to 100 um to find room, more
-# than the legalizer's default reach.
 set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {100 50}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -120,5 +114,5 @@ foreach net {VDD VSS} {
 }
 
 # congestion by a quick global route, not kept
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
 

@@ -21,7 +21,7 @@ pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 
 $(PNR_DIR)/2_floorplan.sha256: $(SYNTH_NETLIST) $(PNR_SDC) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl flow/scan.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha256
 	@$(call run_openroad,floorplan)
@@ -33,7 +33,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha256
 	@$(call run_openroad,pdn)
 
 $(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/place.tcl flow/scan.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/place.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
 	@$(call run_openroad,place)
