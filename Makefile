@@ -20,4 +20,4 @@ content_stamp = @mkdir -p $(@D); \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages in flow order, since each names the outputs of the one before
-include mk/synth.mk mk/pnr.mk mk/model.mk mk/ci.mk
+include mk/synth.mk mk/pnr.mk mk/model.mk mk/ci.mk mk/checks.mk

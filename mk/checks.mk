@@ -1,0 +1,77 @@
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: project-checks scan-flush reset-x slvt-share clock-report
+
+# Each check reads its database or netlist from a variable below, which can be
+# given on the command line (make scan-flush SCAN_FLUSH_DB=...).
+project-checks: scan-flush reset-x slvt-share clock-report
+
+# Cell models for the gate-level simulations, from the functions in the slow
+# Liberty files. The clock gate has none there and takes its own model.
+CHECK_MODELS := $(CHECKS_DIR)/cells.v scripts/scan_flush_icg.v rtl/sim/fakeram_256x128.v
+
+$(CHECKS_DIR)/cells.v: $(SLOW_LIB_FILES)
+	mkdir -p $(@D)
+	timeout 10m yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# scan shift through all 16 chains; the chains and the netlist come from the database
+SCAN_FLUSH_DB := $(PNR_DIR)/6_final.odb
+SCAN_FLUSH_NETLIST := $(CHECKS_DIR)/scan_flush/netlist.v
+
+scan-flush: $(SCAN_FLUSH_DB) $(CHECK_MODELS)
+	rm -rf $(CHECKS_DIR)/scan_flush; mkdir -p $(CHECKS_DIR)/scan_flush
+	SCAN_FLUSH_DB=$< SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush timeout 20m \
+	openroad -no_init -no_splash -exit scripts/scan_flush.tcl > $(CHECKS_DIR)/scan_flush/chains.log 2>&1 \
+	|| { tail -n 20 $(CHECKS_DIR)/scan_flush/chains.log; exit 1; }
+	grep FLW-006 $(CHECKS_DIR)/scan_flush/chains.log
+	timeout 20m iverilog -g2005 -s scan_flush_tb -o $(CHECKS_DIR)/scan_flush/flush.vvp \
+		scripts/scan_flush_tb.v $(SCAN_FLUSH_NETLIST) $(CHECK_MODELS)
+	timeout 90m vvp -n $(CHECKS_DIR)/scan_flush/flush.vvp +chains=$(CHECKS_DIR)/scan_flush/chains.txt \
+		> $(CHECKS_DIR)/scan_flush/flush.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/scan_flush/flush.log; \
+	test $$status -eq 0 && grep -q "^scan flush passed" $(CHECKS_DIR)/scan_flush/flush.log
+
+# four-state reset of the synthesized netlist, and of the final netlist when
+# RESET_X_FINAL names it
+RESET_X_FINAL :=
+RESET_X_NETLISTS := $(SYNTH_NETLIST) $(RESET_X_FINAL)
+
+reset-x: $(RESET_X_NETLISTS) $(CHECK_MODELS)
+	rm -rf $(CHECKS_DIR)/reset_x; mkdir -p $(CHECKS_DIR)/reset_x
+	failed=0; number=0; \
+	for netlist in $(RESET_X_NETLISTS); do \
+	  number=$$((number + 1)); run=$(CHECKS_DIR)/reset_x/$$number; \
+	  echo "$$netlist"; \
+	  timeout 20m iverilog -g2005 -s reset_x_tb -o $$run.vvp scripts/reset_x_tb.v $$netlist $(CHECK_MODELS) \
+	  && timeout 20m vvp -n $$run.vvp > $$run.log 2>&1; status=$$?; \
+	  cat $$run.log 2>/dev/null; \
+	  test $$status -eq 0 && grep -q "^reset_x passed" $$run.log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# SLVT share of the standard cells, from a database or a netlist
+SLVT_SHARE_INPUT := $(PNR_DIR)/6_final.odb
+
+slvt-share: $(SLVT_SHARE_INPUT)
+	SLVT_SHARE_INPUT=$< DESIGN_TOP='$(DESIGN_TOP)' TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' \
+	SRAM_LEF='$(SRAM_LEF)' timeout 10m openroad -no_init -no_splash -exit scripts/slvt_share.tcl 2>&1 \
+	| grep -v "^\[\(INFO\|WARNING ORD-2011\)"; test $${PIPESTATUS[0]} -eq 0
+
+# insertion, skew, port registers and sram clocks after the tree, at SS and FF;
+# CLOCK_REPORT_SPEF, when given, replaces the placement estimate of the wires
+CLOCK_REPORT_DB := $(PNR_DIR)/4_cts.odb
+CLOCK_REPORT_SPEF :=
+CLOCK_REPORT_SDC := $(PNR_SDC)
+
+clock-report: $(CLOCK_REPORT_DB)
+	mkdir -p $(CHECKS_DIR)/clock_report
+	failed=0; \
+	for corner in slow fast; do \
+	  CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SDC='$(CLOCK_REPORT_SDC)' \
+	  CLOCK_REPORT_SPEF='$(CLOCK_REPORT_SPEF)' PLATFORM_DIR='$(PLATFORM_DIR)' SRAM_LIB='$(SRAM_LIB)' \
+	  SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' timeout 30m \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report/$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -v "^\[\(INFO\|WARNING\)" $(CHECKS_DIR)/clock_report/$$corner.log; \
+	done; \
+	test $$failed -eq 0
