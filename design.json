@@ -10,6 +10,7 @@
     "rtl/tu_lane.v",
     "rtl/tu_lane_booth_encode.v",
     "rtl/tu_lane_booth_rows.v",
+    "rtl/tu_lane_maximum.v",
     "rtl/tu_lane_move.v",
     "rtl/tu_lane_multiply.v",
     "rtl/tu_lane_prefix_adder.v",

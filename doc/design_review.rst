@@ -1,8 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed twice before design work, by readers who
-had only the requirements and the plan. Each finding below is a failing case
+The architecture plan was reviewed twice before design work, and its
+pipeline change for timing (two-cycle issue, nine lane stages) once more
+before that change was built, each time by readers who had only the
+requirements and the plan. Each finding below is a failing case
 worked through the plan. The fix is now part of the specification, and the
 last column names the testbench run, model or layout run that covers it.
 Runs of the testbench are named by their plusargs (``tb/tu_tb.sv``).
@@ -34,11 +36,13 @@ First review
        SRAM one cycle later. A result drained in that gap was neither in the
        SRAM nor in the pool at capture, so the theo used the replaced record.
      - major
-     - Timeline renumbered (capture in cycle 4, theo in cycle 13). A draining
+     - Timeline renumbered (capture in cycle 4, theo in cycle 13; after the
+       two-cycle issue, capture in cycle 5 and theo in cycle 15). A draining
        pool entry stays visible to the bypass until the SRAM edge that
        writes it.
      - bank pipeline model (``make model``); ``test=collide`` with results at
-       offsets -3 to +3 around each read
+       offsets -4 to +3 from the capture of each read, since a drained
+       result is written four cycles after acceptance at the earliest
    * - R3
      - With the queue head driving the request port, the payload changed
        under ``reprice_req_valid``, and an in-place update below tolerance
@@ -161,3 +165,79 @@ Second review
        lanes drain; the other table registers accept writes only while the
        underlying is disabled.
      - ``test=ahb``
+
+Review of the pipeline change
+-----------------------------
+
+The reader worked the cases through small cycle models of the pool, the
+drain choice, the bypass, the ready rule and the starvation guard, written
+from the specification. The figures in the failing cases are theirs; the
+figures after the fix come from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the drain choice registered a cycle ahead, every pool entry
+       stays a cycle longer. Four results for bank 0 followed by one per
+       cycle for banks 1 to 3 drop ``reprice_res_ready`` in cycle 10, and
+       with each result's bank drawn at random most 256-cycle sweeps accept
+       fewer than 256 results.
+     - major
+     - The drain choice also takes the result in the input register, as the
+       youngest entry of its bank, and the ready rule counts an entry whose
+       write lands at that edge as free. A same-bank burst of 9 is absorbed
+       (6 before), and the rule is written exactly in the specification.
+     - bank pipeline model; ``test=bankburst`` (exact ready check every
+       cycle, FIGURE same_bank_burst); ``test=workload`` (FIGURE
+       random_bank_results)
+   * - P2
+     - The 21-cycle starvation bound holds only for the oldest entry of a
+       bank. A younger entry waits longer, and merges into an older entry
+       whose write has started could hold it back without bound.
+     - moderate
+     - A merge into an entry whose write has started makes it the youngest.
+       The bound is stated per entry, 21 + 5(n - 1) cycles for the n-th
+       entry of a bank, at most 56.
+     - ``test=starve``; bank pipeline model (guard limit cut to 4, two
+       entries)
+   * - P3
+     - The queue's planned one-entry buffer behind the request register left
+       the state of a buffered series undecided.
+     - moderate
+     - No buffer was built. The popped head stays one more cycle in a spent
+       slot, so ``reprice_req_ready`` loads no entry select and the port
+       behaviour is unchanged.
+     - ``test=queue``
+   * - P4
+     - The cycle in which the latest tick values load was no longer stated.
+       Loaded at the end of cycle 1, a pair granted for one tick would take
+       the values of a tick accepted one cycle later.
+     - moderate
+     - The latest values load one cycle after the intake register, so the
+       snapshot holds the values that the grant saw.
+     - ``test=sweep`` (ticks for one underlying in consecutive cycles, theos
+       against the model bit for bit)
+   * - P5
+     - A compute reset during a pending write had no stated outcome.
+     - moderate
+     - A drain that starts in or before the cycle that ends at the first
+       ``clk`` edge after ``rst_n`` falls is written to both macros; later
+       ones are discarded and the engine resends.
+     - not covered yet: no testbench run checks the row of a write pending
+       at reset (listed in ``signoff/pending``)
+   * - P6
+     - Stale and unclear text: 13 cycles and L8 left from before the
+       change, the end of the active-sweep record, and which edge ends a
+       reset for the first access after it.
+     - minor
+     - Corrected in the specification (latency 15, L9, the record loads from
+       the sweep's next state, counted from the synchronizer's release).
+     - ``test=reset_clk``, ``test=reset_ahb`` (access in the first cycle
+       after each reset)

@@ -27,7 +27,7 @@ enable bit. From then on every tick for that underlying starts, or extends, a
 sweep over its series. The sweep issues two consecutive series per cycle, one
 to each lane. Each lane reads the series' record, computes the moves from the
 anchors to the tick's values, the updated theo and the remainder bound, and
-presents the result on the theo output 13 cycles after the tick was accepted.
+presents the result on the theo output at the fixed latency given in Pipeline.
 Every result is also offered to the reprice queue, which keeps the series whose
 bound exceeds the tolerance, sorted by bound, and hands the largest to the
 reprice engine through the request port.
@@ -231,6 +231,21 @@ The underlying whose tick reached the intake register in the previous cycle
 takes the issue slot (a *fresh* underlying). Otherwise the slot goes round
 robin over the underlyings with series remaining.
 
+Issue takes two cycles. In the grant cycle the sequencer chooses the
+underlying and registers the grant, the two series and the banks they read.
+In the next cycle the bank controls load from these registers (see
+Writebacks and the record a theo uses), and the side-band snapshot of the
+granted underlying (its latest tick values and table fields) is taken. The
+latest tick values load one cycle after the intake register, so in that
+cycle they still hold the values that the grant saw, and a pair uses the
+values of every tick that reached the intake register before its grant
+cycle. The sequencer's own record of which sweeps are active is registered
+as well. It loads from the sweep's next state, so it falls at the end of the
+cycle that grants the last series and rises at the end of a tick's intake
+cycle. A table write that clears the enable bit clears it with priority at
+the end of the write's cycle, so that no pair is granted once the cancel
+pulse is high.
+
 Starvation guard
 ~~~~~~~~~~~~~~~~
 
@@ -238,14 +253,28 @@ A stream of ticks for one underlying could take every issue slot, stall the
 other sweeps and keep the same banks busy so that waiting writebacks never
 drain. The sequencer therefore counts, for each underlying with series
 remaining, the cycles in which it was active and not granted, and the write
-pool counts, for each entry, the cycles it has waited to drain. When any count
-reaches 16 the sequencer raises its hold request. ``tick_ready`` is low in the
+pool counts, for each entry, the cycles it has waited to drain. An entry's
+count starts in its first cycle in the pool, and again in the first cycle
+after a write in flight when a newer result merged into it. When any count
+reaches 16 the sequencer raises its hold request. A pool entry that starts to
+drain in that cycle does not raise it. ``tick_ready`` is low in the
 next cycle, for exactly one cycle, and guards are at least five cycles apart.
 The issue slot that a tick accepted in that cycle would have claimed is
 reserved. It goes round robin over the starved sweeps, and issues nothing when
-no sweep is starved, which frees every bank for the pool. A fresh tick still
-takes every other slot, so every accepted tick keeps the 13-cycle latency, and
-every sweep and every accepted result is served within a bounded time.
+no sweep is starved, which leaves every bank free for the pool in the next
+cycle. A fresh tick still takes every other slot, so every accepted tick keeps
+the 15-cycle latency, and every sweep and every accepted result is served
+within a bounded time.
+
+Each reserved slot that issues nothing frees every bank for one cycle, and
+each bank drains its oldest waiting entry in it. With no starved sweep, the
+n-th oldest waiting entry of a bank therefore starts to drain at most
+21 + 5(n - 1) cycles after its count starts, which is 56 cycles for the
+eighth. The 21 cycles are the count of 16, four cycles from the count
+reaching 16 to the reserved grant and one more to the drain, and each older
+entry of the same bank adds one guard, five cycles. A merge never moves an
+entry ahead of another (see Writebacks and the record a theo uses), so an
+entry's place only improves while it waits.
 
 Pipeline
 --------
@@ -260,28 +289,36 @@ Cycle 0 is the cycle in which a tick is accepted.
    * - 0
      - tick accepted
    * - 1
-     - tick in the intake register; latest values and sweep state updated
+     - tick in the intake register; sweep state updated
    * - 2
-     - first pair issued with a snapshot of the tick values and table
-       fields; SRAM control registers load at the end of the cycle
+     - first pair granted; the grant, its series and the banks it reads
+       are registered at the end of the cycle
    * - 3
-     - SRAM controls at the macro pins; the macros sample them at the end of
-       the cycle (their clock arrives early)
+     - SRAM control registers load from the registered grant, or from the
+       registered drain choice of a bank that is not read; side-band
+       snapshot of the tick values and table fields taken
    * - 4
+     - SRAM controls at the macro pins; the macros sample them at the end of
+       the cycle (their clock arrives early); the pool part of the bypass is
+       decided
+   * - 5
      - read data from the macros pass the rotator and the bypass and are
        captured at the end of the cycle (capture cycle)
-   * - 5 to 12
-     - lane stages L1 to L8
-   * - 13
+   * - 6 to 14
+     - lane stages L1 to L9
+   * - 15
      - theo, series and bound on the theo output; the bound enters the
        reprice queue (Q1)
-   * - 14
+   * - 16
      - queue reordered (Q2); sorted at the end of the cycle
-   * - 15
+   * - 17
      - request register may load from the queue head at the end of the cycle
 
-The tick latency is 13 cycles against the 16 allowed. Issue continues every
-cycle while any sweep has series remaining.
+The tick latency is 15 cycles against the 16 allowed. Issue continues every
+cycle while any sweep has series remaining. The second issue cycle keeps the
+grant apart from the macros, which stand 100 um and more from the
+sequencer: each of cycles 2, 3 and 4 holds one decision made from registers
+and at most one long wire.
 
 Lane stages:
 
@@ -291,24 +328,34 @@ Lane stages:
    * - stage
      - work
    * - L1
-     - differences, saturation, move magnitudes
+     - differences between tick values and anchors, both ways, from one
+       prefix tree per move
    * - L2
-     - normalised moves and their maximum ``m``
+     - saturation; the moves with their radix-4 Booth digits, and the
+       normalised moves
    * - L3
-     - the five move products, ``m^2`` and ``C * m`` in carry-save form
+     - the maximum ``m``; the five move products in carry-save form
    * - L4
-     - final adds of those products; products and linear coefficients
-       aligned by ``e_k``; the base row (base theo, sign corrections of the
-       Booth rows and the rounding half)
-   * - L5, L6
-     - 64 radix-4 Booth rows of the eight terms and the base row in one
-       carry-save tree, split after three levels of 4:2 compressors;
-       ``C * m^3`` formed as ``(C * m) * m^2``
+     - ``m^2`` and ``C * m`` in carry-save form; final adds of the move
+       products; products and linear coefficients aligned by ``e_k``; the
+       base row (base theo, sign corrections of the Booth rows and the
+       rounding half)
+   * - L5
+     - final adds of ``m^2`` and ``C * m``; the 64 radix-4 Booth rows of the
+       eight terms, reduced to 16 by two levels of 4:2 compressors
+   * - L6
+     - theo tree with the base row down to six rows; ``C * m^3`` formed as
+       ``(C * m) * m^2``, its 16 Booth rows and their sign corrections
+       reduced to four
    * - L7
-     - final prefix adder of the theo sum; bound shift
+     - theo tree down to two rows; last bound level and the final prefix
+       adder of ``C * m^3``
    * - L8
+     - final prefix adder of the theo sum; bound shift
+   * - L9
      - ties made even, saturation, bound clamp, tolerance compare, output
-       register
+       register, and a second register of the series, bound and over flag
+       that feeds only the reprice queue and is placed beside it
 
 Writebacks and the record a theo uses
 -------------------------------------
@@ -319,19 +366,57 @@ cycle ``r + 1`` and moves into the 8-entry write pool at the end of that cycle.
 A pool entry holds one series; a newer result for a series already in the
 pool overwrites the entry's record.
 
-Up to two entries drain per cycle, oldest first, into banks that the
-sequencer does not read in that cycle. An entry may drain when it holds data
-not yet written and has no write in flight. It is chosen in the issue cycle,
-written one clock edge later, and freed at that edge unless a newer result
-merged into it, in which case it drains again. Age is allocation order; a
-merge keeps the entry's place. A draining entry stays valid and
-visible to the bypass until the SRAM clock edge that writes it. A newer
-result for that series that merges in meanwhile keeps the entry valid, and is
-written after it.
+At the end of every cycle the pool registers one drain choice for each bank.
+It is the oldest entry of that bank that, in the next cycle, holds data not
+yet written and has no write in flight. The candidates are therefore:
 
-At the capture cycle (cycle 4 above) each lane compares its series with the
+- every pool entry that holds unwritten data and does not drain in this
+  cycle, including an entry whose write lands at the end of this cycle when a
+  newer result has merged into it;
+- the result in the input register, when it takes a new entry at the end of
+  this cycle. It is the youngest entry of its bank.
+
+In the next cycle the choice drains if the sequencer's registered grant does
+not read that bank, so every bank that the sweep leaves free takes one write,
+up to four per cycle. A choice that does not drain is made again. A
+drain loads the bank's control registers at the end of its cycle, the macro
+writes at the end of the next, and the entry is freed at that edge unless a
+newer result merged into it after the drain, in which case it stays and is a
+candidate again. A result accepted in cycle ``r`` therefore drains in
+``r + 2`` at the earliest and is written at the end of ``r + 3``. A draining
+entry stays valid and visible to the bypass until the SRAM clock edge that
+writes it, and a newer result that merges in meanwhile is written after it.
+
+Age is allocation order, and a new entry is the youngest. A merge into an
+entry keeps its place while the entry has not started a write. A merge that
+lands at the end of the entry's drain cycle, or of the cycle in which its
+write lands, makes the entry the youngest of the pool, as if it had just been
+allocated. Ages only order entries of different series, so this changes no
+write order of one series, and it keeps a series that the engine returns
+again and again from holding back the other entries of its bank.
+
+At the capture cycle (cycle 5 above) each lane compares its series with the
 result input register and with every valid pool entry. A hit replaces the
 word read from the SRAM; the input register has priority over the pool.
+Both comparisons are made one cycle early, in the macros' sample cycle, and
+registered, so that only registered selects meet the macro data. The input
+register comparison takes the series on the reprice result port and its
+acceptance in that cycle. The pool comparison takes the pool and the input
+register of that cycle. It gives the same answer as a comparison at capture,
+because the input register moves into the pool at that edge and no entry can
+leave the pool at the edge at which its own bank is read.
+
+These rules were model-checked cycle by cycle at one bank and two series
+(Murphi models, Bank pipeline model), with the issue, drain choice, ready
+rule, bypass, starvation guard and queue of this section. The age given by
+a merge after a write has started and the ready rule's exception for a
+merged entry are not reached at that size. Two rules are needed only
+because issue takes two cycles: a drain choice that keeps the entry
+draining in its own cycle chooses it again while its write is in flight,
+and a pool comparison that leaves out the input register's move misses a
+result accepted two cycles before capture. A result accepted three cycles
+before capture, whose bank is free in the cycle before capture, is still in
+the pool at capture and is written at the end of that cycle.
 
 **Rule.** A result accepted in cycle ``r`` serves every record captured in
 cycle ``r + 1`` or later. A record captured in cycle ``r`` or earlier uses the
@@ -339,13 +424,29 @@ previous record. This is what "replaced before or during its read" means for
 Gallatin-TU: a theo never uses a record that was replaced by a result
 accepted before its capture cycle.
 
-``reprice_res_ready`` is registered. It is low only when the pool, counting the
-result in the input register and any result accepted in the same cycle as
-needing an entry of its own, has no free entry, and during reset. A single-port bank that the sweep reads every other cycle takes at most
-one write per two cycles. One result per cycle is therefore sustained only
-while results spread over the banks (on average at most one result per bank
-per two cycles, bursts up to the pool depth). Beyond that the port applies
-back-pressure and loses nothing.
+``reprice_res_ready`` is registered. At the end of cycle ``t`` it is loaded
+high when ``F + W - I >= 1`` for cycle ``t + 1``, where
+
+- ``F`` is the number of pool entries that are not valid in ``t + 1``,
+- ``W`` is the number of entries that drain in ``t`` and into which no result
+  merges at the end of ``t`` (their writes land at the end of ``t + 1``, before
+  a result accepted in ``t + 1`` needs an entry),
+- ``I`` is 1 when a result is accepted in ``t``, whether or not it will merge.
+
+The result in the input register and a result accepted in the same cycle are
+thus each counted as needing a new entry. The pool never overflows under this
+rule, because the result in the input register takes an entry counted in
+``F``, and a merge at the end of ``t + 1`` into an entry counted in ``W`` is
+made by that same result. ``reprice_res_ready`` is also low while the compute
+reset is asserted, and in the first cycle after the clk edge at which the
+reset synchronizer releases, because the pool leaves reset one edge later.
+
+A single-port bank that the sweep reads every other cycle takes at most one
+write per two cycles. One result per cycle is therefore sustained while
+results spread over the banks, on average at most one result per bank per two
+cycles. A burst of eight results for one bank is absorbed when the results
+that follow it spread over the other banks. Beyond that the port
+applies back-pressure and loses nothing.
 
 Reprice queue
 -------------
@@ -383,8 +484,9 @@ accepted. The pop comes before the results applied in that cycle: it takes the
 head as it stood during the cycle, and those results then see the popped
 series as sent. A pop and one insertion into a full queue therefore drop
 nothing. The earliest a result reaches the request register is the end of
-cycle 15. The register holds ``reprice_req_valid``, ``reprice_req_series``
-and ``reprice_req_bound`` stable until ``reprice_req_ready`` is high.
+the second cycle after it enters the queue logic. The register holds
+``reprice_req_valid``, ``reprice_req_series`` and ``reprice_req_bound``
+stable until ``reprice_req_ready`` is high.
 
 Note that a theo computed from a record that a result has since replaced still
 reaches the queue with its bound, so a series that the engine has just
@@ -405,8 +507,9 @@ acknowledgement returns.
   Software can therefore change a table entry only as a whole, while no
   sweep uses it.
 - A write that clears the enable bit cancels the underlying's sweep. Its
-  response is held until every record already issued for that underlying has
-  left L8, so after an OKAY no further theo of the underlying appears.
+  response is held until every pair already granted for that underlying,
+  including a pair granted in the cycle of the write, has left L9, so after
+  an OKAY no further theo of the underlying appears.
 - A write that sets the enable bit takes effect from the next tick.
 - Reads and writes of ``CTRL`` are always accepted.
 
@@ -423,7 +526,20 @@ While the compute side is in reset, ``tick_ready``, ``reprice_res_ready``,
 synchronizer output from the moment the reset arrives. No transfer is accepted
 on those ports in any cycle of the reset. The SRAM contents are kept; all
 sweeps, pool entries, queue entries, the request register, the table and the
-tick values are cleared. An AHB access to a table register while the compute
+tick values are cleared. The sequencer, the pool, the rotator and the bank
+controls each register the synchronizer output once beside themselves, so
+they enter and leave reset one clk edge after it.
+
+A write in flight is completed or dropped as a whole, for both macros of its
+bank. Call the first clk edge after ``rst_n`` falls the reset edge. A pool
+entry that drains in the cycle that ends at the reset edge, or earlier, is
+written at the next edge. A drain in a later cycle loads no write. Every
+other result, in the input register or in the pool, is discarded. A row
+therefore holds either the result or its previous record, and the engine
+must send again every result accepted before the reset whose record it
+needs.
+
+An AHB access to a table register while the compute
 side is in reset ends with an ERROR response, and so does a table access
 that the compute side has not completed when ``rst_n`` arrives. An access
 that the compute side completed just before the reset can still end OKAY,
@@ -456,3 +572,12 @@ of 16 bits or more. Their test enable is ``test_mode``. In the ``shift`` mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 100 MHz and 16 scan
 chains shift: 15 on ``clk`` and one on ``hclk``. The reset synchronizer flops
 are not in the chains.
+
+The SRAMs are clocked from a point of the ``clk`` tree ahead of its
+leaves. At FF each SRAM's clock pin must see the edge at least 40 ps before
+every register that launches one of its inputs (60 to 100 ps at SS), which
+covers the macro's hold time of about 50 ps without hold buffers on its input
+pins and costs setup time on those inputs only. Port budgets count from the
+mean clock arrival at the registers of each clock, and the arrivals at the
+port registers must stay within 30 ps of that mean at SS and at FF.
+``scripts/clock_report.tcl`` measures both from the built tree.

@@ -48,8 +48,7 @@ module gallatin_tu #(
   // tick intake and table
   wire intake_ready;
   wire tick_hold;
-  wire fresh_valid;
-  wire [2:0] fresh_u;
+  wire [7:0] fresh;
   wire [8*56-1:0] vals_all;
   wire [7:0] tbl_enable;
   wire [8*10-1:0] tbl_base;
@@ -59,6 +58,7 @@ module gallatin_tu #(
   wire [8*6-1:0] tbl_bexp;
   wire [8*16-1:0] tbl_tol;
   wire [7:0] cancel;
+  wire [7:0] stopping;
   wire [8*122-1:0] side_all;
 
   // table crossing
@@ -82,11 +82,11 @@ module gallatin_tu #(
   // sweep and banks
   wire pool_starved;
   wire [3:0] rd_en;
+  wire [3:0] rd_en_pool;
   wire [31:0] rd_row;
   wire [1:0] iss_valid;
   wire [19:0] iss_series;
   wire [121:0] iss_side;
-  wire [3:0] wr_en;
   wire [3:0] wr_load;
   wire [31:0] wr_row;
   wire [1023:0] wr_data;
@@ -98,6 +98,8 @@ module gallatin_tu #(
   wire [7:0] pool_valid;
   wire [79:0] pool_series;
   wire [2047:0] pool_record;
+  wire [7:0] pool_alloc;
+  wire res_accept;
 
   // lanes and queue
   wire [1:0] cap_valid;
@@ -109,6 +111,10 @@ module gallatin_tu #(
   wire [63:0] res_theo;
   wire [31:0] res_bound;
   wire [1:0] res_over;
+  wire [1:0] queue_valid;
+  wire [19:0] queue_series;
+  wire [31:0] queue_bound;
+  wire [1:0] queue_over;
   wire request_valid;
 
   // scan chains are stitched by the flow
@@ -152,9 +158,9 @@ module gallatin_tu #(
     .compute_reset(compute_reset)
   );
 
-  // a cleared enable is acknowledged only after the last record issued for it has left L8
+  // a cleared enable is acknowledged only after the last record issued for it has left L9
   tu_cdc_handshake #(
-    .DRAIN_CYCLES(4'd12)
+    .DRAIN_CYCLES(4'd14)
   ) crossing (
     .hclk(hclk),
     .hrst_n(fabric_rst_n),
@@ -198,7 +204,8 @@ module gallatin_tu #(
     .tbl_shifts(tbl_shifts),
     .tbl_bexp(tbl_bexp),
     .tbl_tol(tbl_tol),
-    .cancel(cancel)
+    .cancel(cancel),
+    .stopping(stopping)
   );
 
   // ticks
@@ -211,8 +218,7 @@ module gallatin_tu #(
     .tick_ready(intake_ready),
     .tick_hold(tick_hold),
     .tbl_enable(tbl_enable),
-    .fresh_valid(fresh_valid),
-    .fresh_u(fresh_u),
+    .fresh(fresh),
     .vals_all(vals_all)
   );
 
@@ -232,16 +238,17 @@ module gallatin_tu #(
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .fresh_valid(fresh_valid),
-    .fresh_u(fresh_u),
+    .fresh_tick(fresh),
     .tbl_enable(tbl_enable),
     .tbl_base(tbl_base),
     .tbl_count(tbl_count),
     .cancel(cancel),
+    .stopping(stopping),
     .side_all(side_all),
     .pool_starved(pool_starved),
     .tick_hold(tick_hold),
     .rd_en(rd_en),
+    .rd_en_pool(rd_en_pool),
     .rd_row(rd_row),
     .iss_valid(iss_valid),
     .iss_series(iss_series),
@@ -257,8 +264,7 @@ module gallatin_tu #(
     .reprice_res_ready(result_ready),
     .reprice_res_series(reprice_res_series),
     .reprice_res_record(reprice_res_record),
-    .rd_en(rd_en),
-    .wr_en(wr_en),
+    .rd_en(rd_en_pool),
     .wr_load(wr_load),
     .wr_row(wr_row),
     .wr_data(wr_data),
@@ -268,6 +274,8 @@ module gallatin_tu #(
     .pool_valid(pool_valid),
     .pool_series(pool_series),
     .pool_record(pool_record),
+    .pool_alloc(pool_alloc),
+    .res_accept(res_accept),
     .pool_starved(pool_starved)
   );
 
@@ -280,7 +288,6 @@ module gallatin_tu #(
         .test_mode(test_mode),
         .rd_en(rd_en[b]),
         .rd_row(rd_row[8*b+7:8*b]),
-        .wr_en(wr_en[b]),
         .wr_load(wr_load[b]),
         .wr_row(wr_row[8*b+7:8*b]),
         .wr_data(wr_data[256*b+255:256*b]),
@@ -297,12 +304,15 @@ module gallatin_tu #(
     .iss_series(iss_series),
     .iss_side(iss_side),
     .bank_data(bank_data),
+    .res_accept(res_accept),
+    .res_series(reprice_res_series),
     .in_valid(in_valid),
     .in_series(in_series),
     .in_record(in_record),
     .pool_valid(pool_valid),
     .pool_series(pool_series),
     .pool_record(pool_record),
+    .pool_alloc(pool_alloc),
     .cap_valid(cap_valid),
     .cap_series(cap_series),
     .cap_record(cap_record),
@@ -326,7 +336,11 @@ module gallatin_tu #(
           .out_series(res_series[10*k+9:10*k]),
           .out_theo(res_theo[32*k+31:32*k]),
           .out_bound(res_bound[16*k+15:16*k]),
-          .out_over(res_over[k])
+          .out_over(res_over[k]),
+          .queue_valid(queue_valid[k]),
+          .queue_series(queue_series[10*k+9:10*k]),
+          .queue_bound(queue_bound[16*k+15:16*k]),
+          .queue_over(queue_over[k])
         );
       end else begin : absent
         assign res_valid[k] = 1'b0;
@@ -334,6 +348,10 @@ module gallatin_tu #(
         assign res_theo[32*k+31:32*k] = 32'd0;
         assign res_bound[16*k+15:16*k] = 16'd0;
         assign res_over[k] = 1'b0;
+        assign queue_valid[k] = 1'b0;
+        assign queue_series[10*k+9:10*k] = 10'd0;
+        assign queue_bound[16*k+15:16*k] = 16'd0;
+        assign queue_over[k] = 1'b0;
       end
     end
   endgenerate
@@ -342,10 +360,10 @@ module gallatin_tu #(
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .res_valid(res_valid),
-    .res_series(res_series),
-    .res_bound(res_bound),
-    .res_over(res_over),
+    .res_valid(queue_valid),
+    .res_series(queue_series),
+    .res_bound(queue_bound),
+    .res_over(queue_over),
     .reprice_req_valid(request_valid),
     .reprice_req_ready(reprice_req_ready),
     .reprice_req_series(reprice_req_series),

@@ -4,62 +4,98 @@ module tu_bank (
   input test_mode,
   input rd_en,
   input [7:0] rd_row,
-  input wr_en,
   input wr_load,
   input [7:0] wr_row,
   input [255:0] wr_data,
   output [255:0] rd_data
 );
 
-  reg ce_q;
-  reg we_q;
-  reg [7:0] addr_q;
+  // local reset
+  // the synchronizer's output is registered once beside the unit, because its
+  // spread to every control register of the unit does not fit in one cycle
+  reg local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // a bank reads when the registered grant names it and otherwise writes the
+  // arbiter's registered choice, if any; the two macros of a bank stand apart, so
+  // each has its own copy of the controls beside its pins
+  reg low_ce_q;
+  reg high_ce_q;
+  reg low_we_q;
+  reg high_we_q;
+  reg [7:0] low_addr_q;
+  reg [7:0] high_addr_q;
   reg [255:0] wdata_q;
-  wire data_clk;
+  wire write;
+  wire low_clk;
+  wire high_clk;
+
+  assign write = wr_load & ~rd_en;
 
   // macro controls
+  // the copies are kept, because synthesis would otherwise merge them into one
+  // register far from both macros
+  (* keep *)
   always @(posedge clk) begin
-    if (!rst_n) begin
-      ce_q <= 1'b0;
-      we_q <= 1'b0;
+    if (!local_rst_n) begin
+      low_ce_q <= 1'b0;
+      high_ce_q <= 1'b0;
+      low_we_q <= 1'b0;
+      high_we_q <= 1'b0;
     end else begin
-      ce_q <= rd_en | wr_en;
-      we_q <= wr_en;
+      low_ce_q <= rd_en | wr_load;
+      high_ce_q <= rd_en | wr_load;
+      low_we_q <= write;
+      high_we_q <= write;
     end
   end
 
-  // the write enable settles last in the cycle, so the address and data registers
-  // are steered by the read enable and by the offer of a write instead
+  (* keep *)
   always @(posedge clk) begin
-    addr_q <= rd_en ? rd_row : wr_row;
+    low_addr_q <= rd_en ? rd_row : wr_row;
+    high_addr_q <= rd_en ? rd_row : wr_row;
   end
 
-  tu_clock_gate data_gate (
+  tu_clock_gate low_gate (
     .clk(clk),
-    .en(wr_load | ~rst_n),
+    .en(write | ~local_rst_n),
     .test_mode(test_mode),
-    .gclk(data_clk)
+    .gclk(low_clk)
   );
 
-  always @(posedge data_clk) begin
-    wdata_q <= wr_data;
+  tu_clock_gate high_gate (
+    .clk(clk),
+    .en(write | ~local_rst_n),
+    .test_mode(test_mode),
+    .gclk(high_clk)
+  );
+
+  always @(posedge low_clk) begin
+    wdata_q[127:0] <= wr_data[127:0];
+  end
+
+  always @(posedge high_clk) begin
+    wdata_q[255:128] <= wr_data[255:128];
   end
 
   // record bits 127:0 and 255:128
   tu_sram sram0 (
     .clk(clk),
-    .ce(ce_q),
-    .we(we_q),
-    .addr(addr_q),
+    .ce(low_ce_q),
+    .we(low_we_q),
+    .addr(low_addr_q),
     .wdata(wdata_q[127:0]),
     .rdata(rd_data[127:0])
   );
 
   tu_sram sram1 (
     .clk(clk),
-    .ce(ce_q),
-    .we(we_q),
-    .addr(addr_q),
+    .ce(high_ce_q),
+    .we(high_we_q),
+    .addr(high_addr_q),
     .wdata(wdata_q[255:128]),
     .rdata(rd_data[255:128])
   );

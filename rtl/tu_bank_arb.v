@@ -10,7 +10,6 @@ module tu_bank_arb (
 
   input [3:0] rd_en,
 
-  output [3:0] wr_en,
   output [3:0] wr_load,
   output [31:0] wr_row,
   output [1023:0] wr_data,
@@ -21,9 +20,20 @@ module tu_bank_arb (
   output [7:0] pool_valid,
   output [79:0] pool_series,
   output [2047:0] pool_record,
+  output [7:0] pool_alloc,
+  output res_accept,
 
   output pool_starved
 );
+
+  // local reset
+  // the synchronizer's output is registered once beside the unit, because its
+  // spread to every control register of the unit does not fit in one cycle
+  reg local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   function [7:0] oldest;
     input [7:0] set;
@@ -41,23 +51,6 @@ module tu_bank_arb (
     end
   endfunction
 
-  function precedes;
-    input [7:0] first;
-    input [7:0] second;
-    input [63:0] age;
-    integer i;
-    integer k;
-    begin
-      precedes = 1'b0;
-      for (i = 0; i < 8; i = i + 1) begin
-        for (k = 0; k < 8; k = k + 1) begin
-          if (i != k && first[i] && second[k] && age[8*i+k])
-            precedes = 1'b1;
-        end
-      end
-    end
-  endfunction
-
   reg ready_q;
   reg [7:0] valid;
   reg [7:0] pending;
@@ -68,11 +61,13 @@ module tu_bank_arb (
   wire in_clk;
 
   // result input register
-  assign reprice_res_ready = ready_q & rst_n;
+  // the port is held low from the first cycle of the reset until the cycle after
+  // it ends, when the pool itself leaves reset
+  assign reprice_res_ready = ready_q & rst_n & local_rst_n;
   assign accept = reprice_res_valid & reprice_res_ready;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       in_valid <= 1'b0;
     else
       in_valid <= accept;
@@ -80,7 +75,7 @@ module tu_bank_arb (
 
   tu_clock_gate in_gate (
     .clk(clk),
-    .en(accept | ~rst_n),
+    .en(accept | ~local_rst_n),
     .test_mode(test_mode),
     .gclk(in_clk)
   );
@@ -107,83 +102,97 @@ module tu_bank_arb (
   assign free = ~valid;
   assign alloc = (in_valid & ~(|match)) ? (free & (~free + 8'd1)) : 8'b0;
 
-  // drain selection
-  // the per-bank winners and their age order come from registers only, so the
-  // sequencer's read enables gate just the last few levels
-  wire [7:0] eligible;
-  reg [31:0] candidate;
+  // drain choice
+  // each bank's oldest waiting entry is chosen a cycle ahead and registered, so the
+  // drain itself is the registered choice of every bank that the sweep does not read
   reg [31:0] winner;
   reg [3:0] has;
-  reg [15:0] beats;
-  integer b;
-  integer c;
-  integer e;
-
-  assign eligible = valid & pending & ~writing;
-
-  always @* begin
-    for (b = 0; b < 4; b = b + 1) begin
-      for (e = 0; e < 8; e = e + 1)
-        candidate[8*b+e] = eligible[e] & (pool_series[10*e+1 -: 2] == b[1:0]);
-      winner[8*b+7 -: 8] = oldest(candidate[8*b+7 -: 8], older);
-      has[b] = |candidate[8*b+7 -: 8];
-    end
-    for (b = 0; b < 4; b = b + 1) begin
-      for (c = 0; c < 4; c = c + 1)
-        beats[4*b+c] = (c != b) && precedes(winner[8*c+7 -: 8], winner[8*b+7 -: 8], older);
-    end
-  end
-
-  // at most two drains, oldest first, into banks not read this cycle
-  // the choice is worked out for every pattern of read enables from registers, and
-  // the enables, which arrive late, only select among the sixteen results
-  reg [63:0] drain_for;
-  reg [3:0] open;
-  reg [3:0] beaten_by;
-  reg [3:0] drain;
+  wire [3:0] drain;
   reg [7:0] drained;
-  integer pattern;
-  integer d;
   integer f;
 
-  always @* begin
-    for (pattern = 0; pattern < 16; pattern = pattern + 1) begin
-      open = has & ~pattern[3:0];
-      for (d = 0; d < 4; d = d + 1) begin
-        beaten_by = open & beats[4*d+3 -: 4];
-        drain_for[4*pattern+d] = open[d] & ~((beaten_by[0] & beaten_by[1]) | (beaten_by[0] & beaten_by[2]) |
-                                             (beaten_by[0] & beaten_by[3]) | (beaten_by[1] & beaten_by[2]) |
-                                             (beaten_by[1] & beaten_by[3]) | (beaten_by[2] & beaten_by[3]));
-      end
-    end
-  end
+  assign drain = has & ~rd_en;
 
   always @* begin
-    drain = drain_for[4*rd_en+3 -: 4];
     drained = 8'b0;
     for (f = 0; f < 8; f = f + 1)
       drained[f] = (drain[0] & winner[f]) | (drain[1] & winner[8+f]) | (drain[2] & winner[16+f]) |
                    (drain[3] & winner[24+f]);
   end
 
+  // next choice
+  // the choice is made from the pool as it stands in the next cycle: an entry
+  // drained now is left out, an entry whose write lands now stays in when a result
+  // merged into it, and the input register's result is the youngest of its bank
+  wire [7:0] eligible;
+  wire [7:0] young;
+  wire [7:0] choosable;
+  reg [31:0] candidate;
+  reg [31:0] young_candidate;
+  reg [31:0] winner_next;
+  reg [3:0] has_next;
+  integer b;
+  integer e;
+
+  assign eligible = valid & pending & ~writing;
+  assign young = alloc | (merge & writing);
+  assign choosable = valid & (pending | merge) & ~drained & ~young;
+
+  always @* begin
+    for (b = 0; b < 4; b = b + 1) begin
+      for (e = 0; e < 8; e = e + 1) begin
+        candidate[8*b+e] = choosable[e] & (pool_series[10*e+1 -: 2] == b[1:0]);
+        young_candidate[8*b+e] = young[e] & (in_series[1:0] == b[1:0]);
+      end
+      if (|candidate[8*b+7 -: 8])
+        winner_next[8*b+7 -: 8] = oldest(candidate[8*b+7 -: 8], older);
+      else
+        winner_next[8*b+7 -: 8] = young_candidate[8*b+7 -: 8];
+      has_next[b] = |candidate[8*b+7 -: 8] | (|young_candidate[8*b+7 -: 8]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      winner <= 32'b0;
+      has <= 4'b0;
+    end else begin
+      winner <= winner_next;
+      has <= has_next;
+    end
+  end
+
   // bank write requests
+  // the row is registered with the choice; a young entry takes its series from the
+  // input register, which it matches or is loaded from at this edge
+  wire [79:0] entry_series;
+  reg [31:0] row_next;
   reg [31:0] row_select;
   reg [1023:0] data_select;
   integer g;
   integer h;
 
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : choice_row
+      assign entry_series[10*j+9:10*j] = young[j] ? in_series : pool_series[10*j+9:10*j];
+    end
+  endgenerate
+
   always @* begin
-    row_select = 32'b0;
+    row_next = 32'b0;
     data_select = 1024'b0;
     for (g = 0; g < 4; g = g + 1) begin
       for (h = 0; h < 8; h = h + 1) begin
-        row_select[8*g+7 -: 8] = row_select[8*g+7 -: 8] | ({8{winner[8*g+h]}} & pool_series[10*h+9 -: 8]);
+        row_next[8*g+7 -: 8] = row_next[8*g+7 -: 8] | ({8{winner_next[8*g+h]}} & entry_series[10*h+9 -: 8]);
         data_select[256*g+255 -: 256] = data_select[256*g+255 -: 256] | ({256{winner[8*g+h]}} & pool_record[256*h+255 -: 256]);
       end
     end
   end
 
-  assign wr_en = drain;
+  always @(posedge clk) begin
+    row_select <= row_next;
+  end
+
   assign wr_load = has;
   assign wr_row = row_select;
   assign wr_data = data_select;
@@ -196,7 +205,7 @@ module tu_bank_arb (
   assign valid_next = alloc | (valid & ~(writing & ~pending & ~merge));
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       valid <= 8'b0;
       pending <= 8'b0;
       writing <= 8'b0;
@@ -215,7 +224,7 @@ module tu_bank_arb (
 
       tu_clock_gate gate (
         .clk(clk),
-        .en(alloc[j] | merge[j] | ~rst_n),
+        .en(alloc[j] | merge[j] | ~local_rst_n),
         .test_mode(test_mode),
         .gclk(entry_clk)
       );
@@ -231,17 +240,24 @@ module tu_bank_arb (
   endgenerate
 
   assign pool_valid = valid;
+  assign res_accept = accept;
+  assign pool_alloc = alloc;
 
   // allocation order
+  // a merge into an entry whose write has started renews its age like an allocation,
+  // so that a series returned again and again cannot hold back its bank
+  wire [7:0] renew;
   integer row;
   integer col;
 
+  assign renew = alloc | (merge & (drained | writing));
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       older <= 64'b0;
     end else begin
       for (col = 0; col < 8; col = col + 1) begin
-        if (alloc[col]) begin
+        if (renew[col]) begin
           for (row = 0; row < 8; row = row + 1) begin
             if (row != col) begin
               older[8*row+col] <= valid[row];
@@ -254,27 +270,30 @@ module tu_bank_arb (
   end
 
   // ready for the next cycle
-  // the result taken this cycle is counted as needing an entry of its own
+  // the result taken this cycle is counted as needing an entry of its own; an entry
+  // drained now is written at the end of the next cycle, before that result needs it
+  wire [7:0] written_next;
   wire [7:0] free_next;
   wire room_one;
   wire room_two;
 
-  assign free_next = ~valid_next;
+  assign written_next = drained & ~merge;
+  assign free_next = ~valid_next | written_next;
   assign room_one = |free_next;
   assign room_two = |(free_next & (free_next - 8'd1));
 
   // the pool is empty after reset, so the register resets high; the port itself is
   // held low by the reset
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       ready_q <= 1'b1;
     else
       ready_q <= accept ? room_two : room_one;
   end
 
   // starvation
-  // each entry counts the cycles it has been ready to drain; the write in flight after
-  // a drain clears the count, which keeps the late drain decision out of this logic
+  // each entry counts the cycles it has been ready to drain, and the write in flight
+  // after a drain clears the count; an entry that drains in this cycle raises no guard
   wire [7:0] starved;
 
   generate
@@ -282,13 +301,13 @@ module tu_bank_arb (
       reg [4:0] waited;
 
       always @(posedge clk) begin
-        if (!rst_n | ~eligible[j])
+        if (!local_rst_n | ~eligible[j])
           waited <= 5'd0;
         else if (~waited[4])
           waited <= waited + 5'd1;
       end
 
-      assign starved[j] = waited[4] & eligible[j];
+      assign starved[j] = waited[4] & eligible[j] & ~drained[j];
     end
   endgenerate
 

@@ -10,27 +10,32 @@ module tu_lane (
   output [9:0] out_series,
   output [31:0] out_theo,
   output [15:0] out_bound,
-  output out_over
+  output out_over,
+  output queue_valid,
+  output [9:0] queue_series,
+  output [15:0] queue_bound,
+  output queue_over
 );
 
   // valid pipeline
-  reg [8:1] valid;
+  reg [9:1] valid;
 
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 8'b0;
+      valid <= 9'b0;
     end else begin
-      valid <= {valid[7:1], in_valid};
+      valid <= {valid[8:1], in_valid};
     end
   end
 
   // stage clocks
-  wire [8:1] stage_load = {valid[7:1], in_valid};
-  wire [8:1] stage_clock;
+  wire [9:1] stage_load = {valid[8:1], in_valid};
+  wire [9:1] stage_clock;
 
   genvar n;
   generate
-    for (n = 1; n <= 8; n = n + 1) begin : stage_gate
+    for (n = 1; n <= 9; n = n + 1) begin : stage_gate
       tu_clock_gate gate (
         .clk(clk),
         .en(stage_load[n] | ~rst_n),
@@ -55,41 +60,33 @@ module tu_lane (
   wire [5:0] bound_exponent = in_side[105:100];
   wire [15:0] tolerance = in_side[121:106];
 
-  // l1: moves and their sizes
-  wire [15:0] spot_move;
-  wire [15:0] vol_move;
-  wire [15:0] time_move;
-  wire [15:0] spot_size;
-  wire [15:0] vol_size;
-  wire [15:0] time_size;
+  // l1: differences of spot, vol and time (in that order below), both ways
+  wire [74:0] rise;
+  wire [74:0] fall;
 
   tu_lane_move spot_difference (
     .value(spot),
     .anchor(spot_anchor),
-    .move(spot_move),
-    .magnitude(spot_size)
+    .rise(rise[24:0]),
+    .fall(fall[24:0])
   );
 
   tu_lane_move vol_difference (
     .value({{8{vol[15]}}, vol}),
     .anchor(vol_anchor),
-    .move(vol_move),
-    .magnitude(vol_size)
+    .rise(rise[49:25]),
+    .fall(fall[49:25])
   );
 
   tu_lane_move time_difference (
     .value({{8{time_value[15]}}, time_value}),
     .anchor(time_anchor),
-    .move(time_move),
-    .magnitude(time_size)
+    .rise(rise[74:50]),
+    .fall(fall[74:50])
   );
 
-  reg [15:0] l1_spot_move;
-  reg [15:0] l1_vol_move;
-  reg [15:0] l1_time_move;
-  reg [15:0] l1_spot_size;
-  reg [15:0] l1_vol_size;
-  reg [15:0] l1_time_size;
+  reg [74:0] l1_rise;
+  reg [74:0] l1_fall;
   reg [127:0] l1_coefficients;
   reg [31:0] l1_base_theo;
   reg [15:0] l1_bound_coefficient;
@@ -100,12 +97,8 @@ module tu_lane (
   reg [9:0] l1_series;
 
   always @(posedge stage_clock[1]) begin
-    l1_spot_move <= spot_move;
-    l1_vol_move <= vol_move;
-    l1_time_move <= time_move;
-    l1_spot_size <= spot_size;
-    l1_vol_size <= vol_size;
-    l1_time_size <= time_size;
+    l1_rise <= rise;
+    l1_fall <= fall;
     l1_coefficients <= coefficients;
     l1_base_theo <= base_theo;
     l1_bound_coefficient <= bound_coefficient;
@@ -116,71 +109,49 @@ module tu_lane (
     l1_series <= in_series;
   end
 
-  // l2: normalised moves and their maximum
-  wire [15:0] spot_scaled = l1_spot_size >> l1_shifts[3:0];
-  wire [15:0] vol_scaled = l1_vol_size >> l1_shifts[7:4];
-  wire [15:0] time_scaled = l1_time_size >> l1_shifts[11:8];
-  wire spot_over_vol = spot_scaled >= vol_scaled;
-  wire spot_over_time = spot_scaled >= time_scaled;
-  wire vol_over_time = vol_scaled >= time_scaled;
-  wire pick_spot = spot_over_vol & spot_over_time;
-  wire pick_vol = ~spot_over_vol & vol_over_time;
-  wire pick_time = ~pick_spot & ~pick_vol;
-  wire [15:0] largest = ({16{pick_spot}} & spot_scaled) | ({16{pick_vol}} & vol_scaled) | ({16{pick_time}} & time_scaled);
+  // l2: saturation, the moves and their digits, normalised magnitudes
+  wire [47:0] moves;
+  wire [47:0] scaled;
+  wire [71:0] move_digits;
 
-  // digits of every candidate are formed before the select, off the compare path
-  wire [23:0] spot_scaled_digits;
-  wire [23:0] vol_scaled_digits;
-  wire [23:0] time_scaled_digits;
+  genvar q;
+  genvar p;
+  generate
+    for (q = 0; q < 3; q = q + 1) begin : saturate
+      wire [24:0] rise_full = l1_rise[25*q +: 25];
+      wire [24:0] fall_full = l1_fall[25*q +: 25];
+      wire negative = rise_full[24];
+      wire rise_large = |rise_full[24:15];
+      wire rise_fits = &rise_full[24:15];
+      wire fall_large = |fall_full[24:15];
+      wire [15:0] positive_move = rise_large ? 16'h7fff : rise_full[15:0];
+      wire [15:0] negative_move = rise_fits ? rise_full[15:0] : 16'h8000;
+      wire [15:0] negative_size = fall_large ? 16'h8000 : fall_full[15:0];
+      wire [15:0] size = negative ? negative_size : positive_move;
 
-  tu_lane_booth_encode #(.DIGITS(8)) spot_scaled_encode (
-    .multiplier(spot_scaled),
-    .digits(spot_scaled_digits)
-  );
+      assign moves[16*q +: 16] = negative ? negative_move : positive_move;
+      assign scaled[16*q +: 16] = size >> l1_shifts[4*q +: 4];
 
-  tu_lane_booth_encode #(.DIGITS(8)) vol_scaled_encode (
-    .multiplier(vol_scaled),
-    .digits(vol_scaled_digits)
-  );
+      tu_lane_booth_encode #(.DIGITS(8)) move_encode (
+        .multiplier(moves[16*q +: 16]),
+        .digits(move_digits[24*q +: 24])
+      );
+    end
+  endgenerate
 
-  tu_lane_booth_encode #(.DIGITS(8)) time_scaled_encode (
-    .multiplier(time_scaled),
-    .digits(time_scaled_digits)
-  );
+  // each move product (spot_spot, vol_vol, spot_vol, spot_time, vol_time)
+  // takes its multiplicand and digits from registers of its own, and the
+  // normalised moves are registered twice, so that no register drives more
+  // than one product or one select. the copies are kept, because synthesis
+  // would otherwise merge them.
+  wire [79:0] product_moves = {moves[47:32], moves[15:0], moves[31:16], moves[31:16], moves[15:0]};
+  wire [119:0] product_digits = {move_digits[47:24], move_digits[71:48], move_digits[23:0], move_digits[47:24], move_digits[23:0]};
 
-  wire [23:0] largest_signed_digits = ({24{pick_spot}} & spot_scaled_digits) | ({24{pick_vol}} & vol_scaled_digits) | ({24{pick_time}} & time_scaled_digits);
-
-  // the maximum never exceeds 2^15, so when bit 15 is set the top digit is
-  // read as +2 and eight digits cover the unsigned value
-  wire [23:0] largest_digits = {1'b0, largest_signed_digits[22:0]};
-
-  // digits of the moves
-  wire [23:0] spot_digits;
-  wire [23:0] vol_digits;
-  wire [23:0] time_digits;
-
-  tu_lane_booth_encode #(.DIGITS(8)) spot_encode (
-    .multiplier(l1_spot_move),
-    .digits(spot_digits)
-  );
-
-  tu_lane_booth_encode #(.DIGITS(8)) vol_encode (
-    .multiplier(l1_vol_move),
-    .digits(vol_digits)
-  );
-
-  tu_lane_booth_encode #(.DIGITS(8)) time_encode (
-    .multiplier(l1_time_move),
-    .digits(time_digits)
-  );
-
-  reg [15:0] l2_spot_move;
-  reg [15:0] l2_vol_move;
-  reg [23:0] l2_spot_digits;
-  reg [23:0] l2_vol_digits;
-  reg [23:0] l2_time_digits;
-  reg [15:0] l2_largest;
-  reg [23:0] l2_largest_digits;
+  reg [79:0] l2_product_moves;
+  reg [119:0] l2_product_digits;
+  reg [71:0] l2_move_digits;
+  reg [47:0] l2_scaled;
+  reg [47:0] l2_scaled_copy;
   reg [127:0] l2_coefficients;
   reg [31:0] l2_base_theo;
   reg [15:0] l2_bound_coefficient;
@@ -189,14 +160,16 @@ module tu_lane (
   reg [15:0] l2_tolerance;
   reg [9:0] l2_series;
 
+  (* keep *)
   always @(posedge stage_clock[2]) begin
-    l2_spot_move <= l1_spot_move;
-    l2_vol_move <= l1_vol_move;
-    l2_spot_digits <= spot_digits;
-    l2_vol_digits <= vol_digits;
-    l2_time_digits <= time_digits;
-    l2_largest <= largest;
-    l2_largest_digits <= largest_digits;
+    l2_product_moves <= product_moves;
+    l2_product_digits <= product_digits;
+    l2_move_digits <= move_digits;
+    l2_scaled <= scaled;
+    l2_scaled_copy <= scaled;
+  end
+
+  always @(posedge stage_clock[2]) begin
     l2_coefficients <= l1_coefficients;
     l2_base_theo <= l1_base_theo;
     l2_bound_coefficient <= l1_bound_coefficient;
@@ -206,75 +179,78 @@ module tu_lane (
     l2_series <= l1_series;
   end
 
-  // l3: move products, m^2 and C*m in carry-save form
+  // l3: largest normalised move m; move products in carry-save form
+  // one compare selects m and its twin selects the digits of m
+  wire [15:0] largest;
+  wire [23:0] largest_signed_digits;
+
+  tu_lane_maximum value_maximum (
+    .spot(l2_scaled[15:0]),
+    .vol(l2_scaled[31:16]),
+    .time_value(l2_scaled[47:32]),
+    .largest(largest),
+    .pick()
+  );
+
+  wire [15:0] spot_copy = l2_scaled_copy[15:0];
+  wire [15:0] vol_copy = l2_scaled_copy[31:16];
+  wire [15:0] time_copy = l2_scaled_copy[47:32];
+  wire [2:0] digit_pick;
+  wire [23:0] spot_scaled_digits;
+  wire [23:0] vol_scaled_digits;
+  wire [23:0] time_scaled_digits;
+
+  tu_lane_maximum digit_maximum (
+    .spot(spot_copy),
+    .vol(vol_copy),
+    .time_value(time_copy),
+    .largest(),
+    .pick(digit_pick)
+  );
+
+  tu_lane_booth_encode #(.DIGITS(8)) spot_scaled_encode (
+    .multiplier(spot_copy),
+    .digits(spot_scaled_digits)
+  );
+
+  tu_lane_booth_encode #(.DIGITS(8)) vol_scaled_encode (
+    .multiplier(vol_copy),
+    .digits(vol_scaled_digits)
+  );
+
+  tu_lane_booth_encode #(.DIGITS(8)) time_scaled_encode (
+    .multiplier(time_copy),
+    .digits(time_scaled_digits)
+  );
+
+  assign largest_signed_digits = ({24{digit_pick[0]}} & spot_scaled_digits) | ({24{digit_pick[1]}} & vol_scaled_digits) | ({24{digit_pick[2]}} & time_scaled_digits);
+
+  // the maximum never exceeds 2^15, so when bit 15 is set the top digit is
+  // read as +2 and eight digits cover the unsigned value
+  wire [23:0] largest_digits = {1'b0, largest_signed_digits[22:0]};
+
   wire [159:0] product_sum;
   wire [159:0] product_carry;
-  wire [31:0] square_sum;
-  wire [31:0] square_carry;
-  wire [31:0] weighted_sum;
-  wire [31:0] weighted_carry;
 
-  tu_lane_multiply #(.WIDTH(16)) spot_spot (
-    .digits(l2_spot_digits),
-    .multiplicand(l2_spot_move),
-    .sum(product_sum[31:0]),
-    .carry(product_carry[31:0])
-  );
+  generate
+    for (p = 0; p < 5; p = p + 1) begin : move_product
+      tu_lane_multiply #(.WIDTH(16)) multiply (
+        .digits(l2_product_digits[24*p +: 24]),
+        .multiplicand(l2_product_moves[16*p +: 16]),
+        .sum(product_sum[32*p +: 32]),
+        .carry(product_carry[32*p +: 32])
+      );
+    end
+  endgenerate
 
-  tu_lane_multiply #(.WIDTH(16)) vol_vol (
-    .digits(l2_vol_digits),
-    .multiplicand(l2_vol_move),
-    .sum(product_sum[63:32]),
-    .carry(product_carry[63:32])
-  );
-
-  tu_lane_multiply #(.WIDTH(16)) spot_vol (
-    .digits(l2_vol_digits),
-    .multiplicand(l2_spot_move),
-    .sum(product_sum[95:64]),
-    .carry(product_carry[95:64])
-  );
-
-  tu_lane_multiply #(.WIDTH(16)) spot_time (
-    .digits(l2_time_digits),
-    .multiplicand(l2_spot_move),
-    .sum(product_sum[127:96]),
-    .carry(product_carry[127:96])
-  );
-
-  tu_lane_multiply #(.WIDTH(16)) vol_time (
-    .digits(l2_time_digits),
-    .multiplicand(l2_vol_move),
-    .sum(product_sum[159:128]),
-    .carry(product_carry[159:128])
-  );
-
-  tu_lane_multiply #(.WIDTH(17)) largest_square (
-    .digits(l2_largest_digits),
-    .multiplicand({1'b0, l2_largest}),
-    .sum(square_sum),
-    .carry(square_carry)
-  );
-
-  tu_lane_multiply #(.WIDTH(17)) weighted_largest (
-    .digits(l2_largest_digits),
-    .multiplicand({1'b0, l2_bound_coefficient}),
-    .sum(weighted_sum),
-    .carry(weighted_carry)
-  );
-
-  // m^2 and C*m stay below 2^31
   reg [159:0] l3_product_sum;
   reg [159:0] l3_product_carry;
-  reg [30:0] l3_square_sum;
-  reg [30:0] l3_square_carry;
-  reg [30:0] l3_weighted_sum;
-  reg [30:0] l3_weighted_carry;
-  reg [23:0] l3_spot_digits;
-  reg [23:0] l3_vol_digits;
-  reg [23:0] l3_time_digits;
+  reg [15:0] l3_largest;
+  reg [23:0] l3_largest_digits;
+  reg [71:0] l3_move_digits;
   reg [127:0] l3_coefficients;
   reg [31:0] l3_base_theo;
+  reg [15:0] l3_bound_coefficient;
   reg [31:0] l3_exponents;
   reg [5:0] l3_bound_exponent;
   reg [15:0] l3_tolerance;
@@ -283,29 +259,45 @@ module tu_lane (
   always @(posedge stage_clock[3]) begin
     l3_product_sum <= product_sum;
     l3_product_carry <= product_carry;
-    l3_square_sum <= square_sum[30:0];
-    l3_square_carry <= square_carry[30:0];
-    l3_weighted_sum <= weighted_sum[30:0];
-    l3_weighted_carry <= weighted_carry[30:0];
-    l3_spot_digits <= l2_spot_digits;
-    l3_vol_digits <= l2_vol_digits;
-    l3_time_digits <= l2_time_digits;
+    l3_largest <= largest;
+    l3_largest_digits <= largest_digits;
+    l3_move_digits <= l2_move_digits;
     l3_coefficients <= l2_coefficients;
     l3_base_theo <= l2_base_theo;
+    l3_bound_coefficient <= l2_bound_coefficient;
     l3_exponents <= l2_exponents;
     l3_bound_exponent <= l2_bound_exponent;
     l3_tolerance <= l2_tolerance;
     l3_series <= l2_series;
   end
 
-  // l4: final adds, alignment by e_k, coefficient digits
+  // l4: m^2 and C*m in carry-save form; final adds of the move products,
+  // alignment by e_k, coefficient digits
+  wire [31:0] square_sum;
+  wire [31:0] square_carry;
+  wire [31:0] weighted_sum;
+  wire [31:0] weighted_carry;
+
+  tu_lane_multiply #(.WIDTH(17)) largest_square (
+    .digits(l3_largest_digits),
+    .multiplicand({1'b0, l3_largest}),
+    .sum(square_sum),
+    .carry(square_carry)
+  );
+
+  tu_lane_multiply #(.WIDTH(17)) weighted_largest (
+    .digits(l3_largest_digits),
+    .multiplicand({1'b0, l3_bound_coefficient}),
+    .sum(weighted_sum),
+    .carry(weighted_carry)
+  );
+
   // the exponents shift the finished products and the linear coefficients
-  // here, so the registers and trees of l2 and l3 stay 16 bits wide
+  // here, so the registers and trees before stay 16 bits wide
   wire [234:0] aligned_products;
   wire [119:0] coefficient_digits;
   wire [92:0] aligned_coefficients;
 
-  genvar p;
   generate
     for (p = 0; p < 5; p = p + 1) begin : second_order
       wire [31:0] product;
@@ -333,20 +325,68 @@ module tu_lane (
     end
   endgenerate
 
+  // base row terms: base theo, and the +1 of the last digit of every term,
+  // which is set exactly when that term's multiplier is negative
+  wire [2:0] product_count = {2'b0, l3_coefficients[63]} + {2'b0, l3_coefficients[79]} + {2'b0, l3_coefficients[95]} + {2'b0, l3_coefficients[111]} + {2'b0, l3_coefficients[127]};
+  wire [1:0] move_count = {1'b0, l3_move_digits[23]} + {1'b0, l3_move_digits[47]} + {1'b0, l3_move_digits[71]};
+  wire [67:0] base_variable = {4'b0, ~l3_base_theo[31], l3_base_theo[30:0], move_count, 13'b0, product_count, 14'b0};
+
+  // m^2 and C*m stay below 2^31
+  reg [30:0] l4_square_sum;
+  reg [30:0] l4_square_carry;
+  reg [30:0] l4_weighted_sum;
+  reg [30:0] l4_weighted_carry;
+  reg [234:0] l4_aligned_products;
+  reg [119:0] l4_coefficient_digits;
+  reg [92:0] l4_aligned_coefficients;
+  reg [71:0] l4_move_digits;
+  reg [119:0] l4_coefficient_digits_high;
+  reg [71:0] l4_move_digits_high;
+
+  // the upper halves of the rows take their digits from copies, which are
+  // kept apart from the registers of the lower halves
+  (* keep *)
+  always @(posedge stage_clock[4]) begin
+    l4_coefficient_digits <= coefficient_digits;
+    l4_move_digits <= l3_move_digits;
+    l4_coefficient_digits_high <= coefficient_digits;
+    l4_move_digits_high <= l3_move_digits;
+  end
+
+  reg [67:0] l4_base_variable;
+  reg [5:0] l4_bound_exponent;
+  reg [15:0] l4_tolerance;
+  reg [9:0] l4_series;
+
+  always @(posedge stage_clock[4]) begin
+    l4_square_sum <= square_sum[30:0];
+    l4_square_carry <= square_carry[30:0];
+    l4_weighted_sum <= weighted_sum[30:0];
+    l4_weighted_carry <= weighted_carry[30:0];
+    l4_aligned_products <= aligned_products;
+    l4_aligned_coefficients <= aligned_coefficients;
+    l4_base_variable <= base_variable;
+    l4_bound_exponent <= l3_bound_exponent;
+    l4_tolerance <= l3_tolerance;
+    l4_series <= l3_series;
+  end
+
+  // l5: final adds of m^2 and C*m, digits of m^2; partial products of the
+  // eight terms and the first two tree levels
   wire [30:0] square;
   wire [30:0] weighted;
   wire [47:0] square_digits;
 
   tu_lane_prefix_adder #(.WIDTH(31)) square_add (
-    .a(l3_square_sum),
-    .b(l3_square_carry),
+    .a(l4_square_sum),
+    .b(l4_square_carry),
     .carry_in(1'b0),
     .sum(square)
   );
 
   tu_lane_prefix_adder #(.WIDTH(31)) weighted_add (
-    .a(l3_weighted_sum),
-    .b(l3_weighted_carry),
+    .a(l4_weighted_sum),
+    .b(l4_weighted_carry),
     .carry_in(1'b0),
     .sum(weighted)
   );
@@ -356,37 +396,6 @@ module tu_lane (
     .digits(square_digits)
   );
 
-  // base row terms: base theo, and the +1 of the last digit of every term,
-  // which is set exactly when that term's multiplier is negative
-  wire [2:0] product_count = {2'b0, l3_coefficients[63]} + {2'b0, l3_coefficients[79]} + {2'b0, l3_coefficients[95]} + {2'b0, l3_coefficients[111]} + {2'b0, l3_coefficients[127]};
-  wire [1:0] move_count = {1'b0, l3_spot_digits[23]} + {1'b0, l3_vol_digits[23]} + {1'b0, l3_time_digits[23]};
-  wire [67:0] base_variable = {4'b0, ~l3_base_theo[31], l3_base_theo[30:0], move_count, 13'b0, product_count, 14'b0};
-
-  reg [234:0] l4_aligned_products;
-  reg [119:0] l4_coefficient_digits;
-  reg [92:0] l4_aligned_coefficients;
-  reg [71:0] l4_move_digits;
-  reg [67:0] l4_base_variable;
-  reg [47:0] l4_square_digits;
-  reg [30:0] l4_weighted;
-  reg [5:0] l4_bound_exponent;
-  reg [15:0] l4_tolerance;
-  reg [9:0] l4_series;
-
-  always @(posedge stage_clock[4]) begin
-    l4_aligned_products <= aligned_products;
-    l4_coefficient_digits <= coefficient_digits;
-    l4_aligned_coefficients <= aligned_coefficients;
-    l4_move_digits <= {l3_time_digits, l3_vol_digits, l3_spot_digits};
-    l4_base_variable <= base_variable;
-    l4_square_digits <= square_digits;
-    l4_weighted <= weighted;
-    l4_bound_exponent <= l3_bound_exponent;
-    l4_tolerance <= l3_tolerance;
-    l4_series <= l3_series;
-  end
-
-  // l5: partial products of the eight terms, first half of the tree
   wire [64*68-1:0] theo_rows;
   wire [8*68-1:0] corrections;
 
@@ -399,6 +408,7 @@ module tu_lane (
         .TOTAL(68)
       ) partial_rows (
         .digits(l4_coefficient_digits[24*p +: 24]),
+        .digits_high(l4_coefficient_digits_high[24*p +: 24]),
         .multiplicand(l4_aligned_products[47*p +: 47]),
         .rows(theo_rows[8*68*p +: 8*68]),
         .negative_last(),
@@ -414,6 +424,7 @@ module tu_lane (
         .TOTAL(68)
       ) partial_rows (
         .digits(l4_move_digits[24*p +: 24]),
+        .digits_high(l4_move_digits_high[24*p +: 24]),
         .multiplicand(l4_aligned_coefficients[31*p +: 31]),
         .rows(theo_rows[8*68*(p+5) +: 8*68]),
         .negative_last(),
@@ -424,7 +435,6 @@ module tu_lane (
 
   wire [32*68-1:0] theo_level1;
   wire [16*68-1:0] theo_level2;
-  wire [8*68-1:0] theo_level3;
 
   tu_lane_reduce42 #(.ROWS(64), .WIDTH(68)) theo_reduce1 (
     .rows_in(theo_rows),
@@ -434,11 +444,6 @@ module tu_lane (
   tu_lane_reduce42 #(.ROWS(32), .WIDTH(68)) theo_reduce2 (
     .rows_in(theo_level1),
     .rows_out(theo_level2)
-  );
-
-  tu_lane_reduce42 #(.ROWS(16), .WIDTH(68)) theo_reduce3 (
-    .rows_in(theo_level2),
-    .rows_out(theo_level3)
   );
 
   // base row constants: row sign corrections, the half for rounding, sign of t0
@@ -464,13 +469,52 @@ module tu_lane (
     .sum(base_row)
   );
 
-  // bound: C*m^3 as (C*m) * m^2
+  reg [16*68-1:0] l5_theo_rows;
+  reg [67:0] l5_base_row;
+  reg [47:0] l5_square_digits;
+  reg [47:0] l5_square_digits_high;
+
+  (* keep *)
+  always @(posedge stage_clock[5]) begin
+    l5_square_digits <= square_digits;
+    l5_square_digits_high <= square_digits;
+  end
+
+  reg [30:0] l5_weighted;
+  reg [5:0] l5_bound_exponent;
+  reg [15:0] l5_tolerance;
+  reg [9:0] l5_series;
+
+  always @(posedge stage_clock[5]) begin
+    l5_theo_rows <= theo_level2;
+    l5_base_row <= base_row;
+    l5_weighted <= weighted;
+    l5_bound_exponent <= l4_bound_exponent;
+    l5_tolerance <= l4_tolerance;
+    l5_series <= l4_series;
+  end
+
+  // l6: theo tree down to six rows with the base row; bound partial
+  // products C*m^3 = (C*m) * m^2 down to four rows
+  wire [8*68-1:0] theo_level3;
+  wire [6*68-1:0] theo_level4;
+
+  tu_lane_reduce42 #(.ROWS(16), .WIDTH(68)) theo_reduce3 (
+    .rows_in(l5_theo_rows),
+    .rows_out(theo_level3)
+  );
+
+  tu_lane_reduce32 #(.ROWS(9), .WIDTH(68)) theo_reduce4 (
+    .rows_in({l5_base_row, theo_level3}),
+    .rows_out(theo_level4)
+  );
+
   wire [16*61-1:0] bound_rows;
   wire bound_negative_last;
   wire [60:0] bound_correction;
   wire [8*61-1:0] bound_level1;
   wire [4*61-1:0] bound_level2;
-  wire [2*61-1:0] bound_level3;
+  wire [4*61-1:0] bound_level3;
 
   tu_lane_booth_rows #(
     .DIGITS(16),
@@ -478,8 +522,9 @@ module tu_lane (
     .SHIFT(0),
     .TOTAL(61)
   ) bound_partials (
-    .digits(l4_square_digits),
-    .multiplicand({1'b0, l4_weighted}),
+    .digits(l5_square_digits),
+    .digits_high(l5_square_digits_high),
+    .multiplicand({1'b0, l5_weighted}),
     .rows(bound_rows),
     .negative_last(bound_negative_last),
     .correction(bound_correction)
@@ -495,42 +540,35 @@ module tu_lane (
     .rows_out(bound_level2)
   );
 
-  tu_lane_reduce42 #(.ROWS(4), .WIDTH(61)) bound_reduce3 (
-    .rows_in(bound_level2),
+  // the sign corrections and the last +1 of the bound rows join as a fifth row
+  wire [60:0] bound_closing = bound_correction | {30'b0, bound_negative_last, 30'b0};
+
+  tu_lane_reduce32 #(.ROWS(5), .WIDTH(61)) bound_reduce3 (
+    .rows_in({bound_level2, bound_closing}),
     .rows_out(bound_level3)
   );
 
-  reg [8*68-1:0] l5_theo_rows;
-  reg [67:0] l5_base_row;
-  reg [2*61-1:0] l5_bound_rows;
-  reg l5_bound_negative_last;
-  reg [5:0] l5_bound_exponent;
-  reg [15:0] l5_tolerance;
-  reg [9:0] l5_series;
+  reg [6*68-1:0] l6_theo_rows;
+  reg [4*61-1:0] l6_bound_rows;
+  reg [5:0] l6_bound_exponent;
+  reg [15:0] l6_tolerance;
+  reg [9:0] l6_series;
 
-  always @(posedge stage_clock[5]) begin
-    l5_theo_rows <= theo_level3;
-    l5_base_row <= base_row;
-    l5_bound_rows <= bound_level3;
-    l5_bound_negative_last <= bound_negative_last;
-    l5_bound_exponent <= l4_bound_exponent;
-    l5_tolerance <= l4_tolerance;
-    l5_series <= l4_series;
+  always @(posedge stage_clock[6]) begin
+    l6_theo_rows <= theo_level4;
+    l6_bound_rows <= bound_level3;
+    l6_bound_exponent <= l5_bound_exponent;
+    l6_tolerance <= l5_tolerance;
+    l6_series <= l5_series;
   end
 
-  // l6: second half of the tree, final add of the bound product
-  wire [6*68-1:0] theo_level4;
+  // l7: last theo tree levels; last bound level and its final add
   wire [4*68-1:0] theo_level5;
   wire [67:0] theo_sum;
   wire [67:0] theo_carry;
 
-  tu_lane_reduce32 #(.ROWS(9), .WIDTH(68)) theo_reduce4 (
-    .rows_in({l5_base_row, l5_theo_rows}),
-    .rows_out(theo_level4)
-  );
-
   tu_lane_reduce32 #(.ROWS(6), .WIDTH(68)) theo_reduce5 (
-    .rows_in(theo_level4),
+    .rows_in(l6_theo_rows),
     .rows_out(theo_level5)
   );
 
@@ -539,14 +577,12 @@ module tu_lane (
     .rows_out({theo_carry, theo_sum})
   );
 
-  // the sign corrections of the bound rows join here, where the stage has room
-  wire [60:0] bound_closing = bound_correction | {30'b0, l5_bound_negative_last, 30'b0};
   wire [60:0] bound_sum;
   wire [60:0] bound_carry;
   wire [60:0] bound_product;
 
-  tu_lane_reduce32 #(.ROWS(3), .WIDTH(61)) bound_reduce4 (
-    .rows_in({bound_closing, l5_bound_rows}),
+  tu_lane_reduce42 #(.ROWS(4), .WIDTH(61)) bound_reduce4 (
+    .rows_in(l6_bound_rows),
     .rows_out({bound_carry, bound_sum})
   );
 
@@ -557,76 +593,108 @@ module tu_lane (
     .sum(bound_product)
   );
 
-  reg [67:0] l6_theo_sum;
-  reg [67:0] l6_theo_carry;
-  reg [60:0] l6_bound_product;
-  reg [5:0] l6_bound_exponent;
-  reg [15:0] l6_tolerance;
-  reg [9:0] l6_series;
-
-  always @(posedge stage_clock[6]) begin
-    l6_theo_sum <= theo_sum;
-    l6_theo_carry <= theo_carry;
-    l6_bound_product <= bound_product;
-    l6_bound_exponent <= l5_bound_exponent;
-    l6_tolerance <= l5_tolerance;
-    l6_series <= l5_series;
-  end
-
-  // l7: final theo add, bound shift
-  wire [67:0] theo_total;
-
-  tu_lane_prefix_adder #(.WIDTH(68)) theo_add (
-    .a(l6_theo_sum),
-    .b(l6_theo_carry),
-    .carry_in(1'b0),
-    .sum(theo_total)
-  );
-
-  wire [60:0] bound_shifted = l6_bound_product >> l6_bound_exponent;
-
-  reg [35:0] l7_theo_whole;
-  reg l7_theo_tie;
-  reg [15:0] l7_bound_window;
-  reg l7_bound_overflow;
+  reg [67:0] l7_theo_sum;
+  reg [67:0] l7_theo_carry;
+  reg [60:0] l7_bound_product;
+  reg [5:0] l7_bound_exponent;
   reg [15:0] l7_tolerance;
   reg [9:0] l7_series;
 
   always @(posedge stage_clock[7]) begin
-    l7_theo_whole <= theo_total[67:32];
-    l7_theo_tie <= ~|theo_total[31:0];
-    l7_bound_window <= bound_shifted[15:0];
-    l7_bound_overflow <= |bound_shifted[60:16];
+    l7_theo_sum <= theo_sum;
+    l7_theo_carry <= theo_carry;
+    l7_bound_product <= bound_product;
+    l7_bound_exponent <= l6_bound_exponent;
     l7_tolerance <= l6_tolerance;
     l7_series <= l6_series;
   end
 
-  // l8: ties to even, saturation, clamp, tolerance
+  // l8: final theo add, bound shift
+  wire [67:0] theo_total;
+
+  tu_lane_prefix_adder #(.WIDTH(68)) theo_add (
+    .a(l7_theo_sum),
+    .b(l7_theo_carry),
+    .carry_in(1'b0),
+    .sum(theo_total)
+  );
+
+  wire [60:0] bound_shifted = l7_bound_product >> l7_bound_exponent;
+
+  reg [35:0] l8_theo_whole;
+  reg l8_theo_tie;
+  reg [15:0] l8_bound_window;
+  reg l8_bound_overflow;
+  reg [15:0] l8_tolerance;
+  reg [9:0] l8_series;
+
+  always @(posedge stage_clock[8]) begin
+    l8_theo_whole <= theo_total[67:32];
+    l8_theo_tie <= ~|theo_total[31:0];
+    l8_bound_window <= bound_shifted[15:0];
+    l8_bound_overflow <= |bound_shifted[60:16];
+    l8_tolerance <= l7_tolerance;
+    l8_series <= l7_series;
+  end
+
+  // l9: ties to even, saturation, clamp, tolerance
   // the half was added in the base row, so an exact tie shows as a zero
   // fraction and only needs its integer made even
-  wire [35:0] theo_even = {l7_theo_whole[35:1], l7_theo_whole[0] & ~l7_theo_tie};
+  wire [35:0] theo_even = {l8_theo_whole[35:1], l8_theo_whole[0] & ~l8_theo_tie};
   wire theo_fits = (&theo_even[35:31]) | ~(|theo_even[35:31]);
   wire [31:0] theo_limit = {theo_even[35], {31{~theo_even[35]}}};
   wire [31:0] theo = theo_fits ? theo_even[31:0] : theo_limit;
-  wire [15:0] bound = l7_bound_overflow ? 16'hffff : l7_bound_window;
-  wire over = bound > l7_tolerance;
+  wire [15:0] bound = l8_bound_overflow ? 16'hffff : l8_bound_window;
+  wire over = bound > l8_tolerance;
 
-  reg [9:0] l8_series;
-  reg [31:0] l8_theo;
-  reg [15:0] l8_bound;
-  reg l8_over;
+  reg [9:0] l9_series;
+  reg [31:0] l9_theo;
+  reg [15:0] l9_bound;
+  reg l9_over;
 
-  always @(posedge stage_clock[8]) begin
-    l8_series <= l7_series;
-    l8_theo <= theo;
-    l8_bound <= bound;
-    l8_over <= over;
+  (* keep *)
+  always @(posedge stage_clock[9]) begin
+    l9_series <= l8_series;
+    l9_theo <= theo;
+    l9_bound <= bound;
+    l9_over <= over;
   end
 
-  assign out_valid = valid[8];
-  assign out_series = l8_series;
-  assign out_theo = l8_theo;
-  assign out_bound = l8_bound;
-  assign out_over = l8_over;
+  // queue copy
+  // the queue compares the result against all its entries in the cycle of
+  // arrival, far from the lane, so it gets a second l9 register of its own that
+  // can be placed beside it. synthesis merges a register into an identical
+  // one unless both are kept, so the valid pipeline and the l9 register are
+  // kept too
+  reg queue_valid_q;
+  reg [9:0] queue_series_q;
+  reg [15:0] queue_bound_q;
+  reg queue_over_q;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= 1'b0;
+    end else begin
+      queue_valid_q <= valid[8];
+    end
+  end
+
+  (* keep *)
+  always @(posedge stage_clock[9]) begin
+    queue_series_q <= l8_series;
+    queue_bound_q <= bound;
+    queue_over_q <= over;
+  end
+
+  assign out_valid = valid[9];
+  assign out_series = l9_series;
+  assign out_theo = l9_theo;
+  assign out_bound = l9_bound;
+  assign out_over = l9_over;
+  assign queue_valid = queue_valid_q;
+  assign queue_series = queue_series_q;
+  assign queue_bound = queue_bound_q;
+  assign queue_over = queue_over_q;
 
 endmodule

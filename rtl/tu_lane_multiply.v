@@ -20,6 +20,7 @@ module tu_lane_multiply #(
     .TOTAL(32)
   ) partial_rows (
     .digits(digits),
+    .digits_high(digits),
     .multiplicand(multiplicand),
     .rows(partials),
     .negative_last(negative_last),

@@ -29,6 +29,7 @@ module tu_lane_prefix_adder #(
 
   wire [WIDTH-1:0] propagate = a ^ b;
   wire [WIDTH-1:0] generate_bit = a & b;
+
   wire [(STAGES+1)*WIDTH-1:0] group_generate;
   wire [(STAGES+1)*WIDTH-1:0] group_propagate;
   wire [WIDTH-1:0] prefix;
@@ -46,12 +47,29 @@ module tu_lane_prefix_adder #(
     end
 
     // odd columns
+    // the merge nodes of every other level, and of the last, are kept through
+    // mapping, because under the flow's delay target, which counts no wire,
+    // the mapper trades the tree for a ripple chain (Choosing an Adder, "What
+    // the synthesis tool does"). every kept node costs a buffer to its assumed
+    // load, so the levels between are left free.
     for (s = 1; s <= STAGES; s = s + 1) begin : stage
       localparam DISTANCE = 1 << (s - 1);
+      localparam HELD = (s % 2 == 0) || (s == STAGES);
       for (i = 0; i < WIDTH; i = i + 1) begin : column
         localparam HERE = s * WIDTH + i;
         localparam BELOW = (s - 1) * WIDTH + i;
-        if (i % 2 == 1 && i >= DISTANCE) begin : merge
+        if (i % 2 == 1 && i >= DISTANCE && HELD) begin : kept
+          (* keep *)
+          wire node_generate = group_generate[BELOW] | (group_propagate[BELOW] & group_generate[BELOW-DISTANCE]);
+          assign group_generate[HERE] = node_generate;
+          if (s < STAGES) begin : inner
+            (* keep *)
+            wire node_propagate = group_propagate[BELOW] & group_propagate[BELOW-DISTANCE];
+            assign group_propagate[HERE] = node_propagate;
+          end else begin : last
+            assign group_propagate[HERE] = group_propagate[BELOW] & group_propagate[BELOW-DISTANCE];
+          end
+        end else if (i % 2 == 1 && i >= DISTANCE) begin : merge
           assign group_generate[HERE] = group_generate[BELOW] | (group_propagate[BELOW] & group_generate[BELOW-DISTANCE]);
           assign group_propagate[HERE] = group_propagate[BELOW] & group_propagate[BELOW-DISTANCE];
         end else begin : pass

@@ -3,24 +3,34 @@ module tu_sweep_seq (
   input rst_n,
   input test_mode,
 
-  input fresh_valid,
-  input [2:0] fresh_u,
+  input [7:0] fresh_tick,
   input [7:0] tbl_enable,
   input [79:0] tbl_base,
   input [87:0] tbl_count,
   input [7:0] cancel,
+  input [7:0] stopping,
   input [975:0] side_all,
   input pool_starved,
 
   output tick_hold,
 
-  output [3:0] rd_en,
+  output reg [3:0] rd_en,
+  output reg [3:0] rd_en_pool,
   output [31:0] rd_row,
 
   output reg [1:0] iss_valid,
   output reg [19:0] iss_series,
   output reg [121:0] iss_side
 );
+
+  // local reset
+  // the synchronizer's output is registered once beside the unit, because its
+  // spread to every control register of the unit does not fit in one cycle
+  reg local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   reg [7:0] fresh;
   reg [7:0] rr_mask;
@@ -37,9 +47,23 @@ module tu_sweep_seq (
   wire [7:0] pair_of;
   wire [31:0] reads_of;
 
+  // banks read by a pair at a position
+  function [3:0] banks_read;
+    input [9:0] position;
+    input pair;
+    input ends;
+    input [9:0] base;
+    reg [1:0] next_bank;
+    begin
+      next_bank = ends ? base[1:0] : position[1:0] + 2'd1;
+      banks_read = (4'b0001 << position[1:0]) | ({4{pair}} & (4'b0001 << next_bank));
+    end
+  endfunction
+
   // per-underlying sweep state
-  // the pair to issue next (position, follower, pair) is kept in registers so that
-  // the issue cycle only arbitrates and selects
+  // the pair to issue next (position, follower, pair) is kept in registers, and the
+  // next state is worked out from registers for each outcome of the grant and of a
+  // tick, so the late grant and tick only select among them
   genvar u;
   generate
     for (u = 0; u < 8; u = u + 1) begin : sweep
@@ -47,9 +71,12 @@ module tu_sweep_seq (
       reg [9:0] follower;
       reg [10:0] remaining;
       reg busy;
+      reg live;
       reg pair;
       reg [3:0] reads;
       reg [9:0] last;
+      reg [9:0] penultimate;
+      reg [9:0] start_follower;
       reg [4:0] waited;
 
       wire [9:0] base;
@@ -58,83 +85,160 @@ module tu_sweep_seq (
       wire [9:0] step_two;
       wire [9:0] third;
       wire [9:0] fourth;
-      wire [9:0] start_follower;
       wire follower_ends;
+      wire step_ends;
       wire third_ends;
+      wire start_ends;
+      wire short_wrap;
       wire ticked;
+      wire stop;
+
+      reg [9:0] moved_position;
+      reg [9:0] moved_follower;
+      reg [10:0] moved_remaining;
+      reg moved_busy;
+      reg moved_ends;
+      wire kept_ends;
+
+      wire kept_pair;
+      wire [3:0] kept_reads;
+      wire [9:0] kept_tick_position;
+      wire [9:0] kept_tick_follower;
+      wire kept_tick_ends;
+      wire kept_tick_pair;
+      wire [3:0] kept_tick_reads;
+      wire moved_pair;
+      wire [3:0] moved_reads;
+      wire [9:0] moved_tick_position;
+      wire [9:0] moved_tick_follower;
+      wire moved_tick_ends;
+      wire moved_tick_pair;
+      wire [3:0] moved_tick_reads;
+      wire renewed_pair;
+
       reg [9:0] position_next;
       reg [9:0] follower_next;
       reg [10:0] remaining_next;
       reg busy_next;
-      reg ends_next;
-      wire [1:0] next_bank;
-      wire pair_next;
+      reg pair_next;
+      reg [3:0] reads_next;
 
       assign base = tbl_base[10*u+9:10*u];
       assign count = tbl_count[11*u+10:11*u];
 
       // the table only changes while the underlying is disabled, long before its
-      // next tick, so its last series can be taken from a register
+      // next tick, so the series derived from its range can be taken from registers
       always @(posedge clk) begin
         last <= base + count[9:0] - 10'd1;
+        penultimate <= base + count[9:0] - 10'd2;
+        start_follower <= (count[9:0] == 10'd1) ? base : base + 10'd1;
       end
 
       // the range wraps from its last series back to base
       assign step_one = follower + 10'd1;
       assign step_two = follower + 10'd2;
-      assign third = (follower == last) ? base : step_one;
-      assign start_follower = (base == last) ? base : base + 10'd1;
-      assign fourth = (follower == last) ? start_follower : (step_one == last) ? base : step_two;
       assign follower_ends = follower == last;
-      assign third_ends = follower_ends ? (base == last) : (step_one == last);
-      assign ticked = fresh_valid & (fresh_u == u);
-
-      // a tick mid-sweep keeps the position and renews the count
-      always @* begin
-        position_next = position;
-        follower_next = follower;
-        remaining_next = remaining;
-        busy_next = busy;
-        ends_next = position == last;
-        if (grant[u] & pair) begin
-          position_next = third;
-          follower_next = fourth;
-          remaining_next = remaining - 11'd2;
-          busy_next = remaining > 11'd2;
-          ends_next = third_ends;
-        end else if (grant[u]) begin
-          position_next = follower;
-          follower_next = third;
-          remaining_next = remaining - 11'd1;
-          busy_next = remaining > 11'd1;
-          ends_next = follower_ends;
-        end
-        if (ticked) begin
-          if (!busy_next) begin
-            position_next = base;
-            follower_next = start_follower;
-            ends_next = base == last;
-          end
-          remaining_next = count;
-          busy_next = count != 11'd0;
-        end
-        if (cancel[u] | ~tbl_enable[u]) begin
-          remaining_next = 11'd0;
-          busy_next = 1'b0;
-        end
-      end
+      assign step_ends = follower == penultimate;
+      assign start_ends = count[9:0] == 10'd1;
+      assign third = follower_ends ? base : step_one;
+      assign fourth = follower_ends ? start_follower : step_ends ? base : step_two;
+      assign third_ends = follower_ends ? start_ends : step_ends;
+      assign kept_ends = position == last;
+      assign ticked = fresh_tick[u];
+      assign stop = cancel[u] | ~tbl_enable[u];
 
       // the two series share a bank only when the position is the last series and
       // count is 1 modulo 4; such a pair goes out as a single
-      assign pair_next = (remaining_next > 11'd1) & ~(ends_next & (count[1:0] == 2'b01));
-      assign next_bank = ends_next ? base[1:0] : position_next[1:0] + 2'd1;
+      assign short_wrap = count[1:0] == 2'b01;
 
+      // granted, without a tick
+      always @* begin
+        if (pair) begin
+          moved_position = third;
+          moved_follower = fourth;
+          moved_remaining = remaining - 11'd2;
+          moved_busy = remaining > 11'd2;
+          moved_ends = third_ends;
+        end else begin
+          moved_position = follower;
+          moved_follower = third;
+          moved_remaining = remaining - 11'd1;
+          moved_busy = remaining > 11'd1;
+          moved_ends = follower_ends;
+        end
+      end
+
+      // without a tick
+      assign kept_pair = (remaining > 11'd1) & ~(kept_ends & short_wrap);
+      assign kept_reads = banks_read(position, kept_pair, kept_ends, base);
+      assign moved_pair = (moved_remaining > 11'd1) & ~(moved_ends & short_wrap);
+      assign moved_reads = banks_read(moved_position, moved_pair, moved_ends, base);
+
+      // a tick mid-sweep keeps the position and renews the count; an idle sweep
+      // restarts at base
+      assign renewed_pair = count > 11'd1;
+      assign kept_tick_position = busy ? position : base;
+      assign kept_tick_follower = busy ? follower : start_follower;
+      assign kept_tick_ends = busy ? kept_ends : start_ends;
+      assign kept_tick_pair = renewed_pair & ~(kept_tick_ends & short_wrap);
+      assign kept_tick_reads = banks_read(kept_tick_position, kept_tick_pair, kept_tick_ends, base);
+      assign moved_tick_position = moved_busy ? moved_position : base;
+      assign moved_tick_follower = moved_busy ? moved_follower : start_follower;
+      assign moved_tick_ends = moved_busy ? moved_ends : start_ends;
+      assign moved_tick_pair = renewed_pair & ~(moved_tick_ends & short_wrap);
+      assign moved_tick_reads = banks_read(moved_tick_position, moved_tick_pair, moved_tick_ends, base);
+
+      always @* begin
+        case ({grant[u], ticked})
+          2'b00: begin
+            position_next = position;
+            follower_next = follower;
+            remaining_next = remaining;
+            busy_next = busy;
+            pair_next = kept_pair;
+            reads_next = kept_reads;
+          end
+          2'b01: begin
+            position_next = kept_tick_position;
+            follower_next = kept_tick_follower;
+            remaining_next = count;
+            busy_next = count != 11'd0;
+            pair_next = kept_tick_pair;
+            reads_next = kept_tick_reads;
+          end
+          2'b10: begin
+            position_next = moved_position;
+            follower_next = moved_follower;
+            remaining_next = moved_remaining;
+            busy_next = moved_busy;
+            pair_next = moved_pair;
+            reads_next = moved_reads;
+          end
+          default: begin
+            position_next = moved_tick_position;
+            follower_next = moved_tick_follower;
+            remaining_next = count;
+            busy_next = count != 11'd0;
+            pair_next = moved_tick_pair;
+            reads_next = moved_tick_reads;
+          end
+        endcase
+        if (stop) begin
+          remaining_next = 11'd0;
+          busy_next = 1'b0;
+          pair_next = 1'b0;
+        end
+      end
+
+      // live is the sweep's activity for the next cycle; it falls with the table
+      // write that clears the enable, so the grant sees no table signal
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
           position <= 10'd0;
           follower <= 10'd0;
           remaining <= 11'd0;
           busy <= 1'b0;
+          live <= 1'b0;
           pair <= 1'b0;
           reads <= 4'b0;
         end else begin
@@ -142,19 +246,20 @@ module tu_sweep_seq (
           follower <= follower_next;
           remaining <= remaining_next;
           busy <= busy_next;
+          live <= busy_next & ~stopping[u];
           pair <= pair_next;
-          reads <= (4'b0001 << position_next[1:0]) | ({4{pair_next}} & (4'b0001 << next_bank));
+          reads <= reads_next;
         end
       end
 
       always @(posedge clk) begin
-        if (!rst_n | grant[u] | ~active[u])
+        if (!local_rst_n | grant[u] | ~active[u])
           waited <= 5'd0;
         else if (~waited[4])
           waited <= waited + 5'd1;
       end
 
-      assign active[u] = busy & tbl_enable[u] & ~cancel[u];
+      assign active[u] = live;
       assign starved[u] = waited[4];
       assign position_of[10*u+9:10*u] = position;
       assign follower_of[10*u+9:10*u] = follower;
@@ -165,10 +270,10 @@ module tu_sweep_seq (
 
   // fresh underlying
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       fresh <= 8'b0;
     else
-      fresh <= {8{fresh_valid}} & (8'd1 << fresh_u) & tbl_enable & ~cancel;
+      fresh <= fresh_tick & ~cancel;
   end
 
   // issue slot
@@ -186,7 +291,7 @@ module tu_sweep_seq (
   assign grant = use_fresh ? fresh : pick;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       rr_mask <= 8'hff;
     else if (~use_fresh & (|pick))
       rr_mask <= ~(pick | (pick - 8'd1));
@@ -196,19 +301,16 @@ module tu_sweep_seq (
   reg [9:0] lane0_series;
   reg [9:0] lane1_series;
   reg issue_pair;
-  reg [121:0] issue_side;
   integer i;
 
   always @* begin
     lane0_series = 10'd0;
     lane1_series = 10'd0;
     issue_pair = 1'b0;
-    issue_side = 122'd0;
     for (i = 0; i < 8; i = i + 1) begin
       lane0_series = lane0_series | ({10{grant[i]}} & position_of[10*i+9 -: 10]);
       lane1_series = lane1_series | ({10{grant[i]}} & follower_of[10*i+9 -: 10]);
       issue_pair = issue_pair | (grant[i] & pair_of[i]);
-      issue_side = issue_side | ({122{grant[i]}} & side_all[122*i+121 -: 122]);
     end
   end
 
@@ -216,9 +318,9 @@ module tu_sweep_seq (
 
   assign issue = |grant;
 
-  // bank read requests
-  // the banks each underlying would read are kept decoded, because the drain
-  // choice in the arbiter waits for these enables
+  // banks read by the grant, kept decoded per underlying
+  wire [3:0] reading;
+
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
@@ -228,30 +330,88 @@ module tu_sweep_seq (
         assign reader[u] = reads_of[4*u+b];
       end
 
-      assign rd_en[b] = |(grant & reader);
-      assign rd_row[8*b+7:8*b] = (lane0_series[1:0] == b) ? lane0_series[9:2] : lane1_series[9:2];
+      assign reading[b] = |(grant & reader);
     end
   endgenerate
 
-  // issue register
+  // grant register
+  // the grant is registered with its series and banks; the bank controls, the drain
+  // choice and the side-band select work from these in the next cycle
+  reg [7:0] granted;
+  reg [1:0] issue_valid;
+  reg [19:0] issue_series;
   wire issue_clk;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      iss_valid <= 2'b00;
-    else
-      iss_valid <= {issue & issue_pair, issue};
+    if (!local_rst_n) begin
+      granted <= 8'b0;
+      issue_valid <= 2'b00;
+    end else begin
+      granted <= grant;
+      issue_valid <= {issue & issue_pair, issue};
+    end
+  end
+
+  // the banks and the pool each get their own copy of the read enables, because
+  // the copy beside the banks is too far from the drain choice
+  (* keep *)
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      rd_en <= 4'b0;
+      rd_en_pool <= 4'b0;
+    end else begin
+      rd_en <= reading;
+      rd_en_pool <= reading;
+    end
   end
 
   tu_clock_gate issue_gate (
     .clk(clk),
-    .en(issue | ~rst_n),
+    .en(issue | ~local_rst_n),
     .test_mode(test_mode),
     .gclk(issue_clk)
   );
 
   always @(posedge issue_clk) begin
-    iss_series <= {lane1_series, lane0_series};
+    issue_series <= {lane1_series, lane0_series};
+  end
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : row
+      assign rd_row[8*b+7:8*b] = (issue_series[1:0] == b) ? issue_series[9:2] : issue_series[19:12];
+    end
+  endgenerate
+
+  // side-band snapshot
+  // the latest values load one cycle after the intake register, so in this cycle
+  // they still hold what the grant saw
+  reg [121:0] issue_side;
+
+  always @* begin
+    issue_side = 122'd0;
+    for (i = 0; i < 8; i = i + 1)
+      issue_side = issue_side | ({122{granted[i]}} & side_all[122*i+121 -: 122]);
+  end
+
+  // issue register
+  wire side_clk;
+
+  always @(posedge clk) begin
+    if (!local_rst_n)
+      iss_valid <= 2'b00;
+    else
+      iss_valid <= issue_valid;
+  end
+
+  tu_clock_gate side_gate (
+    .clk(clk),
+    .en(issue_valid[0] | ~local_rst_n),
+    .test_mode(test_mode),
+    .gclk(side_clk)
+  );
+
+  always @(posedge side_clk) begin
+    iss_series <= issue_series;
     iss_side <= issue_side;
   end
 
@@ -263,7 +423,7 @@ module tu_sweep_seq (
   assign trigger = ~hold & ~refusing & ~intake_empty & ~slot & ((|(active & starved)) | pool_starved);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       hold <= 1'b0;
       refusing <= 1'b0;
       intake_empty <= 1'b0;

@@ -10,14 +10,12 @@ module tu_tick_intake (
 
   input [7:0] tbl_enable,
 
-  output fresh_valid,
-  output [2:0] fresh_u,
+  output [7:0] fresh,
   output [8*56-1:0] vals_all
 );
 
   reg ready_q;
-  reg in_valid;
-  reg [2:0] in_u;
+  reg [7:0] in_hot;
   reg [55:0] in_vals;
   wire in_clk;
   wire accept;
@@ -29,10 +27,10 @@ module tu_tick_intake (
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      in_valid <= 1'b0;
+      in_hot <= 8'b0;
     end else begin
       ready_q <= ~tick_hold;
-      in_valid <= accept;
+      in_hot <= {8{accept}} & (8'd1 << tick_data[63:61]);
     end
   end
 
@@ -44,17 +42,41 @@ module tu_tick_intake (
     .gclk(in_clk)
   );
 
+  // the underlying is kept decoded, because the sequencer's next state waits for it
   always @(posedge in_clk) begin
-    in_u <= tick_data[63:61];
     in_vals <= {tick_data[20:5], tick_data[36:21], tick_data[60:37]};
   end
 
   // the enable is checked here, one cycle after acceptance, so a tick taken in the cycle
   // that clears the enable is dropped and never meets the cancel pulse in the sequencer
-  assign fresh_valid = in_valid & tbl_enable[in_u];
-  assign fresh_u = in_u;
+  assign fresh = in_hot & tbl_enable;
 
   // latest values
+  // they load one cycle after the intake register, so that the sequencer, which
+  // takes its side-band snapshot a cycle after the grant, still sees the values
+  // that the grant saw
+  reg [7:0] apply_hot;
+  reg [55:0] apply_vals;
+  wire apply_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      apply_hot <= 8'b0;
+    else
+      apply_hot <= fresh;
+  end
+
+  tu_clock_gate apply_gate (
+    .clk(clk),
+    .en((|fresh) | ~rst_n),
+    .test_mode(test_mode),
+    .gclk(apply_clk)
+  );
+
+  always @(posedge apply_clk) begin
+    apply_vals <= in_vals;
+  end
+
   genvar u;
   generate
     for (u = 0; u < 8; u = u + 1) begin : latest
@@ -63,7 +85,7 @@ module tu_tick_intake (
 
       tu_clock_gate vals_gate (
         .clk(clk),
-        .en((fresh_valid & (fresh_u == u)) | ~rst_n),
+        .en(apply_hot[u] | ~rst_n),
         .test_mode(test_mode),
         .gclk(vals_clk)
       );
@@ -72,7 +94,7 @@ module tu_tick_intake (
         if (!rst_n)
           vals_q <= 56'd0;
         else
-          vals_q <= in_vals;
+          vals_q <= apply_vals;
       end
 
       assign vals_all[56*u+55:56*u] = vals_q;

@@ -20,7 +20,8 @@ module tu_underlying_table (
   output [8*12-1:0] tbl_shifts,
   output [8*6-1:0] tbl_bexp,
   output [8*16-1:0] tbl_tol,
-  output [7:0] cancel
+  output [7:0] cancel,
+  output [7:0] stopping
 );
 
   localparam CTRL = 3'd0;
@@ -70,6 +71,7 @@ module tu_underlying_table (
       wire exps_clk;
       wire shifts_clk;
       wire tol_clk;
+      wire clearing;
 
       assign selected = write & (u == i);
       assign ctrl_load = selected & (index == CTRL);
@@ -77,6 +79,7 @@ module tu_underlying_table (
       assign exps_load = selected & (index == EXPONENTS) & ~enable_q;
       assign shifts_load = selected & (index == SHIFTS) & ~enable_q;
       assign tol_load = selected & (index == TOLERANCE) & ~enable_q;
+      assign clearing = ctrl_load & enable_q & ~access_wdata[0];
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -85,7 +88,7 @@ module tu_underlying_table (
         end else begin
           if (ctrl_load)
             enable_q <= access_wdata[0];
-          cancel_q <= ctrl_load & enable_q & ~access_wdata[0];
+          cancel_q <= clearing;
         end
       end
 
@@ -153,6 +156,7 @@ module tu_underlying_table (
 
       assign tbl_enable[i] = enable_q;
       assign cancel[i] = cancel_q;
+      assign stopping[i] = clearing;
       assign tbl_base[10*i+9:10*i] = base_q;
       assign tbl_count[11*i+10:11*i] = count_q;
       assign tbl_exps[32*i+31:32*i] = exps_q;

@@ -6,3 +6,9 @@ floorplan-210x140,2026-12-22,6220581,floorplan (global placement did not start),
 floorplan-candidates,2026-12-22,6220581,global placement and global route (no repair),-1388,,,823,,16049,"groups arrangement; staggered pairs 14307 and stacked columns 23434 overflow; unrepaired slack"
 place-fence-divergence,2026-12-22,e67ec06+,global placement (diverged),,,,,,16070,"lane fences 77% with padding; GPL-0307 twice"
 place-pins-beside-macros,2026-12-23,e67ec06+,placement (legalized),-873.5,-985.7,-12.2,32397,not run,17612,"no fences; pins beside macro groups; stale chains; scan_en unbuffered"
+issue-two-cycle-a,2026-12-23,449ab02+,placement (legalized),-620.5,-688.2,-12.3,0.0995 (placer),not run,17886,"two-cycle issue, first RTL; no lane fences; lanes and queue as committed; own units -452.9 (sequencer) to +277.0; hold with ideal clocks"
+queue-request-buffer,2026-12-23,449ab02+,placement (legalized),-388.4,-211.2,-12.2,0.100 (placer),not run,19040,"no fences; queue with spent slots, queue worst -283.4 (held_ahead); scan_en unbuffered; electrical repair only"
+lane-stage,2026-12-23,449ab02+,placement of one lane alone (legalized),65.2,0,not run,,not run,5553,"nine lane stages; lane alone at 45% utilization, SS, 5% derate; cell area is one lane; before -240.6 ps with 702 failing endpoints"
+issue-two-cycle-b,2026-12-23,449ab02+,placement (legalized),-543.8,-530.6,-12.5,0.0999 (placer),not run,17776,"two-cycle issue, second RTL; no lane fences; lanes and queue as committed; own units -325.6 (sequencer) to +305.8; hold with ideal clocks"
+queue-request-buffer-base,2026-12-23,ea23984+,placement (legalized),-380.9,-191.9,-12.4,0.1000 (placer),not run,17282,"previous queue, lane and top with the other units of queue-request-buffer-b; queue worst -380.9 (held_match); queue spread over 182 um of core width; hold with ideal clocks"
+queue-request-buffer-b,2026-12-23,ea23984+,placement (legalized),-406.3,-175.0,-12.2,0.0993 (placer),not run,17379,"lane copies for the queue, kept comparator and removal prefix trees, flag copies per third of the slots; queue worst -406.3 (held_match), -380.9 in queue-request-buffer-base; queue spread over 224 um of core width; hold with ideal clocks"

@@ -74,3 +74,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_en selects the scan inputs and is held 0 in functional mode"
+
+# coverage
+[[coverage.exclude]]
+module = "tu_underlying_table"
+text = ["default: access_rdata = 32'd0;"]
+reason = "the AHB side raises a table request only for a mapped register (offsets 0x00 to 0x18 of an underlying), so the register index of a table access is never 7; the access fields load only with a request, and the read mux sees index 7 at most from their state before the first access"

@@ -234,6 +234,16 @@ endclass
 
 module tu_tb;
 
+  // pipeline, in cycles after the one in which a tick is accepted
+  localparam int INTAKE_CYCLE = 1;
+  localparam int GRANT_CYCLE = INTAKE_CYCLE + 1;
+  localparam int BANK_CYCLE = GRANT_CYCLE + 1;
+  localparam int CAPTURE_CYCLE = BANK_CYCLE + 2;
+  localparam int LANE_STAGES = 9;
+  localparam int THEO_CYCLE = CAPTURE_CYCLE + LANE_STAGES + 1;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int POOL_DEPTH = 8;
+
   localparam int RING = 512;
   localparam int OPMAX = 8192;
   localparam int MAXCYC = 262144;
@@ -373,6 +383,8 @@ module tu_tb;
     $display("summary slots: pairs %0d singles %0d fresh %0d round robin %0d guard %0d/%0d; ready low: tick %0d result %0d",
              pairs_seen, singles_seen, fresh_checked, rr_checked, guard_slots_sweep, guard_slots_empty,
              tick_low_cycles, res_low_cycles);
+    $display("summary write pool: reprice_res_ready checked in %0d cycles, fullest %0d entries, drain bound checked %0d times",
+             ready_checked, pool_max_fill, pool_bound_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -437,6 +449,9 @@ module tu_tb;
   logic [255:0] hrec   [1024][6];
   int           hr_r   [1024][6];
   int           hr_n   [1024];
+  int           out_seen [1024];
+  logic [31:0]  out_theo [1024];
+  logic [15:0]  out_bound[1024];
 
   typedef struct {
     int           r;
@@ -474,8 +489,16 @@ module tu_tb;
   bit  pl_v   [16];
   int  pl_s   [16];
   int  pl_age [16];
-  bit  pl_dr  [16];
-  int  pl_wend[16];
+  int  pl_count[16];
+  int  pl_rank[16];
+  int  last_starved;
+  int  pool_bound_checked;
+  bit  pl_pend[16];
+  int  pl_chosen[16];
+  int  pl_last;
+  int  pl_next [4];
+  int  pool_max_fill;
+  int  ready_checked;
   typedef struct {
     int r;
     int s;
@@ -486,7 +509,7 @@ module tu_tb;
   bit  h_tr   [RING];
   bit  h_rr   [RING];
   bit  h_rw   [RING];
-  int  h_occ  [RING];
+  bit  h_ra   [RING];
   int  h_pw   [RING];
   int  acc_cum[MAXCYC];
 
@@ -525,7 +548,7 @@ module tu_tb;
   int  fig_last;
   bit  fig_seen [1024];
   int  fig_distinct;
-  int  cov_off  [7];
+  int  cov_off  [8];
   int  cov_b2b;
   int  res_low_cycles;
   int  tick_low_cycles;
@@ -658,9 +681,6 @@ module tu_tb;
     q2_n = 0;
     q1_n = 0;
     req_prev_wait = 0;
-    for (int k = 0; k < 16; k++)
-      pl_v[k] = 0;
-    pin.delete();
   endfunction
 
   // reprice queue
@@ -753,32 +773,74 @@ module tu_tb;
     q1_n = 0;
   endfunction
 
-  // write pool, advanced at issue time with the banks each slot read
-  function automatic void pool_step(int i, bit [3:0] rd);
-    bit [3:0] used;
+  function automatic int waiting_in_bank(int bank, int self_index);
+    int n;
+    n = 0;
+    for (int k = 0; k < 16; k++)
+      if (k != self_index && pl_v[k] && pl_pend[k] && pl_s[k] % 4 == bank)
+        n++;
+    return n;
+  endfunction
+
+  // write pool in its bank cycle b, with the banks read in that cycle
+  function automatic void pool_step(int b, bit [3:0] rd);
     int best;
     int occ;
+    int writing;
     int maxw;
     bit merged;
+    bit expect_ready;
     pin_t ev;
-    used = rd;
-    for (int n = 0; n < 2; n++) begin
-      best = -1;
+
+    // a gap in the bank cycles is a compute reset, which empties the pool and the input register
+    if (b != pl_last + 1) begin
       for (int k = 0; k < 16; k++)
-        if (pl_v[k] && !pl_dr[k] && !used[pl_s[k] % 4] && (best < 0 || pl_age[k] < pl_age[best]))
-          best = k;
-      if (best >= 0) begin
-        pl_dr[best] = 1;
-        pl_wend[best] = i + 1;
-        used[pl_s[best] % 4] = 1;
-      end
+        pl_v[k] = 0;
+      for (int bank = 0; bank < 4; bank++)
+        pl_next[bank] = -1;
+      while (pin.size() > 0 && pin[0].r < b - 1)
+        void'(pin.pop_front());
     end
-    while (pin.size() > 0 && pin[0].r <= i - 1) begin
+    pl_last = b;
+
+    // longest wait to drain at the start of the cycle, for the starvation guard
+    maxw = 0;
+    for (int k = 0; k < 16; k++)
+      if (pl_v[k] && pl_pend[k] && pl_chosen[k] != b - 1 && b - pl_count[k] > maxw)
+        maxw = b - pl_count[k];
+    if (b >= 0)
+      h_pw[b % RING] = maxw;
+    if (maxw > max_pool_wait)
+      max_pool_wait = maxw;
+
+    // the choice registered in the previous cycle drains into every bank not read; with no
+    // starved sweep since its count started, the n-th oldest waiting entry of a bank must
+    // start to drain within 21 + 5(n - 1) cycles
+    for (int bank = 0; bank < 4; bank++)
+      if (pl_next[bank] >= 0 && !rd[bank]) begin
+        pl_pend[pl_next[bank]] = 0;
+        pl_chosen[pl_next[bank]] = b;
+        if (pl_count[pl_next[bank]] > last_starved) begin
+          pool_bound_checked++;
+          if (b - pl_count[pl_next[bank]] > 21 + 5 * (pl_rank[pl_next[bank]] - 1))
+            fail($sformatf("pool entry of series %0d, place %0d in bank %0d, started to drain in cycle %0d, %0d cycles after its count started",
+                           pl_s[pl_next[bank]], pl_rank[pl_next[bank]], bank, b, b - pl_count[pl_next[bank]]));
+        end
+      end
+
+    // the input register merges or allocates at the end of the cycle; a merge at the end
+    // of the entry's drain cycle or write cycle makes it the youngest
+    while (pin.size() > 0 && pin[0].r <= b - 1) begin
       ev = pin.pop_front();
       merged = 0;
       for (int k = 0; k < 16; k++)
         if (pl_v[k] && pl_s[k] == ev.s) begin
-          pl_dr[k] = 0;
+          if (pl_chosen[k] == b || pl_chosen[k] == b - 1) begin
+            pl_age[k] = b + 1;
+            pl_count[k] = pl_chosen[k] + 2;
+            pl_rank[k] = 1 + waiting_in_bank(ev.s % 4, k);
+          end
+          pl_pend[k] = 1;
           merged = 1;
         end
       if (!merged)
@@ -786,38 +848,61 @@ module tu_tb;
           if (!pl_v[k]) begin
             pl_v[k] = 1;
             pl_s[k] = ev.s;
-            pl_age[k] = i + 1;
-            pl_dr[k] = 0;
+            pl_age[k] = b + 1;
+            pl_count[k] = b + 1;
+            pl_rank[k] = 1 + waiting_in_bank(ev.s % 4, k);
+            pl_pend[k] = 1;
+            pl_chosen[k] = -100;
             break;
           end
     end
+
+    // writes drained in the previous cycle land at this edge
     for (int k = 0; k < 16; k++)
-      if (pl_v[k] && pl_dr[k] && pl_wend[k] == i)
+      if (pl_v[k] && !pl_pend[k] && pl_chosen[k] == b - 1)
         pl_v[k] = 0;
+
+    // choice for the next cycle, from the pool as it stands then: the oldest entry of each
+    // bank with unwritten data and no write in flight
+    for (int bank = 0; bank < 4; bank++) begin
+      best = -1;
+      for (int k = 0; k < 16; k++)
+        if (pl_v[k] && pl_pend[k] && pl_chosen[k] != b && pl_s[k] % 4 == bank
+            && (best < 0 || pl_age[k] < pl_age[best]))
+          best = k;
+      pl_next[bank] = best;
+    end
+
     occ = 0;
-    maxw = 0;
+    writing = 0;
     for (int k = 0; k < 16; k++)
       if (pl_v[k]) begin
         occ++;
-        if (!pl_dr[k] && i - pl_age[k] > maxw)
-          maxw = i - pl_age[k];
+        if (!pl_pend[k] && pl_chosen[k] == b)
+          writing++;
       end
-    if (pin.size() > 0 && pin[0].r == i)
-      occ++;
-    if (i >= 0) begin
-      h_occ[(i + 1) % RING] = occ;
-      h_pw[i % RING] = maxw;
+    if (occ > pool_max_fill)
+      pool_max_fill = occ;
+    if (occ > POOL_DEPTH)
+      fail($sformatf("write pool holds %0d results after cycle %0d", occ, b));
+
+    // reprice_res_ready in the next cycle: free entries and writes landing at its end, less
+    // the result accepted now
+    expect_ready = POOL_DEPTH - occ + writing - int'(h_ra[b % RING]) >= 1;
+    if (b > 3 && !h_rw[b % RING] && !h_rw[(b + 1) % RING]) begin
+      ready_checked++;
+      if (h_rr[(b + 1) % RING] != expect_ready)
+        fail($sformatf("reprice_res_ready in cycle %0d expected %0d got %0d (write pool %0d entries and %0d writes landing after cycle %0d, result accepted in it %0d)",
+                       b + 1, expect_ready, h_rr[(b + 1) % RING], occ, writing, b, h_ra[b % RING]));
     end
-    if (maxw > max_pool_wait)
-      max_pool_wait = maxw;
   endfunction
 
   // tick reaches the sweep state at the end of its intake cycle
-  function automatic void apply_tick(tick_ev_t tv, int i);
+  function automatic void apply_tick(tick_ev_t tv);
     int u;
     u = tv.u;
     if (sw_rem[u] == 0) begin
-      if (sw_last[u] == i - 1 && sw_pos[u] != t_base[u]) begin
+      if (sw_last[u] == tv.a + INTAKE_CYCLE && sw_pos[u] != t_base[u]) begin
         sw_amb[u] = 1;
         sw_alt[u] = t_base[u];
       end else
@@ -829,7 +914,7 @@ module tu_tb;
     sw_t[u] = tv.t;
     sw_epoch[u] = tv.id;
     sw_tick_a[u] = tv.a;
-    sw_srv[u] = i;
+    sw_srv[u] = tv.a + GRANT_CYCLE;
   endfunction
 
   function automatic void check_value(int lane, int u, int s, logic [31:0] got_t, logic [15:0] got_b);
@@ -862,7 +947,7 @@ module tu_tb;
       end
     end
     fail($sformatf("theo lane %0d series %0d (underlying %0d, issued in cycle %0d): expected theo %0d bound %0d, got theo %0d bound %0d%s",
-                   lane, s, u, cyc - 11, $signed(e0t), e0b, $signed(got_t), got_b,
+                   lane, s, u, cyc - (THEO_CYCLE - GRANT_CYCLE), $signed(e0t), e0b, $signed(got_t), got_b,
                    (rncand[s] > 1) ? " (other candidate records after a reset also tried)" : ""));
   endfunction
 
@@ -895,6 +980,7 @@ module tu_tb;
   // the issue slot whose results leave in this cycle
   function automatic void slot_process();
     int i;
+    int g;
     int fresh_u;
     bit fresh_empty;
     bit guard;
@@ -913,27 +999,28 @@ module tu_tb;
     tick_ev_t tv;
     string why;
 
-    i = cyc - 11;
+    i = cyc - (THEO_CYCLE - GRANT_CYCLE);
     fresh_u = -1;
     fresh_empty = 0;
-    while (ptick.size() > 0 && ptick[0].a <= i - 2) begin
+    while (ptick.size() > 0 && ptick[0].a <= i - GRANT_CYCLE) begin
       tv = ptick.pop_front();
-      apply_tick(tv, i);
-      if (tv.a == i - 2) begin
+      apply_tick(tv);
+      if (tv.a == i - GRANT_CYCLE) begin
         if (t_cnt[tv.u] > 0)
           fresh_u = tv.u;
         else
           fresh_empty = 1;
       end
     end
-    while (pres.size() > 0 && pres[0].r <= i + 1)
+    while (pres.size() > 0 && pres[0].r <= i + CAPTURE_CYCLE - GRANT_CYCLE - 1)
       rec_apply(pres.pop_front());
 
     v0 = theo_valid[0];
     v1 = theo_valid[1];
     s0 = int'(theo_series[9:0]);
     s1 = int'(theo_series[19:10]);
-    guard = (i >= 2) && !h_tr[(i - 2) % RING] && !h_rw[(i - 2) % RING];
+    g = i - GRANT_CYCLE;
+    guard = g >= 0 && !h_tr[g % RING] && !h_rw[g % RING];
 
     nwait = 0;
     maxw = 0;
@@ -945,6 +1032,8 @@ module tu_tb;
       end
     if (maxw > max_sweep_wait)
       max_sweep_wait = maxw;
+    if (maxw >= 12)
+      last_starved = i;
 
     gu = -1;
     if (v0)
@@ -958,9 +1047,9 @@ module tu_tb;
 
     // starvation guard must be justified by a waiting sweep or pool entry
     if (guard) begin
-      if (maxw < 12 && h_pw[(i - 2) % RING] < 10 && h_pw[(i - 3) % RING] < 10 && h_pw[(i - 4) % RING] < 10)
+      if (maxw < 12 && h_pw[g % RING] < 10 && h_pw[(g - 1) % RING] < 10 && h_pw[(g - 2) % RING] < 10)
         fail($sformatf("tick_ready low in cycle %0d with no starved sweep (longest wait %0d) or pool entry (%0d)",
-                       i - 2, maxw, h_pw[(i - 2) % RING]));
+                       g, maxw, h_pw[g % RING]));
     end
 
     legal = 1;
@@ -972,7 +1061,7 @@ module tu_tb;
       fresh_checked++;
       if (gu != fresh_u) begin
         legal = 0;
-        why = $sformatf("underlying %0d was ticked in cycle %0d and must take this slot at series %0d", fresh_u, i - 2,
+        why = $sformatf("underlying %0d was ticked in cycle %0d and must take this slot at series %0d", fresh_u, g,
                         sw_pos[fresh_u]);
       end
     end else if (nwait > 0) begin
@@ -1003,6 +1092,10 @@ module tu_tb;
     end
 
     rd = 0;
+    if (v0 === 1'b1)
+      rd[s0 % 4] = 1;
+    if (v1 === 1'b1)
+      rd[s1 % 4] = 1;
     nq = 0;
     if (gu >= 0) begin
       if (sw_amb[gu]) begin
@@ -1025,23 +1118,23 @@ module tu_tb;
       end
       if (legal) begin
         check_value(0, gu, s0, theo_value[31:0], theo_bound[15:0]);
+        out_note(s0, theo_value[31:0], theo_bound[15:0]);
         q1_s[nq] = s0;
         q1_b[nq] = int'(theo_bound[15:0]);
         q1_o[nq] = theo_bound[15:0] > t_tol[gu];
         nq++;
-        rd[s0 % 4] = 1;
-        cov_capture(s0, i + 2);
+        cov_capture(s0, i + CAPTURE_CYCLE - GRANT_CYCLE);
         if (fig_epoch >= 0 && sw_epoch[gu] == fig_epoch)
           fig_note(s0);
       end
       if (pair && v1 && s1 == nxt(gu, p)) begin
         check_value(1, gu, s1, theo_value[63:32], theo_bound[31:16]);
+        out_note(s1, theo_value[63:32], theo_bound[31:16]);
         q1_s[nq] = s1;
         q1_b[nq] = int'(theo_bound[31:16]);
         q1_o[nq] = theo_bound[31:16] > t_tol[gu];
         nq++;
-        rd[s1 % 4] = 1;
-        cov_capture(s1, i + 2);
+        cov_capture(s1, i + CAPTURE_CYCLE - GRANT_CYCLE);
         if (fig_epoch >= 0 && sw_epoch[gu] == fig_epoch)
           fig_note(s1);
       end
@@ -1050,7 +1143,7 @@ module tu_tb;
         lat_count++;
         if (cyc - sw_tick_a[gu] > lat_max)
           lat_max = cyc - sw_tick_a[gu];
-        if (cyc - sw_tick_a[gu] > 16)
+        if (cyc - sw_tick_a[gu] > LATENCY_LIMIT)
           fail($sformatf("first theo of the tick accepted in cycle %0d left after %0d cycles", sw_tick_a[gu],
                          cyc - sw_tick_a[gu]));
       end
@@ -1079,18 +1172,24 @@ module tu_tb;
         sw_starve_told[u] = 1;
         fail($sformatf("sweep of underlying %0d not served for %0d cycles", u, i - sw_srv[u]));
       end
-    pool_step(i, rd);
+    pool_step(i + BANK_CYCLE - GRANT_CYCLE, rd);
   endfunction
 
-  // results accepted within three cycles of a capture of their series
+  function automatic void out_note(int s, logic [31:0] t, logic [15:0] b);
+    out_seen[s]++;
+    out_theo[s] = t;
+    out_bound[s] = b;
+  endfunction
+
+  // results accepted from four cycles before to three cycles after a capture of their series
   function automatic void cov_capture(int s, int c);
     int n;
     int prev;
     n = (hr_n[s] > 6) ? 6 : hr_n[s];
     prev = -1000;
     for (int j = n - 1; j >= 0; j--)
-      if (hr_r[s][j] >= c - 3 && hr_r[s][j] <= c + 3) begin
-        cov_off[hr_r[s][j] - c + 3]++;
+      if (hr_r[s][j] >= c - 4 && hr_r[s][j] <= c + 3) begin
+        cov_off[hr_r[s][j] - c + 4]++;
         if (hr_r[s][j] == prev + 1)
           cov_b2b++;
         prev = hr_r[s][j];
@@ -1113,8 +1212,6 @@ module tu_tb;
     bit r_acc;
     bit rw;
     int u;
-    int c;
-    int occ;
     tick_ev_t tv;
     res_ev_t rv;
     pin_t pv;
@@ -1144,7 +1241,7 @@ module tu_tb;
       h_tr[cyc % RING] = 0;
       h_rr[cyc % RING] = 0;
       h_rw[cyc % RING] = 1;
-      h_occ[(cyc + 1) % RING] = 0;
+      h_ra[cyc % RING] = 0;
       h_pw[cyc % RING] = 0;
       return;
     end
@@ -1155,10 +1252,18 @@ module tu_tb;
     if (!c_checking)
       return;
 
+    // the synchronizer releases at the second clk edge after rst_n rises and the pool one
+    // edge later, so reprice_res_ready is first high in the cycle after that
+    if (cyc - c_rise_cyc <= 2 && reprice_res_ready !== 1'b0)
+      fail($sformatf("reprice_res_ready high in the cycle that starts at clk edge %0d after rst_n rises", cyc - c_rise_cyc));
+    if (cyc - c_rise_cyc == 3 && reprice_res_ready !== 1'b1)
+      fail("reprice_res_ready low in the cycle that starts at the third clk edge after rst_n rises, with the write pool empty");
+
     rw = (cyc - c_rise_cyc) < 7;
     h_rw[cyc % RING] = rw;
     h_tr[cyc % RING] = tick_ready === 1'b1;
     h_rr[cyc % RING] = reprice_res_ready === 1'b1;
+    h_ra[cyc % RING] = reprice_res_valid && reprice_res_ready === 1'b1;
     if (!rw) begin
       if (tick_ready !== 1'b1) begin
         tick_low_cycles++;
@@ -1208,18 +1313,6 @@ module tu_tb;
       trace_line();
     slot_process();
     queue_step();
-
-    // reprice_res_ready may drop only when the pool is full
-    c = cyc - 12;
-    if (c > 3 && !h_rw[c % RING] && !h_rw[(c - 1) % RING] && !h_rr[c % RING]) begin
-      occ = h_occ[c % RING];
-      if (h_occ[(c - 1) % RING] > occ)
-        occ = h_occ[(c - 1) % RING];
-      if (h_occ[(c - 2) % RING] > occ)
-        occ = h_occ[(c - 2) % RING];
-      if (occ < 6)
-        fail($sformatf("reprice_res_ready low in cycle %0d while the write pool holds at most %0d entries", c, occ));
-    end
   endfunction
 
   function automatic void trace_line();
@@ -2050,6 +2143,8 @@ module tu_tb;
     int nres;
     int sweep_cycles;
     int sweep_results;
+    int fewest;
+    string counts;
     base = 256;
     cnt = 512;
     market(0);
@@ -2077,8 +2172,34 @@ module tu_tb;
       fail($sformatf("sweep covered %0d series, fewer than 512", fig_distinct));
     if (sweep_results < 256)
       fail($sformatf("%0d results accepted during the sweep, fewer than 256", sweep_results));
-    if (lat_max > 16 || lat_count < 4)
+    if (lat_max > LATENCY_LIMIT || lat_count < 4)
       fail($sformatf("tick latency %0d over %0d ticks", lat_max, lat_count));
+
+    // the same sweeps with a result offered in every cycle for a series of a random bank
+    fewest = 1000;
+    counts = "";
+    for (int j = 0; j < 8; j++) begin
+      fig_epoch = epoch_count + 1;
+      fig_first = -1;
+      fig_last = -1;
+      fig_distinct = 0;
+      for (int s = 0; s < 1024; s++)
+        fig_seen[s] = 0;
+      t0 = cyc + 4;
+      for (int k = 0; k < 300; k++)
+        result(base + rrange(0, cnt - 1), rand_rec(0, 0), t0 + k);
+      tick(0, near_s(0, 4000), near16(mk_v[0], 3000), near16(mk_t[0], 3000), t0 + 4);
+      settle(10);
+      sweep_results = (fig_first < 1) ? 0 : acc_cum[fig_last] - acc_cum[fig_first - 1];
+      if (fig_last - fig_first + 1 != 256 || fig_distinct != 512)
+        fail($sformatf("sweep with random-bank results took %0d cycles for %0d series", fig_last - fig_first + 1,
+                       fig_distinct));
+      counts = {counts, $sformatf(" %0d", sweep_results)};
+      if (sweep_results < fewest)
+        fewest = sweep_results;
+    end
+    note($sformatf("results accepted in each 256-cycle sweep, series of random banks:%s", counts));
+    $display("FIGURE random_bank_results %0d", fewest);
   endtask
 
   // arithmetic corners and random operands
@@ -2263,21 +2384,21 @@ module tu_tb;
       tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 4);
       wait_tick_taken(a);
       n = 0;
-      for (int o = -3; o <= 3; o++) begin
-        j = 8 + 6 * (o + 3) + 3 * phase;
-        c = a + 4 + j;
+      for (int o = -4; o <= 3; o++) begin
+        j = 6 + 4 * (o + 4) + 2 * phase;
+        c = a + CAPTURE_CYCLE + j;
         sers[n] = 2 * j + phase;
         ats[n] = c + o;
         n++;
       end
-      for (int d = 0; d < 5; d++) begin
-        j = 40 + 6 * d;
-        c = a + 4 + j;
+      for (int d = 0; d < 6; d++) begin
+        j = 42 + 4 * d;
+        c = a + CAPTURE_CYCLE + j;
         sers[n] = 2 * j + phase;
-        ats[n] = c - 3 + d;
+        ats[n] = c - 4 + d;
         n++;
         sers[n] = 2 * j + phase;
-        ats[n] = c - 2 + d;
+        ats[n] = c - 3 + d;
         n++;
       end
       for (int x = 0; x < n; x++)
@@ -2312,6 +2433,8 @@ module tu_tb;
       settle(4);
     end
 
+    collide_idle();
+
     // a record replaced by its complement must read back exactly
     for (int s = 60; s < 68; s++) begin
       r0 = rand_rec(0, 0);
@@ -2331,13 +2454,157 @@ module tu_tb;
     end
     tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 2);
     settle(4);
-    note($sformatf("capture offsets -3..+3: %0d %0d %0d %0d %0d %0d %0d, back-to-back %0d", cov_off[0], cov_off[1],
-                   cov_off[2], cov_off[3], cov_off[4], cov_off[5], cov_off[6], cov_b2b));
-    for (int o = 0; o < 7; o++)
+    note($sformatf("capture offsets -4..+3: %0d %0d %0d %0d %0d %0d %0d %0d, back-to-back %0d", cov_off[0], cov_off[1],
+                   cov_off[2], cov_off[3], cov_off[4], cov_off[5], cov_off[6], cov_off[7], cov_b2b));
+    for (int o = 0; o < 8; o++)
       if (cov_off[o] == 0)
-        fail($sformatf("no result accepted at offset %0d from the capture of its series", o - 3));
+        fail($sformatf("no result accepted at offset %0d from the capture of its series", o - 4));
     if (cov_b2b == 0)
       fail("no back-to-back results for one series around its capture");
+  endtask
+
+  // a pair alone in banks 0 and 1, with one or two results for one of its series placed
+  // from five cycles before its capture to three after, then a lone result in the idle
+  // bank 0 followed by a result that takes the entry freed by its write
+  task automatic collide_idle();
+    int t;
+    int a;
+    int c;
+    int s;
+    int cases;
+    market(1);
+    market(2);
+    program_u(1, 200, 2, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    program_u(2, 204, 1, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+    load_range(1, 200, 2, 0);
+    load_range(2, 204, 1, 0);
+    wr(a_ctrl(1), 1);
+    wr(a_ctrl(2), 1);
+    cases = 0;
+
+    // a gap of 0 is a single result
+    for (int lane = 0; lane < 2; lane++)
+      for (int first = -5; first <= 3; first++)
+        for (int gap = 0; gap <= 2; gap++)
+          if (first + gap <= 3 && (gap > 0 || first >= -4)) begin
+            settle(0);
+            t = cyc + 6;
+            c = t + CAPTURE_CYCLE;
+            s = 200 + lane;
+            tick(1, near_s(1, 3000), mk_v[1], mk_t[1], t);
+            result(s, rand_rec(1, 0), c + first);
+            if (gap > 0)
+              result(s, rand_rec(1, 0), c + first + gap);
+            wait_tick_taken(a);
+            if (a != t)
+              fail($sformatf("bench: tick for the pair (200, 201) accepted in cycle %0d, planned for %0d", a, t));
+            results_drain();
+            settle(2);
+            tick(1, near_s(1, 3000), mk_v[1], mk_t[1], cyc + 2);
+            cases++;
+          end
+
+    // the second result is for another row of bank 0 (204) or for the same row again
+    for (int other = 0; other < 2; other++)
+      for (int d = 1; d <= 7; d++) begin
+        settle(0);
+        t = cyc + 4;
+        result(200, rand_rec(1, 0), t);
+        result(other ? 200 : 204, rand_rec(2, 0), t + d);
+        results_drain();
+        wclk(12);
+        tick(1, near_s(1, 3000), mk_v[1], mk_t[1], cyc + 2);
+        tick(2, near_s(2, 3000), mk_v[2], mk_t[2], cyc + 4);
+        cases++;
+      end
+
+    // the pair (200, 201) read in every cycle while n older results wait in banks 0 and 1, so
+    // that results for the pair take pool entry n and reach captures through the input
+    // register, its move into the pool and the pool
+    set_enable(2, 0);
+    for (int n = 0; n < 2 * (POOL_DEPTH - 1); n++) begin
+      settle(0);
+      t = cyc + 4;
+      for (int k = 0; k < 40; k++)
+        tick(1, near_s(1, 3000), mk_v[1], mk_t[1], t + k);
+      for (int k = 0; k < n / 2; k++)
+        result(208 + 4 * (k / 2) + k % 2, rand_rec(1, 0), t + k);
+      for (int k = 0; k < 6; k++)
+        result(200 + (k + n) % 2, rand_rec(1, 0), t + 12 + 3 * k);
+      results_drain();
+      ticks_drain();
+      cases++;
+    end
+    settle(2);
+    set_enable(1, 0);
+    note($sformatf("idle-bank cases: %0d", cases));
+  endtask
+
+  function automatic int taken_before_low(int from, int to);
+    int n;
+    n = 0;
+    for (int k = from; k <= to; k++) begin
+      if (!h_rr[k % RING])
+        break;
+      n += int'(h_ra[k % RING]);
+    end
+    return n;
+  endfunction
+
+  function automatic int low_cycles(int from, int to);
+    int n;
+    n = 0;
+    for (int k = from; k <= to; k++)
+      n += int'(!h_rr[k % RING]);
+    return n;
+  endfunction
+
+  // underlying 0 sweeps 0 to 255 in pairs, so banks 0 and 1 are read every other cycle
+  task automatic burst_measure();
+    int t;
+    int start;
+    int n;
+    int fewest;
+    int lows;
+    string counts;
+
+    // results for bank 0 in every cycle, counted until reprice_res_ready first falls
+    fewest = 1000;
+    counts = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      settle(0);
+      t = cyc + 4;
+      start = t + GRANT_CYCLE + phase;
+      tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), t);
+      for (int k = 0; k < 24; k++)
+        result(4 * (k + 1), rand_rec(0, 0), start + k);
+      results_drain();
+      n = taken_before_low(start, cyc);
+      counts = {counts, $sformatf(" %0d", n)};
+      if (n < fewest)
+        fewest = n;
+    end
+    note($sformatf("results for one bank taken before reprice_res_ready fell, from the first and second grant cycle:%s",
+                   counts));
+    $display("FIGURE same_bank_burst %0d", fewest);
+
+    // bursts of up to the pool depth for bank 0, then one result per cycle over banks 1 to 3
+    for (int length = 1; length <= POOL_DEPTH; length++)
+      for (int phase = 0; phase < 2; phase++) begin
+        settle(0);
+        t = cyc + 4;
+        start = t + GRANT_CYCLE + phase;
+        tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), t);
+        for (int k = 0; k < length; k++)
+          result(4 * (k + 1), rand_rec(0, 0), start + k);
+        for (int k = 0; k < 24; k++)
+          result(4 * (40 + k) + 1 + k % 3, rand_rec(0, 0), start + length + k);
+        results_drain();
+        lows = low_cycles(start, cyc);
+        if (lows > 0)
+          fail($sformatf("a burst of %0d results for bank 0 followed by results spread over the other banks met reprice_res_ready low in %0d cycles",
+                         length, lows));
+      end
   endtask
 
   // results crowding one bank
@@ -2349,6 +2616,7 @@ module tu_tb;
     load_range(0, 0, 256, 0);
     wr(a_ctrl(0), 1);
     wclk(20);
+    burst_measure();
     tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
     wait_tick_taken(a);
     for (int k = 0; k < 96; k++)
@@ -2370,6 +2638,82 @@ module tu_tb;
     settle(10);
     tick(0, near_s(0, 3000), near16(mk_v[0], 2000), near16(mk_t[0], 2000), cyc + 3);
     settle(4);
+    pool_crowd();
+    drain_contest();
+  endtask
+
+  // a pair sweep holds banks h and h+1 while results fill the pool; the last result, in bank
+  // h+2, meets an empty slot with older entries in both held banks, and a second sweep then
+  // holds h+2, so that a drain out of order shows in reprice_res_ready
+  task automatic drain_contest();
+    int at;
+    int bank;
+    for (int u = 0; u < 8; u++)
+      if (t_en[u])
+        wr(a_ctrl(u), 0);
+    for (int h = 0; h < 4; h++) begin
+      market(4 + h);
+      program_u(4 + h, 4 * (130 + 8 * h) + h, 2, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+      load_range(4 + h, 4 * (130 + 8 * h) + h, 2, 0);
+      wr(a_ctrl(4 + h), 1);
+    end
+    for (int h = 0; h < 4; h++)
+      for (int j = 0; j <= 6; j++)
+        for (int first = 0; first < 2; first++) begin
+          settle(0);
+          at = cyc + 3;
+          for (int k = 0; k < 8; k++)
+            tick(4 + h, near_s(4 + h, 3000), mk_v[4 + h], mk_t[4 + h], at + k);
+          for (int k = 0; k < 14; k++)
+            tick(4 + (h + 2) % 4, near_s(4 + (h + 2) % 4, 3000), mk_v[4 + (h + 2) % 4], mk_t[4 + (h + 2) % 4],
+                 at + 9 + k);
+          for (int k = 0; k < 6; k++) begin
+            bank = ((k < j) == (first == 1)) ? h : (h + 1) % 4;
+            result(4 * rrange(0, 255) + bank, rand_rec(4 + h, 0), at + 2 + k);
+          end
+          result(4 * rrange(0, 255) + (h + 2) % 4, rand_rec(4 + h, 0), at + 8);
+          for (int k = 0; k < 16; k++)
+            result(4 * rrange(0, 255) + (h + 2 + rrange(0, 1)) % 4, rand_rec(4 + h, 0), at + 9 + k);
+        end
+    settle(4);
+  endtask
+
+  // a pair sweep ticked nearly every cycle holds two banks while results crowd them; its idle
+  // and single-read slots open three or four banks to a full pool
+  task automatic pool_crowd();
+    int base;
+    int one;
+    int at;
+    int held [2];
+    wr(a_ctrl(0), 0);
+    for (int round = 0; round < 12; round++) begin
+      market(1);
+      market(2);
+      base = 4 * rrange(0, 60) + rrange(0, 3);
+      one = 4 * rrange(64, 120) + rrange(0, 3);
+      held[0] = base % 4;
+      held[1] = (base + 1) % 4;
+      program_u(1, base, 2, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+      program_u(2, one, 1, rand_exps(0), 4, 4, 4, 28, 65535, 0);
+      load_range(1, base, 2, 0);
+      load_range(2, one, 1, 0);
+      wr(a_ctrl(1), 1);
+      wr(a_ctrl(2), 1);
+      at = cyc + 4;
+      for (int k = 0; k < 160; k++) begin
+        if (chance(80))
+          tick(chance(85) ? 1 : 2, near_s(1, 3000), mk_v[1], mk_t[1], at + k);
+        if (chance(70))
+          result(4 * rrange(0, 255) + held[rrange(0, 1)], rand_rec(1, 0), at + k);
+        else
+          result(rrange(0, 1023), rand_rec(1, 0), at + k);
+      end
+      settle(4);
+      set_enable(1, 0);
+      set_enable(2, 0);
+    end
+    note($sformatf("crowded pool: fullest %0d entries, reprice_res_ready low for %0d cycles", pool_max_fill,
+                   res_low_cycles));
   endtask
 
   // register map, errors, table access during a sweep, cancel
@@ -2632,6 +2976,19 @@ module tu_tb;
     settle(4);
     if (guard_slots_empty == 0)
       fail("the starvation guard never left a slot empty for a starved pool entry");
+
+    // a series returned in every cycle merges into its entry at its drain and write edges,
+    // and must not hold back the older entry behind it in bank 0
+    t0 = cyc + 4;
+    for (int k = 0; k < 200; k++)
+      tick(0, near_s(0, 3000), 16'(rnd()), 16'(rnd()), t0 + k);
+    result(404, rand_rec(0, 0), t0 + 4);
+    result(408, rand_rec(0, 0), t0 + 5);
+    for (int k = 0; k < 150; k++)
+      result(404, rand_rec(0, 0), t0 + 6 + k);
+    results_drain();
+    ticks_drain();
+    settle(4);
     $display("FIGURE starve_sweep_wait_cycles %0d", max_sweep_wait);
     $display("FIGURE starve_pool_wait_cycles %0d", max_pool_wait);
   endtask
@@ -2710,7 +3067,7 @@ module tu_tb;
     end
     // reset in each cycle of a tick's path to the theo output
     env_setup(2, 0, 1);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < THEO_CYCLE + 3; k++) begin
       tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
       wait_tick_taken(a);
       while (cyc < a + k)
@@ -2848,6 +3205,8 @@ module tu_tb;
   logic [31:0]  cv_sh   [4096];
   logic [15:0]  cv_tol  [4096];
   bit           cv_use  [4096];
+  logic [31:0]  cv_theo [4096];
+  logic [15:0]  cv_bound[4096];
 
   task automatic corners_run();
     int fd;
@@ -2899,6 +3258,8 @@ module tu_tb;
       if (et !== theo || eb !== bound || (eb > cv_tol[n]) !== over[0])
         fail($sformatf("case %0d: bench arithmetic gives theo %08x bound %04x over %0d, the case file %08x %04x %0d",
                        n, et, eb, eb > cv_tol[n], theo, bound, over[0]));
+      cv_theo[n] = theo;
+      cv_bound[n] = bound;
       cv_use[n] = taken < cap;
       if (cv_use[n]) begin
         sel.push_back(n);
@@ -2911,17 +3272,22 @@ module tu_tb;
       fail($sformatf("arith_corners.txt holds only %0d cases", n));
     note($sformatf("%0d cases agree with the bench arithmetic; %0d go through the design", n, sel.size()));
 
-    // eight cases at a time, one per underlying with a range of one series
+    // eight cases at a time, one per underlying, each on both lanes: the range is a pair of
+    // series in two banks that hold the same record
     eng_mode = 1;
     for (int u = 0; u < 8; u++) begin
       if (t_en[u])
         wr(a_ctrl(u), 0);
-      wr(a_ctrl(u) + 4, {5'b0, 11'd1, 6'b0, 10'(800 + u)});
+      wr(a_ctrl(u) + 4, {5'b0, 11'd2, 6'b0, 10'(800 + 2 * u)});
     end
     batch = 0;
     while (batch < sel.size()) begin
-      for (int u = 0; u < 8 && batch + u < sel.size(); u++)
-        result(800 + u, cv_rec[sel[batch + u]], 0);
+      for (int s = 800; s < 816; s++)
+        out_seen[s] = 0;
+      for (int u = 0; u < 8 && batch + u < sel.size(); u++) begin
+        result(800 + 2 * u, cv_rec[sel[batch + u]], 0);
+        result(801 + 2 * u, cv_rec[sel[batch + u]], 0);
+      end
       for (int u = 0; u < 8 && batch + u < sel.size(); u++) begin
         if (t_en[u])
           wr(a_ctrl(u), 0);
@@ -2933,9 +3299,15 @@ module tu_tb;
       results_drain();
       for (int u = 0; u < 8 && batch + u < sel.size(); u++)
         tick(u, cv_s[sel[batch + u]], cv_v[sel[batch + u]], cv_t[sel[batch + u]], 0);
+      settle(0);
+      for (int u = 0; u < 8 && batch + u < sel.size(); u++)
+        for (int s = 800 + 2 * u; s < 802 + 2 * u; s++)
+          if (out_seen[s] != 1 || out_theo[s] !== cv_theo[sel[batch + u]] || out_bound[s] !== cv_bound[sel[batch + u]])
+            fail($sformatf("case %0d: %0d theos of series %0d, the last %08x bound %04x, the case file %08x %04x",
+                           sel[batch + u], out_seen[s], s, out_theo[s], out_bound[s], cv_theo[sel[batch + u]],
+                           cv_bound[sel[batch + u]]));
       batch += 8;
     end
-    settle(4);
   endtask
 
   // each run in its own process
@@ -3191,6 +3563,9 @@ module tu_tb;
     for (int s = 0; s < 1024; s++) begin
       rncand[s] = 0;
       hr_n[s] = 0;
+      out_seen[s] = 0;
+      out_theo[s] = 0;
+      out_bound[s] = 0;
       fig_seen[s] = 0;
       for (int k = 0; k < 6; k++) begin
         rcand[s][k] = 0;
@@ -3202,7 +3577,7 @@ module tu_tb;
       h_tr[k] = 1;
       h_rr[k] = 1;
       h_rw[k] = 1;
-      h_occ[k] = 0;
+      h_ra[k] = 0;
       h_pw[k] = 0;
     end
     for (int k = 0; k < MAXCYC; k++)
@@ -3211,8 +3586,10 @@ module tu_tb;
       pl_v[k] = 0;
       pl_s[k] = 0;
       pl_age[k] = 0;
-      pl_dr[k] = 0;
-      pl_wend[k] = 0;
+      pl_count[k] = 0;
+      pl_rank[k] = 1;
+      pl_pend[k] = 0;
+      pl_chosen[k] = -100;
     end
     for (int k = 0; k < 40; k++) begin
       q_s[k] = 0;
@@ -3222,7 +3599,7 @@ module tu_tb;
       res_recent_s[k] = -1;
       res_recent_r[k] = -1000;
     end
-    for (int k = 0; k < 7; k++)
+    for (int k = 0; k < 8; k++)
       cov_off[k] = 0;
     for (int k = 0; k < 2; k++) begin
       q1_s[k] = 0;
@@ -3273,6 +3650,11 @@ module tu_tb;
     guard_slots_sweep = 0;
     max_sweep_wait = 0;
     max_pool_wait = 0;
+    pl_last = -1000;
+    last_starved = -1000;
+    pool_bound_checked = 0;
+    pool_max_fill = 0;
+    ready_checked = 0;
     pairs_seen = 0;
     singles_seen = 0;
     rr_checked = 0;

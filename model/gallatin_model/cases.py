@@ -339,6 +339,66 @@ def group_random(rng):
         yield record, values, table
 
 
+def group_move_bits(move):
+    # one bit above bit 14 of the difference, each way, so that every bit of the
+    # saturation test sees a difference that only it flags
+    def group(rng):
+        for bit in range(15, 24):
+            for sign in (1, -1):
+                difference = sign * ((1 << bit) + rng.randint(0, (1 << 15) - 1))
+                record = random_record(rng)
+                values = random_values(rng)
+                if move == 0:
+                    anchor = rng.randint(max(INT24_MIN, INT24_MIN - difference),
+                                         min(INT24_MAX, INT24_MAX - difference))
+                    record = replace(record, anchor_spot=anchor)
+                    values = Values(anchor + difference, values.vol, values.time)
+                else:
+                    tick = rng.randint(max(INT16_MIN, INT24_MIN + difference),
+                                       min(INT16_MAX, INT24_MAX + difference))
+                    if move == 1:
+                        record = replace(record, anchor_vol=tick - difference)
+                        values = Values(values.spot, tick, values.time)
+                    else:
+                        record = replace(record, anchor_time=tick - difference)
+                        values = Values(values.spot, values.vol, tick)
+                yield record, values, random_table(rng)
+    return group
+
+
+def group_cancelled_ties(rng):
+    # an exact half from the delta term, with second-order terms that cancel in pairs:
+    # dS = p * w and dV = q * w for small odd p and q, G3 * q^2 = -G4 * p^2 and
+    # G6 * q = -G7 * p at equal exponents. The pairs differ in multiplier and
+    # multiplicand, so the lowest fraction bits are busy although they sum to zero,
+    # and the rounding carry crosses the whole fraction.
+    for _ in range(32):
+        p, q = rng.sample((1, 3, 5, 7), 2)
+        w = rng.choice((1, -1)) * (2 * rng.randint(0, 32767 // (2 * max(p, q))) + 1)
+        move_spot = p * w
+        move_vol = q * w
+        square = 2 * rng.randint(-(32767 // (2 * max(p, q) ** 2)), 32767 // (2 * max(p, q) ** 2)) + 1
+        cross = 2 * rng.randint(-(32767 // (2 * max(p, q))), 32767 // (2 * max(p, q))) + 1
+        greeks = (2 * rng.randint(-16000, 16000) + 1, 0, 0, square * q * q, -square * p * p, 0,
+                  cross * q, -cross * p)
+        anchor_spot = rng.randint(INT24_MIN + 40000, INT24_MAX - 40000)
+        vol = rng.randint(INT16_MIN, INT16_MAX)
+        time = rng.randint(INT16_MIN, INT16_MAX)
+        record = random_record(rng, greeks=greeks, anchor_spot=anchor_spot,
+                               anchor_vol=vol - move_vol,
+                               anchor_time=time + rng.randint(-40000, 40000))
+        square_exponent = rng.choice((0, 0, 1, 2))
+        cross_exponent = rng.choice((0, 0, 1, 2))
+        exponents = (15, rng.randint(0, 15), rng.randint(0, 15), square_exponent, square_exponent,
+                     rng.randint(0, 15), cross_exponent, cross_exponent)
+        # every other vector lands on a multiple of 256, so that the carry also runs
+        # through the lowest integer byte
+        if rng.randint(0, 1):
+            rounded = 256 * rng.randint(-(1 << 22), (1 << 22) - 1)
+            record = replace(record, t0=rounded - (greeks[0] * move_spot + 1) // 2)
+        yield record, Values(anchor_spot + move_spot, vol, time), random_table(rng, exponents=exponents)
+
+
 GROUPS = [
     ("move saturation", group_move_saturation),
     ("theo saturation", group_theo_saturation),
@@ -347,6 +407,10 @@ GROUPS = [
     ("delta of one", group_delta_one),
     ("bound, clamp and tolerance", group_bound),
     ("random", group_random),
+    ("move bits, spot", group_move_bits(0)),
+    ("move bits, vol", group_move_bits(1)),
+    ("move bits, time", group_move_bits(2)),
+    ("ties from cancelling terms", group_cancelled_ties),
 ]
 
 

@@ -9,8 +9,23 @@ SERIES = 1024
 BANKS = 4
 POOL_DEPTH = 8
 GUARD_LIMIT = 16
-CAPTURE_DELAY = 2
-OUTPUT_DELAY = 11
+GUARD_SPACING = 5
+
+# pipeline, in cycles after the one in which a tick is accepted
+INTAKE_CYCLE = 1
+GRANT_CYCLE = INTAKE_CYCLE + 1
+BANK_CYCLE = GRANT_CYCLE + 1
+CAPTURE_CYCLE = BANK_CYCLE + 2
+LANE_STAGES = 9
+THEO_CYCLE = CAPTURE_CYCLE + LANE_STAGES + 1
+
+# offsets from the grant, which is where the model keeps an issued series' cycle
+BANK_DELAY = BANK_CYCLE - GRANT_CYCLE
+CAPTURE_DELAY = CAPTURE_CYCLE - GRANT_CYCLE
+OUTPUT_DELAY = THEO_CYCLE - GRANT_CYCLE
+
+# the intake register and the SRAM access are modelled as registers, not delays
+assert GRANT_CYCLE == 2 and CAPTURE_CYCLE - BANK_CYCLE == 2 and BANK_DELAY >= 0
 
 
 @dataclass
@@ -64,9 +79,9 @@ class CycleOutput:
 class TheoUpdater:
     """Cycle-level transaction model of gallatin_tu.
 
-    Cycle numbers count calls of step(). The pool's acceptance timing follows
-    the specification but is not the normative part: the record that each
-    theo uses is checked against the specification's rule at every capture.
+    Cycle numbers count calls of step(). The pool's drain choice and ready
+    rule follow the specification, and the record that each theo uses is
+    checked against the specification's rule at every capture.
     """
 
     def __init__(self):
@@ -85,14 +100,16 @@ class TheoUpdater:
         self.round_robin = UNDERLYINGS - 1
         self.input = None
         self.pool = []
+        self.choice = {}
         self.stamp = 0
         self.control = {}
         self.sampled = {}
+        self.granted = defaultdict(list)
         self.flight = []
         self.outputs = defaultdict(list)
         self.res_ready = True
         self.reserved = {}
-        self.last_guard = -3
+        self.last_guard = -GUARD_SPACING
         self.queue = RepriceQueue()
         self.last_output = [None] * UNDERLYINGS
 
@@ -141,10 +158,14 @@ class TheoUpdater:
     def step(self, tick=None, result=None, request_ready=False):
         c = self.cycle
 
-        guard = self._guard_due(c)
+        reading = self.granted.pop(c, [])
+        read_banks = {item.series % BANKS for item in reading}
+        drains = self._start_drains(read_banks)
+
+        guard = self._guard_due(c, drains)
         tick_ready = guard is None
         if guard is not None:
-            self.reserved[c + 2] = guard
+            self.reserved[c + GRANT_CYCLE] = guard
             self.last_guard = c
         tick_accepted = tick is not None and tick_ready
         res_ready = self.res_ready
@@ -156,32 +177,34 @@ class TheoUpdater:
 
         starting = [unit.remaining for unit in self.units]
         issued = self._issue(c)
-        read_banks = {item.series % BANKS for item in issued}
-        drains = self._choose_drains(read_banks)
+        self.granted[c + BANK_DELAY].extend(issued)
 
         self._capture(c)
 
         # clock edge
         self._sram_edge()
         self._pool_edge(c, drains)
+        self._choose_drains()
         self.control = {}
-        for item in issued:
+        for item in reading:
             self.control[item.series % BANKS] = ("read", item.series)
         for entry, word in drains:
             bank = entry.series % BANKS
             assert bank not in self.control
             self.control[bank] = ("write", entry.series, word, entry)
-        self.flight.extend(issued)
+        self.flight.extend(reading)
 
         self.input = None
         if res_accepted:
             series, word = result
             self.input = (series, word)
             self.history[series].append((c, word))
-        occupied = len(self.pool)
-        if self.input is not None and not self._entry(self.input[0]):
-            occupied += 1
-        self.res_ready = occupied < POOL_DEPTH
+        # free entries, plus writes that land before the next result needs an entry, less
+        # the result just accepted, which counts as needing an entry even when it will merge
+        free = POOL_DEPTH - len(self.pool)
+        writing = sum(1 for entry in self.pool if entry.draining and not entry.merged)
+        accepted = 1 if self.input is not None else 0
+        self.res_ready = free + writing - accepted >= 1
 
         self._intake_edge(starting, issued)
         if tick_accepted:
@@ -262,13 +285,15 @@ class TheoUpdater:
 
     # starvation guard
 
-    def _guard_due(self, c):
-        if c - self.last_guard <= 2:
+    def _guard_due(self, c, drains):
+        if c - self.last_guard < GUARD_SPACING:
             return None
         waiting = [(unit.wait, -number) for number, unit in enumerate(self.units) if unit.remaining]
         if waiting and max(waiting)[0] >= GUARD_LIMIT:
             return ("sweep", -max(waiting)[1])
-        if any(entry.wait >= GUARD_LIMIT for entry in self.pool if not entry.draining):
+        starting = [entry for entry, _ in drains]
+        if any(entry.wait >= GUARD_LIMIT for entry in self.pool
+               if not entry.draining and entry not in starting):
             return ("pool",)
         return None
 
@@ -288,18 +313,27 @@ class TheoUpdater:
                 return entry
         return None
 
-    def _choose_drains(self, read_banks):
-        chosen = []
-        busy = set(read_banks)
-        for entry in sorted(self.pool, key=lambda item: item.stamp):
-            if len(chosen) == 2:
-                break
+    def _start_drains(self, read_banks):
+        # last cycle's choice drains into every bank that is not read
+        drains = [(entry, entry.word) for bank, entry in sorted(self.choice.items())
+                  if bank not in read_banks]
+        for entry, _ in drains:
+            assert entry in self.pool and not entry.draining
+        return drains
+
+    def _choose_drains(self):
+        # made from the pool as it stands after the edge: the input register's result
+        # is in it, and an entry whose write is in flight is draining
+        self.choice = {}
+        for entry in self.pool:
             bank = entry.series % BANKS
-            if entry.draining or bank in busy:
-                continue
-            chosen.append((entry, entry.word))
-            busy.add(bank)
-        return chosen
+            if not entry.draining and bank not in self.choice:
+                self.choice[bank] = entry
+
+    def _make_youngest(self, entry):
+        entry.stamp = self.stamp
+        self.stamp += 1
+        self.pool.sort(key=lambda item: item.stamp)
 
     def _sram_edge(self):
         self.sampled = {}
@@ -314,18 +348,19 @@ class TheoUpdater:
                 self.written.append(entry)
 
     def _pool_edge(self, c, drains):
+        for entry in self.pool:
+            if not entry.draining:
+                entry.wait += 1
         for entry in self.written:
             if entry.merged:
                 entry.merged = False
                 entry.draining = False
+                entry.wait = 0
             else:
                 self.pool.remove(entry)
         for entry, _ in drains:
             entry.draining = True
             entry.wait = 0
-        for entry in self.pool:
-            if not entry.draining:
-                entry.wait += 1
 
         if self.input is None:
             return
@@ -346,9 +381,13 @@ class TheoUpdater:
             entry.draining = False
             entry.wait = 0
             self.pool.append(entry)
-            self.pool.sort(key=lambda item: item.stamp)
+            self._make_youngest(entry)
         elif entry.draining:
+            # merged at the end of its drain cycle
             entry.merged = True
+            self._make_youngest(entry)
+        elif entry in self.written:
+            self._make_youngest(entry)
 
     def _capture(self, c):
         due = [item for item in self.flight if item.cycle + CAPTURE_DELAY == c]

@@ -1,18 +1,21 @@
--- one bank, two series and one lane, one rule firing per clock cycle
+-- one bank, two series and one lane, one rule firing per clock cycle; the grant is
+-- registered and the bank controls load from it a cycle later
 
 const
   LAST_VERSION: 3;
   POOL_DEPTH: 2;
-  GUARD_LIMIT: 16;
+  GUARD_LIMIT: 4;
+  WAIT_LIMIT: GUARD_LIMIT + 5 * POOL_DEPTH;
 
 type
   series_t: 0..1;
   version_t: 0..LAST_VERSION;
   slot_t: 1..POOL_DEPTH;
   place_t: 0..1;
-  bound_t: 0..2;
-  wait_t: 0..GUARD_LIMIT + 2;
+  bound_t: 0..1;
+  wait_t: 0..WAIT_LIMIT;
   choice_t: 0..2;
+  guard_t: 1..4;
   operation_t: enum { IDLE, READ, WRITE };
 
   entry_t: record
@@ -21,12 +24,20 @@ type
     version: version_t;
     draining: boolean;
     merged: boolean;
+    waited: wait_t;
   end;
 
   word_t: record
     valid: boolean;
     series: series_t;
     version: version_t;
+  end;
+
+  read_t: record
+    valid: boolean;
+    series: series_t;
+    version: version_t;
+    pooled: boolean;
   end;
 
   control_t: record
@@ -51,15 +62,16 @@ var
   ready: boolean;
   input: word_t;
   pool: array [slot_t] of entry_t;
+  issued: choice_t;
+  chosen: choice_t;
   control: control_t;
   sram: array [series_t] of version_t;
-  data: word_t;
+  data: read_t;
   lane: result_t;
   stage: queued_t;
   queue: array [place_t] of queued_t;
   request: queued_t;
-  starve: wait_t;
-  hold: array [0..1] of boolean;
+  guard: array [guard_t] of boolean;
   accepted: array [series_t] of version_t;
 
 function find(series: series_t): 0..POOL_DEPTH;
@@ -93,6 +105,14 @@ begin
   undefine word.version;
 end;
 
+procedure clear_read(var word: read_t);
+begin
+  word.valid := false;
+  undefine word.series;
+  undefine word.version;
+  undefine word.pooled;
+end;
+
 procedure clear_queued(var item: queued_t);
 begin
   item.valid := false;
@@ -107,7 +127,9 @@ begin
   undefine entry.version;
   undefine entry.draining;
   undefine entry.merged;
+  undefine entry.waited;
 end;
+
 
 -- pool slots stay packed, oldest first
 procedure remove_entry(slot: slot_t);
@@ -118,6 +140,23 @@ begin
     endif;
   endfor;
   clear_entry(pool[POOL_DEPTH]);
+end;
+
+-- a renewed entry is placed after every other, as the youngest
+procedure renew_entry(slot: slot_t);
+var
+  moved: entry_t;
+  last: 0..POOL_DEPTH;
+begin
+  moved := pool[slot];
+  remove_entry(slot);
+  last := 0;
+  for i: slot_t do
+    if last = 0 & !pool[i].valid then
+      last := i;
+    endif;
+  endfor;
+  pool[last] := moved;
 end;
 
 procedure remove_queued(series: series_t);
@@ -169,7 +208,7 @@ end;
 
 ruleset issue: choice_t; offer: choice_t; take: boolean; bound: bound_t do
 rule "cycle"
-  (issue = 0 | !hold[0]) &
+  (issue = 0 | !guard[4]) &
   (offer = 0 | (ready & accepted[offer - 1] < LAST_VERSION)) &
   (take -> request.valid) &
   (lane.valid | bound = 0)
@@ -178,8 +217,9 @@ var
   captured: version_t;
   slot: 0..POOL_DEPTH;
   drain: 0..POOL_DEPTH;
+  next_choice: choice_t;
   written: 0..POOL_DEPTH;
-  waiting: boolean;
+  renewed: boolean;
   fire: boolean;
   used: 0..POOL_DEPTH + 1;
   held: queued_t;
@@ -192,9 +232,10 @@ begin
   if data.valid then
     captured := data.version;
     slot := find(data.series);
+    assert data.pooled = (slot != 0) "pool select decided at the read edge differs from the pool at capture";
     if input.valid & input.series = data.series then
       captured := input.version;
-    elsif slot != 0 then
+    elsif data.pooled then
       captured := pool[slot].version;
     endif;
     assert captured = accepted[data.series] "capture missed a result accepted before the capture cycle";
@@ -203,27 +244,36 @@ begin
     fresh.stale := offer = data.series + 1;
   endif;
 
-  -- drain only into a bank that is not read this cycle
+  -- the registered choice drains when the registered grant leaves the bank free
   drain := 0;
-  waiting := false;
+  if issued = 0 & chosen != 0 then
+    drain := find(chosen - 1);
+    assert drain != 0 & !pool[drain].draining "registered drain choice no longer waits";
+  endif;
+
+  -- starvation guard, from each entry's registered count; an entry that drains now
+  -- raises none
+  fire := false;
   for i: slot_t do
-    if pool[i].valid & !pool[i].draining then
-      waiting := true;
-      if drain = 0 & issue = 0 then
-        drain := i;
+    if pool[i].valid & !pool[i].draining & pool[i].waited >= GUARD_LIMIT & i != drain then
+      fire := true;
+    endif;
+  endfor;
+  fire := fire & !guard[1] & !guard[2] & !guard[3] & !guard[4];
+  for i: slot_t do
+    if pool[i].valid then
+      if pool[i].draining | i = drain then
+        pool[i].waited := 0;
+      else
+        assert pool[i].waited < WAIT_LIMIT "pool entry waited past its bound";
+        pool[i].waited := pool[i].waited + 1;
       endif;
     endif;
   endfor;
-
-  -- starvation guard, from the registered count
-  fire := starve = GUARD_LIMIT;
-  if drain != 0 | !waiting then
-    starve := 0;
-  else
-    starve := starve + 1;
-  endif;
-  hold[0] := hold[1];
-  hold[1] := fire;
+  guard[4] := guard[3];
+  guard[3] := guard[2];
+  guard[2] := guard[1];
+  guard[1] := fire;
 
   -- macro edge
   written := 0;
@@ -231,8 +281,9 @@ begin
     data.valid := true;
     data.series := control.series;
     data.version := sram[control.series];
+    data.pooled := find(control.series) != 0 | (input.valid & input.series = control.series);
   else
-    clear_word(data);
+    clear_read(data);
   endif;
   if control.operation = WRITE then
     assert control.version > sram[control.series] "writes of one series out of order";
@@ -241,10 +292,10 @@ begin
     assert written != 0 & pool[written].draining "write for no draining entry";
   endif;
 
-  -- control register for the next cycle
-  if issue != 0 then
+  -- control register for the next cycle, from the registered grant or the drain
+  if issued != 0 then
     control.operation := READ;
-    control.series := issue - 1;
+    control.series := issued - 1;
     undefine control.version;
   elsif drain != 0 then
     control.operation := WRITE;
@@ -258,8 +309,10 @@ begin
   endif;
 
   -- the written entry leaves at its write edge unless a newer result merged
+  renewed := false;
   if written != 0 then
     if pool[written].merged | (input.valid & input.series = pool[written].series) then
+      renewed := input.valid & input.series = pool[written].series;
       pool[written].draining := false;
       pool[written].merged := false;
     else
@@ -274,6 +327,11 @@ begin
       pool[slot].version := input.version;
       if pool[slot].draining then
         pool[slot].merged := true;
+        renewed := true;
+      endif;
+      -- a merge into an entry whose write has started makes it the youngest
+      if renewed then
+        renew_entry(slot);
       endif;
     else
       assert !pool[POOL_DEPTH].valid "result accepted with no free pool entry";
@@ -287,8 +345,22 @@ begin
       pool[slot].version := input.version;
       pool[slot].draining := false;
       pool[slot].merged := false;
+      pool[slot].waited := 0;
     endif;
   endif;
+
+  -- choice for the next cycle, from the pool as it stands after this edge: the
+  -- oldest entry that holds unwritten data and has no write in flight
+  next_choice := 0;
+  for i: slot_t do
+    if next_choice = 0 & pool[i].valid & !pool[i].draining then
+      next_choice := pool[i].series + 1;
+    endif;
+  endfor;
+
+  -- grant and drain choice registers
+  issued := issue;
+  chosen := next_choice;
 
   -- result port
   if offer != 0 then
@@ -299,14 +371,22 @@ begin
   else
     clear_word(input);
   endif;
+  -- the input register's result counts as needing an entry; an entry whose write
+  -- lands at the next edge with no merge counts as free
   used := 0;
   for i: slot_t do
     if pool[i].valid then
       used := used + 1;
     endif;
   endfor;
-  if input.valid & find(input.series) = 0 then
+  if input.valid then
     used := used + 1;
+  endif;
+  if control.operation = WRITE then
+    slot := find(control.series);
+    if !pool[slot].merged then
+      used := used - 1;
+    endif;
   endif;
   ready := used < POOL_DEPTH;
 
@@ -355,6 +435,8 @@ begin
   for i: slot_t do
     clear_entry(pool[i]);
   endfor;
+  issued := 0;
+  chosen := 0;
   control.operation := IDLE;
   undefine control.series;
   undefine control.version;
@@ -362,7 +444,7 @@ begin
     sram[s] := 0;
     accepted[s] := 0;
   endfor;
-  clear_word(data);
+  clear_read(data);
   lane.valid := false;
   undefine lane.series;
   undefine lane.stale;
@@ -370,9 +452,9 @@ begin
   clear_queued(queue[0]);
   clear_queued(queue[1]);
   clear_queued(request);
-  starve := 0;
-  hold[0] := false;
-  hold[1] := false;
+  for g: guard_t do
+    guard[g] := false;
+  endfor;
 end;
 
 invariant "no accepted result lost"
@@ -389,9 +471,6 @@ invariant "pool packed"
 invariant "queue sorted and unique"
   queue[1].valid -> (queue[0].valid & queue[0].bound >= queue[1].bound &
                      queue[0].series != queue[1].series);
-
-invariant "starvation bounded"
-  starve <= GUARD_LIMIT + 2;
 
 cover "lane result from a replaced record reaches the queue"
   lane.valid & lane.stale;

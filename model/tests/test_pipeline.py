@@ -2,7 +2,11 @@ import random
 import unittest
 
 from gallatin_model.arith import Record, Table, Values
-from gallatin_model.pipeline import TheoUpdater
+from gallatin_model.pipeline import (BANK_CYCLE, CAPTURE_CYCLE, GRANT_CYCLE, OUTPUT_DELAY, THEO_CYCLE,
+                                     TheoUpdater)
+
+# the directed write pool cases were placed for a bank cycle of 2 and move with it
+LATER = BANK_CYCLE - 2
 
 # e_0 = 15 and G_0 = 2 make theo = T0 + spot move
 DELTA_ONE = Table(exponents=(15, 0, 0, 0, 0, 0, 0, 0), tolerance=100)
@@ -45,12 +49,12 @@ def issued(trace):
 
 class Sweep(unittest.TestCase):
 
-    def test_first_theo_13_cycles_after_the_tick(self):
+    def test_first_theo_in_the_theo_cycle(self):
         model = loaded()
         configure(model, 0, base=100, count=8)
         trace = run(model, 30, ticks={3: tick(0, 7)})
         first = next(out for out in trace if out.theo)
-        self.assertEqual(first.cycle, 16)
+        self.assertEqual(first.cycle, 3 + THEO_CYCLE)
         self.assertEqual([(item.lane, item.series, item.result.theo) for item in first.theo],
                          [(0, 100, 1007), (1, 101, 1017)])
 
@@ -103,7 +107,7 @@ class Sweep(unittest.TestCase):
         cancel = model.cycle
         trace = run(model, 20)
         self.assertEqual(issued(trace), [])
-        self.assertEqual(model.last_output[0], cancel - 1 + 11)
+        self.assertEqual(model.last_output[0], cancel - 1 + OUTPUT_DELAY)
 
     def test_sustained_workload(self):
         model = loaded()
@@ -114,7 +118,7 @@ class Sweep(unittest.TestCase):
         first, last = outputs[0].cycle, outputs[-1].cycle
         series = {item.series for out in outputs for item in out.theo}
         accepted = sum(out.res_accepted for out in trace[first:last + 1])
-        self.assertEqual(first - 5, 13)
+        self.assertEqual(first - 5, THEO_CYCLE)
         self.assertEqual(last - first + 1, 256)
         self.assertEqual(len(series), 512)
         self.assertEqual(accepted, 256)
@@ -125,21 +129,21 @@ class RecordRule(unittest.TestCase):
     def sweep_with_result(self, offsets):
         model = loaded()
         configure(model, 0, base=8, count=2)
-        # the tick in cycle 0 issues series 8 in cycle 2, captured in cycle 4
-        results = {2 + 2 + offset: (8, record(5000 + offset)) for offset in offsets}
+        # the tick in cycle 0 issues series 8, captured in the capture cycle
+        results = {CAPTURE_CYCLE + offset: (8, record(5000 + offset)) for offset in offsets}
         trace = run(model, 30, ticks={0: tick(0, 0)}, results=results)
         theo = [item.result.theo for out in trace for item in out.theo if item.series == 8]
         return theo[0], model
 
     def test_result_around_the_capture_cycle(self):
-        for offset in range(-3, 4):
+        for offset in range(-4, 4):
             with self.subTest(offset=offset):
                 theo, _ = self.sweep_with_result([offset])
                 expected = 5000 + offset if offset <= -1 else 80
                 self.assertEqual(theo, expected)
 
     def test_two_results_back_to_back(self):
-        for first in range(-4, 2):
+        for first in range(-5, 3):
             with self.subTest(first=first):
                 theo, model = self.sweep_with_result([first, first + 1])
                 if first + 1 <= -1:
@@ -156,9 +160,10 @@ class RecordRule(unittest.TestCase):
 class WritePool(unittest.TestCase):
 
     def directed(self, results):
-        # tick in cycle 9 issues (8, 9) in cycle 11; nothing is read in cycle 12
+        # tick in cycle 9 reads (8, 9) in bank cycle 11 + LATER; nothing is read a cycle later
         model = loaded()
         configure(model, 0, base=8, count=2)
+        results = {cycle + LATER: result for cycle, result in results.items()}
         trace = run(model, 40, ticks={9: tick(0, 0)}, results=results)
         theo = [(out.cycle, item.result.theo) for out in trace for item in out.theo
                 if item.series == 8]
@@ -167,13 +172,24 @@ class WritePool(unittest.TestCase):
     def test_input_register_before_a_merged_draining_entry(self):
         theo, stored = self.directed({10: (8, record(1)), 11: (8, record(2)),
                                       12: (8, record(3))})
-        self.assertEqual(theo, [(22, 3)])
+        self.assertEqual(theo, [(9 + THEO_CYCLE, 3)])
         self.assertEqual(stored, 3)
 
     def test_draining_entry_visible_until_its_write_edge(self):
         theo, stored = self.directed({10: (8, record(1))})
-        self.assertEqual(theo, [(22, 1)])
+        self.assertEqual(theo, [(9 + THEO_CYCLE, 1)])
         self.assertEqual(stored, 1)
+
+    def test_freed_entry_takes_its_own_row(self):
+        # no sweep reads bank 0; the second result takes the entry that the first frees
+        for delay in range(1, 8):
+            for second in (12, 8):
+                with self.subTest(delay=delay, second=second):
+                    model = loaded()
+                    run(model, 30, results={10: (8, record(1)), 10 + delay: (second, record(2))})
+                    self.assertEqual(model.pool, [])
+                    self.assertEqual(Record.unpack(model.sram[8]).t0, 2 if second == 8 else 1)
+                    self.assertEqual(Record.unpack(model.sram[12]).t0, 2 if second == 12 else 120)
 
     def test_ready_counts_the_input_register(self):
         model = loaded()
@@ -182,7 +198,7 @@ class WritePool(unittest.TestCase):
         results = {cycle: (4 * (cycle + 1), record(cycle)) for cycle in range(3, 40)}
         trace = run(model, 40, ticks=ticks, results=results)
         accepted = [out.cycle for out in trace if out.res_accepted]
-        self.assertEqual(accepted[:9], [3, 4, 5, 6, 7, 8, 9, 10, 25])
+        self.assertEqual(accepted[:9], [3, 4, 5, 6, 7, 8, 9, 10, 24 + LATER])
         self.assertFalse(trace[11].res_ready)
         run(model, 60)
         for cycle in accepted:
@@ -202,6 +218,27 @@ class WritePool(unittest.TestCase):
             self.assertEqual(Record.unpack(model.sram[4 * cycle]).t0, 20000 + cycle)
         series = {item.series for out in trace for item in out.theo}
         self.assertEqual(len(series), 512)
+
+    def test_burst_for_one_bank_then_spread(self):
+        # a pair sweep reads banks 0 and 1 every other cycle; eight results for bank 0
+        # from the grant cycle or the one after, then one a cycle over banks 1 to 3
+        for phase in (0, 1):
+            with self.subTest(phase=phase):
+                model = loaded()
+                configure(model, 0, base=0, count=256)
+                start = 4 + GRANT_CYCLE + phase
+                offers = [(4 * (k + 1), record(k)) for k in range(8)]
+                offers += [(4 * (40 + k) + 1 + k % 3, record(100 + k)) for k in range(24)]
+                trace = []
+                for cycle in range(120):
+                    offer = offers[0] if offers and cycle >= start else None
+                    out = model.step(tick=tick(0, 5) if cycle == 4 else None, result=offer,
+                                     request_ready=True)
+                    if out.res_accepted:
+                        offers.pop(0)
+                    trace.append(out)
+                self.assertEqual(offers, [])
+                self.assertTrue(all(out.res_ready for out in trace[start:]))
 
     def test_random_traffic_keeps_the_rule(self):
         rng = random.Random(11)
@@ -235,8 +272,25 @@ class StarvationGuard(unittest.TestCase):
         holds = [out.cycle for out in trace if not out.tick_ready]
         owners = {out.cycle: out.issued[0].underlying for out in trace if out.issued}
         self.assertTrue(holds)
-        self.assertEqual(owners[holds[0] + 2], 1)
+        self.assertEqual(owners[holds[0] + GRANT_CYCLE], 1)
         self.assertEqual(sum(1 for owner in owners.values() if owner == 1), 4)
+
+    def test_returned_series_does_not_hold_back_an_older_entry(self):
+        # series 4 is returned in every cycle, so results merge into its entry at its drain
+        # and write edges; series 8, second in bank 0, must drain within 21 + 5 cycles of
+        # its first cycle in the pool (13) and be written a cycle later
+        model = loaded()
+        configure(model, 0, base=0, count=2)
+        ticks = {cycle: tick(0, cycle) for cycle in range(200)}
+        results = {cycle: (4, record(cycle)) for cycle in range(12, 180)}
+        results.update({10: (4, record(-1)), 11: (8, record(-2))})
+        written = None
+        for cycle in range(200):
+            model.step(tick=ticks.get(cycle), result=results.get(cycle), request_ready=True)
+            if written is None and Record.unpack(model.sram[8]).t0 == -2:
+                written = cycle
+        self.assertIsNotNone(written)
+        self.assertLessEqual(written, 13 + 21 + 5 + 1)
 
     def test_starved_pool_entry_frees_every_bank(self):
         model = loaded()
@@ -245,7 +299,7 @@ class StarvationGuard(unittest.TestCase):
         trace = run(model, 60, ticks=ticks, results={10: (4, record(-9))})
         holds = [out.cycle for out in trace if not out.tick_ready]
         self.assertEqual(trace[holds[0]].guard, ("pool",))
-        self.assertEqual(trace[holds[0] + 2].issued, [])
+        self.assertEqual(trace[holds[0] + GRANT_CYCLE].issued, [])
         self.assertEqual(Record.unpack(model.sram[4]).t0, -9)
 
 
@@ -260,7 +314,7 @@ class Reprice(unittest.TestCase):
         # bounds are 1000 * series; series 4 to 7 are over, issued as pairs
         # (4, 5) in cycle 4 and (6, 7) in cycle 5, one cycle too late for the first load
         requests = [(out.cycle, out.request) for out in trace if out.request]
-        self.assertEqual(requests[0], (18, (5, 5000)))
+        self.assertEqual(requests[0], (4 + OUTPUT_DELAY + 3, (5, 5000)))
         model.step(request_ready=True)
         model.step(request_ready=True)
         self.assertEqual(model.queue.request, (6, 6000))
