@@ -7,8 +7,11 @@ groups, and the rotator and write pool in a strip between the groups where the
 read data of all four banks meet. This document gives the outline, the macro
 and pin placement, the placement fences, the power grid and the scan chains,
 with the reasons for each. The flow scripts are ``flow/floorplan.tcl``,
-``flow/scan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``, run by
-``make floorplan``, ``make pdn`` and ``make place``. ``make check-floorplan``
+``flow/scan_swap.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl`` with
+``flow/scan_stitch.tcl``, ``flow/cts.tcl``, ``flow/global_route.tcl``,
+``flow/detail_route.tcl`` and ``flow/finish.tcl``, run in that order by
+``make floorplan``, ``pdn``, ``place``, ``cts``, ``global-route``, ``route``
+and ``finish``. ``make check-floorplan``
 holds the placed design to the rules below.
 
 Outline
@@ -153,20 +156,31 @@ Synthesis names the registers by unit but not every gate, so the floorplan
 gives each gate the unit of the nearest register that its output reaches, and
 fences each lane by its cells (``odb`` region and group, type EXCLUSIVE).
 
-.. list-table:: Regions (270 x 180 um core)
+Each fence is as tall as its pocket, from the core edge to 2 um short of the
+macro group, and as wide as its lane needs to fill 60% of it. The lane's area
+is measured in the floorplan from its cells after the scan swap, each widened
+by the one-site padding on both sides that global placement adds, because the
+placer sees the padded cells against its target density of 0.60. Fences sized
+from the plan's lane area held the lanes at 77% with padding and made the
+placer diverge (run ``place-fence-divergence``). Each fence reaches from its
+flank into the strip between the groups, and the two stop at least 2 um
+apart; if the lanes grew past that, both would be cut to the middle of the
+strip, with a warning.
+
+.. list-table:: Regions (270 x 180 um core, first full netlist)
    :header-rows: 1
 
    * - region
      - area
      - content
    * - lane 0 fence
-     - x 21 to 112, y 1 to 95 (below the north group)
-     - lane 0, about 36,700 cells
+     - x 21.1 to 132.4, y 1.1 to 94.9 (below the north group), 10,444 um2
+     - lane 0, 36,718 cells, 6,266 um2 with padding
    * - lane 1 fence
-     - x 160 to 251, y 87 to 181 (above the south group)
-     - lane 1, about 36,600 cells
+     - x 139.9 to 251.1, y 87.1 to 180.9 (above the south group), 10,429 um2
+     - lane 1, 36,596 cells, 6,257 um2 with padding
    * - strip between the groups
-     - x 112 to 160, full height
+     - x 111 to 159 outside the fences
      - rotator, pool, result input register, bank controls
    * - west flank
      - x 1 to 21, full height
@@ -175,13 +189,13 @@ fences each lane by its cells (``odb`` region and group, type EXCLUSIVE).
      - x 251 to 271
      - reprice queue, theo output path
 
-The fences stop 2 um short of the macros and leave the strip and the flanks
-open, so that the tree and repair buffers have room near the lanes. A buffer
-that repair adds joins a lane's fence when every older cell on its nets
-belongs to that lane. Global placement keeps its timing-driven buffering
-virtual, because a buffer added inside a fence during placement belongs to no
-group and is pushed out of the fence (run ``place-fence-divergence``). Soft
-blockages of 8 um cover the mouth of each channel.
+The fences leave the rest of the strip and the flanks open, so that other
+units, tree buffers and repair buffers have room near the lanes. Global
+placement is wirelength-driven. A buffer that repair or the tree builder puts
+inside a fence joins that fence before legalization. Left outside the group,
+it has to leave the fence, up to 50 um, and the first fenced placement failed
+there (DPL-0036 on 803 buffers, run ``first-full-pass``). Soft blockages of
+8 um cover the mouth of each channel.
 
 Keep-outs
 ---------
@@ -193,12 +207,15 @@ macros keep 7.7 um of rows.
 Pins
 ----
 
-Tick, AHB-Lite, the clocks, resets and scan ports are on the west edge, and
-the theo, reprice request and reprice result ports on the east edge, each
-spread over the full height. The pins are on M4 and M6, the horizontal layers
-that reach a vertical edge, at least two tracks apart. Their order along each
-edge is chosen by the pin placer from a rough global placement, after the
-macros, fences and scan chains are in place.
+Tick, AHB-Lite, the clocks, resets and scan ports are on the west edge below
+the north group (y 1 to 95 um), and the theo, reprice request and reprice
+result ports on the east edge above the south group (y 87 to 181 um). Each
+edge's pins face an open pocket, because beside a macro group M1 to M4 are
+blocked and the pins' wires would cross the group on M6 (run
+``place-pins-beside-macros``). The pins are on M4 and M6, the horizontal
+layers that reach a vertical edge, at least two tracks apart. Their order
+along each edge is chosen by the pin placer from a rough global placement,
+after the macros and fences are in place.
 
 Power grid
 ----------
@@ -237,18 +254,19 @@ drives one load. Supplies are connected after taps, ties and repair buffers
 are added.
 
 Static drop is limited to 2% of the supply per rail with each SRAM taken at
-3 mW. The flow's own estimate is given with the placement run; it is an
-estimate from default activity, not the sign-off figure.
+3 mW. The drop is measured by sign-off from the workload's activity on the
+routed layout; the flow makes no estimate of its own.
 
 Scan chains
 -----------
 
 Every ``DFFHQN`` flop is replaced by the ``SDFH`` of the same drive and
-threshold voltage after a rough global placement, with its name, place and
-connections kept, and ``SE`` on ``scan_en``. The reset synchronizers
-(``DFFASRHQNx1``) are not in the chains. The clk flops are cut into 15
-vertical strips of equal count, and each strip forms one chain from south to
-north. The hclk flops form chain 15. A chain never ends on the first stage of
+threshold voltage in the floorplan, with its name and connections kept, and
+``SE`` on ``scan_en`` (``flow/scan_swap.tcl``). The chains are stitched after
+global placement, so that their order follows the placed flops
+(``flow/scan_stitch.tcl``). The reset synchronizers (``DFFASRHQNx1``) are not
+in the chains. The clk flops are cut into 15 vertical strips of equal count,
+and each strip forms one chain from south to north. The hclk flops form chain 15. A chain never ends on the first stage of
 a synchronizer. ``SDFH`` has only an inverted output, so the data invert at
 every flop of a chain.
 
@@ -264,6 +282,150 @@ every flop of a chain.
    * - 15
      - ``hclk``
      - 95
+
+Clock tree
+----------
+
+``clk`` and ``hclk`` each get a tree from the tree builder
+(``flow/cts.tcl``), with BUFx4, BUFx8 and BUFx12 in LVT, a BUFx12 at the
+root, sink clustering and no non-default rule. Clock wires are estimated on
+M5 (19 ohm/um), where the trunks run, instead of the platform's average of
+51 ohm/um.
+
+The SRAMs are clocked ahead of the bank registers that launch their
+controls and write data. Each macro has 50 ps of hold on every input (55 ps
+with the 10% derate of its typical-only view), and the 8 ps hold uncertainty
+comes on top, while a launching flop's clock-to-output at FF is about 15 to
+20 ps. The macro clock must therefore lead the launching registers by at
+least 40 ps at FF, or every one of the 1,104 macro inputs needs hold buffers.
+A branch leads by about twice as much at SS as at FF, so the target is 60 to
+100 ps at SS. The lead costs the same time on the path into the macro, which
+has most of a cycle, and gives it to the read path out of the macro.
+
+The tree builder puts macros on a tree of their own, so the SRAM clock pins
+are taken off before the tree is built. Each SRAM then gets a branch of its
+own: a BUFx12 beside the driver of a net of the register tree above the bank
+registers, and a BUFx4 beside the macro's clock pin. The clock pins lie up to
+100 um from the tree's upper nets, and that wire alone, driven straight from
+a tree net, cost about 170 ps at SS and left every SRAM 78 to 278 ps late
+(run ``first-full-pass``). The branch is hung on the net one level up or down
+at a time, and measured after each move, until the lead is in range.
+
+.. list-table:: SRAM clock lead (run ``first-full-pass``)
+   :header-rows: 1
+
+   * - SRAM
+     - levels above the bank registers
+     - lead at SS (ps)
+     - lead at FF (ps)
+   * - bank 0, bits 127:0
+     - 7
+     - 85.1
+     - 42.9
+   * - bank 0, bits 255:128
+     - 6
+     - 77.9
+     - 41.9
+   * - bank 1, bits 127:0
+     - 8
+     - 107.7
+     - 52.1
+   * - bank 1, bits 255:128
+     - 6
+     - 84.0
+     - 47.3
+   * - bank 2, bits 127:0
+     - 8
+     - 93.2
+     - 46.1
+   * - bank 2, bits 255:128
+     - 8
+     - 85.6
+     - 41.0
+   * - bank 3, bits 127:0
+     - 8
+     - 78.8
+     - 39.2
+   * - bank 3, bits 255:128
+     - 8
+     - 84.3
+     - 43.4
+
+Port budgets count from the mean clock arrival at the registers, so the
+registers on port paths (1,586 of them, on both edges) are drawn towards
+that mean after the tree: one more than 15 ps early at SS gets a BUFx2 of its
+own on its clock pin, and one more than 15 ps late moves to the input of its
+leaf buffer, in up to three rounds. The SDC is then read again with
+``::clock_tree_built`` set, which counts the port delays from the new mean,
+and timing is repaired at both corners: hold in full with a 5 ps margin,
+setup bounded as in placement.
+
+The tree builder balances the branches behind the 111 clock gates against
+the free branches only coarsely. On the first full netlist the register
+latencies at SS spread from 210 to 608 ps straight after the tree, and the
+late port registers, moved up a level, loaded the upper nets and widened the
+spread further (run ``first-full-pass``). This is an open item.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7, with the
+platform's global-routing adjustment of 0.25 on M2 to M7. The global route
+is a stage of its own (``make global-route``) and fails on any overflow, so
+that detailed routing starts only from a clean global route. Detailed routing
+(``make route``) runs with a fixed thread count of six and at most 30
+iterations (``PNR_THREADS`` and ``PNR_ROUTE_ITERATIONS`` in ``mk/pnr.mk``).
+ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs after
+both routes and no diodes are inserted. Every empty site then gets a filler
+cell (``make finish``), and no metal fill is added.
+
+.. list-table:: Routing supply on the 270 x 180 um core
+   :header-rows: 1
+
+   * - layer
+     - direction, pitch (um)
+     - tracks
+     - track length (m)
+   * - M2
+     - horizontal, 0.039
+     - 4,615
+     - 1.25
+   * - M3
+     - vertical, 0.036
+     - 7,500
+     - 1.35
+   * - M4
+     - horizontal, 0.048
+     - 3,750
+     - 1.01
+   * - M5
+     - vertical, 0.048
+     - 5,625
+     - 1.01
+   * - M6
+     - horizontal, 0.064
+     - 2,812
+     - 0.76
+   * - M7
+     - vertical, 0.064
+     - 4,219
+     - 0.76
+
+The six layers hold 6.1 m of track (the M2 tracks are the platform's, at
+0.039 um). The adjustment keeps a quarter back, the macros close M2 to M4
+over 23% of the core, and the straps take about 5% of M5 to M7, which leaves
+about 3.9 m. The placed netlist has 1.41 m of half-perimeter wire, and routed
+wire has been 1.47 times that in this core (run ``floorplan-candidates``), so
+the routes need about 2.1 m, 54% of the supply. The demand is not spread evenly: the record bits converge on the
+lanes from the channel mouths, and the overflow of the earlier runs stood
+over the macro groups and at those mouths.
+
+The GDS is streamed by KLayout from the final DEF (``flow/gds.py``), with the
+kit's LEF given by full path, because the technology file counts its LEF paths
+from the DEF's folder and would drop the vias with only a warning. The cells'
+layout is merged from the kit's GDS. The kit ships no layout of
+``fakeram_256x128``, so the macro stays an empty cell, a black box for the
+layout checks.
 
 Checks
 ------

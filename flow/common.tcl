@@ -6,6 +6,11 @@ file mkdir $pnr_dir/reports
 # fixed thread count, so that placement repeats run to run
 set_thread_count 4
 
+# The flow leaves scan_en and test_mode free, so that repair buffers the scan
+# enable and fixes hold on the shift paths too. Sign-off times each mode with
+# its own case analysis.
+set ::test_ports_free 1
+
 # libraries: slow for setup, fast for hold; the sram has one typical view for both
 suppress_message STA 1212
 define_corners slow fast
@@ -29,6 +34,29 @@ puts -nonewline $copy [string map [list "library($sram_name)" "library(${sram_na
 close $copy
 read_liberty -corner fast $sram_fast_lib
 
+# the clock port that a clock pin hangs from, through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
 proc read_physical_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef $::env(SC_LEFS) {
@@ -37,15 +65,38 @@ proc read_physical_views {} {
   read_lef $::env(SRAM_LEF)
 }
 
+# Once the tree is built, the SDC counts port delays from the mean clock
+# arrival at the registers, so the wires are estimated before it is read.
 proc open_stage {checkpoint} {
   read_db $::pnr_dir/$checkpoint
-  read_sdc $::env(PNR_SDC)
   set_wire_parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc $::env(PNR_SDC)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc save_stage {checkpoint} {
   write_db $::pnr_dir/$checkpoint
+}
+
+# Worst and total slack for setup and hold at each corner, one line a stage in
+# reports/timing.txt, so that the run record can follow a stage to the next.
+proc report_stage_timing {stage} {
+  set line [format "%-12s" $stage]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {min_max check} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+      append line [format " %s_%s %.1f ps %.1f ns" $corner $check $worst [expr {$total / 1000.0}]]
+    }
+  }
+  utl::info FLW 20 $line
+  set summary [open $::pnr_dir/reports/timing.txt a]
+  puts $summary $line
+  close $summary
 }
 
 # Layer values are the platform's correlated ones. Clock nets are estimated on

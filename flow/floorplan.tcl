@@ -119,6 +119,8 @@ foreach {cell pin} [concat $::env(TIE_HI_CELL) $::env(TIE_LO_CELL)] {
   repair_tie_fanout -separation 1.0 $library/$cell/$pin
 }
 
+source [file dirname [info script]]/scan_swap.tcl
+
 # units of the gates
 # Synthesis names only the registers by unit. Each gate takes the unit of the
 # nearest register that its output reaches, searched backwards from all
@@ -133,15 +135,17 @@ foreach inst [$block getInsts] {
     lappend frontier $inst
   }
 }
+set visited {}
 while {[llength $frontier] > 0} {
   set next {}
   foreach inst $frontier {
     set name [dict get $unit $inst]
     foreach input [$inst getITerms] {
       set net [$input getNet]
-      if {![$input isInputSignal] || $net eq "NULL"} {
+      if {![$input isInputSignal] || $net eq "NULL" || [dict exists $visited $net]} {
         continue
       }
+      dict set visited $net 1
       foreach driver [$net getITerms] {
         set gate [$driver getInst]
         if {[$driver isOutputSignal] && ![dict exists $unit $gate]} {
@@ -155,12 +159,15 @@ while {[llength $frontier] > 0} {
 }
 
 # Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
-# above the south group, each reaching a third of the way into the strip
-# between the groups, so that a lane is about 52% full before repair. They
-# stop 2 um short of the macros, and the west flank (control logic), the
-# middle of the strip (rotator, pool, bank registers) and the east flank
-# (queue) stay open, also for clock buffers, which join no fence.
+# above the south group, each as tall as its pocket and wide enough that its
+# cells, with the one-site padding of global placement on both sides, fill 60%
+# of it. A fence reaches from its flank into the strip between the groups and
+# stops 2 um short of the other fence and of the macros. The west flank
+# (control logic), the rest of the strip (rotator, pool, bank registers) and
+# the east flank (queue) stay open, also for clock buffers, which join no fence.
 set gap 2.0
+set fill 0.60
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 foreach edge {north south} {
   set xs [lmap {x0 y0 x1 y1} $placed($edge) {list $x0 $x1}]
   set ys [lmap {x0 y0 x1 y1} $placed($edge) {list $y0 $y1}]
@@ -172,10 +179,29 @@ foreach edge {north south} {
 }
 lassign $bounds(north) north_x0 north_y0 north_x1
 lassign $bounds(south) south_x0 - south_x1 south_y1
-set reach [expr {$strip / 3.0}]
+
+set lane_area {lane[0] 0.0 lane[1] 0.0}
+dict for {inst name} $unit {
+  if {[dict exists $lane_area $name]} {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu) + 2 * $site_width}]
+    dict set lane_area $name [expr {[dict get $lane_area $name] + $width * [$master getHeight] / double($dbu)}]
+  }
+}
+set lane0_height [expr {$north_y0 - $gap - $core_y0}]
+set lane1_height [expr {$core_y1 - $south_y1 - $gap}]
+set span [expr {$core_x1 - $core_x0 - 2 * $flank - $gap}]
+set lane0_width [expr {[dict get $lane_area lane\[0\]] / $fill / $lane0_height}]
+set lane1_width [expr {[dict get $lane_area lane\[1\]] / $fill / $lane1_height}]
+if {$lane0_width + $lane1_width > $span} {
+  utl::warn FLW 6 [format "lane fences of %.1f and %.1f um do not fit in %.1f um, both cut to the middle" \
+    $lane0_width $lane1_width $span]
+  set lane0_width [expr {$span / 2.0}]
+  set lane1_width [expr {$span / 2.0}]
+}
 set fences [list \
-  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$north_x1 + $reach}] [expr {$north_y0 - $gap}]] \
-  lane1 [list [expr {$south_x0 - $reach}] [expr {$south_y1 + $gap}] $south_x1 $core_y1]]
+  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$core_x0 + $flank + $lane0_width}] [expr {$north_y0 - $gap}]] \
+  lane1 [list [expr {$core_x1 - $flank - $lane1_width}] [expr {$south_y1 + $gap}] [expr {$core_x1 - $flank}] $core_y1]]
 foreach {lane box} $fences {
   set region [odb::dbRegion_create $block $lane]
   $region setRegionType EXCLUSIVE
@@ -189,7 +215,9 @@ foreach {lane box} $fences {
       incr members
     }
   }
-  utl::info FLW 4 "$lane: $members cells fenced in [join $box { }]"
+  lassign $box x0 y0 x1 y1
+  utl::info FLW 4 [format "%s: %d cells, %.0f um2 with padding, fenced in %.1f %.1f %.1f %.1f (%.0f um2)" \
+    $lane $members [dict get $lane_area $owner] $x0 $y0 $x1 $y1 [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
 # Soft blockages at the channel mouths keep the lanes from crowding the
@@ -207,16 +235,19 @@ foreach {edge x0 x1} $channels {
   $blockage setSoft
 }
 
-# rough placement for the scan chains and the pins
+# rough placement for the pins
 global_placement -skip_io -density [placement_density]
-source [file dirname [info script]]/scan.tcl
 
-# pins: ticks, AHB, clocks, resets and scan on the west edge, result ports on the east
+# Pins: ticks, AHB, clocks, resets and scan on the west edge below the north
+# group, result ports on the east edge above the south group. Beside a group
+# the macros block M1 to M4, and the pins' wires would cross it on M6.
 set west_ports {clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
   tick_* hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
 set east_ports {theo_* reprice_*}
-set_io_pin_constraint -region left:* -pin_names [get_ports $west_ports]
-set_io_pin_constraint -region right:* -pin_names [get_ports $east_ports]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 [expr {$north_y0 - $gap}]] \
+  -pin_names [get_ports $west_ports]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$south_y1 + $gap}] $core_y1] \
+  -pin_names [get_ports $east_ports]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 report_design_area

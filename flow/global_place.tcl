@@ -16,6 +16,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 global_placement -density [placement_density]
+source [file dirname [info script]]/scan_stitch.tcl
 detailed_placement
 check_placement -verbose
 

@@ -3,47 +3,38 @@ source [file dirname [info script]]/common.tcl
 open_stage 2_pdn.odb
 set_routing_limits
 set reports $pnr_dir/reports
+set block [ord::get_db_block]
 
-# ports get their own buffers, so port timing does not depend on where the logic lands
+# Global placement, wirelength-driven. The timing-driven mode rebuffers the
+# whole netlist virtually at each of its timing iterations, which took over 35
+# minutes an iteration on this netlist, and repair follows anyway.
+global_placement -max_phi_coef 1.03 -density [placement_density] -pad_left 1 -pad_right 1
+report_stage_timing global
+
+# scan chains by location, then port buffers, so that the scan ports get theirs
+source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports -inputs -outputs
-
-# Global placement. Its timing-driven buffering stays virtual, because a buffer
-# added inside a lane during placement belongs to no fence and would be pulled
-# out of it.
-global_placement -timing_driven -keep_resize_below_overflow 0 -max_phi_coef 1.03 \
-  -density [placement_density] -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # electrical repair
-set block [ord::get_db_block]
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing $inst 1
-}
 repair_design -verbose
+report_stage_timing design
 
-# A repair buffer joins a lane's fence when every older cell on its nets is in
-# that lane, so that legalization keeps it inside.
-foreach inst [$block getInsts] {
-  if {[dict exists $existing $inst]} {
-    continue
-  }
-  set groups {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[dict exists $existing [$other getInst]]} {
-        lappend groups [[$other getInst] getGroup]
-      }
-    }
-  }
-  set groups [lsort -unique $groups]
-  if {[llength $groups] == 1 && $groups ne "NULL"} {
-    $groups addInst $inst
-  }
+# Setup repair, bounded: this netlist misses by several hundred picoseconds,
+# which only the RTL can recover, so repair takes the worst 5% of the failing
+# endpoints and at most three passes on each.
+repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
+
+# The lane fences shape global placement only. Legalization inside them
+# failed twice on this netlist (DPL-0036 on 803 repair buffers that had to
+# leave a fence, then DPL-0017 on a lane cell once the buffers had joined the
+# fences), so they are removed before it, and the lanes keep the shape that
+# global placement gave them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # legalization
@@ -56,6 +47,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 estimate_parasitics -placement
+report_stage_timing place
 
 save_stage 3_place.odb
 write_def $pnr_dir/3_place.def
@@ -97,22 +89,3 @@ foreach {register slack} [lsort -stride 2 -index 1 -real $worst] {
   puts $stages [format "%-64s %10.1f %8d" $register $slack $count]
 }
 close $stages
-
-# Static drop estimate at the slow corner, with each sram at 3 mW and the
-# default activity of the power analysis. Sign-off measures it from the
-# workload's activity.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
-  }
-}
-set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner slow
-set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type STRAPS \
-    -voltage_file $reports/3_place_ir_$net.csv
-}
-
-# congestion by a quick global route, not kept
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
-

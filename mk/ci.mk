@@ -17,7 +17,7 @@ ci-mutants:
 ci-place: $(PNR_DIR)/3_global.odb
 
 $(PNR_DIR)/3_global.sha256: $(PNR_DIR)/2_pdn.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_place.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/3_global.odb: $(PNR_DIR)/3_global.sha256
 	@$(call run_openroad,global_place)

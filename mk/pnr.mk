@@ -1,27 +1,41 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_SDC := constraints/func.sdc
-PNR_TIMEOUT := 2h
+PNR_TIMEOUT := 4h
 PNR_CORE_WIDTH := 270
 PNR_CORE_HEIGHT := 180
 PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HEIGHT SYNTH_NETLIST PLATFORM_DIR TECH_LEF \
 	SC_LEFS SRAM_NAME SRAM_LEF SRAM_LIB SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
 	TIE_HI_CELL TIE_LO_CELL
 
-# $(call run_openroad,STAGE): the settings go to the script through its environment
-run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; \
-	$(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') timeout $(PNR_TIMEOUT) \
+# routing: threads pinned so that the result repeats, and an iteration bound
+# for detailed routing of a design that does not close
+PNR_THREADS := 6
+PNR_ROUTE_ITERATIONS := 30
+PNR_ROUTE_VARIABLES := PNR_THREADS PNR_ROUTE_ITERATIONS
+PNR_ALLOW_OVERFLOW := 0
+
+# $(call run_openroad,STAGE[,MORE VARIABLES]): the settings go to the script through its environment
+run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
+	$(foreach v,$(PNR_VARIABLES) $(2),$(v)='$($(v))') timeout $(PNR_TIMEOUT) \
 	openroad -no_init -no_splash -threads 4 -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/logs/seconds.txt; \
 	grep -h -o -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(PNR_DIR)/logs/$(1).log | sort | uniq -c
 
-.PHONY: floorplan pdn place check-floorplan layout-picture
+.PHONY: floorplan pdn place cts global-route route finish gds views signoff check-floorplan layout-picture \
+	route-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+global-route: $(PNR_DIR)/5_global_route.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/2_floorplan.sha256: $(SYNTH_NETLIST) $(PNR_SDC) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl flow/scan.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha256
 	@$(call run_openroad,floorplan)
@@ -33,10 +47,80 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha256
 	@$(call run_openroad,pdn)
 
 $(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/place.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
 	@$(call run_openroad,place)
+
+$(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/cts.tcl,$(PNR_VARIABLES))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
+	@$(call run_openroad,cts)
+
+$(PNR_DIR)/5_global_route.sha256: $(PNR_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_route.tcl,$(PNR_VARIABLES) PNR_THREADS PNR_ALLOW_OVERFLOW)
+
+$(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha256
+	@$(call run_openroad,global_route,PNR_THREADS PNR_ALLOW_OVERFLOW)
+
+$(PNR_DIR)/5_route.sha256: $(PNR_DIR)/5_global_route.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/detail_route.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
+	@$(call run_openroad,detail_route,$(PNR_ROUTE_VARIABLES))
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
+	@$(call run_openroad,finish)
+
+# GDS streamed from the final DEF, with the cells' layout merged from the kit
+TECH_LYT := $(PLATFORM_DIR)/KLayout/$(PLATFORM).lyt
+GDS_VARIABLES := TECH_LYT TECH_LEF SC_LEFS SRAM_LEF SC_GDS SRAM_NAME
+
+$(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call content_stamp,$< $(PNR_DIR)/6_final.def flow/gds.py,$(GDS_VARIABLES))
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
+	rm -f $@; $(foreach v,$(GDS_VARIABLES),$(v)='$($(v))') timeout 30m \
+	klayout -zz -r flow/gds.py -rd in_def=$(PNR_DIR)/6_final.def -rd top=$(DESIGN_TOP) -rd out=$@ \
+	> $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }; tail -n 2 $(PNR_DIR)/logs/gds.log
+
+# Hand-off views of the final database: netlist, abstract and parasitics in one
+# session, then Liberty in one session a corner and the SDC in one a mode.
+VIEWS_DIR := $(PNR_DIR)/views
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
+	$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/views.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call content_stamp,$< constraints/func.sdc constraints/shift.sdc constraints/environment.sdc \
+		constraints/asynchronous.sdc flow/common.tcl flow/views.tcl flow/timing_model.tcl flow/mode_sdc.tcl,$(PNR_VARIABLES))
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef &: $(VIEWS_DIR)/views.sha256
+	@$(call run_openroad,views)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).v
+	mkdir -p $(PNR_DIR)/logs; rm -f $@; VIEW_CORNER=$* $(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') \
+	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/timing_model.tcl > $(PNR_DIR)/logs/timing_model_$*.log 2>&1 \
+	|| { tail -n 20 $(PNR_DIR)/logs/timing_model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).v
+	mkdir -p $(PNR_DIR)/logs; rm -f $@; VIEW_MODE=$* $(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') \
+	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/mode_sdc.tcl > $(PNR_DIR)/logs/mode_sdc_$*.log 2>&1 \
+	|| { tail -n 20 $(PNR_DIR)/logs/mode_sdc_$*.log; exit 1; }
+
+# The complete sign-off run, on the GDS and the views of this checkout. It
+# takes hours on this design.
+SIGNOFF_OUT := $(BUILD)/signoff_full
+SIGNOFF_TIMEOUT := 12h
+
+signoff: $(PNR_DIR)/6_final.gds views
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
 
 # placed design against the floorplan and scan targets
 check-floorplan: $(PNR_DIR)/3_place.odb
@@ -47,4 +131,11 @@ layout-picture: $(PNR_DIR)/3_place.png
 
 $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.py
 	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/3_place.def \
+		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@
+
+# the same picture of the routed design, before fill
+route-picture: $(PNR_DIR)/5_route.png
+
+$(PNR_DIR)/5_route.png: $(PNR_DIR)/5_route.odb scripts/layout_picture.py
+	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/5_route.def \
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@

@@ -1,6 +1,9 @@
 include = "signoff/gallatin_tu.limits.toml"
 design = "design.json"
 
+# 120,000 cells: every tool gets four times its usual time-out
+patience = 4
+
 [files]
 synth = "build/synth/gallatin_tu.v"
 odb = "build/pnr/6_final.odb"

@@ -23,8 +23,8 @@ Liberty view with a 10% derate, so they are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-751 ps** WNS, TNS -460 ns (placed, no tree) | `runs/place_trial.rst`, 6220581 |
-| compute clock, hold at FF | 8 ps uncertainty | not run (no clock tree) | |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-724 ps** WNS, TNS -1,328 ns after the clock tree (flow estimate, placement parasitics) | `runs/first-full-pass.rst`, backend |
+| compute clock, hold at FF | 8 ps uncertainty | **-178 ps** WNS, TNS -22.4 ns after hold repair, on scan inputs (flow estimate) | `runs/first-full-pass.rst`, backend |
 | fabric clock | 2.0 ns | +571 ps on `hrdata` (placed) | `runs/place_trial.rst`, 6220581 |
 | port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC; placed: `theo_valid` -74 ps, `reprice_req_valid` -75 ps, `reprice_res_ready` -47 ps | `runs/place_trial.rst`, 6220581 |
 | modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
@@ -32,11 +32,11 @@ Liberty view with a 10% derate, so they are estimates.
 | tick latency | at most 16 cycles | 13 cycles | `test=workload`, e67ec06 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, e67ec06 |
 | SLVT share | at most 32% of cells | 8.1% at synthesis, before repair | `runs/synth_first.rst`, 7a94710 |
-| size | about 50,000 cells (estimate) | 119,936 cells, 16,070 um2 of standard cells | `runs/synth_first.rst`, 7a94710 |
+| size | about 50,000 cells (estimate) | 120,807 cells, 16,181 um2 of standard cells at synthesis | `runs/first-full-pass.rst`, backend |
 | outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um; placed cells 46.0% of the free area (not frozen) | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
-| layers | M1 to M7 | set in the flow; not routed | |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7 | `runs/first-full-pass.rst`, backend |
 | static IR drop | 2% per rail, SRAMs at 3 mW | not run | |
-| scan | full scan, 16 chains | 13,558 scan flops in 16 chains (15 on `clk`, one on `hclk`), stitched after a rough placement; no shift simulation yet | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
+| scan | full scan, 16 chains | 13,558 scan flops in 16 chains (15 on `clk`, one on `hclk`), stitched by location after global placement; no shift simulation yet | `scripts/check_floorplan.tcl` on the CI placement, backend |
 
 ## Status
 
@@ -49,16 +49,21 @@ power grid and a legal placement.
 
 Open, each in `signoff/pending`:
 
-- placed setup is 751 ps short, against the milestone's 45 ps. The issue
-  cycle is the cause, then the lanes; `runs/place_trial.rst` gives the RTL
-  changes that follow;
-- placement with lane fences diverged, because the lanes are three times the
-  plan's area;
+- placed setup is 594 ps short, against the milestone's 45 ps. The issue
+  cycle, the queue and the rotator capture are the cause, then the lanes;
+  `runs/place_trial.rst` gives the RTL changes that follow;
+- the lane fences, now sized from the lanes' measured area, shape global
+  placement only, because legalization inside them failed;
 - the cell count is 2.4 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- no clock tree, routing, GDS or complete sign-off run yet; coverage, the
-  scan shift simulation, the four-state reset script and the SLVT share
-  script are not written yet.
+- the first full pass (`runs/first-full-pass.rst`) takes the design through
+  the clock tree with setup 724 ps and hold 178 ps short, and its global
+  route overflows by 55,175 on the horizontal layers; the clock tree's skew
+  across the clock gates and the SRAM clock lead are open items, and its
+  detailed route, GDS, views and complete sign-off run had not finished when
+  the record was written;
+- coverage, the scan shift simulation, the four-state reset script and the
+  SLVT share script are not written yet.
 
 ## Documents
 
@@ -67,7 +72,7 @@ Open, each in `signoff/pending`:
 | `doc/specification.rst` | function, formats, arithmetic, pipeline, ordering rules, resets, clocking |
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
-| `doc/floorplan.rst` | outline, macro and pin placement, power grid |
+| `doc/floorplan.rst` | outline, macro and pin placement, fences, power grid, scan chains, clock tree, routing |
 | `model/README.rst`, `model/murphi/README.rst` | reference model and ordering models |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
@@ -83,8 +88,13 @@ wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make check-floorplan`, `make layout-picture`, `make model` (the Murphi
+Other targets: `make synth`, the layout stages in flow order (`make
+floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
+`gds`), `make views` (netlist, LEF abstract, Liberty at SS and FF, SPEF at
+SS and FF, and the SDC of each mode, under `build/pnr/views/`), `make
+signoff` (everything to GDS and views, then the complete `signoff run`; it
+takes hours), `make check-floorplan`, `make layout-picture`, `make
+route-picture`, `make model` (the Murphi
 ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
 arithmetic vectors in `tests/cases/`). Results go to `build/`, which is not
