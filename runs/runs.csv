@@ -12,3 +12,6 @@ lane-stage,2026-12-23,449ab02+,placement of one lane alone (legalized),65.2,0,no
 issue-two-cycle-b,2026-12-23,449ab02+,placement (legalized),-543.8,-530.6,-12.5,0.0999 (placer),not run,17776,"two-cycle issue, second RTL; no lane fences; lanes and queue as committed; own units -325.6 (sequencer) to +305.8; hold with ideal clocks"
 queue-request-buffer-base,2026-12-23,ea23984+,placement (legalized),-380.9,-191.9,-12.4,0.1000 (placer),not run,17282,"previous queue, lane and top with the other units of queue-request-buffer-b; queue worst -380.9 (held_match); queue spread over 182 um of core width; hold with ideal clocks"
 queue-request-buffer-b,2026-12-23,ea23984+,placement (legalized),-406.3,-175.0,-12.2,0.0993 (placer),not run,17379,"lane copies for the queue, kept comparator and removal prefix trees, flag copies per third of the slots; queue worst -406.3 (held_match), -380.9 in queue-request-buffer-base; queue spread over 224 um of core width; hold with ideal clocks"
+first-full-pass place,2026-12-23,770c851,placement (legalized; fences removed before legalization),-593.8,-1177.1,-12.2,,,18706,"120,807-cell netlist; wirelength-driven placement; SS setup, FF hold, placement parasitics"
+first-full-pass cts,2026-12-23,770c851,clock tree and repair,-724.4,-1327.8,-178.2,,,20162,"SRAM branches 78 to 108 ps early at SS; register latencies 203 to 830 ps; 1,554 hold buffers"
+first-full-pass global route,2026-12-23,770c851,global route (overflow allowed),-2133.5,-3324.9,-434.9,55175,not run,,"2.49 m routed; M4 27923 and M6 18716 overflow; global-route parasitics"
