@@ -192,8 +192,10 @@ figures after the fix come from the RTL.
      - major
      - The drain choice also takes the result in the input register, as the
        youngest entry of its bank, and the ready rule counts an entry whose
-       write lands at that edge as free. A same-bank burst of 9 is absorbed
-       (6 before), and the rule is written exactly in the specification.
+       write lands at that edge as free. In a directed simulation of the
+       arbiter a same-bank burst of 9 is absorbed (6 before, run record
+       pool-ready-rule), and the rule is written exactly in the
+       specification.
      - bank pipeline model; ``test=bankburst`` (exact ready check every
        cycle, FIGURE same_bank_burst); ``test=workload`` (FIGURE
        random_bank_results)

@@ -15,3 +15,4 @@ queue-request-buffer-b,2026-12-23,ea23984+,placement (legalized),-406.3,-175.0,-
 first-full-pass place,2026-12-23,770c851,placement (legalized; fences removed before legalization),-593.8,-1177.1,-12.2,,,18706,"120,807-cell netlist; wirelength-driven placement; SS setup, FF hold, placement parasitics"
 first-full-pass cts,2026-12-23,770c851,clock tree and repair,-724.4,-1327.8,-178.2,,,20162,"SRAM branches 78 to 108 ps early at SS; register latencies 203 to 830 ps; 1,554 hold buffers"
 first-full-pass global route,2026-12-23,770c851,global route (overflow allowed),-2133.5,-3324.9,-434.9,55175,not run,,"2.49 m routed; M4 27923 and M6 18716 overflow; global-route parasitics"
+place-integrated,2026-12-23,dca863c,placement (legalized),-406.3,-175.0,-12.2,,not run,19758,"126,430 cells; fences shape global placement only; scan stitched after global placement; SS, 5% derate, 27 ps uncertainty"

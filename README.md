@@ -8,62 +8,67 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![placed trial layout](runs/place_trial.png)
+![placed design, commit dca863c](runs/place-integrated.png)
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**: the first milestone (full RTL,
-testbench and a placed trial) is in progress, and the open items are in
-`signoff/pending` and below.
+level's own timing. It is **not signed off**: the trial netlist and the
+first full pass are in progress, and the open items are in `signoff/pending`
+and below.
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit they come from. The placed figures rest on the SRAM's typical-only
-Liberty view with a 10% derate, so they are estimates.
+Liberty view with a 10% derate and on the flow's own parasitic estimates, so
+they are estimates; no extracted or routed timing exists yet.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-724 ps** WNS, TNS -1,328 ns after the clock tree (flow estimate, placement parasitics) | `runs/first-full-pass.rst`, 770c851 |
-| compute clock, hold at FF | 8 ps uncertainty | **-178 ps** WNS, TNS -22.4 ns after hold repair, on scan inputs (flow estimate) | `runs/first-full-pass.rst`, 770c851 |
-| fabric clock | 2.0 ns | +571 ps on `hrdata` (placed) | `runs/place_trial.rst`, 6220581 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC; placed: `theo_valid` -74 ps, `reprice_req_valid` -75 ps, `reprice_res_ready` -47 ps | `runs/place_trial.rst`, 6220581 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-406 ps** WNS, TNS -175 ns (placed, before the clock tree) | `runs/place-integrated.rst`, dca863c |
+| compute clock, hold at FF | 8 ps uncertainty | -12 ps at placement with ideal clocks; after the clock tree and repair -15.9 ps on an earlier snapshot of this RTL, not yet on a commit | `runs/place-integrated.rst`, dca863c |
+| fabric clock | 2.0 ns | met at placement: the crossing and table registers +57 ps or better, `hrdata` +524 ps | `runs/place-integrated.rst`, dca863c |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC, counted from the mean clock arrival; placed: `tick_ready` +201 ps, `theo_*` -39 ps, `reprice_req_*` -199 ps, `reprice_res_ready` -179 ps | `runs/place-integrated.rst`, dca863c |
 | modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted | `test=workload`, e67ec06 |
-| tick latency | at most 16 cycles | 13 cycles | `test=workload`, e67ec06 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, e67ec06 |
-| SLVT share | at most 32% of cells | 8.1% at synthesis, before repair | `runs/synth_first.rst`, 7a94710 |
-| size | about 50,000 cells (estimate) | 120,807 cells, 16,181 um2 of standard cells at synthesis | `runs/first-full-pass.rst`, 770c851 |
-| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um; placed cells 46.0% of the free area (not frozen) | `scripts/check_floorplan.tcl` on the CI placement, 47568d5 |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7 | `runs/first-full-pass.rst`, 770c851 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | not run | |
-| scan | full scan, 16 chains | 13,558 scan flops in 16 chains (15 on `clk`, one on `hclk`), stitched by location after global placement; no shift simulation yet | `scripts/check_floorplan.tcl` on the CI placement, 770c851 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 96c9c12 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 96c9c12 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 96c9c12 |
+| SLVT share | at most 32% of cells | 9.7% of cells placed (`scripts/slvt_share.tcl`) | `runs/place-integrated.rst`, dca863c |
+| size | about 50,000 cells (estimate) | 126,430 cells, 16,955 flops, 17,379 um2 of standard cells at synthesis | `make synth`, 96c9c12 |
+| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um, placed cells at 52.9% of the free area; 48% would take a core of 280.692 x 187.110 um (die 282.852 x 189.270 um, 53,535 um2) (not frozen) | `scripts/check_floorplan.tcl`, `scripts/frozen_outline.tcl`, dca863c |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; the global route of the older netlist overflows by 55,175 | `runs/first-full-pass.rst`, 770c851 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | not run with the workload's activity | |
+| scan | full scan, 16 chains | 16,951 scan flops in 16 chains (15 of 1,123 or 1,124 flops on `clk`, one of 95 on `hclk`), stitched by location after global placement; a pattern shifted through every chain comes out after exactly the chain's length (`make scan-flush` on the placed database) | `scripts/scan_flush.tcl`, dca863c |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 96c9c12 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and two
 ordering models in Murphi, the complete RTL at full size with `LANES` = 2,
-the self-checking testbench (all twelve runs pass, `signoff --only
-lock,design,bench` PASS), the `mutants` check (PASS with five survivors that
-still need better tests), synthesis, constraints for both modes, floorplan,
-power grid and a legal placement.
+the two-cycle issue and the nine lane stages with their review
+(`doc/design_review.rst`), the self-checking testbench (all twelve runs
+pass), the `mutants` check (PASS, five survivors left), coverage, synthesis,
+constraints for both modes, floorplan, power grid, placement, the clock
+tree stage, and the project's own checks (scan flush, four-state reset,
+SLVT share, clock report, frozen outline), each seen to fail on a bad input.
 
 Open, each in `signoff/pending`:
 
-- placed setup is 594 ps short, against the milestone's 45 ps. The issue
-  cycle, the queue and the rotator capture are the cause, then the lanes;
-  `runs/place_trial.rst` gives the RTL changes that follow;
-- the lane fences, now sized from the lanes' measured area, shape global
-  placement only, because legalization inside them failed;
-- the cell count is 2.4 times the requirements' estimate of about 50,000
+- placed setup is 406 ps short against the milestone's 45 ps. The
+  rotator capture, the reprice queue, the sequencer and the bank write data
+  are the worst units (`runs/place-integrated.rst`); the lanes are within
+  40 ps;
+- the lane fences shape global placement only, because legalization inside
+  them failed;
+- the cell count is 2.5 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- the first full pass (`runs/first-full-pass.rst`) takes the design through
-  the clock tree with setup 724 ps and hold 178 ps short, and its global
-  route overflows by 55,175 on the horizontal layers; the clock tree's skew
-  across the clock gates and the SRAM clock lead are open items, and its
-  detailed route, GDS, views and complete sign-off run had not finished when
-  the record was written;
-- coverage, the scan shift simulation, the four-state reset script and the
-  SLVT share script are not written yet.
+- the first full pass (`runs/first-full-pass.rst`, on the netlist before the
+  two-cycle issue) reached the global route, which overflows by 55,175 on
+  the horizontal layers. Detailed routing, GDS, the hand-off views and the
+  complete sign-off run have not run yet, and the clock tree's skew across
+  the clock gates and the SRAM clock lead are open;
+- five mutant survivors need better tests;
+- the RTL is not frozen, so coverage is not yet in CI and the outline is
+  not frozen.
 
 ## Documents
 
@@ -83,10 +88,13 @@ The test command, run by `.ci/run` on every landing, is
     make ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
-the flow through global placement (synthesis, floorplan, power grid, and a
+then `--only mutants`, the flow through global placement (synthesis, floorplan, power grid, and a
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
+From a clean clone with an empty HOME it took 1,467 s on dca863c, over the
+20 minutes aimed at; the synthesis and placement of 126,000 cells are most
+of it.
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
@@ -97,7 +105,9 @@ takes hours), `make check-floorplan`, `make layout-picture`, `make
 route-picture`, `make model` (the Murphi
 ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
-arithmetic vectors in `tests/cases/`). Results go to `build/`, which is not
+arithmetic vectors in `tests/cases/`), and the project's own checks
+`make scan-flush`, `reset-x`, `slvt-share` and `clock-report`
+(`mk/checks.mk`). Results go to `build/`, which is not
 committed. A stage reruns only when the content of its inputs changes.
 
 ## Tools
