@@ -44,12 +44,13 @@ if {[dict size $srams] != 8} {
 # and south macro share a column at any core height. Each group forms two pairs
 # whose pins face a shared 12 um channel, and each channel opens towards the
 # lane that sits in the group's pocket, below the north group and above the
-# south group. The rotator and the pool sit in the full-height strip between
-# the groups, where the read data of all four banks meet.
-# The strip takes the width that the columns, the channels and the two 20 um
-# flanks leave.
+# south group. The groups stand flush with the core's west and east edges:
+# logic beside a group, outside it, reached its channels only by wires across
+# the macros, where M6 is the only free horizontal layer. The rotator and the
+# pool sit in the full-height strip between the groups, where the read data of
+# all four banks meet.
 set sram_columns {
-  20.0 east {0 0 north}
+  0.0 east {0 0 north}
   12.0 west {1 0 north}
   0.0 east {0 1 north}
   12.0 west {1 1 north}
@@ -58,7 +59,6 @@ set sram_columns {
   0.0 east {2 1 south}
   12.0 west {3 1 south}
 }
-set flank 20.0
 
 # rd_out sits at the low end of the pin edge in R0, so north macros keep R0 or
 # MY and south macros are flipped (MX, R180), which puts the read data at the
@@ -68,7 +68,7 @@ set orientation {north,west R0 north,east MY south,west MX south,east R180}
 set sram_width 16.72
 set sram_height 84.0
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set used [expr {$flank}]
+set used 0.0
 foreach {gap side macro} $sram_columns {
   if {$gap ne "strip"} {
     set used [expr {$used + $gap + $sram_width}]
@@ -159,14 +159,21 @@ while {[llength $frontier] > 0} {
 }
 
 # Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
-# above the south group, each as tall as its pocket and wide enough that its
-# cells, with the one-site padding of global placement on both sides, fill 60%
-# of it. A fence reaches from its flank into the strip between the groups and
-# stops 2 um short of the other fence and of the macros. The west flank
-# (control logic), the rest of the strip (rotator, pool, bank registers) and
-# the east flank (queue) stay open, also for clock buffers, which join no fence.
+# above the south group, each wide enough that its cells, with the one-site
+# padding of global placement on both sides, fill 60% of it. Lane 0 ends at
+# the height of the south group's top and lane 1 starts above it, so the two
+# fences share no row and may overlap in x, and the band between them carries
+# the record bits from the strip to both lanes. Lane 0 starts 16 um from the
+# west edge, which keeps the intake, the table and the AHB side beside their
+# pins. Lane 1 ends at the queue's region, which takes the east edge above the
+# south group, beside the result ports. The queue region also holds the lanes'
+# registered copies of their results for the queue, so that the compare and
+# match paths stay inside it. Every fence stops 2 um short of the other fences
+# and of the macros. Clock and repair buffers join no fence.
 set gap 2.0
 set fill 0.60
+set west_margin 16.0
+set queue_width 34.0
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 foreach edge {north south} {
   set xs [lmap {x0 y0 x1 y1} $placed($edge) {list $x0 $x1}]
@@ -180,44 +187,52 @@ foreach edge {north south} {
 lassign $bounds(north) north_x0 north_y0 north_x1
 lassign $bounds(south) south_x0 - south_x1 south_y1
 
-set lane_area {lane[0] 0.0 lane[1] 0.0}
+# the lanes' copies for the queue count as queue cells
 dict for {inst name} $unit {
-  if {[dict exists $lane_area $name]} {
-    set master [$inst getMaster]
-    set width [expr {[$master getWidth] / double($dbu) + 2 * $site_width}]
-    dict set lane_area $name [expr {[dict get $lane_area $name] + $width * [$master getHeight] / double($dbu)}]
+  if {[string match {lane*} $name]
+      && [string match {*.queue_*} [string map {\\ {}} [$inst getName]]]} {
+    dict set unit $inst queue
   }
 }
-set lane0_height [expr {$north_y0 - $gap - $core_y0}]
+
+set fence_area {lane[0] 0.0 lane[1] 0.0 queue 0.0}
+dict for {inst name} $unit {
+  if {[dict exists $fence_area $name]} {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu) + 2 * $site_width}]
+    dict set fence_area $name [expr {[dict get $fence_area $name] + $width * [$master getHeight] / double($dbu)}]
+  }
+}
+set lane0_height [expr {$south_y1 - $core_y0}]
 set lane1_height [expr {$core_y1 - $south_y1 - $gap}]
-set span [expr {$core_x1 - $core_x0 - 2 * $flank - $gap}]
-set lane0_width [expr {[dict get $lane_area lane\[0\]] / $fill / $lane0_height}]
-set lane1_width [expr {[dict get $lane_area lane\[1\]] / $fill / $lane1_height}]
-if {$lane0_width + $lane1_width > $span} {
-  utl::warn FLW 6 [format "lane fences of %.1f and %.1f um do not fit in %.1f um, both cut to the middle" \
-    $lane0_width $lane1_width $span]
-  set lane0_width [expr {$span / 2.0}]
-  set lane1_width [expr {$span / 2.0}]
+set lane0_x0 [expr {$core_x0 + $west_margin}]
+set lane1_x1 [expr {$core_x1 - $queue_width - $gap}]
+set lane0_width [expr {[dict get $fence_area lane\[0\]] / $fill / $lane0_height}]
+set lane1_width [expr {[dict get $fence_area lane\[1\]] / $fill / $lane1_height}]
+if {$lane0_x0 + $lane0_width > $south_x0 - $gap || $lane1_x1 - $lane1_width < $north_x1 + $gap} {
+  utl::error FLW 6 [format "lane fences of %.1f and %.1f um do not fit beside the macro groups" \
+    $lane0_width $lane1_width]
 }
 set fences [list \
-  lane0 [list [expr {$core_x0 + $flank}] $core_y0 [expr {$core_x0 + $flank + $lane0_width}] [expr {$north_y0 - $gap}]] \
-  lane1 [list [expr {$core_x1 - $flank - $lane1_width}] [expr {$south_y1 + $gap}] [expr {$core_x1 - $flank}] $core_y1]]
-foreach {lane box} $fences {
-  set region [odb::dbRegion_create $block $lane]
+  {lane[0]} [list $lane0_x0 $core_y0 [expr {$lane0_x0 + $lane0_width}] $south_y1] \
+  {lane[1]} [list [expr {$lane1_x1 - $lane1_width}] [expr {$south_y1 + $gap}] $lane1_x1 $core_y1] \
+  queue [list [expr {$core_x1 - $queue_width}] [expr {$south_y1 + $gap}] $core_x1 $core_y1]]
+foreach {owner box} $fences {
+  set name [string map {[ {} ] {}} $owner]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $lane]
-  set owner "lane\[[string index $lane end]\]"
+  set group [odb::dbGroup_create $region $name]
   set members 0
-  dict for {inst name} $unit {
-    if {$name eq $owner} {
+  dict for {inst unit_name} $unit {
+    if {$unit_name eq $owner} {
       $group addInst $inst
       incr members
     }
   }
   lassign $box x0 y0 x1 y1
   utl::info FLW 4 [format "%s: %d cells, %.0f um2 with padding, fenced in %.1f %.1f %.1f %.1f (%.0f um2)" \
-    $lane $members [dict get $lane_area $owner] $x0 $y0 $x1 $y1 [expr {($x1 - $x0) * ($y1 - $y0)}]]
+    $name $members [dict get $fence_area $owner] $x0 $y0 $x1 $y1 [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
 # Soft blockages at the channel mouths keep the lanes from crowding the

@@ -16,3 +16,8 @@ first-full-pass place,2026-12-23,770c851,placement (legalized; fences removed be
 first-full-pass cts,2026-12-23,770c851,clock tree and repair,-724.4,-1327.8,-178.2,,,20162,"SRAM branches 78 to 108 ps early at SS; register latencies 203 to 830 ps; 1,554 hold buffers"
 first-full-pass global route,2026-12-23,770c851,global route (overflow allowed),-2133.5,-3324.9,-434.9,55175,not run,,"2.49 m routed; M4 27923 and M6 18716 overflow; global-route parasitics"
 place-integrated,2026-12-23,dca863c,placement (legalized),-406.3,-175.0,-12.2,,not run,19758,"126,430 cells; fences shape global placement only; scan stitched after global placement; SS, 5% derate, 27 ps uncertainty"
+floorplan-open-band dca863c,2026-12-23,86c5d02,global route (3 rip-up rounds),-406.3,-175.0,-12.2,64502,not run,19758,"placement of place-integrated routed globally without clock tree; overflow over the south group"
+floorplan-open-band A,2026-12-23,86c5d02,global route (3 rip-up rounds),-201.8,-46.5,-12.2,18902,not run,19487,"groups flush with the edges, queue region on the east edge"
+floorplan-open-band B,2026-12-23,86c5d02,global route (3 rip-up rounds),-207.0,-74.0,-12.2,65086,not run,20378,"A with an arbiter region in the strip"
+floorplan-open-band C,2026-12-23,86c5d02,floorplan (failed),,,,,not run,,"D with hard blockages over the channels; GPL-0305 in the rough placement"
+floorplan-open-band D,2026-12-23,86c5d02,global route (3 rip-up rounds),-171.0,-15.5,-12.2,24671,not run,19690,"A with lane fences on separate rows, 16 um west margin"
