@@ -161,9 +161,9 @@ while {[llength $frontier] > 0} {
 # Lane fences: lane 0 in the pocket below the north group, lane 1 in the one
 # above the south group, each wide enough that its cells, with the one-site
 # padding of global placement on both sides, fill 60% of it. Lane 0 ends at
-# the height of the south group's top and lane 1 starts above it, so the two
-# fences share no row and may overlap in x, and the band between them carries
-# the record bits from the strip to both lanes. Lane 0 starts 16 um from the
+# the height of the south group's top and lane 1 starts at the north group's
+# bottom, so the two fences share no row and may overlap in x. The band
+# between them is open across the core, and every channel opens onto it. Lane 0 starts 16 um from the
 # west edge, which keeps the intake, the table and the AHB side beside their
 # pins. Lane 1 ends at the queue's region, which takes the east edge above the
 # south group, beside the result ports. The queue region also holds the lanes'
@@ -204,7 +204,7 @@ dict for {inst name} $unit {
   }
 }
 set lane0_height [expr {$south_y1 - $core_y0}]
-set lane1_height [expr {$core_y1 - $south_y1 - $gap}]
+set lane1_height [expr {$core_y1 - $north_y0}]
 set lane0_x0 [expr {$core_x0 + $west_margin}]
 set lane1_x1 [expr {$core_x1 - $queue_width - $gap}]
 set lane0_width [expr {[dict get $fence_area lane\[0\]] / $fill / $lane0_height}]
@@ -215,7 +215,7 @@ if {$lane0_x0 + $lane0_width > $south_x0 - $gap || $lane1_x1 - $lane1_width < $n
 }
 set fences [list \
   {lane[0]} [list $lane0_x0 $core_y0 [expr {$lane0_x0 + $lane0_width}] $south_y1] \
-  {lane[1]} [list [expr {$lane1_x1 - $lane1_width}] [expr {$south_y1 + $gap}] $lane1_x1 $core_y1] \
+  {lane[1]} [list [expr {$lane1_x1 - $lane1_width}] $north_y0 $lane1_x1 $core_y1] \
   queue [list [expr {$core_x1 - $queue_width}] [expr {$south_y1 + $gap}] $core_x1 $core_y1]]
 foreach {owner box} $fences {
   set name [string map {[ {} ] {}} $owner]

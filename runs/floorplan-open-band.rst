@@ -33,6 +33,9 @@ D. As A, with lane 0's fence ending at the south group's top and lane 1's
    starting above it, so the two fences share no row and may overlap in x,
    each then sized at 60% of its padded lane area, and a 16 um west margin
    for the intake, table and AHB side.
+E. As D, with lane 1's fence starting at the north group's bottom, so that
+   a band about 11 um tall stays open across the core between the two
+   fences, and every channel opens onto it.
 
 .. list-table:: Placed at SS, then three rip-up rounds of global routing
    :header-rows: 1
@@ -67,19 +70,25 @@ D. As A, with lane 0's fence ending at the south group's top and lane 1's
      - 19,690
      - 1.85
      - 24,671
+   * - E
+     - -227.9
+     - -4.1
+     - 19,483
+     - 1.76
+     - 20,555
 
-D is used. The queue groups moved from -406 ps to -96 ps at worst and the
-lanes' fences no longer squeeze each other (in A both were cut to 111 um
+E is used. Its worst endpoint is the output port ``reprice_res_ready``
+(-228 ps); every register group is within 67 ps. In D the queue groups moved from -406 ps to -96 ps at worst, and in E to
+-33 ps. The lanes' fences no longer squeeze each other (in A both were cut to 111 um
 and held 67% of padded area). The region for the arbiter (B) pulled the
 pool away from the channels of the north group, and its wires grew by a
-quarter. The remaining overflow in D lies over the south group's first
-macro and channel (x 179 to 208 um) and at the south-east corner: lane 1's
-fence stands right above the south channels' mouths, so their wires cross
-the first macro towards the strip instead of leaving by the mouths.
+quarter. The remaining overflow in D and E lies over the south group's first
+macro and its channel (x 179 to 208 um). The pool's registers stand in the
+strip west of the group and in its channels (218 and 225 of them), and
+their write data cross the first macro, where M6 is the only horizontal
+layer, instead of leaving by the channel's mouth.
 
-The worst setup endpoints in D are the queue's entries and comparators
-(-96 ps), the bank write data (-95), the rotator capture (-91), the
-arbiter's write row (-84) and the sequencer (-84); the output ports
-``reprice_res_ready`` (-171) and ``reprice_req_valid`` (-96) are the worst
-of all. Not run on these placements: the clock tree and a global route with
+In E the worst register groups are the bank write data (-67 ps), the
+arbiter's write row (-65), the rotator's bypass hit (-61) and the
+sequencer (-49). Not run on these placements: the clock tree and a global route with
 all its rip-up rounds.
