@@ -57,8 +57,11 @@ north edge and banks 2 and 3 on the south edge. At a core height below 168 um
 a north macro (top 84 um) and a south macro (bottom 84 um) overlap in height,
 so no two macros share a column.
 
-The north group stands in the west half and the south group in the east
-half. Within a group the macros form two pairs whose pin edges face a shared
+The north group stands flush with the core's west edge and the south group
+flush with its east edge. Logic beside a group, between it and the core's
+edge, reaches the group's channels only by wires across the macros, where M6
+is the only free horizontal layer, and such a flank overflowed the global
+route (run ``floorplan-open-band``). Within a group the macros form two pairs whose pin edges face a shared
 12 um channel. The channel holds the bank's write-data registers and opens
 towards the pocket that the group leaves free: below the north group and above
 the south group. The north macros are R0 or MY and the south macros MX or R180,
@@ -74,42 +77,42 @@ which puts the read data of every macro at the open end of its channel.
      - pins face
    * - bank 0, bits 127:0
      - north
-     - 20.0
+     - 0.0
      - MY
      - east
    * - bank 1, bits 127:0
      - north
-     - 48.7
+     - 28.72
      - R0
      - west
    * - bank 0, bits 255:128
      - north
-     - 65.4
+     - 45.44
      - MY
      - east
    * - bank 1, bits 255:128
      - north
-     - 94.2
+     - 74.16
      - R0
      - west
    * - bank 2, bits 127:0
      - south
-     - 158.9
+     - 179.12
      - R180
      - east
    * - bank 3, bits 127:0
      - south
-     - 187.6
+     - 207.84
      - MX
      - west
    * - bank 2, bits 255:128
      - south
-     - 204.3
+     - 224.56
      - R180
      - east
    * - bank 3, bits 255:128
      - south
-     - 233.0
+     - 253.28
      - MX
      - west
 
@@ -156,46 +159,55 @@ Synthesis names the registers by unit but not every gate, so the floorplan
 gives each gate the unit of the nearest register that its output reaches, and
 fences each lane by its cells (``odb`` region and group, type EXCLUSIVE).
 
-Each fence is as tall as its pocket, from the core edge to 2 um short of the
-macro group, and as wide as its lane needs to fill 60% of it. The lane's area
-is measured in the floorplan from its cells after the scan swap, each widened
-by the one-site padding on both sides that global placement adds, because the
-placer sees the padded cells against its target density of 0.60. Fences sized
-from the plan's lane area held the lanes at 77% with padding and made the
-placer diverge (run ``place-fence-divergence``). Each fence reaches from its
-flank into the strip between the groups, and the two stop at least 2 um
-apart; if the lanes grew past that, both would be cut to the middle of the
-strip, with a warning.
+Each lane fence is as wide as its lane needs to fill 60% of it. The lane's
+area is measured in the floorplan from its cells after the scan swap, each
+widened by the one-site padding on both sides that global placement adds,
+because the placer sees the padded cells against its target density of 0.60.
+Fences sized from the plan's lane area held the lanes at 77% with padding and
+made the placer diverge (run ``place-fence-divergence``). Lane 0's fence
+stands below the north group, from 16 um east of the west edge and up to the
+height of the south group's top. Lane 1's fence stands above the south group,
+from the north group's bottom up to the core's top, and ends 2 um short of
+the queue's region. The two fences share no row, so they may overlap in x,
+and the band between them, about 11 um tall, stays open across the core.
+Every channel opens onto that band, and the record bits cross it from the
+strip to both lanes.
 
-.. list-table:: Regions (270 x 180 um core, first full netlist)
+The reprice queue has a region of its own on the east edge above the south
+group, 34 um wide, beside the result ports. The lanes' registered copies of
+their results for the queue (the ``queue_*`` registers of each lane) join
+it, so that the queue's compare and match paths stay inside it. Spread
+over the north channels and the strip without it, the queue's worst path
+was 960 ps of buffered wire (run ``floorplan-open-band``).
+
+.. list-table:: Regions (270 x 180 um core, RTL 96c9c12)
    :header-rows: 1
 
    * - region
      - area
      - content
    * - lane 0 fence
-     - x 21.1 to 132.4, y 1.1 to 94.9 (below the north group), 10,444 um2
-     - lane 0, 36,718 cells, 6,266 um2 with padding
+     - x 17.1 to 156.2, y 1.1 to 85.1, 11,683 um2
+     - lane 0, 39,601 cells, 7,010 um2 with padding
    * - lane 1 fence
-     - x 139.9 to 251.1, y 87.1 to 180.9 (above the south group), 10,429 um2
-     - lane 1, 36,596 cells, 6,257 um2 with padding
-   * - strip between the groups
-     - x 111 to 159 outside the fences
-     - rotator, pool, result input register, bank controls
-   * - west flank
-     - x 1 to 21, full height
-     - AHB registers, crossing, table, tick intake, sequencer
-   * - east flank and the pocket below the south group's east end
-     - x 251 to 271
-     - reprice queue, theo output path
+     - x 96.2 to 235.1, y 96.9 to 180.9, 11,668 um2
+     - lane 1, 39,479 cells, 7,001 um2 with padding
+   * - queue region
+     - x 237.1 to 271.1, y 87.1 to 180.9, 3,190 um2
+     - queue and the lanes' queue copies, 13,777 cells, 2,209 um2 with padding
+   * - strip and band
+     - between the groups and the fences
+     - rotator, pool, result input register, bank controls, sequencer
+   * - west margin
+     - x 1 to 17, below the north group
+     - AHB registers, crossing, table, tick intake
 
-The fences leave the rest of the strip and the flanks open, so that other
-units, tree buffers and repair buffers have room near the lanes. Global
-placement is wirelength-driven. A buffer that repair or the tree builder puts
-inside a fence joins that fence before legalization. Left outside the group,
-it has to leave the fence, up to 50 um, and the first fenced placement failed
-there (DPL-0036 on 803 buffers, run ``first-full-pass``). Soft blockages of
-8 um cover the mouth of each channel.
+Regions for the arbiter in the strip, and hard blockages over the
+channels, were tried and dropped (run ``floorplan-open-band``). Global
+placement is wirelength-driven. The fences shape global placement only and
+are removed before legalization, because legalization inside them failed
+(run ``first-full-pass``). Soft blockages of 8 um cover the mouth of each
+channel.
 
 Keep-outs
 ---------
