@@ -232,8 +232,11 @@ figures after the fix come from the RTL.
      - A drain that starts in or before the cycle that ends at the first
        ``clk`` edge after ``rst_n`` falls is written to both macros; later
        ones are discarded and the engine resends.
-     - not covered yet: no testbench run checks the row of a write pending
-       at reset (listed in ``signoff/pending``)
+     - ``test=reset_clk`` (results for two rows of a bank that nothing
+       reads, ``rst_n`` falling one to four cycles after the first is
+       accepted, with a second result for the same bank or the same row;
+       each row is read back after the reset and must hold exactly the
+       record the rule selects); the reference model's compute reset tests
    * - P6
      - Stale and unclear text: 13 cycles and L8 left from before the
        change, the end of the active-sweep record, and which edge ends a

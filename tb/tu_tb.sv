@@ -2298,6 +2298,68 @@ module tu_tb;
     end
   endtask
 
+  // with a spot move of 64 and shifts (0, 15, 15), b = 18 makes the bound equal to C
+  function automatic logic [255:0] q_bound_rec(int u, logic [23:0] s_ref, int c);
+    logic [255:0] rec;
+    rec = rand_rec(u, 0);
+    rec[183:160] = s_ref - 24'd64;
+    rec[207:184] = {{8{mk_v[u][15]}}, mk_v[u]};
+    rec[231:208] = {{8{mk_t[u][15]}}, mk_t[u]};
+    rec[247:232] = 16'(c);
+    return rec;
+  endfunction
+
+  // 24 series queued with the engine stalled, with bounds from 2000 down to 850 in steps of
+  // 50: 200 and 201 first, then the last pair of the range (222, 223), then 202 to 221. a
+  // second sweep gives that pair new bounds, so that the lane 0 result is inserted after
+  // about m entries while the lane 1 result leaves a place ahead of that point, and no later
+  // result of the sweep rewrites the slots it moved. in variant 0 the lane 0 series also
+  // leaves a place ahead and the lane 1 series is removed, in variant 1 it is moved. in
+  // variant 2 the lane 0 series was not waiting, the lane 1 series waits behind 202 to 205,
+  // and the engine takes requests in the five cycles around the arrival of the pair, so that
+  // a popped head is still in its slot
+  task automatic queue_edges();
+    logic [23:0] sref;
+    int a;
+    market(2);
+    sref = mk_s[2];
+    eng_mode = 0;
+    program_u(2, 200, 24, rand_exps(0), 0, 15, 15, 18, 100, 0);
+    for (int k = 0; k < 22; k++)
+      result(200 + k, q_bound_rec(2, sref, (k < 2) ? 2000 - 50 * k : 1900 - 50 * k), 0);
+    results_drain();
+    wr(a_ctrl(2), 1);
+    for (int variant = 0; variant < 3; variant++)
+      for (int m = 3; m <= 22; m++) begin
+        eng_mode = 0;
+        result(222, q_bound_rec(2, sref, (variant == 2) ? 50 : 1900), 0);
+        result(223, q_bound_rec(2, sref, (variant == 2) ? 1610 : 1850), 0);
+        results_drain();
+        tick(2, sref, mk_v[2], mk_t[2], cyc + 4);
+        settle(4);
+        result(222, q_bound_rec(2, sref, 2000 - 50 * m - 25), 0);
+        result(223, q_bound_rec(2, sref, (variant == 1) ? 2000 - 50 * ((m + 7) % 24) - 10 : 50), 0);
+        results_drain();
+        wclk(4);
+        tick(2, sref, mk_v[2], mk_t[2], cyc + 2);
+        if (variant == 2) begin
+          wait_tick_taken(a);
+          while (cyc < a + THEO_CYCLE + 8)
+            @(posedge clk);
+          eng_mode = 1;
+          while (cyc < a + THEO_CYCLE + 13)
+            @(posedge clk);
+          eng_mode = 0;
+        end
+        settle(4);
+        eng_mode = 1;
+        wclk(40);
+        if (r_v || q_n != 0)
+          fail($sformatf("queue not empty after the engine drained it (edge case m = %0d, variant %0d)", m, variant));
+      end
+    set_enable(2, 0);
+  endtask
+
   task automatic test_queue();
     logic [23:0] sref0;
     logic [23:0] sref1;
@@ -2355,6 +2417,7 @@ module tu_tb;
     end
     eng_mode = 1;
     wclk(80);
+    queue_edges();
     note($sformatf("queue coverage: drops %0d, updates %0d, removals %0d, ties %0d, fill %0d", q_drops, q_updates,
                    q_removals, q_ties, q_max_fill));
     if (q_drops == 0 || q_updates == 0 || q_removals == 0 || q_ties == 0 || q_max_fill < 32)
@@ -2991,6 +3054,21 @@ module tu_tb;
     settle(4);
     $display("FIGURE starve_sweep_wait_cycles %0d", max_sweep_wait);
     $display("FIGURE starve_pool_wait_cycles %0d", max_pool_wait);
+
+    // bursts of one to eight results for bank 0 while the pair (0, 1) is read in every cycle;
+    // the youngest entry of each burst ends up alone in the pool, so only its own count can
+    // raise the guard that lets it drain
+    for (int n = 1; n <= POOL_DEPTH; n++) begin
+      settle(4);
+      t0 = cyc + 4;
+      for (int k = 0; k < 60 + 6 * n; k++)
+        tick(0, near_s(0, 3000), 16'(rnd()), 16'(rnd()), t0 + k);
+      for (int k = 0; k < n; k++)
+        result(4 * (120 + 8 * n + k), rand_rec(0, 0), t0 + 4 + k);
+      results_drain();
+      ticks_drain();
+    end
+    settle(4);
   endtask
 
   // mixed traffic
@@ -3094,6 +3172,113 @@ module tu_tb;
       tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
       settle(2);
     end
+    reset_pending_write();
+  endtask
+
+  // rst_n falls 0.3 of a period into cycle fall, so that cycle ends at the reset edge
+  task automatic creset_at(int fall);
+    do
+      @(posedge clk);
+    while (cyc < fall - 1);
+    if (cyc != fall - 1)
+      fail($sformatf("bench: rst_n planned to fall in cycle %0d, now in cycle %0d", fall, cyc + 1));
+    #(clk_period * 0.3);
+    set_rst(0);
+    #(c_min);
+    set_rst(1);
+  endtask
+
+  // writes pending at a compute reset, with the sweeps idle so that nothing reads bank 1:
+  // a result accepted in cycle t drains in t + 2 and is written at the end of t + 3. shape 0
+  // is one result for 601, shape 1 adds one for 605 in t + 1, which drains a cycle later,
+  // and shape 2 adds a second result for 601 in t + 1, which merges into the draining entry
+  // and drains again in t + 4. a row must hold the last result that drained in or before the
+  // cycle that ends at the reset edge, with both of its macros, and otherwise the record
+  // written before
+  task automatic reset_pending_write();
+    int rows [2] = '{601, 605};
+    int t;
+    int fall;
+    int want [2];
+    int held;
+    logic [31:0] exps;
+    logic [255:0] recs [2][3];
+    logic [23:0] sp;
+    logic [31:0] et [3];
+    logic [15:0] eb [3];
+    logic [3:0] fl;
+    string names [3] = '{"the record written before", "the first result", "the second result"};
+    market(5);
+    for (int k = 0; k < 8; k++)
+      result(600 + k, rand_rec(5, 0), 0);
+    for (int shape = 0; shape < 3; shape++)
+      for (int d = (shape == 0) ? 1 : 2; d <= ((shape == 0) ? 3 : 4); d++) begin
+        wait_ready(12);
+        whclk(10);
+        exps = rand_exps(0);
+        program_u(5, 600, 8, exps, 4, 4, 4, 28, 65535, 1);
+        for (int k = 0; k < 2; k++) begin
+          for (int j = 0; j < 3; j++)
+            recs[k][j] = rand_rec(5, 0);
+          result(rows[k], recs[k][0], 0);
+        end
+        results_drain();
+        settle(4);
+
+        t = cyc + 6;
+        fall = t + d;
+        result(rows[0], recs[0][1], t);
+        if (shape == 1)
+          result(rows[1], recs[1][1], t + 1);
+        if (shape == 2)
+          result(rows[0], recs[0][2], t + 1);
+        creset_at(fall);
+        if ((shape == 0 && hr_r[rows[0]][0] != t) || (shape == 1 && (hr_r[rows[0]][0] != t || hr_r[rows[1]][0] != t + 1))
+            || (shape == 2 && (hr_r[rows[0]][1] != t || hr_r[rows[0]][0] != t + 1)))
+          fail($sformatf("bench: results of reset case %0d/%0d not accepted from cycle %0d", shape, d, t));
+        want[0] = (fall >= t + 2) ? 1 : 0;
+        want[1] = 0;
+        if (shape == 1 && fall >= t + 3)
+          want[1] = 1;
+        if (shape == 2 && fall >= t + 4)
+          want[0] = 2;
+
+        wait_ready(12);
+        whclk(10);
+        program_u(5, 600, 8, exps, 4, 4, 4, 28, 65535, 1);
+        // the theo checker takes any of the row's records, and the row is then held to one
+        for (int k = 0; k < 2; k++) begin
+          for (int j = 0; j < 3; j++)
+            rcand[rows[k]][j] = recs[k][j];
+          rncand[rows[k]] = 3;
+          out_seen[rows[k]] = 0;
+        end
+        sp = near_s(5, 3000);
+        tick(5, sp, mk_v[5], mk_t[5], cyc + 2);
+        settle(2);
+        for (int k = 0; k < 2; k++) begin
+          if (out_seen[rows[k]] != 1) begin
+            fail($sformatf("reset case %0d/%0d: %0d theos of series %0d after the reset", shape, d, out_seen[rows[k]],
+                           rows[k]));
+            continue;
+          end
+          held = -1;
+          for (int j = 2; j >= 0; j--) begin
+            tb_arith::theo_calc(recs[k][j], sp, mk_v[5], mk_t[5], exps, 4'd4, 4'd4, 4'd4, 6'd28, et[j], eb[j], fl);
+            if (out_theo[rows[k]] === et[j] && out_bound[rows[k]] === eb[j])
+              held = j;
+          end
+          if (held == want[k]) begin
+            rcand[rows[k]][0] = recs[k][want[k]];
+            rncand[rows[k]] = 1;
+          end else
+            fail($sformatf("rst_n fell in cycle %0d, results accepted from cycle %0d: the row of series %0d holds %s (theo %0d bound %0d), expected %s (theo %0d bound %0d)",
+                           fall, t, rows[k], (held < 0) ? "none of its records" : names[held],
+                           $signed(out_theo[rows[k]]), out_bound[rows[k]], names[want[k]], $signed(et[want[k]]),
+                           eb[want[k]]));
+        end
+        set_enable(5, 0);
+      end
   endtask
 
   // AHB reset alone

@@ -89,11 +89,11 @@ class TheoUpdater:
         self.sram = {}
         self.preset = {}
         self.history = defaultdict(list)
-        self.reset()
+        self._clear()
 
     # configuration between cycles
 
-    def reset(self):
+    def _clear(self):
         self.units = [Underlying() for _ in range(UNDERLYINGS)]
         self.intake = None
         self.fresh = None
@@ -113,7 +113,7 @@ class TheoUpdater:
         self.queue = RepriceQueue()
         self.last_output = [None] * UNDERLYINGS
 
-        # pool entries are lost in reset, so the rule restarts from the SRAM
+        # results that were not written are lost, so the rule restarts from the SRAM
         self.preset = dict(self.sram)
         self.history = defaultdict(list)
 
@@ -155,8 +155,10 @@ class TheoUpdater:
 
     # one clock cycle
 
-    def step(self, tick=None, result=None, request_ready=False):
+    def step(self, tick=None, result=None, request_ready=False, reset=False):
         c = self.cycle
+        if reset:
+            return self._reset_edge(c)
 
         reading = self.granted.pop(c, [])
         read_banks = {item.series % BANKS for item in reading}
@@ -227,6 +229,30 @@ class TheoUpdater:
                            request=request,
                            request_taken=taken,
                            guard=guard)
+
+    # compute reset
+
+    def _reset_edge(self, c):
+        # rst_n falls in cycle c, so no port takes a transfer in it and its end is the reset
+        # edge. the bank controls leave reset one edge later, so the write that lands at the
+        # reset edge and the drains of cycle c are completed; everything else is cleared
+        reading = self.granted.pop(c, [])
+        drains = self._start_drains({item.series % BANKS for item in reading})
+        self._sram_edge()
+        for entry, word in drains:
+            self.sram[entry.series] = word
+        self._clear()
+        self.cycle += 1
+        return CycleOutput(cycle=c,
+                           tick_ready=False,
+                           tick_accepted=False,
+                           res_ready=False,
+                           res_accepted=False,
+                           issued=[],
+                           theo=[],
+                           request=None,
+                           request_taken=False,
+                           guard=None)
 
     # sweep sequencer
 

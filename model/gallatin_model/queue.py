@@ -40,6 +40,7 @@ class RepriceQueue:
 
     def apply(self, arrivals):
         entries = self.entries
+        self.dropped = []
         for arrival in arrivals:
             entries = [entry for entry in entries if entry[0] != arrival.series]
             if arrival.over:
@@ -50,6 +51,7 @@ class RepriceQueue:
                         break
                 entries.insert(place, (arrival.series, arrival.bound))
 
-        # one cut per cycle, after every removal and insertion of the cycle
-        self.dropped = entries[self.depth:]
-        self.entries = entries[:self.depth]
+            # each result has its own drop, so a removal by lane 1 makes no room for lane 0
+            self.dropped += entries[self.depth:]
+            entries = entries[:self.depth]
+        self.entries = entries

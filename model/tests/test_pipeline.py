@@ -321,5 +321,49 @@ class Reprice(unittest.TestCase):
         self.assertEqual(model.queue.entries, [(4, 4000)])
 
 
+class ComputeReset(unittest.TestCase):
+
+    # nothing reads bank 1, so a result accepted in cycle 10 drains in 12 and is written at
+    # the end of 13; rst_n falls in cycle 10 + delay
+
+    def after_reset(self, results, delay):
+        model = loaded()
+        for cycle in range(10 + delay):
+            out = model.step(result=results.get(cycle))
+            self.assertEqual(out.res_accepted, cycle in results)
+        out = model.step(result=(3, record(-1)), reset=True)
+        self.assertFalse(out.res_ready or out.res_accepted)
+        return {series: Record.unpack(model.sram[series]).t0 for series in (601, 605)}, model
+
+    def test_one_result(self):
+        for delay, expected in ((1, 6010), (2, 1), (3, 1)):
+            with self.subTest(delay=delay):
+                rows, _ = self.after_reset({10: (601, record(1))}, delay)
+                self.assertEqual(rows, {601: expected, 605: 6050})
+
+    def test_second_result_of_the_bank_drains_a_cycle_later(self):
+        for delay, expected in ((2, 6050), (3, 2), (4, 2)):
+            with self.subTest(delay=delay):
+                rows, _ = self.after_reset({10: (601, record(1)), 11: (605, record(2))}, delay)
+                self.assertEqual(rows, {601: 1, 605: expected})
+
+    def test_merge_into_a_draining_entry_drains_again(self):
+        for delay, expected in ((2, 1), (3, 1), (4, 2)):
+            with self.subTest(delay=delay):
+                rows, _ = self.after_reset({10: (601, record(1)), 11: (601, record(2))}, delay)
+                self.assertEqual(rows, {601: expected, 605: 6050})
+
+    def test_sweep_after_reset_reads_the_rows_kept(self):
+        rows, model = self.after_reset({10: (601, record(1)), 11: (605, record(2))}, 2)
+        self.assertFalse(model.units[0].enable)
+        configure(model, 0, base=600, count=8)
+        start = model.cycle
+        trace = run(model, 40, ticks={start: tick(0, 5)})
+        theo = {item.series: item.result.theo for out in trace for item in out.theo}
+        self.assertEqual(theo[601], 1 + 5)
+        self.assertEqual(theo[605], 6050 + 5)
+        self.assertEqual(len(theo), 8)
+
+
 if __name__ == "__main__":
     unittest.main()

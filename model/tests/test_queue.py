@@ -54,14 +54,17 @@ class QueueOrder(unittest.TestCase):
         self.assertEqual(queue.dropped, [(1, 100)])
         self.assertEqual(queue.entries[0], (501, 200))
 
-    def test_removal_in_the_same_cycle_makes_room(self):
+    def test_lane_1_removal_makes_no_room_for_lane_0(self):
         queue = RepriceQueue()
         queue.request = (999, 1)
         for index in range(16):
             settle(queue, [over(2 * index, 100 + index), over(2 * index + 1, 100 + index)])
         settle(queue, [over(600, 300), within(31)])
+        self.assertEqual(queue.dropped, [(1, 100)])
+        self.assertEqual(len(queue.entries), 31)
+        settle(queue, [within(30), over(601, 300)])
         self.assertEqual(queue.dropped, [])
-        self.assertEqual(len(queue.entries), 32)
+        self.assertEqual(len(queue.entries), 31)
 
 
 class RequestRegister(unittest.TestCase):
