@@ -36,6 +36,10 @@ D. As A, with lane 0's fence ending at the south group's top and lane 1's
 E. As D, with lane 1's fence starting at the north group's bottom, so that
    a band about 11 um tall stays open across the core between the two
    fences, and every channel opens onto it.
+F. As E, with the soft blockages stretched from each channel's mouth over
+   the whole channel. Global placement diverged in the floorplan's rough
+   placement, in the queue's group (GPL-0305): the blockage of the second
+   south channel reaches into the queue's region.
 
 .. list-table:: Placed at SS, then three rip-up rounds of global routing
    :header-rows: 1

@@ -22,3 +22,4 @@ floorplan-open-band B,2026-12-23,86c5d02,global route (3 rip-up rounds),-207.0,-
 floorplan-open-band C,2026-12-23,86c5d02,floorplan (failed),,,,,not run,,"D with hard blockages over the channels; GPL-0305 in the rough placement"
 floorplan-open-band D,2026-12-23,86c5d02,global route (3 rip-up rounds),-171.0,-15.5,-12.2,24671,not run,19690,"A with lane fences on separate rows, 16 um west margin"
 floorplan-open-band E,2026-12-23,86c5d02,global route (3 rip-up rounds),-227.9,-4.1,-12.2,20555,not run,19483,"D with an open band between the lane fences; worst endpoint reprice_res_ready"
+floorplan-open-band F,2026-12-23,cafec79,floorplan (failed),,,,,not run,,"E with soft blockages over the whole channels; GPL-0305 in the queue group"
