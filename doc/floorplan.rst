@@ -304,6 +304,16 @@ root, sink clustering and no non-default rule. Clock wires are estimated on
 M5 (19 ohm/um), where the trunks run, instead of the platform's average of
 51 ohm/um.
 
+The tree builder balances the branches behind the 111 clock gates against
+the free branches only coarsely: on the placement of run ``clock-tree`` the
+group latencies at SS came out from 395 to 486 ps. Every gated group, and
+then every leaf net, that is more than 10 ps early against the 97th
+percentile of its clock at SS gets BUFx2 delay buffers ahead of its clock
+gate or its leaf buffer, about 18 ps each at SS. A net that also feeds other
+clock buffers is delayed at its registers instead. Late groups are left as
+they are, and no register is moved up the tree. The later clock at the
+gates also gives their enables back time.
+
 The SRAMs are clocked ahead of the bank registers that launch their
 controls and write data. Each macro has 50 ps of hold on every input (55 ps
 with the 10% derate of its typical-only view), and the 8 ps hold uncertainty
@@ -321,62 +331,58 @@ registers, and a BUFx4 beside the macro's clock pin. The clock pins lie up to
 100 um from the tree's upper nets, and that wire alone, driven straight from
 a tree net, cost about 170 ps at SS and left every SRAM 78 to 278 ps late
 (run ``first-full-pass``). The branch is hung on the net one level up or down
-at a time, and measured after each move, until the lead is in range.
+at a time, about 35 ps at SS, and then trimmed by BUFx2 ahead of its BUFx4.
+The lead is measured against the earliest and the latest launching register,
+midway between early and late arrival, and the flow aims at 44 ps at FF.
 
-.. list-table:: SRAM clock lead (run ``first-full-pass``)
+.. list-table:: SRAM clock lead after repair (run ``clock-tree``)
    :header-rows: 1
 
    * - SRAM
-     - levels above the bank registers
      - lead at SS (ps)
      - lead at FF (ps)
    * - bank 0, bits 127:0
-     - 7
-     - 85.1
-     - 42.9
+     - 61.7 to 112.1
+     - 37.3 to 75.6
    * - bank 0, bits 255:128
-     - 6
-     - 77.9
-     - 41.9
+     - 57.5 to 139.4
+     - 42.1 to 95.2
    * - bank 1, bits 127:0
-     - 8
-     - 107.7
-     - 52.1
+     - 59.6 to 71.7
+     - 40.5 to 44.1
    * - bank 1, bits 255:128
-     - 6
-     - 84.0
-     - 47.3
+     - 51.0 to 64.2
+     - 38.8 to 50.9
    * - bank 2, bits 127:0
-     - 8
-     - 93.2
-     - 46.1
+     - 73.7 to 128.1
+     - 42.1 to 93.9
    * - bank 2, bits 255:128
-     - 8
-     - 85.6
-     - 41.0
+     - 73.8 to 108.4
+     - 44.0 to 69.5
    * - bank 3, bits 127:0
-     - 8
-     - 78.8
-     - 39.2
+     - 54.6 to 85.8
+     - 38.6 to 68.8
    * - bank 3, bits 255:128
-     - 8
-     - 84.3
-     - 43.4
+     - 83.3 to 112.3
+     - 45.7 to 67.0
 
-Port budgets count from the mean clock arrival at the registers, so the
-registers on port paths (1,586 of them, on both edges) are drawn towards
-that mean after the tree: one more than 15 ps early at SS gets a BUFx2 of its
-own on its clock pin, and one more than 15 ps late moves to the input of its
-leaf buffer, in up to three rounds. The SDC is then read again with
+The launching registers of five SRAMs spread by more than 40 ps at SS, so
+no tap leads all of them by 60 to 100 ps, and three SRAMs end 1.2 to 2.7 ps
+short of 40 ps at FF after repair. Both are open.
+
+Port budgets count from the mean clock arrival at the registers, so a
+register on a port path (583 of them, on both edges) that is more than 12 ps
+early at SS or FF gets a BUFx2 of its own on its clock pin, in up to three
+rounds. The new clock cells are legalized, the SDC is read again with
 ``::clock_tree_built`` set, which counts the port delays from the new mean,
-and timing is repaired at both corners: hold in full with a 5 ps margin,
-setup bounded as in placement.
-
-The tree builder balances the branches behind the 111 clock gates against
-the free branches only coarsely. On the first full netlist the register
-latencies at SS spread from 210 to 608 ps straight after the tree, and the
-late port registers, moved up a level, loaded the upper nets and widened the
-spread further (run ``first-full-pass``). This is an open item.
+and timing is repaired at both corners: setup bounded as in placement, then
+hold in full with a 5 ps margin. The buffers and inverters on clock nets are
+held during repair, because setup repair swaps them to SLVT and undoes the
+balance. Endpoints that are still short after
+legalization get a BUFx2 of their own, the SRAM inputs and the scan inputs
+first. In run ``clock-tree`` the clk port registers spread from -28.7 to
++78.6 ps at SS, against 30 ps, because the late ones sit in groups that the
+balancing leaves alone. This is an open item.
 
 Routing
 -------

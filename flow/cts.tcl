@@ -4,6 +4,7 @@ open_stage 3_place.odb
 set_routing_limits
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # The tree builder would put the srams on a tree of their own, so their clock
 # pins come off the net here and are hung on the register tree afterwards.
@@ -12,7 +13,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
     set net [$pin getNet]
-    lappend srams [list $inst $net]
+    lappend srams $inst
     $pin disconnect
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
@@ -28,27 +29,29 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The srams sample their controls one cycle after the bank registers launch
-# them, and the macro needs about 50 ps of hold. Each sram is clocked from an
-# earlier net of the register tree above those registers, 60 to 100 ps ahead
-# of them at SS and at least 40 ps at FF, so its inputs need no chain of hold
-# buffers and its read data leave earlier too. The sram clock pins sit up to
-# 100 um from the tree's upper nets, and that wire alone costs about 130 ps at
-# SS, so each sram gets a branch of its own: a BUFx12 beside the tap and a
-# BUFx4 beside the clock pin.
-proc pin_arrival {pin side} {
-  return [get_property $pin arrival_${side}_rise]
-}
-
-proc launch_pins {sram} {
-  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
-  set pins {}
-  foreach object [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[sta::object_type $object] eq "Pin" && [get_property $object lib_pin_name] eq "CLK"} {
-      lappend pins $object
+# Register latencies in ps at each corner, midway between early and late as
+# the port budgets take them: {clock {pin {corner ps}}}.
+proc register_latencies {} {
+  set result {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict set result $clock $pin $corner [sta::time_sta_ui $time]
+      }
     }
   }
-  return $pins
+  return $result
+}
+
+proc pin_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set result {}
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    dict for {corner time} $corners {
+      dict set result $corner [sta::time_sta_ui $time]
+    }
+  }
+  return $result
 }
 
 proc net_driver {net} {
@@ -58,6 +61,189 @@ proc net_driver {net} {
     }
   }
   return NULL
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# the clock gate above a clock pin, or "" for a free register
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A net that also feeds clock buffers or gates is delayed at its registers
+# alone. Dummy loads of the tree builder drive nothing and do not count.
+proc drives_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      return 1
+    }
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# BUFx2 is the smallest buffer allowed. It adds about 18 ps at SS and 10 ps at
+# FF on a clock pin, which sets the steps below.
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step_slow 18.0
+set delay_step_fast 10.0
+
+proc insert_delay {pin count name} {
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pin -buffer_name $name -net_name $name
+  }
+}
+
+# The tree builder balances the branches behind the clock gates against the
+# free branches only coarsely, and the gated groups end up to 100 ps apart at
+# SS. Every group is raised towards a common latency, the 97th percentile of
+# its clock at SS, by delay buffers ahead of its clock gate, and then every
+# leaf net still early by the same buffers ahead of its leaf buffer. The late
+# groups are left as they are, so no register moves up the tree. Raising the
+# clock gates also gives their enables back the time that the gate's early
+# clock takes from them.
+set balance_report [open $reports/4_cts_balance.rpt w]
+set latencies [register_latencies]
+set target {}
+foreach clock {clk hclk} {
+  set times [lsort -real [lmap {pin corners} [dict get $latencies $clock] {dict get $corners slow}]]
+  dict set target $clock [lindex $times [expr {int(0.97 * ([llength $times] - 1))}]]
+}
+set tolerance 10.0
+for {set round 0} {$round < 5} {incr round} {
+  if {$round > 0} {
+    set latencies [register_latencies]
+  }
+  set gate_times {}
+  set leaf_times {}
+  set leaf_pins {}
+  set leaf_gate {}
+  set gate_clock {}
+  foreach clock {clk hclk} {
+    set slow {}
+    set fast {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set gate [gate_above $iterm]
+      set leaf [[$iterm getNet] getName]
+      dict lappend gate_times $gate [dict get $corners slow]
+      dict lappend leaf_times $leaf [dict get $corners slow]
+      dict lappend leaf_pins $leaf [list $pin [dict get $corners slow]]
+      dict set leaf_gate $leaf $gate
+      dict set gate_clock $gate $clock
+      lappend slow [dict get $corners slow]
+      lappend fast [dict get $corners fast]
+    }
+    puts $balance_report [format "round %d %-4s target %.1f  SS %.1f to %.1f, mean %.1f  FF %.1f to %.1f, mean %.1f" \
+      $round $clock [dict get $target $clock] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [mean $slow] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] [mean $fast]]
+  }
+
+  set raised {}
+  set inserted 0
+  dict for {gate times} $gate_times {
+    if {$gate eq ""} {
+      continue
+    }
+    set deficit [expr {[dict get $target [dict get $gate_clock $gate]] - [mean $times]}]
+    if {$deficit > $tolerance} {
+      set count [expr {max(1, round($deficit / $delay_step_slow))}]
+      puts $balance_report [format "round %d gate %-52s %4d registers %6.1f ps early, %d buffers" \
+        $round $gate [llength $times] $deficit $count]
+      insert_delay [get_pins $gate/CLK] $count clock_delay
+      dict set raised $gate 1
+      incr inserted $count
+    }
+  }
+  dict for {leaf times} $leaf_times {
+    set gate [dict get $leaf_gate $leaf]
+    if {[dict exists $raised $gate]} {
+      continue
+    }
+    set deficit [expr {[dict get $target [dict get $gate_clock $gate]] - [mean $times]}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    set net [$block findNet $leaf]
+    set driver [[net_driver $net] getInst]
+    set clock_target [dict get $target [dict get $gate_clock $gate]]
+    if {[drives_tree $net]} {
+      foreach entry [dict get $leaf_pins $leaf] {
+        lassign $entry pin time
+        set deficit [expr {$clock_target - $time}]
+        if {$deficit > $tolerance} {
+          set count [expr {max(1, round($deficit / $delay_step_slow))}]
+          puts $balance_report [format "round %d pin  %-52s %6.1f ps early, %d buffers" \
+            $round [get_full_name $pin] $deficit $count]
+          insert_delay $pin $count clock_delay
+          incr inserted $count
+        }
+      }
+      continue
+    }
+    if {[is_clock_gate $driver]} {
+      set input [$driver getName]/CLK
+    } else {
+      set input [$driver getName]/A
+    }
+    set count [expr {max(1, round($deficit / $delay_step_slow))}]
+    puts $balance_report [format "round %d leaf %-52s %4d registers %6.1f ps early, %d buffers" \
+      $round $leaf [llength $times] $deficit $count]
+    insert_delay [get_pins $input] $count clock_delay
+    incr inserted $count
+  }
+  utl::info FLW 35 "balance round $round: $inserted delay buffers"
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+close $balance_report
+
+# The srams sample their controls one cycle after the bank registers launch
+# them, and the macro needs about 50 ps of hold. Each sram is clocked from a
+# net of the register tree above those registers, 60 to 100 ps ahead of them
+# at SS and at least 40 ps at FF, so its inputs need no chain of hold buffers.
+# The sram clock pins sit up to 100 um from the tree's upper nets, so each
+# sram gets a branch of its own: a BUFx12 beside the tap and a BUFx4 beside
+# the clock pin. A tap is about 35 ps from the next at SS, so the lead is
+# trimmed by delay buffers ahead of the BUFx4.
+proc launch_pins {sram} {
+  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+  set pins {}
+  foreach object [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[sta::object_type $object] eq "Pin" && [get_property $object lib_pin_name] eq "CLK"} {
+      lappend pins $object
+    }
+  }
+  return $pins
 }
 
 # Free clock nets from the leaf above a register up to the root. A net below a
@@ -72,7 +258,7 @@ proc tree_path {iterm} {
       break
     }
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[is_clock_gate $inst]} {
       set nets {}
       set input [$inst findITerm CLK]
     } else {
@@ -86,10 +272,46 @@ proc tree_path {iterm} {
   return $nets
 }
 
-set db [ord::get_db]
+proc hang_branch {head net} {
+  set input [$head findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [[[net_driver $net] getInst] getLocation] x y
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+}
+
+# one more delay buffer ahead of the tail, or one fewer
+proc add_trim {tail name} {
+  set input [$tail findITerm A]
+  set net [$input getNet]
+  set trim [odb::dbInst_create $::block [$::db findMaster $::delay_cell] $name]
+  set out [odb::dbNet_create $::block $name]
+  $out setSigType CLOCK
+  $input disconnect
+  [$trim findITerm A] connect $net
+  [$trim findITerm Y] connect $out
+  $input connect $out
+  lassign [$tail getLocation] x y
+  $trim setLocation $x $y
+  $trim setPlacementStatus PLACED
+}
+
+proc remove_trim {tail} {
+  set input [$tail findITerm A]
+  set out [$input getNet]
+  set trim [[net_driver $out] getInst]
+  set net [[$trim findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $out
+  $input connect $net
+}
+
 set branches {}
-foreach entry $srams {
-  set sram [lindex $entry 0]
+foreach sram $srams {
   set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
   set launch [launch_pins $sram]
   if {[llength $launch] == 0} {
@@ -99,14 +321,6 @@ foreach entry $srams {
   if {[llength $path] < 2} {
     utl::error FLW 34 "no free clock net above the registers of [$sram getName]"
   }
-  set late_sum 0.0
-  set early_sum 0.0
-  foreach pin $launch {
-    set late_sum [expr {$late_sum + [pin_arrival $pin max]}]
-    set early_sum [expr {$early_sum + [pin_arrival $pin min]}]
-  }
-  set launch_late [expr {$late_sum / [llength $launch]}]
-  set launch_early [expr {$early_sum / [llength $launch]}]
 
   set head [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] ${name}_clock_head]
   set tail [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_clock_tail]
@@ -124,75 +338,92 @@ foreach entry $srams {
   $tail setPlacementStatus PLACED
 
   # first guess: the branch itself takes about 160 ps at SS
+  set launch_late [tcl::mathfunc::max {*}[lmap pin $launch {get_property $pin arrival_max_rise}]]
   set level [expr {[llength $path] - 1}]
   for {set n 1} {$n < [llength $path]} {incr n} {
     set driver [net_driver [lindex $path $n]]
-    set arrival [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] max]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     if {$launch_late - $arrival >= 240.0} {
       set level $n
       break
     }
   }
-  dict set branches $sram [list $head $path $level $launch_late $launch_early]
-}
-
-# Hang each branch on its net, measure, and move it one level up or down
-# until it is 60 to 100 ps early at SS and 40 ps at FF, in at most six rounds.
-proc hang_branch {head net} {
-  set input [$head findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $net
-  lassign [[[net_driver $net] getInst] getLocation] x y
-  $head setLocation $x $y
-  $head setPlacementStatus PLACED
-}
-
-dict for {sram branch} $branches {
-  lassign $branch head path level
   hang_branch $head [lindex $path $level]
-}
-proc branch_early {sram launch_late launch_early} {
-  set pin [get_pins [$sram getName]/clk]
-  return [list [expr {$launch_late - [pin_arrival $pin max]}] [expr {$launch_early - [pin_arrival $pin min]}]]
+  dict set branches $sram [dict create name $name head $head tail $tail path $path level $level \
+    launch $launch trims 0 lowered 0 raised 0 done 0]
 }
 
-set early_report [open $reports/4_cts_sram_clock.rpt w]
-puts $early_report [format "%-5s %-36s %5s %10s %10s %10s %10s" round sram level "launch SS" "early SS" "launch FF" "early FF"]
-for {set round 0} {$round < 6} {incr round} {
+# Each round measures every sram's lead against its earliest and its latest
+# launching register, moves a branch one tap up when it is short, removes a
+# trim first where there is one, and trims a branch that is early by more
+# than 100 ps at SS while the trim still leaves 44 ps at FF.
+set lead_report [open $reports/4_cts_sram_clock.rpt w]
+puts $lead_report [format "%-5s %-32s %5s %5s %10s %10s %10s" round sram level trims "SS first" "SS last" "FF first"]
+proc sram_leads {sram launch} {
+  sta::worst_slack_cmd max
+  set clock_pin [pin_latency [get_pins [$sram getName]/clk]]
+  set first {}
+  set last {}
+  foreach corner {slow fast} {
+    set times [lmap pin $launch {dict get [pin_latency $pin] $corner}]
+    dict set first $corner [expr {[tcl::mathfunc::min {*}$times] - [dict get $clock_pin $corner]}]
+    dict set last $corner [expr {[tcl::mathfunc::max {*}$times] - [dict get $clock_pin $corner]}]
+  }
+  return [list $first $last]
+}
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set changed 0
   dict for {sram branch} $branches {
-    lassign $branch head path level launch_late launch_early
-    lassign [branch_early $sram $launch_late $launch_early] early_slow early_fast
-    puts $early_report [format "%-5d %-36s %5d %10.1f %10.1f %10.1f %10.1f" $round [$sram getName] $level \
-      $launch_late $early_slow $launch_early $early_fast]
-    set next $level
-    if {($early_slow < 60.0 || $early_fast < 40.0) && $level < [llength $path] - 1} {
-      incr next
-    } elseif {$early_slow > 100.0 && $early_fast >= 40.0 && $level > 1} {
-      incr next -1
+    if {[dict get $branch done]} {
+      continue
     }
-    if {$next != $level && $round < 5} {
-      hang_branch $head [lindex $path $next]
-      dict set branches $sram [lreplace $branch 2 2 $next]
-      incr changed
-    } elseif {$early_slow < 60.0 || $early_slow > 100.0 || $early_fast < 40.0} {
-      utl::warn FLW 31 [format "%s clocked %.1f ps early at SS and %.1f ps at FF" \
-        [$sram getName] $early_slow $early_fast]
+    dict with branch {
+      lassign [sram_leads $sram $launch] first last
+      set slow_first [dict get $first slow]
+      set slow_last [dict get $last slow]
+      set fast_first [dict get $first fast]
+      puts $lead_report [format "%-5d %-32s %5d %5d %10.1f %10.1f %10.1f" $round [$sram getName] $level $trims \
+        $slow_first $slow_last $fast_first]
+      if {$fast_first < 44.0 || $slow_first < 60.0} {
+        if {$trims > 0} {
+          remove_trim $tail
+          incr trims -1
+          set lowered 1
+        } elseif {$level < [llength $path] - 1} {
+          incr level
+          hang_branch $head [lindex $path $level]
+          set raised 1
+        } else {
+          set done 1
+        }
+      } elseif {$slow_last > 100.0 && !$lowered && $fast_first - $delay_step_fast >= 44.0 \
+          && $slow_first - $delay_step_slow >= 60.0} {
+        if {$slow_last > 170.0 && !$raised && $level > 1} {
+          incr level -1
+          hang_branch $head [lindex $path $level]
+        } else {
+          incr trims
+          add_trim $tail ${name}_clock_trim$trims
+        }
+      } else {
+        set done 1
+      }
+      if {!$done} {
+        incr changed
+      }
     }
+    dict set branches $sram $branch
   }
   if {$changed == 0} {
     break
   }
 }
-close $early_report
+close $lead_report
 
-# Port registers on both edges are balanced to the mean arrival of their clock,
-# because the port budgets count from that mean. A register more than 15 ps
-# early gets a delay buffer of its own on its clock pin, and one more than 15 ps
-# late moves up to the input of its leaf buffer.
+# Port registers on both edges are drawn to the mean arrival of their clock,
+# because the port budgets count from that mean. A register more than 12 ps
+# early at either corner gets a delay buffer of its own on its clock pin.
 proc port_registers {} {
   set quiet {clk hclk rst_n hresetn scan_en test_mode scan_in*}
   set inputs {}
@@ -222,73 +453,54 @@ proc port_registers {} {
     }
     set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "lib_pin_name == CLK"]
     if {$clock_pin ne ""} {
-      lappend pins $clock_pin
+      dict set pins [get_full_name $clock_pin] $clock_pin
     }
   }
-  return [lsort -unique $pins]
+  return [lmap name [lsort [dict keys $pins]] {dict get $pins $name}]
 }
 
 set ports [port_registers]
 utl::info FLW 32 "[llength $ports] port registers"
-set balance_report [open $reports/4_cts_port_registers.rpt w]
-set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set balance_buffers 0
+set port_report [open $reports/4_cts_port_registers.rpt w]
 for {set round 0} {$round < 3} {incr round} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set moved 0
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  set inserted 0
   foreach clock {clk hclk} {
-    set sum 0.0
-    set count 0
-    dict for {pin corners} [dict get $latencies $clock] {
-      set sum [expr {$sum + [dict get $corners slow]}]
-      incr count
+    set means {}
+    foreach corner {slow fast} {
+      dict set means $corner [mean [lmap {pin corners} [dict get $latencies $clock] {dict get $corners $corner}]]
     }
-    set mean [sta::time_sta_ui [expr {$sum / $count}]]
     foreach pin $ports {
       if {![dict exists $latencies $clock $pin]} {
         continue
       }
-      set offset [expr {[sta::time_sta_ui [dict get $latencies $clock $pin slow]] - $mean}]
-      puts $balance_report [format "round %d %-4s %-56s %8.1f" $round $clock [get_full_name $pin] $offset]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$offset < -15.0} {
-        set name clock_balance_[incr balance_buffers]
-        set buffer [odb::dbInst_create $block $balance_master $name]
-        lassign [[$iterm getInst] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        set leaf [odb::dbNet_create $block $name]
-        $leaf setSigType CLOCK
-        [$buffer findITerm Y] connect $leaf
-        $iterm connect $leaf
-        incr moved
-      } elseif {$offset > 15.0} {
-        set net [$iterm getNet]
-        set driver NULL
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} {
-            set driver $other
-          }
-        }
-        if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-          set parent [[[$driver getInst] findITerm A] getNet]
-          $iterm disconnect
-          $iterm connect $parent
-          incr moved
-        }
+      set slow [expr {[dict get $latencies $clock $pin slow] - [dict get $means slow]}]
+      set fast [expr {[dict get $latencies $clock $pin fast] - [dict get $means fast]}]
+      puts $port_report [format "round %d %-4s %-56s %7.1f %7.1f" $round $clock [get_full_name $pin] $slow $fast]
+      if {($slow < -12.0 || $fast < -12.0) && $slow + $delay_step_slow < 25.0 && $fast + $delay_step_fast < 25.0} {
+        insert_delay $pin 1 clock_port_delay
+        incr inserted
       }
     }
   }
-  utl::info FLW 33 "balance round $round: $moved port registers moved"
-  if {$moved == 0} {
+  utl::info FLW 33 "port round $round: $inserted delay buffers"
+  if {$inserted == 0} {
     break
   }
-  estimate_parasitics -placement
 }
-close $balance_report
+close $port_report
+
+# the new clock cells are legalized before timing is repaired
+detailed_placement
+estimate_parasitics -placement
+dict for {sram branch} $branches {
+  lassign [sram_leads $sram [dict get $branch launch]] first last
+  if {[dict get $first slow] < 60.0 || [dict get $last slow] > 100.0 || [dict get $first fast] < 40.0} {
+    utl::warn FLW 31 [format "%s leads its registers by %.1f to %.1f ps at SS and %.1f ps at FF" \
+      [$sram getName] [dict get $first slow] [dict get $last slow] [dict get $first fast]]
+  }
+}
 
 # Timing with the tree. The SDC is read again once, now that the registers'
 # mean arrival is settled, and the port delays count from it.
@@ -298,11 +510,74 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 report_stage_timing tree
 
-# repair at both corners: hold in full at FF, setup bounded as at placement
+# Setup repair swaps clock buffers and the tree builder's dummy loads to SLVT
+# and undoes the balance, so the buffers and inverters on clock nets are held
+# while timing is repaired.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "A"} {
+      dict set clock_cells $inst 1
+    }
+  }
+}
+set clock_cells [dict keys $clock_cells]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+
+# repair at both corners: setup bounded as at placement, hold in full at FF
 set_placement_padding -global -left 0 -right 0
 repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
+estimate_parasitics -placement
+
+# Legalization moves the hold buffers, and repair_timing leaves a few
+# endpoints in every round (RSZ-0064). Those get delay buffers of their own,
+# the sram inputs and the scan inputs first.
+proc hold_violators {} {
+  set pins {}
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 -slack_max 0.0] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set sram {}
+  set scan {}
+  set rest {}
+  foreach name [lsort [dict keys $pins]] {
+    set pin [dict get $pins $name]
+    if {[string match *.macro/* $name]} {
+      lappend sram $pin
+    } elseif {[string match */SI $name]} {
+      lappend scan $pin
+    } else {
+      lappend rest $pin
+    }
+  }
+  return [concat $sram $scan $rest]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set pins [hold_violators]
+  utl::info FLW 36 "hold round $round: [llength $pins] endpoints"
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_delay -net_name hold_delay
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

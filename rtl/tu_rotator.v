@@ -42,16 +42,10 @@ module tu_rotator (
   reg [1:0] read_valid;
   reg [19:0] read_series;
   reg [121:0] read_side;
-  reg [1:0] read_in_hit;
-  reg [1:0] read_moved;
-  reg [15:0] read_pool_hit;
-  reg [7:0] read_bank_hit;
-  reg [7:0] pool_new;
   wire read_clk;
-  wire [1:0] in_hit_next;
-  wire [1:0] moved_next;
-  wire [15:0] pool_hit_next;
-  wire [7:0] bank_hit_next;
+  wire [15:0] pool_choice_next;
+  wire [7:0] bank_choice_next;
+  wire [19:0] same_next;
 
   genvar k;
   genvar j;
@@ -59,36 +53,29 @@ module tu_rotator (
     for (k = 0; k < 2; k = k + 1) begin : early
       wire [9:0] series;
       wire [7:0] pool_hit;
+      wire moved;
 
       assign series = iss_series[10*k+9:10*k];
-      assign in_hit_next[k] = res_accept & (res_series == series);
-      assign moved_next[k] = in_valid & (in_series == series);
+      assign moved = in_valid & (in_series == series);
 
       for (j = 0; j < 8; j = j + 1) begin : compare
         assign pool_hit[j] = pool_valid[j] & (pool_series[10*j+9:10*j] == series);
       end
 
-      assign pool_hit_next[8*k+7:8*k] = pool_hit;
-      assign bank_hit_next[4*k+3:4*k] = {4{iss_valid[k] & ~(|pool_hit) & ~moved_next[k]}} & (4'b0001 << series[1:0]);
+      assign pool_choice_next[8*k+7:8*k] = pool_hit | ({8{moved}} & pool_alloc);
+      assign bank_choice_next[4*k+3:4*k] = {4{iss_valid[k] & ~(|pool_hit) & ~moved}} & (4'b0001 << series[1:0]);
+
+      // the result port is compared bit by bit here and the bits are combined at
+      // capture, because the port arrives late in the cycle
+      assign same_next[10*k+9:10*k] = ~(res_series ^ series);
     end
   endgenerate
 
   always @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!local_rst_n)
       read_valid <= 2'b00;
-      read_in_hit <= 2'b00;
-      read_moved <= 2'b00;
-      read_pool_hit <= 16'b0;
-      read_bank_hit <= 8'b0;
-      pool_new <= 8'b0;
-    end else begin
+    else
       read_valid <= iss_valid;
-      read_in_hit <= in_hit_next;
-      read_moved <= moved_next;
-      read_pool_hit <= pool_hit_next;
-      read_bank_hit <= bank_hit_next;
-      pool_new <= pool_alloc;
-    end
   end
 
   tu_clock_gate read_gate (
@@ -104,29 +91,48 @@ module tu_rotator (
   end
 
   // lane selects and bypass
-  // the input register's hit drives the last mux level alone
+  // every 32 bits of a lane's word have their own copy of the select registers,
+  // so that no select drives more than one slice; the input register's hit drives
+  // the last mux level alone
   wire [511:0] lane_record;
+  reg [1:0] taken;
+  genvar s;
+
+  (* keep *)
+  always @(posedge clk) begin
+    taken <= {2{res_accept}};
+  end
 
   generate
     for (k = 0; k < 2; k = k + 1) begin : lane
-      wire [7:0] pool_select;
-      wire [3:0] bank_select;
-      reg [255:0] stored;
-      integer p;
-      integer q;
+      for (s = 0; s < 8; s = s + 1) begin : slice
+        reg [7:0] pool_select;
+        reg [3:0] bank_select;
+        reg [9:0] same;
+        reg [31:0] stored;
+        wire in_hit;
+        integer p;
+        integer q;
 
-      assign pool_select = read_pool_hit[8*k+7:8*k] | ({8{read_moved[k]}} & pool_new);
-      assign bank_select = read_bank_hit[4*k+3:4*k];
+        (* keep *)
+        always @(posedge clk) begin
+          pool_select <= pool_choice_next[8*k+7:8*k];
+          bank_select <= bank_choice_next[4*k+3:4*k];
+          same <= same_next[10*k+9:10*k];
+        end
 
-      always @* begin
-        stored = 256'b0;
-        for (p = 0; p < 8; p = p + 1)
-          stored = stored | ({256{pool_select[p]}} & pool_record[256*p+255 -: 256]);
-        for (q = 0; q < 4; q = q + 1)
-          stored = stored | ({256{bank_select[q]}} & bank_data[256*q+255 -: 256]);
+        assign in_hit = taken[k] & (&same);
+
+        always @* begin
+          stored = 32'b0;
+          for (p = 0; p < 8; p = p + 1)
+            stored = stored | ({32{pool_select[p]}} & pool_record[256*p+32*s+31 -: 32]);
+          for (q = 0; q < 4; q = q + 1)
+            stored = stored | ({32{bank_select[q]}} & bank_data[256*q+32*s+31 -: 32]);
+        end
+
+        assign lane_record[256*k+32*s+31:256*k+32*s] = in_hit ? in_record[32*s+31 -: 32] : stored;
       end
-
-      assign lane_record[256*k+255:256*k] = read_in_hit[k] ? in_record : stored;
     end
   endgenerate
 

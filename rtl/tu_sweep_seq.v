@@ -41,6 +41,7 @@ module tu_sweep_seq (
 
   wire [7:0] active;
   wire [7:0] starved;
+  wire [7:0] request;
   wire [7:0] grant;
   wire [79:0] position_of;
   wire [79:0] follower_of;
@@ -78,6 +79,7 @@ module tu_sweep_seq (
       reg [9:0] penultimate;
       reg [9:0] start_follower;
       reg [4:0] waited;
+      reg asking;
 
       wire [9:0] base;
       wire [10:0] count;
@@ -259,8 +261,24 @@ module tu_sweep_seq (
           waited <= waited + 5'd1;
       end
 
+      // the issue request of the next cycle is registered from the next state, so
+      // the grant starts from registers alone
+      wire starving;
+
+      assign starving = ~grant[u] & active[u] & (waited[4] | (&waited[3:0]));
+
+      always @(posedge clk) begin
+        if (!local_rst_n)
+          asking <= 1'b0;
+        else
+          asking <= busy_next & (~intake_empty | starving);
+      end
+
+      // a table write that stops the sweep is seen here as the cancel pulse of the
+      // next cycle, which comes from a register
       assign active[u] = live;
       assign starved[u] = waited[4];
+      assign request[u] = asking & ~cancel[u];
       assign position_of[10*u+9:10*u] = position;
       assign follower_of[10*u+9:10*u] = follower;
       assign pair_of[u] = pair;
@@ -269,25 +287,56 @@ module tu_sweep_seq (
   endgenerate
 
   // fresh underlying
+  // a fresh underlying is active in its first cycle exactly when its table entry
+  // allows a sweep and no write stops it, so the first part is registered with it
+  reg [7:0] fresh_ready;
+  wire [7:0] fresh_next;
+  wire [7:0] counted;
+
+  assign fresh_next = fresh_tick & ~cancel;
+
+  generate
+    for (u = 0; u < 8; u = u + 1) begin : range
+      assign counted[u] = |tbl_count[11*u+10:11*u];
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    if (!local_rst_n)
+    if (!local_rst_n) begin
       fresh <= 8'b0;
-    else
-      fresh <= fresh_tick & ~cancel;
+      fresh_ready <= 8'b0;
+    end else begin
+      fresh <= fresh_next;
+      fresh_ready <= fresh_next & tbl_enable & counted;
+    end
   end
+
+  // lowest set bit
+  function [7:0] lowest;
+    input [7:0] set;
+    integer n;
+    begin
+      for (n = 0; n < 8; n = n + 1)
+        lowest[n] = set[n] & ~(|(set & ((8'd1 << n) - 8'd1)));
+    end
+  endfunction
 
   // issue slot
   // the reserved slot after a hold goes round robin over the starved sweeps only,
   // and stays empty when no sweep is starved
-  wire [7:0] request;
   wire [7:0] masked;
+  wire any_masked;
+  wire [7:0] masked_first;
+  wire [7:0] request_first;
   wire [7:0] pick;
   wire use_fresh;
 
-  assign request = slot ? (active & starved) : active;
   assign masked = request & rr_mask;
-  assign pick = (|masked) ? (masked & (~masked + 8'd1)) : (request & (~request + 8'd1));
-  assign use_fresh = ~slot & (|(active & fresh));
+  assign any_masked = |masked;
+  assign masked_first = lowest(masked);
+  assign request_first = lowest(request);
+  assign pick = any_masked ? masked_first : request_first;
+  assign use_fresh = ~slot & (|(fresh_ready & ~cancel));
   assign grant = use_fresh ? fresh : pick;
 
   always @(posedge clk) begin
@@ -298,27 +347,44 @@ module tu_sweep_seq (
   end
 
   // selected pair
-  reg [9:0] lane0_series;
-  reg [9:0] lane1_series;
-  reg issue_pair;
-  integer i;
-
-  always @* begin
-    lane0_series = 10'd0;
-    lane1_series = 10'd0;
-    issue_pair = 1'b0;
-    for (i = 0; i < 8; i = i + 1) begin
-      lane0_series = lane0_series | ({10{grant[i]}} & position_of[10*i+9 -: 10]);
-      lane1_series = lane1_series | ({10{grant[i]}} & follower_of[10*i+9 -: 10]);
-      issue_pair = issue_pair | (grant[i] & pair_of[i]);
+  // like the read enables below, the pair is selected from the parts of the grant,
+  // so that the grant's fan-out to the sweep states stays off this path
+  function [20:0] pair_at;
+    input [7:0] select;
+    input [79:0] positions;
+    input [79:0] followers;
+    input [7:0] pairs;
+    integer n;
+    begin
+      pair_at = 21'd0;
+      for (n = 0; n < 8; n = n + 1)
+        pair_at = pair_at | ({21{select[n]}} & {pairs[n], followers[10*n+9 -: 10], positions[10*n+9 -: 10]});
     end
-  end
+  endfunction
+
+  wire [20:0] fresh_pair;
+  wire [20:0] masked_pair;
+  wire [20:0] request_pair;
+  wire [20:0] chosen_pair;
+  wire [9:0] lane0_series;
+  wire [9:0] lane1_series;
+  wire issue_pair;
+
+  assign fresh_pair = pair_at(fresh, position_of, follower_of, pair_of);
+  assign masked_pair = pair_at(masked_first, position_of, follower_of, pair_of);
+  assign request_pair = pair_at(request_first, position_of, follower_of, pair_of);
+  assign chosen_pair = use_fresh ? fresh_pair : any_masked ? masked_pair : request_pair;
+  assign lane0_series = chosen_pair[9:0];
+  assign lane1_series = chosen_pair[19:10];
+  assign issue_pair = chosen_pair[20];
 
   wire issue;
 
-  assign issue = |grant;
+  assign issue = use_fresh | (|request);
 
   // banks read by the grant, kept decoded per underlying
+  // they are selected from the parts of the grant, not from the grant itself, to
+  // keep the grant's fan-out off the read enables
   wire [3:0] reading;
 
   genvar b;
@@ -330,7 +396,8 @@ module tu_sweep_seq (
         assign reader[u] = reads_of[4*u+b];
       end
 
-      assign reading[b] = |(grant & reader);
+      assign reading[b] = use_fresh ? (|(fresh & reader)) :
+                          any_masked ? (|(masked_first & reader)) : (|(request_first & reader));
     end
   endgenerate
 
@@ -386,6 +453,7 @@ module tu_sweep_seq (
   // the latest values load one cycle after the intake register, so in this cycle
   // they still hold what the grant saw
   reg [121:0] issue_side;
+  integer i;
 
   always @* begin
     issue_side = 122'd0;

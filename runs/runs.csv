@@ -23,3 +23,9 @@ floorplan-open-band C,2026-12-23,86c5d02,floorplan (failed),,,,,not run,,"D with
 floorplan-open-band D,2026-12-23,86c5d02,global route (3 rip-up rounds),-171.0,-15.5,-12.2,24671,not run,19690,"A with lane fences on separate rows, 16 um west margin"
 floorplan-open-band E,2026-12-23,86c5d02,global route (3 rip-up rounds),-227.9,-4.1,-12.2,20555,not run,19483,"D with an open band between the lane fences; worst endpoint reprice_res_ready"
 floorplan-open-band F,2026-12-23,cafec79,floorplan (failed),,,,,not run,,"E with soft blockages over the whole channels; GPL-0305 in the queue group"
+issue-third-round-a,2026-12-23,86c5d02+,placement (legalized),-313.2,-92.7,-11.9,,not run,17661,"select copies per 32-bit slice, early pool compare, drain choice split by outcome, sequencer request registered; own units -283.1 (arbiter copies) to +220.1 (banks); hold with ideal clocks"
+issue-third-round-b,2026-12-23,86c5d02+,placement (legalized),-241.7,-58.7,-12.5,,not run,17678,"lowest free entry and entry banks registered; cancel pulse in the grant; own units -241.7 (sequencer) to +224.5; hold with ideal clocks"
+issue-third-round-c,2026-12-23,86c5d02+,placement (legalized),-217.5,-29.6,-12.2,,not run,17676,"write row from the registered choice, starvation flag registered, issued pair from the grant's parts; rotator, arbiter and banks pass (worst +3.1), sequencer -176.6; hold with ideal clocks"
+issue-third-round-d,2026-12-23,86c5d02+,placement (legalized),-203.9,-36.5,-12.2,,not run,17673,"run C's RTL with a local reset copy per sweep state; placement moved every unit: sequencer -168.1, arbiter -161.6, rotator -156.6; not kept; hold with ideal clocks"
+clock-tree,2026-12-23,dca863c+,clock tree and repair,-323.3,-231.1,2.5,,not run,21620,"gated groups and leaves balanced by 502 delay buffers; clk skew 122.4 SS / 81.7 FF; port registers -28.7 to +78.6 SS; SRAM lead at FF 37.3 to 45.7; 10,723 hold buffers; placement parasitics"
+issue-third-round on floorplan E,2026-12-23,cafec79+,placement (legalized),-97.4,-2.4,-12.2,,not run,,"issue RTL of run C with the open-band floorplan; worst reprice_req_valid -97.4, registers within 51 ps (queue)"

@@ -182,9 +182,10 @@ foreach clock {clk hclk} {
   }
 }
 
-# Each sram's clock pin against the registers that launch its inputs. The bar
-# applies at the fast corner, where the sram's hold binds.
-set early_limit 40.0
+# Each sram's clock pin against the registers that launch its inputs: at
+# least 40 ps ahead of every one of them at FF, 60 to 100 ps at SS.
+set lead_limits {fast {40.0 ""} slow {60.0 100.0}}
+lassign [dict get $lead_limits $corner] lead_least lead_most
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -217,18 +218,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set earliest [tcl::mathfunc::min {*}$launch]
-  set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-  set margin [expr {$earliest - $sram_time}]
-  if {$corner eq "fast"} {
-    set verdict [expr {$margin >= $early_limit ? "pass" : "FAIL"}]
-  } else {
-    set verdict "(bar at fast)"
-  }
-  puts [format "%-36s clock %7.1f  launch %4d registers %7.1f to %7.1f, mean %7.1f  early by %6.1f  %s" \
-    $sram $sram_time [llength $launch] $earliest [tcl::mathfunc::max {*}$launch] $mean $margin $verdict]
-  if {$verdict eq "FAIL"} {
+  set latest [tcl::mathfunc::max {*}$launch]
+  set lead_first [expr {$earliest - $sram_time}]
+  set lead_last [expr {$latest - $sram_time}]
+  set verdict pass
+  if {$lead_first < $lead_least || ($lead_most ne "" && $lead_last > $lead_most)} {
+    set verdict FAIL
     incr failures
   }
+  puts [format "%-28s clock %6.1f  launch %3d registers %6.1f to %6.1f  lead %5.1f to %5.1f  %s" \
+    $sram $sram_time [llength $launch] $earliest $latest $lead_first $lead_last $verdict]
 }
 
 if {$failures > 0} {
