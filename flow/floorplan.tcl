@@ -235,6 +235,56 @@ foreach {owner box} $fences {
     $name $members [dict get $fence_area $owner] $x0 $y0 $x1 $y1 [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
+# The compute reset synchronizer stands at the centre of the open band. Its
+# output forces tick_ready on the west edge and the result and request ports
+# on the east edge low, and beside the reset pin the east ports missed their
+# budget by the wire across the core.
+set band_x [expr {($core_x0 + $core_x1) / 2.0}]
+set band_y [expr {($south_y1 + $north_y0) / 2.0}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set row_y [expr {$core_y0 + floor(($band_y - $core_y0) / $row_height) * $row_height}]
+set row_orient R0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] - origin_y
+  if {$origin_y == round($row_y * $dbu)} {
+    set row_orient [$row getOrient]
+  }
+}
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box yMin] <= round($row_y * $dbu) && [$box yMax] > round($row_y * $dbu)} {
+    lappend taken [$box xMin] [$box xMax]
+  }
+}
+set x $band_x
+foreach stage {first second} {
+  set inst [$block findInst "core_reset.$stage"]
+  if {$inst eq "NULL"} {
+    utl::error FLW 7 "no instance core_reset.$stage"
+  }
+  set width [[$inst getMaster] getWidth]
+  # step east past the taps
+  while 1 {
+    set x0 [expr {round(($core_x0 + round(($x - $core_x0) / $site_width) * $site_width) * $dbu)}]
+    set clear 1
+    foreach {left right} $taken {
+      if {$x0 < $right && $x0 + $width > $left} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      break
+    }
+    set x [expr {$x + $site_width}]
+  }
+  $inst setOrient $row_orient
+  $inst setLocation $x0 [expr {round($row_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend taken $x0 [expr {$x0 + $width}]
+  set x [expr {$x + 2.0}]
+}
+
 # Soft blockages at the channel mouths keep the lanes from crowding the
 # 266-pin edges, so that the bank registers and the read data get out.
 set mouth 8.0

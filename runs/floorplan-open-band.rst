@@ -96,3 +96,19 @@ In E the worst register groups are the bank write data (-67 ps), the
 arbiter's write row (-65), the rotator's bypass hit (-61) and the
 sequencer (-49). Not run on these placements: the clock tree and a global route with
 all its rip-up rounds.
+
+Reset synchronizer in the band
+------------------------------
+
+In E the worst endpoint was the ``reprice_res_ready`` port (-228 ps). Its
+path starts at the compute reset synchronizer, which placement put beside
+the ``rst_n`` pin on the west edge, and crosses the core to the AND gate that
+forces the port low in reset. The floorplan now fixes both stages of the
+synchronizer at the centre of the open band. With the same netlist (RTL
+96c9c12) the port went to -68.7 ps, the worst endpoint of the design (TNS
+-4.8 ns).
+
+E was also routed globally with all 15 rip-up rounds, without a clock tree:
+6,153 of overflow remain (M4 2,160, M6 3,406), in 2.02 m of wire. A reached
+1,544 with the same rounds. Neither is clean at this trial core, which the
+netlist fills to 50.4% before repair.
