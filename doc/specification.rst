@@ -523,7 +523,12 @@ synchronizer output, and every clock-gate enable includes the reset.
 
 While the compute side is in reset, ``tick_ready``, ``reprice_res_ready``,
 ``reprice_req_valid`` and ``theo_valid`` are low, forced by the asserted
-synchronizer output from the moment the reset arrives. No transfer is accepted
+synchronizer output from the moment the reset arrives. ``rst_n`` enters a
+second synchronizer of the same kind beside the east ports, which forces
+``reprice_res_ready``, ``reprice_req_valid`` and ``theo_valid``, so that the
+force does not cross the die. Both synchronizers assert with the pin. Their
+releases may differ by one cycle, which is not seen at the ports, because
+those outputs come from registers that leave reset later. No transfer is accepted
 on those ports in any cycle of the reset. The SRAM contents are kept; all
 sweeps, pool entries, queue entries, the request register, the table and the
 tick values are cleared. The sequencer, the pool, the rotator and the bank

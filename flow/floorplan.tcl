@@ -187,10 +187,12 @@ foreach edge {north south} {
 lassign $bounds(north) north_x0 north_y0 north_x1
 lassign $bounds(south) south_x0 - south_x1 south_y1
 
-# the lanes' copies for the queue count as queue cells
+# the lanes' copies for the queue and the east ports' reset synchronizer
+# count as queue cells
 dict for {inst name} $unit {
-  if {[string match {lane*} $name]
-      && [string match {*.queue_*} [string map {\\ {}} [$inst getName]]]} {
+  if {([string match {lane*} $name]
+       && [string match {*.queue_*} [string map {\\ {}} [$inst getName]]])
+      || $name eq "port_reset"} {
     dict set unit $inst queue
   }
 }

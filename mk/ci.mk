@@ -1,14 +1,18 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-.PHONY: ci ci-bench ci-mutants ci-place ci-early ci-floorplan
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-place ci-early ci-floorplan
 
 # the test command of the README
-ci: ci-bench ci-mutants ci-place ci-early ci-floorplan
+ci: ci-bench ci-coverage ci-mutants ci-place ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+
+# coverage, from the RTL freeze on
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(CI_DIR)/coverage
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants

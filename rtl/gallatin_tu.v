@@ -43,6 +43,7 @@ module gallatin_tu #(
 
   // resets
   wire core_rst_n;
+  wire port_rst_n;
   wire fabric_rst_n;
 
   // tick intake and table
@@ -124,6 +125,16 @@ module gallatin_tu #(
     .clk(clk),
     .async_rst_n(rst_n),
     .rst_n(core_rst_n)
+  );
+
+  // A second synchronizer of rst_n stands by the east ports and forces their
+  // valids and the result ready, because a force from the first one crosses
+  // the die after its clock edge. Both assert with the pin, and their releases
+  // come while those outputs are still low from the synchronous reset.
+  tu_reset_sync port_reset (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .rst_n(port_rst_n)
   );
 
   tu_reset_sync fabric_reset (
@@ -373,9 +384,9 @@ module gallatin_tu #(
   // the handshake outputs are forced low by the asserted synchronizer output, which falls
   // with the pin, so no transfer completes before the synchronous reset acts
   assign tick_ready = intake_ready & core_rst_n;
-  assign reprice_res_ready = result_ready & core_rst_n;
-  assign reprice_req_valid = request_valid & core_rst_n;
-  assign theo_valid = res_valid & {2{core_rst_n}};
+  assign reprice_res_ready = result_ready & port_rst_n;
+  assign reprice_req_valid = request_valid & port_rst_n;
+  assign theo_valid = res_valid & {2{port_rst_n}};
   assign theo_series = res_series;
   assign theo_value = res_theo;
   assign theo_bound = res_bound;

@@ -18,24 +18,24 @@ module tu_lane (
 );
 
   // valid pipeline
-  reg [9:1] valid;
+  reg [8:1] valid;
 
   (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 9'b0;
+      valid <= 8'b0;
     end else begin
-      valid <= {valid[8:1], in_valid};
+      valid <= {valid[7:1], in_valid};
     end
   end
 
   // stage clocks
-  wire [9:1] stage_load = {valid[8:1], in_valid};
-  wire [9:1] stage_clock;
+  wire [8:1] stage_load = {valid[7:1], in_valid};
+  wire [8:1] stage_clock;
 
   genvar n;
   generate
-    for (n = 1; n <= 9; n = n + 1) begin : stage_gate
+    for (n = 1; n <= 8; n = n + 1) begin : stage_gate
       tu_clock_gate gate (
         .clk(clk),
         .en(stage_load[n] | ~rst_n),
@@ -647,25 +647,24 @@ module tu_lane (
   wire [15:0] bound = l8_bound_overflow ? 16'hffff : l8_bound_window;
   wire over = bound > l8_tolerance;
 
-  reg [9:0] l9_series;
-  reg [31:0] l9_theo;
-  reg [15:0] l9_bound;
-  reg l9_over;
+  // l9 registers, both placed by the east edge
+  // the theo port and the queue each get a register of their own, because the
+  // queue copy fans out to every slot comparator and the port register should
+  // drive only its port. synthesis merges identical registers unless they are
+  // kept, so all of them are
+  wire l9_clock;
 
-  (* keep *)
-  always @(posedge stage_clock[9]) begin
-    l9_series <= l8_series;
-    l9_theo <= theo;
-    l9_bound <= bound;
-    l9_over <= over;
-  end
+  tu_clock_gate port_gate (
+    .clk(clk),
+    .en(valid[8] | ~rst_n),
+    .test_mode(test_mode),
+    .gclk(l9_clock)
+  );
 
-  // queue copy
-  // the queue compares the result against all its entries in the cycle of
-  // arrival, far from the lane, so it gets a second l9 register of its own that
-  // can be placed beside it. synthesis merges a register into an identical
-  // one unless both are kept, so the valid pipeline and the l9 register are
-  // kept too
+  reg port_valid_q;
+  reg [9:0] port_series_q;
+  reg [31:0] port_theo_q;
+  reg [15:0] port_bound_q;
   reg queue_valid_q;
   reg [9:0] queue_series_q;
   reg [15:0] queue_bound_q;
@@ -674,24 +673,33 @@ module tu_lane (
   (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
+      port_valid_q <= 1'b0;
       queue_valid_q <= 1'b0;
     end else begin
+      port_valid_q <= valid[8];
       queue_valid_q <= valid[8];
     end
   end
 
   (* keep *)
-  always @(posedge stage_clock[9]) begin
+  always @(posedge l9_clock) begin
+    port_series_q <= l8_series;
+    port_theo_q <= theo;
+    port_bound_q <= bound;
+  end
+
+  (* keep *)
+  always @(posedge l9_clock) begin
     queue_series_q <= l8_series;
     queue_bound_q <= bound;
     queue_over_q <= over;
   end
 
-  assign out_valid = valid[9];
-  assign out_series = l9_series;
-  assign out_theo = l9_theo;
-  assign out_bound = l9_bound;
-  assign out_over = l9_over;
+  assign out_valid = port_valid_q;
+  assign out_series = port_series_q;
+  assign out_theo = port_theo_q;
+  assign out_bound = port_bound_q;
+  assign out_over = queue_over_q;
   assign queue_valid = queue_valid_q;
   assign queue_series = queue_series_q;
   assign queue_bound = queue_bound_q;

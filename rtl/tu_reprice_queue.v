@@ -49,6 +49,15 @@ module tu_reprice_queue (
     end
   endfunction
 
+  // one-hot offset moved down by the one-hot shift of zero, one or two
+  function [5:0] shift_code;
+    input [5:0] code;
+    input [2:0] shift;
+    begin
+      shift_code = ({6{shift[0]}} & code) | ({6{shift[1]}} & {1'b0, code[5:1]}) | ({6{shift[2]}} & {2'b0, code[5:2]});
+    end
+  endfunction
+
   // 33 slots hold the 32 entries. a popped head stays in its slot for one
   // more cycle, marked spent, and is closed up like a removal in the next
   // cycle, so reprice_req_ready reaches the request register and the spent
@@ -255,7 +264,9 @@ module tu_reprice_queue (
   wire [32:0] keep;
   wire [33:0] prior0;
   wire [33:0] prior1;
-  wire [65:0] removal;
+  wire [32:0] matched;
+  wire removed0;
+  wire removed1;
   wire [65:0] removal_prior;
 
   assign insert = held_insert;
@@ -266,16 +277,20 @@ module tu_reprice_queue (
   assign keep = entry_valid & ~spent & ~held_match[32:0] & ~held_match[65:33];
   assign prior0 = {removal_prior[32:0], 1'b0};
   assign prior1 = {removal_prior[65:33], 1'b0};
-  assign removal = {remove1, remove0};
+  assign matched = held_match[32:0] | held_match[65:33];
+  assign removed0 = |remove0;
+  assign removed1 = |remove1;
 
   // spent ahead of each slot, per third of the slots from the copies of the
-  // spent head flags
+  // spent head flags. the removal prefixes take every matched slot, spent or
+  // not, and this count leaves the matched ones out, so each slot that closes
+  // up is counted once and the spent flags stay off the prefixes
   wire [101:0] prior_spent_copy;
   wire [5:0] before_copy;
 
   generate
     for (j = 0; j < 3; j = j + 1) begin : copy
-      assign prior_spent_copy[34*j+33 -: 34] = {prefix_or({spent_tail, 28'b0, spent_head_copy[3*j+2 -: 3]}), 1'b0};
+      assign prior_spent_copy[34*j+33 -: 34] = {prefix_or({spent_tail & ~matched[32:31], 28'b0, spent_head_copy[3*j+2 -: 3] & ~matched[2:0]}), 1'b0};
       assign before_copy[2*j] = insert_copy[2*j+1] & order_copy[j];
       assign before_copy[2*j+1] = insert_copy[2*j] & ~order_copy[j];
     end
@@ -288,7 +303,7 @@ module tu_reprice_queue (
     for (r = 0; r < 2; r = r + 1) begin : removal_prefix
       wire [230:0] level;
 
-      assign level[32:0] = removal[33*r+32 -: 33];
+      assign level[32:0] = held_match[33*r+32 -: 33];
 
       for (s = 1; s <= 6; s = s + 1) begin : stage
         for (i = 0; i < 33; i = i + 1) begin : column
@@ -321,18 +336,33 @@ module tu_reprice_queue (
 
   // where every kept entry and both insertions land, as one-hot offsets
   // from -3 to +2
+  // The offset without the two removal prefixes is formed and kept first, and
+  // the prefixes, which settle last, only shift it by zero, one or two places.
+  // Left to itself the mapper puts the prefixes at the start of the code
+  // logic, because it sees every input arrive at once.
   wire [197:0] move;
   wire [203:0] land0;
   wire [203:0] land1;
 
   generate
-    for (j = 0; j < 33; j = j + 1) begin : code
-      assign move[6*j+5 -: 6] = {6{keep[j]}} & move_code(lead0[j], lead1[j], prior0[j], prior1[j], prior_spent_copy[34*(3*j/34)+j]);
-    end
+    for (j = 0; j < 34; j = j + 1) begin : code
+      wire spent_ahead = prior_spent_copy[34*(3*j/34)+j];
+      (* keep *)
+      wire [2:0] shift = {prior0[j] & prior1[j], prior0[j] ^ prior1[j], ~(prior0[j] | prior1[j])};
+      (* keep *)
+      wire [5:0] first_early = {6{insert_copy[2*(3*j/34)] & edge0[j]}} & move_code(before_copy[2*(3*j/34)], 1'b0, 1'b0, 1'b0, spent_ahead);
+      (* keep *)
+      wire [5:0] second_early = {6{insert_copy[2*(3*j/34)+1] & edge1[j]}} & move_code(before_copy[2*(3*j/34)+1], 1'b0, 1'b0, 1'b0, spent_ahead);
 
-    for (j = 0; j < 34; j = j + 1) begin : code_new
-      assign land0[6*j+5 -: 6] = {6{insert_copy[2*(3*j/34)] & edge0[j]}} & move_code(before_copy[2*(3*j/34)], 1'b0, prior0[j], prior1[j], prior_spent_copy[34*(3*j/34)+j]);
-      assign land1[6*j+5 -: 6] = {6{insert_copy[2*(3*j/34)+1] & edge1[j]}} & move_code(before_copy[2*(3*j/34)+1], 1'b0, prior0[j], prior1[j], prior_spent_copy[34*(3*j/34)+j]);
+      assign land0[6*j+5 -: 6] = shift_code(first_early, shift);
+      assign land1[6*j+5 -: 6] = shift_code(second_early, shift);
+
+      if (j < 33) begin : kept_entry
+        (* keep *)
+        wire [5:0] early = {6{keep[j]}} & move_code(lead0[j], lead1[j], 1'b0, 1'b0, spent_ahead);
+
+        assign move[6*j+5 -: 6] = shift_code(early, shift);
+      end
     end
   endgenerate
 
@@ -461,11 +491,11 @@ module tu_reprice_queue (
   assign last_lead0 = last_high ? lead0[32] : lead0[31];
   assign last_lead1 = last_high ? lead1[32] : lead1[31];
   assign last_remove1 = last_high ? remove1[32] : remove1[31];
-  assign overflow = full & insert[0] & ~prior0[33];
+  assign overflow = full & insert[0] & ~removed0;
   assign dropped = overflow & ~(last_lead0 & last_remove1);
   assign second_after = insert[1] & (last_lead0 ? ~last_lead1 : ~held_order);
-  assign spent_before_kept = dropped & prior1[33] & (~insert[1] | second_after);
-  assign spent_last_kept = valid_next[32] & ~(dropped & prior1[33] & second_after);
+  assign spent_before_kept = dropped & removed1 & (~insert[1] | second_after);
+  assign spent_last_kept = valid_next[32] & ~(dropped & removed1 & second_after);
 
   // pop of the head into the request register
   // the pop goes before the held results, which see the popped series as sent
@@ -489,6 +519,21 @@ module tu_reprice_queue (
     end
   end
 
+  // A copy of the first spent head flag selects the request data, so that its
+  // 26 multiplexers stay off the flag that reaches the removal and head logic.
+  // it is kept, or synthesis merges it back into the flag.
+  reg request_second;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n)
+      request_second <= 1'b0;
+    else if (pop)
+      request_second <= spent_head_pop[0];
+    else
+      request_second <= 1'b0;
+  end
+
   // request register, with a second valid flop for the internal loads so
   // that the port flop drives only the port
   always @(posedge clk) begin
@@ -509,8 +554,8 @@ module tu_reprice_queue (
   );
 
   always @(posedge req_clk) begin
-    req_series <= head_second ? entry_series[19:10] : entry_series[9:0];
-    req_bound <= head_second ? entry_bound[31:16] : entry_bound[15:0];
+    req_series <= request_second ? entry_series[19:10] : entry_series[9:0];
+    req_bound <= request_second ? entry_bound[31:16] : entry_bound[15:0];
   end
 
   assign reprice_req_valid = req_valid;

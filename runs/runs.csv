@@ -32,3 +32,8 @@ issue-third-round on floorplan E,2026-12-23,cafec79+,placement (legalized),-97.4
 floorplan-open-band E 15 rounds,2026-12-23,cafec79,global route (15 rip-up rounds),-227.9,-4.1,-12.2,6153,not run,19483,"no clock tree; M4 2160, M6 3406; 2.02 m"
 floorplan-open-band A 15 rounds,2026-12-23,d51dc9a~,global route (15 rip-up rounds),-201.8,-46.5,-12.2,1544,not run,19487,"no clock tree; 2.09 m"
 floorplan-open-band G,2026-12-23,0a25000~,placement (legalized),-68.7,-4.8,-12.2,,not run,,"E with the compute reset synchronizer fixed in the band; RTL 96c9c12"
+queue-third-round-base,2026-12-23,219883e,placement (legalized),-201.8,-46.5,-12.2,,not run,,"previous queue, lane and top; trial floorplan with a 34 um queue region on the east edge; queue worst -134.8 (entry.series), all failing queue paths from the first spent head flag; reprice_req_valid -116.5 and theo_valid -17.2 from the west reset force; hold with ideal clocks"
+queue-third-round-a,2026-12-23,219883e+,placement (legalized),-240.5,-13.2,-12.4,,not run,,"removal prefixes off the spent flags, request data copy, east port reset synchronizer; queue worst -95.4 (held_ahead); reprice_req_valid +109.6, theo_valid +19.1, theo_value -14.8; hold with ideal clocks"
+queue-third-round-b,2026-12-23,219883e+,placement (legalized),-289.6,-15.6,-12.0,,not run,,"two-step landing code; queue worst -53.9 (held_ahead), -52.3 (held_order), entries -18.4; worst of design in other units; hold with ideal clocks"
+queue-third-round-c,2026-12-23,219883e+,floorplan (global placement did not start),,,,,,,"ahead flags without the insert gate; theo registers and port reset synchronizer in the queue region; GPL-0301 at 101.8% in the 34 um queue region (97.5% in queue-third-round-b)"
+queue-third-round-d,2026-12-23,219883e+,floorplan (global placement did not start),,,,,,,"queue of queue-third-round-c, theo registers left in the lanes; GPL-0301 at 100.3% in the 34 um queue region; change withdrawn"
