@@ -37,3 +37,5 @@ queue-third-round-a,2026-12-23,219883e+,placement (legalized),-240.5,-13.2,-12.4
 queue-third-round-b,2026-12-23,219883e+,placement (legalized),-289.6,-15.6,-12.0,,not run,,"two-step landing code; queue worst -53.9 (held_ahead), -52.3 (held_order), entries -18.4; worst of design in other units; hold with ideal clocks"
 queue-third-round-c,2026-12-23,219883e+,floorplan (global placement did not start),,,,,,,"ahead flags without the insert gate; theo registers and port reset synchronizer in the queue region; GPL-0301 at 101.8% in the 34 um queue region (97.5% in queue-third-round-b)"
 queue-third-round-d,2026-12-23,219883e+,floorplan (global placement did not start),,,,,,,"queue of queue-third-round-c, theo registers left in the lanes; GPL-0301 at 100.3% in the 34 um queue region; change withdrawn"
+place-freeze,2026-12-23,5ef79f9,placement (legalized),-59.3,-1.5,-12.1,,not run,19575,"frozen RTL on the trial core 270 x 180; 128,527 cells at synthesis; every port met"
+place-freeze frozen outline,2026-12-23,5ef79f9,placement (legalized),-67.5,-1.7,,,not run,19548,"core 279.504 x 186.300 um; utilization 47.9%; check_floorplan 0 failures"

@@ -1,0 +1,81 @@
+place-freeze
+============
+
+The RTL of commit 5ef79f9, with the issue pipeline's and the queue's third
+timing round, the second reset synchronizer for the east ports and the
+open-band floorplan, was synthesized and placed on the trial core of
+270 x 180 um (``make place``, four threads). Timing is at SS with 5%
+derates, 27 ps setup uncertainty, placement parasitics and ideal clocks.
+
+Synthesis gave 128,527 cells, 17,642 flops and 17,718 um2 of standard
+cells (8.6% SLVT); the standard cells fill 51.5% of the core left by the
+macros before repair::
+
+   place        slow_setup -59.3 ps -1.5 ns slow_hold 11.1 ps 0.0 ns fast_setup 178.3 ps 0.0 ns fast_hold -12.1 ps -6.0 ns
+
+.. list-table:: Worst setup slack (ps)
+   :header-rows: 1
+
+   * - endpoint group
+     - place-integrated (dca863c)
+     - this run
+   * - queue
+     - -406.3
+     - -19.7
+   * - rotator
+     - -262.6
+     - -43.5
+   * - arbiter
+     - -242.7
+     - -29.9
+   * - sequencer
+     - -232.3
+     - -59.3 (bank reader), -57.2 (sweep request)
+   * - bank write data
+     - -197.8
+     - better than -12
+   * - lanes
+     - -40.3
+     - better than -12
+   * - output ports (``reprice_req_*``, ``reprice_res_ready``, ``theo_*``)
+     - -199 (``reprice_req_*``)
+     - met
+   * - design WNS / TNS
+     - -406.3 / -175.0 ns
+     - -59.3 / -1.5 ns
+
+The design misses the milestone's 45 ps by 14 ps, in 58 endpoints of the
+sequencer and the rotator's bank select. The sequencer's cells spread from
+the west margin, where the table and the tick intake stand, to the strip,
+and the worst paths carry about 150 to 200 ps of wire on each side of the
+grant. SLVT share on the placed design: 9.1% of cells, 5.2% of area
+(``scripts/slvt_share.tcl``).
+
+.. image:: place-freeze.png
+
+Cells are coloured by unit: lanes red and orange, queue green, arbiter
+cyan, banks violet, rotator blue, sequencer olive, intake and table brown,
+AHB side pink.
+
+Mutants on this RTL (``signoff run --only mutants``): PASS with five
+survivors in the new draw, 96, 102, 107, 108 and 109. 102 and 107 are the
+earlier 104 and 109, and 96 and 109 are lane clock-gate reset terms of the
+same kind as the earlier 96; 108 (a start follower bit of sweep 6 stuck at
+1) is new and has no test yet.
+
+Frozen outline
+--------------
+
+``scripts/frozen_outline.tcl`` on this placement gives the core that holds
+its 19,552 um2 of placed standard cells at 48% of the area left by the
+macros, as a 3:2 rectangle on whole sites and rows: 279.504 x 186.300 um,
+in a die of 281.664 x 188.460 um (die_area_um2 53,082). The same netlist
+placed at that core (``PNR_CORE_WIDTH`` and ``PNR_CORE_HEIGHT`` in
+``mk/pnr.mk``) is legal and passes the floorplan check with 0 failures
+(utilization 47.9%, 19,548 um2 of cells in 40,836 um2, outline ratio 1.500,
+16 chains of 17,636 scan flops)::
+
+   place        slow_setup -67.5 ps -1.7 ns
+
+Not run on this commit at either outline: the clock tree, routing, hold with a
+built tree, DRC.

@@ -8,12 +8,18 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![placed design, commit dca863c](runs/place-integrated.png)
+![placed design, RTL 5ef79f9, trial core](runs/place-freeze.png)
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**: the trial netlist and the
-first full pass are in progress, and the open items are in `signoff/pending`
-and below.
+level's own timing. It is **not signed off**: no routed database, GDS or
+complete sign-off run exists yet, and the open items are in
+`signoff/pending` and below.
+
+The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
+reason from a report, a review or a failing test. The frozen outline is a
+core of 279.504 x 186.300 um in a die of 281.664 x 188.460 um
+(die_area_um2 53,082), which puts the placed standard cells at 47.9% of the
+core left by the macros (`scripts/frozen_outline.tcl`).
 
 ## Targets and results
 
@@ -24,51 +30,47 @@ they are estimates; no extracted or routed timing exists yet.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-406 ps** WNS, TNS -175 ns (placed, before the clock tree) | `runs/place-integrated.rst`, dca863c |
-| compute clock, hold at FF | 8 ps uncertainty | -12 ps at placement with ideal clocks; after the clock tree and repair -15.9 ps on an earlier snapshot of this RTL, not yet on a commit | `runs/place-integrated.rst`, dca863c |
-| fabric clock | 2.0 ns | met at placement: the crossing and table registers +57 ps or better, `hrdata` +524 ps | `runs/place-integrated.rst`, dca863c |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC, counted from the mean clock arrival; placed: `tick_ready` +201 ps, `theo_*` -39 ps, `reprice_req_*` -199 ps, `reprice_res_ready` -179 ps | `runs/place-integrated.rst`, dca863c |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-67.5 ps** WNS, TNS -1.7 ns, placed at the frozen outline before the clock tree; -59.3 ps at the trial core | `runs/place-freeze.rst`, 5ef79f9 |
+| compute clock, hold at FF | 8 ps uncertainty | -12 ps at placement with ideal clocks; +2.5 ps after the clock tree and repair on the reference placement of RTL 96c9c12 | `runs/clock-tree.rst`, 0a25000 |
+| fabric clock | 2.0 ns | met at placement, `hrdata` +592 ps | `runs/place-freeze.rst`, 5ef79f9 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC, counted from the mean clock arrival; every port met at placement (trial core) | `runs/place-freeze.rst`, 5ef79f9 |
 | modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 96c9c12 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 96c9c12 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 96c9c12 |
-| SLVT share | at most 32% of cells | 9.7% of cells placed (`scripts/slvt_share.tcl`) | `runs/place-integrated.rst`, dca863c |
-| size | about 50,000 cells (estimate) | 126,430 cells, 16,955 flops, 17,379 um2 of standard cells at synthesis | `make synth`, 96c9c12 |
-| outline | 3:2, utilization 48% at freeze | trial core 270 x 180 um, placed cells at 52.9% of the free area; 48% would take a core of 280.692 x 187.110 um (die 282.852 x 189.270 um, 53,535 um2) (not frozen) | `scripts/check_floorplan.tcl`, `scripts/frozen_outline.tcl`, dca863c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; the global route of the older netlist overflows by 55,175 | `runs/first-full-pass.rst`, 770c851 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5ef79f9 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5ef79f9 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5ef79f9 |
+| SLVT share | at most 32% of cells | 9.1% of cells placed (`scripts/slvt_share.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
+| size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis | `make synth`, 5ef79f9 |
+| outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 47.9% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; global route without a clock tree overflows (6,153 at the trial core after 15 rip-up rounds) | `runs/floorplan-open-band.rst`, cafec79 |
 | static IR drop | 2% per rail, SRAMs at 3 mW | not run with the workload's activity | |
-| scan | full scan, 16 chains | 16,951 scan flops in 16 chains (15 of 1,123 or 1,124 flops on `clk`, one of 95 on `hclk`), stitched by location after global placement; a pattern shifted through every chain comes out after exactly the chain's length (`make scan-flush` on the placed database) | `scripts/scan_flush.tcl`, dca863c |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 96c9c12 |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`) at the frozen outline (`scripts/check_floorplan.tcl`); the scan flush was last run on dca863c | `runs/place-freeze.rst`, 5ef79f9 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5ef79f9 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and two
-ordering models in Murphi, the complete RTL at full size with `LANES` = 2,
-the two-cycle issue and the nine lane stages with their review
-(`doc/design_review.rst`), the self-checking testbench (all twelve runs
-pass), the `mutants` check (PASS, five survivors left), coverage, synthesis,
-constraints for both modes, floorplan, power grid, placement, the clock
-tree stage, and the project's own checks (scan flush, four-state reset,
-SLVT share, clock report, frozen outline), each seen to fail on a bad input.
+ordering models in Murphi, the complete RTL at full size with `LANES` = 2
+(frozen), the self-checking testbench (all twelve runs pass), coverage
+(in CI from the freeze), the `mutants` check (PASS, five survivors left),
+synthesis, constraints for both modes, the open-band floorplan with the
+queue's region, the frozen outline, power grid, placement, the clock tree
+stage, and the project's own checks (scan flush, four-state reset, SLVT
+share, clock report, frozen outline), each seen to fail on a bad input.
 
 Open, each in `signoff/pending`:
 
-- placed setup is 406 ps short against the milestone's 45 ps. The
-  rotator capture, the reprice queue, the sequencer and the bank write data
-  are the worst units (`runs/place-integrated.rst`); the lanes are within
-  40 ps;
-- the lane fences shape global placement only, because legalization inside
-  them failed;
-- the cell count is 2.5 times the requirements' estimate of about 50,000
+- placed setup is 67.5 ps short at the frozen outline (59.3 ps at the
+  trial core) against the milestone's 45 ps, in the sequencer's paths
+  between the west margin and the strip and the rotator's bank select;
+- the clock tree leaves the clk port registers up to 78.6 ps from the mean
+  and three SRAMs 1 to 3 ps short of their 40 ps lead at FF;
+- the global route still overflows, and detailed routing, GDS, the
+  hand-off views and the complete sign-off run have not run on this RTL;
+- the lane fences shape global placement only;
+- the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- the first full pass (`runs/first-full-pass.rst`, on the netlist before the
-  two-cycle issue) reached the global route, which overflows by 55,175 on
-  the horizontal layers. Detailed routing, GDS, the hand-off views and the
-  complete sign-off run have not run yet, and the clock tree's skew across
-  the clock gates and the SRAM clock lead are open;
-- five mutant survivors need better tests;
-- the RTL is not frozen, so coverage is not yet in CI and the outline is
-  not frozen.
+- five mutant survivors, one of which (108) needs a testbench case;
+- the frozen outline is not yet among the locked limits.
 
 ## Documents
 
@@ -88,7 +90,7 @@ The test command, run by `.ci/run` on every landing, is
     make ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
-then `--only mutants`, the flow through global placement (synthesis, floorplan, power grid, and a
+then `--only coverage` and `--only mutants`, the flow through global placement (synthesis, floorplan, power grid, and a
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
