@@ -77,5 +77,19 @@ placed at that core (``PNR_CORE_WIDTH`` and ``PNR_CORE_HEIGHT`` in
 
    place        slow_setup -67.5 ps -1.7 ns
 
+Routed globally on eight threads with 15 rip-up rounds, before any clock
+tree, the placement at the frozen outline leaves 4 of overflow, on two
+vertical gcell edges (M5 and M7), in 1.68 m of wire::
+
+   M2             1052108        571383           54.31%             0 /  0 /  0
+   M4             1110034        464386           41.84%             0 /  0 /  0
+   M6              863413        269263           31.19%             0 /  0 /  0
+   Total          6519598       2422311           37.15%             0 /  2 /  4
+
+At the trial core the same rounds left 6,153 on the previous RTL
+(``floorplan-open-band``). The frozen outline is routable at global route
+within those 4 edges; the clock tree's nets and buffers were not in this
+route.
+
 Not run on this commit at either outline: the clock tree, routing, hold with a
 built tree, DRC.

@@ -29,8 +29,8 @@ issue-third-round-c,2026-12-23,86c5d02+,placement (legalized),-217.5,-29.6,-12.2
 issue-third-round-d,2026-12-23,86c5d02+,placement (legalized),-203.9,-36.5,-12.2,,not run,17673,"run C's RTL with a local reset copy per sweep state; placement moved every unit: sequencer -168.1, arbiter -161.6, rotator -156.6; not kept; hold with ideal clocks"
 clock-tree,2026-12-23,dca863c+,clock tree and repair,-323.3,-231.1,2.5,,not run,21620,"gated groups and leaves balanced by 502 delay buffers; clk skew 122.4 SS / 81.7 FF; port registers -28.7 to +78.6 SS; SRAM lead at FF 37.3 to 45.7; 10,723 hold buffers; placement parasitics"
 issue-third-round on floorplan E,2026-12-23,cafec79+,placement (legalized),-97.4,-2.4,-12.2,,not run,,"issue RTL of run C with the open-band floorplan; worst reprice_req_valid -97.4, registers within 51 ps (queue)"
-floorplan-open-band E 15 rounds,2026-12-23,cafec79,global route (15 rip-up rounds),-227.9,-4.1,-12.2,6153,not run,19483,"no clock tree; M4 2160, M6 3406; 2.02 m"
-floorplan-open-band A 15 rounds,2026-12-23,d51dc9a~,global route (15 rip-up rounds),-201.8,-46.5,-12.2,1544,not run,19487,"no clock tree; 2.09 m"
+floorplan-open-band E 15 rounds,2026-12-23,cafec79,global route (15 rip-up rounds),,,,6153,not run,19483,"no clock tree; timing not read; M4 2160, M6 3406; 2.02 m"
+floorplan-open-band A 15 rounds,2026-12-23,d51dc9a~,global route (15 rip-up rounds),,,,1544,not run,19487,"no clock tree; timing not read; 2.09 m"
 floorplan-open-band G,2026-12-23,0a25000~,placement (legalized),-68.7,-4.8,-12.2,,not run,,"E with the compute reset synchronizer fixed in the band; RTL 96c9c12"
 queue-third-round-base,2026-12-23,219883e,placement (legalized),-201.8,-46.5,-12.2,,not run,,"previous queue, lane and top; trial floorplan with a 34 um queue region on the east edge; queue worst -134.8 (entry.series), all failing queue paths from the first spent head flag; reprice_req_valid -116.5 and theo_valid -17.2 from the west reset force; hold with ideal clocks"
 queue-third-round-a,2026-12-23,219883e+,placement (legalized),-240.5,-13.2,-12.4,,not run,,"removal prefixes off the spent flags, request data copy, east port reset synchronizer; queue worst -95.4 (held_ahead); reprice_req_valid +109.6, theo_valid +19.1, theo_value -14.8; hold with ideal clocks"
@@ -39,3 +39,4 @@ queue-third-round-c,2026-12-23,219883e+,floorplan (global placement did not star
 queue-third-round-d,2026-12-23,219883e+,floorplan (global placement did not start),,,,,,,"queue of queue-third-round-c, theo registers left in the lanes; GPL-0301 at 100.3% in the 34 um queue region; change withdrawn"
 place-freeze,2026-12-23,5ef79f9,placement (legalized),-59.3,-1.5,-12.1,,not run,19575,"frozen RTL on the trial core 270 x 180; 128,527 cells at synthesis; every port met"
 place-freeze frozen outline,2026-12-23,5ef79f9,placement (legalized),-67.5,-1.7,,,not run,19548,"core 279.504 x 186.300 um; utilization 47.9%; check_floorplan 0 failures"
+place-freeze frozen outline global route,2026-12-23,5ef79f9,global route (15 rip-up rounds),,,,4,not run,19548,"no clock tree; timing not read; M5 2, M7 2; 1.68 m; eight threads"

@@ -41,7 +41,7 @@ they are estimates; no extracted or routed timing exists yet.
 | SLVT share | at most 32% of cells | 9.1% of cells placed (`scripts/slvt_share.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
 | size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis | `make synth`, 5ef79f9 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 47.9% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; global route without a clock tree overflows (6,153 at the trial core after 15 rip-up rounds) | `runs/floorplan-open-band.rst`, cafec79 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; global route at the frozen outline without a clock tree: 4 of overflow after 15 rip-up rounds, 1.68 m of wire | `runs/place-freeze.rst`, 5ef79f9 |
 | static IR drop | 2% per rail, SRAMs at 3 mW | not run with the workload's activity | |
 | scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`) at the frozen outline (`scripts/check_floorplan.tcl`); the scan flush was last run on dca863c | `runs/place-freeze.rst`, 5ef79f9 |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5ef79f9 |
@@ -64,8 +64,9 @@ Open, each in `signoff/pending`:
   between the west margin and the strip and the rotator's bank select;
 - the clock tree leaves the clk port registers up to 78.6 ps from the mean
   and three SRAMs 1 to 3 ps short of their 40 ps lead at FF;
-- the global route still overflows, and detailed routing, GDS, the
-  hand-off views and the complete sign-off run have not run on this RTL;
+- the global route at the frozen outline leaves 4 of overflow without the
+  clock tree, and detailed routing, GDS, the hand-off views and the
+  complete sign-off run have not run on this RTL;
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
