@@ -16,12 +16,12 @@ first-full-pass place,2026-12-23,770c851,placement (legalized; fences removed be
 first-full-pass cts,2026-12-23,770c851,clock tree and repair,-724.4,-1327.8,-178.2,,,20162,"SRAM branches 78 to 108 ps early at SS; register latencies 203 to 830 ps; 1,554 hold buffers"
 first-full-pass global route,2026-12-23,770c851,global route (overflow allowed),-2133.5,-3324.9,-434.9,55175,not run,,"2.49 m routed; M4 27923 and M6 18716 overflow; global-route parasitics"
 place-integrated,2026-12-23,dca863c,placement (legalized),-406.3,-175.0,-12.2,,not run,19758,"126,430 cells; fences shape global placement only; scan stitched after global placement; SS, 5% derate, 27 ps uncertainty"
-floorplan-open-band dca863c,2026-12-23,86c5d02,global route (3 rip-up rounds),-406.3,-175.0,-12.2,64502,not run,19758,"placement of place-integrated routed globally without clock tree; overflow over the south group"
-floorplan-open-band A,2026-12-23,86c5d02,global route (3 rip-up rounds),-201.8,-46.5,-12.2,18902,not run,19487,"groups flush with the edges, queue region on the east edge"
-floorplan-open-band B,2026-12-23,86c5d02,global route (3 rip-up rounds),-207.0,-74.0,-12.2,65086,not run,20378,"A with an arbiter region in the strip"
+floorplan-open-band dca863c,2026-12-23,86c5d02,global route (3 rip-up rounds),-406.3,-175.0,-12.2,64502,not run,19758,"timing at placement; placement of place-integrated routed globally without clock tree; overflow over the south group"
+floorplan-open-band A,2026-12-23,86c5d02,global route (3 rip-up rounds),-201.8,-46.5,-12.2,18902,not run,19487,"timing at placement; groups flush with the edges, queue region on the east edge"
+floorplan-open-band B,2026-12-23,86c5d02,global route (3 rip-up rounds),-207.0,-74.0,-12.2,65086,not run,20378,"timing at placement; A with an arbiter region in the strip"
 floorplan-open-band C,2026-12-23,86c5d02,floorplan (failed),,,,,not run,,"D with hard blockages over the channels; GPL-0305 in the rough placement"
-floorplan-open-band D,2026-12-23,86c5d02,global route (3 rip-up rounds),-171.0,-15.5,-12.2,24671,not run,19690,"A with lane fences on separate rows, 16 um west margin"
-floorplan-open-band E,2026-12-23,86c5d02,global route (3 rip-up rounds),-227.9,-4.1,-12.2,20555,not run,19483,"D with an open band between the lane fences; worst endpoint reprice_res_ready"
+floorplan-open-band D,2026-12-23,86c5d02,global route (3 rip-up rounds),-171.0,-15.5,-12.2,24671,not run,19690,"timing at placement; A with lane fences on separate rows, 16 um west margin"
+floorplan-open-band E,2026-12-23,86c5d02,global route (3 rip-up rounds),-227.9,-4.1,-12.2,20555,not run,19483,"timing at placement; D with an open band between the lane fences; worst endpoint reprice_res_ready"
 floorplan-open-band F,2026-12-23,cafec79,floorplan (failed),,,,,not run,,"E with soft blockages over the whole channels; GPL-0305 in the queue group"
 issue-third-round-a,2026-12-23,86c5d02+,placement (legalized),-313.2,-92.7,-11.9,,not run,17661,"select copies per 32-bit slice, early pool compare, drain choice split by outcome, sequencer request registered; own units -283.1 (arbiter copies) to +220.1 (banks); hold with ideal clocks"
 issue-third-round-b,2026-12-23,86c5d02+,placement (legalized),-241.7,-58.7,-12.5,,not run,17678,"lowest free entry and entry banks registered; cancel pulse in the grant; own units -241.7 (sequencer) to +224.5; hold with ideal clocks"
