@@ -23,22 +23,23 @@ standard cells (scan flops inserted, before the clock tree, without taps and
 ties) over the core area that the macros leave free. It is set to 48% when the
 RTL is frozen, and the outline then becomes part of the limits.
 
-Until then the outline is a trial setting (``PNR_CORE_WIDTH`` and
-``PNR_CORE_HEIGHT`` in ``mk/pnr.mk``). The first trial core, 210 x 140 um, was
-sized from an estimate of 8,700 um2 of standard cells. The first full netlist
-has 16,070 um2 (119,936 cells, 13,449 flops), which fills 89% of the free area
-of that core, and global placement cannot start (run
-``floorplan-210x140``). The present trial core is 270 x 180 um, where the same
-netlist fills 44% before placement. Sized for 48% after scan and repair, the
-core for this netlist would be about 272 x 181 um.
+The RTL was frozen at commit 5ef79f9, and the outline with it
+(``scripts/frozen_outline.tcl``, run ``place-freeze``). Its placed standard
+cells, 19,552 um2 at the trial core, take 48% of a core of 279.504 x
+186.300 um less the macros, and the die adds the 1.08 um margin on each
+side: 281.664 x 188.460 um, 53,082 um2. The outline is set by
+``PNR_CORE_WIDTH`` and ``PNR_CORE_HEIGHT`` in ``mk/pnr.mk``. Before the
+freeze it was a trial core of 270 x 180 um, and the first trial core of
+210 x 140 um, sized from an estimate of 8,700 um2 of standard cells, could
+not hold the first full netlist (run ``floorplan-210x140``).
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - item
      - value
-   * - core (trial)
-     - 270 x 180 um (3,888 sites by 518 rows at 210 x 140)
+   * - core (frozen)
+     - 279.504 x 186.300 um
    * - die
      - core plus 1.08 um on each side
    * - rows
@@ -67,7 +68,7 @@ towards the pocket that the group leaves free: below the north group and above
 the south group. The north macros are R0 or MY and the south macros MX or R180,
 which puts the read data of every macro at the open end of its channel.
 
-.. list-table:: Macro placement (270 x 180 um core; x from the core's west edge)
+.. list-table:: Macro placement (270 x 180 um trial core; x from the core's west edge; at the frozen core the south group stands 9.504 um further east)
    :header-rows: 1
 
    * - macro
@@ -208,6 +209,12 @@ placement is wirelength-driven. The fences shape global placement only and
 are removed before legalization, because legalization inside them failed
 (run ``first-full-pass``). Soft blockages of 8 um cover the mouth of each
 channel.
+
+The compute reset synchronizer is fixed at the centre of the open band,
+because its output reaches every unit and the ``tick_ready`` gate on the west
+edge. Beside the reset pin, its force on the east ports crossed the core
+(run ``floorplan-open-band``). The second synchronizer of ``rst_n``, which
+forces the east ports, joins the queue's region beside them.
 
 Keep-outs
 ---------
