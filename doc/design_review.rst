@@ -246,3 +246,52 @@ figures after the fix come from the RTL.
        the sweep's next state, counted from the synchronizer's release).
      - ``test=reset_clk``, ``test=reset_ahb`` (access in the first cycle
        after each reset)
+
+Review of the second reset synchronizer
+---------------------------------------
+
+The change gives ``rst_n`` a second synchronizer beside the east ports,
+which forces ``reprice_res_ready``, ``reprice_req_valid`` and ``theo_valid``.
+The reader had the requirements, the specification's Resets, Clocking and
+test, Pipeline and Ports sections and the interface, and worked each
+minimum-length reset, both orders of the two releases, a result offered
+between them, the first access after the reset, the status read over AHB,
+and scan shift. No case showed a fault at the ports within the
+specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The interface tied the first high cycle of ``reprice_res_ready`` to
+       "its synchronizer", which now reads as the second one. With the first
+       releasing at edge 2 and the second at 3, ready is high from edge 3,
+       the first cycle after the second's release.
+     - minor
+     - The interface names the first synchronizer, and the Resets section
+       says which synchronizer does what.
+     - ``test=reset_clk``, ``test=reset_both`` (exact ready check in every
+       cycle)
+   * - Q2
+     - A pulse on ``rst_n`` shorter than a cycle can clear one synchronizer
+       and not the other, and then ``theo_valid`` or ``reprice_req_valid``
+       drops for two or three cycles while the lanes run.
+     - minor
+     - Such a pulse is below the minimum length; the specification now says
+       it is not allowed and leaves the block undefined.
+     - none (outside the specification's limits)
+   * - Q3
+     - ``rst_n`` falling just before a clk edge forces the ports
+       asynchronously, so a neighbour can count a transfer at that edge as
+       accepted while the block discards it. This held before the change.
+     - minor
+     - The specification now says such a transfer may look accepted and is
+       discarded, so the engine sends it again.
+     - none (no test drives ``rst_n`` next to a clk edge)
+

@@ -154,8 +154,9 @@ Reprice result (``clk``)
      - registered; high when the write pool has room by the ready rule of
        the specification (Writebacks and the record a theo uses); low while
        the compute reset is asserted and in the first cycle after the clk
-       edge at which its synchronizer releases, so it can first be high in
-       the cycle that starts at the third clk edge after ``rst_n`` rises
+       edge at which the first compute reset synchronizer releases, so it
+       can first be high in the cycle that starts at the third clk edge
+       after ``rst_n`` rises
    * - ``reprice_res_series``
      - in
      - 10

@@ -518,22 +518,30 @@ Resets
 
 ``rst_n`` resets the compute side and ``hresetn`` the AHB side. Each enters a
 two-flop synchronizer in its own domain that asserts asynchronously and
-releases on the clock. All other registers reset synchronously from the
-synchronizer output, and every clock-gate enable includes the reset.
+releases on the clock. All other registers reset synchronously from that
+synchronizer's output (the first synchronizer of ``rst_n`` on the compute
+side), and every clock-gate enable includes the reset. The compute reset
+status read by the AHB side is the first synchronizer's output.
 
 While the compute side is in reset, ``tick_ready``, ``reprice_res_ready``,
-``reprice_req_valid`` and ``theo_valid`` are low, forced by the asserted
-synchronizer output from the moment the reset arrives. ``rst_n`` enters a
-second synchronizer of the same kind beside the east ports, which forces
+``reprice_req_valid`` and ``theo_valid`` are low, forced by an asserted
+synchronizer output from the moment the reset arrives. ``rst_n`` also enters
+a second synchronizer of the same kind beside the east ports, which forces
 ``reprice_res_ready``, ``reprice_req_valid`` and ``theo_valid``, so that the
-force does not cross the die. Both synchronizers assert with the pin. Their
-releases may differ by one cycle, which is not seen at the ports, because
-those outputs come from registers that leave reset later. No transfer is accepted
-on those ports in any cycle of the reset. The SRAM contents are kept; all
+force on those ports does not wait for the first synchronizer's output to
+cross the die. The first forces ``tick_ready``. Both assert with the pin.
+Their releases may differ by one cycle, which is not seen at the ports,
+because those outputs come from registers that the first synchronizer resets
+and that leave reset later. No transfer is accepted on those ports in any
+cycle of the reset. A transfer that completes at the reset edge itself, when
+``rst_n`` falls just before it, may look accepted to the neighbour and is
+discarded, so the engine sends such a result again. A pulse on ``rst_n``
+shorter than the minimum length below is not allowed and leaves the block
+undefined until a reset of legal length. The SRAM contents are kept; all
 sweeps, pool entries, queue entries, the request register, the table and the
 tick values are cleared. The sequencer, the pool, the rotator and the bank
-controls each register the synchronizer output once beside themselves, so
-they enter and leave reset one clk edge after it.
+controls each register the first synchronizer's output once beside
+themselves, so they enter and leave reset one clk edge after it.
 
 A write in flight is completed or dropped as a whole, for both macros of its
 bank. Call the first clk edge after ``rst_n`` falls the reset edge. A pool
@@ -561,7 +569,7 @@ before the synchronizer releases the AHB logic is captured, held with
 access after ``hresetn`` rises is therefore never lost.
 
 Each reset must be held low for at least 8 cycles of its own clock plus 4
-cycles of the other clock. This clears both synchronizers' stages, the
+cycles of the other clock. This clears every synchronizer's stages, the
 handshake in flight and the pipeline registers that the reset clears.
 
 Clocking and test
