@@ -71,7 +71,9 @@ Open, each in `signoff/pending`:
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
 - five mutant survivors, one of which (108) needs a testbench case;
-- the frozen outline is not yet among the locked limits.
+- the frozen outline is not yet among the locked limits;
+- the CI placement, without repair, reads 46.5% utilization against
+  48 +- 1 at the frozen outline (47.9% with repair).
 
 ## Documents
 
@@ -95,9 +97,12 @@ then `--only coverage` and `--only mutants`, the flow through global placement (
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
-From a clean clone with an empty HOME it took 1,467 s on dca863c, over the
-20 minutes aimed at; the synthesis and placement of 126,000 cells are most
-of it.
+From a clean clone of 25162b9 with an empty HOME it ran 1,561 s, over the
+20 minutes aimed at; the synthesis and placement of 128,000 cells and the
+mutants are most of it. That run failed at the last step, the floorplan
+check, on utilization (46.5% on the CI placement, which has no repair); the
+figure is now listed in `signoff/pending`, and the floorplan check alone
+was run again on that placement and passed with the item open.
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
