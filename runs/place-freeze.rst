@@ -91,5 +91,26 @@ At the trial core the same rounds left 6,153 on the previous RTL
 within those 4 edges; the clock tree's nets and buffers were not in this
 route.
 
+Clock tree at the frozen outline
+--------------------------------
+
+The clock tree stage of commit 0a25000 was run on this placement
+(``make cts``, four threads, 4_cts.odb saved at the end of the session).
+After the tree and the balancing (254 delay buffers for gated groups and
+leaves, 109 for port registers), before repair::
+
+   tree         slow_setup -160.8 ps -19.9 ns slow_hold -60.9 ps -29.5 ns fast_setup 42.0 ps 0.0 ns fast_hold -61.6 ps -53.4 ns
+   [WARNING FLW-0031] bank\[3\].store.sram1.macro leads its registers by 96.1 to 129.0 ps at SS and 22.9 ps at FF
+
+and after setup and hold repair at both corners::
+
+   cts          slow_setup -118.7 ps -2.1 ns slow_hold 5.1 ps 0.0 ns fast_setup 47.9 ps 0.0 ns fast_hold 2.3 ps 0.0 ns
+
+Seven SRAMs were reported outside their window after the tree; at FF bank
+2's second and bank 3's two macros led by only 28.8, 39.2 and 22.9 ps
+against 40, and hold repair covered their inputs with the rest (9,294 hold buffers; the stage took 3,080 s). ``scripts/clock_report.tcl``
+was not run on this database, so its skew and port-register figures are
+not known.
+
 Not run on this commit at either outline: the clock tree, routing, hold with a
 built tree, DRC.

@@ -40,3 +40,4 @@ queue-third-round-d,2026-12-23,219883e+,floorplan (global placement did not star
 place-freeze,2026-12-23,5ef79f9,placement (legalized),-59.3,-1.5,-12.1,,not run,19575,"frozen RTL on the trial core 270 x 180; 128,527 cells at synthesis; every port met"
 place-freeze frozen outline,2026-12-23,5ef79f9,placement (legalized),-67.5,-1.7,,,not run,19548,"core 279.504 x 186.300 um; utilization 47.9%; check_floorplan 0 failures"
 place-freeze frozen outline global route,2026-12-23,5ef79f9,global route (15 rip-up rounds),,,,4,not run,19548,"no clock tree; timing not read; M5 2, M7 2; 1.68 m; eight threads"
+place-freeze frozen outline clock tree,2026-12-23,0a25000,clock tree and repair,-118.7,-2.1,2.3,,not run,,"frozen RTL at the frozen outline; after the tree before repair -160.8 ps setup and -61.6 ps hold; seven SRAMs outside their window; clock report not run"

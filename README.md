@@ -31,7 +31,7 @@ they are estimates; no extracted or routed timing exists yet.
 | target | specification | result | run, commit |
 |---|---|---|---|
 | compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-67.5 ps** WNS, TNS -1.7 ns, placed at the frozen outline before the clock tree; -59.3 ps at the trial core | `runs/place-freeze.rst`, 5ef79f9 |
-| compute clock, hold at FF | 8 ps uncertainty | -12 ps at placement with ideal clocks; +2.5 ps after the clock tree and repair on the reference placement of RTL 96c9c12 | `runs/clock-tree.rst`, 0a25000 |
+| compute clock, hold at FF | 8 ps uncertainty | +2.3 ps after the clock tree and repair at the frozen outline (9,294 hold buffers); setup there -118.7 ps, TNS -2.1 ns | `runs/place-freeze.rst`, 0a25000 |
 | fabric clock | 2.0 ns | met at placement, `hrdata` +592 ps | `runs/place-freeze.rst`, 5ef79f9 |
 | port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC, counted from the mean clock arrival; every port met at placement (trial core) | `runs/place-freeze.rst`, 5ef79f9 |
 | modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
