@@ -63,6 +63,10 @@ earlier 104 and 109, and 96 and 109 are lane clock-gate reset terms of the
 same kind as the earlier 96; 108 (a start follower bit of sweep 6 stuck at
 1) is new and has no test yet.
 
+A later case in ``test=sweep`` (a tick that reaches the intake register in
+the cycle its sweep grants its last series, which restarts the sweep at
+base) kills 108; four survivors remain.
+
 Frozen outline
 --------------
 

@@ -415,8 +415,7 @@ module tu_tb;
   // sweep state, advanced at issue time
   int          sw_pos   [8];
   int          sw_rem   [8];
-  int          sw_alt   [8];
-  bit          sw_amb   [8];
+  int          sw_restarts;
   logic [23:0] sw_s     [8];
   logic [15:0] sw_v     [8];
   logic [15:0] sw_t     [8];
@@ -583,6 +582,28 @@ module tu_tb;
     return -1;
   endfunction
 
+  // a lone sweep granted in every cycle, by the pair rule
+  function automatic void sweep_walk(int u, inout int p, inout int rem, input int grants);
+    for (int g = 0; g < grants && rem > 0; g++)
+      if (rem >= 2 && (p % 4) != (nxt(u, p) % 4)) begin
+        p = nxt(u, nxt(u, p));
+        rem -= 2;
+      end else begin
+        p = nxt(u, p);
+        rem--;
+      end
+  endfunction
+
+  function automatic int grants_left(int u, int p, int rem);
+    int g;
+    g = 0;
+    while (rem > 0) begin
+      sweep_walk(u, p, rem, 1);
+      g++;
+    end
+    return g;
+  endfunction
+
   // record history, kept at acceptance
   function automatic void rec_hist_push(int s, logic [255:0] rec, int r);
     for (int k = 5; k > 0; k--) begin
@@ -661,7 +682,6 @@ module tu_tb;
       vals_push(u, 24'd0, 32'd0);
       sw_pos[u] = 0;
       sw_rem[u] = 0;
-      sw_amb[u] = 0;
       sw_s[u] = 0;
       sw_v[u] = 0;
       sw_t[u] = 0;
@@ -901,12 +921,12 @@ module tu_tb;
   function automatic void apply_tick(tick_ev_t tv);
     int u;
     u = tv.u;
+    // a tick in the intake register when its sweep grants the last series finds nothing
+    // remaining and restarts at base
     if (sw_rem[u] == 0) begin
-      if (sw_last[u] == tv.a + INTAKE_CYCLE && sw_pos[u] != t_base[u]) begin
-        sw_amb[u] = 1;
-        sw_alt[u] = t_base[u];
-      end else
-        sw_pos[u] = t_base[u];
+      if (sw_last[u] == tv.a + INTAKE_CYCLE)
+        sw_restarts++;
+      sw_pos[u] = t_base[u];
     end
     sw_rem[u] = t_cnt[u];
     sw_s[u] = tv.s;
@@ -1038,7 +1058,7 @@ module tu_tb;
     gu = -1;
     if (v0)
       for (int u = 0; u < 8; u++)
-        if (sw_rem[u] > 0 && (sw_pos[u] == s0 || (sw_amb[u] && sw_alt[u] == s0)))
+        if (sw_rem[u] > 0 && sw_pos[u] == s0)
           if (gu < 0 || u == fresh_u)
             gu = u;
 
@@ -1098,11 +1118,6 @@ module tu_tb;
       rd[s1 % 4] = 1;
     nq = 0;
     if (gu >= 0) begin
-      if (sw_amb[gu]) begin
-        if (s0 == sw_alt[gu])
-          sw_pos[gu] = sw_alt[gu];
-        sw_amb[gu] = 0;
-      end
       p = sw_pos[gu];
       pair = (sw_rem[gu] >= 2) && ((p % 4) != (nxt(gu, p) % 4));
       if (pair) begin
@@ -2925,6 +2940,10 @@ module tu_tb;
     int cnts [8] = '{9, 1, 0, 5, 7, 3, 2, 64};
     int t0;
     int a;
+    int p;
+    int rem;
+    int restarts;
+    int planned;
     eng_mode = 1;
     for (int u = 0; u < 8; u++) begin
       market(u);
@@ -2958,6 +2977,33 @@ module tu_tb;
       tick(3, near_s(3, 3000), mk_v[3], mk_t[3], a + 6 + k * 3 + k % 5);
       settle(2);
     end
+    // a retick in the cycle of the last grant restarts at base, after a sweep from base
+    // and after one renewed mid-range, which ends elsewhere
+    restarts = sw_restarts;
+    planned = 0;
+    for (int u = 0; u < 8; u++)
+      if (cnts[u] >= 2) begin
+        t0 = cyc + 4;
+        tick(u, near_s(u, 3000), mk_v[u], mk_t[u], t0);
+        tick(u, near_s(u, 3000), mk_v[u], mk_t[u], t0 + grants_left(u, bases[u], cnts[u]));
+        planned++;
+        settle(2);
+        p = bases[u];
+        rem = cnts[u];
+        sweep_walk(u, p, rem, 2);
+        if (rem > 0) begin
+          t0 = cyc + 4;
+          tick(u, near_s(u, 3000), mk_v[u], mk_t[u], t0);
+          tick(u, near_s(u, 3000), mk_v[u], mk_t[u], t0 + 2);
+          tick(u, near_s(u, 3000), mk_v[u], mk_t[u], t0 + 2 + grants_left(u, p, cnts[u]));
+          planned++;
+          settle(2);
+        end
+      end
+    note($sformatf("%0d reticks planned in the cycle of their sweep's last grant", planned));
+    if (sw_restarts - restarts != planned)
+      fail($sformatf("%0d of %0d reticks reached the intake register in the cycle of their sweep's last grant",
+                     sw_restarts - restarts, planned));
     // storms with random gaps
     t0 = cyc + 2;
     for (int k = 0; k < 150; k++) begin
@@ -3726,8 +3772,6 @@ module tu_tb;
       end
       sw_pos[u] = 0;
       sw_rem[u] = 0;
-      sw_alt[u] = 0;
-      sw_amb[u] = 0;
       sw_s[u] = 0;
       sw_v[u] = 0;
       sw_t[u] = 0;
@@ -3796,6 +3840,7 @@ module tu_tb;
     end
     rr_last = -1;
     rr_fresh = 0;
+    sw_restarts = 0;
     epoch_count = 0;
     lat_max = 0;
     lat_count = 0;

@@ -177,7 +177,6 @@ class TheoUpdater:
         for issued in theo:
             self.last_output[issued.underlying] = c
 
-        starting = [unit.remaining for unit in self.units]
         issued = self._issue(c)
         self.granted[c + BANK_DELAY].extend(issued)
 
@@ -208,7 +207,7 @@ class TheoUpdater:
         accepted = 1 if self.input is not None else 0
         self.res_ready = free + writing - accepted >= 1
 
-        self._intake_edge(starting, issued)
+        self._intake_edge()
         if tick_accepted:
             underlying = (tick >> 61) & 7
             self.intake = (underlying, Values.from_tick(tick), self.units[underlying].enable)
@@ -294,7 +293,7 @@ class TheoUpdater:
         return [Issued(c, lane, number, underlying, unit.values, unit.table)
                 for lane, number in enumerate(series)]
 
-    def _intake_edge(self, starting, issued):
+    def _intake_edge(self):
         intake, self.intake = self.intake, None
         if intake is None:
             return
@@ -303,7 +302,8 @@ class TheoUpdater:
         if not (enabled_at_accept and unit.enable):
             return
         unit.values = values
-        if starting[underlying] == 0:
+        # nothing remains after this cycle's grant, also when it issued the last series
+        if unit.remaining == 0:
             unit.position = 0
         unit.remaining = unit.count
         if unit.count:

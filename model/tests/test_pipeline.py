@@ -71,6 +71,19 @@ class Sweep(unittest.TestCase):
                 spots.setdefault(item.series, []).append(item.values.spot)
         self.assertEqual(spots, {10: [1, 2], 11: [1, 2], 12: [1, 2], 13: [1, 2], 14: [2]})
 
+    def test_retick_in_the_last_grant_restarts_at_base(self):
+        model = loaded()
+        configure(model, 0, base=10, count=5)
+        # the third tick is in the intake register in cycle 6, when the renewed sweep
+        # grants its last pair from position 12
+        trace = run(model, 14, ticks={0: tick(0, 1), 2: tick(0, 2), 5: tick(0, 3)})
+        self.assertEqual(issued(trace), [(10, 11), (12, 13), (14,), (10, 11), (12, 13),
+                                         (10, 11), (12, 13), (14,)])
+        model = loaded()
+        configure(model, 6, base=600, count=2)
+        trace = run(model, 8, ticks={0: tick(6, 1), 1: tick(6, 2)})
+        self.assertEqual(issued(trace), [(600, 601), (600, 601)])
+
     def test_pair_across_the_wrap(self):
         model = loaded()
         configure(model, 0, base=1020, count=6)

@@ -51,7 +51,7 @@ they are estimates; no extracted or routed timing exists yet.
 Closed: the specification and interface, the reference model and two
 ordering models in Murphi, the complete RTL at full size with `LANES` = 2
 (frozen), the self-checking testbench (all twelve runs pass), coverage
-(in CI from the freeze), the `mutants` check (PASS, five survivors left),
+(in CI from the freeze), the `mutants` check (PASS, four survivors left),
 synthesis, constraints for both modes, the open-band floorplan with the
 queue's region, the frozen outline, power grid, placement, the clock tree
 stage, and the project's own checks (scan flush, four-state reset, SLVT
@@ -70,7 +70,8 @@ Open, each in `signoff/pending`:
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- five mutant survivors, one of which (108) needs a testbench case;
+- four mutant survivors, which change no port transfer by reasoning on
+  the RTL (not a proof);
 - the frozen outline is not yet among the locked limits;
 - the CI placement, without repair, reads 46.5% utilization against
   48 +- 1 at the frozen outline (47.9% with repair).
