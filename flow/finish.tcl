@@ -5,6 +5,19 @@ open_stage 5_route.odb
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
 
+# A delay buffer of the clock tree stage shares its name with the net that
+# it drives. A parasitics reader then takes that net's inner nodes (NAME:1)
+# for pins of the cell and drops them, so such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 50 "$renamed nets renamed apart from their driving cells"
+
 # Every empty site gets a filler, so the wells and rails run unbroken. Decap
 # cells are left out because they are placed after routing here and their
 # first metal could touch the wires.

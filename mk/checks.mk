@@ -8,7 +8,7 @@ project-checks: scan-flush reset-x slvt-share clock-report
 
 # Cell models for the gate-level simulations, from the functions in the slow
 # Liberty files. The clock gate has none there and takes its own model.
-CHECK_MODELS := $(CHECKS_DIR)/cells.v scripts/scan_flush_icg.v rtl/sim/fakeram_256x128.v
+CHECK_MODELS := $(CHECKS_DIR)/cells.v scripts/scan_flush_icg.v scripts/physical_cells.v rtl/sim/fakeram_256x128.v
 
 $(CHECKS_DIR)/cells.v: $(SLOW_LIB_FILES)
 	mkdir -p $(@D)
