@@ -339,6 +339,11 @@ registers, and a BUFx4 beside the macro's clock pin. The clock pins lie up to
 a tree net, cost about 170 ps at SS and left every SRAM 78 to 278 ps late
 (run ``first-full-pass``). The branch is hung on the net one level up or down
 at a time, about 35 ps at SS, and then trimmed by BUFx2 ahead of its BUFx4.
+The trunk from the tap to the macro runs up to 340 um and gets a BUFx12
+repeater every 70 um, along the band and then up or down the macro's
+channel. Unrepeated, bank 3's second trunk took 498 ps at FF on the
+global route's wires and left that macro 156 to 160 ps late at SS once
+routed (run ``full-pass-frozen``).
 The lead is measured against the earliest and the latest launching register,
 midway between early and late arrival, and the flow aims at 44 ps at FF.
 

@@ -281,6 +281,68 @@ proc hang_branch {head net} {
   lassign [[[net_driver $net] getInst] getLocation] x y
   $head setLocation $x $y
   $head setPlacementStatus PLACED
+  buffer_trunk $head
+}
+
+proc trunk_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A trunk runs up to 340 um from its tap to the sram. Unbuffered, its delay
+# follows the routed layers and detours (about 500 ps at FF after global
+# route, against 200 ps estimated at placement), so it gets a repeater every
+# 70 um. The repeaters of an earlier tap are taken out first.
+set trunk_step 70.0
+proc buffer_trunk {head} {
+  set name [string range [$head getName] 0 end-[string length _clock_head]]
+  set trunk [[$head findITerm Y] getNet]
+  while {1} {
+    set inst [[trunk_load $trunk] getInst]
+    if {![string match ${name}_clock_repeater* [$inst getName]]} {
+      break
+    }
+    set out [[$inst findITerm Y] getNet]
+    set next [trunk_load $out]
+    $next disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    $next connect $trunk
+  }
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set load [trunk_load $trunk]
+  lassign [$head getLocation] x0 y0
+  lassign [[$load getInst] getLocation] x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / ($::trunk_step * $dbu))) - 1}]
+  set net $trunk
+  for {set k 1} {$k <= $count} {incr k} {
+    set distance [expr {$length * $k / ($count + 1)}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rise [expr {$distance - $across}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rise : -$rise)}]
+    }
+    set repeater [odb::dbInst_create $::block [$::db findMaster BUFx12_ASAP7_75t_L] ${name}_clock_repeater$k]
+    set out [odb::dbNet_create $::block ${name}_clock_trunk$k]
+    $out setSigType CLOCK
+    $load disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    $load connect $out
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    set net $out
+  }
 }
 
 # one more delay buffer ahead of the tail, or one fewer
