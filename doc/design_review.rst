@@ -100,14 +100,16 @@ First review
      - Port budgets count from the mean clock arrival at the registers; only
        the spread of the port registers around the mean is charged, held to
        30 ps.
-     - complete sign-off run (port budgets, clock skew)
+     - complete sign-off run, run ``full-pass-frozen`` (port budgets and
+       port register skew, both missed there and listed as open)
    * - R10
      - Minor figures: an odd-length sweep loses one lane slot; flop and pin
        counts; the early SRAM clock must keep 40 ps at the fast corner.
      - minor
      - Corrected in the specification.
      - throughput table in the specification; cell and flop count at first
-       synthesis (runs/); hold at FF on SRAM inputs in the first full run
+       synthesis (runs/); hold at FF on SRAM inputs in run
+       ``full-pass-frozen`` (two SRAMs clocked late there, listed as open)
 
 Second review
 -------------

@@ -41,3 +41,7 @@ place-freeze,2026-12-23,5ef79f9,placement (legalized),-59.3,-1.5,-12.1,,not run,
 place-freeze frozen outline,2026-12-23,5ef79f9,placement (legalized),-67.5,-1.7,,,not run,19548,"core 279.504 x 186.300 um; utilization 47.9%; check_floorplan 0 failures"
 place-freeze frozen outline global route,2026-12-23,5ef79f9,global route (15 rip-up rounds),,,,4,not run,19548,"no clock tree; timing not read; M5 2, M7 2; 1.68 m; eight threads"
 place-freeze frozen outline clock tree,2026-12-23,0a25000,clock tree and repair,-118.7,-2.1,2.3,,not run,,"frozen RTL at the frozen outline; after the tree before repair -160.8 ps setup and -61.6 ps hold; seven SRAMs outside their window; clock report not run"
+full-pass-frozen global route,2026-12-23,3478955,global route (15 rip-up rounds; overflow allowed),-504.5,-99.2,-250.8,31,not run,,"frozen RTL and outline, with the clock tree; 15 congested edges; 1.77 m; global-route estimate; eight threads"
+full-pass-frozen route,2026-12-23,3478955,detailed route,,,,,0,,"nine iterations, 101 min on eight threads, 25 GB; 1.49 m of wire, 1.88 million vias"
+full-pass-frozen final,2026-12-23,3478955,finish (fill; extracted),-632.0,-154.6,-270.0,,0,,"extracted at SS and FF by the flow; 335 nets renamed apart from their cells; clk skew 335.5 ps SS (clock report)"
+full-pass-frozen trunk trial,2026-12-23,a2d8b2e,global route with repair (hold repair unfinished),-216.7,-10.1,-197.5,8,not run,,"SRAM trunk repeaters every 70 um; repair_design 1,690 buffers on 740 nets and setup repair on the global route's estimate; hold repair stopped at iteration 1,120; FF SRAM leads after the tree 43.2 to 89.1 ps"

@@ -8,12 +8,16 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![placed design, RTL 5ef79f9, trial core](runs/place-freeze.png)
+![routed design at the frozen outline, RTL 5ef79f9](runs/full-pass-frozen.png)
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**: no routed database, GDS or
-complete sign-off run exists yet, and the open items are in
-`signoff/pending` and below.
+level's own timing. It is **not signed off**. The frozen RTL has been
+routed at the frozen outline and run through the complete sign-off
+(run `full-pass-frozen`): DRC, LVS, routing, IR drop, equivalence, gate
+simulation, crossings and the bench pass, and timing, clocks and electrical
+rules miss, as listed in `signoff/pending` and below. The GDS, LEF,
+Liberty, netlist, SPEF and SDC that `make views` and `make gds` build
+come from that database and carry its misses.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. The frozen outline is a
@@ -24,27 +28,30 @@ core left by the macros (`scripts/frozen_outline.tcl`).
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
-commit they come from. The placed figures rest on the SRAM's typical-only
-Liberty view with a 10% derate and on the flow's own parasitic estimates, so
-they are estimates; no extracted or routed timing exists yet.
+commit of the flow that made them. Routed figures come from the complete
+sign-off run on the database of run `full-pass-frozen` (flow a50428d, RTL
+5ef79f9) with extracted parasitics. The SRAM has only a typical Liberty
+view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-67.5 ps** WNS, TNS -1.7 ns, placed at the frozen outline before the clock tree; -59.3 ps at the trial core | `runs/place-freeze.rst`, 5ef79f9 |
-| compute clock, hold at FF | 8 ps uncertainty | +2.3 ps after the clock tree and repair at the frozen outline (9,294 hold buffers); setup there -118.7 ps, TNS -2.1 ns | `runs/place-freeze.rst`, 0a25000 |
-| fabric clock | 2.0 ns | met at placement, `hrdata` +592 ps | `runs/place-freeze.rst`, 5ef79f9 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | in the SDC, counted from the mean clock arrival; every port met at placement (trial core) | `runs/place-freeze.rst`, 5ef79f9 |
-| modes | func, shift at 100 MHz | both SDCs pass `signoff --early`; shift not timed after placement | CI |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5ef79f9 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5ef79f9 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5ef79f9 |
-| SLVT share | at most 32% of cells | 9.1% of cells placed (`scripts/slvt_share.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
-| size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis | `make synth`, 5ef79f9 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-632.0 ps** routed (1,678 of 36,499 endpoints); -67.5 ps placed and -118.7 ps after the clock tree, on the placement estimate | `runs/full-pass-frozen.rst`, a50428d |
+| compute clock, hold at FF | 8 ps uncertainty | **-270.0 ps** routed (2,704 endpoints, arbiter scan inputs behind a late clock); +2.3 ps after the clock tree on the placement estimate | `runs/full-pass-frozen.rst`, a50428d |
+| fabric clock | 2.0 ns | met routed, +568.7 ps at SS; the table crossing misses its 889 ps max delay by 153.4 ps | `runs/full-pass-frozen.rst`, a50428d |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; routed, `theo_series` misses by 363.4 ps at SS (48 of 197 outputs); clk port registers spread 129.3 ps from the mean against 44.45 | `runs/full-pass-frozen.rst`, a50428d |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets except the table crossing, shift hold as func | `runs/full-pass-frozen.rst`, a50428d |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 3478955 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 3478955 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 3478955 |
+| SLVT share | at most 32% of cells | 9.5% of cells, 5.8% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-frozen.rst`, a50428d |
+| size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis; 21,111 um2 routed | `make synth`, 5ef79f9 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 47.9% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; global route at the frozen outline without a clock tree: 4 of overflow after 15 rip-up rounds, 1.68 m of wire | `runs/place-freeze.rst`, 5ef79f9 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | not run with the workload's activity | |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`) at the frozen outline (`scripts/check_floorplan.tcl`); the scan flush was last run on dca863c | `runs/place-freeze.rst`, 5ef79f9 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5ef79f9 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; 31 of global-route overflow, detailed route clean, DRC and LVS pass | `runs/full-pass-frozen.rst`, a50428d |
+| electrical | Liberty limits | 2,618 pins over the slew limit at SS, 33 over capacitance | `runs/full-pass-frozen.rst`, a50428d |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.71% on VDD, 0.94% on VSS; 127.5 mW on the workload's activity | `runs/full-pass-frozen.rst`, a50428d |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-frozen.rst`, a50428d |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-frozen.rst`, a50428d |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 3478955 |
 
 ## Status
 
@@ -53,20 +60,26 @@ ordering models in Murphi, the complete RTL at full size with `LANES` = 2
 (frozen), the self-checking testbench (all twelve runs pass), coverage
 (in CI from the freeze), the `mutants` check (PASS, four survivors left),
 synthesis, constraints for both modes, the open-band floorplan with the
-queue's region, the frozen outline, power grid, placement, the clock tree
-stage, and the project's own checks (scan flush, four-state reset, SLVT
-share, clock report, frozen outline), each seen to fail on a bad input.
+queue's region, the frozen outline, power grid, placement, clock tree,
+global and detailed routing, finishing, GDS and the hand-off views, and the
+project's own checks (scan flush, four-state reset, SLVT share, clock
+report, frozen outline), each seen to fail on a bad input. The complete
+sign-off run on the routed frozen design passes DRC, LVS, routing, IR drop,
+power, equivalence, gate simulation and crossings.
 
 Open, each in `signoff/pending`:
 
-- placed setup is 67.5 ps short at the frozen outline (59.3 ps at the
-  trial core) against the milestone's 45 ps, in the sequencer's paths
-  between the west margin and the strip and the rotator's bank select;
-- the clock tree leaves the clk port registers up to 78.6 ps from the mean
-  and three SRAMs 1 to 3 ps short of their 40 ps lead at FF;
-- the global route at the frozen outline leaves 4 of overflow without the
-  clock tree, and detailed routing, GDS, the hand-off views and the
-  complete sign-off run have not run on this RTL;
+- routed timing misses by 632.0 ps (setup, SS) and 270.0 ps (hold, FF),
+  with 2,618 slew and 33 capacitance misses: routed wires beside the north
+  macro columns and on the clock tree run two to six times their placement
+  estimate, and the flow has no repair after the global route yet (a trial
+  of one reached -216.7 ps at the global route);
+- the routed clock tree spreads 335.5 ps at SS, the clk port registers up
+  to 129.3 ps from the mean, and two SRAMs are clocked late (their trunks
+  now have repeaters, from a2d8b2e, not yet routed);
+- placed setup is 67.5 ps short at the frozen outline against the
+  milestone's 45 ps;
+- the global route leaves 31 of overflow, which detailed routing clears;
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
@@ -109,10 +122,10 @@ Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
 `gds`), `make views` (netlist, LEF abstract, Liberty at SS and FF, SPEF at
 SS and FF, and the SDC of each mode, under `build/pnr/views/`), `make
-signoff` (everything to GDS and views, then the complete `signoff run`; it
-takes hours), `make check-floorplan`, `make layout-picture`, `make
-route-picture`, `make model` (the Murphi
-ordering models, outside CI; needs the Debian package `rumur`),
+signoff` (everything to GDS and views, then the complete `signoff run`
+and the project's own checks on the final database; it takes hours),
+`make check-floorplan`, `make layout-picture`, `make route-picture`,
+`make model` (the Murphi ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
 arithmetic vectors in `tests/cases/`), and the project's own checks
 `make scan-flush`, `reset-x`, `slvt-share` and `clock-report`
