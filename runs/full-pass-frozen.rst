@@ -27,8 +27,8 @@ the global route left 31 of overflow, on 15 gcell edges::
 Detailed routing on eight threads took 101 minutes and 25 GB, and ended
 clean after nine iterations (60,851, 15,039, 12,028, 648, 41, 5, 4, 4 and
 0 violations), with 1.49 m of wire and 1.88 million vias. Finishing added
-fillers, renamed 335 nets, extracted parasitics and took 16 minutes; the GDS
-merge and the views another 20.
+fillers, renamed 335 nets, extracted parasitics and took 16 minutes, and the GDS
+merge and the views another 23.
 
 The clock tree stage gives some delay buffers the same name as the net that
 they drive. A parasitics reader then takes the inner nodes of such a net
@@ -121,8 +121,8 @@ estimate, holding the clock buffers, inside an incremental global route.
 On the global route of the trial (8 of overflow) setup read -513.2 ps and
 hold -202.1 ps at FF before repair. ``repair_design`` inserted 1,690
 buffers on 740 nets with slew or load misses, after which setup read
--246.0 ps, and setup repair took it to -216.7 ps (TNS -64.7 to -10.1 ns,
-497 endpoints left). Hold repair started from 3,230 endpoints and was
+-216.2 ps (TNS -64.7 to -30.9 ns), and setup repair left -216.7 ps with a
+TNS of -10.1 ns (497 endpoints). Hold repair started from 3,230 endpoints and was
 still running at its 1,120th iteration (worst -197.5 ps at an arbiter scan
 input, TNS -69.5 to -37.6 ns) when the session's runs ended, so the
 incremental route, the detailed route and extraction of the trial were not
@@ -177,6 +177,12 @@ and ``electrical`` failed, and ``slack`` is open (listed in
        scan_en at 0), mutants (four survivors), gatesim, placement, rtl,
        crossings, macros, parasitics, corners, constrained, exceptions,
        sdc and goals
+
+With the rows for ``clocks`` and ``electrical`` added to ``signoff/pending``,
+``signoff run --only slack,clocks,electrical`` (47 minutes, on the same
+database) gave the same figures and all three checks ``OPEN``, so a
+complete run of this database would end ``SIGNOFF OPEN``, which is still
+not signed off.
 
 Not applicable: frozen (nothing frozen yet), antenna (the kit has no rules),
 rebuilt, levels (one flat level) and faults; record wrote its figures and

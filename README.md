@@ -15,7 +15,8 @@ level's own timing. It is **not signed off**. The frozen RTL has been
 routed at the frozen outline and run through the complete sign-off
 (run `full-pass-frozen`): DRC, LVS, routing, IR drop, equivalence, gate
 simulation, crossings and the bench pass, and timing, clocks and electrical
-rules miss, as listed in `signoff/pending` and below. The GDS, LEF,
+rules miss (`SIGNOFF FAIL`, and `OPEN` with those misses listed in
+`signoff/pending`), as shown below. The GDS, LEF,
 Liberty, netlist, SPEF and SDC that `make views` and `make gds` build
 come from that database and carry its misses.
 
@@ -111,12 +112,11 @@ then `--only coverage` and `--only mutants`, the flow through global placement (
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
-From a clean clone of 25162b9 with an empty HOME it ran 1,561 s, over the
-20 minutes aimed at; the synthesis and placement of 128,000 cells and the
-mutants are most of it. That run failed at the last step, the floorplan
-check, on utilization (46.5% on the CI placement, which has no repair); the
-figure is now listed in `signoff/pending`, and the floorplan check alone
-was run again on that placement and passed with the item open.
+From a clean clone of a50428d with an empty HOME it passed in 1,298 s,
+just over the 20 minutes aimed at; the synthesis and placement of 128,000
+cells and the mutants are most of it. The floorplan check reports the CI
+placement's utilization (46.5%, without repair) as open, as listed in
+`signoff/pending`.
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
