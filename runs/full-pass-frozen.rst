@@ -123,10 +123,9 @@ hold -202.1 ps at FF before repair. ``repair_design`` inserted 1,690
 buffers on 740 nets with slew or load misses, after which setup read
 -216.2 ps (TNS -64.7 to -30.9 ns), and setup repair left -216.7 ps with a
 TNS of -10.1 ns (497 endpoints). Hold repair started from 3,230 endpoints and was
-still running at its 1,120th iteration (worst -197.5 ps at an arbiter scan
-input, TNS -69.5 to -37.6 ns) when the session's runs ended, so the
-incremental route, the detailed route and extraction of the trial were not
-reached. The trunk repeaters are in ``flow/cts.tcl`` from commit a2d8b2e;
+stopped at its 3,560th iteration, after about 90 minutes (worst -184.1 ps at
+an arbiter scan input, TNS -69.5 to -13.0 ns), so the incremental route,
+the detailed route and extraction of the trial were not reached. The trunk repeaters are in ``flow/cts.tcl`` from commit a2d8b2e;
 the repair at the global route is not in the flow yet, because it has not
 run to the end.
 

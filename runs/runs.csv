@@ -44,4 +44,4 @@ place-freeze frozen outline clock tree,2026-12-23,0a25000,clock tree and repair,
 full-pass-frozen global route,2026-12-23,3478955,global route (15 rip-up rounds; overflow allowed),-504.5,-99.2,-250.8,31,not run,,"frozen RTL and outline, with the clock tree; 15 congested edges; 1.77 m; global-route estimate; eight threads"
 full-pass-frozen route,2026-12-23,3478955,detailed route,,,,,0,,"nine iterations, 101 min on eight threads, 25 GB; 1.49 m of wire, 1.88 million vias"
 full-pass-frozen final,2026-12-23,3478955,finish (fill; extracted),-632.0,-154.6,-270.0,,0,,"extracted at SS and FF by the flow; 335 nets renamed apart from their cells; clk skew 335.5 ps SS (clock report)"
-full-pass-frozen trunk trial,2026-12-23,a2d8b2e,global route with repair (hold repair unfinished),-216.7,-10.1,-197.5,8,not run,,"SRAM trunk repeaters every 70 um; repair_design 1,690 buffers on 740 nets and setup repair on the global route's estimate; hold repair stopped at iteration 1,120; FF SRAM leads after the tree 43.2 to 89.1 ps"
+full-pass-frozen trunk trial,2026-12-23,a2d8b2e,global route with repair (hold repair stopped),-216.7,-10.1,-184.1,8,not run,,"SRAM trunk repeaters every 70 um; repair_design 1,690 buffers on 740 nets and setup repair on the global route's estimate; hold repair stopped at iteration 3,560 (TNS -13.0 ns); FF SRAM leads after the tree 43.2 to 89.1 ps"
