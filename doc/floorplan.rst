@@ -166,13 +166,23 @@ widened by the one-site padding on both sides that global placement adds,
 because the placer sees the padded cells against its target density of 0.60.
 Fences sized from the plan's lane area held the lanes at 77% with padding and
 made the placer diverge (run ``place-fence-divergence``). Lane 0's fence
-stands below the north group, from 16 um east of the west edge and up to the
+stands below the north group, from 40 um east of the west edge and up to the
 height of the south group's top. Lane 1's fence stands above the south group,
 from the north group's bottom up to the core's top, and ends 2 um short of
 the queue's region. The two fences share no row, so they may overlap in x,
-and the band between them, about 11 um tall, stays open across the core.
+and the band between them, 18 um tall at the frozen core, stays open across
+the core.
 Every channel opens onto that band, and the record bits cross it from the
 strip to both lanes.
+
+The sweep sequencer has a fence in the west margin, 38 um wide, from 8 um
+below the north group down to the height that holds its padded cells at 50%.
+The placer counts the pins' density into a region as well, and at 70% the
+fence read 103% (GPL-0301). There the sequencer stands beside the table,
+whose count and base start its longest paths, and the intake. Left unfenced
+it spread through both channels of the north group and the strip east of it,
+and its worst paths crossed a macro. The fence took placed setup at SS from
+-70.2 to -29.3 ps (run ``place-sequencer-fence``).
 
 The reprice queue has a region of its own on the east edge above the south
 group, 34 um wide, beside the result ports. The lanes' registered copies of
@@ -181,30 +191,36 @@ it, so that the queue's compare and match paths stay inside it. Spread
 over the north channels and the strip without it, the queue's worst path
 was 960 ps of buffered wire (run ``floorplan-open-band``).
 
-.. list-table:: Regions (270 x 180 um core, RTL 96c9c12)
+.. list-table:: Regions (frozen core, RTL 5ef79f9, run ``place-sequencer-fence``)
    :header-rows: 1
 
    * - region
      - area
      - content
+   * - sequencer fence
+     - x 1.1 to 39.1, y 31.3 to 95.3, 2,432 um2
+     - sweep sequencer, 7,952 cells, 1,216 um2 with padding
    * - lane 0 fence
-     - x 17.1 to 156.2, y 1.1 to 85.1, 11,683 um2
-     - lane 0, 39,601 cells, 7,010 um2 with padding
+     - x 41.1 to 180.1, y 1.1 to 85.1, 11,678 um2
+     - lane 0, 39,556 cells, 7,007 um2 with padding
    * - lane 1 fence
-     - x 96.2 to 235.1, y 96.9 to 180.9, 11,668 um2
-     - lane 1, 39,479 cells, 7,001 um2 with padding
+     - x 105.8 to 244.6, y 103.3 to 187.4, 11,663 um2
+     - lane 1, 39,434 cells, 6,998 um2 with padding
    * - queue region
-     - x 237.1 to 271.1, y 87.1 to 180.9, 3,190 um2
-     - queue and the lanes' queue copies, 13,777 cells, 2,209 um2 with padding
-   * - strip and band
+     - x 246.6 to 280.6, y 87.1 to 187.4, 3,410 um2
+     - queue and the lanes' queue copies, 13,916 cells, 2,237 um2 with padding
+   * - strip, band and channels
      - between the groups and the fences
-     - rotator, pool, result input register, bank controls, sequencer
-   * - west margin
-     - x 1 to 17, below the north group
+     - rotator, pool, result input register, bank controls
+   * - west margin below the sequencer
+     - x 1 to 39, y 1 to 29
      - AHB registers, crossing, table, tick intake
 
 Regions for the arbiter in the strip, and hard blockages over the
-channels, were tried and dropped (run ``floorplan-open-band``). Global
+channels, were tried and dropped (run ``floorplan-open-band``), and so were
+regions that keep the channels for the banks' own cells, which pushed the
+rotator and the pool into the band and added 917 um2 of repair (run
+``place-sequencer-fence``). Global
 placement is wirelength-driven. The fences shape global placement only and
 are removed before legalization, because legalization inside them failed
 (run ``first-full-pass``). Soft blockages of 8 um cover the mouth of each

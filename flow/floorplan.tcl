@@ -163,16 +163,16 @@ while {[llength $frontier] > 0} {
 # padding of global placement on both sides, fill 60% of it. Lane 0 ends at
 # the height of the south group's top and lane 1 starts at the north group's
 # bottom, so the two fences share no row and may overlap in x. The band
-# between them is open across the core, and every channel opens onto it. Lane 0 starts 16 um from the
-# west edge, which keeps the intake, the table and the AHB side beside their
-# pins. Lane 1 ends at the queue's region, which takes the east edge above the
+# between them is open across the core, and every channel opens onto it.
+# Lane 0 starts 40 um from the west edge, which keeps the sequencer, the
+# intake, the table and the AHB side beside their pins. Lane 1 ends at the queue's region, which takes the east edge above the
 # south group, beside the result ports. The queue region also holds the lanes'
 # registered copies of their results for the queue, so that the compare and
 # match paths stay inside it. Every fence stops 2 um short of the other fences
 # and of the macros. Clock and repair buffers join no fence.
 set gap 2.0
 set fill 0.60
-set west_margin 16.0
+set west_margin 40.0
 set queue_width 34.0
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 foreach edge {north south} {
@@ -197,7 +197,7 @@ dict for {inst name} $unit {
   }
 }
 
-set fence_area {lane[0] 0.0 lane[1] 0.0 queue 0.0}
+set fence_area {lane[0] 0.0 lane[1] 0.0 queue 0.0 sequencer 0.0}
 dict for {inst name} $unit {
   if {[dict exists $fence_area $name]} {
     set master [$inst getMaster]
@@ -215,7 +215,18 @@ if {$lane0_x0 + $lane0_width > $south_x0 - $gap || $lane1_x1 - $lane1_width < $n
   utl::error FLW 6 [format "lane fences of %.1f and %.1f um do not fit beside the macro groups" \
     $lane0_width $lane1_width]
 }
+# The sequencer's fence takes the west margin below the first channel's
+# mouth, beside the table whose count and base start its longest paths.
+# Left unfenced it spread through the north group's channels and across the
+# macro between them. The fence is filled to 50% only, because the placer
+# counts the pins' density into it as well.
+set mouth 8.0
+set sequencer_fill 0.50
+set sequencer_x1 [expr {$lane0_x0 - $gap}]
+set sequencer_y1 [expr {$north_y0 - $mouth}]
+set sequencer_height [expr {[dict get $fence_area sequencer] / $sequencer_fill / ($sequencer_x1 - $core_x0)}]
 set fences [list \
+  sequencer [list $core_x0 [expr {$sequencer_y1 - $sequencer_height}] $sequencer_x1 $sequencer_y1] \
   {lane[0]} [list $lane0_x0 $core_y0 [expr {$lane0_x0 + $lane0_width}] $south_y1] \
   {lane[1]} [list [expr {$lane1_x1 - $lane1_width}] $north_y0 $lane1_x1 $core_y1] \
   queue [list [expr {$core_x1 - $queue_width}] [expr {$south_y1 + $gap}] $core_x1 $core_y1]]
@@ -289,7 +300,6 @@ foreach stage {first second} {
 
 # Soft blockages at the channel mouths keep the lanes from crowding the
 # 266-pin edges, so that the bank registers and the read data get out.
-set mouth 8.0
 foreach {edge x0 x1} $channels {
   set x0 [expr {$x0 / double($dbu)}]
   set x1 [expr {$x1 / double($dbu)}]
