@@ -45,3 +45,6 @@ full-pass-frozen global route,2026-12-23,3478955,global route (15 rip-up rounds;
 full-pass-frozen route,2026-12-23,3478955,detailed route,,,,,0,,"nine iterations, 101 min on eight threads, 25 GB; 1.49 m of wire, 1.88 million vias"
 full-pass-frozen final,2026-12-23,3478955,finish (fill; extracted),-632.0,-154.6,-270.0,,0,,"extracted at SS and FF by the flow; 335 nets renamed apart from their cells; clk skew 335.5 ps SS (clock report)"
 full-pass-frozen trunk trial,2026-12-23,a2d8b2e,global route with repair (hold repair stopped),-216.7,-10.1,-184.1,8,not run,,"SRAM trunk repeaters every 70 um; repair_design 1,690 buffers on 740 nets and setup repair on the global route's estimate; hold repair stopped at iteration 3,560 (TNS -13.0 ns); FF SRAM leads after the tree 43.2 to 89.1 ps"
+place-sequencer-fence base,2026-12-23,1661bc7,placement (legalized),-70.2,-2.2,-12.2,,not run,,"frozen RTL and outline; flow of 1661bc7; sequencer spread through the north channels (40 failing endpoints)"
+place-sequencer-fence A,2026-12-23,bea5a13,placement (legalized),-29.3,-0.2,-12.4,,not run,19636,"sequencer fence in the west margin (2,432 um2 at 50%), lane 0 from 40 um; check_floorplan 0 failures, utilization 48.1%"
+place-sequencer-fence B,2026-12-23,bea5a13,placement (legalized),-39.2,-1.1,-11.9,,not run,,"A with exclusive bank regions in the channels; pool and rotator pushed into the band; design area +917 um2; dropped"

@@ -36,7 +36,7 @@ view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-632.0 ps** routed (1,678 of 36,499 endpoints); -67.5 ps placed and -118.7 ps after the clock tree, on the placement estimate | `runs/full-pass-frozen.rst`, a50428d |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-632.0 ps** routed (1,678 of 36,499 endpoints), `runs/full-pass-frozen.rst`, a50428d; -29.3 ps placed with the sequencer's fence, `runs/place-sequencer-fence.rst`, bea5a13 | as named |
 | compute clock, hold at FF | 8 ps uncertainty | **-270.0 ps** routed (2,704 endpoints, arbiter scan inputs behind a late clock); +2.3 ps after the clock tree on the placement estimate | `runs/full-pass-frozen.rst`, a50428d |
 | fabric clock | 2.0 ns | met routed, +568.7 ps at SS; the table crossing misses its 889 ps max delay by 153.4 ps | `runs/full-pass-frozen.rst`, a50428d |
 | port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; routed, `theo_series` misses by 363.4 ps at SS (48 of 197 outputs); clk port registers spread 129.3 ps from the mean against 44.45 | `runs/full-pass-frozen.rst`, a50428d |
@@ -46,7 +46,7 @@ view, read at every corner, so timing, power and IR drop are estimates.
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 3478955 |
 | SLVT share | at most 32% of cells | 9.5% of cells, 5.8% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-frozen.rst`, a50428d |
 | size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis; 21,111 um2 routed | `make synth`, 5ef79f9 |
-| outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 47.9% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-freeze.rst`, 5ef79f9 |
+| outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-sequencer-fence.rst`, bea5a13 |
 | layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; 31 of global-route overflow, detailed route clean, DRC and LVS pass | `runs/full-pass-frozen.rst`, a50428d |
 | electrical | Liberty limits | 2,618 pins over the slew limit at SS, 33 over capacitance | `runs/full-pass-frozen.rst`, a50428d |
 | static IR drop | 2% per rail, SRAMs at 3 mW | 0.71% on VDD, 0.94% on VSS; 127.5 mW on the workload's activity | `runs/full-pass-frozen.rst`, a50428d |
@@ -61,7 +61,7 @@ ordering models in Murphi, the complete RTL at full size with `LANES` = 2
 (frozen), the self-checking testbench (all twelve runs pass), coverage
 (in CI from the freeze), the `mutants` check (PASS, four survivors left),
 synthesis, constraints for both modes, the open-band floorplan with the
-queue's region, the frozen outline, power grid, placement, clock tree,
+queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
 global and detailed routing, finishing, GDS and the hand-off views, and the
 project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline), each seen to fail on a bad input. The complete
@@ -78,8 +78,6 @@ Open, each in `signoff/pending`:
 - the routed clock tree spreads 335.5 ps at SS, the clk port registers up
   to 129.3 ps from the mean, and two SRAMs are clocked late (their trunks
   now have repeaters, from a2d8b2e, not yet routed);
-- placed setup is 67.5 ps short at the frozen outline against the
-  milestone's 45 ps;
 - the global route leaves 31 of overflow, which detailed routing clears;
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
