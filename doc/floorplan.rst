@@ -417,10 +417,22 @@ Routing
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7, with the
 platform's global-routing adjustment of 0.25 on M2 to M7. The global route
-is a stage of its own (``make global-route``). With the clock tree it
-leaves 31 of overflow on 15 gcell edges at the frozen outline, which detailed
-routing clears, so the stage lets overflow through (``PNR_ALLOW_OVERFLOW``
-= 1, and 0 stops it at any overflow). Detailed routing (``make route``)
+(``make global-route``) runs in two sessions. The first routes the clock
+nets alone and then the signal nets, each pass hiding the other's nets as
+special nets. Routed together, the congestion passes detoured clock
+branches to three or four times their half-perimeter (a 73 um branch in
+287 um), the tree came out up to 400 ps late at the arbiter's pool, and
+hold missed by about 300 ps at FF on the global route's parasitics. Routed
+first, the clock nets take 1.34 times their half-perimeter in all, against
+1.61 (run ``route-clock-first``). The second session reads both routes back
+from the guides and repairs slew, load, setup (bounded as at placement)
+and hold on the global route's parasitics, inside an incremental global
+route, with the tree's buffers and inverters held in size and place. It
+also lists each clock net's routed length against its half-perimeter
+(``reports/5_global_route_clock.rpt``). The stage lets overflow through
+(``PNR_ALLOW_OVERFLOW`` = 1, and 0 stops it at any overflow), because
+detailed routing cleared the 31 of overflow on 15 gcell edges of the first
+complete pass. Detailed routing (``make route``)
 runs with a fixed thread count of eight and at most 30 iterations
 (``PNR_THREADS`` and ``PNR_ROUTE_ITERATIONS`` in ``mk/pnr.mk``).
 ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs after

@@ -62,10 +62,12 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	@$(call run_openroad,cts)
 
 $(PNR_DIR)/5_global_route.sha256: $(PNR_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_route.tcl,$(PNR_VARIABLES) PNR_THREADS PNR_ALLOW_OVERFLOW)
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_route.tcl flow/global_repair.tcl,$(PNR_VARIABLES) PNR_THREADS PNR_ALLOW_OVERFLOW)
 
+# two sessions: the routes, then repair on the routes read back from the guides
 $(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha256
-	@$(call run_openroad,global_route,PNR_THREADS PNR_ALLOW_OVERFLOW)
+	@$(call run_openroad,global_route,PNR_THREADS)
+	@$(call run_openroad,global_repair,PNR_THREADS PNR_ALLOW_OVERFLOW)
 
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/5_global_route.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/detail_route.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))

@@ -1,0 +1,143 @@
+source [file dirname [info script]]/common.tcl
+
+# The routes of both passes are read back from the guides, so that the
+# parasitics of clock and signal nets come from the same global route.
+set ::clock_tree_built 1
+open_stage 5_global_route_first.odb
+set_routing_limits
+set reports $pnr_dir/reports
+set block [ord::get_db_block]
+set_thread_count $::env(PNR_THREADS)
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# clock nets against their half-perimeter, longest detour first
+proc report_clock_routes {file} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  set table $file.txt
+  report_wire_length -net $names -global_route -file $table
+  set rows {}
+  set source [open $table]
+  gets $source
+  while {[gets $source line] >= 0} {
+    lassign $line - name routed
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![string is double -strict $routed]} {
+      utl::error FLW 42 "unreadable clock route line: $line"
+    }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    set hpwl [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+    lappend rows [list $name [llength [$net getITerms]] $hpwl $routed [expr {$routed / max($hpwl, 1.0)}]]
+  }
+  close $source
+  set report [open $file w]
+  puts $report [format "%-48s %5s %9s %9s %6s" net pins "hpwl um" "route um" ratio]
+  foreach row [lsort -real -decreasing -index 4 $rows] {
+    puts $report [format "%-48s %5d %9.1f %9.1f %6.2f" {*}$row]
+  }
+  close $report
+}
+report_clock_routes $reports/5_global_route_clock.rpt
+
+# Repair on the global route's parasitics. Routed wires run well past the
+# placement estimate beside the macros, and without this the routed design
+# missed the slew limit on 2,618 pins. The tree's buffers and inverters are
+# held in size and place, so that neither repair nor legalization undoes the
+# tree's balance or reroutes its nets.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      dict set clock_cells $inst 1
+    }
+  }
+}
+set clock_cells [dict keys $clock_cells]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
+set_placement_padding -global -left 0 -right 0
+set congestion $reports/5_global_route_congestion.rpt
+
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage_timing route_design
+
+# Setup is repaired as at placement, and hold in full at both corners: the
+# repair of slew and load speeds up paths that held at the clock tree.
+global_route -start_incremental
+repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing route_repair
+
+# The stage fails on any overflow, because detailed routing is judged only on
+# a clean global route. PNR_ALLOW_OVERFLOW=1 lets a pass go on to detailed
+# routing anyway, to see every class of violation behind the overflow.
+set overflow 0
+set edges 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {overflow:\s*(\d+)} $line -> value]} {
+      incr overflow $value
+      incr edges
+    }
+  }
+  close $report
+}
+utl::info FLW 40 "global route overflow $overflow on $edges congested gcell edges"
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
+# unless the kit changes.
+check_antennas -report_file $reports/5_global_route_antennas.rpt
+
+set timing $reports/5_global_route_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_clock_skew -digits 1 >> $timing
+
+save_stage 5_global_route.odb
+
+if {$overflow > 0 && !$::env(PNR_ALLOW_OVERFLOW)} {
+  file rename -force $pnr_dir/5_global_route.odb $pnr_dir/5_global_route_overflow.odb
+  utl::error FLW 41 "global route overflow $overflow; 5_global_route_overflow.odb holds the route"
+}
