@@ -50,9 +50,9 @@ buffers and inverters held in size and place.
      - setup -348.4, hold -27.3 / -26.7 (918 buffers on 434 nets)
    * - after setup repair
      - setup -362.3 (TNS -109.3 ns), hold -228.2 / -214.4
-     - 
+     - not run alone
    * - after setup and hold repair
-     - 
+     - not run
      - setup -388.9 (TNS -17.3 ns), hold +7.3 / +5.0 (720 hold buffers)
    * - time
      - 1,690 s
