@@ -105,7 +105,10 @@ pair. When only lane 1 is idle, ``theo_valid[1]`` is low.
      - 32
      - ``[16k+15:16k]``: remainder bound, unsigned
 
-Series, value and bound are unspecified while the lane's valid bit is low.
+While a lane's valid bit is low, its series, value and bound hold the lane's
+last result. From the end of a compute reset of legal length until the lane's
+first result they are zero. They are unspecified while the compute reset is
+asserted.
 
 Reprice request (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -518,6 +518,14 @@ module tu_tb;
   int      c_rise_cyc;
   realtime c_ev_t [$];
   bit      c_ev_v [$];
+  realtime c_fall_time;
+  bit      c_legal;
+
+  // theo fields of a lane without a result
+  bit          idle_known  [2];
+  logic [9:0]  idle_series [2];
+  logic [31:0] idle_theo   [2];
+  logic [15:0] idle_bound  [2];
   int      res_acc_total;
   int      res_recent_s [64];
   int      res_recent_r [64];
@@ -1190,6 +1198,28 @@ module tu_tb;
     pool_step(i + BANK_CYCLE - GRANT_CYCLE, rd);
   endfunction
 
+  // an idle lane holds its last result, and zero after a compute reset
+  function automatic void idle_check();
+    logic [9:0] s;
+    logic [31:0] t;
+    logic [15:0] b;
+    for (int k = 0; k < 2; k++) begin
+      s = theo_series[10*k +: 10];
+      t = theo_value[32*k +: 32];
+      b = theo_bound[16*k +: 16];
+      if (theo_valid[k] === 1'b1) begin
+        idle_known[k] = 1;
+        idle_series[k] = s;
+        idle_theo[k] = t;
+        idle_bound[k] = b;
+      end else if (idle_known[k] && {s, t, b} !== {idle_series[k], idle_theo[k], idle_bound[k]}) begin
+        fail($sformatf("lane %0d idle with series %0d theo %h bound %h, expected its last result or zero after reset, %0d %h %h",
+                       k, s, t, b, idle_series[k], idle_theo[k], idle_bound[k]));
+        idle_known[k] = 0;
+      end
+    end
+  endfunction
+
   function automatic void out_note(int s, logic [31:0] t, logic [15:0] b);
     out_seen[s]++;
     out_theo[s] = t;
@@ -1263,9 +1293,16 @@ module tu_tb;
     if (c_in_reset) begin
       c_in_reset = 0;
       c_rise_cyc = cyc;
+      for (int k = 0; k < 2; k++) begin
+        idle_known[k] = c_legal;
+        idle_series[k] = 10'd0;
+        idle_theo[k] = 32'd0;
+        idle_bound[k] = 16'd0;
+      end
     end
     if (!c_checking)
       return;
+    idle_check();
 
     // the synchronizer releases at the second clk edge after rst_n rises and the pool one
     // edge later, so reprice_res_ready is first high in the cycle after that
@@ -1989,6 +2026,10 @@ module tu_tb;
 
   task automatic set_rst(bit v);
     rst_n = v;
+    if (!v)
+      c_fall_time = $realtime;
+    else
+      c_legal = $realtime - c_fall_time >= c_min - 0.001;
     c_ev_t.push_back($realtime);
     c_ev_v.push_back(v);
   endtask
@@ -3862,6 +3903,9 @@ module tu_tb;
     c_checking = 0;
     c_in_reset = 0;
     c_rise_cyc = 0;
+    c_fall_time = 0;
+    c_legal = 0;
+    idle_known = '{0, 0};
     res_acc_total = 0;
     res_recent_n = 0;
     tick_taken = 0;

@@ -59,7 +59,7 @@ view, read at every corner, so timing, power and IR drop are estimates.
 Closed: the specification and interface, the reference model and two
 ordering models in Murphi, the complete RTL at full size with `LANES` = 2
 (frozen), the self-checking testbench (all twelve runs pass), coverage
-(in CI from the freeze), the `mutants` check (PASS, four survivors left),
+(in CI from the freeze), the `mutants` check (PASS, three survivors left),
 synthesis, constraints for both modes, the open-band floorplan with the
 queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
 global and detailed routing, finishing, GDS and the hand-off views, and the
@@ -82,8 +82,9 @@ Open, each in `signoff/pending`:
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- four mutant survivors, which change no port transfer by reasoning on
-  the RTL (not a proof);
+- three mutant survivors: one shown unobservable at the lane outputs
+  outside reset by a scratch proof, and two that change no port by
+  reasoning on the RTL (not a proof);
 - the frozen outline is not yet among the locked limits;
 - the CI placement, without repair, reads 46.5% utilization against
   48 +- 1 at the frozen outline (47.9% with repair).
