@@ -51,3 +51,4 @@ place-sequencer-fence B,2026-12-23,bea5a13,placement (legalized),-39.2,-1.1,-11.
 route-clock-first probe,2026-12-24,1661bc7+,global route (15 rip-up rounds),-568.8,-124.4,-296.3,10,not run,,"placement of 1661bc7, tree of a2d8b2e; clock nets 1.61 times their half-perimeter routed with the signals, 1.34 routed alone; 2,641 hold misses at FF"
 route-clock-first together,2026-12-24,bea5a13+,global route with repair,-362.3,-109.3,-214.4,0,not run,,"sequencer-fence placement; repair of slew, load and setup after a route of all nets together; detailed route stopped after its first iteration"
 route-clock-first,2026-12-24,3f19b12,global route with repair,-388.9,-17.3,5.0,0,not run,,"clock nets routed first; 918 slew and load buffers, 720 hold buffers; worst the result input's clock gate in the north group's first channel"
+place-result-input-east,2026-12-24,3f19b12+,clock tree and repair,-163.0,-8.9,3.8,,not run,,"result input register, its clock gate and the ready register in the queue's east region; placed -114.4 ps; not taken into the flow"
