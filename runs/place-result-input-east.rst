@@ -29,9 +29,10 @@ threads). It was not routed.
 Placed, the ready register (-114.4 ps, its pool-state inputs now cross the
 core) and the pool's bank data selects (-75.7 ps, 84 endpoints) got worse.
 After the tree the gate's enable is 75 ps better but still misses: the
-``reprice_res_valid`` budget leaves the enable about 320 ps after the mean
-clock arrival, and the gate's own clock arrives about 240 ps ahead of the
-registers behind it, which is the latency of its gated branch. The gates of
+``reprice_res_valid`` arrives 485 ps after the mean clock arrival, which
+leaves the enable about 320 ps after uncertainty and the gate's setup, and
+the gate's own clock arrives about 240 ps ahead of the registers behind it,
+which is the latency of its gated branch. The gates of
 the pool's entries lose the same time. The trial was not taken into the
 flow. Beside the pins, the enable needs a gated branch of under about
 100 ps, or the register loaded through a data enable instead of a clock
