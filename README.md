@@ -111,8 +111,8 @@ then `--only coverage` and `--only mutants`, the flow through global placement (
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
-From a clean clone of a50428d with an empty HOME it passed in 1,298 s,
-just over the 20 minutes aimed at; the synthesis and placement of 128,000
+From a clean clone of 68571ec with an empty HOME it passed in 865 s,
+within the 20 minutes aimed at; the synthesis and placement of 128,000
 cells and the mutants are most of it. The floorplan check reports the CI
 placement's utilization (46.5%, without repair) as open, as listed in
 `signoff/pending`.
