@@ -12,9 +12,10 @@ PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HE
 PNR_THREADS := 8
 PNR_ROUTE_ITERATIONS := 30
 PNR_ROUTE_VARIABLES := PNR_THREADS PNR_ROUTE_ITERATIONS
-# The frozen outline leaves 31 of overflow on 15 edges of the global route
-# with the clock tree, which detailed routing clears, so the stage lets it
-# through; set 0 to stop at any overflow.
+# The first complete pass left 31 of overflow on 15 edges of the global
+# route, which detailed routing cleared, so the stage lets overflow through;
+# with the clock nets routed first there has been none. Set 0 to stop at any
+# overflow.
 PNR_ALLOW_OVERFLOW := 1
 
 # $(call run_openroad,STAGE[,MORE VARIABLES]): the settings go to the script through its environment

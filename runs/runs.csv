@@ -52,3 +52,5 @@ route-clock-first probe,2026-12-24,1661bc7+,global route (15 rip-up rounds),-568
 route-clock-first together,2026-12-24,bea5a13+,global route with repair,-362.3,-109.3,-214.4,0,not run,,"sequencer-fence placement; repair of slew, load and setup after a route of all nets together; detailed route stopped after its first iteration"
 route-clock-first,2026-12-24,3f19b12,global route with repair,-388.9,-17.3,5.0,0,not run,,"clock nets routed first; 918 slew and load buffers, 720 hold buffers; worst the result input's clock gate in the north group's first channel"
 place-result-input-east,2026-12-24,3f19b12+,clock tree and repair,-163.0,-8.9,3.8,,not run,,"result input register, its clock gate and the ready register in the queue's east region; placed -114.4 ps; not taken into the flow"
+full-pass-clock-first route,2026-12-24,3f19b12,detailed route,,,,,1,,"30 iterations, 4,705 s on eight threads, 25.7 GB; one M2 spacing violation at bank 1's second macro; 1.47 m, 1.94 million vias"
+full-pass-clock-first final,2026-12-24,3f19b12,finish (fill; extracted; sign-off in four groups),-393.8,-40.6,-34.5,0,0,21552,"sign-off: setup 700 of 36,499 endpoints at SS, hold 978 at FF, 489 slew pins at SS, port skew 50.4 ps; DRC and LVS pass, routing fails on one violation; IR 1.18%/1.33%; 129.0 mW"
