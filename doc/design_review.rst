@@ -101,15 +101,19 @@ First review
        the spread of the port registers around the mean is charged, held to
        30 ps.
      - complete sign-off run, run ``full-pass-frozen`` (port budgets and
-       port register skew, both missed there and listed as open)
+       port register skew, both missed there), and the sign-off checks of
+       run ``full-pass-clock-first`` (every theo output met, one reprice
+       request output and the port register skew missed, listed as open)
    * - R10
      - Minor figures: an odd-length sweep loses one lane slot; flop and pin
        counts; the early SRAM clock must keep 40 ps at the fast corner.
      - minor
      - Corrected in the specification.
      - throughput table in the specification; cell and flop count at first
-       synthesis (runs/); hold at FF on SRAM inputs in run
-       ``full-pass-frozen`` (two SRAMs clocked late there, listed as open)
+       synthesis (runs/); hold at FF on SRAM inputs in runs
+       ``full-pass-frozen`` (two SRAMs clocked late there) and
+       ``full-pass-clock-first`` (every SRAM early, two by 36 to 40 ps
+       against 40 at FF, listed as open)
 
 Second review
 -------------

@@ -359,7 +359,9 @@ The trunk from the tap to the macro runs up to 340 um and gets a BUFx12
 repeater every 70 um, along the band and then up or down the macro's
 channel. Unrepeated, bank 3's second trunk took 498 ps at FF on the
 global route's wires and left that macro 156 to 160 ps late at SS once
-routed (run ``full-pass-frozen``).
+routed (run ``full-pass-frozen``). With the repeaters every SRAM leads its
+registers once routed, by 57.4 to 131.3 ps at SS and 36.3 to 90.9 ps at FF
+(run ``full-pass-clock-first``).
 The lead is measured against the earliest and the latest launching register,
 midway between early and late arrival, and the flow aims at 44 ps at FF.
 
