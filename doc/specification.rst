@@ -581,7 +581,11 @@ side. The two are asynchronous. The only crossings are the table handshake
 flight) and the reset status flag of the compute side read by the AHB side.
 
 Clock gates are inserted in the RTL on every register bank with a load enable
-of 16 bits or more. Their test enable is ``test_mode``. In the ``shift`` mode
+of 16 bits or more, except the result input register. That register loads in
+every cycle and is read only in the cycle after a result is accepted, because
+its enable would be ``reprice_res_valid``, which arrives too late for a clock
+gate whose clock leads the gated registers. The clock gates' test enable is
+``test_mode``. In the ``shift`` mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 100 MHz and 16 scan
 chains shift: 15 on ``clk`` and one on ``hclk``. The reset synchronizer flops
 are not in the chains.

@@ -90,7 +90,6 @@ module tu_bank_arb (
   reg [63:0] older;  // bit 8*i+j: entry i was allocated before entry j
 
   wire accept;
-  wire in_clk;
 
   // result input register
   // the port is held low from the first cycle of the reset until the cycle after
@@ -104,14 +103,11 @@ module tu_bank_arb (
       in_valid <= accept;
   end
 
-  tu_clock_gate in_gate (
-    .clk(clk),
-    .en(accept | ~local_rst_n),
-    .test_mode(test_mode),
-    .gclk(in_clk)
-  );
-
-  always @(posedge in_clk) begin
+  // The input register loads in every cycle and is read only in the cycle after
+  // a result is accepted. A clock gate would take the port's valid as its
+  // enable, which arrives too late for the gate's clock, since that leads the
+  // registers by their branch of the tree.
+  always @(posedge clk) begin
     in_series <= reprice_res_series;
     in_record <= reprice_res_record;
   end
