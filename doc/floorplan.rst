@@ -405,8 +405,9 @@ register on a port path (583 of them, on both edges) that is more than 12 ps
 early at SS or FF gets a BUFx2 of its own on its clock pin, in up to three
 rounds. The new clock cells are legalized, the SDC is read again with
 ``::clock_tree_built`` set, which counts the port delays from the new mean,
-and timing is repaired at both corners: setup bounded as in placement, then
-hold in full with a 5 ps margin. The buffers and inverters on clock nets are
+and timing is repaired at both corners: setup on every failing endpoint
+with at most five passes each, as after placement, then hold in full with a
+5 ps margin. The buffers and inverters on clock nets are
 held during repair, because setup repair swaps them to SLVT and undoes the
 balance. Endpoints that are still short after
 legalization get a BUFx2 of their own, the SRAM inputs and the scan inputs
@@ -427,8 +428,8 @@ branches to three or four times their half-perimeter (a 73 um branch in
 hold missed by about 300 ps at FF on the global route's parasitics. Routed
 first, the clock nets take 1.34 times their half-perimeter in all, against
 1.61 (run ``route-clock-first``). The second session reads both routes back
-from the guides and repairs slew, load, setup (bounded as at placement)
-and hold on the global route's parasitics, inside an incremental global
+from the guides and repairs slew, load, setup (every failing endpoint, as
+after placement) and hold on the global route's parasitics, inside an incremental global
 route, with the tree's buffers and inverters held in size and place. It
 also lists each clock net's routed length against its half-perimeter
 (``reports/5_global_route_clock.rpt``). The stage lets overflow through
@@ -438,7 +439,17 @@ complete pass. Detailed routing (``make route``)
 runs with a fixed thread count of eight and at most 30 iterations
 (``PNR_THREADS`` and ``PNR_ROUTE_ITERATIONS`` in ``mk/pnr.mk``).
 ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs after
-both routes and no diodes are inserted. Every empty site then gets a filler
+both routes and no diodes are inserted.
+
+The routed design is then repaired by ECO (``make eco``, ``flow/eco.tcl``)
+on its own extracted parasitics at SS and FF. Every data cell on a path
+that misses setup at SS moves from LVT or RVT to SLVT, in up to four
+rounds, and a swapped cell that ends up on a path missing hold at FF goes
+back. The kit's three threshold voltages share footprints and pins, so no
+wire changes and the extraction stays valid, and the stage fails if repair
+changed anything else. Hold buffers and new sizes would need an
+incremental detailed route, which is not part of the stage (see run
+``full-pass-repair``). Every empty site then gets a filler
 cell (``make finish``), and no metal fill is added.
 
 .. list-table:: Routing supply on the 270 x 180 um core

@@ -592,9 +592,9 @@ foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
 
-# repair at both corners: setup bounded as at placement, hold in full at FF
+# repair at both corners: setup as at placement, hold in full at FF
 set_placement_padding -global -left 0 -right 0
-repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 estimate_parasitics -placement

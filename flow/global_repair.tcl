@@ -95,7 +95,7 @@ report_stage_timing route_design
 # Setup is repaired as at placement, and hold in full at both corners: the
 # repair of slew and load speeds up paths that held at the clock tree.
 global_route -start_incremental
-repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete -force $congestion

@@ -20,10 +20,9 @@ estimate_parasitics -placement
 repair_design -verbose
 report_stage_timing design
 
-# Setup repair, bounded: this netlist misses by several hundred picoseconds,
-# which only the RTL can recover, so repair takes the worst 5% of the failing
-# endpoints and at most three passes on each.
-repair_timing -setup -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
+# Setup repair on every failing endpoint, at most five passes on each. The
+# last gasp is left out, since it sizes cell by cell over the whole netlist.
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
 
 # The lane fences shape global placement only. Legalization inside them
 # failed twice on this netlist (DPL-0036 on 803 repair buffers that had to
