@@ -26,7 +26,7 @@ run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/logs/seconds.txt; \
 	grep -h -o -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(PNR_DIR)/logs/$(1).log | sort | uniq -c
 
-.PHONY: floorplan pdn place cts global-route route finish gds views signoff check-floorplan layout-picture \
+.PHONY: floorplan pdn place cts global-route route eco finish gds views signoff check-floorplan layout-picture \
 	route-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -35,6 +35,7 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
@@ -76,7 +77,15 @@ $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/5_global_route.odb FORCE
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	@$(call run_openroad,detail_route,$(PNR_ROUTE_VARIABLES))
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb FORCE
+# setup repair of the routed design on its extracted parasitics, by
+# threshold voltage only, which leaves every wire as routed
+$(PNR_DIR)/5_eco.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/eco.tcl,$(PNR_VARIABLES))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
+	@$(call run_openroad,eco)
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256

@@ -120,7 +120,7 @@ placement's utilization (46.5%, without repair) as open, as listed in
 `signoff/pending`.
 
 Other targets: `make synth`, the layout stages in flow order (`make
-floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `finish`,
+floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco`, `finish`,
 `gds`), `make views` (netlist, LEF abstract, Liberty at SS and FF, SPEF at
 SS and FF, and the SDC of each mode, under `build/pnr/views/`), `make
 signoff` (everything to GDS and views, then the complete `signoff run`
