@@ -96,4 +96,11 @@ foreach inst [failing_cells min fast] {
 utl::info FLW 67 "[dict size $original] cells left at SLVT, $restored restored for hold"
 report_stage_timing eco
 
-save_stage 5_eco.odb
+# Extraction re-encodes every routed wire and drops the router's patches, so
+# this session's database is not saved. The swaps are listed, and a second
+# session applies them to the routed database as it was.
+set swaps [open $reports/5_eco_swaps.txt w]
+foreach inst [lsort [dict keys $original]] {
+  puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+}
+close $swaps

@@ -78,12 +78,14 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	@$(call run_openroad,detail_route,$(PNR_ROUTE_VARIABLES))
 
 # setup repair of the routed design on its extracted parasitics, by
-# threshold voltage only, which leaves every wire as routed
+# threshold voltage only, which leaves every wire as routed; the swaps are
+# chosen in one session and applied to the routed database in a second
 $(PNR_DIR)/5_eco.sha256: $(PNR_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/eco.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/eco.tcl flow/eco_apply.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 	@$(call run_openroad,eco)
+	@$(call run_openroad,eco_apply)
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))
