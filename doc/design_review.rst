@@ -103,7 +103,10 @@ First review
      - complete sign-off run, run ``full-pass-frozen`` (port budgets and
        port register skew, both missed there), and the sign-off checks of
        run ``full-pass-clock-first`` (every theo output met, one reprice
-       request output and the port register skew missed, listed as open)
+       request output and the port register skew missed), and of run
+       ``full-pass-repair`` (port registers within 14.5 ps of the mean,
+       every theo and request output met, ``reprice_res_ready`` missed by
+       53.1 ps, listed as open)
    * - R10
      - Minor figures: an odd-length sweep loses one lane slot; flop and pin
        counts; the early SRAM clock must keep 40 ps at the fast corner.
@@ -112,8 +115,8 @@ First review
      - throughput table in the specification; cell and flop count at first
        synthesis (runs/); hold at FF on SRAM inputs in runs
        ``full-pass-frozen`` (two SRAMs clocked late there) and
-       ``full-pass-clock-first`` (every SRAM early, two by 36 to 40 ps
-       against 40 at FF, listed as open)
+       ``full-pass-clock-first`` and ``full-pass-repair`` (every SRAM
+       early, two by 34 to 40 ps against 40 at FF, listed as open)
 
 Second review
 -------------

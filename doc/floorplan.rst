@@ -361,7 +361,8 @@ channel. Unrepeated, bank 3's second trunk took 498 ps at FF on the
 global route's wires and left that macro 156 to 160 ps late at SS once
 routed (run ``full-pass-frozen``). With the repeaters every SRAM leads its
 registers once routed, by 57.4 to 131.3 ps at SS and 36.3 to 90.9 ps at FF
-(run ``full-pass-clock-first``).
+(run ``full-pass-clock-first``), and by 58.6 to 126.7 ps at SS and 34.1 to
+99.9 ps at FF in run ``full-pass-repair``.
 The lead is measured against the earliest and the latest launching register,
 midway between early and late arrival, and the flow aims at 44 ps at FF.
 

@@ -54,3 +54,11 @@ route-clock-first,2026-12-24,3f19b12,global route with repair,-388.9,-17.3,5.0,0
 place-result-input-east,2026-12-24,3f19b12+,clock tree and repair,-163.0,-8.9,3.8,,not run,,"result input register, its clock gate and the ready register in the queue's east region; placed -114.4 ps; not taken into the flow"
 full-pass-clock-first route,2026-12-24,3f19b12,detailed route,,,,,1,,"30 iterations, 4,705 s on eight threads, 25.7 GB; one M2 spacing violation at bank 1's second macro; 1.47 m, 1.94 million vias"
 full-pass-clock-first final,2026-12-24,3f19b12,finish (fill; extracted; sign-off in four groups),-393.8,-40.6,-34.5,0,0,21552,"sign-off: setup 700 of 36,499 endpoints at SS, hold 978 at FF, 489 slew pins at SS, port skew 50.4 ps; DRC and LVS pass, routing fails on one violation; IR 1.18%/1.33%; 129.0 mW"
+full-pass-repair place,2026-12-24,7bc60bd,placement (legalized),-28.6,-0.1,-12.2,,not run,,"RTL 5453b60 (result input register without clock gate); setup repair on every failing endpoint"
+full-pass-repair cts,2026-12-24,7bc60bd,clock tree and repair,-101.0,-0.1,0.1,,not run,,"was -237.8 ps, -4.3 ns; worst pool entry 6's clock gate enable"
+full-pass-repair global route,2026-12-24,7bc60bd,global route with repair,-92.5,-0.7,0.9,0,not run,,"1,296 slew and load buffers, 815 hold buffers"
+full-pass-repair route,2026-12-24,7bc60bd,detailed route,-125.3,-9.5,-22.7,,0,,"23 iterations to no violation, 6,712 s on eight threads, 28.2 GB; 1.50 m, 1.96 million vias"
+eco-after-extraction,2026-12-24,77aca4a,ECO and finish (sign-off DRC),-96.8,-1.9,-22.7,0,30322,,"ECO saved after extract_parasitics, which dropped the router's patches (4 left of 284,253): 30,322 V1 enclosure and 4,301 M3 corner markers, 19 shapes missing from the GDS; fixed by applying the swaps in a second session"
+eco-reroute guides kept,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,2979725,,"on full-pass-clock-first's routed database: sizing, 380 hold buffers, 4,883 nets' wires destroyed; tracks reassigned to every net, violations counted halfway through the first iteration at 37.8 GB"
+eco-reroute guides removed,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,,,"guides kept on 81 touched nets only; 72 violations, then DRT-1231 on an untouched net's scan enable pin"
+full-pass-repair final,2026-12-24,cca5d77,ECO and finish (fill; extracted; sign-off in four groups),-96.8,-1.7,-22.7,0,0,21557,"ECO: 899 cells to SLVT, TNS -9.5 to -1.9 ns on the flow's timing; sign-off: setup 79 of 36,498 endpoints at SS, hold 453 at FF, 502 slew pins at SS, clock slew 92.9 ps at TT; routing, DRC and LVS pass; IR 0.75%/0.73%; 129.7 mW"

@@ -8,22 +8,26 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, RTL 5ef79f9](runs/full-pass-clock-first.png)
+![routed design at the frozen outline, RTL 5453b60](runs/full-pass-repair.png)
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**. The frozen RTL has been
-routed at the frozen outline twice. The latest database (run
-`full-pass-clock-first`) was run through every check of the sign-off in
-four groups: DRC, LVS, IR drop, power, equivalence, gate simulation,
-crossings, the bench, coverage and mutants pass, slack, clocks and
-electrical rules miss and stand in `signoff/pending`, and routing fails on
-one spacing violation at a macro edge, as shown below. The first complete
-run, on the earlier database, is `full-pass-frozen`. The GDS, LEF,
+level's own timing. It is **not signed off**. The design has been routed
+at the frozen outline three times. The latest database (run
+`full-pass-repair`) was run through every check of the sign-off in four
+groups: routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
+crossings, the bench, coverage and mutants pass, and slack, clocks and
+electrical rules miss and stand in `signoff/pending`, as shown below. The
+first complete run in one piece is `full-pass-frozen`. The GDS, LEF,
 Liberty, netlist, SPEF and SDC that `make views` and `make gds` build
 come from the latest database and carry its misses.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
-reason from a report, a review or a failing test. The frozen outline is a
+reason from a report, a review or a failing test. One change has been made
+since: commit 5453b60 loads the result input register in every cycle in
+place of a clock gate, because the sign-off setup report of run
+`full-pass-clock-first` had its worst endpoint (-393.8 ps) at that gate's
+enable. The bench, coverage and mutants pass on it as before. The frozen
+outline is a
 core of 279.504 x 186.300 um in a die of 281.664 x 188.460 um
 (die_area_um2 53,082), which puts the placed standard cells at 47.9% of the
 core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
@@ -32,29 +36,29 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
-checks on the database of run `full-pass-clock-first` (flow 3f19b12, RTL
-5ef79f9, checks run on commit 143a33a) with extracted parasitics. The SRAM has only a typical Liberty
+checks on the database of run `full-pass-repair` (RTL 5453b60, flow
+cca5d77, checks run on that commit) with extracted parasitics. The SRAM has only a typical Liberty
 view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-393.8 ps** routed (700 of 36,499 endpoints; the result input's clock gate), `runs/full-pass-clock-first.rst`, 3f19b12; -29.3 ps placed, `runs/place-sequencer-fence.rst`, bea5a13 | as named |
-| compute clock, hold at FF | 8 ps uncertainty | **-34.5 ps** routed (978 endpoints, scan inputs of the pool registers); -13.8 ps at TT, -10.4 ps at SS | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| fabric clock | 2.0 ns | met routed at SS; the table crossing misses its 889 ps max delay by 80.0 ps in shift (8 endpoints) | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; routed, every theo output meets its budget (worst +38.6 ps at SS) and one reprice request output misses by 14.9 ps, on the flow's extracted timing; clk port registers spread 50.4 ps from the mean at SS against 44.45 (4 of 767) | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets except the table crossing, shift hold as func | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 3478955 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 3478955 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 3478955 |
-| SLVT share | at most 32% of cells | 9.1% of cells, 5.6% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| size | about 50,000 cells (estimate) | 128,527 cells, 17,642 flops, 17,718 um2 of standard cells at synthesis; 21,552 um2 routed (`runs/full-pass-clock-first.rst`) | `make synth`, 5ef79f9; 3f19b12 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-96.8 ps** routed (79 of 36,498 endpoints, TNS -1.74 ns; SRAM outputs into the rotator's capture registers); -40.2 ps at TT, -12.2 ps at FF; -28.6 ps placed | `runs/full-pass-repair.rst`, cca5d77 |
+| compute clock, hold at FF | 8 ps uncertainty | **-22.7 ps** routed (453 endpoints, scan inputs of the rotator's capture registers); -17.5 ps at TT, -8.5 ps at SS | `runs/full-pass-repair.rst`, cca5d77 |
+| fabric clock | 2.0 ns | met routed at SS; the table crossing meets its 889 ps max delay in both modes | `runs/full-pass-repair.rst`, cca5d77 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; routed at SS every theo output meets its budget (worst +0.0 ps) and the reprice request outputs (+149.8 ps), `reprice_res_ready` misses by 53.1 ps; clk port registers within 14.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-repair.rst`, cca5d77 |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets, shift hold as func | `runs/full-pass-repair.rst`, cca5d77 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
+| SLVT share | at most 32% of cells | 9.1% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-repair.rst`, cca5d77 |
+| size | about 50,000 cells (estimate) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis; 151,241 cells, 21,557 um2 routed | `make synth`, 5453b60; `runs/full-pass-repair.rst`, cca5d77 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-sequencer-fence.rst`, bea5a13 |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow, one router violation left (M2 spacing at a macro edge), DRC and LVS pass | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| electrical | Liberty limits | 489 pins over the slew limit at SS, 8 at TT and FF; capacitance and clock slew met | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.18% on VDD, 1.33% on VSS; 129.0 mW on the workload's activity | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-clock-first.rst`, 3f19b12 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 3478955 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow, no router violation, DRC and LVS pass | `runs/full-pass-repair.rst`, cca5d77 |
+| electrical | Liberty limits | 502 pins over the slew limit at SS, 33 at TT and FF (worst 538.1 ps); capacitance met | `runs/full-pass-repair.rst`, cca5d77 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.75% on VDD, 0.73% on VSS; 129.7 mW on the workload's activity | `runs/full-pass-repair.rst`, cca5d77 |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-repair.rst`, cca5d77 |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-repair.rst`, cca5d77 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
 
 ## Status
 
@@ -64,23 +68,24 @@ ordering models in Murphi, the complete RTL at full size with `LANES` = 2
 (in CI from the freeze), the `mutants` check (PASS, three survivors left),
 synthesis, constraints for both modes, the open-band floorplan with the
 queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
-global and detailed routing, finishing, GDS and the hand-off views, and the
+global and detailed routing, the ECO stage, finishing, GDS and the hand-off views, and the
 project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline), each seen to fail on a bad input. The sign-off
-checks on the latest routed database pass DRC, LVS, IR drop, power,
-equivalence, gate simulation and crossings.
+checks on the latest routed database pass routing, DRC, LVS, IR drop,
+power, equivalence, gate simulation and crossings.
 
 Open, each in `signoff/pending`:
 
-- routed timing misses by 393.8 ps (setup, SS) and 34.5 ps (hold, FF),
-  with 489 slew misses: the pool, the result input register and the
-  rotator's capture registers sit in the north group's channels, and clock
-  gate enables lose the latency of their gated branch;
-- one M2 spacing violation left by the detailed router at a macro edge;
-- the routed clock tree spreads 157.8 ps at SS in the project's report, the
-  clk port registers up to 50.4 ps from the mean against 44.45 (39.4 ps
-  against the specification's 30 in the project's report), and seven SRAMs
-  leave their 60 to 100 ps lead window at SS;
+- routed setup misses by 96.8 ps at SS on 79 endpoints, mostly SRAM
+  outputs into the rotator's capture registers in the north group's
+  channels, and `reprice_res_ready` misses its output budget by 53.1 ps;
+- routed hold misses by 22.7 ps at FF on 453 scan inputs, where a chain
+  passes from the ungated register tree to a later gated branch; the ECO
+  stage swaps threshold voltages only and cannot add hold delay;
+- 502 pins over the slew limit at SS;
+- the clock slew misses 60 ps at TT on 21 clock pins (92.9 ps, one leaf
+  of bank 1's write-data registers), and five SRAMs leave their 60 to
+  100 ps lead window at SS, two lead by less than 40 ps at FF;
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
@@ -113,7 +118,7 @@ then `--only coverage` and `--only mutants`, the flow through global placement (
 wirelength-driven global placement with legalization, `flow/global_place.tcl`,
 which leaves out the lane fences while they make the placer diverge),
 `signoff run --early` on the placed database, and the floorplan check.
-From a clean clone of 68571ec with an empty HOME it passed in 865 s,
+From a clean clone of 77aca4a with an empty HOME, on six cores while a detailed route ran beside it, it passed in 977 s,
 within the 20 minutes aimed at; the synthesis and placement of 128,000
 cells and the mutants are most of it. The floorplan check reports the CI
 placement's utilization (46.5%, without repair) as open, as listed in
