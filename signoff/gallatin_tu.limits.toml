@@ -85,3 +85,9 @@ min = 256
 [[goal]]
 figure = "bench_tick_latency_cycles"
 max = 16
+
+# frozen outline: 281.664 x 188.460 um die at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 53082.0
+max = 53083.0
