@@ -93,6 +93,13 @@ proc report_stage_timing {stage} {
       append line [format " %s_%s %.1f ps %.1f ns" $corner $check $worst [expr {$total / 1000.0}]]
     }
   }
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  append line " hold_buffers $hold_buffers"
   utl::info FLW 20 $line
   set summary [open $::pnr_dir/reports/timing.txt a]
   puts $summary $line

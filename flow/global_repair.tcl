@@ -84,8 +84,11 @@ foreach inst $clock_cells {
 set_placement_padding -global -left 0 -right 0
 set congestion $reports/5_global_route_congestion.rpt
 
+# The margins cover the routed wires' excess over the global route: on run
+# full-pass-repair 502 pins passed here and missed 320 ps once extracted,
+# the worst by 218 ps.
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
@@ -93,10 +96,13 @@ estimate_parasitics -global_routing
 report_stage_timing route_design
 
 # Setup is repaired as at placement, and hold in full at both corners: the
-# repair of slew and load speeds up paths that held at the clock tree.
+# repair of slew and load speeds up paths that held at the clock tree. The
+# hold margin is the loss between this estimate and the extracted design on
+# run full-pass-repair, whose worst hold went from +0.9 ps here to -22.7 ps
+# at FF.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion

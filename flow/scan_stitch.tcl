@@ -1,7 +1,12 @@
 # Chains by location, stitched on a globally placed database: the clk flops are
-# cut into 15 vertical strips of equal count, each strip runs south to north,
-# and the hclk flops form chain 15. SDFH has only QN, so each chain inverts at
-# every flop.
+# cut into 15 vertical strips of equal count, and the hclk flops form chain 15.
+# SDFH has only QN, so each chain inverts at every flop.
+#
+# Within a chain the flops of each clock gate run together, and the ungated
+# flops come last. A gated branch is clocked later than the ungated tree (79 ps
+# at FF in run full-pass-repair), so a hop from an ungated flop into a gated
+# one missed hold, while a hop the other way gains hold margin. Each group
+# runs south to north or back, in turn, ordered by its mean height.
 
 set block [ord::get_db_block]
 
@@ -23,14 +28,57 @@ foreach inst [$block getInsts] {
   dict lappend scan_flops $root [list $inst {*}[centre $inst]]
 }
 
+# the clock gate that drives a flop, or none
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc chain_order {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [clock_gate [lindex $entry 0]] $entry
+  }
+  set gated {}
+  foreach {gate members} $groups {
+    if {$gate ne ""} {
+      set total 0
+      foreach entry $members {
+        incr total [lindex $entry 2]
+      }
+      lappend gated [list [expr {$total / [llength $members]}] $members]
+    }
+  }
+  set free {}
+  if {[dict exists $groups ""]} {
+    set free [dict get $groups ""]
+  }
+  set ordered {}
+  set up 1
+  foreach group [concat [lsort -integer -index 0 $gated] [list [list 0 $free]]] {
+    set members [lsort -integer -index 2 [lindex $group 1]]
+    if {!$up} {
+      set members [lreverse $members]
+    }
+    set up [expr {!$up}]
+    lappend ordered {*}[lmap entry $members {lindex $entry 0}]
+  }
+  return $ordered
+}
+
 set clk_flops [lsort -integer -index 1 [dict get $scan_flops clk]]
 set count [llength $clk_flops]
 set chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
   set strip [lrange $clk_flops [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
-  lappend chains [lmap entry [lsort -integer -index 2 $strip] {lindex $entry 0}]
+  lappend chains [chain_order $strip]
 }
-lappend chains [lmap entry [lsort -integer -index 2 [dict get $scan_flops hclk]] {lindex $entry 0}]
+lappend chains [chain_order [dict get $scan_flops hclk]]
 
 # stitch: scan_in[n], then each flop's QN to the next SI, the last QN to scan_out[n]
 set chain 0
