@@ -1,0 +1,420 @@
+Gallatin-TU integration
+=======================
+
+Gallatin-TU is hardened as one flat ASAP7 macro, ``gallatin_tu``, which the
+chip places 16 times. Ticks and AHB-Lite enter on its west edge, theo results
+and reprice traffic use its east edge, and its supplies are on M7. The
+hand-off is the GDS, the LEF abstract, Liberty models at SS and FF, the
+netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
+``make gds`` build from the final database.
+
+The block is not signed off. The views come from the best routed database,
+that of run ``full-pass-repair`` (RTL 5453b60, flow cca5d77, recorded at
+commit 1e4028c), which misses the setup, hold, slew and clock targets listed
+under Open items. Every figure in this document comes from that run unless
+its table names another, and the views carry the same misses.
+
+Abstract
+--------
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of 281.664 x 188.460 um (53,082 um2)
+with its origin at the lower left corner. Both sides are whole multiples of
+the ``asap7sc7p5t`` row (698 rows of 0.27 um) and site (5,216 sites of
+0.054 um). Sixteen instances take 0.849 mm2 before any halo.
+
+ASAP7 transistors have one gate direction, so an instance is placed in R0,
+MX, MY or R180 and never turned by 90 degrees. The LEF has no ``SYMMETRY``
+statement, so the chip floorplan must enforce this itself.
+
+.. table:: Orientations
+
+   ===========  =================  =============  =============
+   orientation  tick and AHB-Lite  theo, reprice  pins on track
+   ===========  =================  =============  =============
+   R0           west               east           yes
+   MY           east               west           yes
+   MX           west               east           no
+   R180         east               west           no
+   ===========  =================  =============  =============
+
+Every pin lies on a track of the platform counted from the block's origin.
+M4 pins are centred at 12 nm plus a multiple of 48 nm, and M6 pins at 16 nm
+plus a multiple of 64 nm. On chip tracks with the same offsets, R0 and MY
+keep every pin on track when the instance's y origin is a multiple of
+0.192 um, or of 8.64 um to keep the row grid as well. MX and R180 mirror y
+about the height of 188.46 um, which is a multiple of neither pitch, and then
+no y origin puts both the M4 and the M6 pins on track. Such instances need
+off-track pin access, which has not been tried with a chip router.
+
+Pins
+~~~~
+
+The 604 signal pins are on M4 and M6 at the west and east edges, as
+rectangles of 0.084 x 0.024 um (M4) or 0.069 x 0.032 um (M6) at the die
+edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
+0.128 um on M6). The west pins stay below the north macro group (from y
+103.344 um) and the east pins above the south group (to y 85.080 um), so
+that their wires reach open core (Gallatin-TU floorplan, Pins).
+
+.. table:: Pins in R0 (LEF of run ``full-pass-repair``)
+
+   ======================  ====  ====  =======  ===================
+   group                   edge  pins  M4, M6   y (um)
+   ======================  ====  ====  =======  ===================
+   tick in                 west    66  8, 58    1.6 to 99.4
+   AHB-Lite                west    86  45, 41   1.1 to 101.2
+   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.7
+   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 13.6
+   ``scan_en``,            west     2  2, 0     101.1 and 99.5
+   ``test_mode``
+   scan in and out         west    32  23, 9    2.0 to 101.1
+   theo out                east   118  90, 28   87.1 to 144.7
+   reprice request         east    28  25, 3    90.2 to 105.1
+   reprice result          east   268  184, 84  87.1 to 184.5
+   ======================  ====  ====  =======  ===================
+
+The pin placer orders the pins along each edge from a rough placement, and
+the DEF lists them as PLACED, not FIXED, so a new run of the flow can move
+any pin along its edge. The chip takes the positions from the LEF that it
+builds with. Ports are defined in the interface (Gallatin-TU interface,
+Ports).
+
+Keep-outs
+~~~~~~~~~
+
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers
+over the whole outline, except for strips 0.133 um tall along the south edge
+and 0.337 um along the north edge where the block draws nothing. The chip
+routes over the block on M8 and M9 only. The block keeps its rows, cells and
+macros at least 1.08 um inside its outline and needs no halo of its own,
+so the only clearance is what the chip's router needs to reach 190 pins on
+the west edge and 414 on the east edge. The four soft placement blockages of
+the DEF (12 x 8 um, at the macro channels) act only inside the block.
+
+Power
+-----
+
+VDD and VSS are each 26 vertical M7 stripes, 0.544 um wide at a pitch of
+10.8 um, from y 1.071 to 187.389 um. The first VSS stripe starts at x
+2.808 um and the first VDD stripe at 3.832 um, 0.48 um beside it. M7 is the
+block's top supply layer, so the chip's grid lands on the stripes from M8,
+which is horizontal in ASAP7, with V7 vias. Every M8 strap that crosses the
+block between those heights crosses all 52 stripes. The block's grid below
+M7 is given in the floorplan document (Gallatin-TU floorplan, Power grid).
+
+Static drop is limited to 2% of the 0.7 V supply per rail for the chip and
+the block together, because their drops add. Sign-off measured the block's
+own drop on the routed layout with the workload's activity at TT, each SRAM
+taken at 3 mW, and every M7 pin shape held at the ideal supply over its whole
+length.
+
+.. table:: Static drop per rail (sign-off ir check, run ``full-pass-repair``)
+
+   ====  ==========  ============  ===========  =============
+   rail  block       block worst   chip share   chip share
+   ====  ==========  ============  ===========  =============
+   VDD   0.75%       5.23 mV       1.25%        8.7 mV
+   VSS   0.73%       5.08 mV       1.27%        8.9 mV
+   ====  ==========  ============  ===========  =============
+
+The chip's grid may drop at most the share above between its supply and the
+block's stripes. This includes the drop along each M7 stripe between the
+chip's M8 straps, because the block's figure holds the stripes ideal. An
+instance draws about 185 mA at 0.7 V on the workload (129.7 mW), and 16
+instances about 3.0 A. The block's figure rests on the SRAM power estimate
+and on typical activity, and the chip's share leaves no margin for an error
+in it.
+
+Clocks
+------
+
+``clk`` (889 ps) drives all compute logic and the eight SRAMs, and ``hclk``
+(2.0 ns) only the AHB-Lite side. Both run at 10 ns in scan shift, and the
+abstract marks both pins ``USE SIGNAL``. The two clocks have no phase or
+frequency relation. Inside the block they meet only at the table handshake
+and at the compute reset status flag, each through a two-flop synchronizer
+and bounded by a maximum delay of 889 ps without clock latency (Gallatin-TU
+specification, Clocking and test). No port path runs from one clock to the
+other. The chip treats them as asynchronous clock groups and may source them
+from unrelated generators. Each clock has been timed only at its own period.
+
+.. table:: Clock insertion, rising edge (Liberty models and clock report, ps)
+
+   =====  ======  ===========  ===========  ========  =====  ======  =====
+   clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
+   =====  ======  ===========  ===========  ========  =====  ======  =====
+   clk    SS            369.7        551.3     470.9  526.6   585.5  114.6
+   clk    FF            232.3        358.0     281.1  322.9   369.7   88.6
+   hclk   SS            115.3        127.3     134.6  138.5   141.9    7.3
+   hclk   FF             70.0         76.2      78.7   80.7    82.7    4.0
+   =====  ======  ===========  ===========  ========  =====  ======  =====
+
+The Liberty gives the minimum and maximum clock tree path, and the clock
+report the arrival at the 17,545 ``clk`` and 97 ``hclk`` registers. The
+falling edges in the Liberty are 2 to 39 ps later. The ``clk`` pin loads
+34.2 fF at SS (34.7 at FF) and the ``hclk`` pin 6.7 fF (7.1 at FF).
+
+The mean arrival is the reference of the port budgets (396.8 ps for ``clk``
+and 101.7 ps for ``hclk`` at TT in sign-off). At SS the Liberty's minimum tree
+path lies 101 ps below the earliest register of the clock report, and its
+maximum 34 ps below the latest. The pins that set them were not traced.
+
+.. table:: Port registers around the mean (registers, ps)
+
+   =====  ======  ===========================  ==========================
+   clock  corner  clock report, limit 30       sign-off, limit 5% of period
+   =====  ======  ===========================  ==========================
+   clk    SS      737, -13.1 to +14.1          767, within 23.5 (44.45)
+   clk    FF      737, -14.5 to +8.5           767, within 19.5 (44.45)
+   hclk   SS      84, -3.9 to +3.4             84, within 3.9 (100)
+   hclk   FF      84, -1.9 to +2.0             84, within 2.0 (100)
+   =====  ======  ===========================  ==========================
+
+The clock report and sign-off select the ``clk`` port registers
+differently. Clock slew meets 60 ps at SS and FF but not at TT.
+
+Port timing
+-----------
+
+A budget is the part of a cycle that the chip may use outside the block. It
+counts from the mean clock arrival at the block's registers, so it holds for
+a chip whose registers on the far side of a port see their edge at that time.
+An input may arrive up to its budget after that edge. An output is valid no
+later than the period less its budget after it, which leaves the budget to
+the chip for wire and the capturing register's setup. The minimum delay is 0
+on both sides, so an input needs no hold past the edge and an output does not
+change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
+and loads every output with 10 fF, and a chip that differs must time those
+ports with the Liberty.
+
+.. table:: Port budgets and worst slack in functional mode (sign-off, ps)
+
+   =========================  =====  ======  ================  ===============
+   ports                      clock  budget  setup, SS and FF  hold, SS and FF
+   =========================  =====  ======  ================  ===============
+   ``tick_valid``,            clk    355     +209.9, +326.6    +40.8, +6.8
+   ``tick_data``
+   ``tick_ready``             clk    355     +110.9, +294.3    +154.4, +70.4
+   theo outputs               clk    400     +0.0, +172.3      +137.7, +65.5
+   ``reprice_req_ready``      clk    485     +51.6, +188.5     +42.1, +14.8
+   reprice request outputs    clk    485     +149.8, +271.2    +108.2, +50.7
+   reprice result inputs      clk    485     -57.1, +64.7      -4.9, -2.6
+   ``reprice_res_ready``      clk    485     -53.1, +97.6      +170.6, +80.7
+   AHB-Lite inputs            hclk   1,000   +765.0, +863.9    +23.5, +6.3
+   AHB-Lite outputs           hclk   1,000   +554.9, +759.9    +131.3, +63.7
+   =========================  =====  ======  ================  ===============
+
+For an input the slack is that of the worst endpoint whose worst path starts
+at the port. Three groups miss in run ``full-pass-repair``, each part of the
+slack item under Open items:
+
+- ``reprice_res_ready`` is valid 53.1 ps too late at SS. It meets at TT by
+  42.9 ps and at FF.
+- The reprice result inputs miss setup at SS on 33 endpoints. The worst are
+  ``reprice_res_valid`` into the ready register (-57.1 ps) and
+  ``reprice_res_series[0]`` into the bypass compare registers (-11.5 ps).
+  They meet at TT by 16.5 ps.
+- ``reprice_res_record[97]``, ``[117]`` and ``[115]`` miss hold by up to
+  4.9 ps at SS and 2.6 ps at FF against the minimum input delay of 0.
+
+Until these close, the chip must deliver the reprice result inputs within
+427 ps of the reference edge at SS, with at least 5 ps of minimum delay, and
+has 431 ps after ``reprice_res_ready`` for wire and setup.
+
+The Liberty models give each port's arcs against its clock pin and are what
+the chip's timing reads. They were not compared with sign-off path by path.
+The SS model puts the slowest theo output (``theo_value[1]``, 927.5 ps from
+the ``clk`` pin at 10 fF) 400.9 ps after the mean edge, while sign-off puts
+it exactly at its budget, 35 to 61 ps later on the same reference (the range
+depends on whether the reference register's early derate is counted). The
+cause was not traced, and the chip should hold the ports to the budgets and
+slacks above rather than to the margin that the Liberty shows.
+
+Resets
+------
+
+``rst_n`` resets the compute side and ``hresetn`` the AHB-Lite side. Each is
+active low and asserts a two-flop synchronizer of its own domain at once,
+which releases on that domain's clock, and every other register resets
+synchronously behind it (Gallatin-TU specification, Resets). The chip may
+drive either pin from any source without a timing relation to the clocks.
+The assertion path from each pin is bounded inside the block by one cycle of
+its own clock and meets with at least 588.9 ps to spare at SS.
+
+.. table:: Minimum reset length (Gallatin-TU specification, Resets)
+
+   ===========  ===============================  =================
+   reset        minimum                          at 889 ps, 2.0 ns
+   ===========  ===============================  =================
+   ``rst_n``    8 ``clk`` and 4 ``hclk`` cycles  15.12 ns
+   ``hresetn``  8 ``hclk`` and 4 ``clk`` cycles  19.56 ns
+   ===========  ===============================  =================
+
+The lengths count cycles of running clocks, so both clocks must run for the
+whole of either reset. A shorter pulse is not allowed and leaves the block
+undefined until a reset of legal length.
+
+Compute reset alone
+~~~~~~~~~~~~~~~~~~~
+
+From the moment ``rst_n`` falls, ``tick_ready``, ``reprice_res_ready``,
+``reprice_req_valid`` and ``theo_valid`` are forced low, and those ports
+accept no transfer in any cycle of the reset. A transfer that completes at
+the first ``clk`` edge after ``rst_n`` falls may look accepted to the
+neighbour and is discarded. The SRAM contents are kept. The sweeps, the write
+pool, the reprice queue, the request register, the underlying table and the
+tick values are cleared. A pool entry that drained in the cycle ending at
+that edge, or earlier, is still written to both macros of its bank. Every
+other accepted result is discarded, so the reprice engine must send again
+each result accepted before the reset whose record it needs.
+
+``STATUS.COMPUTE_RESET`` reads 1. A table access during the reset, or one
+left incomplete when ``rst_n`` arrives, ends with an ERROR response, while
+one that the compute side completed just before can still end OKAY. After
+the release ``reprice_res_ready`` can first be high in the cycle that starts
+at the third ``clk`` edge after ``rst_n`` rises, and the theo fields read
+zero until each lane's first result.
+
+AHB-Lite reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+From the first ``hclk`` edge of the reset, ``hreadyout`` is high and
+``hresp`` is OKAY. The compute side drops a half-finished table request, and
+a table write that it has already applied stays applied. The compute side,
+its table and its sweeps are not reset. A transfer whose address phase is
+sampled after ``hresetn`` rises, before the synchronizer releases, is held
+with ``hreadyout`` low and then executed, so the first access after the reset
+is never lost.
+
+The testbench runs each reset alone and both together in mid-traffic
+(tests ``reset_clk``, ``reset_ahb`` and ``reset_both``). They pass on the RTL
+and, without delays, on the synthesized and the final netlist.
+
+Scan
+----
+
+Every flop except the reset synchronizers is a scan flop (``SDFH``) in one of
+16 chains, stitched in placement order. Chains 0 to 14 hold the ``clk``
+flops, cut into 15 vertical strips of equal count, and chain 15 holds the
+``hclk`` flops (Gallatin-TU floorplan, Scan chains). ``SDFH`` has only an
+inverted output, so a chain of odd length delivers its data inverted at
+``scan_out``.
+
+.. table:: Chains (placement log, FLW-0011, and scan flush)
+
+   ==============================  =====  ================  ==========
+   chains                          clock  flops each        scan_out
+   ==============================  =====  ================  ==========
+   0, 1, 3, 5, 6, 8, 10, 11, 13    clk    1,169             inverted
+   2, 4, 7, 9, 12, 14              clk    1,170             true
+   15                              hclk   95                inverted
+   ==============================  =====  ================  ==========
+
+The chains hold 17,636 flops. A full load of the ``clk`` chains takes 1,170
+shifts, 11.7 us at 100 MHz.
+
+.. table:: Test inputs by mode
+
+   ======================  ============  ===============
+   input                   functional    shift
+   ======================  ============  ===============
+   ``scan_en``             0             1
+   ``test_mode``           0             1
+   ``rst_n``, ``hresetn``  by the chip   1
+   ``clk``, ``hclk``       889 ps, 2 ns  10 ns (100 MHz)
+   ======================  ============  ===============
+
+In shift the tester holds ``scan_en`` high, which selects every flop's scan
+input, and ``test_mode`` high, which opens every clock gate. It holds both
+resets inactive, because the synchronizer flops are outside the chains. In
+use the chip ties or drives ``scan_en`` and ``test_mode`` low. Both are
+constant in the functional constraints and have no arcs in the Liberty.
+
+Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
+meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
+on the shift clock, and the scan paths miss it in both modes. At FF 402 scan
+inputs miss by up to 22.7 ps, most of them on the write pool's and the
+rotator's capture registers, and at SS 14 miss by up to 8.5 ps.
+``scan_in[3]`` is one of the 14 and misses by 4.8 ps against a minimum input
+delay of 0. The scan flush shifts a pattern through all 16 chains of the
+final netlist and passes, but it simulates without delays and does not cover
+these misses. Capture, with ``scan_en`` low and ``test_mode`` high, is not a
+timed mode, and the project has no test patterns for the block.
+
+Workload figures
+----------------
+
+The sustained workload of the testbench sweeps one underlying of 512 series
+with a reprice result offered in every cycle. Its activity gives the power
+and the static drop.
+
+.. table:: Workload (bench and sign-off power of run ``full-pass-repair``)
+
+   =================================  ========================  ===============
+   figure                             value                     source
+   =================================  ========================  ===============
+   sweep                              512 series in 256 cycles  bench workload
+   results accepted during the sweep  256                       bench workload
+   results, series of random banks    256 in each of 8 sweeps   bench workload
+   tick to first theo                 15 cycles (at most 16)    bench workload
+   power at TT                        129.7 mW                  sign-off power
+   of which SRAMs, clock, leakage     53.2, 19.8 and 1.3 mW     sign-off power
+   energy of the workload             526.3 nJ in 4,057.8 ns    sign-off power
+   16 instances                       2.08 W                    derived
+   =================================  ========================  ===============
+
+The bench figures come from the RTL of commit 5453b60, and the workload
+passes on the final netlist too, without delays. The activity comes from a
+run without cell delays, so glitch power is left out. Sign-off takes SRAM
+power only from the SRAM's Liberty and the 3 mW per macro of the limits, so
+the SRAM share and the total are estimates.
+
+Model limits
+------------
+
+- The SRAM ``fakeram_256x128`` has only a typical Liberty view, which every
+  corner reads with 10% derate each way. The worst setup paths start at SRAM
+  outputs, and every timing figure through an SRAM, the block Liberty's arcs
+  that pass through one, the SRAM power and the static drop are estimates.
+- The kit has one set of extraction rules, so the SS and FF SPEF hold the
+  same values and wire RC does not move with the corner.
+- The Liberty models come from the functional mode only. They carry no
+  shift-mode timing, no arcs for ``scan_en`` and ``test_mode``, no power, no
+  supply pins and no limits on pin slew or load. They differ from sign-off at
+  the ports as shown under Port timing.
+- The LEF carries no ``SYMMETRY`` statement and no antenna data. The kit has
+  no antenna rules, so no antenna check has been made on the block.
+- The kit ships no layout of ``fakeram_256x128``, so the eight SRAMs are
+  empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
+  added.
+- The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
+  62,874 markers in 16 rules that stock blocks also break. ASAP7 has no LVS
+  deck, so LVS traced the metal and vias to the cells' pins and extracted no
+  device.
+
+Open items
+----------
+
+The following misses of run ``full-pass-repair`` stand in ``signoff/pending``
+and are carried by the hand-off views:
+
+- Setup misses by 96.8 ps at SS (79 endpoints), 40.2 ps at TT and 12.2 ps at
+  FF, mostly SRAM outputs into the rotator's capture registers, together with
+  the port misses above.
+- Hold misses by 22.7 ps at FF (453 endpoints), 17.5 ps at TT (56) and
+  8.5 ps at SS (17). At FF 51 of them are functional data inputs, the worst
+  by 17.7 ps from the result input register into the rotator's capture
+  registers, so functional mode misses hold at FF as well. The ECO stage
+  swaps threshold voltages only and cannot add delay.
+- 502 pins exceed the 320 ps slew limit at SS and 33 at TT and FF (worst
+  538.1 ps).
+- Clock slew misses 60 ps at TT on 21 clock pins (92.9 ps).
+- Five SRAMs leave their 60 to 100 ps clock lead window at SS, and two lead
+  by less than 40 ps at FF (34.1 and 39.6 ps).
+
+The other rows concern how the block is built (lane fences, locked cell
+count, frozen outline, mutant survivors, CI utilization). Routing, DRC, LVS,
+static drop, power, equivalence, gate simulation and crossings pass.

@@ -104,6 +104,7 @@ Open, each in `signoff/pending`:
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `doc/floorplan.rst` | outline, macro and pin placement, fences, power grid, scan chains, clock tree, routing |
+| `doc/integration.rst` | abstract, supplies and drop budget, clocks, port timing, resets and scan for the chip that places the block |
 | `model/README.rst`, `model/murphi/README.rst` | reference model and ordering models |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
