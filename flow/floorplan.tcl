@@ -197,30 +197,6 @@ dict for {inst name} $unit {
   }
 }
 
-# The result ready pair joins the queue region beside the east pins, where the
-# result valid comes in and the ready goes out. Placed by the pool, both missed
-# their 485 ps port budgets by the wire across the core (run full-pass-repair).
-# The pool's and the rotator's series compares stay by the pool: in the region
-# their results crossed the core back to it, and placed setup fell from -28.6
-# to -119.7 ps (run port-side-registers).
-set port_side {arbiter.ready_q_reg arbiter.reprice_res_ready_reg}
-set port_side_count {}
-dict for {inst name} $unit {
-  set inst_name [string map {\\ {}} [$inst getName]]
-  foreach pattern $port_side {
-    if {[string match $pattern $inst_name] && [[$inst getMaster] isSequential]} {
-      dict set unit $inst queue
-      dict incr port_side_count $pattern
-    }
-  }
-}
-foreach pattern $port_side {
-  if {![dict exists $port_side_count $pattern]} {
-    utl::error FLW 9 "no register matches $pattern"
-  }
-}
-utl::info FLW 8 "result port registers in the queue region: $port_side_count"
-
 set fence_area {lane[0] 0.0 lane[1] 0.0 queue 0.0 sequencer 0.0}
 dict for {inst name} $unit {
   if {[dict exists $fence_area $name]} {

@@ -9,7 +9,7 @@ rotator's series compares (``rotator.lane[].slice[].same[]``) loaded from
 by 53.1 ps. Both ready registers stood at x = 66 to 69 um, by the pool,
 213 um from the east pins.
 
-This trial put those registers, and the pool's series compares
+The first trial put those registers, and the pool's series compares
 (``arbiter.same_bit``, 80 registers), in the queue's region on the east
 edge (242 registers; queue region 68% full with padding). It was judged at
 placement on the RTL of commit 5453b60 and stopped there.
@@ -42,8 +42,18 @@ placement on the RTL of commit 5453b60 and stopped there.
 The compares' results feed the pool's match logic and the bank data
 selects, which stay by the pool, so every such path now crossed the core
 twice in one cycle, and the ready pair's next state waits on that match.
-The placement was abandoned. The next run keeps only the two ready
-registers in the region and leaves the compares by the pool, where they
-met at placement. The misses of run ``full-pass-repair`` at these
-registers came after routing, so they are a matter of the routed wire,
-not of the placed position.
+
+A second placement kept only the two ready registers in the region. Its
+repair still ended its passes on ``arbiter.reprice_res_ready_reg/D`` at
+-135.7 ps (1,103 endpoints failing at that point of the first pass): the
+ready's next state is computed from the pool's open entries and merges, late
+in the cycle, and then crossed the 213 um to the east edge. Both placements
+were abandoned and the registers stay unfenced. Their misses in run
+``full-pass-repair`` came after routing (both met at placement, by 13.8 and
+35.5 ps), and they stay open with that cause. Moving the port register
+alone to the pins needs the ready's next state split so that only the
+result valid is late, which is an RTL change.
+
+Both trials also carried the new scan order (chains grouped by clock gate),
+which moved placed setup after electrical repair from -275.0 to -245.4 ps
+in the second trial, so the losses above are the regions' own.

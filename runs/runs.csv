@@ -63,3 +63,4 @@ eco-reroute guides kept,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,297
 eco-reroute guides removed,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,,,"guides kept on 81 touched nets only; 72 violations, then DRT-1231 on an untouched net's scan enable pin"
 full-pass-repair final,2026-12-24,cca5d77,ECO and finish (fill; extracted; sign-off in four groups),-96.8,-1.7,-22.7,0,0,21557,"ECO: 899 cells to SLVT, TNS -9.5 to -1.9 ns on the flow's timing; sign-off: setup 79 of 36,498 endpoints at SS, hold 453 at FF, 502 slew pins at SS, clock slew 92.9 ps at TT; routing, DRC and LVS pass; IR 0.75%/0.73%; 129.7 mW"
 port-side-registers,2026-12-24,1e4028c+,placement (stopped),-119.7,-9.0,-12.2,,,,"ready pair, pool and rotator series compares (242 registers) in the queue region; the compares' results crossed the core back to the pool; abandoned at placement"
+port-side ready pair,2026-12-24,ece60f9,placement (stopped),-135.7,,,,,,"ready pair alone in the queue region; repair stopped on arbiter.reprice_res_ready_reg/D, whose next state waits on the pool 213 um away; abandoned during the first repair pass"
