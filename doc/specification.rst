@@ -488,6 +488,15 @@ the second cycle after it enters the queue logic. The register holds
 ``reprice_req_valid``, ``reprice_req_series`` and ``reprice_req_bound``
 stable until ``reprice_req_ready`` is high.
 
+The entries are held in 33 slots, in queue order from slot 0. A head that
+is popped into the request register stays in its slot for one more cycle,
+marked as sent, and so does an entry that a full queue drops. The slots
+therefore hold at most three entries more than are waiting: the popped head
+and up to two dropped entries. A slot's registers are clocked only in a cycle
+at whose end an entry moves into the slot, from another slot or as an
+arriving result. An empty slot, and an entry that keeps its slot, are not
+clocked.
+
 Note that a theo computed from a record that a result has since replaced still
 reaches the queue with its bound, so a series that the engine has just
 repriced can be queued again with the old bound. The engine is expected to
@@ -520,7 +529,10 @@ Resets
 two-flop synchronizer in its own domain that asserts asynchronously and
 releases on the clock. All other registers reset synchronously from that
 synchronizer's output (the first synchronizer of ``rst_n`` on the compute
-side), and every clock-gate enable includes the reset. The compute reset
+side). Every clock-gate enable includes the reset, except those of the
+table handshake's access and reply fields and of the AHB read data, which
+load only with a transfer and so stay stable while the other side may still
+sample them across a reset. The compute reset
 status read by the AHB side is the first synchronizer's output.
 
 While the compute side is in reset, ``tick_ready``, ``reprice_res_ready``,
@@ -598,3 +610,38 @@ pins and costs setup time on those inputs only. Port budgets count from the
 mean clock arrival at the registers of each clock, and the arrivals at the
 port registers must stay within 30 ps of that mean at SS and at FF.
 ``scripts/clock_report.tcl`` measures both from the built tree.
+
+Clock gates and macro enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate is enabled only in a cycle at whose end its registers load a
+new value, or while its unit is in reset. A macro's chip enable is asserted
+only in a cycle in which the macro is read or written, and the two macros of
+a bank are enabled in the same cycles. Neither shows at the ports, so the
+following rules state them in cycles that the ports do show.
+
+- A bank is read two cycles after the grant of each series that it holds,
+  which is 11 cycles before the series' theo leaves, and in no other cycle.
+  A read of row ``r`` of bank ``b`` in cycle ``t`` is therefore the read of
+  series ``4r + b``, whose theo is on the theo output in cycle ``t + 11``.
+- A macro written in cycle ``t`` (chip enable and write enable asserted)
+  takes the newest result for the row's series that was accepted in cycle
+  ``t - 3`` or earlier.
+- The clock gate of lane stage ``Ln`` (``n`` = 1 to 9, L9's gate being that of
+  the output register) is enabled exactly in the cycles in which ``Ln`` works
+  on a series, cycle ``5 + n`` of the tick-to-theo table. It is thus enabled
+  in cycle ``t`` exactly when the lane's ``theo_valid`` bit is high in cycle
+  ``t + 10 - n``.
+- A reprice queue slot is clocked only in a cycle at whose end it holds an
+  entry (see Reprice queue). Slot ``p`` is therefore clocked only when, at
+  the end of the cycle, at least ``p - 2`` entries are waiting.
+
+The testbench checks these rules in every run of a second build of it, in
+which probes bound into the cells read the enable pin of each lane-stage and
+queue-slot clock-gate cell, and the chip enable, write enable, address and
+write data pins of each macro. A pair of cycles that comes within four cycles
+of ``rst_n`` being low is not checked, because the gates are open in reset.
+The queue slots are checked against the number of waiting entries in the
+testbench's queue model, not against the slots' own valid flags, so a gate
+that opens for an entry which keeps its slot is not caught. The other clock
+gates are not checked.

@@ -83,3 +83,10 @@ reason = "scan flops and chains are inserted after synthesis; scan_en selects th
 module = "tu_underlying_table"
 text = ["default: access_rdata = 32'd0;"]
 reason = "the AHB side raises a table request only for a mapped register (offsets 0x00 to 0x18 of an underlying), so the register index of a table access is never 7; the access fields load only with a request, and the read mux sees index 7 at most from their state before the first access"
+
+# enable checks, in a second bench because the main one stops at the ports and also runs on the netlists
+[[extra_bench]]
+top = "tu_tb"
+files = ["tb/tu_tb.sv", "tb/tu_enable_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=arith", "+test=queue", "+test=collide", "+test=bankburst", "+test=ahb", "+test=sweep", "+test=starve", "+test=random", "+test=reset_clk", "+test=reset_ahb", "+test=reset_both"]

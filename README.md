@@ -64,8 +64,12 @@ view, read at every corner, so timing, power and IR drop are estimates.
 
 Closed: the specification and interface, the reference model and two
 ordering models in Murphi, the complete RTL at full size with `LANES` = 2
-(frozen), the self-checking testbench (all twelve runs pass), coverage
-(in CI from the freeze), the `mutants` check (PASS, three survivors left),
+(frozen), the self-checking testbench (all twelve runs pass, and again in
+a second build whose probes check the clock-gate and SRAM enables), coverage
+(in CI from the freeze), the `mutants` check (PASS, 30 of 30 and 20 of 20
+control mutants caught; three of the control mutants are caught only by the
+second build, which a release run does not count, so it reads 17 of 20
+there),
 synthesis, constraints for both modes, the open-band floorplan with the
 queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
 global and detailed routing, the ECO stage, finishing, GDS and the hand-off views, and the
@@ -89,9 +93,6 @@ Open, each in `signoff/pending`:
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
-- three mutant survivors: one shown unobservable at the lane outputs
-  outside reset by a scratch proof, and two that change no port by
-  reasoning on the RTL (not a proof);
 - the frozen outline is not yet among the locked limits;
 - the CI placement, without repair, reads 46.5% utilization against
   48 +- 1 at the frozen outline (47.9% with repair).
