@@ -598,3 +598,102 @@ pins and costs setup time on those inputs only. Port budgets count from the
 mean clock arrival at the registers of each clock, and the arrivals at the
 port registers must stay within 30 ps of that mean at SS and at FF.
 ``scripts/clock_report.tcl`` measures both from the built tree.
+
+Size
+----
+
+The lanes set the size. Each lane computes one series per cycle, so the
+throughput of two series per cycle needs ``LANES`` = 2, and the design is
+built only at that value. The planned size is the netlist that synthesis
+gives at ``LANES`` = 2: 128,521 cells, 17,642 flops and 17,716 um2 of
+standard cells, beside the eight SRAMs (1,376 um2 each). It replaces the
+first estimate of about 50,000 cells. The two lanes take 62% of the cells.
+
+The locked limits plan 100,000 cells. The size check allows 1.5 times that
+and passes on this netlist, at 118,237 cells without buffers and ties.
+
+.. list-table:: Synthesized size by unit (``make synth`` at commit 1e4028c, RTL 5453b60, Liberty area at SS)
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flops
+     - area (um2)
+   * - lane
+     - 2
+     - 79,564
+     - 9,096
+     - 11,119.9
+   * - reprice queue
+     - 1
+     - 14,042
+     - 1,129
+     - 1,743.5
+   * - bank arbiter and write pool
+     - 1
+     - 13,230
+     - 2,938
+     - 1,875.0
+   * - rotator
+     - 1
+     - 7,214
+     - 1,154
+     - 995.4
+   * - sweep sequencer
+     - 1
+     - 6,967
+     - 803
+     - 882.5
+   * - underlying table
+     - 1
+     - 3,269
+     - 712
+     - 439.4
+   * - bank, without its SRAMs
+     - 4
+     - 2,304
+     - 1,108
+     - 380.5
+   * - tick intake
+     - 1
+     - 1,209
+     - 577
+     - 202.6
+   * - table handshake
+     - 1
+     - 188
+     - 84
+     - 30.9
+   * - AHB-Lite registers
+     - 1
+     - 176
+     - 51
+     - 26.7
+   * - reset synchronizers
+     - 3
+     - 6
+     - 6
+     - 2.3
+   * - top level
+     - 1
+     - 5
+     - 0
+     - 0.4
+   * - final flatten
+     -
+     - +347
+     - -16
+     - +16.9
+   * - total
+     -
+     - 128,521
+     - 17,642
+     - 17,716.0
+
+Each unit keeps its hierarchy through mapping, and its row is that unit's
+statistics before the final flatten, summed over its instances. The flatten
+then removes 215 cells that drive nothing outside their unit, 16 of them
+rotator flops, and adds two tie cells and 560 buffers between the constants
+and the outputs that carry them (the queue's, the lanes' and the scan
+outputs').

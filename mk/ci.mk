@@ -17,17 +17,11 @@ ci-coverage:
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
 
-# the flow through global placement and legalization
-ci-place: $(PNR_DIR)/3_global.odb
+# The flow through its own placement stage, with repair and legalization,
+# because the outline was frozen on the utilization of that database.
+ci-place: $(PNR_DIR)/3_place.odb
 
-$(PNR_DIR)/3_global.sha256: $(PNR_DIR)/2_pdn.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VARIABLES))
-
-$(PNR_DIR)/3_global.odb: $(PNR_DIR)/3_global.sha256
-	@$(call run_openroad,global_place)
-
-ci-early: $(PNR_DIR)/3_global.odb
+ci-early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-ci-floorplan: $(PNR_DIR)/3_global.odb
-	CHECK_DB=$< timeout 10m openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+ci-floorplan: check-floorplan

@@ -62,3 +62,5 @@ eco-after-extraction,2026-12-24,77aca4a,ECO and finish (sign-off DRC),-96.8,-1.9
 eco-reroute guides kept,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,2979725,,"on full-pass-clock-first's routed database: sizing, 380 hold buffers, 4,883 nets' wires destroyed; tracks reassigned to every net, violations counted halfway through the first iteration at 37.8 GB"
 eco-reroute guides removed,2026-12-24,7d50115+,ECO detailed route (stopped),,,,,,,"guides kept on 81 touched nets only; 72 violations, then DRT-1231 on an untouched net's scan enable pin"
 full-pass-repair final,2026-12-24,cca5d77,ECO and finish (fill; extracted; sign-off in four groups),-96.8,-1.7,-22.7,0,0,21557,"ECO: 899 cells to SLVT, TNS -9.5 to -1.9 ns on the flow's timing; sign-off: setup 79 of 36,498 endpoints at SS, hold 453 at FF, 502 slew pins at SS, clock slew 92.9 ps at TT; routing, DRC and LVS pass; IR 0.75%/0.73%; 129.7 mW"
+ci-place-stage before,2026-12-24,1e4028c,global placement without repair (legalized),-535.4,-297.9,not read,,not run,19000,"CI placement of the time; utilization 46.5% (open); 280 s on four threads"
+ci-place-stage,2026-12-24,1e4028c+,placement (legalized),-24.4,-0.2,-12.2,,not run,19630,"make place as CI now runs it; check_floorplan 0 failures, utilization 48.1%; 461 s on four threads"

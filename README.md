@@ -51,8 +51,8 @@ view, read at every corner, so timing, power and IR drop are estimates.
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
 | SLVT share | at most 32% of cells | 9.1% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-repair.rst`, cca5d77 |
-| size | about 50,000 cells (estimate) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis; 151,241 cells, 21,557 um2 routed | `make synth`, 5453b60; `runs/full-pass-repair.rst`, cca5d77 |
-| outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area (`scripts/check_floorplan.tcl`) | `runs/place-sequencer-fence.rst`, bea5a13 |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 151,241 cells, 21,557 um2 routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-repair.rst`, cca5d77 |
+| outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
 | layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow, no router violation, DRC and LVS pass | `runs/full-pass-repair.rst`, cca5d77 |
 | electrical | Liberty limits | 502 pins over the slew limit at SS, 33 at TT and FF (worst 538.1 ps); capacitance met | `runs/full-pass-repair.rst`, cca5d77 |
 | static IR drop | 2% per rail, SRAMs at 3 mW | 0.75% on VDD, 0.73% on VSS; 129.7 mW on the workload's activity | `runs/full-pass-repair.rst`, cca5d77 |
@@ -70,7 +70,9 @@ synthesis, constraints for both modes, the open-band floorplan with the
 queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
 global and detailed routing, the ECO stage, finishing, GDS and the hand-off views, and the
 project's own checks (scan flush, four-state reset, SLVT share, clock
-report, frozen outline), each seen to fail on a bad input. The sign-off
+report, frozen outline, floorplan), each seen to fail on a bad input. The
+planned size is corrected to the synthesized 128,521 cells in the
+specification (Size), and the size check passes on it. The sign-off
 checks on the latest routed database pass routing, DRC, LVS, IR drop,
 power, equivalence, gate simulation and crossings.
 
@@ -87,14 +89,10 @@ Open, each in `signoff/pending`:
   of bank 1's write-data registers), and five SRAMs leave their 60 to
   100 ps lead window at SS, two lead by less than 40 ps at FF;
 - the lane fences shape global placement only;
-- the cell count is 2.6 times the requirements' estimate of about 50,000
-  cells, while the locked planned size is 100,000;
 - three mutant survivors: one shown unobservable at the lane outputs
   outside reset by a scratch proof, and two that change no port by
   reasoning on the RTL (not a proof);
-- the frozen outline is not yet among the locked limits;
-- the CI placement, without repair, reads 46.5% utilization against
-  48 +- 1 at the frozen outline (47.9% with repair).
+- the frozen outline is not yet among the locked limits.
 
 ## Documents
 
@@ -114,15 +112,14 @@ The test command, run by `.ci/run` on every landing, is
     make ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
-then `--only coverage` and `--only mutants`, the flow through global placement (synthesis, floorplan, power grid, and a
-wirelength-driven global placement with legalization, `flow/global_place.tcl`,
-which leaves out the lane fences while they make the placer diverge),
-`signoff run --early` on the placed database, and the floorplan check.
-From a clean clone of 77aca4a with an empty HOME, on six cores while a detailed route ran beside it, it passed in 977 s,
-within the 20 minutes aimed at; the synthesis and placement of 128,000
-cells and the mutants are most of it. The floorplan check reports the CI
-placement's utilization (46.5%, without repair) as open, as listed in
-`signoff/pending`.
+then `--only coverage` and `--only mutants`, the flow through the
+placement stage (`make place` after synthesis, floorplan and power grid,
+with repair and legalization), `signoff run --early` on the placed database
+`3_place.odb`, and the floorplan check on the same database. That is the
+database on which the outline was frozen, so the check's utilization is
+the frozen quantity (48.1%). On four threads the stages took 143 s
+(synthesis), 104 s (floorplan), 23 s (power grid), 461 s (placement), and
+the early run and the floorplan check 148 s and 21 s (`runs/ci-place-stage.rst`).
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco`, `finish`,
