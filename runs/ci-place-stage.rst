@@ -62,8 +62,50 @@ the global-only placement fails and exits with status 1::
    1 failures
 
 The placement stage adds 181 s to CI, and the checks on its database take
-about as long as before.
+about as long as before. The placed cell area differs by a few um2 from one
+run of the same inputs to the next: 19,630, 19,633 and 19,621 um2 in three
+runs (48.1%, 48.1% and 48.0%).
+
+``.ci/run`` from a clean clone with an empty HOME, on four cores of a
+machine shared with other flow runs (load average 11 to 21 on 15 cores):
+
+.. list-table:: CI from a clean clone
+   :header-rows: 1
+
+   * - commit
+     - jobs
+     - total
+     - synthesis
+     - floorplan
+     - placement
+     - mutants
+     - early run
+   * - d5fbf27
+     - 1
+     - 1,463 s
+     - 138 s
+     - 169 s
+     - 440 s
+     - 398 s
+     - 201 s
+   * - c445396
+     - 2
+     - 1,121 s
+     - 144 s
+     - 176 s
+     - 535 s
+     - 456 s
+     - 196 s
+
+Run one job at a time, CI took 24 minutes, over the 20 aimed at, so
+``.ci/run`` now gives make two jobs: the bench, coverage and mutants run
+beside synthesis, floorplan and placement, and CI took 19 minutes. Both
+clones stood outside the project's own folder, where the lock check finds
+no locked files, so lock read N/A in both and was not judged.
 
 The first early run on the new database failed its lock item, because the
 locked limits now hold the frozen outline's die area goal and the copy of
-commit 1e4028c did not. The runs above used the locked file in its place.
+commit 1e4028c did not. The early runs of the first table read the locked
+file in place of the committed copy, and the committed copy was left as it
+is. CI on a checkout beside the locked files will fail its lock item until
+the copy is brought up to the lock.

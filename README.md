@@ -109,7 +109,7 @@ Open, each in `signoff/pending`:
 
 The test command, run by `.ci/run` on every landing, is
 
-    make ci
+    make -j2 --output-sync=target ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
 then `--only coverage` and `--only mutants`, the flow through the
@@ -117,9 +117,13 @@ placement stage (`make place` after synthesis, floorplan and power grid,
 with repair and legalization), `signoff run --early` on the placed database
 `3_place.odb`, and the floorplan check on the same database. That is the
 database on which the outline was frozen, so the check's utilization is
-the frozen quantity (48.1%). On four threads the stages took 143 s
-(synthesis), 104 s (floorplan), 23 s (power grid), 461 s (placement), and
-the early run and the floorplan check 148 s and 21 s (`runs/ci-place-stage.rst`).
+the frozen quantity (48.0% to 48.1%). The two jobs run the sign-off checks
+of the RTL beside the flow. From a clean clone of c445396 with an empty
+HOME, on four cores of a machine shared with other flow runs, it passed in
+1,121 s, within the 20 minutes aimed at; the placement stage took 535 s and
+the mutants 456 s. Run one job at a time, the commit before took 1,463 s
+(`runs/ci-place-stage.rst`). The clone stood outside the project's own
+folder, so the lock check had nothing to compare and read N/A.
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco`, `finish`,
