@@ -116,7 +116,8 @@ First review
        synthesis (runs/); hold at FF on SRAM inputs in runs
        ``full-pass-frozen`` (two SRAMs clocked late there) and
        ``full-pass-clock-first`` and ``full-pass-repair`` (every SRAM
-       early, two by 34 to 40 ps against 40 at FF, listed as open)
+       early; against the windows that their slack allows, three SRAMs
+       are short at SS and two at FF on the read side, listed as open)
 
 Second review
 -------------

@@ -341,11 +341,12 @@ The SRAMs are clocked ahead of the bank registers that launch their
 controls and write data. Each macro has 50 ps of hold on every input (55 ps
 with the 10% derate of its typical-only view), and the 8 ps hold uncertainty
 comes on top, while a launching flop's clock-to-output at FF is about 15 to
-20 ps. The macro clock must therefore lead the launching registers by at
-least 40 ps at FF, or every one of the 1,104 macro inputs needs hold buffers.
-A branch leads by about twice as much at SS as at FF, so the target is 60 to
-100 ps at SS. The lead costs the same time on the path into the macro, which
-has most of a cycle, and gives it to the read path out of the macro.
+20 ps. The macro clock must therefore lead the launching registers by about
+40 ps at FF, or every one of the 1,104 macro inputs needs hold buffers.
+A branch leads by about twice as much at SS as at FF. The lead costs the
+same time on the path into the macro, which has most of a cycle, and gives
+it to the read path out of the macro. Each macro is held to a lead window
+of its own at SS and at FF, derived below from the slack on both sides.
 
 The tree builder puts macros on a tree of their own, so the SRAM clock pins
 are taken off before the tree is built. Each SRAM then gets a branch of its
@@ -364,42 +365,9 @@ registers once routed, by 57.4 to 131.3 ps at SS and 36.3 to 90.9 ps at FF
 (run ``full-pass-clock-first``), and by 58.6 to 126.7 ps at SS and 34.1 to
 99.9 ps at FF in run ``full-pass-repair``.
 The lead is measured against the earliest and the latest launching register,
-midway between early and late arrival, and the flow aims at 44 ps at FF.
-
-.. list-table:: SRAM clock lead after repair (run ``clock-tree``)
-   :header-rows: 1
-
-   * - SRAM
-     - lead at SS (ps)
-     - lead at FF (ps)
-   * - bank 0, bits 127:0
-     - 61.7 to 112.1
-     - 37.3 to 75.6
-   * - bank 0, bits 255:128
-     - 57.5 to 139.4
-     - 42.1 to 95.2
-   * - bank 1, bits 127:0
-     - 59.6 to 71.7
-     - 40.5 to 44.1
-   * - bank 1, bits 255:128
-     - 51.0 to 64.2
-     - 38.8 to 50.9
-   * - bank 2, bits 127:0
-     - 73.7 to 128.1
-     - 42.1 to 93.9
-   * - bank 2, bits 255:128
-     - 73.8 to 108.4
-     - 44.0 to 69.5
-   * - bank 3, bits 127:0
-     - 54.6 to 85.8
-     - 38.6 to 68.8
-   * - bank 3, bits 255:128
-     - 83.3 to 112.3
-     - 45.7 to 67.0
-
-The launching registers of five SRAMs spread by more than 40 ps at SS, so
-no tap leads all of them by 60 to 100 ps, and three SRAMs end 1.2 to 2.7 ps
-short of 40 ps at FF after repair. Both are open.
+midway between early and late arrival. The tree stage aims at 44 ps at FF
+and trims a branch that leads by more than 100 ps at SS, and it does not
+yet read the windows below.
 
 Port budgets count from the mean clock arrival at the registers, so a
 register on a port path (583 of them, on both edges) that is more than 12 ps
@@ -415,6 +383,229 @@ legalization get a BUFx2 of their own, the SRAM inputs and the scan inputs
 first. In run ``clock-tree`` the clk port registers spread from -28.7 to
 +78.6 ps at SS, against 30 ps, because the late ones sit in groups that the
 balancing leaves alone. This is an open item.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Moving an SRAM's clock changes only the paths that start or end at the
+macro. An earlier clock gives the read paths (``rd_out`` into the rotator's
+capture registers) more setup time and takes the same time from their hold.
+It also takes setup time from the macro's inputs (``addr_in``, ``wd_in``,
+``we_in`` and ``ce_in``) and adds to their hold. The lead is therefore a
+skew budget between the two sides of each macro, and each SRAM has a window
+of its own at SS and at FF.
+
+At one corner, let a and b be the worst setup and hold slack of the read
+paths, c and d the worst setup and hold slack of the input paths, and L1 and
+L2 the present lead against the earliest and the latest launching register.
+When the SRAM clock moves later by x (earlier for a negative x), its mean
+arrival moves by x, its late arrival by 1.05x and its early arrival by
+0.95x, because of the 5% derates of the constraints. Read setup and input
+hold take the late arrival, and input setup and read hold the early one.
+With a margin s on setup and h on hold, every side keeps its margin when
+
+::
+
+   max(s - c, h - b) / 0.95  <=  x  <=  min(d - h, a - s) / 1.05
+
+and the window of the lead follows as
+
+::
+
+   least = L1 - min(d - h, a - s) / 1.05
+   most  = L2 + min(c - s, b - h) / 0.95
+
+The lower end is set by the larger of the inputs' hold need and the read
+paths' setup need, and the upper end by the smaller of the inputs' setup
+slack and the read paths' hold slack. The lead against the earliest
+launching register must reach ``least``, and the lead against the latest
+must stay within ``most``. The hold margin h is 5 ps, the margin to which
+the flow repairs hold. The setup margin s is 10 ps and is kept for the wires
+of a branch that is built again, which these slacks do not contain.
+
+.. list-table:: SRAM clock lead and its window on the routed design of run ``full-pass-repair`` (ps; every slack and window is an estimate)
+   :header-rows: 1
+
+   * - SRAM
+     - corner
+     - lead now
+     - read setup (a)
+     - read hold (b)
+     - input setup (c)
+     - input hold (d)
+     - window
+     - lead
+   * - bank 0, bits 127:0
+     - SS
+     - 99.8 to 118.6
+     - 249.1
+     - 72.3
+     - 510.4
+     - 91.0
+     - 17.9 to 189.4
+     - inside
+   * - bank 0, bits 127:0
+     - FF
+     - 67.5 to 82.2
+     - 343.2
+     - 92.3
+     - 635.7
+     - 34.6
+     - 39.3 to 174.1
+     - inside
+   * - bank 0, bits 255:128
+     - SS
+     - 79.7 to 95.8
+     - -85.0
+     - 119.0
+     - 374.5
+     - 62.2
+     - 170.2 to 215.8
+     - outside
+   * - bank 0, bits 255:128
+     - FF
+     - 50.1 to 65.9
+     - -12.2
+     - 132.6
+     - 573.5
+     - 13.2
+     - 71.3 to 200.3
+     - outside
+   * - bank 1, bits 127:0
+     - SS
+     - 64.6 to 85.9
+     - 232.7
+     - 105.0
+     - 526.4
+     - 53.3
+     - 18.6 to 191.2
+     - inside
+   * - bank 1, bits 127:0
+     - FF
+     - 39.6 to 55.8
+     - 340.5
+     - 117.7
+     - 655.0
+     - 5.1
+     - 39.5 to 174.5
+     - inside
+   * - bank 1, bits 255:128
+     - SS
+     - 81.6 to 126.7
+     - -96.8
+     - 123.8
+     - 272.0
+     - 76.0
+     - 183.3 to 251.8
+     - outside
+   * - bank 1, bits 255:128
+     - FF
+     - 52.7 to 99.9
+     - -5.2
+     - 127.9
+     - 460.0
+     - 26.6
+     - 67.3 to 229.3
+     - outside
+   * - bank 2, bits 127:0
+     - SS
+     - 69.1 to 114.4
+     - 19.6
+     - 111.9
+     - 360.5
+     - 101.9
+     - 60.0 to 226.9
+     - inside
+   * - bank 2, bits 127:0
+     - FF
+     - 40.6 to 75.0
+     - 90.7
+     - 131.5
+     - 526.6
+     - 35.5
+     - 11.5 to 208.1
+     - inside
+   * - bank 2, bits 255:128
+     - SS
+     - 58.6 to 100.4
+     - 242.4
+     - 109.1
+     - 368.5
+     - 59.9
+     - 6.3 to 210.0
+     - inside
+   * - bank 2, bits 255:128
+     - FF
+     - 34.1 to 71.9
+     - 351.6
+     - 107.7
+     - 570.4
+     - 5.8
+     - 33.3 to 180.1
+     - inside
+   * - bank 3, bits 127:0
+     - SS
+     - 85.6 to 114.1
+     - -8.0
+     - 129.7
+     - 356.9
+     - 79.8
+     - 102.7 to 245.4
+     - outside
+   * - bank 3, bits 127:0
+     - FF
+     - 51.2 to 73.1
+     - 79.0
+     - 143.4
+     - 555.5
+     - 21.0
+     - 36.0 to 218.8
+     - inside
+   * - bank 3, bits 255:128
+     - SS
+     - 69.2 to 97.3
+     - 261.9
+     - 102.3
+     - 333.1
+     - 53.9
+     - 22.6 to 199.7
+     - inside
+   * - bank 3, bits 255:128
+     - FF
+     - 43.6 to 69.4
+     - 357.2
+     - 104.1
+     - 551.5
+     - 12.4
+     - 36.5 to 173.7
+     - inside
+
+The slacks and windows are estimates, because the macro's arcs come from the
+typical-only Liberty of ``fakeram_256x128`` (218 ps from clock to
+``rd_out``, 50 ps of setup and of hold, each derated by 10%). The leads are
+measured on the tree. The slacks are those of functional mode, with scan
+held off. TT, which sign-off times as well, is not part of the derivation.
+
+``make sram-slack`` (``scripts/sram_slack.tcl``) measures the slacks and
+leads on a routed database with its extracted parasitics, and writes the
+windows that follow. The clock report reads them from
+``scripts/sram_lead_window.tcl``, which holds those of run
+``full-pass-repair``. A window belongs to the layout that it was measured
+on, and must be derived again when the placement or the routing of a
+macro's paths changes.
+
+The ends of every window were checked on the same design by moving each
+SRAM's clock arrival to them with a delay assigned to the wire into its
+clock pin. The side that sets each end then read its margin to within
+0.2 ps (run ``sram-lead-window``).
+
+On run ``full-pass-repair`` three SRAMs lie outside their windows at SS and
+two at FF, each below the lower end. Their read paths into the rotator's
+capture registers miss setup (bank 0's and bank 1's second macros by 85.0
+and 96.8 ps at SS, bank 3's first by 8.0 ps), so their clocks must come
+17.1 to 101.7 ps earlier at SS. Between the read paths' setup and hold, the
+windows of bank 0's and bank 1's second macros leave only 29.5 and 23.4 ps
+for the move at SS. This is open.
 
 Routing
 -------

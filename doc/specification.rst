@@ -591,10 +591,13 @@ chains shift: 15 on ``clk`` and one on ``hclk``. The reset synchronizer flops
 are not in the chains.
 
 The SRAMs are clocked from a point of the ``clk`` tree ahead of its
-leaves. At FF each SRAM's clock pin must see the edge at least 40 ps before
-every register that launches one of its inputs (60 to 100 ps at SS), which
-covers the macro's hold time of about 50 ps without hold buffers on its input
-pins and costs setup time on those inputs only. Port budgets count from the
+leaves. Each SRAM's clock pin must see the edge ahead of the registers that
+launch its inputs, by a lead inside that SRAM's own window at SS and at FF.
+The lead covers the macro's hold time of about 50 ps without hold buffers on
+its input pins, and it moves setup time from those inputs to the read paths
+out of the macro. The windows, and their derivation from the slack on both
+sides of each macro, are given in the floorplan document (Clock tree, SRAM
+clock lead). Port budgets count from the
 mean clock arrival at the registers of each clock, and the arrivals at the
 port registers must stay within 30 ps of that mean at SS and at FF.
 ``scripts/clock_report.tcl`` measures both from the built tree.

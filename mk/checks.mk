@@ -1,6 +1,6 @@
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: project-checks scan-flush reset-x slvt-share clock-report
+.PHONY: project-checks scan-flush reset-x slvt-share clock-report sram-slack
 
 # Each check reads its database or netlist from a variable below, which can be
 # given on the command line (make scan-flush SCAN_FLUSH_DB=...).
@@ -58,16 +58,19 @@ slvt-share: $(SLVT_SHARE_INPUT)
 	| grep -v "^\[\(INFO\|WARNING ORD-2011\)"; test $${PIPESTATUS[0]} -eq 0
 
 # insertion, skew, port registers and sram clocks after the tree, at SS and FF;
-# CLOCK_REPORT_SPEF, when given, replaces the placement estimate of the wires
+# CLOCK_REPORT_SPEF, when given, replaces the placement estimate of the wires,
+# and each sram's lead is held to its window in CLOCK_REPORT_WINDOW
 CLOCK_REPORT_DB := $(PNR_DIR)/4_cts.odb
 CLOCK_REPORT_SPEF :=
 CLOCK_REPORT_SDC := $(PNR_SDC)
+CLOCK_REPORT_WINDOW := scripts/sram_lead_window.tcl
 
-clock-report: $(CLOCK_REPORT_DB)
+clock-report: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_WINDOW)
 	mkdir -p $(CHECKS_DIR)/clock_report
 	failed=0; \
 	for corner in slow fast; do \
 	  CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SDC='$(CLOCK_REPORT_SDC)' \
+	  CLOCK_REPORT_WINDOW='$(CLOCK_REPORT_WINDOW)' \
 	  CLOCK_REPORT_SPEF='$(CLOCK_REPORT_SPEF)' PLATFORM_DIR='$(PLATFORM_DIR)' SRAM_LIB='$(SRAM_LIB)' \
 	  SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' timeout 30m \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
@@ -75,3 +78,18 @@ clock-report: $(CLOCK_REPORT_DB)
 	  grep -v "^\[\(INFO\|WARNING\)" $(CHECKS_DIR)/clock_report/$$corner.log; \
 	done; \
 	test $$failed -eq 0
+
+# Slack on both sides of each sram and its clock lead on a routed design, at
+# SS and FF, and the lead windows that follow from them. The windows are
+# written under build/; the clock report reads the copy in scripts/.
+SRAM_SLACK_DB := $(PNR_DIR)/6_final.odb
+SRAM_SLACK_SPEF := $(PNR_DIR)/6_final.spef
+SRAM_SLACK_RUN :=
+
+sram-slack: $(SRAM_SLACK_DB) $(SRAM_SLACK_SPEF)
+	rm -rf $(CHECKS_DIR)/sram_slack; mkdir -p $(CHECKS_DIR)/sram_slack
+	SRAM_SLACK_DB=$(SRAM_SLACK_DB) SRAM_SLACK_SPEF=$(SRAM_SLACK_SPEF) SRAM_SLACK_RUN='$(SRAM_SLACK_RUN)' \
+	SRAM_SLACK_WINDOW=$(CHECKS_DIR)/sram_slack/sram_lead_window.tcl \
+	$(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') PNR_DIR=$(CHECKS_DIR)/sram_slack timeout 1h \
+	openroad -no_init -no_splash -threads 2 -exit scripts/sram_slack.tcl > $(CHECKS_DIR)/sram_slack/slack.log 2>&1; \
+	status=$$?; grep -v "^\[\(INFO\|WARNING\)" $(CHECKS_DIR)/sram_slack/slack.log; test $$status -eq 0

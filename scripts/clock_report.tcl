@@ -1,16 +1,21 @@
 # usage: openroad -exit scripts/clock_report.tcl, with CLOCK_REPORT_DB set to a database
 # after the clock tree, CLOCK_REPORT_CORNER to slow or fast, CLOCK_REPORT_SDC to the
-# functional constraints and the library lists of settings.mk in the environment;
-# CLOCK_REPORT_SPEF, when set, replaces the wire estimate
+# functional constraints, CLOCK_REPORT_WINDOW to the sram lead windows and the
+# library lists of settings.mk in the environment; CLOCK_REPORT_SPEF, when set,
+# replaces the wire estimate
 
 set corner $::env(CLOCK_REPORT_CORNER)
 set database $::env(CLOCK_REPORT_DB)
+set window_file $::env(CLOCK_REPORT_WINDOW)
 if {$corner ni {slow fast}} {
   utl::error FLW 80 "corner '$corner' is neither slow nor fast"
 }
-if {![file exists $database]} {
-  utl::error FLW 81 "$database does not exist"
+foreach file [list $database $window_file] {
+  if {![file exists $file]} {
+    utl::error FLW 81 "$file does not exist"
+  }
 }
+source $window_file
 
 # One corner a session, so that no arrival mixes the two. The sram has one
 # typical view, read at both corners.
@@ -182,15 +187,29 @@ foreach clock {clk hclk} {
   }
 }
 
-# Each sram's clock pin against the registers that launch its inputs: at
-# least 40 ps ahead of every one of them at FF, 60 to 100 ps at SS.
-set lead_limits {fast {40.0 ""} slow {60.0 100.0}}
-lassign [dict get $lead_limits $corner] lead_least lead_most
+# Each sram's clock pin against the registers that launch its inputs, held to
+# its own window at this corner: the lead against the earliest register at
+# least the window's first figure, against the latest at most its second.
+set windowed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set sram [string map {\\ ""} [$inst getName]]
+  if {![dict exists $sram_lead_window $sram $corner]} {
+    puts "$sram: no lead window at $corner in $window_file"
+    incr failures
+    continue
+  }
+  dict set windowed $sram 1
+  set window [dict get $sram_lead_window $sram $corner]
+  lassign $window lead_least lead_most
+  if {[llength $window] != 2 || ![string is double -strict $lead_least] || ![string is double -strict $lead_most]
+      || $lead_least > $lead_most} {
+    puts "$sram: lead window at $corner is not two ascending figures: $window"
+    incr failures
+    continue
+  }
   set cell [get_cells [$inst getName]]
   set sram_pin [clock_pin $cell]
   set sram_time [expr {$sram_pin eq "" ? "" : [arrival $sram_pin]}]
@@ -222,12 +241,18 @@ foreach inst [$block getInsts] {
   set lead_first [expr {$earliest - $sram_time}]
   set lead_last [expr {$latest - $sram_time}]
   set verdict pass
-  if {$lead_first < $lead_least || ($lead_most ne "" && $lead_last > $lead_most)} {
+  if {$lead_first < $lead_least || $lead_last > $lead_most} {
     set verdict FAIL
     incr failures
   }
-  puts [format "%-28s clock %6.1f  launch %3d registers %6.1f to %6.1f  lead %5.1f to %5.1f  %s" \
-    $sram $sram_time [llength $launch] $earliest $latest $lead_first $lead_last $verdict]
+  puts [format "%-28s clock %6.1f  launch %3d registers %6.1f to %6.1f  lead %5.1f to %5.1f  window %5.1f to %5.1f  %s" \
+    $sram $sram_time [llength $launch] $earliest $latest $lead_first $lead_last $lead_least $lead_most $verdict]
+}
+foreach sram [dict keys $sram_lead_window] {
+  if {![dict exists $windowed $sram]} {
+    puts "$sram: lead window in $window_file names no macro of the design"
+    incr failures
+  }
 }
 
 if {$failures > 0} {

@@ -84,8 +84,9 @@ Open, each in `signoff/pending`:
   stage swaps threshold voltages only and cannot add hold delay;
 - 502 pins over the slew limit at SS;
 - the clock slew misses 60 ps at TT on 21 clock pins (92.9 ps, one leaf
-  of bank 1's write-data registers), and five SRAMs leave their 60 to
-  100 ps lead window at SS, two lead by less than 40 ps at FF;
+  of bank 1's write-data registers), and three SRAMs at SS and two at FF
+  lead their registers by less than their read paths' setup needs
+  (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only;
 - the cell count is 2.6 times the requirements' estimate of about 50,000
   cells, while the locked planned size is 100,000;
@@ -135,7 +136,8 @@ and the project's own checks on the final database; it takes hours),
 `make model-test` and `make cases` (reference model tests and the
 arithmetic vectors in `tests/cases/`), and the project's own checks
 `make scan-flush`, `reset-x`, `slvt-share` and `clock-report`
-(`mk/checks.mk`). Results go to `build/`, which is not
+(`mk/checks.mk`), and `make sram-slack`, which derives the SRAM clock lead
+windows from a routed database. Results go to `build/`, which is not
 committed. A stage reruns only when the content of its inputs changes.
 
 ## Tools
