@@ -1,7 +1,10 @@
-# One session a corner: with both loaded, the fast view would take the slow
-# clock-to-output.
+# One session for each mode and corner: with both corners loaded, the fast
+# view would take the slow clock-to-output.
+source [file dirname [info script]]/view_header.tcl
+
 set design $::env(DESIGN_TOP)
 set pnr_dir $::env(PNR_DIR)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $pnr_dir/views
 suppress_message STA 1212
@@ -17,12 +20,13 @@ foreach lib [concat $libraries $::env(SRAM_LIB)] {
 read_db $pnr_dir/6_final.odb
 read_spef $views/${design}_$corner.spef
 
-# The model is written from the functional constraints without the ports'
-# driving cell, which write_timing_model would count into every arc. The
-# copies stand beside the views, since the SDC finds its parts by its own folder.
-set constraints $views/model_constraints
+# The model is written from the mode's constraints without the ports' driving
+# cell, which write_timing_model would count into every arc. The copies stay
+# out of the views, one folder a session, since the SDC finds its parts by its
+# own folder.
+set constraints $pnr_dir/view_constraints/${mode}_$corner
 file mkdir $constraints
-foreach name {func environment asynchronous} {
+foreach name {func shift environment asynchronous} {
   set source [open constraints/$name.sdc]
   set text [read $source]
   close $source
@@ -35,7 +39,20 @@ foreach name {func environment asynchronous} {
   close $copy
 }
 set ::clock_tree_built 1
-read_sdc $constraints/func.sdc
+read_sdc $constraints/$mode.sdc
 read_spef $views/${design}_$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set library $views/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $library
+
+# provenance in the library's comment attribute
+set source [open $library]
+set text [read $source]
+close $source
+set comment "comment : \"[view_provenance], $mode mode at $corner\";"
+if {![regsub {comment\s*: "";} $text $comment text]} {
+  error "no empty comment attribute in $library"
+}
+set copy [open $library w]
+puts -nonewline $copy $text
+close $copy

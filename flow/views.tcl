@@ -1,17 +1,23 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/view_header.tcl
 
 set ::clock_tree_built 1
 open_stage 6_final.odb
 set views $pnr_dir/views
+file delete -force $views
 file mkdir $views
 
 # netlist and abstract
 write_verilog $views/$design.v
+add_view_header $views/$design.v //
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
+add_view_header $views/$design.lef #
 
 # Parasitics at SS and FF. The kit has one set of extraction rules, so both
-# files hold the same values under their corner's name.
+# files hold the same values under their corner's name. The comment follows
+# the *SPEF line, which readers expect first.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss ff} {
   write_spef $views/${design}_$corner.spef
+  add_view_header $views/${design}_$corner.spef // 1
 }

@@ -106,30 +106,48 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
 	> $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }; tail -n 2 $(PNR_DIR)/logs/gds.log
 
 # Hand-off views of the final database: netlist, abstract and parasitics in one
-# session, then Liberty in one session a corner and the SDC in one a mode.
+# session, Liberty in one session for each mode and corner, the SDC in one for
+# each mode, and the GDS with the run's property on its die box. Each view
+# names the commit of this checkout and the run in its header.
+VIEW_COMMIT := $(or $(shell git describe --always --dirty 2>/dev/null),unknown)
+RUN_NAME := $(VIEW_COMMIT)
+VIEW_VARIABLES := VIEW_COMMIT RUN_NAME
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
 VIEWS_DIR := $(PNR_DIR)/views
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef \
-	$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
-	$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=_$(mode)_%.lib)) $(VIEW_MODES:%=_%.sdc))
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/views.sha256: $(PNR_DIR)/6_final.odb FORCE
+$(PNR_DIR)/views.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call content_stamp,$< constraints/func.sdc constraints/shift.sdc constraints/environment.sdc \
-		constraints/asynchronous.sdc flow/common.tcl flow/views.tcl flow/timing_model.tcl flow/mode_sdc.tcl,$(PNR_VARIABLES))
+		constraints/asynchronous.sdc flow/common.tcl flow/views.tcl flow/view_header.tcl flow/timing_model.tcl \
+		flow/mode_sdc.tcl flow/views_gds.py,$(PNR_VARIABLES) $(VIEW_VARIABLES))
 
-$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef &: $(VIEWS_DIR)/views.sha256
-	@$(call run_openroad,views)
+$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.spef) &: \
+		$(PNR_DIR)/views.sha256
+	@$(call run_openroad,views,$(VIEW_VARIABLES))
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).v
-	mkdir -p $(PNR_DIR)/logs; rm -f $@; VIEW_CORNER=$* $(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') \
-	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/timing_model.tcl > $(PNR_DIR)/logs/timing_model_$*.log 2>&1 \
-	|| { tail -n 20 $(PNR_DIR)/logs/timing_model_$*.log; exit 1; }
+# $(call view_session,SCRIPT,LOG NAME,SETTINGS)
+view_session = mkdir -p $(PNR_DIR)/logs; rm -f $@; $(3) $(foreach v,$(PNR_VARIABLES) $(VIEW_VARIABLES),$(v)='$($(v))') \
+	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1)_$(2).log 2>&1 \
+	|| { tail -n 20 $(PNR_DIR)/logs/$(1)_$(2).log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).v
-	mkdir -p $(PNR_DIR)/logs; rm -f $@; VIEW_MODE=$* $(foreach v,$(PNR_VARIABLES),$(v)='$($(v))') \
-	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/mode_sdc.tcl > $(PNR_DIR)/logs/mode_sdc_$*.log 2>&1 \
-	|| { tail -n 20 $(PNR_DIR)/logs/mode_sdc_$*.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN_TOP)_func_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+	@$(call view_session,timing_model,func_$*,VIEW_MODE=func VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+	@$(call view_session,timing_model,shift_$*,VIEW_MODE=shift VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef
+	@$(call view_session,mode_sdc,$*,VIEW_MODE=$*)
+
+# after the views session, which empties the folder
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).v
+	mkdir -p $(PNR_DIR)/logs; rm -f $@; $(foreach v,TECH_LYT $(VIEW_VARIABLES),$(v)='$($(v))') timeout 30m \
+	klayout -zz -r flow/views_gds.py -rd in_gds=$< -rd top=$(DESIGN_TOP) -rd out=$@ \
+	> $(PNR_DIR)/logs/views_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/views_gds.log; exit 1; }
 
 # The complete sign-off run, on the GDS and the views of this checkout. It
 # takes hours on this design.
