@@ -75,3 +75,44 @@ clock-report: $(CLOCK_REPORT_DB)
 	  grep -v "^\[\(INFO\|WARNING\)" $(CHECKS_DIR)/clock_report/$$corner.log; \
 	done; \
 	test $$failed -eq 0
+
+# Hand-off views against the final layout and its flat timing: the Liberty of
+# each mode and corner (make liberty-check-func-ss, one openroad session each)
+# and the LEF against the GDS. LIBERTY_CHECK_LIB, LEF_CHECK_LEF and
+# LEF_CHECK_GDS name another view to check in place of the built one.
+LIBERTY_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=liberty-check-$(mode)-%))
+.PHONY: view-checks lef-check $(LIBERTY_CHECKS)
+
+view-checks: $(LIBERTY_CHECKS) lef-check
+
+# Both sides are OpenSTA on the same netlist, parasitics and constraints, with
+# no input slew, so they differ only by the Liberty's five decimals and by the
+# straight line that the reader draws between a clock-to-output table's loads.
+# The bar is the 2 ps that sign-off allows a characterised arc.
+LIBERTY_CHECK_TOLERANCE_PS := 2
+check_mode = $(word 1,$(subst -, ,$*))
+check_corner = $(word 2,$(subst -, ,$*))
+LIBERTY_CHECK_LIB = $(VIEWS_DIR)/$(DESIGN_TOP)_$(check_mode)_$(check_corner).lib
+LIBERTY_CHECK_NETLIST := $(VIEWS_DIR)/$(DESIGN_TOP).v
+
+$(LIBERTY_CHECKS): liberty-check-%: views
+	rm -rf $(CHECKS_DIR)/views/$*; mkdir -p $(CHECKS_DIR)/views/$*
+	LIBERTY_CHECK_MODE=$(check_mode) LIBERTY_CHECK_CORNER=$(check_corner) LIBERTY_CHECK_LIB='$(LIBERTY_CHECK_LIB)' \
+	LIBERTY_CHECK_NETLIST=$(LIBERTY_CHECK_NETLIST) LIBERTY_CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(check_corner).spef \
+	LIBERTY_CHECK_TOLERANCE_PS=$(LIBERTY_CHECK_TOLERANCE_PS) LIBERTY_CHECK_DIR=$(CHECKS_DIR)/views/$* \
+	DESIGN_TOP=$(DESIGN_TOP) SRAM_NAME=$(SRAM_NAME) SRAM_LIB='$(SRAM_LIB)' SRAM_LEF='$(SRAM_LEF)' \
+	TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+	timeout 1h openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty_view.tcl \
+		> $(CHECKS_DIR)/views/$*/check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|worst|not judged|liberty check|Error)' $(CHECKS_DIR)/views/$*/check.log; \
+	test $$status -eq 0 && grep -q "^liberty check .*: pass" $(CHECKS_DIR)/views/$*/check.log
+
+LEF_CHECK_LEF := $(VIEWS_DIR)/$(DESIGN_TOP).lef
+LEF_CHECK_GDS := $(VIEWS_DIR)/$(DESIGN_TOP).gds
+
+lef-check: views
+	mkdir -p $(CHECKS_DIR)/views
+	TECH_LYT='$(TECH_LYT)' timeout 30m klayout -zz -r scripts/check_lef_gds.py -rd lef=$(LEF_CHECK_LEF) \
+		-rd gds=$(LEF_CHECK_GDS) -rd top=$(DESIGN_TOP) > $(CHECKS_DIR)/views/lef.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/views/lef.log; \
+	test $$status -eq 0 && grep -q "^lef check: pass" $(CHECKS_DIR)/views/lef.log
