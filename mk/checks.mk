@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 
 # Each check reads its database or netlist from a variable below, which can be
 # given on the command line (make scan-flush SCAN_FLUSH_DB=...).
-project-checks: scan-flush reset-x slvt-share clock-report
+project-checks: scan-flush reset-x slvt-share clock-report view-checks
 
 # Cell models for the gate-level simulations, from the functions in the slow
 # Liberty files. The clock gate has none there and takes its own model.
@@ -86,9 +86,10 @@ LIBERTY_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=liberty-check-$(
 view-checks: $(LIBERTY_CHECKS) lef-check
 
 # Both sides are OpenSTA on the same netlist, parasitics and constraints, with
-# no input slew, so they differ only by the Liberty's five decimals and by the
-# straight line that the reader draws between a clock-to-output table's loads.
-# The bar is the 2 ps that sign-off allows a characterised arc.
+# no input slew, so a faithful model differs only by the Liberty's five
+# decimals and by the straight line that the reader draws between a
+# clock-to-output table's loads. The bar is the 2 ps that the sign-off limits
+# allow a characterised Liberty arc.
 LIBERTY_CHECK_TOLERANCE_PS := 2
 check_mode = $(word 1,$(subst -, ,$*))
 check_corner = $(word 2,$(subst -, ,$*))

@@ -12,8 +12,9 @@ proc fail {message} {
   incr ::failures
 }
 
-# Liberty view as text. Every line must be one the parser knows, or the
-# check fails, so that no arc is skipped unseen.
+# Liberty view as text. Every line must have a form that the parser knows,
+# and an arc may hold only what the check reads, or the check fails, so that
+# no arc is skipped or misread unseen.
 set source [open $liberty]
 set lines [split [read $source] "\n"]
 close $source
@@ -47,6 +48,11 @@ foreach line $lines {
       }
       rise_constraint - fall_constraint - cell_rise - cell_fall - rise_transition - fall_transition {
         set table [dict create kind $kind template $name index {} values {}]
+      }
+      default {
+        if {$group eq "timing"} {
+          fail "line $number of $liberty: group $kind in an arc is not one the check reads"
+        }
       }
     }
     continue

@@ -18,8 +18,9 @@ groups: routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
 crossings, the bench, coverage and mutants pass, and slack, clocks and
 electrical rules miss and stand in `signoff/pending`, as shown below. The
 first complete run in one piece is `full-pass-frozen`. The GDS, LEF,
-Liberty, netlist, SPEF and SDC that `make views` and `make gds` build
-come from the latest database and carry its misses.
+Liberty, netlist, SPEF and SDC that `make views` builds come from the
+latest database, name its run and commit, and carry its misses. The
+Liberty views are optimistic against flat timing (`doc/integration.rst`).
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -94,7 +95,10 @@ Open, each in `signoff/pending`:
   reasoning on the RTL (not a proof);
 - the frozen outline is not yet among the locked limits;
 - the CI placement, without repair, reads 46.5% utilization against
-  48 +- 1 at the frozen outline (47.9% with repair).
+  48 +- 1 at the frozen outline (47.9% with repair);
+- the Liberty views miss flat timing by up to 54.7 ps at SS, since the
+  model leaves out the derates and the output wires, and the shift views
+  have no arcs at registers behind clock gates.
 
 ## Documents
 
@@ -104,6 +108,7 @@ Open, each in `signoff/pending`:
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `doc/floorplan.rst` | outline, macro and pin placement, fences, power grid, scan chains, clock tree, routing |
+| `doc/integration.rst` | hand-off views, their provenance and their limits |
 | `model/README.rst`, `model/murphi/README.rst` | reference model and ordering models |
 | `runs/` | run table (`runs/runs.csv`) and a record of each run that decided something |
 
@@ -126,8 +131,10 @@ placement's utilization (46.5%, without repair) as open, as listed in
 
 Other targets: `make synth`, the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco`, `finish`,
-`gds`), `make views` (netlist, LEF abstract, Liberty at SS and FF, SPEF at
-SS and FF, and the SDC of each mode, under `build/pnr/views/`), `make
+`gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
+at SS and FF, SPEF at SS and FF, and the SDC of each mode, under
+`build/pnr/views/`, each naming the commit and `RUN_NAME`), `make
+-k view-checks` (the Liberty against flat timing, the LEF against the GDS), `make
 signoff` (everything to GDS and views, then the complete `signoff run`
 and the project's own checks on the final database; it takes hours),
 `make check-floorplan`, `make layout-picture`, `make route-picture`,
