@@ -97,12 +97,14 @@ report_stage_timing route_design
 
 # Setup is repaired as at placement, and hold in full at both corners: the
 # repair of slew and load speeds up paths that held at the clock tree. The
-# hold margin is the loss between this estimate and the extracted design on
-# run full-pass-repair, whose worst hold went from +0.9 ps here to -22.7 ps
-# at FF.
+# worst hold of run full-pass-repair went from +0.9 ps here to -22.7 ps at FF
+# once extracted, on scan hops into later gated branches, which the chain
+# order now avoids. A margin of 25 ps to cover that loss everywhere put
+# 15,427 endpoints under repair, at about 100 a minute, so the margin stays
+# at 5 ps (run route-hold-margin).
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 25 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion

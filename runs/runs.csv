@@ -66,3 +66,4 @@ port-side-registers,2026-12-24,1e4028c+,placement (stopped),-119.7,-9.0,-12.2,,,
 port-side ready pair,2026-12-24,ece60f9,placement (stopped),-135.7,,,,,,"ready pair alone in the queue region; repair stopped on arbiter.reprice_res_ready_reg/D, whose next state waits on the pool 213 um away; abandoned during the first repair pass"
 ci-place-stage before,2026-12-24,1e4028c,global placement without repair (legalized),-535.4,-297.9,not read,,not run,19000,"CI placement of the time; utilization 46.5% (open); 280 s on four threads"
 ci-place-stage,2026-12-24,1e4028c+,placement (legalized),-24.4,-0.2,-12.2,,not run,19630,"make place as CI now runs it; check_floorplan 0 failures, utilization 48.1%; 461 s on four threads"
+route-hold-margin,2026-12-24,ece60f9,global route repair (stopped),,,+10.4,,,,"hold repair at a 25 ps margin: 15,427 endpoints inside it, 2,948 buffers in about 18 minutes at +10.4 ps worst; stopped, margin back to 5 ps"
