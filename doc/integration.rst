@@ -26,8 +26,9 @@ the ``asap7sc7p5t`` row (698 rows of 0.27 um) and site (5,216 sites of
 0.054 um). Sixteen instances take 0.849 mm2 before any halo.
 
 ASAP7 transistors have one gate direction, so an instance is placed in R0,
-MX, MY or R180 and never turned by 90 degrees. The LEF has no ``SYMMETRY``
-statement, so the chip floorplan must enforce this itself.
+MX, MY or R180 and never turned by 90 degrees. Of these, only R0 and MY keep
+every pin on a track (see below), so the LEF states ``SYMMETRY Y`` and a
+placer that reads it takes no other orientation.
 
 .. table:: Orientations
 
@@ -492,7 +493,7 @@ Model limits
 - The Liberty models are optimistic against flat timing as shown under
   Hand-off views, and carry no power, no supply pins and no limits on pin
   slew or load.
-- The LEF carries no ``SYMMETRY`` statement and no antenna data. The kit has
+- The LEF carries no antenna data. The kit has
   no antenna rules, so no antenna check has been made on the block.
 - The kit ships no layout of ``fakeram_256x128``, so the eight SRAMs are
   empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
