@@ -108,13 +108,27 @@ repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage_timing route_repair
+
+# The last incremental route takes some nets around the crowded channels. The
+# bank data select copies of bank 0 came back with 164 fF on a 1.46 ns slew,
+# and setup fell from -175.1 to -357.6 ps (run full-pass-scan-order), so a
+# second round repairs on that route and routes again.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 estimate_parasitics -global_routing
-report_stage_timing route_repair
+report_stage_timing second_repair
 
 # The stage fails on any overflow, because detailed routing is judged only on
 # a clean global route. PNR_ALLOW_OVERFLOW=1 lets a pass go on to detailed
