@@ -67,3 +67,6 @@ port-side ready pair,2026-12-24,ece60f9,placement (stopped),-135.7,,,,,,"ready p
 ci-place-stage before,2026-12-24,1e4028c,global placement without repair (legalized),-535.4,-297.9,not read,,not run,19000,"CI placement of the time; utilization 46.5% (open); 280 s on four threads"
 ci-place-stage,2026-12-24,1e4028c+,placement (legalized),-24.4,-0.2,-12.2,,not run,19630,"make place as CI now runs it; check_floorplan 0 failures, utilization 48.1%; 461 s on four threads"
 route-hold-margin,2026-12-24,ece60f9,global route repair (stopped),,,+10.4,,,,"hold repair at a 25 ps margin: 15,427 endpoints inside it, 2,948 buffers in about 18 minutes at +10.4 ps worst; stopped, margin back to 5 ps"
+eco-hold-buffers held 3523,2026-12-24,b43efe0,ECO detailed route (stopped),,,,,418,,"on full-pass-repair's routed database: 1,836 buffers, 44 inverters resized, 3,523 nets unrouted, the rest held as special wires; no DRT-1231; 350 M2 shorts left after iteration 10"
+eco-hold-buffers held 12533,2026-12-24,b43efe0+,ECO detailed route (stopped),,,,,5158,,"as above with 9,010 nets over changed cells (M1 to M3) unrouted too; stopped after iteration 7 at 5,158 violations, 75 min, 25.4 GB"
+eco-hold-buffers held 7643,2026-12-24,b43efe0+,ECO detailed route (killed),,,,,34095,,"as above with 4,120 nets over changed cells (M1, M2, V1) unrouted; ended by the out-of-memory killer in iteration 1 while a second detailed route ran on the machine"
