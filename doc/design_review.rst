@@ -305,3 +305,103 @@ specification's limits.
        discarded, so the engine sends it again.
      - none (no test drives ``rst_n`` next to a clk edge)
 
+
+Findings of the routed runs
+---------------------------
+
+The sign-off checks of run ``full-pass-repair`` left the misses below. Each
+was traced to a cause in the reports, and each row names the run or test
+that took the fix. Rows marked open stand in ``signoff/pending`` with their
+latest figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - SRAM read data of bank 0's and bank 1's second macros into the
+       rotator's capture registers misses setup by 96.8 ps at SS, 40.2 ps
+       at TT and 12.2 ps at FF. The read path runs through an unbuffered
+       76 fF net from the macro pin.
+     - major
+     - Per-macro lead windows derived from the slack on both sides of each
+       SRAM (Gallatin-TU floorplan, SRAM clock lead): the two macros need
+       about 105 to 113 ps more lead than the tree gives. The tree does not
+       aim at the windows yet. Open.
+     - ``make sram-slack`` and the clock report on runs
+       ``full-pass-repair`` and ``full-pass-scan-order``; sign-off slack
+   * - C2
+     - The enable of pool entry 6's clock gate misses setup by 78 ps at SS,
+       since the gate's clock leads its registers by their branch.
+     - major
+     - None yet beyond the tree stage's raising of each gated group. Open.
+     - sign-off slack of run ``full-pass-scan-order``
+   * - C3
+     - ``reprice_res_ready`` misses its output budget by 53.1 ps and its
+       register's input from ``reprice_res_valid`` by 57.1 ps, with the
+       register 213 um from the east pins.
+     - major
+     - Two placements with the register in the queue's region beside the
+       pins lost 91 to 107 ps of placed setup, because its next state comes
+       from the pool in the same cycle; the register stays unfenced. Moving
+       it needs the next state split in the RTL. Open.
+     - runs ``port-side-registers`` and ``full-pass-scan-order``
+   * - C4
+     - Hold misses by 22.7 ps at FF on 453 scan inputs, on chain hops from
+       the ungated tree into gated branches clocked 79 ps later; the tree
+       stage inserted 9,897 hold buffers.
+     - major
+     - Chains take the flops of each clock gate together and the ungated
+       flops last. A 25 ps hold margin on the global route was tried and
+       dropped (15,427 endpoints inside it).
+     - runs ``route-hold-margin`` and ``full-pass-scan-order`` (2,668 hold
+       buffers at the tree)
+   * - C5
+     - 502 pins over the 320 ps slew limit at SS, the worst 538.1 ps at the
+       bank data select copies, whose nets the last incremental global
+       route takes around the channels.
+     - major
+     - Slew and load margins of 20% and 10% on the global route's repair,
+       and a second repair round on the final global route.
+     - run ``full-pass-scan-order`` (sign-off electrical)
+   * - C6
+     - Clock slew at TT 92.9 ps against 60 on 21 pins of one leaf of bank
+       1's write-data registers. The tree stage checks slew only at SS and
+       FF, on the placement estimate.
+     - minor
+     - None yet. Open.
+     - sign-off clocks of run ``full-pass-scan-order``
+   * - C7
+     - Five SRAMs outside the 60 to 100 ps lead window at SS, two below
+       40 ps at FF.
+     - minor
+     - The single window is replaced by each macro's own, derived from its
+       measured slack; the clock report holds each macro to it.
+     - run ``sram-lead-window``; clock report on run
+       ``full-pass-scan-order``
+   * - C8
+     - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
+       survive, since no port shows them.
+     - minor
+     - The specification states when a macro is enabled and when a clock
+       gate opens, and a second bench build checks it at the cells.
+     - run ``mutant-enable-checks`` (20 of 20 control mutants)
+   * - C9
+     - The CI floorplan check read 46.5% utilization on a placement without
+       repair, while the outline was frozen on the flow's placement with
+       repair.
+     - minor
+     - CI places with the flow's own placement stage.
+     - run ``ci-place-stage`` (48.1%)
+   * - C10
+     - The hand-off Liberty is below flat timing by up to 54.7 ps, since
+       the model leaves out the derates and the output wires, and the
+       shift views have no arcs behind clock gates.
+     - major
+     - None yet; the views' own check reports it. Open.
+     - run ``views-full-pass-repair`` (``make view-checks``)

@@ -18,11 +18,11 @@ not kept in the flow, and ``make eco`` still swaps threshold voltages only:
 
 1. ``flow/eco.tcl`` extracted the routed wires (``5_eco_routed.spef``) and
    chose the threshold voltage swaps, as in the flow.
-2. A version of ``flow/eco_apply.tcl`` applied the swaps to ``5_route.odb``, reads the
+2. A version of ``flow/eco_apply.tcl`` applied the swaps to ``5_route.odb``, read the
    extraction at both corners, and repaired on it inside
    ``global_route -start_incremental`` and ``-end_incremental``:
    ``repair_design -slew_margin 10``, a BUFx4 at the driver of each net
-   that still misses the slew limit, ``repair_timing -hold -hold_margin 5``,
+   that still missed the slew limit, ``repair_timing -hold -hold_margin 5``,
    and a BUFx2 ahead of each endpoint still failing hold at FF. Unchanged
    cells were LOCKED for ``detailed_placement`` and got their own status back
    afterwards. Every net on a new, resized or moved cell, or whose pin count
