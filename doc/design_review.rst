@@ -360,7 +360,9 @@ latest figures.
        flops last. A 25 ps hold margin on the global route was tried and
        dropped (15,427 endpoints inside it).
      - runs ``route-hold-margin`` and ``full-pass-scan-order`` (2,668 hold
-       buffers at the tree)
+       buffers at the tree); hold buffers after routing were tried and not
+       kept, since no incremental route came out clean (run
+       ``eco-hold-buffers``)
    * - C5
      - 502 pins over the 320 ps slew limit at SS, the worst 538.1 ps at the
        bank data select copies, whose nets the last incremental global
