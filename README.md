@@ -10,17 +10,35 @@ hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
 ![routed design at the frozen outline, RTL 5453b60](runs/full-pass-repair.png)
 
+Routed design of run `full-pass-repair`, standard cells coloured by unit:
+lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool cyan,
+the banks' write-data registers purple, reprice queue green, sweep
+sequencer olive, tick intake and underlying table brown, AHB-Lite and
+table handshake pink, clock, repair and other cells grey. The SRAMs are
+dark grey: the north group (banks 0 and 1) at the top left, the south group
+(banks 2 and 3) at the bottom right.
+
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline three times. The latest database (run
-`full-pass-repair`) was run through every check of the sign-off in four
-groups: routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
+at the frozen outline three times. The best routed database (run
+`full-pass-repair`, flow cca5d77) was run through every check of the
+sign-off in four groups: routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
 crossings, the bench, coverage and mutants pass, and slack, clocks and
 electrical rules miss and stand in `signoff/pending`, as shown below. The
 first complete run in one piece is `full-pass-frozen`. The GDS, LEF,
 Liberty, netlist, SPEF and SDC that `make views` builds come from the
 latest database, name its run and commit, and carry its misses. The
 Liberty views are optimistic against flat timing (`doc/integration.rst`).
+
+The flow on this branch (commit 2a624fa and later) differs from the one of
+that database in two ways: scan chains take the flops of each clock gate
+together, and the global route gets a second repair round. On run
+`full-pass-scan-order` it reached the global route with setup at -46.4 ps
+(TNS 0.0 ns) at SS and hold at +5.0 ps at FF on the flow's own timing,
+against -92.5 ps and +0.9 ps, with 2,883 hold buffers in place of 10,712
+(`runs/full-pass-scan-order.rst`). Its detailed route and sign-off figures
+are in that record once they exist; until then the table below gives run
+`full-pass-repair`.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -88,14 +106,16 @@ Open, each in `signoff/pending`:
   channels, and `reprice_res_ready` misses its output budget by 53.1 ps;
 - routed hold misses by 22.7 ps at FF on 453 scan inputs, where a chain
   passes from the ungated register tree to a later gated branch; the ECO
-  stage swaps threshold voltages only and cannot add hold delay;
+  stage swaps threshold voltages only and cannot add hold delay, and a
+  trial with hold buffers and an incremental route did not route clean
+  (`runs/eco-hold-buffers.rst`);
 - 502 pins over the slew limit at SS;
 - the clock slew misses 60 ps at TT on 21 clock pins (92.9 ps, one leaf
   of bank 1's write-data registers), and three SRAMs at SS and two at FF
   lead their registers by less than their read paths' setup needs
   (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only;
-- the frozen outline is not yet among the locked limits;
+- the frozen outline is now a locked goal (die_area_um2), which the goals check has not yet judged;
 - the Liberty views miss flat timing by up to 54.7 ps at SS, since the
   model leaves out the derates and the output wires, and the shift views
   have no arcs at registers behind clock gates.
