@@ -74,6 +74,9 @@ $(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha256
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/5_global_route.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/detail_route.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
 
+# Detailed routing of run full-pass-scan-order was at its 16th iteration
+# after 2.5 hours on eight threads, so it gets a longer limit than the rest.
+$(PNR_DIR)/5_route.odb: private PNR_TIMEOUT := 9h
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	@$(call run_openroad,detail_route,$(PNR_ROUTE_VARIABLES))
 
