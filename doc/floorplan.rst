@@ -624,10 +624,10 @@ from the guides and repairs slew, load, setup (every failing endpoint, as
 after placement) and hold on the global route's parasitics, inside an incremental global
 route, with the tree's buffers and inverters held in size and place. It
 also lists each clock net's routed length against its half-perimeter
-(``reports/5_global_route_clock.rpt``). The stage lets overflow through
-(``PNR_ALLOW_OVERFLOW`` = 1, and 0 stops it at any overflow), because
-detailed routing cleared the 31 of overflow on 15 gcell edges of the first
-complete pass. Detailed routing (``make route``)
+(``reports/5_global_route_clock.rpt``). The first session's complete
+route allows congestion, but the incremental routes of the second allow
+none, so the stage stops with GRT-0116 on any overflow that they leave.
+Detailed routing (``make route``)
 runs with a fixed thread count of eight and at most 30 iterations
 (``PNR_THREADS`` and ``PNR_ROUTE_ITERATIONS`` in ``mk/pnr.mk``).
 ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs after

@@ -130,22 +130,15 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing second_repair
 
-# The stage fails on any overflow, because detailed routing is judged only on
-# a clean global route. PNR_ALLOW_OVERFLOW=1 lets a pass go on to detailed
-# routing anyway, to see every class of violation behind the overflow.
-set overflow 0
-set edges 0
+# None of the incremental routes above allows congestion, so an overflow
+# left by any of them stops the stage with GRT-0116. The first complete
+# route of the previous session allows congestion, and these routes have to
+# clear what it left. A congestion report, if the router wrote one, fails
+# the stage as well.
 if {[file exists $congestion]} {
-  set report [open $congestion]
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {overflow:\s*(\d+)} $line -> value]} {
-      incr overflow $value
-      incr edges
-    }
-  }
-  close $report
+  utl::error FLW 41 "global route overflow, see $congestion"
 }
-utl::info FLW 40 "global route overflow $overflow on $edges congested gcell edges"
+utl::info FLW 40 "global route has no overflow"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
 # unless the kit changes.
@@ -158,8 +151,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_clock_skew -digits 1 >> $timing
 
 save_stage 5_global_route.odb
-
-if {$overflow > 0 && !$::env(PNR_ALLOW_OVERFLOW)} {
-  file rename -force $pnr_dir/5_global_route.odb $pnr_dir/5_global_route_overflow.odb
-  utl::error FLW 41 "global route overflow $overflow; 5_global_route_overflow.odb holds the route"
-}

@@ -12,11 +12,6 @@ PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HE
 PNR_THREADS := 8
 PNR_ROUTE_ITERATIONS := 30
 PNR_ROUTE_VARIABLES := PNR_THREADS PNR_ROUTE_ITERATIONS
-# The first complete pass left 31 of overflow on 15 edges of the global
-# route, which detailed routing cleared, so the stage lets overflow through;
-# with the clock nets routed first there has been none. Set 0 to stop at any
-# overflow.
-PNR_ALLOW_OVERFLOW := 1
 
 # $(call run_openroad,STAGE[,MORE VARIABLES]): the settings go to the script through its environment
 run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
@@ -64,12 +59,12 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	@$(call run_openroad,cts)
 
 $(PNR_DIR)/5_global_route.sha256: $(PNR_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_route.tcl flow/global_repair.tcl,$(PNR_VARIABLES) PNR_THREADS PNR_ALLOW_OVERFLOW)
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/global_route.tcl flow/global_repair.tcl,$(PNR_VARIABLES) PNR_THREADS)
 
 # two sessions: the routes, then repair on the routes read back from the guides
 $(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha256
 	@$(call run_openroad,global_route,PNR_THREADS)
-	@$(call run_openroad,global_repair,PNR_THREADS PNR_ALLOW_OVERFLOW)
+	@$(call run_openroad,global_repair,PNR_THREADS)
 
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/5_global_route.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/detail_route.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
