@@ -337,6 +337,15 @@ clock buffers is delayed at its registers instead. Late groups are left as
 they are, and no register is moved up the tree. The later clock at the
 gates also gives their enables back time.
 
+The write pool's eight entry gates are the exception. Each gates 270
+registers spread over most of the core, so the branch below it is almost
+as deep as the whole tree and its clock pin is about 225 ps ahead of its
+registers. Their enables hold the worst setup slack after global route
+(-46.4 ps in run ``full-pass-scan-order``). Splitting each gate by register
+cluster put every pool enable within slack but cost setup on the result
+series port and 351 hold buffers (run ``gateenable``), so it was not kept.
+This is an open item.
+
 The SRAMs are clocked ahead of the bank registers that launch their
 controls and write data. Each macro has 50 ps of hold on every input (55 ps
 with the 10% derate of its typical-only view), and the 8 ps hold uncertainty

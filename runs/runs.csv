@@ -70,3 +70,5 @@ route-hold-margin,2026-12-24,ece60f9,global route repair (stopped),,,+10.4,,,,"h
 eco-hold-buffers held 3523,2026-12-24,b43efe0,ECO detailed route (stopped),,,,,418,,"on full-pass-repair's routed database: 1,836 buffers, 44 inverters resized, 3,523 nets unrouted, the rest held as special wires; no DRT-1231; 350 M2 shorts left after iteration 10"
 eco-hold-buffers held 12533,2026-12-24,b43efe0+,ECO detailed route (stopped),,,,,5158,,"as above with 9,010 nets over changed cells (M1 to M3) unrouted too; stopped after iteration 7 at 5,158 violations, 75 min, 25.4 GB"
 eco-hold-buffers held 7643,2026-12-24,b43efe0+,ECO detailed route (killed),,,,,34095,,"as above with 4,120 nets over changed cells (M1, M2, V1) unrouted; ended by the out-of-memory killer in iteration 1 while a second detailed route ran on the machine"
+gateenable cts,2026-12-24,691ecee+,clock tree and repair,-27.0,-0.0,4.8,,not run,,"pool entry gates split into 72 by register cluster (flow/gate_split.tcl); was -80.0 ps on full-pass-scan-order; 3,089 hold buffers against 2,668"
+gateenable global route,2026-12-24,691ecee+,global route with two repair rounds,-93.8,-1.9,5.0,not known,not run,,"worst pool gate enable +3.7 ps (was -46.4); worst path reprice_res_series[8] to arbiter.same_bit; 3,234 hold buffers; last incremental route congested (GRT-0116), run again with -allow_congestion, no congestion report; not kept"
