@@ -35,7 +35,8 @@ last incremental route of the second repair round ended with congestion
 with ``-allow_congestion`` on the incremental routes. The congestion
 report named by the stage was not written, and the stage printed
 ``global route overflow 0`` without one, so the overflow of this run is
-not known.
+not known. The stage has since dropped that count, and relies on the
+incremental routes stopping on any overflow (GRT-0116), as they did here.
 
 .. list-table:: Flow's own timing at each stage, SS setup and FF hold (ps, TNS in ns), and hold buffers
    :header-rows: 1
@@ -92,8 +93,8 @@ The tree also changed under the new gates (clk target 505.1 against
 490.1 ps at SS), and the hold repair added 351 more buffers. The extra
 buffers are chiefly on lane data inputs (266 against 147) and on the tick
 input registers ``intake.in_vals`` (167 against 85), not on the pool. The
-split is therefore not kept, and the flow is unchanged. The script and
-the stage changes of this run are on the branch ``gate-split-trial``.
+split is therefore not kept, and the flow is unchanged, without the
+trial's script.
 
 Not checked: detailed routing, extraction and sign-off of this run, the
 netlist equivalence of the split gates, the scan shift through the split
