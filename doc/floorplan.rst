@@ -650,18 +650,7 @@ back. The kit's three threshold voltages share footprints and pins, so no
 wire changes and the extraction stays valid, and the stage fails if repair
 changed anything else. Hold buffers and new sizes would need an
 incremental detailed route, which is not part of the stage (see run
-``full-pass-repair``).
-
-Where detailed routing ends its iterations with markers left, the ECO
-stage routes those again (``flow/eco_route.tcl``). The nets named in the
-markers, and every signal net with a shape on M1 to M4 within 1 um of one,
-lose their wires and keep their global route guides. Every other net is
-held as routed, as a special net with its shapes copied into special wires,
-because a router that rips up a routed net finds no access points beside
-its own wires and stops with DRT-1231 (run ``eco-hold-buffers``). The held
-nets get their own wires back afterwards, and the stage fails if a held
-net has lost its wires or a rerouted net has none. With no markers the
-stage passes the database on unchanged. Every empty site then gets a filler
+``full-pass-repair``). Every empty site then gets a filler
 cell (``make finish``), and no metal fill is added.
 
 .. list-table:: Routing supply on the 270 x 180 um core

@@ -30,7 +30,7 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
-eco: $(PNR_DIR)/5_eco_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
@@ -85,15 +85,7 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 	@$(call run_openroad,eco)
 	@$(call run_openroad,eco_apply)
 
-# the markers that detailed routing left, routed again with every other net
-# held as it is
-$(PNR_DIR)/5_eco_route.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$< $(PNR_DIR)/reports/5_route_drc.rpt flow/common.tcl flow/eco_route.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
-
-$(PNR_DIR)/5_eco_route.odb: $(PNR_DIR)/5_eco_route.sha256
-	@$(call run_openroad,eco_route,$(PNR_ROUTE_VARIABLES))
-
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_eco_route.odb FORCE
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
