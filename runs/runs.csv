@@ -72,4 +72,4 @@ eco-hold-buffers held 12533,2026-12-24,b43efe0+,ECO detailed route (stopped),,,,
 eco-hold-buffers held 7643,2026-12-24,b43efe0+,ECO detailed route (killed),,,,,34095,,"as above with 4,120 nets over changed cells (M1, M2, V1) unrouted; ended by the out-of-memory killer in iteration 1 while a second detailed route ran on the machine"
 gateenable cts,2026-12-24,691ecee+,clock tree and repair,-27.0,-0.0,4.8,,not run,,"pool entry gates split into 72 by register cluster (flow/gate_split.tcl); was -80.0 ps on full-pass-scan-order; 3,089 hold buffers against 2,668"
 gateenable global route,2026-12-24,691ecee+,global route with two repair rounds,-93.8,-1.9,5.0,not known,not run,,"worst pool gate enable +3.7 ps (was -46.4); worst path reprice_res_series[8] to arbiter.same_bit; 3,234 hold buffers; last incremental route congested (GRT-0116), run again with -allow_congestion, no congestion report; not kept"
-eco-route-markers,2026-12-25,6b24e3f,ECO detailed route (stopped),,,,,5457,,"on full-pass-scan-order's swapped database: 8 markers left by detailed routing; 419 nets routed again, 142,024 held as special wires: 8,181 then 5,457 and 5,515 violations; with 16 nets 658 then 416; the held wires lacked the router's patches; stage taken out"
+eco-route-markers,2026-12-25,6b24e3f,ECO detailed route (stopped),,,,,5457,,"on full-pass-scan-order's swapped database: 8 markers left by detailed routing; 419 nets routed again, 142,024 held as special wires: 8,181 then 5,457 and 5,515 violations; with 16 nets 658 then 416; likely cause the held wires' missing patches (not tested); stage taken out"
