@@ -19,7 +19,7 @@ On run ``full-pass-repair`` bank 0's and bank 1's second macros and bank
 3's first led their registers by less than their windows allow, because
 the tree aimed every SRAM at 60 to 100 ps at SS and 44 ps at FF. Their read
 paths into the rotator's capture registers missed setup by 85.0, 96.8 and
-8.0 ps at SS (runs ``sram-lead-window``). The same run missed the clock
+8.0 ps at SS (run ``sram-lead-window``). The same run missed the clock
 slew limit at TT on 21 pins of one leaf of bank 1's second write-data
 registers (92.9 ps). On the tree of run ``full-pass-scan-order`` that leaf
 (``clknet_4_15__leaf_bank[1].store.high_clk``) is a BUFx12 driving four
@@ -49,6 +49,9 @@ after the SRAM branches and port delay buffers::
    [INFO FLW-0037] tree clock slew round 0: 35 repairs
    [INFO FLW-0037] tree clock slew round 1: 2 repairs
    [WARNING FLW-0039] legalized: worst clock pin slew 43.8 ps at SS or FF (bank[3].store.sram1.wdata[67]_reg/CLK), at most 42.5 ps at TT; 6 of 17769 pins above 42 ps
+
+Legalization moved six pins of one leaf up to 1.8 ps over the bound, and
+the stage only warns there.
 
 The flow does not time TT. An attempt to add a TT scene to the tree
 session (``define_scene`` after the corners' Liberty files) crashed
