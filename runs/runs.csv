@@ -72,3 +72,5 @@ eco-hold-buffers held 12533,2026-12-24,b43efe0+,ECO detailed route (stopped),,,,
 eco-hold-buffers held 7643,2026-12-24,b43efe0+,ECO detailed route (killed),,,,,34095,,"as above with 4,120 nets over changed cells (M1, M2, V1) unrouted; ended by the out-of-memory killer in iteration 1 while a second detailed route ran on the machine"
 sramlead cts,2026-12-24,691ecee+,clock tree and repair,-79.7,-0.1,4.6,,not run,,"trial, flow not kept: SRAM branches aimed at their own lead windows, clock pins held to 42 ps at SS (35 then 2 repairs); 2,669 hold buffers; worst clock pin slew 39.9 ps at TT (separate session), against 84.5"
 sramlead global route,2026-12-24,691ecee+,global route with repair (four threads),-123.3,-2.3,5.0,0,not run,,"trial, flow not kept: bank 0's and bank 1's second and bank 3's first SRAM read setup +119.1, +67.4, +79.4 ps at SS (was +0.6, +2.2, +40.9); three pins over the slew limit after the last incremental route set the worst path; first pass overflow 1; TT clock slew 47.1 ps"
+sramlead copies cts,2026-12-24,1ee4b50,clock tree and repair,-79.8,-0.1,4.8,,not run,,"second trial, leaf buffer copies for clock slew: 2,547 hold buffers; latest register arrival 534.8 ps at SS after balancing (545.3 first trial, 525.8 full-pass-scan-order)"
+sramlead copies global route,2026-12-24,1ee4b50,global route repair (stopped),-152.5,-21.5,-25.0,0,not run,,"stopped after electrical repair, before setup and hold repair, for time; before repair -395.5 ps (-40.6 ns), FF hold -16.0 ps"

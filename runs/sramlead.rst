@@ -155,6 +155,41 @@ none. Stage times were 1,721 s for the tree (1,472 s), and 743 s and
 1,768 s for the global route and its repair on four threads (668 s and
 1,202 s on eight).
 
+Second trial, leaf copies
+-------------------------
+
+A second trial ran the same flow with the copy repair (a copy of the leaf
+buffer at each group of late pins, fed from the buffer's input net, in
+place of a BUFx8 ahead of them). The tree met the same slew figures
+(legalized, 43.8 ps at SS on six pins of one leaf) with 33 repairs in the
+first round and one in the second, and the latest register arrival at SS
+after balancing was 534.8 ps (545.3 in the first trial, 525.8 in run
+``full-pass-scan-order``). Bank 1's second macro still led its registers
+by 216.9 to 290.9 ps at SS. The trial was stopped during the global
+route's repair session to meet the time available, so its final figures
+are missing.
+
+.. list-table:: Second trial against run ``full-pass-scan-order``, SS setup and FF hold (ps, TNS in ns), and hold buffers
+   :header-rows: 1
+
+   * - stage
+     - full-pass-scan-order
+     - second trial
+   * - clock tree, before repair
+     - -223.4 (-31.2) / -49.8 (-13.8)
+     - -223.2 (-31.3) / -43.4 (-12.7)
+   * - clock tree, repaired
+     - -80.0 (-0.1) / +4.5, 2,668
+     - -79.8 (-0.1) / +4.8, 2,547
+   * - global route, before repair
+     - -468.4 (-43.9) / -6.1
+     - -395.5 (-40.6) / -16.0
+   * - after electrical repair
+     - -175.1 (-20.1) / -10.3
+     - -152.5 (-21.5) / -25.0
+
+The first global route pass ended without overflow.
+
 Not checked
 -----------
 
@@ -169,11 +204,9 @@ Not checked
   setup path (-51.6 against -93.7 ps on ``same[4]``).
 - TT setup and hold were not timed, and the clock report
   (``make clock-report``) was not run on either database.
-- A second trial, which repairs a long leaf by a copy of its leaf buffer at
-  the late pins instead of a buffer ahead of them, was not run through the
-  flow for lack of time. Applied in a scratch session to the tree of run
-  ``full-pass-scan-order`` on its placement estimate, it took the worst
-  clock pin from 93.0 to 41.4 ps at SS in one round (29 repairs), as the
-  tried repair did, and delayed the late arrival of bank 1's latest
+- Applied in a scratch session to the tree of run
+  ``full-pass-scan-order`` on its placement estimate, the copy repair took
+  the worst clock pin from 93.0 to 41.4 ps at SS in one round (29
+  repairs), as the tried repair did, and delayed the late arrival of bank 1's latest
   write-data register (``wdata[82]_reg``) by 2.5 ps. The tried repair
   raised the latest register arrival after balancing by 19.5 ps (above).
