@@ -351,11 +351,11 @@ of its own at SS and at FF, derived below from the slack on both sides.
 The tree builder puts macros on a tree of their own, so the SRAM clock pins
 are taken off before the tree is built. Each SRAM then gets a branch of its
 own: a BUFx12 beside the driver of a net of the register tree above the bank
-registers, and a BUFx4 beside the macro's clock pin. The clock pins lie up to
+registers, and a BUFx8 beside the macro's clock pin. The clock pins lie up to
 100 um from the tree's upper nets, and that wire alone, driven straight from
 a tree net, cost about 170 ps at SS and left every SRAM 78 to 278 ps late
 (run ``first-full-pass``). The branch is hung on the net one level up or down
-at a time, about 35 ps at SS, and then trimmed by BUFx2 ahead of its BUFx4.
+at a time, about 35 ps at SS, and then trimmed by BUFx2 ahead of its BUFx8.
 The trunk from the tap to the macro runs up to 340 um and gets a BUFx12
 repeater every 70 um, along the band and then up or down the macro's
 channel. Unrepeated, bank 3's second trunk took 498 ps at FF on the
@@ -365,9 +365,8 @@ registers once routed, by 57.4 to 131.3 ps at SS and 36.3 to 90.9 ps at FF
 (run ``full-pass-clock-first``), and by 58.6 to 126.7 ps at SS and 34.1 to
 99.9 ps at FF in run ``full-pass-repair``.
 The lead is measured against the earliest and the latest launching register,
-midway between early and late arrival. The tree stage aims at 44 ps at FF
-and trims a branch that leads by more than 100 ps at SS, and it does not
-yet read the windows below.
+midway between early and late arrival. The tree stage aims each SRAM at its
+own window (SRAM clock lead, below).
 
 Port budgets count from the mean clock arrival at the registers, so a
 register on a port path (583 of them, on both edges) that is more than 12 ps
@@ -599,13 +598,122 @@ SRAM's clock arrival to them with a delay assigned to the wire into its
 clock pin. The side that sets each end then read its margin to within
 0.2 ps (run ``sram-lead-window``).
 
+The tree stage reads the windows from the same file and aims every branch
+inside its own window. The lead against the earliest register must reach
+the window's lower end plus 10 ps at SS and plus 5 ps at FF, and at least
+44 ps at FF. The lead against the latest register must stay 10 ps at SS
+and 5 ps at FF below the upper end, and at SS also within the larger of
+100 ps and the lower aim plus 40 ps. A branch above its aim is trimmed only
+as long as the trim keeps both lower aims. The margins cover the change of the lead
+between the tree and the route, which was at most 5.1 ps at either corner
+between the tree and the global route of run ``full-pass-scan-order``. The
+lower end of a window at FF counts the hold buffers of the run that
+measured it, which a new tree does not keep, so the 44 ps bar stays. The
+cap of 100 ps keeps a macro with a wide window near the lead of earlier
+runs, because more lead only takes hold time from the read paths. A macro
+that the file does not list is aimed at 60 to 100 ps at SS and 44 ps at FF.
+The aims and every round are written to ``reports/4_cts_sram_clock.rpt``.
+
+.. list-table:: Aims of the tree stage from the windows of run ``full-pass-repair`` (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - SS, earliest at least
+     - SS, latest at most
+     - FF, earliest at least
+     - FF, latest at most
+   * - bank 0, bits 127:0
+     - 27.9
+     - 100.0
+     - 44.3
+     - 169.1
+   * - bank 0, bits 255:128
+     - 180.2
+     - 205.8
+     - 76.3
+     - 195.3
+   * - bank 1, bits 127:0
+     - 28.6
+     - 100.0
+     - 44.5
+     - 169.5
+   * - bank 1, bits 255:128
+     - 193.3
+     - 233.3
+     - 72.3
+     - 224.3
+   * - bank 2, bits 127:0
+     - 70.0
+     - 110.0
+     - 44.0
+     - 203.1
+   * - bank 2, bits 255:128
+     - 16.3
+     - 100.0
+     - 44.0
+     - 175.1
+   * - bank 3, bits 127:0
+     - 112.7
+     - 152.7
+     - 44.0
+     - 213.8
+   * - bank 3, bits 255:128
+     - 32.6
+     - 100.0
+     - 44.0
+     - 168.7
+
 On run ``full-pass-repair`` three SRAMs lie outside their windows at SS and
 two at FF, each below the lower end. Their read paths into the rotator's
 capture registers miss setup (bank 0's and bank 1's second macros by 85.0
 and 96.8 ps at SS, bank 3's first by 8.0 ps), so their clocks must come
 17.1 to 101.7 ps earlier at SS. Between the read paths' setup and hold, the
 windows of bank 0's and bank 1's second macros leave only 29.5 and 23.4 ps
-for the move at SS. This is open.
+for the move at SS. With the tree aimed at the windows (run ``sramlead``,
+global route only), bank 0's second and bank 3's first macros lie inside
+their windows, and bank 1's second reaches its lower end while its latest
+register leads by 291.1 ps against 251.8, because its launching registers
+spread by 87 ps. Their read setup at SS is then +119.1, +79.4 and +67.4 ps
+on the global route's wires (estimates).
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+Sign-off holds every clock pin to 60 ps of slew at TT, while the flow times
+SS and FF only. The tree is therefore held to a bound at SS on the
+placement estimate, derived from two ratios measured on run
+``full-pass-scan-order``:
+
+.. list-table:: Clock pin slew bound at SS
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - measured on
+   * - slew at SS over slew at TT, smallest
+     - 1.03
+     - global route, clock pins above 30 ps at TT (1.05 on the tree)
+   * - slew on the global route over its placement estimate at TT, largest
+     - 1.47
+     - clock pins above 50 ps at TT on the global route
+   * - bound at SS, 60 ps x 1.03 / 1.47
+     - 42 ps
+     -
+
+The smallest ratio between the corners belongs to long leaves, whose slew
+is set by the wire, and the largest growth to the leaves of bank 1's second
+write-data registers, which span up to 174 um. The ratio is 1.50 at the
+SRAM clock pins, where a buffer sets the slew.
+
+After the tree is built, the leaves that drive a clock pin above the bound
+(the worse of SS and FF) are repaired in up to four rounds. The leaf driver
+goes up one size, from BUFx2 or BUFx4 to BUFx12. A leaf that a BUFx12
+already drives, or that a clock gate drives, gets a BUFx8 of its own at the
+centre of each group of late pins no wider than 40 um. The balance rounds
+come after the repair, and the repair runs once more after the SRAM
+branches and the port registers' delay buffers. The stage writes the worst
+clock pin slew, and the TT slew that it bounds, to
+``reports/4_cts_clock_slew.rpt``.
 
 Routing
 -------

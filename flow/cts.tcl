@@ -29,6 +29,112 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sign-off holds every clock pin to 60 ps of slew at TT, which the flow does
+# not time. On the tree of run full-pass-scan-order the slew at SS was at
+# least 1.03 times that at TT on every clock pin, and the global route raised
+# the slew of a long leaf by up to 1.47 times its placement estimate, so the
+# tree holds its clock pins to 60 * 1.03 / 1.47 = 42 ps at SS.
+set clock_slew_bound 42.0
+set clock_slew_ratio 1.03
+
+proc clock_pin_slews {} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach pin [get_pins -hierarchical * -filter "is_clock == 1 && direction == input"] {
+    lappend result [list $pin [get_property $pin slew_max]]
+  }
+  return [lsort -real -decreasing -index 1 $result]
+}
+
+# A leaf that misses the bound gets a larger driver, up to BUFx12. Beyond
+# that its wire sets the slew, so the late pins, in groups no wider than
+# 40 um, get a BUFx8 of their own at their centre.
+set clock_upsize {
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+proc repair_clock_slew {report stage} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set round 0} {$round < 4} {incr round} {
+    set late {}
+    foreach entry [clock_pin_slews] {
+      lassign $entry pin slew
+      if {$slew <= $::clock_slew_bound} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      dict lappend late [[$iterm getNet] getName] [list $pin $slew [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set repaired 0
+    dict for {name pins} $late {
+      set net [$::block findNet $name]
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        puts $report "$stage round $round net $name has no driving cell"
+        continue
+      }
+      set driver [$driver getInst]
+      set master [[$driver getMaster] getName]
+      set worst [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+      if {[dict exists $::clock_upsize $master]} {
+        set larger [dict get $::clock_upsize $master]
+        puts $report [format "%s round %d net %-52s %4d pins %6.1f ps, %s to %s" \
+          $stage $round $name [llength $pins] $worst $master $larger]
+        $driver swapMaster [$::db findMaster $larger]
+        incr repaired
+        continue
+      }
+      set groups {}
+      set group {}
+      foreach entry [lsort -real -index 2 $pins] {
+        if {[llength $group] > 0 && [lindex $entry 2] - [lindex $group 0 2] > 40.0} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $entry
+      }
+      lappend groups $group
+      puts $report [format "%s round %d net %-52s %4d pins %6.1f ps, %d buffers" \
+        $stage $round $name [llength $pins] $worst [llength $groups]]
+      foreach group $groups {
+        set x [mean [lmap entry $group {lindex $entry 2}]]
+        set y [mean [lmap entry $group {lindex $entry 3}]]
+        set loads [lmap entry $group {lindex $entry 0}]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+          -buffer_name clock_slew -net_name clock_slew
+        [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+        incr repaired
+      }
+    }
+    utl::info FLW 37 "$stage clock slew round $round: $repaired repairs"
+    if {$repaired == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+set slew_report [open $reports/4_cts_clock_slew.rpt w]
+repair_clock_slew $slew_report tree
+
 # Register latencies in ps at each corner, midway between early and late as
 # the port budgets take them: {clock {pin {corner ps}}}.
 proc register_latencies {} {
@@ -52,15 +158,6 @@ proc pin_latency {pin} {
     }
   }
   return $result
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc is_clock_gate {inst} {
@@ -103,10 +200,6 @@ proc drives_tree {net} {
     }
   }
   return 0
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # BUFx2 is the smallest buffer allowed. It adds about 18 ps at SS and 10 ps at
@@ -229,12 +322,13 @@ close $balance_report
 
 # The srams sample their controls one cycle after the bank registers launch
 # them, and the macro needs about 50 ps of hold. Each sram is clocked from a
-# net of the register tree above those registers, 60 to 100 ps ahead of them
-# at SS and at least 40 ps at FF, so its inputs need no chain of hold buffers.
-# The sram clock pins sit up to 100 um from the tree's upper nets, so each
-# sram gets a branch of its own: a BUFx12 beside the tap and a BUFx4 beside
+# net of the register tree above those registers, ahead of them by the lead
+# that its own window allows, so its inputs need no chain of hold buffers and
+# its read paths keep their setup. The sram clock pins sit up to 100 um from the tree's upper nets, so each
+# sram gets a branch of its own: a BUFx12 beside the tap and a BUFx8 beside
 # the clock pin. A tap is about 35 ps from the next at SS, so the lead is
-# trimmed by delay buffers ahead of the BUFx4.
+# trimmed by delay buffers ahead of the BUFx8, which also keeps the slew at the
+# macro clock pin within the bound above.
 proc launch_pins {sram} {
   set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
   set pins {}
@@ -372,6 +466,28 @@ proc remove_trim {tail} {
   $input connect $net
 }
 
+# The aim keeps 10 ps at SS and 5 ps at FF inside the window's ends, for the
+# lead that the routes move (at most 5.1 ps from the tree to the global route
+# of run full-pass-scan-order). A lead above 100 ps is trimmed only where the
+# window's lower end asks for less. The window's lower end at FF counts the
+# hold buffers of the run that measured it, which a new tree does not keep,
+# so the lead stays at 44 ps at FF or more. A macro that the window file does
+# not list is aimed at 60 to 100 ps at SS.
+source [file dirname [info script]]/../scripts/sram_lead_window.tcl
+proc lead_aim {sram} {
+  set key [string map {\\ ""} [$sram getName]]
+  if {![dict exists $::sram_lead_window $key slow] || ![dict exists $::sram_lead_window $key fast]} {
+    utl::warn FLW 38 "no lead window for $key, aimed at 60 to 100 ps at SS"
+    return {slow_floor 60.0 slow_cap 100.0 fast_floor 44.0 fast_cap 1e9}
+  }
+  lassign [dict get $::sram_lead_window $key slow] slow_least slow_most
+  lassign [dict get $::sram_lead_window $key fast] fast_least fast_most
+  set slow_floor [expr {$slow_least + 10.0}]
+  return [dict create slow_floor $slow_floor \
+    slow_cap [expr {min($slow_most - 10.0, max(100.0, $slow_floor + 40.0))}] \
+    fast_floor [expr {max($fast_least + 5.0, 44.0)}] fast_cap [expr {$fast_most - 5.0}]]
+}
+
 set branches {}
 foreach sram $srams {
   set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
@@ -385,7 +501,7 @@ foreach sram $srams {
   }
 
   set head [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] ${name}_clock_head]
-  set tail [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_clock_tail]
+  set tail [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] ${name}_clock_tail]
   set trunk [odb::dbNet_create $block ${name}_clock_trunk]
   set leaf [odb::dbNet_create $block ${name}_clock]
   foreach net [list $trunk $leaf] {
@@ -400,27 +516,35 @@ foreach sram $srams {
   $tail setPlacementStatus PLACED
 
   # first guess: the branch itself takes about 160 ps at SS
+  set aim [lead_aim $sram]
+  set guess [expr {([dict get $aim slow_floor] + [dict get $aim slow_cap]) / 2.0 + 160.0}]
   set launch_late [tcl::mathfunc::max {*}[lmap pin $launch {get_property $pin arrival_max_rise}]]
   set level [expr {[llength $path] - 1}]
   for {set n 1} {$n < [llength $path]} {incr n} {
     set driver [net_driver [lindex $path $n]]
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    if {$launch_late - $arrival >= 240.0} {
+    if {$launch_late - $arrival >= $guess} {
       set level $n
       break
     }
   }
   hang_branch $head [lindex $path $level]
-  dict set branches $sram [dict create name $name head $head tail $tail path $path level $level \
-    launch $launch trims 0 lowered 0 raised 0 done 0]
+  dict set branches $sram [dict merge $aim [dict create name $name head $head tail $tail path $path \
+    level $level launch $launch trims 0 lowered 0 raised 0 done 0]]
 }
 
 # Each round measures every sram's lead against its earliest and its latest
-# launching register, moves a branch one tap up when it is short, removes a
-# trim first where there is one, and trims a branch that is early by more
-# than 100 ps at SS while the trim still leaves 44 ps at FF.
+# launching register, moves a branch one tap up when it is short of its aim,
+# removes a trim first where there is one, and trims a branch whose latest
+# lead is above its aim at either corner while the trim keeps both lower ends.
 set lead_report [open $reports/4_cts_sram_clock.rpt w]
-puts $lead_report [format "%-5s %-32s %5s %5s %10s %10s %10s" round sram level trims "SS first" "SS last" "FF first"]
+puts $lead_report [format "%-5s %-32s %10s %10s %10s %10s" aim sram "SS floor" "SS cap" "FF floor" "FF cap"]
+dict for {sram branch} $branches {
+  puts $lead_report [format "%-5s %-32s %10.1f %10.1f %10.1f %10.1f" - [$sram getName] \
+    [dict get $branch slow_floor] [dict get $branch slow_cap] [dict get $branch fast_floor] [dict get $branch fast_cap]]
+}
+puts $lead_report [format "%-5s %-32s %5s %5s %10s %10s %10s %10s" round sram level trims \
+  "SS first" "SS last" "FF first" "FF last"]
 proc sram_leads {sram launch} {
   sta::worst_slack_cmd max
   set clock_pin [pin_latency [get_pins [$sram getName]/clk]]
@@ -445,9 +569,10 @@ for {set round 0} {$round < 10} {incr round} {
       set slow_first [dict get $first slow]
       set slow_last [dict get $last slow]
       set fast_first [dict get $first fast]
-      puts $lead_report [format "%-5d %-32s %5d %5d %10.1f %10.1f %10.1f" $round [$sram getName] $level $trims \
-        $slow_first $slow_last $fast_first]
-      if {$fast_first < 44.0 || $slow_first < 60.0} {
+      set fast_last [dict get $last fast]
+      puts $lead_report [format "%-5d %-32s %5d %5d %10.1f %10.1f %10.1f %10.1f" $round [$sram getName] $level \
+        $trims $slow_first $slow_last $fast_first $fast_last]
+      if {$fast_first < $fast_floor || $slow_first < $slow_floor} {
         if {$trims > 0} {
           remove_trim $tail
           incr trims -1
@@ -459,9 +584,9 @@ for {set round 0} {$round < 10} {incr round} {
         } else {
           set done 1
         }
-      } elseif {$slow_last > 100.0 && !$lowered && $fast_first - $delay_step_fast >= 44.0 \
-          && $slow_first - $delay_step_slow >= 60.0} {
-        if {$slow_last > 170.0 && !$raised && $level > 1} {
+      } elseif {($slow_last > $slow_cap || $fast_last > $fast_cap) && !$lowered \
+          && $fast_first - $delay_step_fast >= $fast_floor && $slow_first - $delay_step_slow >= $slow_floor} {
+        if {$slow_last > $slow_cap + 70.0 && !$raised && $level > 1} {
           incr level -1
           hang_branch $head [lindex $path $level]
         } else {
@@ -481,7 +606,6 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
-close $lead_report
 
 # Port registers on both edges are drawn to the mean arrival of their clock,
 # because the port budgets count from that mean. A register more than 12 ps
@@ -553,16 +677,53 @@ for {set round 0} {$round < 3} {incr round} {
 }
 close $port_report
 
+# sram tails and delay buffers added since the tree was built
+repair_clock_slew $slew_report branches
+
 # the new clock cells are legalized before timing is repaired
 detailed_placement
 estimate_parasitics -placement
 dict for {sram branch} $branches {
   lassign [sram_leads $sram [dict get $branch launch]] first last
-  if {[dict get $first slow] < 60.0 || [dict get $last slow] > 100.0 || [dict get $first fast] < 40.0} {
-    utl::warn FLW 31 [format "%s leads its registers by %.1f to %.1f ps at SS and %.1f ps at FF" \
-      [$sram getName] [dict get $first slow] [dict get $last slow] [dict get $first fast]]
+  set slow_first [dict get $first slow]
+  set slow_last [dict get $last slow]
+  set fast_first [dict get $first fast]
+  set fast_last [dict get $last fast]
+  puts $lead_report [format "%-5s %-32s %5d %5d %10.1f %10.1f %10.1f %10.1f" legal [$sram getName] \
+    [dict get $branch level] [dict get $branch trims] $slow_first $slow_last $fast_first $fast_last]
+  if {$slow_first < [dict get $branch slow_floor] || $slow_last > [dict get $branch slow_cap]
+      || $fast_first < [dict get $branch fast_floor] || $fast_last > [dict get $branch fast_cap]} {
+    utl::warn FLW 31 [format "%s leads its registers by %.1f to %.1f ps at SS and %.1f to %.1f ps at FF, aimed at %.1f to %.1f and %.1f to %.1f" \
+      [$sram getName] $slow_first $slow_last $fast_first $fast_last [dict get $branch slow_floor] \
+      [dict get $branch slow_cap] [dict get $branch fast_floor] [dict get $branch fast_cap]]
   }
 }
+close $lead_report
+
+# The flow does not time TT, so the report gives the bound on TT that the
+# slew at SS implies.
+proc report_clock_slew {report stage} {
+  set slews [clock_pin_slews]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 1] > $::clock_slew_bound} {
+      incr over
+    }
+  }
+  lassign [lindex $slews 0] pin worst
+  set line [format "%s: worst clock pin slew %.1f ps at SS or FF (%s), at most %.1f ps at TT; %d of %d pins above %.0f ps" \
+    $stage $worst [get_full_name $pin] [expr {$worst / $::clock_slew_ratio}] $over [llength $slews] $::clock_slew_bound]
+  puts $report $line
+  foreach entry [lrange $slews 0 9] {
+    puts $report [format "  %-64s %6.1f" [get_full_name [lindex $entry 0]] [lindex $entry 1]]
+  }
+  if {$over > 0} {
+    utl::warn FLW 39 $line
+  } else {
+    utl::info FLW 39 $line
+  }
+}
+report_clock_slew $slew_report legalized
 
 # Timing with the tree. The SDC is read again once, now that the registers'
 # mean arrival is settled, and the port delays count from it.
@@ -644,6 +805,8 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_stage_timing cts
+report_clock_slew $slew_report repaired
+close $slew_report
 
 save_stage 4_cts.odb
 
