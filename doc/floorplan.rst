@@ -707,9 +707,15 @@ SRAM clock pins, where a buffer sets the slew.
 
 After the tree is built, the leaves that drive a clock pin above the bound
 (the worse of SS and FF) are repaired in up to four rounds. The leaf driver
-goes up one size, from BUFx2 or BUFx4 to BUFx12. A leaf that a BUFx12
-already drives, or that a clock gate drives, gets a BUFx8 of its own at the
-centre of each group of late pins no wider than 40 um. The balance rounds
+goes up one size, from BUFx2 or BUFx4 to BUFx12. Beyond that the wire sets
+the slew, and each group of late pins no wider than 40 um gets a copy of
+the leaf buffer at its centre, fed from the buffer's input net. A copy adds
+no stage, while a buffer ahead of the pins made the late leaves of run
+``sramlead`` later still, and the latest register arrival after balancing
+rose by 19.5 ps. A leaf that a clock gate drives gets a BUFx8 ahead of the
+late pins instead. The copies were applied only in a scratch session to
+the tree of run ``full-pass-scan-order``, where they met the bound in one
+round. The balance rounds
 come after the repair, and the repair runs once more after the SRAM
 branches and the port registers' delay buffers. The stage writes the worst
 clock pin slew, and the TT slew that it bounds, to

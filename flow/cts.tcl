@@ -61,7 +61,35 @@ proc clock_pin_slews {} {
 
 # A leaf that misses the bound gets a larger driver, up to BUFx12. Beyond
 # that its wire sets the slew, so the late pins, in groups no wider than
-# 40 um, get a BUFx8 of their own at their centre.
+# 40 um, get a copy of the leaf buffer of their own at their centre, fed
+# from the buffer's input net. A copy adds no stage, where a buffer ahead of
+# the pins would make them later than the balance allows for. A leaf that a
+# clock gate drives gets a BUFx8 ahead of the pins instead.
+set clock_copies 0
+proc copy_leaf_buffer {driver loads x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  incr ::clock_copies
+  set copy [odb::dbInst_create $::block [$driver getMaster] clock_slew_copy$::clock_copies]
+  set out [odb::dbNet_create $::block clock_slew_copy$::clock_copies]
+  $out setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $out
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $copy setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+
+  # a leaf buffer left without loads goes
+  set net [[$driver findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
 set clock_upsize {
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -112,15 +140,20 @@ proc repair_clock_slew {report stage} {
         lappend group $entry
       }
       lappend groups $group
-      puts $report [format "%s round %d net %-52s %4d pins %6.1f ps, %d buffers" \
-        $stage $round $name [llength $pins] $worst [llength $groups]]
+      set copy [string match BUF* $master]
+      puts $report [format "%s round %d net %-52s %4d pins %6.1f ps, %d %s" $stage $round $name \
+        [llength $pins] $worst [llength $groups] [expr {$copy ? "copies of $master" : "buffers"}]]
       foreach group $groups {
         set x [mean [lmap entry $group {lindex $entry 2}]]
         set y [mean [lmap entry $group {lindex $entry 3}]]
         set loads [lmap entry $group {lindex $entry 0}]
-        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-          -buffer_name clock_slew -net_name clock_slew
-        [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+        if {$copy} {
+          copy_leaf_buffer $driver $loads $x $y
+        } else {
+          insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_slew -net_name clock_slew
+          [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+        }
         incr repaired
       }
     }
