@@ -8,9 +8,22 @@ of run ``full-pass-scan-order`` (same synthesized netlist and
 ``3_place.odb``, the stamps of every earlier stage unchanged), with the flow
 of commit 691ecee and the change below in ``flow/cts.tcl``. The tree stage
 ran on four threads as always, the global route and its repair on four
-instead of eight. The flow was left unchanged afterwards, because setup at
-the end of the global route came out worse than in run
-``full-pass-scan-order`` (below).
+instead of eight.
+
+The change is kept in the flow, in the form of the second trial below,
+for the next complete run. It meets both of its aims on the global route:
+the three SRAMs that led too little now lead within their windows, with
+read setup of +67.4 to +119.1 ps at SS against +0.6 to +40.9 ps, and no
+clock pin exceeds 60 ps at TT, against 21. Setup at the end of the global
+route came out worse than in run ``full-pass-scan-order`` (-123.3 against
+-46.4 ps), on two paths that the last incremental route took around the
+channels and that touch no SRAM (below). Those paths belong to open
+classes of their own, the pool's gate enables and the result series
+inputs. The same route step set the worst path of run ``gateenable``
+too (-93.8 ps, a result series input), and that of run
+``full-pass-scan-order`` before its second repair round (-357.6 ps, bank
+0's data selects). Bank 1's second macro now leads its latest register by
+more than its window allows, which the clock report will show.
 
 Cause
 -----
