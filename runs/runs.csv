@@ -72,8 +72,9 @@ eco-hold-buffers held 12533,2026-12-24,b43efe0+,ECO detailed route (stopped),,,,
 eco-hold-buffers held 7643,2026-12-24,b43efe0+,ECO detailed route (killed),,,,,34095,,"as above with 4,120 nets over changed cells (M1, M2, V1) unrouted; ended by the out-of-memory killer in iteration 1 while a second detailed route ran on the machine"
 gateenable cts,2026-12-24,691ecee+,clock tree and repair,-27.0,-0.0,4.8,,not run,,"pool entry gates split into 72 by register cluster (flow/gate_split.tcl); was -80.0 ps on full-pass-scan-order; 3,089 hold buffers against 2,668"
 gateenable global route,2026-12-24,691ecee+,global route with two repair rounds,-93.8,-1.9,5.0,not known,not run,,"worst pool gate enable +3.7 ps (was -46.4); worst path reprice_res_series[8] to arbiter.same_bit; 3,234 hold buffers; last incremental route congested (GRT-0116), run again with -allow_congestion, no congestion report; not kept"
-eco-route-markers,2026-12-25,6b24e3f,ECO detailed route (stopped),,,,,5457,,"on full-pass-scan-order's swapped database: 8 markers left by detailed routing; 419 nets routed again, 142,024 held as special wires: 8,181 then 5,457 and 5,515 violations; with 16 nets 658 then 416; likely cause the held wires' missing patches (not tested); stage taken out"
+eco-route-markers,2026-12-25,6b24e3f,ECO detailed route (stopped),,,,,5457,,"on full-pass-scan-order's swapped database: 8 markers left by detailed routing; 419 nets routed again, 142,024 held as special wires: 8,181 then 5,457 and 5,515 violations; with 16 nets 658 then 416; the held wires' missing patches were suspected and ruled out by the second trial; stage taken out"
 sramlead cts,2026-12-24,691ecee+,clock tree and repair,-79.7,-0.1,4.6,,not run,,"first trial (BUFx8 ahead of late pins): SRAM branches aimed at their own lead windows, clock pins held to 42 ps at SS (35 then 2 repairs); 2,669 hold buffers; worst clock pin slew 39.9 ps at TT (separate session), against 84.5"
 sramlead global route,2026-12-24,691ecee+,global route with repair (four threads),-123.3,-2.3,5.0,0,not run,,"first trial (BUFx8 ahead of late pins): bank 0's and bank 1's second and bank 3's first SRAM read setup +119.1, +67.4, +79.4 ps at SS (was +0.6, +2.2, +40.9); three pins over the slew limit after the last incremental route set the worst path; first pass overflow 1; TT clock slew 47.1 ps"
 sramlead copies cts,2026-12-24,1ee4b50,clock tree and repair,-79.8,-0.1,4.8,,not run,,"second trial, leaf buffer copies for clock slew: 2,547 hold buffers; latest register arrival 534.8 ps at SS after balancing (545.3 first trial, 525.8 full-pass-scan-order)"
 sramlead copies global route,2026-12-24,1ee4b50,global route repair (stopped),-152.5,-21.5,-25.0,0,not run,,"stopped after electrical repair, before setup and hold repair, for time; before repair -395.5 ps (-40.6 ns), FF hold -16.0 ps"
+eco-route-markers patches,2026-12-25,09cd5ee+,ECO detailed route (30 iterations),,,,,108,,"second trial on the same database: 16 nets routed again, 142,427 held as special wires with their 279,403 patches: 644, 416, 352 and down to 108 after iteration 30 (18.5 min, 5.9 GB on three threads); every marker involves a rerouted net; the router crashed writing its access points, and it deleted the held nets' wires; stage stays out"
