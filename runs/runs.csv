@@ -78,3 +78,7 @@ sramlead global route,2026-12-24,691ecee+,global route with repair (four threads
 sramlead copies cts,2026-12-24,1ee4b50,clock tree and repair,-79.8,-0.1,4.8,,not run,,"second trial, leaf buffer copies for clock slew: 2,547 hold buffers; latest register arrival 534.8 ps at SS after balancing (545.3 first trial, 525.8 full-pass-scan-order)"
 sramlead copies global route,2026-12-24,1ee4b50,global route repair (stopped),-152.5,-21.5,-25.0,0,not run,,"stopped after electrical repair, before setup and hold repair, for time; before repair -395.5 ps (-40.6 ns), FF hold -16.0 ps"
 eco-route-markers patches,2026-12-25,09cd5ee+,ECO detailed route (30 iterations),,,,,108,,"second trial on the same database: 16 nets routed again, 142,427 held as special wires with their 279,403 patches: 644, 416, 352 and down to 108 after iteration 30 (18.5 min, 5.9 GB on three threads); every marker involves a rerouted net; the router crashed writing its access points, and it deleted the held nets' wires; stage stays out"
+full-pass-scan-order global route,2026-12-24,2a624fa,global route with two repair rounds,-46.4,-0.0,5.0,0,not run,,"scan chains by clock gate and a second repair round; placed -28.6 ps, tree -80.0 ps / +4.5 ps with 2,668 hold buffers; 2,883 hold buffers in all"
+full-pass-scan-order route,2026-12-25,1e0a8b9,detailed route,-120.7,-12.9,-21.1,,8,,"flow 2a624fa with a nine-hour route limit; 30 iterations, 8 markers left near x = 96, y = 96 um; 11,134 s on eight threads, 25.5 GB; 1.48 m, 1.93 million vias; figures on the ECO stage's extraction"
+full-pass-scan-order final,2026-12-25,1e0a8b9,ECO and finish (fill; extracted; complete sign-off with --record),-98.1,-2.8,-21.1,0,8,21056,"ECO: 1,084 cells to SLVT; SIGNOFF FAIL: 23 passed, routing and LVS fail (8 markers, 3 shorts), slack, clocks and electrical open; setup 164 of 36,498 at SS, -15.1 ps at TT, met at FF; hold 241 at FF; slew 33 pins at SS; goals pass"
+full-pass-lead-window global route,2026-12-25,09cd5ee,global route with two repair rounds,-187.7,-6.8,5.0,0,not run,,"SRAM lead windows and clock pin slew bound in the tree (run sramlead), from full-pass-scan-order's placement; tree -79.8 ps / +4.8 ps, 2,547 hold buffers; worst after the last incremental route: arbiter.same_bit from the result series port; FF setup -80.2 ps; not routed"

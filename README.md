@@ -8,11 +8,11 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, RTL 5453b60](runs/full-pass-repair.png)
+![routed design at the frozen outline, RTL 5453b60](runs/full-pass-scan-order.png)
 
-Routed design of run `full-pass-repair`, standard cells coloured by unit:
-lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool cyan,
-the banks' write-data registers purple, reprice queue green, sweep
+Routed design of run `full-pass-scan-order`, standard cells coloured by
+unit: lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool
+cyan, the banks' write-data registers purple, reprice queue green, sweep
 sequencer olive, tick intake and underlying table brown, AHB-Lite and
 table handshake pink, clock, repair and other cells grey. The SRAMs are
 dark grey: the north group (banks 0 and 1) at the top left, the south group
@@ -20,25 +20,27 @@ dark grey: the north group (banks 0 and 1) at the top left, the south group
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline three times. The best routed database (run
-`full-pass-repair`, flow cca5d77) was run through every check of the
-sign-off in four groups: routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
-crossings, the bench, coverage and mutants pass, and slack, clocks and
-electrical rules miss and stand in `signoff/pending`, as shown below. The
-first complete run in one piece is `full-pass-frozen`. The GDS, LEF,
-Liberty, netlist, SPEF and SDC that `make views` builds come from the
-latest database, name its run and commit, and carry its misses. The
-Liberty views are optimistic against flat timing (`doc/integration.rst`).
+at the frozen outline four times. The latest database (run
+`full-pass-scan-order`, flow 2a624fa) went through one complete `signoff
+run --record`, which gives SIGNOFF FAIL: 23 checks pass (among them DRC,
+IR drop, power, equivalence, gate simulation, crossings, the bench,
+coverage, mutants and the goals, so the frozen outline is judged), slack,
+clocks and electrical rules miss, and routing and LVS fail on 8 router
+markers in one spot, 3 of them shorts. Each miss stands in
+`signoff/pending`, as shown below. The run before it, `full-pass-repair`
+(flow cca5d77), routed clean and passed routing and LVS, with about the
+same setup and hold and 502 pins over the slew limit against 33. The GDS,
+LEF, Liberty, netlist, SPEF and SDC that `make views` builds come from the
+latest database, name its commit, and carry its misses. The Liberty views
+are optimistic against flat timing (`doc/integration.rst`).
 
-The flow on this branch (commit 2a624fa and later) differs from the one of
-that database in two ways: scan chains take the flops of each clock gate
-together, and the global route gets a second repair round. On run
-`full-pass-scan-order` it reached the global route with setup at -46.4 ps
-(TNS 0.0 ns) at SS and hold at +5.0 ps at FF on the flow's own timing,
-against -92.5 ps and +0.9 ps, with 2,883 hold buffers in place of 10,712
-(`runs/full-pass-scan-order.rst`). Its detailed route and sign-off figures
-are in that record once they exist; until then the table below gives run
-`full-pass-repair`.
+The flow on this branch differs from the one of that database in the
+clock tree: each SRAM is aimed at its own lead window, and clock pins are
+held to 42 ps at SS for the 60 ps limit at TT (`runs/sramlead.rst`). A
+complete run of it, `full-pass-lead-window`, has reached its global route,
+with -187.7 ps at SS after the last repair round on the series compares of
+the result port, and is not yet routed. Its global route stage now stops
+on any overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -55,28 +57,29 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
-checks on the database of run `full-pass-repair` (RTL 5453b60, flow
-cca5d77, checks run on that commit) with extracted parasitics. The SRAM has only a typical Liberty
+checks of the complete `signoff run --record` on the database of run
+`full-pass-scan-order` (RTL 5453b60, flow 2a624fa, with the detailed route's
+time limit of 1e0a8b9) with extracted parasitics. The SRAM has only a typical Liberty
 view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-96.8 ps** routed (79 of 36,498 endpoints, TNS -1.74 ns; SRAM outputs into the rotator's capture registers); -40.2 ps at TT, -12.2 ps at FF; -28.6 ps placed | `runs/full-pass-repair.rst`, cca5d77 |
-| compute clock, hold at FF | 8 ps uncertainty | **-22.7 ps** routed (453 endpoints, scan inputs of the rotator's capture registers); -17.5 ps at TT, -8.5 ps at SS | `runs/full-pass-repair.rst`, cca5d77 |
-| fabric clock | 2.0 ns | met routed at SS; the table crossing meets its 889 ps max delay in both modes | `runs/full-pass-repair.rst`, cca5d77 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; routed at SS every theo output meets its budget (worst +0.0 ps) and the reprice request outputs (+149.8 ps), `reprice_res_ready` misses by 53.1 ps; clk port registers within 14.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-repair.rst`, cca5d77 |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets, shift hold as func | `runs/full-pass-repair.rst`, cca5d77 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-98.1 ps** routed (164 of 36,498 endpoints, TNS -2.82 ns; the write pool's entry clock gate enables, then bank 1's second SRAM into the rotator's capture registers at -69.7 ps); -15.1 ps at TT (1 endpoint), met at FF; -28.6 ps placed | `runs/full-pass-scan-order.rst`, 2a624fa |
+| compute clock, hold at FF | 8 ps uncertainty | **-21.1 ps** routed (241 endpoints, TNS -1.03 ns; data inputs of the rotator's capture registers and pool record registers); -3.9 ps at TT (3), met at SS | `runs/full-pass-scan-order.rst`, 2a624fa |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-scan-order.rst`, 2a624fa |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; no port path is among the worst routed setup endpoints above (all internal, down to -46.5 ps); `reprice_res_ready`, which missed by 53.1 ps in run `full-pass-repair`, was not read on its own; clk port registers within 21.1 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-scan-order.rst`, 2a624fa |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets, shift hold as func | `runs/full-pass-scan-order.rst`, 2a624fa |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
-| SLVT share | at most 32% of cells | 9.1% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-repair.rst`, cca5d77 |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 151,241 cells, 21,557 um2 routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-repair.rst`, cca5d77 |
+| SLVT share | at most 32% of cells | 9.7% of cells, 5.9% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-scan-order.rst`, 2a624fa |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,056 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-scan-order.rst`, 2a624fa |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow, no router violation, DRC and LVS pass | `runs/full-pass-repair.rst`, cca5d77 |
-| electrical | Liberty limits | 502 pins over the slew limit at SS, 33 at TT and FF (worst 538.1 ps); capacitance met | `runs/full-pass-repair.rst`, cca5d77 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 0.75% on VDD, 0.73% on VSS; 129.7 mW on the workload's activity | `runs/full-pass-repair.rst`, cca5d77 |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-repair.rst`, cca5d77 |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-repair.rst`, cca5d77 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **8 router markers** left near x = 96, y = 96 um (3 shorts, which LVS also finds, and 5 spacings to the supply stripes); DRC passes (run `full-pass-repair` routed clean, with DRC and LVS passing) | `runs/full-pass-scan-order.rst`, 2a624fa |
+| electrical | Liberty limits | **33 pins** over the slew limit at SS, 9 at TT and FF (worst 433.6 ps, against 502 pins and 538.1 ps in run `full-pass-repair`); capacitance met | `runs/full-pass-scan-order.rst`, 2a624fa |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.61% on VDD, 0.64% on VSS; 128.9 mW on the workload's activity | `runs/full-pass-scan-order.rst`, 2a624fa |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-scan-order.rst`, 2a624fa |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-scan-order.rst`, 2a624fa |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
 
 ## Status
@@ -96,27 +99,30 @@ project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database pass routing, DRC, LVS, IR drop,
-power, equivalence, gate simulation and crossings.
+checks on the latest routed database pass DRC, IR drop, power,
+equivalence, gate simulation, crossings and the goals, and the clock
+report fails on four SRAM lead windows at SS.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses by 96.8 ps at SS on 79 endpoints, mostly SRAM
-  outputs into the rotator's capture registers in the north group's
-  channels, and `reprice_res_ready` misses its output budget by 53.1 ps;
-- routed hold misses by 22.7 ps at FF on 453 scan inputs, where a chain
-  passes from the ungated register tree to a later gated branch; the ECO
-  stage swaps threshold voltages only and cannot add hold delay, and a
-  trial with hold buffers and an incremental route did not route clean
-  (`runs/eco-hold-buffers.rst`);
-- 502 pins over the slew limit at SS;
-- the clock slew misses 60 ps at TT on 21 clock pins (92.9 ps, one leaf
-  of bank 1's write-data registers), and three SRAMs at SS and two at FF
-  lead their registers by less than their read paths' setup needs
-  (estimates, from the SRAM's typical-only Liberty);
+- routed setup misses by 98.1 ps at SS on 164 endpoints, the write pool's
+  entry clock gate enables (their gates run about 225 ps ahead of
+  registers spread over most of the core, `runs/gateenable.rst`) and bank
+  1's second SRAM into the rotator's capture registers;
+- routed hold misses by 21.1 ps at FF on 241 endpoints, where the global
+  route had met it with 5 ps to spare; the ECO stage swaps threshold
+  voltages only and cannot add hold delay, and no incremental route of new
+  or moved cells has routed clean (`runs/eco-hold-buffers.rst`,
+  `runs/eco-route-markers.rst`);
+- 33 pins over the slew limit at SS, on the bank data selects;
+- 8 router markers near x = 96, y = 96 um, 3 of them shorts that LVS finds;
+- the clock slew misses 60 ps at TT on 23 clock pins (109.6 ps, one leaf
+  of bank 1's write-data registers), and four SRAMs at SS lead their
+  registers by less than their read paths' setup needs (estimates, from
+  the SRAM's typical-only Liberty); the flow now aims at both, not yet
+  routed;
 - the lane fences shape global placement only;
-- the frozen outline is now a locked goal (die_area_um2), which the goals check has not yet judged;
-- the Liberty views miss flat timing by up to 54.7 ps at SS, since the
+- the Liberty views miss flat timing by up to 54.0 ps at SS, since the
   model leaves out the derates and the output wires, and the shift views
   have no arcs at registers behind clock gates.
 
