@@ -407,3 +407,30 @@ latest figures.
      - major
      - None yet; the views' own check reports it. Open.
      - run ``views-full-pass-repair`` (``make view-checks``)
+   * - C11
+     - Each write pool entry's clock gate drives 270 registers spread over
+       most of the core, so its clock pin runs about 225 ps ahead of them
+       and its enable misses setup by 98.1 ps routed at SS.
+     - major
+     - Splitting each gate by register cluster met the enables at global
+       route (+3.7 ps) but not kept, because the last incremental route
+       cost setup elsewhere. Open.
+     - runs ``gateenable`` and ``full-pass-scan-order``
+   * - C12
+     - The last incremental global route of the repair stage detours
+       long nets across the die (bank data selects, the result series
+       inputs to the pool's compares), and sets the stage's worst path
+       differently from one run to the next.
+     - major
+     - A second repair round on that route (-357.6 to -46.4 ps in run
+       ``full-pass-scan-order``); the round's own route can still detour.
+       Open.
+     - runs ``full-pass-scan-order``, ``gateenable``, ``sramlead`` and
+       ``full-pass-lead-window``
+   * - C13
+     - Detailed routing left 8 markers in one spot, 3 of them shorts, and
+       an ECO route of them with every other net held as routed cannot
+       find room.
+     - major
+     - None yet. Open.
+     - runs ``full-pass-scan-order`` and ``eco-route-markers``
