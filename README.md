@@ -151,12 +151,11 @@ with repair and legalization), `signoff run --early` on the placed database
 `3_place.odb`, and the floorplan check on the same database. That is the
 database on which the outline was frozen, so the check's utilization is
 the frozen quantity (48.0% to 48.1%). The two jobs run the sign-off checks
-of the RTL beside the flow. From a clean clone of 2a624fa with an empty
-HOME, pinned to five cores while a detailed route and an ECO route ran on
-the rest of the machine, it passed in 1,368 s, over the 20 minutes aimed
-at; the mutants took 450 s of it. From a clean clone of c445396 on four
-cores of a less loaded machine it passed in 1,121 s, and run one job at a
-time the commit before took 1,463 s (`runs/ci-place-stage.rst`). The
+of the RTL beside the flow. From a clean clone of a683701 with an empty
+HOME, on a machine with nothing else running, it passed in 851 s. From a
+clean clone of 2a624fa, pinned to five cores while a detailed route and an
+ECO route ran on the rest of the machine, it took 1,368 s, over the 20
+minutes aimed at (`runs/ci-place-stage.rst` has the earlier timings). The
 clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
