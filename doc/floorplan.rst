@@ -745,7 +745,10 @@ first, the clock nets take 1.34 times their half-perimeter in all, against
 1.61 (run ``route-clock-first``). The second session reads both routes back
 from the guides and repairs slew, load, setup (every failing endpoint, as
 after placement) and hold on the global route's parasitics, inside an incremental global
-route, with the tree's buffers and inverters held in size and place. It
+route, with the tree's buffers and inverters held in size and place. Setup
+repair there removes no buffers, because a removed buffer leaves a joined
+net that the incremental route can send around the crowded channels (run
+``grt-buffer-removal``). It
 also lists each clock net's routed length against its half-perimeter
 (``reports/5_global_route_clock.rpt``). The first session's complete
 route allows congestion, but the incremental routes of the second allow

@@ -102,8 +102,13 @@ report_stage_timing route_design
 # order now avoids. A margin of 25 ps to cover that loss everywhere put
 # 15,427 endpoints under repair, at about 100 a minute, so the margin stays
 # at 5 ps (run route-hold-margin).
+#
+# Setup repair removes no buffers here. A removed buffer joins two nets into
+# one, which the incremental route then routes again among nets that keep
+# their routes, and the worst slack jumped at every such removal (-258.6 to
+# -436.7 ps in one step, run grt-buffer-removal).
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete -force $congestion
@@ -117,7 +122,7 @@ report_stage_timing route_repair
 # second round repairs on that route and routes again.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete -force $congestion
