@@ -82,3 +82,7 @@ full-pass-scan-order global route,2026-12-24,2a624fa,global route with two repai
 full-pass-scan-order route,2026-12-25,1e0a8b9,detailed route,-120.7,-12.9,-21.1,,8,,"flow 2a624fa with a nine-hour route limit; 30 iterations, 8 markers left near x = 96, y = 96 um; 11,134 s on eight threads, 25.5 GB; 1.48 m, 1.93 million vias; figures on the ECO stage's extraction"
 full-pass-scan-order final,2026-12-25,1e0a8b9,ECO and finish (fill; extracted; complete sign-off with --record),-98.1,-2.8,-21.1,0,8,21056,"ECO: 1,084 cells to SLVT; SIGNOFF FAIL: 23 passed, routing and LVS fail (8 markers, 3 shorts), slack, clocks and electrical open; setup 164 of 36,498 at SS, -15.1 ps at TT, met at FF; hold 241 at FF; slew 33 pins at SS; goals pass"
 full-pass-lead-window global route,2026-12-25,09cd5ee,global route with two repair rounds,-187.7,-6.8,5.0,0,not run,,"SRAM lead windows and clock pin slew bound in the tree (run sramlead), from full-pass-scan-order's placement; tree -79.8 ps / +4.8 ps, 2,547 hold buffers; worst after the last incremental route: arbiter.same_bit from the result series port; FF setup -80.2 ps; not routed"
+grt-buffer-removal critical nets,2026-12-25,9cf4a3b~1,global route repair (failed),-352.5,-8.0,1.1,,not run,,"repair stage from full-pass-lead-window's first route with -critical_nets_percentage 10 and -resistance_aware on the incremental routes; jumps at every buffer removal as before; stopped in the second round by GRT-0228 (edge usage 65534)"
+grt-buffer-removal adjustment,2026-12-25,9cf4a3b~1,global route repair (failed),-462.5,-12.5,4.9,,not run,,"repair stage with a layer adjustment of 0.15 for the incremental routes; jumps at every buffer removal as before; stopped in the second round by GRT-0228; a trial with both changes was stopped for the same reason"
+grt-buffer-removal no removal,2026-12-25,9cf4a3b,global route with two repair rounds,-92.2,-5.3,5.0,0,not run,,"setup repair without buffer removal: first round -92.5 ps against -463.0, FF setup +18.4 ps against -80.2; 2,787 hold buffers; worst the series compares behind the result series port; database taken on by full-pass-lead-window"
+eco-hold-threshold,2026-12-25,49ef512+,ECO on full-pass-scan-order's routed database,-1330.0,-77.3,-21.1,,,,"hold step by slower threshold voltage after the setup swaps: 23 cells moved, FF hold unchanged, setup broke at both corners (cause not traced); not kept"
