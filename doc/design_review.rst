@@ -417,16 +417,18 @@ latest figures.
        cost setup elsewhere. Open.
      - runs ``gateenable`` and ``full-pass-scan-order``
    * - C12
-     - The last incremental global route of the repair stage detours
-       long nets across the die (bank data selects, the result series
-       inputs to the pool's compares), and sets the stage's worst path
-       differently from one run to the next.
+     - The setup repair of the global route stage detours long nets
+       across the die (bank data selects, the result series inputs to the
+       pool's compares), and sets the stage's worst path differently from
+       one run to the next. The worst slack jumps at each buffer that the
+       repair removes, since the joined net is routed again among nets
+       that keep their routes.
      - major
-     - A second repair round on that route (-357.6 to -46.4 ps in run
-       ``full-pass-scan-order``); the round's own route can still detour.
-       Open.
-     - runs ``full-pass-scan-order``, ``gateenable``, ``sramlead`` and
-       ``full-pass-lead-window``
+     - A second repair round on that route, and setup repair without
+       buffer removal (-463.0 to -92.5 ps after the first round on the
+       same tree). Closed at global route; routed result pending.
+     - runs ``full-pass-scan-order``, ``gateenable``, ``sramlead``,
+       ``full-pass-lead-window`` and ``grt-buffer-removal``
    * - C13
      - Detailed routing left 8 markers in one spot, 3 of them shorts, and
        an ECO route of them with every other net held as routed cannot
