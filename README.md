@@ -36,11 +36,13 @@ are optimistic against flat timing (`doc/integration.rst`).
 
 The flow on this branch differs from the one of that database in the
 clock tree: each SRAM is aimed at its own lead window, and clock pins are
-held to 42 ps at SS for the 60 ps limit at TT (`runs/sramlead.rst`). A
-complete run of it, `full-pass-lead-window`, has reached its global route,
-with -187.7 ps at SS after the last repair round on the series compares of
-the result port, and is not yet routed. Its global route stage now stops
-on any overflow that an incremental route leaves.
+held to 42 ps at SS for the 60 ps limit at TT (`runs/sramlead.rst`), and
+in the global route stage, whose setup repair removes no buffers
+(`runs/grt-buffer-removal.rst`). A complete run of it,
+`full-pass-lead-window`, has reached its global route at -92.2 ps at SS
+(-187.7 ps with buffer removal), with the series compares behind the
+result port worst, and is not yet routed. The global route stage stops on
+any overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
