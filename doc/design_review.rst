@@ -436,3 +436,13 @@ latest figures.
      - major
      - None yet. Open.
      - runs ``full-pass-scan-order`` and ``eco-route-markers``
+   * - C14
+     - Hold that meets on the global route misses once extracted (+5.0 to
+       -21.1 ps at FF), because a few long clock trunks route longer than
+       their estimate (up to 5.6 fF more on 19.9) and delay the capture
+       registers below them by up to 39 ps, while the estimate agrees
+       with extraction within 3% in total.
+     - major
+     - None yet; a threshold-voltage hold step in the ECO moved no hold
+       figure. Open.
+     - records ``hold-loss-extraction`` and ``eco-hold-threshold``
