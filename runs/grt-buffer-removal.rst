@@ -83,6 +83,12 @@ port, where the repair found no move::
    arbiter.same_bit[61]_reg/D (SDFHx1_ASAP7_75t_L) 1305.9 1397.5  -91.6 (VIOLATED)
    rotator.lane[1].slice[2].same[1]_reg/D (SDFHx1_ASAP7_75t_L) 1297.6 1389.0  -91.5 (VIOLATED)
 
+The port budgets count from the mean clock arrival that the SDC measures
+when it is read, which in this stage is on the placement estimate. Read
+again on the global route's parasitics, the SDC moved the mean arrival of
+``clk`` at SS from 498.0 to 520.1 ps and the worst slack by 1.0 ps, so the
+reference of the port budgets is not what holds these compares back.
+
 The flow's setup repair in this stage now skips buffer removal. Run
 ``full-pass-lead-window`` goes on to detailed routing from this trial's
 database, whose commands are those of the committed stage.
