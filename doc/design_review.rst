@@ -426,7 +426,9 @@ latest figures.
      - major
      - A second repair round on that route, and setup repair without
        buffer removal (-463.0 to -92.5 ps after the first round on the
-       same tree). Closed at global route; routed result pending.
+       same tree). Closed at global route; routed in run
+       ``full-pass-lead-window``, whose worst setup then sat behind the
+       result series port (-134.4 ps).
      - runs ``full-pass-scan-order``, ``gateenable``, ``sramlead``,
        ``full-pass-lead-window`` and ``grt-buffer-removal``
    * - C13
@@ -434,8 +436,11 @@ latest figures.
        an ECO route of them with every other net held as routed cannot
        find room.
      - major
-     - None yet. Open.
-     - runs ``full-pass-scan-order`` and ``eco-route-markers``
+     - None kept. Run ``full-pass-lead-window``, from the same placement
+       with a new tree and global route, routed clean in 20 iterations.
+       Closed on that run; the ECO route of markers stays unsolved.
+     - runs ``full-pass-scan-order``, ``eco-route-markers`` and
+       ``full-pass-lead-window``
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than

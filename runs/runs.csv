@@ -86,3 +86,5 @@ grt-buffer-removal critical nets,2026-12-25,9cf4a3b~1,global route repair (faile
 grt-buffer-removal adjustment,2026-12-25,9cf4a3b~1,global route repair (failed),-462.5,-12.5,4.9,,not run,,"repair stage with a layer adjustment of 0.15 for the incremental routes; jumps at every buffer removal as before; stopped in the second round by GRT-0228; a trial with both changes was stopped for the same reason"
 grt-buffer-removal no removal,2026-12-25,9cf4a3b,global route with two repair rounds,-92.2,-5.3,5.0,0,not run,,"setup repair without buffer removal: first round -92.5 ps against -463.0, FF setup +18.4 ps against -80.2; 2,787 hold buffers; worst the series compares behind the result series port; database taken on by full-pass-lead-window"
 eco-hold-threshold,2026-12-25,49ef512+,ECO on full-pass-scan-order's routed database,-1330.0,-77.3,-21.1,,,,"hold step by slower threshold voltage after the setup swaps: 23 cells moved, FF hold unchanged, setup broke at both corners (cause not traced); not kept"
+full-pass-lead-window route,2026-12-25,9cf4a3b,detailed route,-133.3,-16.3,-11.6,,0,,"global route from run grt-buffer-removal's repair trial (-92.2 ps); 20 iterations, no violation left; 6,475 s on eight threads, 25.4 GB; 1.48 m, 1.92 million vias; figures on the ECO stage's extraction"
+full-pass-lead-window final,2026-12-25,26b61f3,ECO and finish (fill; extracted; complete sign-off with --record),-134.4,-9.1,-11.6,0,0,21056,"ECO: 841 cells to SLVT; SIGNOFF FAIL: 23 passed, routing, LVS and clocks fail only on stale pending rows (removed), slack and electrical open; setup 174 of 36,498 at SS behind the result series port, -58.5 ps at TT, -18.7 ps at FF; hold 136 at FF; slew 21 pins at SS; clock slew met; IR 0.69%, 129.1 mW"

@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, RTL 5453b60](runs/full-pass-scan-order.png)
+![routed design at the frozen outline, RTL 5453b60](runs/full-pass-lead-window.png)
 
-Routed design of run `full-pass-scan-order`, standard cells coloured by
+Routed design of run `full-pass-lead-window`, standard cells coloured by
 unit: lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool
 cyan, the banks' write-data registers purple, reprice queue green, sweep
 sequencer olive, tick intake and underlying table brown, AHB-Lite and
@@ -20,29 +20,28 @@ dark grey: the north group (banks 0 and 1) at the top left, the south group
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline four times. The latest database (run
-`full-pass-scan-order`, flow 2a624fa) went through one complete `signoff
+at the frozen outline five times. The latest database (run
+`full-pass-lead-window`, flow 9cf4a3b) went through one complete `signoff
 run --record`, which gives SIGNOFF FAIL: 23 checks pass (among them DRC,
-IR drop, power, equivalence, gate simulation, crossings, the bench,
-coverage, mutants and the goals, so the frozen outline is judged), slack,
-clocks and electrical rules miss, and routing and LVS fail on 8 router
-markers in one spot, 3 of them shorts. Each miss stands in
-`signoff/pending`, as shown below. The run before it, `full-pass-repair`
-(flow cca5d77), routed clean and passed routing and LVS, with about the
-same setup and hold and 502 pins over the slew limit against 33. The GDS,
-LEF, Liberty, netlist, SPEF and SDC that `make views` builds come from the
-latest database, name its commit, and carry its misses. The Liberty views
-are optimistic against flat timing (`doc/integration.rst`).
+LVS, routing, clocks, IR drop, power, equivalence, gate simulation,
+crossings, the bench, coverage, mutants and the goals, so the frozen
+outline is judged), routing, LVS and clocks failed only on their pending
+rows, which nothing failed under any more and which are removed, and
+slack and electrical rules miss. Each miss stands in `signoff/pending`, as
+shown below. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
+views` builds come from the latest database, name its commit and run, and
+carry its misses. The Liberty views are optimistic against flat timing
+(`doc/integration.rst`, whose figures are still those of run
+`full-pass-repair`).
 
-The flow on this branch differs from the one of that database in the
-clock tree: each SRAM is aimed at its own lead window, and clock pins are
-held to 42 ps at SS for the 60 ps limit at TT (`runs/sramlead.rst`), and
-in the global route stage, whose setup repair removes no buffers
-(`runs/grt-buffer-removal.rst`). A complete run of it,
-`full-pass-lead-window`, has reached its global route at -92.2 ps at SS
-(-187.7 ps with buffer removal), with the series compares behind the
-result port worst, and is not yet routed. The global route stage stops on
-any overflow that an incremental route leaves.
+That run's flow aims each SRAM at its own lead window and holds clock pins
+to 42 ps at SS for the 60 ps limit at TT in the tree (`runs/sramlead.rst`),
+and repairs setup at the global route without removing buffers
+(`runs/grt-buffer-removal.rst`). Against run `full-pass-scan-order` it
+routed clean and met the clock slew, with less hold and slew to repair,
+and lost setup on the compares behind the result series port
+(`runs/full-pass-lead-window.rst`). The global route stage stops on any
+overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -60,28 +59,28 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
 checks of the complete `signoff run --record` on the database of run
-`full-pass-scan-order` (RTL 5453b60, flow 2a624fa, with the detailed route's
-time limit of 1e0a8b9) with extracted parasitics. The SRAM has only a typical Liberty
+`full-pass-lead-window` (RTL 5453b60, flow 9cf4a3b, signed off from
+26b61f3) with extracted parasitics. The SRAM has only a typical Liberty
 view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-98.1 ps** routed (164 of 36,498 endpoints, TNS -2.82 ns; the write pool's entry clock gate enables, then bank 1's second SRAM into the rotator's capture registers at -69.7 ps); -15.1 ps at TT (1 endpoint), met at FF; -28.6 ps placed | `runs/full-pass-scan-order.rst`, 2a624fa |
-| compute clock, hold at FF | 8 ps uncertainty | **-21.1 ps** routed (241 endpoints, TNS -1.03 ns; data inputs of the rotator's capture registers and pool record registers); -3.9 ps at TT (3), met at SS | `runs/full-pass-scan-order.rst`, 2a624fa |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-scan-order.rst`, 2a624fa |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; no port path is among the worst routed setup endpoints above (all internal, down to -46.5 ps); `reprice_res_ready`, which missed by 53.1 ps in run `full-pass-repair`, was not read on its own; clk port registers within 21.1 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-scan-order.rst`, 2a624fa |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets, shift hold as func | `runs/full-pass-scan-order.rst`, 2a624fa |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-134.4 ps** routed (174 of 36,498 endpoints, TNS -9.10 ns; the compares behind the result series port, then bank 2's first SRAM into the rotator's capture registers at -102.2 ps and the write pool's entry clock gate enables at -85.4 ps); **-58.5 ps** at TT (49), **-18.7 ps** at FF (24); -28.6 ps placed | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| compute clock, hold at FF | 8 ps uncertainty | **-11.6 ps** routed (136 endpoints, TNS -0.52 ns; pool record and member registers); **-5.4 ps** at SS and **-1.4 ps** at TT on a scan input | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses**, its compare registers clocked 70 ps ahead of the input's reference (the worst setup above); `reprice_res_ready` was not read on its own; clk port registers within -16.3 and +21.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+22.8 ps at SS), shift hold as func | `runs/full-pass-lead-window.rst`, 9cf4a3b |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
-| SLVT share | at most 32% of cells | 9.7% of cells, 5.9% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-scan-order.rst`, 2a624fa |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,056 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-scan-order.rst`, 2a624fa |
+| SLVT share | at most 32% of cells | 9.3% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,056 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-lead-window.rst`, 9cf4a3b |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **8 router markers** left near x = 96, y = 96 um (3 shorts, which LVS also finds, and 5 spacings to the supply stripes); DRC passes (run `full-pass-repair` routed clean, with DRC and LVS passing) | `runs/full-pass-scan-order.rst`, 2a624fa |
-| electrical | Liberty limits | **33 pins** over the slew limit at SS, 9 at TT and FF (worst 433.6 ps, against 502 pins and 538.1 ps in run `full-pass-repair`); capacitance met | `runs/full-pass-scan-order.rst`, 2a624fa |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 0.61% on VDD, 0.64% on VSS; 128.9 mW on the workload's activity | `runs/full-pass-scan-order.rst`, 2a624fa |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-scan-order.rst`, 2a624fa |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-scan-order.rst`, 2a624fa |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; detailed routing clean after 20 iterations; DRC and LVS pass | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| electrical | Liberty limits | **21 pins** over the slew limit at SS, none at TT and FF (worst 365.2 ps, against 33 pins and 433.6 ps in run `full-pass-scan-order`); capacitance met; clock slew met at TT | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.69% on VDD, 0.69% on VSS; 129.1 mW on the workload's activity | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
 
 ## Status
@@ -101,30 +100,29 @@ project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database pass DRC, IR drop, power,
-equivalence, gate simulation, crossings and the goals, and the clock
-report fails on four SRAM lead windows at SS.
+checks on the latest routed database pass routing, DRC, LVS, clocks, IR
+drop, power, equivalence, gate simulation, crossings and the goals, and
+the clock report fails on three SRAM lead windows at SS and two at FF.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses by 98.1 ps at SS on 164 endpoints, the write pool's
-  entry clock gate enables (their gates run about 225 ps ahead of
-  registers spread over most of the core, `runs/gateenable.rst`) and bank
-  1's second SRAM into the rotator's capture registers;
-- routed hold misses by 21.1 ps at FF on 241 endpoints, where the global
-  route had met it with 5 ps to spare; the ECO stage swaps threshold
-  voltages only and cannot add hold delay, and no incremental route of new
-  or moved cells has routed clean (`runs/eco-hold-buffers.rst`,
-  `runs/eco-route-markers.rst`);
-- 33 pins over the slew limit at SS, on the bank data selects;
-- 8 router markers near x = 96, y = 96 um, 3 of them shorts that LVS finds;
-- the clock slew misses 60 ps at TT on 23 clock pins (109.6 ps, one leaf
-  of bank 1's write-data registers), and four SRAMs at SS lead their
-  registers by less than their read paths' setup needs (estimates, from
-  the SRAM's typical-only Liberty); the flow now aims at both, not yet
-  routed;
+- routed setup misses by 134.4 ps at SS on 174 endpoints, chiefly the
+  compares behind the result series port, then bank 2's first SRAM into
+  the rotator's capture registers and the write pool's entry clock gate
+  enables; the flow now splits those gates by register cluster (-92.2 to
+  -54.7 ps at the global route, `runs/gateenable.rst`), which no routed
+  run has yet;
+- routed hold misses by 11.6 ps at FF on 136 endpoints, where the global
+  route had met it with 5 ps to spare, because a few long clock trunks
+  come out slower once routed (`runs/hold-loss-extraction.rst`); the ECO
+  stage swaps threshold voltages only and cannot add hold delay
+  (`runs/eco-hold-buffers.rst`, `runs/eco-route-markers.rst`,
+  `runs/eco-hold-threshold.rst`);
+- 21 pins over the slew limit at SS;
+- three SRAMs at SS and two at FF lie outside the lead windows measured on
+  the routed design (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only;
-- the Liberty views miss flat timing by up to 54.0 ps at SS, since the
+- the Liberty views miss flat timing by up to 53.2 ps at SS, since the
   model leaves out the derates and the output wires, and the shift views
   have no arcs at registers behind clock gates.
 
