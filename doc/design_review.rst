@@ -412,9 +412,11 @@ latest figures.
        most of the core, so its clock pin runs about 225 ps ahead of them
        and its enable misses setup by 98.1 ps routed at SS.
      - major
-     - Splitting each gate by register cluster met the enables at global
-       route (+3.7 ps) but not kept, because the last incremental route
-       cost setup elsewhere. Open.
+     - Each gate is split by register cluster before the tree
+       (``flow/gate_split.tcl``). The first trial met the enables at
+       global route (+3.7 ps) but lost setup to a detoured net; with the
+       global route's repair fixed, the split took the worst setup from
+       -92.2 to -54.7 ps at global route. Routed result pending.
      - runs ``gateenable`` and ``full-pass-scan-order``
    * - C12
      - The setup repair of the global route stage detours long nets

@@ -346,6 +346,23 @@ cluster put every pool enable within slack but cost setup on the result
 series port and 351 hold buffers (run ``gateenable``), so it was not kept.
 This is an open item.
 
+A clock gate whose registers spread over more than 300 um of
+half-perimeter is split before the tree is built (``flow/gate_split.tcl``).
+Only the write pool's eight entry gates qualify. Each gates 270 registers
+over about 227 by 183 um, because every record bit is placed by the bank
+write and bypass selects that read it. The branch below such a gate is
+almost as deep as the whole tree, so its clock pin ran 225 ps ahead of its
+registers, and its enable, which comes about 100 um from the pool's
+control in the west, lost that time (run ``full-pass-scan-order``). The
+script forms clusters of about 32 registers by k-means on their clock
+pins, seeded from the farthest pins so that a run repeats. Every cluster
+gets a copy of the gate on the same clock, enable and test inputs, placed
+at the cluster's centre, and electrical repair then buffers the enable,
+which now runs to every cluster. ``reports/4_cts_gate_split.rpt`` lists
+the clusters. On the lead-window tree the global route's worst setup went
+from -92.2 to -54.7 ps at SS with the split, for 400 more hold buffers
+(run ``gateenable``).
+
 The SRAMs are clocked ahead of the bank registers that launch their
 controls and write data. Each macro has 50 ps of hold on every input (55 ps
 with the 10% derate of its typical-only view), and the 8 ps hold uncertainty

@@ -5,6 +5,7 @@ set_routing_limits
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file dirname [info script]]/gate_split.tcl
 
 # The tree builder would put the srams on a tree of their own, so their clock
 # pins come off the net here and are hung on the register tree afterwards.

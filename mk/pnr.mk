@@ -53,7 +53,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
 	@$(call run_openroad,place)
 
 $(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/cts.tcl scripts/sram_lead_window.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/cts.tcl flow/gate_split.tcl scripts/sram_lead_window.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	@$(call run_openroad,cts)

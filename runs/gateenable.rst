@@ -101,3 +101,50 @@ netlist equivalence of the split gates, the scan shift through the split
 groups, the hold of the enables at FF beyond the stage's own worst hold,
 and whether the port bit's 205 ps wire comes from the split or from the
 congested last route.
+
+Second trial
+------------
+
+The global route stage has since stopped removing buffers in its setup
+repair (run ``grt-buffer-removal``), which had left long detoured nets such
+as the one above. The split was then run again with that stage, from the
+placement of run ``full-pass-lead-window`` and with its clock tree script
+(SRAM lead windows, clock pin slew), against the same stage without the
+split. Both ran with eight threads on four cores.
+
+.. list-table:: Flow's own timing, SS setup and FF hold (ps, TNS in ns), and hold buffers
+   :header-rows: 1
+
+   * - stage
+     - without the split
+     - with the split
+   * - clock tree, repaired
+     - -79.8 (-0.1) / +4.8, 2,547
+     - -36.7 (-0.0) / +4.7, 3,023
+   * - global route, before repair
+     - -395.5 (-40.6) / -16.0
+     - -452.5 (-52.0) / -10.9
+   * - electrical repair
+     - -152.5 (-21.5) / -25.0
+     - -135.5 (-18.8) / -10.9
+   * - first round
+     - -92.5 (-5.1) / +5.0, 2,787
+     - -55.9 (-1.5) / +4.7, 3,186
+   * - second round
+     - -92.2 (-5.3) / +5.0, 2,787
+     - -54.7 (-1.4) / +5.0, 3,189
+   * - FF setup after both rounds
+     - +18.4
+     - +52.4
+
+With the split, no pool enable is among the five worst endpoints at
+either stage, and the worst are the series compares behind the result
+series port in both runs (``arbiter.same_bit[79]_reg/D`` at -54.7 ps).
+Neither route left overflow. The split costs 402 hold buffers at the
+global route. The split is kept in the flow, and the next complete run
+routes it.
+
+Not checked in this trial either: detailed routing, extraction and
+sign-off, the netlist equivalence of the split gates and the scan shift
+through the split groups, which the next complete run's sign-off and scan
+flush cover.

@@ -86,3 +86,4 @@ grt-buffer-removal critical nets,2026-12-25,9cf4a3b~1,global route repair (faile
 grt-buffer-removal adjustment,2026-12-25,9cf4a3b~1,global route repair (failed),-462.5,-12.5,4.9,,not run,,"repair stage with a layer adjustment of 0.15 for the incremental routes; jumps at every buffer removal as before; stopped in the second round by GRT-0228; a trial with both changes was stopped for the same reason"
 grt-buffer-removal no removal,2026-12-25,9cf4a3b,global route with two repair rounds,-92.2,-5.3,5.0,0,not run,,"setup repair without buffer removal: first round -92.5 ps against -463.0, FF setup +18.4 ps against -80.2; 2,787 hold buffers; worst the series compares behind the result series port; database taken on by full-pass-lead-window"
 eco-hold-threshold,2026-12-25,49ef512+,ECO on full-pass-scan-order's routed database,-1330.0,-77.3,-21.1,,,,"hold step by slower threshold voltage after the setup swaps: 23 cells moved, FF hold unchanged, setup broke at both corners (cause not traced); not kept"
+gateenable split no removal,2026-12-25,26b61f3+,global route with two repair rounds,-54.7,-1.4,5.0,0,not run,,"pool entry gates split by register cluster (72 gates), lead-window tree, setup repair without buffer removal, from full-pass-lead-window's placement; tree -36.7 ps / +4.7 ps with 3,023 hold buffers; 3,189 hold buffers in all against 2,787 without the split (-92.2 ps); worst the series compares behind the result series port; split kept"
