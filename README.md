@@ -40,8 +40,11 @@ and repairs setup at the global route without removing buffers
 (`runs/grt-buffer-removal.rst`). Against run `full-pass-scan-order` it
 routed clean and met the clock slew, with less hold and slew to repair,
 and lost setup on the compares behind the result series port
-(`runs/full-pass-lead-window.rst`). The global route stage stops on any
-overflow that an incremental route leaves.
+(`runs/full-pass-lead-window.rst`). The flow on this branch also splits
+the write pool's entry clock gates by register cluster before the tree
+(`runs/gateenable.rst`), which took the global route from -92.2 to
+-54.7 ps at SS; no routed run of it is recorded yet. The global route
+stage stops on any overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
