@@ -159,8 +159,9 @@ HOME, on a machine with nothing else running, it passed in 851 s. From a
 clean clone of 2a624fa, pinned to five cores while a detailed route and an
 ECO route ran on the rest of the machine, it took 1,368 s, and from a
 clean clone of d83675c, pinned to three cores beside a detailed route and
-a trial run, 1,221 s, both over the 20 minutes aimed at
-(`runs/ci-place-stage.rst` has the earlier timings). The
+a trial run, 1,221 s, both over the 20 minutes aimed at. From a clean
+clone of 51e27c7, pinned to six cores beside a detailed route, it passed
+in 850 s (`runs/ci-place-stage.rst` has the earlier timings). The
 clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
