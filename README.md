@@ -23,11 +23,11 @@ level's own timing. It is **not signed off**. The design has been routed
 at the frozen outline five times. The latest database (run
 `full-pass-lead-window`, flow 9cf4a3b) went through one complete `signoff
 run --record`, which gives SIGNOFF FAIL: 23 checks pass (among them DRC,
-LVS, routing, clocks, IR drop, power, equivalence, gate simulation,
-crossings, the bench, coverage, mutants and the goals, so the frozen
-outline is judged), routing, LVS and clocks failed only on their pending
-rows, which nothing failed under any more and which are removed, and
-slack and electrical rules miss. Each miss stands in `signoff/pending`, as
+IR drop, power, equivalence, gate simulation, crossings, the bench,
+coverage, mutants and the goals, so the frozen outline is judged),
+routing, LVS and clocks fail only on their pending rows, under which
+nothing failed any more and which are therefore removed, and slack and
+electrical rules miss. Each miss stands in `signoff/pending`, as
 shown below. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
 views` builds come from the latest database, name its commit and run, and
 carry its misses. The Liberty views are optimistic against flat timing
@@ -103,8 +103,10 @@ project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database pass routing, DRC, LVS, clocks, IR
-drop, power, equivalence, gate simulation, crossings and the goals, and
+checks on the latest routed database pass DRC, IR drop, power,
+equivalence, gate simulation, crossings and the goals, find nothing
+failing in routing, LVS and clocks (whose stale pending rows are
+removed), and
 the clock report fails on three SRAM lead windows at SS and two at FF.
 
 Open, each in `signoff/pending`:
