@@ -8,11 +8,14 @@ hand-off is the GDS, the LEF abstract, Liberty models at SS and FF, the
 netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
-The block is not signed off. The views come from the best routed database,
-that of run ``full-pass-repair`` (RTL 5453b60, flow cca5d77, recorded at
-commit 1e4028c), which misses the setup, hold, slew and clock targets listed
-under Open items. Every figure in this document comes from that run unless
-its table names another, and the views carry the same misses.
+The block is not signed off. The views come from the latest routed
+database, that of run ``full-pass-lead-window`` (RTL 5453b60, flow 9cf4a3b),
+whose misses stand in ``signoff/pending``. The figures in this document
+were taken from the earlier run ``full-pass-repair`` (RTL 5453b60, flow
+cca5d77, recorded at commit 1e4028c), which misses the setup, hold, slew
+and clock targets listed under Open items, and have not yet been taken
+again from the latest run. Every figure comes from that earlier run unless
+its table names another.
 
 Abstract
 --------
