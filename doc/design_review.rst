@@ -416,7 +416,9 @@ latest figures.
        (``flow/gate_split.tcl``). The first trial met the enables at
        global route (+3.7 ps) but lost setup to a detoured net; with the
        global route's repair fixed, the split took the worst setup from
-       -92.2 to -54.7 ps at global route. Routed result pending.
+       -92.2 to -54.7 ps at global route, and from -133.3 to -89.8 ps
+       routed on the flow's own extraction (run ``full-pass-gate-split``,
+       not yet signed off). Open.
      - runs ``gateenable`` and ``full-pass-scan-order``
    * - C12
      - The setup repair of the global route stage detours long nets
@@ -439,8 +441,9 @@ latest figures.
        find room.
      - major
      - None kept. Run ``full-pass-lead-window``, from the same placement
-       with a new tree and global route, routed clean in 20 iterations.
-       Closed on that run; the ECO route of markers stays unsolved.
+       with a new tree and global route, routed clean in 20 iterations,
+       but run ``full-pass-gate-split`` left two markers (one short) in
+       the same spot. Open; the ECO route of markers stays unsolved.
      - runs ``full-pass-scan-order``, ``eco-route-markers`` and
        ``full-pass-lead-window``
    * - C14

@@ -90,3 +90,5 @@ full-pass-lead-window route,2026-12-25,9cf4a3b,detailed route,-133.3,-16.3,-11.6
 full-pass-lead-window final,2026-12-25,26b61f3,ECO and finish (fill; extracted; complete sign-off with --record),-134.4,-9.1,-11.6,0,0,21056,"ECO: 841 cells to SLVT; SIGNOFF FAIL: 23 passed, routing, LVS and clocks fail only on stale pending rows (removed), slack and electrical open; setup 174 of 36,498 at SS behind the result series port, -58.5 ps at TT, -18.7 ps at FF; hold 136 at FF; slew 21 pins at SS; clock slew met; IR 0.69%, 129.1 mW"
 gateenable split no removal,2026-12-25,26b61f3+,global route with two repair rounds,-54.7,-1.4,5.0,0,not run,,"pool entry gates split by register cluster (72 gates), lead-window tree, setup repair without buffer removal, from full-pass-lead-window's placement; tree -36.7 ps / +4.7 ps with 3,023 hold buffers; 3,189 hold buffers in all against 2,787 without the split (-92.2 ps); worst the series compares behind the result series port; split kept"
 full-pass-gate-split route (killed),2026-12-25,73ca28f,detailed route (killed),,,,,,,"global route of the gateenable split trial (-54.7 ps); killed by the kernel's out-of-memory killer at 90% of the first iteration (23.1 GB resident) while the sign-off of full-pass-lead-window ran beside it on the same machine; started again alone"
+full-pass-gate-split route,2026-12-25,73ca28f,detailed route (30 iterations),-116.9,-15.1,-18.1,,2,,"pool entry gates split; global route of the gateenable second trial (-54.7 ps); second attempt alone on eight threads, 6,033 s; 2 markers near x = 93, y = 96 um (1 M2 short, 1 M3 spacing to VSS); figures on the ECO stage's extraction"
+full-pass-gate-split final,2026-12-25,73ca28f,ECO and finish (fill; extracted; not signed off),-89.8,-5.4,-18.1,0,2,,"ECO: 1,016 cells to SLVT; FF setup +14.9 ps; worst the compares behind the result series port; sign-off not run at the time of the record"
