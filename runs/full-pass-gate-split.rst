@@ -62,7 +62,32 @@ series port (``arbiter.same_bit[79]_reg/D`` at -89.8 ps), and the worst
 hold endpoints are again the pool record registers
 (``arbiter.pool_record[1686]_reg/D`` at -18.1 ps at FF).
 
-Not run or not checked, at the time of this record: the sign-off of this
-database, the project's checks and views, and the pool enables' own slack
-after routing. The short would fail LVS as in run
-``full-pass-scan-order``.
+Sign-off
+--------
+
+A complete ``signoff run --record`` was started on this database after
+the lines above were written. These checks had ended when this section
+was written::
+
+   fail setup/func/SS: -0.089924 ns (at least 0), reprice_res_series[9] to arbiter.same_bit[79]_reg/D; 154 of 36562 endpoints miss, by 5.417 ns in all
+   fail setup/func/TT: -0.025106 ns (at least 0), reprice_res_series[9] to arbiter.same_bit[79]_reg/D; 27 of 36562 endpoints miss, by 0.3663 ns in all
+   fail hold/func/FF: -0.018106 ns (at least 0), arbiter.in_record[150]_reg/QN to arbiter.pool_record[1686]_reg/D; 135 of 36527 endpoints miss, by 0.647 ns in all
+   fail hold/func/TT: -0.004723 ns (at least 0), arbiter.in_record[205]_reg/QN to arbiter.pool_record[1741]_reg/D; 13 of 36527 endpoints miss, by 0.04713 ns in all
+   fail hold/func/SS: -0.001409 ns (at least 0), bank[0].store.sram1.macro/rd_out[44] to rotator.cap_record[428]_reg/D; 1 of 36527 endpoints miss, by 0.001409 ns in all
+   fail slew/func/SS: 25 pins over; worst _110777_/A 0.3852 ns (at most 0.32), _113974_/A 0.3762 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.055851 ns (at most 0.04445), arbiter.bank_data[1].slice[0].chosen[7]_reg/CLK at 0.4962, mean 0.552; 4 of 762 port registers over
+   fail port_skew/func/TT/clk: 0.048476 ns (at most 0.04445), arbiter.bank_data[1].slice[0].chosen[7]_reg/CLK at 0.3678, mean 0.4163; 1 of 762 port registers over
+   fail shorts: 1 shorts: _097347_ to _097378_
+
+Setup meets at FF. The bench, coverage, mutants, equivalence, gate
+simulation, crossings, DRC, power, IR drop, placement, macros, grid,
+parasitics, corners and the SDC checks passed. Against run
+``full-pass-lead-window`` setup improved by 44.5 ps at SS and 33.4 ps at
+TT, hold lost 6.5 ps at FF, and four port registers on the bank data
+selects now lie more than the sign-off's port-skew bar ahead of the mean
+clock arrival, a miss that the earlier run did not have. Routing, the
+goals and the record had not ended when this section was written, and
+runs/signoff.csv still holds the figures of run ``full-pass-lead-window``.
+
+Not run or not checked: the project's checks and views on this database,
+and the pool enables' own slack after routing.

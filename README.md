@@ -43,11 +43,12 @@ and lost setup on the compares behind the result series port
 (`runs/full-pass-lead-window.rst`). The flow on this branch also splits
 the write pool's entry clock gates by register cluster before the tree
 (`runs/gateenable.rst`), which took the global route from -92.2 to
--54.7 ps at SS. Its routed run, `full-pass-gate-split`, reads -89.8 ps at
-SS and -18.1 ps of hold at FF on the flow's own extraction, with two
-router markers (one short) left in one spot; it is not yet signed off
-(`runs/full-pass-gate-split.rst`), and `signoff/pending` lists its routing
-and LVS misses. The global route
+-54.7 ps at SS. Its routed run, `full-pass-gate-split`, reads -89.9 ps of
+setup at SS and -18.1 ps of hold at FF in a sign-off run whose routing,
+goals and record had not ended when it was recorded, with one short left
+by the router and four port registers over the port-skew bar
+(`runs/full-pass-gate-split.rst`); `signoff/pending` lists its routing,
+LVS and clock misses. The global route
 stage stops on any overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
