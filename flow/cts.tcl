@@ -6,6 +6,7 @@ set reports $pnr_dir/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [file dirname [info script]]/gate_split.tcl
+source [file dirname [info script]]/clock_arrivals.tcl
 
 # The tree builder would put the srams on a tree of their own, so their clock
 # pins come off the net here and are hung on the register tree afterwards.
@@ -37,10 +38,6 @@ proc net_driver {net} {
     }
   }
   return NULL
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Sign-off holds every clock pin to 60 ps of slew at TT, which the flow does
@@ -171,29 +168,6 @@ repair_clock_slew $slew_report tree
 
 # Register latencies in ps at each corner, midway between early and late as
 # the port budgets take them: {clock {pin {corner ps}}}.
-proc register_latencies {} {
-  set result {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict set result $clock $pin $corner [sta::time_sta_ui $time]
-      }
-    }
-  }
-  return $result
-}
-
-proc pin_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set result {}
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    dict for {corner time} $corners {
-      dict set result $corner [sta::time_sta_ui $time]
-    }
-  }
-  return $result
-}
-
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -644,41 +618,6 @@ for {set round 0} {$round < 10} {incr round} {
 # Port registers on both edges are drawn to the mean arrival of their clock,
 # because the port budgets count from that mean. A register more than 12 ps
 # early at either corner gets a delay buffer of its own on its clock pin.
-proc port_registers {} {
-  set quiet {clk hclk rst_n hresetn scan_en test_mode scan_in*}
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    set skip 0
-    foreach pattern $quiet {
-      if {[string match $pattern $name]} {
-        set skip 1
-      }
-    }
-    if {!$skip} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set pins {}
-  foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] \
-      [get_fanin -to $outputs -startpoints_only -flat]] {
-    if {[sta::object_type $object] ne "Pin"} {
-      continue
-    }
-    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "lib_pin_name == CLK"]
-    if {$clock_pin ne ""} {
-      dict set pins [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [lmap name [lsort [dict keys $pins]] {dict get $pins $name}]
-}
-
 set ports [port_registers]
 utl::info FLW 32 "[llength $ports] port registers"
 set port_report [open $reports/4_cts_port_registers.rpt w]

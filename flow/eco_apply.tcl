@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $pnr_dir/5_route.odb
+read_db $pnr_dir/5_reroute.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

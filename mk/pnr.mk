@@ -21,7 +21,7 @@ run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/logs/seconds.txt; \
 	grep -h -o -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(PNR_DIR)/logs/$(1).log | sort | uniq -c
 
-.PHONY: floorplan pdn place cts global-route route eco finish gds views signoff check-floorplan layout-picture \
+.PHONY: floorplan pdn place cts global-route route repair reroute eco finish gds views signoff check-floorplan layout-picture \
 	route-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -30,6 +30,8 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
+repair: $(PNR_DIR)/5_repair.odb
+reroute: $(PNR_DIR)/5_reroute.odb
 eco: $(PNR_DIR)/5_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
@@ -53,7 +55,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
 	@$(call run_openroad,place)
 
 $(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/cts.tcl flow/gate_split.tcl scripts/sram_lead_window.tcl,$(PNR_VARIABLES))
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/cts.tcl flow/gate_split.tcl flow/clock_arrivals.tcl scripts/sram_lead_window.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	@$(call run_openroad,cts)
@@ -75,10 +77,26 @@ $(PNR_DIR)/5_route.odb: private PNR_TIMEOUT := 9h
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	@$(call run_openroad,detail_route,$(PNR_ROUTE_VARIABLES))
 
+# Slew, setup and hold repair on the extracted wires of the first route, with
+# buffers and sizes, then a second detailed route of every net from the
+# guides. Both stages are long: two detailed routes a run.
+$(PNR_DIR)/5_repair.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/clock_arrivals.tcl flow/eco_repair.tcl,$(PNR_VARIABLES) PNR_THREADS)
+
+$(PNR_DIR)/5_repair.odb: $(PNR_DIR)/5_repair.sha256
+	@$(call run_openroad,eco_repair,PNR_THREADS)
+
+$(PNR_DIR)/5_reroute.sha256: $(PNR_DIR)/5_repair.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/reroute.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
+
+$(PNR_DIR)/5_reroute.odb: private PNR_TIMEOUT := 9h
+$(PNR_DIR)/5_reroute.odb: $(PNR_DIR)/5_reroute.sha256
+	@$(call run_openroad,reroute,$(PNR_ROUTE_VARIABLES))
+
 # setup repair of the routed design on its extracted parasitics, by
 # threshold voltage only, which leaves every wire as routed; the swaps are
 # chosen in one session and applied to the routed database in a second
-$(PNR_DIR)/5_eco.sha256: $(PNR_DIR)/5_route.odb FORCE
+$(PNR_DIR)/5_eco.sha256: $(PNR_DIR)/5_reroute.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/eco.tcl flow/eco_apply.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256

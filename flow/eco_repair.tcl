@@ -1,0 +1,181 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_arrivals.tcl
+
+read_db $pnr_dir/5_route.odb
+set block [ord::get_db_block]
+set reports $pnr_dir/reports
+set_thread_count $::env(PNR_THREADS)
+
+# A delay buffer of the clock tree stage shares its name with the net that
+# it drives. A parasitics reader then takes that net's inner nodes (NAME:1)
+# for pins of the cell and drops them, so such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 50 "$renamed nets renamed apart from their driving cells"
+
+# Repairs are judged on the extracted wires of the first detailed route.
+# Nets that they change are estimated from placement until the second route.
+set ::clock_tree_built 1
+set_wire_parasitics
+estimate_parasitics -placement
+set spef $pnr_dir/5_route.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_sdc $::env(PNR_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_routing_limits
+report_stage_timing routed
+report_check_types -max_slew -violators > $reports/5_repair_slew_before.rpt
+
+# placement, size and pins of every cell before the repairs
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed $inst [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Port registers are drawn to the mean arrival again on the extracted clock
+# wires, by the tree stage's rule: a register more than 12 ps early at either
+# corner gets delay buffers on its clock pin, about 18 ps at SS and 10 ps at
+# FF each.
+set delay_cell BUFx2_ASAP7_75t_L
+set ports [port_registers]
+set port_report [open $reports/5_repair_port_registers.rpt w]
+set latencies [register_latencies]
+set inserted 0
+foreach clock {clk hclk} {
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean [lmap {pin corners} [dict get $latencies $clock] {dict get $corners $corner}]]
+  }
+  foreach pin $ports {
+    if {![dict exists $latencies $clock $pin]} {
+      continue
+    }
+    set slow [expr {[dict get $latencies $clock $pin slow] - [dict get $means slow]}]
+    set fast [expr {[dict get $latencies $clock $pin fast] - [dict get $means fast]}]
+    puts $port_report [format "%-4s %-56s %7.1f %7.1f" $clock [get_full_name $pin] $slow $fast]
+    set count 0
+    while {($slow < -12.0 || $fast < -12.0) && $slow + 18.0 < 25.0 && $fast + 10.0 < 25.0} {
+      set slow [expr {$slow + 18.0}]
+      set fast [expr {$fast + 10.0}]
+      incr count
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name clock_port_delay \
+        -net_name clock_port_delay
+      incr inserted
+    }
+  }
+}
+close $port_report
+utl::info FLW 85 "$inserted clock delay buffers at port registers"
+
+# slew, then setup, then hold, as after the global route
+repair_design -slew_margin 10 -verbose
+
+# repair_design leaves some register outputs on long routed nets over the
+# limit (SDFHx1 into 24 fF). Each net that still misses it gets a buffer at
+# its driver.
+set violators $reports/5_repair_slew.rpt
+report_check_types -max_slew -violators > $violators
+set source [open $violators]
+set nets {}
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+  } elseif {[string match *VIOLATED* $line]} {
+    utl::error FLW 75 "unreadable slew line: $line"
+  }
+}
+close $source
+set count 0
+foreach name [dict keys $nets] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name slew_buffer \
+    -net_name slew_buffer
+  incr count
+}
+utl::info FLW 74 "$count nets buffered at their driver for slew"
+report_stage_timing repair_slew
+
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -skip_buffer_removal -verbose
+report_stage_timing repair_setup
+
+# The second route lays every wire afresh, so hold keeps a margin for its
+# differences.
+repair_timing -hold -hold_margin 8 -verbose
+
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer
+# ahead of its pin, up to three deep.
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path_end endpoint]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pin \
+      -net_name hold_pin
+  }
+  utl::info FLW 88 "hold round $round: [llength $pins] endpoints buffered"
+  if {[llength $pins] == 0} {
+    break
+  }
+}
+report_stage_timing repair_hold
+
+# Only new and resized cells may move: every other cell is locked while the
+# placer legalizes, and takes its own status back afterwards.
+set changed 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed $inst] || [lindex [dict get $placed $inst] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $placed $inst]} {
+    $inst setPlacementStatus [lindex [dict get $placed $inst] 4]
+  }
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_repair_congestion.rpt
+utl::info FLW 86 "$changed cells new or resized"
+report_stage_timing repair_placed
+
+# Every signal wire is removed, and the second detailed route lays them all
+# from the global route's guides. Routing only the changed nets among the
+# others as routed stopped on pins without access points, or did not
+# converge with the others held. The first route's access points go too,
+# since the router fails as it writes its own over them.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+utl::info FLW 87 "$removed nets to route again"
+save_stage 5_repair.odb
