@@ -776,15 +776,27 @@ runs with a fixed thread count of eight and at most 30 iterations
 ASAP7's technology LEF has no antenna rules, so ``check_antennas`` runs after
 both routes and no diodes are inserted.
 
-The routed design is then repaired by ECO (``make eco``, ``flow/eco.tcl``)
+The first detailed route is then repaired on its own extracted wires
+(``make repair``, ``flow/eco_repair.tcl``), inside an incremental global
+route: port registers more than 12 ps from the mean clock arrival get
+clock delay buffers by the tree stage's rule, then slew (with a BUFx4 at
+the driver of any net that ``repair_design`` leaves over the limit), setup
+(as after the global route) and hold with an 8 ps margin, and a buffer ahead
+of any endpoint that hold repair leaves. Only new and resized cells are
+legalized. Every signal wire is then removed, and a second detailed route
+(``make reroute``) lays them all again from the guides. Routing only the
+changed nets among the others as routed stopped on pins without access
+points, and with the others held it did not converge (runs
+``eco-hold-buffers`` and ``eco-route-markers``), so a run has two detailed
+routes.
+
+The second route is then repaired by ECO (``make eco``, ``flow/eco.tcl``)
 on its own extracted parasitics at SS and FF. Every data cell on a path
 that misses setup at SS moves from LVT or RVT to SLVT, in up to four
 rounds, and a swapped cell that ends up on a path missing hold at FF goes
 back. The kit's three threshold voltages share footprints and pins, so no
 wire changes and the extraction stays valid, and the stage fails if repair
-changed anything else. Hold buffers and new sizes would need an
-incremental detailed route, which is not part of the stage (see run
-``full-pass-repair``). Every empty site then gets a filler
+changed anything else. Every empty site then gets a filler
 cell (``make finish``), and no metal fill is added.
 
 .. list-table:: Routing supply on the 270 x 180 um core

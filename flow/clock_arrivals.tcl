@@ -25,8 +25,10 @@ proc pin_latency {pin} {
   return $result
 }
 
+# Registers on port paths, as sign-off counts them: scan inputs and outputs
+# are timed in functional mode too, so each chain's ends are among them.
 proc port_registers {} {
-  set quiet {clk hclk rst_n hresetn scan_en test_mode scan_in*}
+  set quiet {clk hclk rst_n hresetn scan_en test_mode}
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -40,12 +42,7 @@ proc port_registers {} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set pins {}
   foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] \
       [get_fanin -to $outputs -startpoints_only -flat]] {

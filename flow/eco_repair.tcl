@@ -80,6 +80,15 @@ foreach clock {clk hclk} {
   }
 }
 close $port_report
+foreach clock {clk hclk} {
+  set count 0
+  foreach pin $ports {
+    if {[dict exists $latencies $clock $pin]} {
+      incr count
+    }
+  }
+  utl::info FLW 89 "$count port registers on $clock"
+}
 utl::info FLW 85 "$inserted clock delay buffers at port registers"
 
 # slew, then setup, then hold, as after the global route
