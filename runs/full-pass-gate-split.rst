@@ -79,15 +79,31 @@ was written::
    fail port_skew/func/TT/clk: 0.048476 ns (at most 0.04445), arbiter.bank_data[1].slice[0].chosen[7]_reg/CLK at 0.3678, mean 0.4163; 1 of 762 port registers over
    fail shorts: 1 shorts: _097347_ to _097378_
 
-Setup meets at FF. The bench, coverage, mutants, equivalence, gate
-simulation, crossings, DRC, power, IR drop, placement, macros, grid,
-parasitics, corners and the SDC checks passed. Against run
-``full-pass-lead-window`` setup improved by 44.5 ps at SS and 33.4 ps at
-TT, hold lost 6.5 ps at FF, and four port registers on the bank data
-selects now lie more than the sign-off's port-skew bar ahead of the mean
-clock arrival, a miss that the earlier run did not have. Routing, the
-goals and the record had not ended when this section was written, and
-runs/signoff.csv still holds the figures of run ``full-pass-lead-window``.
+Setup meets at FF. Against run ``full-pass-lead-window`` setup improved
+by 44.5 ps at SS and 33.4 ps at TT, hold lost 6.5 ps at FF, and four port
+registers on the bank data selects now lie more than the sign-off's
+port-skew bar ahead of the mean clock arrival, a miss that the earlier run
+did not have.
 
-Not run or not checked: the project's checks and views on this database,
-and the pool enables' own slack after routing.
+That run was stopped with the session before routing, the goals and the
+record had ended. A second complete ``signoff run --record -j 12`` on the
+same database (from commit 0de3c85, whose flow equals 73ca28f) ran to its
+end in 65 minutes and gave the same figures as above, and also::
+
+   fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _097393_ at 93.232 95.023 um
+   fail rules/Short/M2: 1 in .../routing/violations.txt: _097347_ and _097378_ at 93.348 97.281 um
+   SIGNOFF OPEN gallatin_tu (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item stood on a pending row. The bench, coverage, mutants,
+equivalence, RTL, gate simulation, crossings, DRC, power (130.7 mW), IR
+drop, placement, macros, grid, parasitics, corners, SDC, exceptions,
+constrained and goals checks passed, and runs/signoff.csv holds this run's
+figures.
+
+The sign-off counts 762 port registers on ``clk``, among them the last
+register of each scan chain, since the scan outputs are timed in
+functional mode too. The tree stage's own list had left out the scan ports,
+so it never looked at ``arbiter.bank_data[1].slice[0].chosen[7]_reg``, the
+last register of a chain, which is the worst of the four.
+
+Not run or not checked: the project's checks and views on this database.

@@ -92,3 +92,4 @@ gateenable split no removal,2026-12-25,26b61f3+,global route with two repair rou
 full-pass-gate-split route (killed),2026-12-25,73ca28f,detailed route (killed),,,,,,,"global route of the gateenable split trial (-54.7 ps); killed by the kernel's out-of-memory killer at 90% of the first iteration (23.1 GB resident) while the sign-off of full-pass-lead-window ran beside it on the same machine; started again alone"
 full-pass-gate-split route,2026-12-25,73ca28f,detailed route (30 iterations),-116.9,-15.1,-18.1,,2,,"pool entry gates split; global route of the gateenable second trial (-54.7 ps); second attempt alone on eight threads, 6,033 s; 2 markers near x = 93, y = 96 um (1 M2 short, 1 M3 spacing to VSS); figures on the ECO stage's extraction"
 full-pass-gate-split final,2026-12-25,73ca28f,ECO and finish (fill; extracted; not signed off),-89.8,-5.4,-18.1,0,2,,"ECO: 1,016 cells to SLVT; FF setup +14.9 ps; worst the compares behind the result series port; sign-off not run at the time of the record"
+full-pass-gate-split signoff,2026-12-25,0de3c85,complete sign-off with --record,-89.9,-5.42,-18.1,0,2,21128,"SIGNOFF OPEN: 23 passed; routing (2 markers), LVS (1 short), slack, clocks (4 port registers over the port-skew bar at SS, 1 at TT; chain ends, which the tree's port list left out) and electrical (25 slew pins at SS) open on their pending rows; TT setup -25.1 ps, FF setup met; hold -18.1 at FF, -4.7 at TT, -1.4 at SS; 130.7 mW"

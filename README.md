@@ -20,36 +20,31 @@ dark grey: the north group (banks 0 and 1) at the top left, the south group
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline five times. The latest database (run
-`full-pass-lead-window`, flow 9cf4a3b) went through one complete `signoff
-run --record`, which gives SIGNOFF FAIL: 23 checks pass (among them DRC,
+at the frozen outline six times. The latest database (run
+`full-pass-gate-split`, flow 73ca28f) went through one complete `signoff
+run --record`, which gives SIGNOFF OPEN: 23 checks pass (among them DRC,
 IR drop, power, equivalence, gate simulation, crossings, the bench,
-coverage, mutants and the goals, so the frozen outline is judged),
-routing, LVS and clocks fail only on their pending rows, under which
-nothing failed any more and which are therefore removed, and slack and
-electrical rules miss. Each miss stands in `signoff/pending`, as
-shown below. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
-views` builds come from the latest database, name its commit and run, and
-carry its misses. The Liberty views are optimistic against flat timing
+coverage, mutants and the goals, so the frozen outline is judged), and
+routing, LVS, slack, clocks and electrical rules miss, each on its row in
+`signoff/pending`, as shown below. The project's own checks, the views
+and the layout picture are still those of run `full-pass-lead-window`,
+the run before, which routed clean and passed LVS and the clock checks
+(`runs/full-pass-lead-window.rst`). The GDS, LEF, Liberty, netlist, SPEF
+and SDC that `make views` builds name their commit and run, and carry
+their run's misses. The Liberty views are optimistic against flat timing
 (`doc/integration.rst`, whose figures are still those of run
 `full-pass-repair`).
 
-That run's flow aims each SRAM at its own lead window and holds clock pins
-to 42 ps at SS for the 60 ps limit at TT in the tree (`runs/sramlead.rst`),
-and repairs setup at the global route without removing buffers
-(`runs/grt-buffer-removal.rst`). Against run `full-pass-scan-order` it
-routed clean and met the clock slew, with less hold and slew to repair,
-and lost setup on the compares behind the result series port
-(`runs/full-pass-lead-window.rst`). The flow on this branch also splits
-the write pool's entry clock gates by register cluster before the tree
-(`runs/gateenable.rst`), which took the global route from -92.2 to
--54.7 ps at SS. Its routed run, `full-pass-gate-split`, reads -89.9 ps of
-setup at SS and -18.1 ps of hold at FF in a sign-off run whose routing,
-goals and record had not ended when it was recorded, with one short left
-by the router and four port registers over the port-skew bar
-(`runs/full-pass-gate-split.rst`); `signoff/pending` lists its routing,
-LVS and clock misses. The global route
-stage stops on any overflow that an incremental route leaves.
+The flow aims each SRAM at its own lead window and holds clock pins to
+42 ps at SS for the 60 ps limit at TT in the tree (`runs/sramlead.rst`),
+repairs setup at the global route without removing buffers
+(`runs/grt-buffer-removal.rst`), and splits the write pool's entry clock
+gates by register cluster before the tree (`runs/gateenable.rst`). Against
+run `full-pass-lead-window`, run `full-pass-gate-split` gained 44.5 ps of
+setup at SS and lost 6.5 ps of hold at FF, and its router left one short
+and one spacing marker in the spot near x = 93, y = 96 um
+(`runs/full-pass-gate-split.rst`). The global route stage stops on any
+overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -67,26 +62,28 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
 checks of the complete `signoff run --record` on the database of run
-`full-pass-lead-window` (RTL 5453b60, flow 9cf4a3b, signed off from
-26b61f3) with extracted parasitics. The SRAM has only a typical Liberty
+`full-pass-gate-split` (RTL 5453b60, flow 73ca28f, signed off from
+0de3c85) with extracted parasitics, where the row names that run, and
+otherwise from run `full-pass-lead-window` (flow 9cf4a3b, signed off from
+26b61f3), whose project checks and views were run. The SRAM has only a typical Liberty
 view, read at every corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-134.4 ps** routed (174 of 36,498 endpoints, TNS -9.10 ns; the compares behind the result series port, then bank 2's first SRAM into the rotator's capture registers at -102.2 ps and the write pool's entry clock gate enables at -85.4 ps); **-58.5 ps** at TT (49), **-18.7 ps** at FF (24); -28.6 ps placed | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| compute clock, hold at FF | 8 ps uncertainty | **-11.6 ps** routed (136 endpoints, TNS -0.52 ns; pool record and member registers); **-5.4 ps** at SS and **-1.4 ps** at TT on a scan input | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses**, its compare registers clocked 70 ps ahead of the input's reference (the worst setup above); `reprice_res_ready` was not read on its own; clk port registers within -16.3 and +21.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+22.8 ps at SS), shift hold as func | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-89.9 ps** routed (154 of 36,562 endpoints, TNS -5.42 ns; the compares behind the result series port, then the write pool's entry clock gate enables at -68.6 ps); **-25.1 ps** at TT (27), met at FF (+14.1 ps); -134.4 ps in run `full-pass-lead-window`; -28.6 ps placed | `runs/full-pass-gate-split.rst`, 73ca28f |
+| compute clock, hold at FF | 8 ps uncertainty | **-18.1 ps** routed (135 endpoints, TNS -0.65 ns; pool record registers loaded from the result input register); **-4.7 ps** at TT, **-1.4 ps** at SS (an SRAM read into a capture register) | `runs/full-pass-gate-split.rst`, 73ca28f |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-gate-split.rst`, 73ca28f |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses**, its compare registers clocked about 75 ps ahead of the input's reference (the worst setup above); **port skew misses** on 4 of 762 clk port registers at SS (55.9 ps against the sign-off's 44.45, chain ends that the tree's list left out); in run `full-pass-lead-window` clk port registers within -16.3 and +21.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-gate-split.rst`, 73ca28f |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+16.7 ps at SS), shift hold as func | `runs/full-pass-gate-split.rst`, 73ca28f |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
 | SLVT share | at most 32% of cells | 9.3% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,056 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,128 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-gate-split.rst`, 73ca28f |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; detailed routing clean after 20 iterations; DRC and LVS pass | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| electrical | Liberty limits | **21 pins** over the slew limit at SS, none at TT and FF (worst 365.2 ps, against 33 pins and 433.6 ps in run `full-pass-scan-order`); capacitance met; clock slew met at TT | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 0.69% on VDD, 0.69% on VSS; 129.1 mW on the workload's activity | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **2 router markers** after 30 iterations (an M2 short, which LVS finds, and an M3 spacing to VSS); DRC passes; run `full-pass-lead-window` routed clean and passed LVS | `runs/full-pass-gate-split.rst`, 73ca28f |
+| electrical | Liberty limits | **25 pins** over the slew limit at SS, none at TT and FF (worst 385.2 ps, against 21 pins and 365.2 ps in run `full-pass-lead-window`); capacitance met; clock slew met at TT (49.1 ps) | `runs/full-pass-gate-split.rst`, 73ca28f |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.69% worst rail; 130.7 mW on the workload's activity | `runs/full-pass-gate-split.rst`, 73ca28f |
 | scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
 | reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
@@ -108,29 +105,31 @@ project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database pass DRC, IR drop, power,
-equivalence, gate simulation, crossings and the goals, find nothing
-failing in routing, LVS and clocks (whose stale pending rows are
-removed), and
-the clock report fails on three SRAM lead windows at SS and two at FF.
+checks on the latest routed database (run `full-pass-gate-split`) pass
+DRC, IR drop, power, equivalence, gate simulation, crossings and the
+goals. On run `full-pass-lead-window` the clock report fails on three
+SRAM lead windows at SS and two at FF.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses by 134.4 ps at SS on 174 endpoints, chiefly the
-  compares behind the result series port, then bank 2's first SRAM into
-  the rotator's capture registers and the write pool's entry clock gate
-  enables; the flow now splits those gates by register cluster (-92.2 to
-  -54.7 ps at the global route, `runs/gateenable.rst`), which no routed
-  run has yet;
-- routed hold misses by 11.6 ps at FF on 136 endpoints, where the global
+- routed setup misses by 89.9 ps at SS on 154 endpoints, chiefly the
+  compares behind the result series port, whose registers stand some
+  200 um from the east pins, then the write pool's entry clock gate
+  enables;
+- routed hold misses by 18.1 ps at FF on 135 endpoints, where the global
   route had met it with 5 ps to spare, because a few long clock trunks
   come out slower once routed (`runs/hold-loss-extraction.rst`); the ECO
   stage swaps threshold voltages only and cannot add hold delay
   (`runs/eco-hold-buffers.rst`, `runs/eco-route-markers.rst`,
   `runs/eco-hold-threshold.rst`);
-- 21 pins over the slew limit at SS;
+- 25 pins over the slew limit at SS;
+- two router markers in the spot near x = 93, y = 96 um, one of them a
+  short that LVS finds;
+- four port registers over the port-skew bar at SS, the ends of scan
+  chains, which the tree stage's list of port registers left out;
 - three SRAMs at SS and two at FF lie outside the lead windows measured on
-  the routed design (estimates, from the SRAM's typical-only Liberty);
+  run `full-pass-lead-window` (estimates, from the SRAM's typical-only
+  Liberty);
 - the lane fences shape global placement only;
 - the Liberty views miss flat timing by up to 53.2 ps at SS, since the
   model leaves out the derates and the output wires, and the shift views
