@@ -21,9 +21,11 @@ read_db $pnr_dir/6_final.odb
 read_spef $views/${design}_$corner.spef
 
 # The model is written from the mode's constraints without the ports' driving
-# cell, which write_timing_model would count into every arc. The copies stay
-# out of the views, one folder a session, since the SDC finds its parts by its
-# own folder.
+# cell, which write_timing_model would count into every arc. Shift mode also
+# leaves test_mode free, because the timer passes no clock edge through a
+# clock gate whose test enable is held at 1, and the registers behind the
+# gates would get no arcs. The copies stay out of the views, one folder a
+# session, since the SDC finds its parts by its own folder.
 set constraints $pnr_dir/view_constraints/${mode}_$corner
 file mkdir $constraints
 foreach name {func shift environment asynchronous} {
@@ -32,7 +34,7 @@ foreach name {func shift environment asynchronous} {
   close $source
   set copy [open $constraints/$name.sdc w]
   foreach line [split $text "\n"] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && $line ne "set_case_analysis 1 \[get_ports test_mode\]"} {
       puts $copy $line
     }
   }
@@ -42,7 +44,10 @@ set ::clock_tree_built 1
 read_sdc $constraints/$mode.sdc
 read_spef $views/${design}_$corner.spef
 
-set library $views/${design}_${mode}_$corner.lib
+# The model as written goes beside the views. Its port arcs are then set to
+# flat timing (flow/calibrate_liberty.py), which makes the view.
+file mkdir $pnr_dir/view_models
+set library $pnr_dir/view_models/${design}_${mode}_$corner.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $library
 
 # provenance in the library's comment attribute

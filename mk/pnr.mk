@@ -121,7 +121,7 @@ views: $(VIEW_FILES)
 $(PNR_DIR)/views.sha256: $(PNR_DIR)/6_final.odb FORCE
 	$(call content_stamp,$< constraints/func.sdc constraints/shift.sdc constraints/environment.sdc \
 		constraints/asynchronous.sdc flow/common.tcl flow/views.tcl flow/view_header.tcl flow/timing_model.tcl \
-		flow/mode_sdc.tcl flow/views_gds.py,$(PNR_VARIABLES) $(VIEW_VARIABLES))
+		flow/mode_sdc.tcl flow/views_gds.py flow/calibrate_liberty.py scripts/check_liberty_view.tcl,$(PNR_VARIABLES) $(VIEW_VARIABLES))
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.spef) &: \
 		$(PNR_DIR)/views.sha256
@@ -132,11 +132,30 @@ view_session = mkdir -p $(PNR_DIR)/logs; rm -f $@; $(3) $(foreach v,$(PNR_VARIAB
 	timeout 1h openroad -no_init -no_splash -threads 4 -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1)_$(2).log 2>&1 \
 	|| { tail -n 20 $(PNR_DIR)/logs/$(1)_$(2).log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_func_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+VIEW_MODELS_DIR := $(PNR_DIR)/view_models
+
+$(VIEW_MODELS_DIR)/$(DESIGN_TOP)_func_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	@$(call view_session,timing_model,func_$*,VIEW_MODE=func VIEW_CORNER=$*)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
+$(VIEW_MODELS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	@$(call view_session,timing_model,shift_$*,VIEW_MODE=shift VIEW_CORNER=$*)
+
+# The model leaves out the derates and the output wires, so its port arcs are
+# set to the flat timing that the Liberty check measures, at the SDC's load.
+view_mode = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_MODELS_DIR)/$(DESIGN_TOP)_%.lib
+	mkdir -p $(PNR_DIR)/logs $(VIEW_MODELS_DIR)/$*; rm -f $@
+	LIBERTY_CHECK_MODE=$(view_mode) LIBERTY_CHECK_CORNER=$(view_corner) LIBERTY_CHECK_LIB=$< \
+	LIBERTY_CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v LIBERTY_CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(view_corner).spef \
+	LIBERTY_CHECK_TOLERANCE_PS=0 LIBERTY_CHECK_DIR=$(VIEW_MODELS_DIR)/$* LIBERTY_CHECK_FLAT=$(VIEW_MODELS_DIR)/$*/flat.txt \
+	DESIGN_TOP=$(DESIGN_TOP) SRAM_NAME=$(SRAM_NAME) SRAM_LIB='$(SRAM_LIB)' SRAM_LEF='$(SRAM_LEF)' \
+	TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+	timeout 1h openroad -no_init -no_splash -threads 4 -exit scripts/check_liberty_view.tcl \
+		> $(PNR_DIR)/logs/liberty_flat_$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/liberty_flat_$*.log; exit 1; }
+	python3 flow/calibrate_liberty.py $< $(VIEW_MODELS_DIR)/$*/flat.txt $@ > $(PNR_DIR)/logs/liberty_calibrate_$*.log 2>&1 \
+		|| { cat $(PNR_DIR)/logs/liberty_calibrate_$*.log; exit 1; }; cat $(PNR_DIR)/logs/liberty_calibrate_$*.log
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef
 	@$(call view_session,mode_sdc,$*,VIEW_MODE=$*)

@@ -223,10 +223,11 @@ foreach lib [concat $libraries $::env(SRAM_LIB)] {
 read_verilog $::env(LIBERTY_CHECK_NETLIST)
 link_design $design
 
-# The constraints are the view's, without the ports' driving cell. Liberty
-# arcs count from the clock port, so the SDC is read before the clocks are
-# propagated, which leaves its port delays on the clock alone without a
-# reference pin, and the clocks are propagated after.
+# The constraints are the view's, without the ports' driving cell, and with
+# test_mode free in shift mode, as the model was written. Liberty arcs count
+# from the clock port, so the SDC is read before the clocks are propagated,
+# which leaves its port delays on the clock alone without a reference pin,
+# and the clocks are propagated after.
 file mkdir $work
 foreach name {func shift environment asynchronous} {
   set source [open constraints/$name.sdc]
@@ -234,7 +235,7 @@ foreach name {func shift environment asynchronous} {
   close $source
   set copy [open $work/$name.sdc w]
   foreach line [split $text "\n"] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && $line ne "set_case_analysis 1 \[get_ports test_mode\]"} {
       puts $copy $line
     }
   }
@@ -345,6 +346,30 @@ foreach clock [dict values $clock_of] {
       }
     }
   }
+}
+
+# With LIBERTY_CHECK_FLAT set, the flat values are written out for the views'
+# calibration, and nothing is compared.
+if {[info exists ::env(LIBERTY_CHECK_FLAT)] && $::env(LIBERTY_CHECK_FLAT) ne ""} {
+  set out [open $::env(LIBERTY_CHECK_FLAT) w]
+  dict for {port clock} $clock_of {
+    puts $out "clock $port $clock"
+  }
+  if {[dict exists $flat constraint]} {
+    dict for {key value} [dict get $flat constraint] {
+      puts $out "constraint [join $key " "] [format %.5f $value]"
+    }
+  }
+  if {[dict exists $flat output]} {
+    dict for {key value} [dict get $flat output] {
+      set port [get_ports [lindex $key 0]]
+      set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+      puts $out "output [join $key " "] [format %.5f $value] [format %.5f $load]"
+    }
+  }
+  close $out
+  puts "flat values written to $::env(LIBERTY_CHECK_FLAT)"
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # comparison
