@@ -405,8 +405,9 @@ Files
      - parasitics at SS and FF
      - ``flow/views.tcl``
    * - ``gallatin_tu_func_ss.lib``, ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
-     - timing model of each mode at SS and FF
-     - ``flow/timing_model.tcl``, one session each
+     - timing model of each mode at SS and FF, port arcs set to flat timing
+     - ``flow/timing_model.tcl``, one session each, then
+       ``flow/calibrate_liberty.py``
    * - ``gallatin_tu_func.sdc``, ``gallatin_tu_shift.sdc``
      - constraints of each mode as timed on the final layout
      - ``flow/mode_sdc.tcl``
@@ -414,8 +415,8 @@ Files
 The PDK has one set of extraction rules, so both SPEF files hold the same
 values. The Liberty files are written from the mode's constraints without
 the ports' driving cell, which the model would otherwise count into every
-arc. The modes differ at the ports (in shift mode the scan inputs and
-outputs carry the chains, and 42 of the 197 clocked outputs keep an arc), so
+arc, and in shift mode with ``test_mode`` free (below). The modes differ at
+the ports (in shift mode the scan inputs and outputs carry the chains), so
 each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
@@ -436,32 +437,32 @@ clock-to-output arc is a table over the output load. ``make view-checks``
 compares each arc with flat timing of the final netlist and its SPEF at the
 same corner and mode, and fails on a difference above 2 ps.
 
-A top level timed with these Liberty files is optimistic against the
-block's own flat timing, because the model leaves out four things:
+``write_timing_model`` leaves out the on-chip variation of the block's SDC
+(5%, and 10% on the SRAM) and the wire of each output net, so the model as
+written lies below flat timing in every arc, by up to 53.2 ps at SS
+(run ``full-pass-lead-window``). Each Liberty view is therefore calibrated.
+A second session measures every arc on the final netlist and its SPEF, as
+the check does, at the SDC's 10 fF load and with no input slew, and
+``flow/calibrate_liberty.py`` sets each setup and hold value to that
+measure and moves each clock-to-output table by the difference at 10 fF.
+The tables keep the model's slope over the load, and the transition and
+clock tree arcs stay as written. The block's arcs thus carry its own
+variation, and a top level should not derate them again. Since the check
+reads the same measure, a pass shows that every arc was set and that no
+flat path lacks an arc (run ``liberty-calibration``), not that the tables
+hold away from 10 fF.
 
-- the on-chip variation of the block's SDC (5%, and 10% on the SRAM), so
-  every arc is taken at the nominal delays. At SS this is 7 to 40 ps on the
-  input setup and hold arcs;
-- the wire of each output net, since a clock-to-output table counts only the
-  load outside the block (up to 12 ps at SS, on ``hrdata[14]``, whose net has
-  3.9 fF of wire). With the derates, clock-to-output is 15 to 55 ps below
-  flat timing at SS;
-- the early clock-to-output arrival. Liberty keeps one value, the latest, so
-  hold at the outputs is timed with it, up to 265 ps late at SS on
-  ``reprice_res_ready``;
-- in shift mode, every register behind a clock gate. The timer disables
-  the gates' clock arcs while ``test_mode`` is held at 1, so the shift
-  Liberty has clock-to-output arcs for 42 of the 197 clocked outputs
-  (``scan_out[0]`` to ``scan_out[2]`` among them) and setup and hold arcs for
-  7 of the 16 scan inputs.
+The timer passes no clock edge through a clock gate whose test enable is
+held at 1, so with ``test_mode`` held as in the shift constraints, no path
+would start or end at a register behind a gate. The shift model is
+therefore written, and measured, with ``test_mode`` free. It then has arcs
+at every scan input and clocked output, and also setup and hold arcs at
+``test_mode`` itself, which the tester holds at 1 while shifting.
 
-The figures come from run ``views-full-pass-repair``. Flat timing of the
-top with ``gallatin_tu.v`` and its SPEF has none of the first three gaps.
-The project's own OpenSTA sessions lose the paths behind the gates in flat
-shift timing too, the check's flat side among them, while the sign-off
-command's shift timing of the block reports them. The Liberty
-``area`` is the area of the block's cells (32,570 um2), not of its outline
-(53,082 um2).
+Liberty keeps one clock-to-output value, the latest, so a top level times
+hold at the outputs with it, up to 277.8 ps above the earliest flat arrival
+at SS (``hrdata[24]``, run ``liberty-calibration``). The Liberty ``area`` is
+the area of the block's cells, not of its outline (53,082 um2).
 
 SDC
 ~~~
@@ -493,9 +494,9 @@ Model limits
   that pass through one, the SRAM power and the static drop are estimates.
 - The kit has one set of extraction rules, so the SS and FF SPEF hold the
   same values and wire RC does not move with the corner.
-- The Liberty models are optimistic against flat timing as shown under
-  Hand-off views, and carry no power, no supply pins and no limits on pin
-  slew or load.
+- The Liberty models equal flat timing only at the SDC's load and with no
+  input slew, keep one clock-to-output value for hold, and carry no power,
+  no supply pins and no limits on pin slew or load.
 - The LEF carries no antenna data. The kit has
   no antenna rules, so no antenna check has been made on the block.
 - The kit ships no layout of ``fakeram_256x128``, so the eight SRAMs are
