@@ -450,9 +450,12 @@ latest figures.
      - None kept. Run ``full-pass-lead-window``, from the same placement
        with a new tree and global route, routed clean in 20 iterations,
        but run ``full-pass-gate-split`` left two markers (one short) in
-       the same spot. Open; the ECO route of markers stays unsolved.
-     - runs ``full-pass-scan-order``, ``eco-route-markers`` and
-       ``full-pass-lead-window``
+       the same spot, and the second route of run ``full-pass-reroute``
+       one short there. Open; the spot needs room at placement, and the
+       ECO route of markers stays unsolved.
+     - runs ``full-pass-scan-order``, ``eco-route-markers``,
+       ``full-pass-lead-window``, ``full-pass-gate-split`` and
+       ``full-pass-reroute``
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than
@@ -460,6 +463,24 @@ latest figures.
        registers below them by up to 39 ps, while the estimate agrees
        with extraction within 3% in total.
      - major
-     - None yet; a threshold-voltage hold step in the ECO moved no hold
-       figure. Open.
-     - records ``hold-loss-extraction`` and ``eco-hold-threshold``
+     - Slew, setup and hold are repaired again on the first detailed
+       route's extracted wires, with an 8 ps hold margin, and a second
+       detailed route lays every net again from the guides. Hold then
+       lost 3.5 ps of the margin at FF, and sign-off meets hold at every
+       corner (run ``full-pass-reroute``). Closed, at the cost of a
+       second detailed route in each run.
+     - records ``hold-loss-extraction``, ``eco-hold-threshold`` and
+       ``full-pass-reroute``
+   * - C15
+     - The tree stage drew its own list of port registers to the mean
+       clock arrival, but left out the scan ports, while sign-off counts
+       the chains' ends as port registers in functional mode too; four of
+       them lay up to 55.9 ps early at SS, over the 44.45 ps bar.
+     - minor
+     - The list takes every port but the clocks, resets and test controls
+       and finds sign-off's 762 ``clk`` port registers, and the repair
+       stage draws them to the mean again on extracted wires (527 delay
+       buffers). Sign-off then passes the clock checks, and the clock
+       report puts the port registers within -8.6 and +25.3 ps of the
+       mean at SS. Closed.
+     - runs ``full-pass-gate-split`` and ``full-pass-reroute``

@@ -9,13 +9,12 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views come from the latest routed
-database, that of run ``full-pass-lead-window`` (RTL 5453b60, flow 9cf4a3b),
-whose misses stand in ``signoff/pending``. The figures in this document
-were taken from the earlier run ``full-pass-repair`` (RTL 5453b60, flow
-cca5d77, recorded at commit 1e4028c), which misses the setup, hold, slew
-and clock targets listed under Open items, and have not yet been taken
-again from the latest run. Every figure comes from that earlier run unless
-its table names another.
+database, that of run ``full-pass-reroute`` (RTL 5453b60, views written at
+commit 30e0ddb), whose misses stand in ``signoff/pending``. The port
+timing, the port registers and the Liberty figures below come from that
+run. The other figures were taken from the earlier run
+``full-pass-repair`` (RTL 5453b60, flow cca5d77, recorded at commit
+1e4028c) and have not yet been taken again. Every figure names its run.
 
 Abstract
 --------
@@ -145,40 +144,43 @@ specification, Clocking and test). No port path runs from one clock to the
 other. The chip treats them as asynchronous clock groups and may source them
 from unrelated generators. Each clock has been timed only at its own period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-reroute``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
-   clk    SS            369.7        551.3     470.9  526.6   585.5  114.6
-   clk    FF            232.3        358.0     281.1  322.9   369.7   88.6
-   hclk   SS            115.3        127.3     134.6  138.5   141.9    7.3
-   hclk   FF             70.0         76.2      78.7   80.7    82.7    4.0
+   clk    SS            223.5        565.0     469.4  553.4   597.8  128.4
+   clk    FF            142.3        363.0     281.0  339.8   374.9   93.8
+   hclk   SS            115.3        127.3     134.6  138.2   141.9    7.4
+   hclk   FF             70.0         76.1      78.7   80.5    82.7    4.0
    =====  ======  ===========  ===========  ========  =====  ======  =====
 
-The Liberty gives the minimum and maximum clock tree path, and the clock
-report the arrival at the 17,545 ``clk`` and 97 ``hclk`` registers. The
-falling edges in the Liberty are 2 to 39 ps later. The ``clk`` pin loads
-34.2 fF at SS (34.7 at FF) and the ``hclk`` pin 6.7 fF (7.1 at FF).
+The Liberty gives the minimum and maximum clock tree path over every clock
+pin, the SRAMs' among them, and the clock report the arrival at the 17,545
+``clk`` and 97 ``hclk`` registers. The SRAMs are clocked 62 to 331 ps
+ahead of the registers that launch their inputs at SS (Clock tree, SRAM
+clock lead, in the floorplan document), which puts the Liberty's minimum
+for ``clk`` well below the earliest register. In run ``full-pass-repair``
+the falling edges in the Liberty were 2 to 39 ps later, and the ``clk`` pin
+loaded 34.2 fF at SS (34.7 at FF) and the ``hclk`` pin 6.7 fF (7.1 at FF).
 
-The mean arrival is the reference of the port budgets (396.8 ps for ``clk``
-and 101.7 ps for ``hclk`` at TT in sign-off). At SS the Liberty's minimum tree
-path lies 101 ps below the earliest register of the clock report, and its
-maximum 34 ps below the latest. The pins that set them were not traced.
+The mean arrival is the reference of the port budgets (417.4 ps for ``clk``
+and 101.5 ps for ``hclk`` at TT in sign-off).
 
-.. table:: Port registers around the mean (registers, ps)
+.. table:: Port registers around the mean (run ``full-pass-reroute``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -13.1 to +14.1          767, within 23.5 (44.45)
-   clk    FF      737, -14.5 to +8.5           767, within 19.5 (44.45)
-   hclk   SS      84, -3.9 to +3.4             84, within 3.9 (100)
-   hclk   FF      84, -1.9 to +2.0             84, within 2.0 (100)
+   clk    SS      737, -8.6 to +25.3           762, within 25.3 (44.45)
+   clk    FF      737, -12.6 to +8.1           762
+   hclk   SS      84, -3.7 to +3.7             84
+   hclk   FF      84, -1.8 to +2.1             84
    =====  ======  ===========================  ==========================
 
-The clock report and sign-off select the ``clk`` port registers
-differently. Clock slew meets 60 ps at SS and FF but not at TT.
+The clock report selects 737 ``clk`` port registers and sign-off 762, the
+scan chains' ends among them. Sign-off gives the worst port register over every clock and corner, and
+the clock checks pass. Clock slew meets 60 ps at TT (42.8 ps).
 
 Port timing
 -----------
@@ -194,48 +196,37 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-reroute``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +209.9, +326.6    +40.8, +6.8
+   ``tick_valid``,            clk    355     +162.4, +315.2    +28.5, +9.4
    ``tick_data``
-   ``tick_ready``             clk    355     +110.9, +294.3    +154.4, +70.4
-   theo outputs               clk    400     +0.0, +172.3      +137.7, +65.5
-   ``reprice_req_ready``      clk    485     +51.6, +188.5     +42.1, +14.8
-   reprice request outputs    clk    485     +149.8, +271.2    +108.2, +50.7
-   reprice result inputs      clk    485     -57.1, +64.7      -4.9, -2.6
-   ``reprice_res_ready``      clk    485     -53.1, +97.6      +170.6, +80.7
-   AHB-Lite inputs            hclk   1,000   +765.0, +863.9    +23.5, +6.3
-   AHB-Lite outputs           hclk   1,000   +554.9, +759.9    +131.3, +63.7
+   ``tick_ready``             clk    355     +115.2, +299.8    +155.9, +69.4
+   theo outputs               clk    400     +1.5, +204.3      +148.5, +73.7
+   ``reprice_req_ready``      clk    485     +9.9, +171.0      +63.4, +23.4
+   reprice request outputs    clk    485     +144.8, +269.2    +109.1, +50.4
+   reprice result inputs      clk    485     -86.4, +16.1      +15.3, +9.9
+   ``reprice_res_ready``      clk    485     +9.4, +145.0      +170.8, +78.9
+   AHB-Lite inputs            hclk   1,000   +711.7, +841.1    +39.7, +12.2
+   AHB-Lite outputs           hclk   1,000   +548.0, +760.9    +131.1, +63.8
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
-at the port. Three groups miss in run ``full-pass-repair``, each part of the
-slack item under Open items:
-
-- ``reprice_res_ready`` is valid 53.1 ps too late at SS. It meets at TT by
-  42.9 ps and at FF.
-- The reprice result inputs miss setup at SS on 33 endpoints. The worst are
-  ``reprice_res_valid`` into the ready register (-57.1 ps) and
-  ``reprice_res_series[0]`` into the bypass compare registers (-11.5 ps).
-  They meet at TT by 16.5 ps.
-- ``reprice_res_record[97]``, ``[117]`` and ``[115]`` miss hold by up to
-  4.9 ps at SS and 2.6 ps at FF against the minimum input delay of 0.
-
-Until these close, the chip must deliver the reprice result inputs within
-427 ps of the reference edge at SS, with at least 5 ps of minimum delay, and
-has 431 ps after ``reprice_res_ready`` for wire and setup.
+at the port. One group misses, as part of the slack item under Open items.
+The reprice result inputs miss setup at SS on 49 endpoints: the series
+into the compare registers of the rotator and the write pool (-86.4 ps),
+and ``reprice_res_valid`` into the ready register (-23.0 ps). At TT the
+series misses by 20.9 ps, and at FF every group meets. Until this closes,
+the chip must deliver the reprice result inputs within 398 ps of the
+reference edge at SS.
 
 The Liberty models give each port's arcs against its clock pin and are what
-the chip's timing reads. They were not compared with sign-off path by path.
-The SS model puts the slowest theo output (``theo_value[1]``, 927.5 ps from
-the ``clk`` pin at 10 fF) 400.9 ps after the mean edge, while sign-off puts
-it exactly at its budget, 35 to 61 ps later on the same reference (the range
-depends on whether the reference register's early derate is counted). The
-cause was not traced, and the chip should hold the ports to the budgets and
-slacks above rather than to the margin that the Liberty shows.
+the chip's timing reads. Their arcs are set to the block's flat timing with
+its derates at the SDC's 10 fF load (Hand-off views), but they count from
+the clock pin, not from the mean edge, and were not compared with the
+sign-off slacks above path by path.
 
 Resets
 ------

@@ -209,8 +209,8 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.py
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@
 
 # the same picture of the routed design, before fill
-route-picture: $(PNR_DIR)/5_route.png
+route-picture: $(PNR_DIR)/5_reroute.png
 
-$(PNR_DIR)/5_route.png: $(PNR_DIR)/5_route.odb scripts/layout_picture.py
-	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/5_route.def \
+$(PNR_DIR)/5_reroute.png: $(PNR_DIR)/5_reroute.odb scripts/layout_picture.py
+	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/5_reroute.def \
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@

@@ -93,3 +93,7 @@ full-pass-gate-split route (killed),2026-12-25,73ca28f,detailed route (killed),,
 full-pass-gate-split route,2026-12-25,73ca28f,detailed route (30 iterations),-116.9,-15.1,-18.1,,2,,"pool entry gates split; global route of the gateenable second trial (-54.7 ps); second attempt alone on eight threads, 6,033 s; 2 markers near x = 93, y = 96 um (1 M2 short, 1 M3 spacing to VSS); figures on the ECO stage's extraction"
 full-pass-gate-split final,2026-12-25,73ca28f,ECO and finish (fill; extracted; not signed off),-89.8,-5.4,-18.1,0,2,,"ECO: 1,016 cells to SLVT; FF setup +14.9 ps; worst the compares behind the result series port; sign-off not run at the time of the record"
 full-pass-gate-split signoff,2026-12-25,0de3c85,complete sign-off with --record,-89.9,-5.42,-18.1,0,2,21128,"SIGNOFF OPEN: 23 passed; routing (2 markers), LVS (1 short), slack, clocks (4 port registers over the port-skew bar at SS, 1 at TT; chain ends, which the tree's port list left out) and electrical (25 slew pins at SS) open on their pending rows; TT setup -25.1 ps, FF setup met; hold -18.1 at FF, -4.7 at TT, -1.4 at SS; 130.7 mW"
+full-pass-reroute repair (stopped),2026-12-25,bd3e594,repair stage and second detailed route (stopped),-74.4,-1.6,8.0,0,,,"repair on the first route's extraction of full-pass-gate-split with the tree's port list (501 clock delay buffers; the chains' ends left out); second route stopped at 90% of its first iteration to take the chains' ends in"
+full-pass-reroute repair,2026-12-25,f4abf37,repair stage on the first route's extraction,-74.4,-1.6,8.0,0,,,"527 clock delay buffers at the 762 clk and 84 hclk port registers, 104 slew buffers, setup repair (38 buffers, 296 resized), 1,077 hold buffers at 8 ps margin; 2,013 cells new or resized, 141,177 nets to route again; 12 min, 6.7 GB; new nets estimated from placement"
+full-pass-reroute route,2026-12-25,f4abf37,second detailed route (30 iterations),-85.3,-4.7,4.5,,1,,"every signal net routed again from the guides; 7,406 s beside other work, 26.5 GB; 1 M2 short at x = 94.4, y = 94.3 um; figures on the ECO stage's extraction"
+full-pass-reroute final,2026-12-25,30e0ddb,ECO and finish (fill; extracted; complete sign-off with --record),-86.4,-2.43,4.5,0,1,21263,"ECO: 565 cells to SLVT; SIGNOFF FAIL: 23 passed, clocks and electrical fail only on their pending rows (removed), routing and LVS (1 short) and slack open; setup 72 of 36,562 at SS (47 the compares behind the result series port), -20.9 ps at TT, met at FF; hold met at every corner; no slew misses; port registers within 25.3 ps; clock slew 42.8 ps at TT; IR 0.73%, 131.8 mW; project checks pass but two SRAM lead windows at SS; views' Liberty and LEF checks pass"

@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, RTL 5453b60](runs/full-pass-lead-window.png)
+![routed design at the frozen outline, RTL 5453b60](runs/full-pass-reroute.png)
 
-Routed design of run `full-pass-lead-window`, standard cells coloured by
+Routed design of run `full-pass-reroute`, standard cells coloured by
 unit: lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool
 cyan, the banks' write-data registers purple, reprice queue green, sweep
 sequencer olive, tick intake and underlying table brown, AHB-Lite and
@@ -20,31 +20,33 @@ dark grey: the north group (banks 0 and 1) at the top left, the south group
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline six times. The latest database (run
-`full-pass-gate-split`, flow 73ca28f) went through one complete `signoff
-run --record`, which gives SIGNOFF OPEN: 23 checks pass (among them DRC,
-IR drop, power, equivalence, gate simulation, crossings, the bench,
-coverage, mutants and the goals, so the frozen outline is judged), and
-routing, LVS, slack, clocks and electrical rules miss, each on its row in
-`signoff/pending`, as shown below. The project's own checks, the views
-and the layout picture are still those of run `full-pass-lead-window`,
-the run before, which routed clean and passed LVS and the clock checks
-(`runs/full-pass-lead-window.rst`). The GDS, LEF, Liberty, netlist, SPEF
-and SDC that `make views` builds name their commit and run, and carry
-their run's misses. The Liberty views are optimistic against flat timing
-(`doc/integration.rst`, whose figures are still those of run
-`full-pass-repair`).
+at the frozen outline seven times. The latest database (run
+`full-pass-reroute`) went through one complete `signoff run --record`,
+which gives SIGNOFF FAIL: 23 checks pass, and clocks and electrical
+rules fail only on their pending rows, under which nothing fails any more,
+so those rows are removed. Hold, slew and the port registers' skew now
+meet, and two sign-off misses are left, each on its row in
+`signoff/pending`: setup
+at SS and TT, chiefly the compares behind the result series port, and one
+short that the router left (routing and LVS). The project's own checks
+and the views were run on this database, and the GDS, LEF, Liberty,
+netlist, SPEF and SDC that `make views` builds name their commit and run
+and carry its misses. The Liberty views' port arcs are set to flat timing
+at the SDC's load, and their check passes in both modes at SS and FF.
 
 The flow aims each SRAM at its own lead window and holds clock pins to
 42 ps at SS for the 60 ps limit at TT in the tree (`runs/sramlead.rst`),
 repairs setup at the global route without removing buffers
 (`runs/grt-buffer-removal.rst`), and splits the write pool's entry clock
-gates by register cluster before the tree (`runs/gateenable.rst`). Against
-run `full-pass-lead-window`, run `full-pass-gate-split` gained 44.5 ps of
-setup at SS and lost 6.5 ps of hold at FF, and its router left one short
-and one spacing marker in the spot near x = 93, y = 96 um
-(`runs/full-pass-gate-split.rst`). The global route stage stops on any
-overflow that an incremental route leaves.
+gates by register cluster before the tree (`runs/gateenable.rst`). After
+the first detailed route it repairs slew, setup and hold on the extracted
+wires and routes every net a second time (`runs/full-pass-reroute.rst`).
+Run `full-pass-reroute` took the database of run `full-pass-gate-split`
+through those two stages: hold at FF went from -18.1 ps to met, slew from
+25 pins to none, setup at SS from -89.9 to -86.4 ps (TNS -5.42 to
+-2.43 ns), and the four early port registers into the bar. The routers of
+both runs left markers in the same spot near x = 94, y = 95 um. The
+global route stage stops on any overflow that an incremental route leaves.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -62,30 +64,30 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
 checks of the complete `signoff run --record` on the database of run
-`full-pass-gate-split` (RTL 5453b60, flow 73ca28f, signed off from
-0de3c85) with extracted parasitics, where the row names that run, and
-otherwise from run `full-pass-lead-window` (flow 9cf4a3b, signed off from
-26b61f3), whose project checks and views were run. The SRAM has only a typical Liberty
-view, read at every corner, so timing, power and IR drop are estimates.
+`full-pass-reroute` (RTL 5453b60; flow 73ca28f up to the first detailed
+route, then the repair and second route stages of 30e0ddb; signed off
+from 30e0ddb) with extracted parasitics, and from the project's checks on
+that database. The SRAM has only a typical Liberty view, read at every
+corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-89.9 ps** routed (154 of 36,562 endpoints, TNS -5.42 ns; the compares behind the result series port, then the write pool's entry clock gate enables at -68.6 ps); **-25.1 ps** at TT (27), met at FF (+14.1 ps); -134.4 ps in run `full-pass-lead-window`; -28.6 ps placed | `runs/full-pass-gate-split.rst`, 73ca28f |
-| compute clock, hold at FF | 8 ps uncertainty | **-18.1 ps** routed (135 endpoints, TNS -0.65 ns; pool record registers loaded from the result input register); **-4.7 ps** at TT, **-1.4 ps** at SS (an SRAM read into a capture register) | `runs/full-pass-gate-split.rst`, 73ca28f |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-gate-split.rst`, 73ca28f |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses**, its compare registers clocked about 75 ps ahead of the input's reference (the worst setup above); **port skew misses** on 4 of 762 clk port registers at SS (55.9 ps against the sign-off's 44.45, chain ends that the tree's list left out); in run `full-pass-lead-window` clk port registers within -16.3 and +21.5 ps of the mean (`scripts/clock_report.tcl`, 30 ps) | `runs/full-pass-gate-split.rst`, 73ca28f |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+16.7 ps at SS), shift hold as func | `runs/full-pass-gate-split.rst`, 73ca28f |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-86.4 ps** routed (72 of 36,562 endpoints, TNS -2.43 ns; the compares behind the result series port, 47 endpoints, then a bank write-data register at -51.3 ps and the write pool's entry clock gate enables at -36.5 ps); **-20.9 ps** at TT (22), met at FF; -28.6 ps placed | `runs/full-pass-reroute.rst`, 30e0ddb |
+| compute clock, hold at FF | 8 ps uncertainty | met routed at SS, TT and FF in both modes (-18.1 ps at FF in run `full-pass-gate-split`) | `runs/full-pass-reroute.rst`, 30e0ddb |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-reroute.rst`, 30e0ddb |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses** (-86.4 ps at SS), its compare registers 170 to 230 um from the pins and clocked about 75 ps ahead of the input's reference; every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -8.6 and +25.3 ps of the mean at SS (`scripts/clock_report.tcl`, 30 ps), and sign-off puts them within 25.3 ps of the mean (44.45) | `runs/full-pass-reroute.rst`, 30e0ddb |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+8.1 ps at SS), shift hold as func | `runs/full-pass-reroute.rst`, 30e0ddb |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
-| SLVT share | at most 32% of cells | 9.3% of cells, 5.7% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,128 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-gate-split.rst`, 73ca28f |
+| SLVT share | at most 32% of cells | 9.2% of cells, 5.6% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-reroute.rst`, 30e0ddb |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,263 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-reroute.rst`, 30e0ddb |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **2 router markers** after 30 iterations (an M2 short, which LVS finds, and an M3 spacing to VSS); DRC passes; run `full-pass-lead-window` routed clean and passed LVS | `runs/full-pass-gate-split.rst`, 73ca28f |
-| electrical | Liberty limits | **25 pins** over the slew limit at SS, none at TT and FF (worst 385.2 ps, against 21 pins and 365.2 ps in run `full-pass-lead-window`); capacitance met; clock slew met at TT (49.1 ps) | `runs/full-pass-gate-split.rst`, 73ca28f |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 0.69% worst rail; 130.7 mW on the workload's activity | `runs/full-pass-gate-split.rst`, 73ca28f |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-lead-window.rst`, 9cf4a3b |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **1 router marker** after the second route's 30 iterations (an M2 short, which LVS finds); DRC passes; run `full-pass-lead-window` routed clean and passed LVS | `runs/full-pass-reroute.rst`, 30e0ddb |
+| electrical | Liberty limits | no pin over the slew limit at any corner (25 pins at SS in run `full-pass-gate-split`); capacitance met; clock slew met (42.8 ps) at TT | `runs/full-pass-reroute.rst`, 30e0ddb |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.73% worst rail; 131.8 mW on the workload's activity | `runs/full-pass-reroute.rst`, 30e0ddb |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-reroute.rst`, 30e0ddb |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-reroute.rst`, 30e0ddb |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
 
 ## Status
@@ -100,40 +102,29 @@ second build, which a release run does not count, so it reads 17 of 20
 there),
 synthesis, constraints for both modes, the open-band floorplan with the
 queue's region and the sequencer's fence, the frozen outline, power grid, placement, clock tree,
-global and detailed routing, the ECO stage, finishing, GDS and the hand-off views, and the
+global and detailed routing, the repair stage and second detailed route, the ECO stage, finishing, GDS and the hand-off views, and the
 project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database (run `full-pass-gate-split`) pass
-DRC, IR drop, power, equivalence, gate simulation, crossings and the
-goals. On run `full-pass-lead-window` the clock report fails on three
-SRAM lead windows at SS and two at FF.
+checks on the latest routed database (run `full-pass-reroute`) pass DRC,
+IR drop, power, equivalence, gate simulation, crossings, electrical rules
+and the goals, and meet hold at every corner. The project's checks on it
+pass but for two SRAM lead windows at SS in the clock report, and the
+views' Liberty and LEF checks pass.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses by 89.9 ps at SS on 154 endpoints, chiefly the
-  compares behind the result series port, whose registers stand some
-  200 um from the east pins, then the write pool's entry clock gate
-  enables;
-- routed hold misses by 18.1 ps at FF on 135 endpoints, where the global
-  route had met it with 5 ps to spare, because a few long clock trunks
-  come out slower once routed (`runs/hold-loss-extraction.rst`); the ECO
-  stage swaps threshold voltages only and cannot add hold delay
-  (`runs/eco-hold-buffers.rst`, `runs/eco-route-markers.rst`,
-  `runs/eco-hold-threshold.rst`);
-- 25 pins over the slew limit at SS;
-- two router markers in the spot near x = 93, y = 96 um, one of them a
-  short that LVS finds;
-- four port registers over the port-skew bar at SS, the ends of scan
-  chains, which the tree stage's list of port registers left out;
-- three SRAMs at SS and two at FF lie outside the lead windows measured on
-  run `full-pass-lead-window` (estimates, from the SRAM's typical-only
-  Liberty);
-- the lane fences shape global placement only;
-- the Liberty views miss flat timing by up to 53.2 ps at SS, since the
-  model leaves out the derates and the output wires, and the shift views
-  have no arcs at registers behind clock gates.
+- routed setup misses by 86.4 ps at SS on 72 endpoints, chiefly the
+  compares behind the result series port, whose registers stand 170 to
+  230 um from the east pins, so that the series needs registering by the
+  pins, an RTL change; then a bank write-data register, the write pool's
+  entry clock gate enables and an SRAM read;
+- one short that the router left in the spot near x = 94, y = 95 um, where
+  every routed run since `full-pass-scan-order` but one has left markers;
+- two SRAMs at SS lie outside the lead windows measured on the routed
+  design (estimates, from the SRAM's typical-only Liberty);
+- the lane fences shape global placement only.
 
 ## Documents
 
@@ -167,15 +158,18 @@ ECO route ran on the rest of the machine, it took 1,368 s, and from a
 clean clone of d83675c, pinned to three cores beside a detailed route and
 a trial run, 1,221 s, both over the 20 minutes aimed at. From a clean
 clone of 51e27c7, pinned to six cores beside a detailed route, it passed
-in 850 s (`runs/ci-place-stage.rst` has the earlier timings). The
+in 850 s, and from one of 44dcd77, pinned to seven cores beside a detailed
+route and the views' checks, in 889 s (`runs/ci-place-stage.rst` has the
+earlier timings). The
 clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
 Other targets: `make synth`, the layout stages in flow order (`make
-floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `eco`, `finish`,
-`gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
+floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `repair`,
+`reroute`, `eco`, `finish`, `gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
 at SS and FF, SPEF at SS and FF, and the SDC of each mode, under
-`build/pnr/views/`, each naming the commit and `RUN_NAME`), `make
+`build/pnr/views/`, each naming the commit and `RUN_NAME`, the Liberty's
+port arcs set to flat timing), `make
 -k view-checks` (the Liberty against flat timing, the LEF against the GDS), `make
 signoff` (everything to GDS and views, then the complete `signoff run`
 and the project's own checks on the final database; it takes hours),
