@@ -312,6 +312,14 @@ foreach {edge x0 x1} $channels {
   $blockage setSoft
 }
 
+# No cell stands south-east of the north group's corner, 4 to 11 um below it.
+# The band's wires turn north there beside the macros, over the stacked vias
+# of a VDD and VSS strap pair, and every routed run but one left its router
+# markers (M2 shorts, M3 spacing to VSS) inside this box.
+set box [list $north_x1 [expr {$north_y0 - 11.0}] [expr {$north_x1 + 7.0}] [expr {$north_y0 - 4.0}]]
+odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]
+utl::info FLW 8 [format "placement blockage %.2f %.2f %.2f %.2f" {*}$box]
+
 # rough placement for the pins
 global_placement -skip_io -density [placement_density]
 

@@ -15,20 +15,23 @@ report_stage_timing global_route
 proc report_clock_routes {file} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set names {}
+  # report_wire_length looks nets up by name and misses those with brackets
+  # (STA-0361), so each net goes to its writer directly
+  set table $file.txt
+  grt::create_wl_report_file $table 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 1} {
-      lappend names [$net getName]
+      grt::report_net_wire_length $net 1 0 0 $table
     }
   }
-  set table $file.txt
-  report_wire_length -net $names -global_route -file $table
   set rows {}
   set source [open $table]
   gets $source
   while {[gets $source line] >= 0} {
-    lassign $line - name routed
-    set net [$block findNet $name]
+    set net NULL
+    if {[regexp {^\S+\s+(\S+)\s+(\S+)} $line -> name routed]} {
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL" || ![string is double -strict $routed]} {
       utl::error FLW 42 "unreadable clock route line: $line"
     }

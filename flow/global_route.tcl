@@ -41,7 +41,11 @@ foreach net $clock_nets {
 }
 set congestion $reports/5_global_route_congestion.rpt
 file delete -force $congestion
-global_route -congestion_iterations 15 -congestion_report_file $congestion -allow_congestion -verbose
+# The worst tenth of the nets by slack take the layers of least resistance.
+# Without it the result series port's wire to its compares, 200 um, ran 107 um
+# on M2 and M3 and took 161 ps at SS.
+global_route -congestion_iterations 15 -congestion_report_file $congestion -allow_congestion -verbose \
+  -critical_nets_percentage 10 -resistance_aware
 foreach net $clock_nets {
   $net clearSpecial
 }
