@@ -239,6 +239,13 @@ Rows are cut 2.16 um beside and 1.08 um above and below every macro, and no
 standard cell stands within 1 um of a macro. The channels between facing
 macros keep 7.7 um of rows.
 
+A placement blockage of 7 x 7 um stands south-east of the north group's
+corner, from its east edge and from 4 to 11 um below it. The band's wires
+turn north there beside the macros, over the stacked vias of an M5 VDD and
+VSS strap pair, and every routed run from ``full-pass-scan-order`` on but
+``full-pass-lead-window`` left its router markers inside that box (M2
+shorts and M3 spacing to VSS).
+
 Pins
 ----
 
@@ -759,7 +766,12 @@ branches to three or four times their half-perimeter (a 73 um branch in
 287 um), the tree came out up to 400 ps late at the arbiter's pool, and
 hold missed by about 300 ps at FF on the global route's parasitics. Routed
 first, the clock nets take 1.34 times their half-perimeter in all, against
-1.61 (run ``route-clock-first``). The second session reads both routes back
+1.61 (run ``route-clock-first``). The signal pass routes the worst tenth of
+the nets by slack first and gives them the layers of least resistance
+(``-critical_nets_percentage 10 -resistance_aware``). Without it, a 200 um
+wire from the result series port ran half its length on M2 and M3, and the
+worst slack on the global route before repair was -452.5 ps at SS against
+-146.5 ps with it (run ``grt-resistance-aware``). The second session reads both routes back
 from the guides and repairs slew, load, setup (every failing endpoint, as
 after placement) and hold on the global route's parasitics, inside an incremental global
 route, with the tree's buffers and inverters held in size and place. Setup
@@ -779,7 +791,10 @@ both routes and no diodes are inserted.
 The first detailed route is then repaired on its own extracted wires
 (``make repair``, ``flow/eco_repair.tcl``), inside an incremental global
 route: port registers more than 12 ps from the mean clock arrival get
-clock delay buffers by the tree stage's rule, then slew (with a BUFx4 at
+clock delay buffers by the tree stage's rule, and a port register that
+misses setup takes further delay buffers while it stays within 25 ps of
+the mean at both corners and its outputs keep 10 ps of slack for each
+buffer (run ``repair-setup-skew``). Then slew (with a BUFx4 at
 the driver of any net that ``repair_design`` leaves over the limit), setup
 (as after the global route) and hold with an 8 ps margin, and a buffer ahead
 of any endpoint that hold repair leaves. Only new and resized cells are

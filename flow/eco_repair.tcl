@@ -54,6 +54,7 @@ set ports [port_registers]
 set port_report [open $reports/5_repair_port_registers.rpt w]
 set latencies [register_latencies]
 set inserted 0
+set offsets {}
 foreach clock {clk hclk} {
   set means {}
   foreach corner {slow fast} {
@@ -77,9 +78,51 @@ foreach clock {clk hclk} {
         -net_name clock_port_delay
       incr inserted
     }
+    dict set offsets [get_full_name $pin] [list $slow $fast]
+  }
+}
+
+# A port register that misses setup takes further delay buffers on its clock
+# pin while it stays within 25 ps of the mean at both corners and its own
+# outputs keep 10 ps of setup slack. Each buffer moves the capture edge about
+# 17 ps at SS once derated, and the launch from the register about 19 ps.
+set skewed 0
+foreach pin $ports {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set data [get_pins -quiet [get_full_name $cell]/D]
+  if {![dict exists $offsets $name] || $data eq ""} {
+    continue
+  }
+  lassign [dict get $offsets $name] slow fast
+  set capture [get_property $data slack_max]
+  if {$capture eq "" || $capture >= 0.0} {
+    continue
+  }
+  set launch 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne ""} {
+      set launch [expr {min($launch, $slack)}]
+    }
+  }
+  set count 0
+  while {$capture + 17.0 * $count < 0.0 && $slow + 18.0 * ($count + 1) < 25.0
+         && $fast + 10.0 * ($count + 1) < 25.0 && $launch - 19.0 * ($count + 1) >= 10.0} {
+    incr count
+  }
+  if {$count > 0} {
+    puts $port_report [format "setup %-56s %7.1f %7.1f  slack %6.1f launch %6.1f  %d buffers" \
+      $name $slow $fast $capture $launch $count]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name clock_setup_delay \
+      -net_name clock_setup_delay
+    incr skewed
   }
 }
 close $port_report
+utl::info FLW 90 "$skewed clock delay buffers at port registers for setup"
 foreach clock {clk hclk} {
   set count 0
   foreach pin $ports {

@@ -188,11 +188,13 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP
 # takes hours on this design.
 SIGNOFF_OUT := $(BUILD)/signoff_full
 SIGNOFF_TIMEOUT := 12h
+# --record renews runs/signoff.csv from a complete run
+SIGNOFF_FLAGS :=
 
 # The project's own checks follow on the final database and netlist, whatever
 # the verdict, so that one run gives every miss.
 signoff: $(PNR_DIR)/6_final.gds views
-	status=0; timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks RESET_X_FINAL=$(PNR_DIR)/6_final.v CLOCK_REPORT_DB=$(PNR_DIR)/6_final.odb \
 		CLOCK_REPORT_SPEF=$(PNR_DIR)/6_final.spef || status=1; \
 	exit $$status

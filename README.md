@@ -172,7 +172,8 @@ at SS and FF, SPEF at SS and FF, and the SDC of each mode, under
 port arcs set to flat timing), `make
 -k view-checks` (the Liberty against flat timing, the LEF against the GDS), `make
 signoff` (everything to GDS and views, then the complete `signoff run`
-and the project's own checks on the final database; it takes hours),
+and the project's own checks on the final database; it takes hours, and
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`),
 `make check-floorplan`, `make layout-picture`, `make route-picture`,
 `make model` (the Murphi ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
