@@ -98,4 +98,4 @@ full-pass-reroute repair,2026-12-25,f4abf37,repair stage on the first route's ex
 full-pass-reroute route,2026-12-25,f4abf37,second detailed route (30 iterations),-85.3,-4.7,4.5,,1,,"every signal net routed again from the guides; 7,406 s beside other work, 26.5 GB; 1 M2 short at x = 94.4, y = 94.3 um; figures on the ECO stage's extraction"
 full-pass-reroute final,2026-12-25,30e0ddb,ECO and finish (fill; extracted; complete sign-off with --record),-86.4,-2.43,4.5,0,1,21263,"ECO: 565 cells to SLVT; SIGNOFF FAIL: 23 passed, clocks and electrical fail only on their pending rows (removed), routing and LVS (1 short) and slack open; setup 72 of 36,562 at SS (47 the compares behind the result series port), -20.9 ps at TT, met at FF; hold met at every corner; no slew misses; port registers within 25.3 ps; clock slew 42.8 ps at TT; IR 0.73%, 131.8 mW; project checks pass but two SRAM lead windows at SS; views' Liberty and LEF checks pass"
 grt-resistance-aware,2026-12-25,4b1f058,global route and its repair session (database not saved),-11.9,-0.0,5.1,0,,,"full-pass-gate-split's tree, signal nets routed with -critical_nets_percentage 10 -resistance_aware: -146.5 ps before repair (was -452.5), -11.9 after both repair rounds (was -54.7); FF hold +5.1, 3,192 hold buffers; session ended on an error after its timing lines because its script was edited mid-run"
-repair-setup-skew,2026-12-25,7e791ea,repair stage on the first route of full-pass-gate-split (no second route),-73.3,-1.5,8.0,0,,,"as full-pass-reroute repair, plus 35 clock delay buffers at rotator compares that miss setup (within 25 ps of the mean, outputs keep 10 ps per buffer); worst -73.3 ps (was -74.4), now an arbiter compare; 4,269 hold buffers"
+repair-setup-skew,2026-12-25,b1938d7,repair stage on the first route of full-pass-gate-split (no second route),-73.3,-1.5,8.0,0,,,"as full-pass-reroute repair, plus 35 clock delay buffers at rotator compares that miss setup (within 25 ps of the mean, outputs keep 10 ps per buffer); worst -73.3 ps (was -74.4), now an arbiter compare; 4,269 hold buffers"
