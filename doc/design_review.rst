@@ -451,11 +451,14 @@ latest figures.
        with a new tree and global route, routed clean in 20 iterations,
        but run ``full-pass-gate-split`` left two markers (one short) in
        the same spot, and the second route of run ``full-pass-reroute``
-       one short there. Open; the spot needs room at placement, and the
-       ECO route of markers stays unsolved.
+       one short there. The spot lies south-east of the north group's
+       corner, over the stacked vias of an M5 VDD and VSS strap pair, and
+       a 7 x 7 um placement blockage now keeps cells out of it. Open until
+       a routed run shows it clean; the ECO route of markers stays
+       unsolved.
      - runs ``full-pass-scan-order``, ``eco-route-markers``,
        ``full-pass-lead-window``, ``full-pass-gate-split`` and
-       ``full-pass-reroute``
+       ``full-pass-reroute``; blockage not yet routed
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than
@@ -484,3 +487,17 @@ latest figures.
        report puts the port registers within -8.6 and +25.3 ps of the
        mean at SS. Closed.
      - runs ``full-pass-gate-split`` and ``full-pass-reroute``
+   * - C16
+     - The compares behind the result series port miss setup by 86.4 ps
+       at SS. One net of the 200 um path from the pins ran 107 um on M2
+       and M3 and took 161 ps, because the global route chose layers
+       without regard to timing.
+     - major
+     - The global route gives the worst tenth of the nets by slack the
+       layers of least resistance, and the repair stage skews the rotator's
+       compares within the port window (one delay buffer each). On the
+       global route of the same tree the worst slack before repair went
+       from -452.5 to -146.5 ps at SS, and from -54.7 to -11.9 ps after
+       repair. Open until a routed run shows it.
+     - runs ``grt-resistance-aware`` and ``repair-setup-skew``; not yet
+       routed

@@ -48,6 +48,15 @@ through those two stages: hold at FF went from -18.1 ps to met, slew from
 both runs left markers in the same spot near x = 94, y = 95 um. The
 global route stage stops on any overflow that an incremental route leaves.
 
+Since run `full-pass-reroute` the global route gives the worst tenth of
+the nets by slack the layers of least resistance, which took the worst
+slack on the global route of the same tree from -54.7 to -11.9 ps after
+repair (`runs/grt-resistance-aware.rst`); a 7 x 7 um placement blockage
+keeps cells out of the router's spot; and the repair stage gives port
+registers that miss setup a clock delay buffer within the port window
+(`runs/repair-setup-skew.rst`). No routed run of these changes is recorded
+yet, so the figures below are those of run `full-pass-reroute`.
+
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
 since: commit 5453b60 loads the result input register in every cycle in
@@ -117,11 +126,13 @@ Open, each in `signoff/pending`:
 
 - routed setup misses by 86.4 ps at SS on 72 endpoints, chiefly the
   compares behind the result series port, whose registers stand 170 to
-  230 um from the east pins, so that the series needs registering by the
-  pins, an RTL change; then a bank write-data register, the write pool's
-  entry clock gate enables and an SRAM read;
+  230 um from the east pins and one of whose nets ran 107 um on M2 and M3;
+  then a bank write-data register, the write pool's entry clock gate
+  enables and an SRAM read; the layer assignment of critical nets is not
+  yet routed;
 - one short that the router left in the spot near x = 94, y = 95 um, where
   every routed run since `full-pass-scan-order` but one has left markers;
+  the placement blockage there is not yet routed;
 - two SRAMs at SS lie outside the lead windows measured on the routed
   design (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only.
