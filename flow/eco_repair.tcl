@@ -161,11 +161,13 @@ foreach name [dict keys $nets] {
 utl::info FLW 74 "$count nets buffered at their driver for slew"
 report_stage_timing repair_slew
 
-repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp -skip_buffer_removal -verbose
+# The second route lays every wire afresh, so setup and hold keep margins
+# for its differences. In run full-pass-reroute the worst setup lost 10.9 ps
+# from this stage's estimate to the second route's extraction, and hold
+# 3.5 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 -skip_last_gasp \
+  -skip_buffer_removal -verbose
 report_stage_timing repair_setup
-
-# The second route lays every wire afresh, so hold keeps a margin for its
-# differences.
 repair_timing -hold -hold_margin 8 -verbose
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer
