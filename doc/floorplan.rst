@@ -799,7 +799,8 @@ the driver of any net that ``repair_design`` leaves over the limit), setup
 (as after the global route, with a 10 ps margin) and hold with an 8 ps margin, and a buffer ahead
 of any endpoint that hold repair leaves. From this stage's estimate to the
 second route's extraction, run ``full-pass-reroute`` lost 10.9 ps of worst
-setup slack and 3.5 ps of hold, which set the margins. Only new and resized cells are
+setup slack, which sets the setup margin, and 3.5 ps of hold, inside its
+margin. Only new and resized cells are
 legalized. Every signal wire is then removed, and a second detailed route
 (``make reroute``) lays them all again from the guides. Routing only the
 changed nets among the others as routed stopped on pins without access
