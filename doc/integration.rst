@@ -8,13 +8,14 @@ hand-off is the GDS, the LEF abstract, Liberty models at SS and FF, the
 netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
-The block is not signed off. The views come from the latest routed
-database, that of run ``full-pass-reroute`` (RTL 5453b60, views written at
-commit 30e0ddb), whose misses stand in ``signoff/pending``. The port
-timing, the port registers and the Liberty figures below come from that
-run. The other figures were taken from the earlier run
-``full-pass-repair`` (RTL 5453b60, flow cca5d77, recorded at commit
-1e4028c) and have not yet been taken again. Every figure names its run.
+The block is not signed off. The views and every figure below come from
+the latest routed database, that of run ``full-pass-reroute`` (RTL
+5453b60, stages up to the first detailed route from flow 73ca28f, the
+repair stage and the second detailed route from commit 30e0ddb). The
+complete sign-off ran on it and its views were written at commit 30e0ddb.
+Its misses stand in ``signoff/pending`` and under Open items. The only other run
+named below is ``liberty-calibration``, which tested the Liberty check
+itself and gives no figure of this database.
 
 Abstract
 --------
@@ -62,7 +63,7 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``full-pass-repair``)
+.. table:: Pins in R0 (LEF of run ``full-pass-reroute``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
@@ -89,8 +90,8 @@ Keep-outs
 ~~~~~~~~~
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
-over the whole outline, except for strips 0.133 um tall along the south edge
-and 0.337 um along the north edge where the block draws nothing. The chip
+over the whole outline, except for strips 0.139 um tall along the south edge
+and 0.445 um along the north edge where the block draws nothing. The chip
 routes over the block on M8 and M9 only. The block keeps its rows, cells and
 macros at least 1.08 um inside its outline and needs no halo of its own,
 so the only clearance is what the chip's router needs to reach 190 pins on
@@ -114,19 +115,19 @@ own drop on the routed layout with the workload's activity at TT, each SRAM
 taken at 3 mW, and every M7 pin shape held at the ideal supply over its whole
 length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``full-pass-repair``)
+.. table:: Static drop per rail (sign-off ir check, run ``full-pass-reroute``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
    ====  ==========  ============  ===========  =============
-   VDD   0.75%       5.23 mV       1.25%        8.7 mV
-   VSS   0.73%       5.08 mV       1.27%        8.9 mV
+   VDD   0.73%       5.08 mV       1.27%        8.9 mV
+   VSS   0.72%       5.07 mV       1.28%        8.9 mV
    ====  ==========  ============  ===========  =============
 
 The chip's grid may drop at most the share above between its supply and the
 block's stripes. This includes the drop along each M7 stripe between the
 chip's M8 straps, because the block's figure holds the stripes ideal. An
-instance draws about 185 mA at 0.7 V on the workload (129.7 mW), and 16
+instance draws about 188 mA at 0.7 V on the workload (131.8 mW), and 16
 instances about 3.0 A. The block's figure rests on the SRAM power estimate
 and on typical activity, and the chip's share leaves no margin for an error
 in it.
@@ -160,9 +161,9 @@ pin, the SRAMs' among them, and the clock report the arrival at the 17,545
 ``clk`` and 97 ``hclk`` registers. The SRAMs are clocked 62 to 331 ps
 ahead of the registers that launch their inputs at SS (Clock tree, SRAM
 clock lead, in the floorplan document), which puts the Liberty's minimum
-for ``clk`` well below the earliest register. In run ``full-pass-repair``
-the falling edges in the Liberty were 2 to 39 ps later, and the ``clk`` pin
-loaded 34.2 fF at SS (34.7 at FF) and the ``hclk`` pin 6.7 fF (7.1 at FF).
+for ``clk`` well below the earliest register. The falling edges in the
+Liberty are 1.5 to 47.2 ps later than the rising ones. The ``clk`` pin
+loads 34.6 fF at SS (35.1 at FF) and the ``hclk`` pin 6.7 fF (7.2 at FF).
 
 The mean arrival is the reference of the port budgets (417.4 ps for ``clk``
 and 101.5 ps for ``hclk`` at TT in sign-off).
@@ -173,14 +174,14 @@ and 101.5 ps for ``hclk`` at TT in sign-off).
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
    clk    SS      737, -8.6 to +25.3           762, within 25.3 (44.45)
-   clk    FF      737, -12.6 to +8.1           762
-   hclk   SS      84, -3.7 to +3.7             84
-   hclk   FF      84, -1.8 to +2.1             84
+   clk    FF      737, -12.6 to +8.1           762, within 12.6 (44.45)
+   hclk   SS      84, -3.7 to +3.7             84, within 3.7 (100)
+   hclk   FF      84, -1.8 to +2.1             84, within 2.1 (100)
    =====  ======  ===========================  ==========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 762, the
-scan chains' ends among them. Sign-off gives the worst port register over every clock and corner, and
-the clock checks pass. Clock slew meets 60 ps at TT (42.8 ps).
+scan chains' ends among them. No port register lies outside either limit,
+and clock slew meets 60 ps at TT (42.8 ps).
 
 Port timing
 -----------
@@ -237,14 +238,14 @@ which releases on that domain's clock, and every other register resets
 synchronously behind it (Gallatin-TU specification, Resets). The chip may
 drive either pin from any source without a timing relation to the clocks.
 The assertion path from each pin is bounded inside the block by one cycle of
-its own clock and meets with at least 588.9 ps to spare at SS.
+its own clock and meets with at least 591.4 ps to spare at SS.
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
    ===========  ===============================  =================
    reset        minimum                          at 889 ps, 2.0 ns
    ===========  ===============================  =================
-   ``rst_n``    8 ``clk`` and 4 ``hclk`` cycles  15.12 ns
+   ``rst_n``    8 ``clk`` and 4 ``hclk`` cycles  15.11 ns
    ``hresetn``  8 ``hclk`` and 4 ``clk`` cycles  19.56 ns
    ===========  ===============================  =================
 
@@ -298,7 +299,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (placement log, FLW-0011, and scan flush)
+.. table:: Chains (scan flush of run ``full-pass-reroute``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -329,15 +330,14 @@ use the chip ties or drives ``scan_en`` and ``test_mode`` low. Both are
 constant in the functional constraints and have no arcs in the Liberty.
 
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
-meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
-on the shift clock, and the scan paths miss it in both modes. At FF 402 scan
-inputs miss by up to 22.7 ps, most of them on the write pool's and the
-rotator's capture registers, and at SS 14 miss by up to 8.5 ps.
-``scan_in[3]`` is one of the 14 and misses by 4.8 ps against a minimum input
-delay of 0. The scan flush shifts a pattern through all 16 chains of the
-final netlist and passes, but it simulates without delays and does not cover
-these misses. Capture, with ``scan_en`` low and ``test_mode`` high, is not a
-timed mode, and the project has no test patterns for the block.
+meets, with 5.49 ns to spare at the scan outputs at SS. Hold does not depend
+on the shift clock, and the scan paths meet it in both modes. The worst path
+into a scan input holds by 3.9 ps at SS and 4.8 ps at FF. The scan inputs
+hold by at least 25.7 ps at SS and 15.0 ps at FF (``scan_in[3]``) against a
+minimum input delay of 0. The scan flush shifts a pattern through all 16
+chains of the final netlist and passes, but it simulates without delays.
+Capture, with ``scan_en`` low and ``test_mode`` high, is not a timed mode,
+and the project has no test patterns for the block.
 
 Workload figures
 ----------------
@@ -346,7 +346,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off power of run ``full-pass-repair``)
+.. table:: Workload (bench and sign-off power of run ``full-pass-reroute``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -355,10 +355,10 @@ and the static drop.
    results accepted during the sweep  256                       bench workload
    results, series of random banks    256 in each of 8 sweeps   bench workload
    tick to first theo                 15 cycles (at most 16)    bench workload
-   power at TT                        129.7 mW                  sign-off power
-   of which SRAMs, clock, leakage     53.2, 19.8 and 1.3 mW     sign-off power
-   energy of the workload             526.3 nJ in 4,057.8 ns    sign-off power
-   16 instances                       2.08 W                    derived
+   power at TT                        131.8 mW                  sign-off power
+   of which SRAMs, clock, leakage     53.2, 22.2 and 1.3 mW     sign-off power
+   energy of the workload             534.7 nJ in 4,057.8 ns    sign-off power
+   16 instances                       2.11 W                    derived
    =================================  ========================  ===============
 
 The bench figures come from the RTL of commit 5453b60, and the workload
@@ -412,7 +412,7 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit
-(``make views RUN_NAME=full-pass-repair``). The netlist, LEF and SDC carry
+(``make views RUN_NAME=full-pass-reroute``). The netlist, LEF and SDC carry
 it in a comment on their first line, the SPEF in a comment after the
 ``*SPEF`` line, the Liberty in the library's ``comment`` attribute, and the
 GDS in property 1 of the die box on layer 235/0.
@@ -430,9 +430,8 @@ same corner and mode, and fails on a difference above 2 ps.
 
 ``write_timing_model`` leaves out the on-chip variation of the block's SDC
 (5%, and 10% on the SRAM) and the wire of each output net, so the model as
-written lies below flat timing in every arc, by up to 53.2 ps at SS
-(run ``full-pass-lead-window``). Each Liberty view is therefore calibrated.
-A second session measures every arc on the final netlist and its SPEF, as
+written lies below flat timing in every arc, by 4.4 to 57.5 ps, the most at
+SS. Each Liberty view is therefore calibrated. A second session measures every arc on the final netlist and its SPEF, as
 the check does, at the SDC's 10 fF load and with no input slew, and
 ``flow/calibrate_liberty.py`` sets each setup and hold value to that
 measure and moves each clock-to-output table by the difference at 10 fF.
@@ -441,7 +440,8 @@ clock tree arcs stay as written. The block's arcs thus carry its own
 variation, and a top level should not derate them again. Since the check
 reads the same measure, a pass shows that every arc was set and that no
 flat path lacks an arc (run ``liberty-calibration``), not that the tables
-hold away from 10 fF.
+hold away from 10 fF. The four views pass it, with 1,976 values compared in
+functional and 1,984 in shift mode.
 
 The timer passes no clock edge through a clock gate whose test enable is
 held at 1, so with ``test_mode`` held as in the shift constraints, no path
@@ -451,9 +451,10 @@ at every scan input and clocked output, and also setup and hold arcs at
 ``test_mode`` itself, which the tester holds at 1 while shifting.
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
-hold at the outputs with it, up to 277.8 ps above the earliest flat arrival
-at SS (``hrdata[24]``, run ``liberty-calibration``). The Liberty ``area`` is
-the area of the block's cells, not of its outline (53,082 um2).
+hold at the outputs with it, up to 296.8 ps above the earliest flat arrival
+at SS (``tick_ready`` falling) and 186.3 ps at FF (``reprice_res_ready``
+rising). The Liberty ``area`` is the area of the block's cells, not of its
+outline (53,082 um2).
 
 SDC
 ~~~
@@ -471,10 +472,10 @@ Layout
 The PDK has no layout of ``fakeram_256x128``, so the GDS holds each SRAM as
 an empty cell of that name, to be filled from the memory's own GDS. The
 GDS also carries the four soft placement blockages of the DEF on layer 31/0,
-which is no layer of the PDK's map. The LEF and the GDS agree (run
-``views-full-pass-repair``): the size is the die, 281.664 x 188.460 um, every
-LEF pin has its pin shape and label in the GDS, and the obstructions on M1
-to M7 cover every shape of M1 to M7 and of the vias V0 to V6.
+which is no layer of the PDK's map. The LEF and the GDS agree: the size is
+the die, 281.664 x 188.460 um, every LEF pin has its pin shape and label in
+the GDS, and the obstructions on M1 to M7 cover every shape of M1 to M7 and
+of the vias V0 to V6.
 
 Model limits
 ------------
@@ -494,30 +495,31 @@ Model limits
   empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
   added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  62,874 markers in 16 rules that stock blocks also break. ASAP7 has no LVS
+  63,512 markers in 16 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The following misses of run ``full-pass-repair`` stand in ``signoff/pending``
-and are carried by the hand-off views:
+The following misses of run ``full-pass-reroute`` stand in
+``signoff/pending`` and are carried by the hand-off views:
 
-- Setup misses by 96.8 ps at SS (79 endpoints), 40.2 ps at TT and 12.2 ps at
-  FF, mostly SRAM outputs into the rotator's capture registers, together with
-  the port misses above.
-- Hold misses by 22.7 ps at FF (453 endpoints), 17.5 ps at TT (56) and
-  8.5 ps at SS (17). At FF 51 of them are functional data inputs, the worst
-  by 17.7 ps from the result input register into the rotator's capture
-  registers, so functional mode misses hold at FF as well. The ECO stage
-  swaps threshold voltages only and cannot add delay.
-- 502 pins exceed the 320 ps slew limit at SS and 33 at TT and FF (worst
-  538.1 ps).
-- Clock slew misses 60 ps at TT on 21 clock pins (92.9 ps).
-- Five SRAMs leave their 60 to 100 ps clock lead window at SS, and two lead
-  by less than 40 ps at FF (34.1 and 39.6 ps).
+- Setup misses by 86.4 ps at SS (72 of 36,562 endpoints, TNS -2.43 ns) and
+  by 20.9 ps at TT (22), and meets at FF. Of the 72, 49 start at the
+  reprice result inputs (the port miss above), 47 of them the compares
+  behind the result series port. The worst of the others are a bank
+  write-data register (-51.3 ps), the write pool's entry clock gate enables
+  (-36.5 ps) and an SRAM read into a capture register (-31.5 ps).
+- The router left one short on M2 between nets ``_094830_`` and
+  ``_094858_`` at x = 94.4, y = 94.3 um, which the routing and LVS checks
+  find.
+- Two SRAMs lie outside their clock lead windows at SS, and none at FF.
+  The SRAM of bits 127:0 in bank 2 leads by 105.7 to 150.4 ps against a
+  window of 145.2 to 236.3 ps, and that of bank 3 by 129.5 to 199.4 ps
+  against 137.8 to 265.7 ps. The windows are estimates on the SRAM's
+  typical-only Liberty.
 
-The other rows concern how the block is built (lane fences, locked cell
-count, frozen outline, mutant survivors, CI utilization). Routing, DRC, LVS,
-static drop, power, equivalence, gate simulation and crossings pass.
+The other row concerns how the block is built (lane fences). Hold meets at
+SS, TT and FF in both modes, no pin exceeds the slew limit, and DRC, static
+drop, power, equivalence, gate simulation and crossings pass.
