@@ -622,6 +622,7 @@ held off. TT, which sign-off times as well, is not part of the derivation.
 leads on a routed database with its extracted parasitics, and writes the
 windows that follow. The clock report reads them from
 ``scripts/sram_lead_window.tcl``, which holds those of run
+``full-pass-reroute``; the tables in this section are still those of run
 ``full-pass-repair``. A window belongs to the layout that it was measured
 on, and must be derived again when the placement or the routing of a
 macro's paths changes.
