@@ -99,3 +99,7 @@ full-pass-reroute route,2026-12-25,f4abf37,second detailed route (30 iterations)
 full-pass-reroute final,2026-12-25,30e0ddb,ECO and finish (fill; extracted; complete sign-off with --record),-86.4,-2.43,4.5,0,1,21263,"ECO: 565 cells to SLVT; SIGNOFF FAIL: 23 passed, clocks and electrical fail only on their pending rows (removed), routing and LVS (1 short) and slack open; setup 72 of 36,562 at SS (47 the compares behind the result series port), -20.9 ps at TT, met at FF; hold met at every corner; no slew misses; port registers within 25.3 ps; clock slew 42.8 ps at TT; IR 0.73%, 131.8 mW; project checks pass but two SRAM lead windows at SS; views' Liberty and LEF checks pass"
 grt-resistance-aware,2026-12-25,4b1f058,global route and its repair session (database not saved),-11.9,-0.0,5.1,0,,,"full-pass-gate-split's tree, signal nets routed with -critical_nets_percentage 10 -resistance_aware: -146.5 ps before repair (was -452.5), -11.9 after both repair rounds (was -54.7); FF hold +5.1, 3,192 hold buffers; session ended on an error after its timing lines because its script was edited mid-run"
 repair-setup-skew,2026-12-25,b1938d7,repair stage on the first route of full-pass-gate-split (no second route),-73.3,-1.5,8.0,0,,,"as full-pass-reroute repair, plus 35 clock delay buffers at rotator compares that miss setup (within 25 ps of the mean, outputs keep 10 ps per buffer); worst -73.3 ps (was -74.4), now an arbiter compare; 4,269 hold buffers"
+full-pass-layers global route,2026-12-25,da6d8a0,global route with two repair rounds,0.0,0.0,5.0,0,,,"make signoff from a clean clone; critical nets on the layers of least resistance: -190.5 ps before repair (full-pass-gate-split -452.5), met after repair (was -54.7); 3,335 hold buffers; placement blockage at the router's old spot"
+full-pass-layers route,2026-12-25,da6d8a0,first detailed route,-72.0,-10.1,-26.4,,1,,"3,979 s on eight threads, 25.1 GB; one M2 spacing marker at bank 1's second SRAM (x = 75.23, y = 117.67 um), none in the old spot; figures on the repair stage's extraction"
+full-pass-layers repair,2026-12-25,95a90e7,repair stage on the first route's extraction,-7.0,-0.0,8.0,0,,,"702 clock delay buffers at port registers and 22 for setup at rotator compares; setup repair at 10 ps margin (655 resized, 518 of them in threshold voltage, 69 buffers); 1,111 hold buffers at 8 ps margin; 2,889 cells new or resized"
+full-pass-layers final,2026-12-25,95a90e7,second detailed route (clean from iteration 13) and ECO and finish,-30.7,-0.1,3.4,0,0,,"second route 3,992 s, 25.4 GB, no violation; extracted -38.7 ps at SS; ECO 306 cells to SLVT; left on the pool's entry 6 clock gate enables (-30.7, -23.7) and bank 1's data selects (-19.1 to -15.0); flow figures, sign-off pending"

@@ -1,0 +1,115 @@
+full-pass-layers
+================
+
+The first run of the whole flow from a clean checkout with ``make signoff``:
+a new clone of commit da6d8a0, its ``build/`` an empty folder, and
+``make signoff SIGNOFF_FLAGS=--record RUN_NAME=full-pass-layers``. Before the
+repair stage started, the checkout was brought to commit 95a90e7, whose only
+change to a flow input is the repair stage's setup margin
+(``flow/eco_repair.tcl``), so the database is the one that a clean make of
+95a90e7 builds. Against run ``full-pass-reroute`` it brings three changes:
+the global route gives the worst tenth of the nets the layers of least
+resistance (run ``grt-resistance-aware``), a 7 x 7 um placement blockage
+keeps cells out of the spot where the router left its markers, and the
+repair stage skews port registers that miss setup within the port window
+(run ``repair-setup-skew``) and repairs setup with a 10 ps margin.
+
+Stages
+------
+
+Each stage ran on eight threads with nothing else of size beside it.
+
+.. list-table:: Stage times (s)
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - full-pass-gate-split and full-pass-reroute
+   * - synthesis, floorplan, power grid, placement
+     - 113, 72, 15, 387
+     - not recorded in one run
+   * - clock tree
+     - 1,674
+     - 1,876
+   * - global route and its repair
+     - 780 and 884
+     - 708 and 1,348
+   * - first detailed route
+     - 3,979
+     - 6,033
+   * - repair on the first route
+     - 614
+     - 704
+
+Timing through the stages
+-------------------------
+
+Each stage writes one timing line at SS and FF (``reports/timing.txt``),
+on the parasitics of that stage: placement estimates up to the tree, the
+global route's after it, and extraction of the first detailed route in
+the repair stage.
+
+.. list-table:: Worst setup at SS (ps, TNS ns), worst hold at FF (ps), hold buffers
+   :header-rows: 1
+
+   * - point
+     - full-pass-gate-split and full-pass-reroute
+     - this run
+   * - clock tree, after repair
+     - -36.7 (-0.0), +4.7, 3,023
+     - -12.6 (-0.0), +4.9, 3,073
+   * - global route, before repair
+     - -452.5 (-52.0), -10.9
+     - -190.5 (-7.8), -7.1
+   * - global route, after both repair rounds
+     - -54.7 (-1.4), +5.0, 3,189
+     - 0.0 (0.0), +5.0, 3,335
+   * - first detailed route, extracted
+     - -116.9 (-14.0), -18.1
+     - -72.0 (-10.1), -26.4
+   * - after the repair stage
+     - -74.4 (-1.6), +8.0, 4,266
+     - -7.0 (-0.0), +8.0, 4,761
+
+The global route met setup at SS after repair for the first time in a run
+at this outline. The first detailed route lost 72 ps of it once extracted,
+against 62 ps in run ``full-pass-gate-split``, and the repair stage then
+recovered all but 7 ps (resizing 655 cells, 518 of them to another
+threshold voltage, and inserting 69 buffers), where it had stopped at
+-74.4 ps before. It drew 702 port registers to the mean with delay buffers
+and gave 22 rotator compares one more for setup, and hold repair at an 8 ps
+margin inserted 1,111 buffers.
+
+The first detailed route took 3,979 s (25.1 GB) and went from 89,298
+violations after its first iteration to one from the twelfth on, an M2
+spacing marker between net ``net2399`` and the west edge of bank 1's
+second SRAM (x = 75.23, y = 117.67 um). The placement blockage kept cells
+out of the spot of earlier runs, and no marker stood there.
+
+Second route and ECO
+--------------------
+
+The second detailed route took 3,992 s (25.4 GB) and ended with no
+violation from its thirteenth iteration on (91,464 after the first). On
+its extraction the worst setup at SS was -38.7 ps (TNS -1.3 ns), so it lost
+31.7 ps against the repair stage's estimate, three times the loss of run
+``full-pass-reroute`` and beyond the 10 ps margin. Hold kept +6.4 ps at SS
+and +3.4 ps at FF of its 8 ps margin. The ECO stage moved 306 cells to SLVT
+in two rounds and left -30.7 ps (TNS -0.1 ns), on five endpoints in the
+finishing stage's report, all in the arbiter::
+
+   arbiter.entry[6].gate.latch_part4/ENA (ICGx1_ASAP7_75t_L) 1287.0 1317.7  -30.7 (VIOLATED)
+   arbiter.entry[6].gate.latch_part1/ENA (ICGx1_ASAP7_75t_L) 1302.7 1326.3  -23.7 (VIOLATED)
+   arbiter.bank_data[1].slice[6].chosen[6]_reg/D (SDFHx1_ASAP7_75t_L) 1349.8 1368.9  -19.1 (VIOLATED)
+   arbiter.bank_data[1].slice[4].chosen[6]_reg/D (SDFHx1_ASAP7_75t_L) 1351.8 1367.3  -15.4 (VIOLATED)
+   arbiter.bank_data[1].slice[7].chosen[6]_reg/D (SDFHx1_ASAP7_75t_L) 1350.4 1365.4  -15.0 (VIOLATED)
+
+The compares behind the result series port, the worst class of every run
+since ``full-pass-lead-window``, no longer appear. The write pool's entry
+clock gate enables were the third class of run ``full-pass-reroute``
+(-36.5 ps), and bank 1's data select choices its sixth (-13.3 ps).
+Finishing took 594 s.
+
+The complete sign-off run of ``make signoff`` started on this database with
+the pending rows of commit 7d5780f, in which the routing and LVS rows are
+removed and the setup row gives the figures above.
