@@ -54,8 +54,15 @@ slack on the global route of the same tree from -54.7 to -11.9 ps after
 repair (`runs/grt-resistance-aware.rst`); a 7 x 7 um placement blockage
 keeps cells out of the router's spot; and the repair stage gives port
 registers that miss setup a clock delay buffer within the port window
-(`runs/repair-setup-skew.rst`). No routed run of these changes is recorded
-yet, so the figures below are those of run `full-pass-reroute`.
+(`runs/repair-setup-skew.rst`), and repairs setup there with a 10 ps
+margin. Run `full-pass-layers`, a `make signoff` from a clean clone with
+these changes, met setup on the global route after repair, and both its
+detailed routes stayed clear of the old spot; the second ended with no
+violation. On the flow's own extraction it ends at -30.7 ps at SS (TNS
+-0.1 ns), in the write pool's entry 6 clock gate enables and bank 1's data
+selects; the compares behind the result series port meet
+(`runs/full-pass-layers.rst`). Its sign-off figures are not yet recorded,
+so the table below still gives those of run `full-pass-reroute`.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -124,15 +131,11 @@ views' Liberty and LEF checks pass.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses by 86.4 ps at SS on 72 endpoints, chiefly the
-  compares behind the result series port, whose registers stand 170 to
-  230 um from the east pins and one of whose nets ran 107 um on M2 and M3;
-  then a bank write-data register, the write pool's entry clock gate
-  enables and an SRAM read; the layer assignment of critical nets is not
-  yet routed;
-- one short that the router left in the spot near x = 94, y = 95 um, where
-  every routed run since `full-pass-scan-order` but one has left markers;
-  the placement blockage there is not yet routed;
+- routed setup misses at SS: by 86.4 ps on 72 endpoints in run
+  `full-pass-reroute` (sign-off), chiefly the compares behind the result
+  series port, and by 30.7 ps in run `full-pass-layers` on the flow's own
+  extraction, in the write pool's entry 6 clock gate enables and bank 1's
+  data selects;
 - two SRAMs at SS lie outside the lead windows measured on the routed
   design (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only.
