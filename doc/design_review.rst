@@ -453,12 +453,13 @@ latest figures.
        the same spot, and the second route of run ``full-pass-reroute``
        one short there. The spot lies south-east of the north group's
        corner, over the stacked vias of an M5 VDD and VSS strap pair, and
-       a 7 x 7 um placement blockage now keeps cells out of it. Open until
-       a routed run shows it clean; the ECO route of markers stays
-       unsolved.
+       a 7 x 7 um placement blockage now keeps cells out of it. Both
+       detailed routes of run ``full-pass-layers`` left no marker there,
+       and its second route ended with none at all. The ECO route of
+       markers stays unsolved.
      - runs ``full-pass-scan-order``, ``eco-route-markers``,
        ``full-pass-lead-window``, ``full-pass-gate-split`` and
-       ``full-pass-reroute``; blockage not yet routed
+       ``full-pass-reroute``; ``full-pass-layers``
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than
@@ -498,6 +499,8 @@ latest figures.
        compares within the port window (one delay buffer each). On the
        global route of the same tree the worst slack before repair went
        from -452.5 to -146.5 ps at SS, and from -54.7 to -11.9 ps after
-       repair. Open until a routed run shows it.
-     - runs ``grt-resistance-aware`` and ``repair-setup-skew``; not yet
-       routed
+       repair. In run ``full-pass-layers`` the compares meet, and the
+       worst setup at SS after the ECO stage is -30.7 ps on the flow's
+       own extraction, at the write pool's entry clock gate enables.
+     - runs ``grt-resistance-aware``, ``repair-setup-skew`` and
+       ``full-pass-layers``
