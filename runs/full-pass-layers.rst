@@ -17,7 +17,7 @@ repair stage skews port registers that miss setup within the port window
 Stages
 ------
 
-Each stage ran on eight threads with nothing else of size beside it.
+Each stage ran on eight threads; the CI command ran twice beside the detailed routes, on seven cores.
 
 .. list-table:: Stage times (s)
    :header-rows: 1
@@ -112,4 +112,19 @@ Finishing took 594 s.
 
 The complete sign-off run of ``make signoff`` started on this database with
 the pending rows of commit 7d5780f, in which the routing and LVS rows are
-removed and the setup row gives the figures above.
+removed and the setup row gives the figures above. Its timing tables
+(``timing/MODE/CORNER/sta.tsv``) agree with the flow: setup misses at SS
+on 11 endpoints by 0.134 ns in all, the worst -30.7 ps, and meets at TT
+(+62.2 ps) and FF (+93.2 ps) and in shift mode (+8.4 ps at SS); hold meets
+at every corner in both modes (+3.4 ps at FF, +5.5 ps at SS). Every failing
+path starts at an arbiter compare (``arbiter.same_bit``) or, by under 1 ps
+on three endpoints, at the result series port::
+
+   -0.030707 arbiter.entry[6].gate.latch_part4/ENA arbiter.same_bit[24]_reg/QN
+   -0.019055 arbiter.bank_data[1].slice[6].chosen[6]_reg/D arbiter.same_bit[13]_reg/QN
+   -0.000858 rotator.lane[0].slice[6].same[8]_reg/D reprice_res_series[8]
+
+The compares' outputs drive the match, merge and allocation of the next
+cycle, and with the compares clocked late for their own inputs those paths
+are now the longest. The verdict and the other checks were not yet read
+when this record was written.
