@@ -125,6 +125,6 @@ on three endpoints, at the result series port::
    -0.000858 rotator.lane[0].slice[6].same[8]_reg/D reprice_res_series[8]
 
 The compares' outputs drive the match, merge and allocation of the next
-cycle, and with the compares clocked late for their own inputs those paths
-are now the longest. The verdict and the other checks were not yet read
+cycle; why those paths lost their slack in this run was not yet read from
+the paths. The verdict and the other checks were not yet read
 when this record was written.
