@@ -128,8 +128,9 @@ The compares' outputs drive the match, merge and allocation of the next
 cycle. In the worst path the compare is launched at 641 ps (late derate),
 behind four delay buffers on its clock pin that draw it, as a port
 register, to the mean arrival, while the entry clock gate that its match
-reaches is clocked at 468 ps (early derate), ahead of its registers, which
-leaves 676 ps for a path of 13 cells and 173 ps of clock between them. The
+reaches is clocked at 468 ps (early derate), ahead of its registers. The
+173 ps between the two clocks leave 646 ps for a path of 13 cells that
+takes 676 ps. The
 compares are port registers only because the series port reaches them
 through one XNOR, so the series registered by the pins would free both
 their clocks and their outputs' budget (an RTL change, not made). The verdict and the other checks were not yet read
