@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, RTL 5453b60](runs/full-pass-reroute.png)
+![routed design at the frozen outline, RTL 5453b60](runs/full-pass-layers.png)
 
-Routed design of run `full-pass-reroute`, standard cells coloured by
+Routed design of run `full-pass-layers` (second detailed route, before fill), standard cells coloured by
 unit: lane 0 red, lane 1 orange, rotator blue, bank arbiter and write pool
 cyan, the banks' write-data registers purple, reprice queue green, sweep
 sequencer olive, tick intake and underlying table brown, AHB-Lite and
