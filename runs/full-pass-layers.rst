@@ -133,5 +133,51 @@ reaches is clocked at 468 ps (early derate), ahead of its registers. The
 takes 676 ps. The
 compares are port registers only because the series port reaches them
 through one XNOR, so the series registered by the pins would free both
-their clocks and their outputs' budget (an RTL change, not made). The verdict and the other checks were not yet read
-when this record was written.
+their clocks and their outputs' budget (an RTL change, not made). The run ended with SIGNOFF FAIL: 26 checks pass (routing and LVS among
+them, with no router marker and no short), slack is open on its pending row,
+and electrical rules fail on one pin, the scan input of
+``rotator.lane[0].slice[6].bank_select[3]_reg`` at 322.7 ps against the
+320 ps slew limit at SS, in both modes. Six checks have nothing to judge::
+
+   fail slew/func/SS 1 pins over; worst rotator.lane[0].slice[6].bank_select[3]_reg/SI 0.3227 ns (at most 0.32)
+   fail setup/func/SS -0.030707 ns (at least 0), arbiter.same_bit[24]_reg/QN to arbiter.entry[6].gate.latch_part4/ENA; 11 of 36562 endpoints miss, by 0.1343 ns in all
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - full-pass-reroute
+     - this run
+   * - setup at SS, TT, FF (ps)
+     - -86.4, -20.9, +16.1
+     - -30.7, +62.2, +93.2
+   * - setup endpoints missing at SS, TNS
+     - 72, -2.43 ns
+     - 11, -0.134 ns
+   * - hold, worst corner (ps)
+     - +3.9
+     - +3.4
+   * - router markers, shorts
+     - 1, 1
+     - 0, 0
+   * - pins over the slew limit
+     - 0
+     - 1
+   * - clock slew at TT (ps)
+     - 42.8
+     - 50.5
+   * - port-register skew (ps, bar 44.45)
+     - 25.3
+     - 36.0
+   * - static drop, worst rail
+     - 0.73% (5.08 mV)
+     - 0.76% (5.31 mV)
+   * - power on the workload (mW)
+     - 131.8
+     - 131.5
+   * - cell area (um2), wire (m)
+     - 21,263, 1.50
+     - 21,244, 1.46
+
+``--record`` renewed ``runs/signoff.csv`` from this run. The project's own
+checks ran on the database after the sign-off run.
