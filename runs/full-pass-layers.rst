@@ -179,5 +179,29 @@ and electrical rules fail on one pin, the scan input of
      - 21,263, 1.50
      - 21,244, 1.46
 
-``--record`` renewed ``runs/signoff.csv`` from this run. The project's own
-checks ran on the database after the sign-off run.
+``--record`` renewed ``runs/signoff.csv`` from this run.
+
+Project checks
+--------------
+
+The project's checks ran on the final database and netlist after the
+sign-off run::
+
+   scan flush passed: 16 chains
+   reset_x passed: 666 samples, every control output known   (both netlists)
+   slvt share passed: 9.0% of cells (5.5% of area) are SLVT, at most 32%
+   clk   port registers   737  from    -9.7 to   +36.0 around the mean  worst lane[0].present.datapath.out_series[2]_reg/CLK  FAIL (within 30)
+   bank[0].store.sram1.macro    clock  293.9  launch 138 registers  545.0 to  595.2  lead 251.1 to 301.4  window 197.8 to 283.1  FAIL
+   bank[1].store.sram1.macro    clock  262.4  launch 138 registers  524.7 to  606.4  lead 262.3 to 344.0  window 226.8 to 332.0  FAIL
+   clock report FAILED at slow: 3 items
+   clock report passed at fast
+
+The clock report fails at SS on three items. One ``clk`` port register, an
+output register of lane 0, lies 36.0 ps after the mean against the
+specification's 30 ps (sign-off's bar of 44.45 ps passes), and the second
+SRAMs of banks 0 and 1 lead their latest registers by more than the
+windows of run ``full-pass-reroute`` allow (301.4 against 283.1 ps, 344.0
+against 332.0). At FF every item passes. The first run of the project
+checks was stopped at the view checks, because it was called without
+``RUN_NAME`` and began to write the views again under the commit's name;
+the view checks were then run alone with ``RUN_NAME=full-pass-layers``.
