@@ -20,19 +20,18 @@ dark grey: the north group (banks 0 and 1) at the top left, the south group
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The design has been routed
-at the frozen outline seven times. The latest database (run
-`full-pass-reroute`) went through one complete `signoff run --record`,
-which gives SIGNOFF FAIL: 23 checks pass, and clocks and electrical
-rules fail only on their pending rows, under which nothing fails any more,
-so those rows are removed. Hold, slew and the port registers' skew now
-meet, and two sign-off misses are left, each on its row in
-`signoff/pending`: setup
-at SS and TT, chiefly the compares behind the result series port, and one
-short that the router left (routing and LVS). The project's own checks
-and the views were run on this database, and the GDS, LEF, Liberty,
+at the frozen outline eight times. The latest database, run
+`full-pass-layers`, was built by `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone, and its complete sign-off run gives SIGNOFF FAIL: 26
+checks pass, routing and LVS among them (no router marker), setup is open
+on its pending row (-30.7 ps at SS on 11 endpoints, met at TT and FF), and
+electrical rules fail on one scan input pin 2.7 ps over the slew limit,
+now on a pending row of its own. Hold meets at every corner. The
+project's checks pass but for the clock report at SS (one port register
++36.0 ps against 30, two SRAM lead windows). The GDS, LEF, Liberty,
 netlist, SPEF and SDC that `make views` builds name their commit and run
 and carry its misses. The Liberty views' port arcs are set to flat timing
-at the SDC's load, and their check passes in both modes at SS and FF.
+at the SDC's load.
 
 The flow aims each SRAM at its own lead window and holds clock pins to
 42 ps at SS for the 60 ps limit at TT in the tree (`runs/sramlead.rst`),
@@ -61,8 +60,8 @@ detailed routes stayed clear of the old spot; the second ended with no
 violation. On the flow's own extraction it ends at -30.7 ps at SS (TNS
 -0.1 ns), in the write pool's entry 6 clock gate enables and bank 1's data
 selects; the compares behind the result series port meet
-(`runs/full-pass-layers.rst`). Its sign-off figures are not yet recorded,
-so the table below still gives those of run `full-pass-reroute`.
+(`runs/full-pass-layers.rst`). The sign-off then put the worst at
+-30.7 ps too.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -80,30 +79,30 @@ core left by the macros (`scripts/frozen_outline.tcl`, run `place-freeze`).
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit of the flow that made them. Routed figures come from the sign-off
 checks of the complete `signoff run --record` on the database of run
-`full-pass-reroute` (RTL 5453b60; flow 73ca28f up to the first detailed
-route, then the repair and second route stages of 30e0ddb; signed off
-from 30e0ddb) with extracted parasitics, and from the project's checks on
-that database. The SRAM has only a typical Liberty view, read at every
+`full-pass-layers` (RTL 5453b60; built by `make signoff` from a clean clone
+of da6d8a0, whose flow inputs up to the first detailed route are those of
+95a90e7; the repair stage from 95a90e7; signed off at 7d5780f) with
+extracted parasitics, and from the project's checks on that database. The SRAM has only a typical Liberty view, read at every
 corner, so timing, power and IR drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-86.4 ps** routed (72 of 36,562 endpoints, TNS -2.43 ns; the compares behind the result series port, 47 endpoints, then a bank write-data register at -51.3 ps and the write pool's entry clock gate enables at -36.5 ps); **-20.9 ps** at TT (22), met at FF; -28.6 ps placed | `runs/full-pass-reroute.rst`, 30e0ddb |
-| compute clock, hold at FF | 8 ps uncertainty | met routed at SS, TT and FF in both modes (-18.1 ps at FF in run `full-pass-gate-split`) | `runs/full-pass-reroute.rst`, 30e0ddb |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-reroute.rst`, 30e0ddb |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses** (-86.4 ps at SS), its compare registers 170 to 230 um from the pins and clocked about 75 ps ahead of the input's reference; every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -8.6 and +25.3 ps of the mean at SS (`scripts/clock_report.tcl`, 30 ps), and sign-off puts them within 25.3 ps of the mean (44.45) | `runs/full-pass-reroute.rst`, 30e0ddb |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+8.1 ps at SS), shift hold as func | `runs/full-pass-reroute.rst`, 30e0ddb |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-30.7 ps** routed (11 of 36,562 endpoints, TNS -0.134 ns; the write pool's entry clock gate enables and bank 1's data selects, all launched by the arbiter's compares; three compares behind the result series port by under 1 ps); met at TT (+62.2 ps) and FF (+93.2 ps); -86.4 ps in run `full-pass-reroute` | `runs/full-pass-layers.rst`, 95a90e7 |
+| compute clock, hold at FF | 8 ps uncertainty | met routed at SS, TT and FF in both modes (+3.4 ps at FF) | `runs/full-pass-layers.rst`, 95a90e7 |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay | `runs/full-pass-layers.rst`, 95a90e7 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the result series input misses by 0.9 ps** at SS (-86.4 ps in run `full-pass-reroute`); every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -9.7 and **+36.0 ps** of the mean at SS (`scripts/clock_report.tcl`, 30 ps), within 36.0 ps in sign-off (44.45) | `runs/full-pass-layers.rst`, 95a90e7 |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+8.4 ps at SS), shift hold as func | `runs/full-pass-layers.rst`, 95a90e7 |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 5453b60 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 5453b60 |
 | queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 5453b60 |
-| SLVT share | at most 32% of cells | 9.2% of cells, 5.6% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-reroute.rst`, 30e0ddb |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,263 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-reroute.rst`, 30e0ddb |
+| SLVT share | at most 32% of cells | 9.0% of cells, 5.5% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-layers.rst`, 95a90e7 |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,521 cells, 17,642 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,244 um2 of cells routed | `make synth`, 1e4028c (RTL 5453b60); `runs/full-pass-layers.rst`, 95a90e7 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **1 router marker** after the second route's 30 iterations (an M2 short, which LVS finds); DRC passes; run `full-pass-lead-window` routed clean and passed LVS | `runs/full-pass-reroute.rst`, 30e0ddb |
-| electrical | Liberty limits | no pin over the slew limit at any corner (25 pins at SS in run `full-pass-gate-split`); capacitance met; clock slew met (42.8 ps) at TT | `runs/full-pass-reroute.rst`, 30e0ddb |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 0.73% worst rail; 131.8 mW on the workload's activity | `runs/full-pass-reroute.rst`, 30e0ddb |
-| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-reroute.rst`, 30e0ddb |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-reroute.rst`, 30e0ddb |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no router marker after the second route; DRC and LVS pass | `runs/full-pass-layers.rst`, 95a90e7 |
+| electrical | Liberty limits | **1 pin over the slew limit** at SS (a scan input at 322.7 ps against 320); capacitance met; clock slew met (50.5 ps) at TT | `runs/full-pass-layers.rst`, 95a90e7 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 0.76% worst rail (5.31 mV); 131.5 mW on the workload's activity | `runs/full-pass-layers.rst`, 95a90e7 |
+| scan | full scan, 16 chains | 17,636 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 95 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-layers.rst`, 95a90e7 |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist | `runs/full-pass-layers.rst`, 95a90e7 |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 5453b60 |
 
 ## Status
@@ -123,21 +122,24 @@ project's own checks (scan flush, four-state reset, SLVT share, clock
 report, frozen outline, floorplan), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off
-checks on the latest routed database (run `full-pass-reroute`) pass DRC,
-IR drop, power, equivalence, gate simulation, crossings, electrical rules
-and the goals, and meet hold at every corner. The project's checks on it
-pass but for two SRAM lead windows at SS in the clock report, and the
-views' Liberty and LEF checks pass.
+checks on the latest routed database (run `full-pass-layers`) pass
+routing, DRC, LVS, IR drop, power, equivalence, gate simulation,
+crossings, clocks and the goals, and meet hold at every corner. The
+project's checks on it pass but for the clock report at SS.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses at SS: by 86.4 ps on 72 endpoints in run
-  `full-pass-reroute` (sign-off), chiefly the compares behind the result
-  series port, and by 30.7 ps in run `full-pass-layers` on the flow's own
-  extraction, in the write pool's entry 6 clock gate enables and bank 1's
-  data selects;
-- two SRAMs at SS lie outside the lead windows measured on the routed
-  design (estimates, from the SRAM's typical-only Liberty);
+- routed setup misses at SS by 30.7 ps on 11 endpoints in run
+  `full-pass-layers` (sign-off; met at TT and FF), at the write pool's
+  entry clock gate enables and bank 1's data selects, all launched by the
+  arbiter's compares, which are port registers drawn late to the mean
+  clock arrival; registering the series by the pins would free them, an
+  RTL change not made;
+- one scan input pin 2.7 ps over the slew limit at SS;
+- in the clock report at SS, one port register 36.0 ps after the mean
+  (30 ps), and two SRAMs leading by more than the windows of run
+  `full-pass-reroute` allow (estimates, from the SRAM's typical-only
+  Liberty);
 - the lane fences shape global placement only.
 
 ## Documents
