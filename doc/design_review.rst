@@ -499,8 +499,12 @@ latest figures.
        compares within the port window (one delay buffer each). On the
        global route of the same tree the worst slack before repair went
        from -452.5 to -146.5 ps at SS, and from -54.7 to -11.9 ps after
-       repair. In run ``full-pass-layers`` the compares meet, and the
-       worst setup at SS after the ECO stage is -30.7 ps on the flow's
-       own extraction, at the write pool's entry clock gate enables.
+       repair. In run ``full-pass-layers`` the compares' inputs meet but
+       for three by under 1 ps, and sign-off's worst setup at SS is
+       -30.7 ps (11 endpoints), on paths that the arbiter's compares
+       launch into the write pool's entry clock gates and bank 1's data
+       selects. As port registers the compares are drawn to the mean
+       clock arrival, 173 ps after the gates' clock. Open; registering
+       the series by the pins would free them (an RTL change, not made).
      - runs ``grt-resistance-aware``, ``repair-setup-skew`` and
        ``full-pass-layers``
