@@ -205,3 +205,19 @@ against 332.0). At FF every item passes. The first run of the project
 checks was stopped at the view checks, because it was called without
 ``RUN_NAME`` and began to write the views again under the commit's name;
 the view checks were then run alone with ``RUN_NAME=full-pass-layers``.
+
+Views
+-----
+
+``make view-checks RUN_NAME=full-pass-layers`` wrote the views again and
+checks them. The checkout then held the ``runs/signoff.csv`` that
+``--record`` had written, so the views name commit ``7d5780f-dirty`` and
+run ``full-pass-layers``. The functional Liberty at SS passed its check::
+
+   worst difference 0.00 ps (reprice_req_series[2] clock-to-output rise at 10.00 fF) over 1976 values, 0 of them estimates through the SRAM's typical view
+   liberty check func ss: pass (tolerance 2 ps)
+
+The checks of the other three Liberty views and of the LEF against the GDS
+had not ended when this record was written, and their results are not
+given here.
+
