@@ -212,12 +212,14 @@ Views
 ``make view-checks RUN_NAME=full-pass-layers`` wrote the views again and
 checks them. The checkout then held the ``runs/signoff.csv`` that
 ``--record`` had written, so the views name commit ``7d5780f-dirty`` and
-run ``full-pass-layers``. The functional Liberty at SS passed its check::
+run ``full-pass-layers``. The functional Liberty views at SS and FF passed their checks::
 
    worst difference 0.00 ps (reprice_req_series[2] clock-to-output rise at 10.00 fF) over 1976 values, 0 of them estimates through the SRAM's typical view
    liberty check func ss: pass (tolerance 2 ps)
+   worst difference 0.00 ps (reprice_req_bound[14] clock-to-output rise at 10.00 fF) over 1976 values, 0 of them estimates through the SRAM's typical view
+   liberty check func ff: pass (tolerance 2 ps)
 
-The checks of the other three Liberty views and of the LEF against the GDS
-had not ended when this record was written, and their results are not
+The checks of the two shift-mode Liberty views and of the LEF against the
+GDS had not ended when this record was written, and their results are not
 given here.
 
