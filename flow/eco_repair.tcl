@@ -123,6 +123,109 @@ foreach pin $ports {
 }
 close $port_report
 utl::info FLW 90 "$skewed clock delay buffers at port registers for setup"
+
+# registers that a clock pin drives, through buffers and clock gates
+proc clocked_registers {iterm} {
+  set registers {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![$master isBlock] && [$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne ""} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Other registers and clock gates that come within 10 ps of missing setup
+# take delay buffers on their clock pin too, up to 20 ps of slack, as long as
+# every register that they clock keeps 10 ps of setup on its outputs. A clock
+# gate moves all of its registers. In run full-pass-layers the pool's entry
+# gates were clocked some 130 ps ahead of their registers and missed by 31 ps
+# after the second route, which lost 32 ps on the wires that setup repair had
+# changed, so the clock takes the first share here. Srams stay with their
+# lead windows.
+set port_pins {}
+foreach pin $ports {
+  dict set port_pins [get_full_name $pin] 1
+}
+set skew_report [open $reports/5_repair_setup_skew.rpt w]
+set moves {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max 10.0] {
+  set endpoint [get_property $path_end endpoint]
+  if {[string first / [get_full_name $endpoint]] < 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $endpoint]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set clock_name [get_full_name $clock_pin]
+  if {[dict exists $port_pins $clock_name] || [dict exists $moves $clock_name]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [clocked_registers [$inst findITerm GCLK]]
+  } else {
+    set registers [list $inst]
+  }
+  set launch 1e9
+  foreach register $registers {
+    if {[[$register getMaster] isBlock]} {
+      set launch -1e9
+    }
+    set launch [expr {min($launch, [output_slack $register])}]
+  }
+  set capture [get_property $path_end slack]
+  set count 0
+  while {$count < 4 && $capture + 17.0 * $count < 20.0 && $launch - 19.0 * ($count + 1) >= 10.0} {
+    incr count
+  }
+  if {$count > 0} {
+    dict set moves $clock_name [list $clock_pin $count]
+    puts $skew_report [format "%-64s slack %6.1f  %4d registers launch %6.1f  %d buffers" \
+      $clock_name $capture [llength $registers] $launch $count]
+  }
+}
+set skewed 0
+dict for {clock_name move} $moves {
+  lassign $move clock_pin count
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -buffer_name clock_setup_delay \
+      -net_name clock_setup_delay
+    incr skewed
+  }
+}
+close $skew_report
+utl::info FLW 91 "$skewed clock delay buffers at [dict size $moves] registers and clock gates for setup"
 foreach clock {clk hclk} {
   set count 0
   foreach pin $ports {
@@ -134,8 +237,60 @@ foreach clock {clk hclk} {
 }
 utl::info FLW 85 "$inserted clock delay buffers at port registers"
 
-# slew, then setup, then hold, as after the global route
-repair_design -slew_margin 10 -verbose
+# Each sram's lead over the registers that launch its inputs is brought back
+# inside its window (the tree stage's file) by delay buffers on its clock
+# pin, keeping 10 ps at SS and 5 ps at FF inside the window's ends for the
+# second route, and 10 ps of setup on the read data. In run full-pass-layers
+# the leads grew by 25 to 45 ps from the tree to the final route.
+source [file dirname [info script]]/../scripts/sram_lead_window.tcl
+set lead_report [open $reports/5_repair_sram_clock.rpt w]
+set trimmed 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set key [string map {\\ ""} [$sram getName]]
+  if {![dict exists $sram_lead_window $key slow] || ![dict exists $sram_lead_window $key fast]} {
+    utl::warn FLW 92 "no lead window for $key"
+    continue
+  }
+  set cell [get_cells [$sram getName]]
+  set launch {}
+  foreach object [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
+    if {[sta::object_type $object] eq "Pin" && [get_property $object lib_pin_name] eq "CLK"} {
+      lappend launch $object
+    }
+  }
+  set clock_pin [get_pins [$sram getName]/clk]
+  set sram_time [pin_latency $clock_pin]
+  foreach corner {slow fast} {
+    set times [lmap pin $launch {dict get [pin_latency $pin] $corner}]
+    set first($corner) [expr {[tcl::mathfunc::min {*}$times] - [dict get $sram_time $corner]}]
+    set last($corner) [expr {[tcl::mathfunc::max {*}$times] - [dict get $sram_time $corner]}]
+    lassign [dict get $sram_lead_window $key $corner] least($corner) most($corner)
+  }
+  set read [output_slack $sram]
+  set count 0
+  while {$count < 4 && ($last(slow) - 18.0 * $count > $most(slow) - 10.0 || $last(fast) - 10.0 * $count > $most(fast) - 5.0)
+         && $first(slow) - 18.0 * ($count + 1) >= $least(slow) + 10.0 && $first(fast) - 10.0 * ($count + 1) >= $least(fast) + 5.0
+         && $read - 19.0 * ($count + 1) >= 10.0} {
+    incr count
+  }
+  puts $lead_report [format "%-32s SS %6.1f to %6.1f in %6.1f to %6.1f  FF %6.1f to %6.1f in %6.1f to %6.1f  read %6.1f  %d buffers" \
+    $key $first(slow) $last(slow) $least(slow) $most(slow) $first(fast) $last(fast) $least(fast) $most(fast) $read $count]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -buffer_name clock_sram_delay \
+      -net_name clock_sram_delay
+    incr trimmed
+  }
+}
+close $lead_report
+utl::info FLW 93 "$trimmed clock delay buffers at srams for their lead windows"
+
+# slew, then setup, then hold, as after the global route. Slew keeps 20%
+# below the limit, since the second route lays the nets again: at 10% one
+# scan input of run full-pass-layers ended at 322.7 ps against 320.
+repair_design -slew_margin 20 -verbose
 
 # repair_design leaves some register outputs on long routed nets over the
 # limit (SDFHx1 into 24 fF). Each net that still misses it gets a buffer at

@@ -81,7 +81,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 # buffers and sizes, then a second detailed route of every net from the
 # guides. Both stages are long: two detailed routes a run.
 $(PNR_DIR)/5_repair.sha256: $(PNR_DIR)/5_route.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/clock_arrivals.tcl flow/eco_repair.tcl,$(PNR_VARIABLES) PNR_THREADS)
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/clock_arrivals.tcl flow/eco_repair.tcl scripts/sram_lead_window.tcl,$(PNR_VARIABLES) PNR_THREADS)
 
 $(PNR_DIR)/5_repair.odb: $(PNR_DIR)/5_repair.sha256
 	@$(call run_openroad,eco_repair,PNR_THREADS)
