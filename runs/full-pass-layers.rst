@@ -219,7 +219,18 @@ run ``full-pass-layers``. The functional Liberty views at SS and FF passed their
    worst difference 0.00 ps (reprice_req_bound[14] clock-to-output rise at 10.00 fF) over 1976 values, 0 of them estimates through the SRAM's typical view
    liberty check func ff: pass (tolerance 2 ps)
 
-The checks of the two shift-mode Liberty views and of the LEF against the
-GDS had not ended when this record was written, and their results are not
-given here.
+The session ended while the two shift-mode Liberty checks and the LEF check
+were running. They were run again on the same views, each command as make
+gives it, and passed::
+
+   worst difference 0.00 ps (reprice_req_series[2] clock-to-output rise at 10.00 fF) over 1984 values, 0 of them estimates through the SRAM's typical view
+   liberty check shift ss: pass (tolerance 2 ps)
+   worst difference 0.00 ps (reprice_req_bound[14] clock-to-output rise at 10.00 fF) over 1984 values, 0 of them estimates through the SRAM's typical view
+   liberty check shift ff: pass (tolerance 2 ps)
+   pass  size 281.664 x 188.46 um equals the GDS die box
+   pass  606 pins compared with the GDS labels and pin shapes
+   lef check: pass
+
+The LEF check also passes every routing and cut layer (M1 to M7, V0 to V6)
+with the GDS shapes inside the LEF's obstructions.
 
