@@ -795,13 +795,26 @@ route: port registers more than 12 ps from the mean clock arrival get
 clock delay buffers by the tree stage's rule, and a port register that
 misses setup takes further delay buffers while it stays within 25 ps of
 the mean at both corners and its outputs keep 10 ps of slack for each
-buffer (run ``repair-setup-skew``). Then slew (with a BUFx4 at
+buffer (run ``repair-setup-skew``). Any other register or clock gate
+within 10 ps of missing setup then gets delay buffers on its clock pin, up
+to four and until it has 20 ps of slack, while every register that it
+clocks keeps 10 ps on its outputs. A clock gate moves all of its registers.
+In run ``full-pass-layers`` the pool's entry gates, clocked some 130 ps
+ahead of their registers, missed by 30.7 ps after the second route, and
+their registers' outputs had 40 to 190 ps to spare. Each SRAM whose lead
+has left its window also gets delay buffers on its clock pin, keeping 10 ps
+at SS and 5 ps at FF inside the window's ends and 10 ps of setup on its
+read data (two SRAMs of run ``full-pass-layers`` left their windows by 12
+and 18 ps). Then slew with a 20% margin (with a BUFx4 at
 the driver of any net that ``repair_design`` leaves over the limit), setup
 (as after the global route, with a 10 ps margin) and hold with an 8 ps margin, and a buffer ahead
 of any endpoint that hold repair leaves. From this stage's estimate to the
 second route's extraction, run ``full-pass-reroute`` lost 10.9 ps of worst
-setup slack, which sets the setup margin, and 3.5 ps of hold, inside its
-margin. Only new and resized cells are
+setup slack, which set the setup margin, and 3.5 ps of hold, inside its
+margin. Run ``full-pass-layers`` lost 31.7 ps on the paths that setup
+repair had changed, and at a 10% slew margin one scan input ended 2.7 ps
+over the limit, hence the clock delay buffers ahead of setup repair and the
+20% slew margin. Only new and resized cells are
 legalized. Every signal wire is then removed, and a second detailed route
 (``make reroute``) lays them all again from the guides. Routing only the
 changed nets among the others as routed stopped on pins without access
