@@ -174,11 +174,15 @@ set port_pins {}
 foreach pin $ports {
   dict set port_pins [get_full_name $pin] 1
 }
-set skew_report [open $reports/5_repair_setup_skew.rpt w]
-set moves {}
+# The path ends are read before any other timing query, which frees them.
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max 10.0] {
-  set endpoint [get_property $path_end endpoint]
+  lappend endpoints [get_property $path_end endpoint] [get_property $path_end slack]
+}
+set skew_report [open $reports/5_repair_setup_skew.rpt w]
+set moves {}
+foreach {endpoint capture} $endpoints {
   if {[string first / [get_full_name $endpoint]] < 0} {
     continue
   }
@@ -204,7 +208,6 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
     }
     set launch [expr {min($launch, [output_slack $register])}]
   }
-  set capture [get_property $path_end slack]
   set count 0
   while {$count < 4 && $capture + 17.0 * $count < 20.0 && $launch - 19.0 * ($count + 1) >= 10.0} {
     incr count
