@@ -796,9 +796,11 @@ clock delay buffers by the tree stage's rule, and a port register that
 misses setup takes further delay buffers while it stays within 25 ps of
 the mean at both corners and its outputs keep 10 ps of slack for each
 buffer (run ``repair-setup-skew``). Any other register or clock gate
-within 10 ps of missing setup then gets delay buffers on its clock pin, up
-to four and until it has 20 ps of slack, while every register that it
-clocks keeps 10 ps on its outputs. A clock gate moves all of its registers.
+within 10 ps of missing setup on a path inside one clock then gets delay
+buffers on its clock pin, up to four and until it has 20 ps of slack,
+while every register that it clocks keeps 10 ps on its outputs. A clock
+gate moves all of its registers, and registers that launch an SRAM's inputs
+are left to its lead window.
 In run ``full-pass-layers`` the pool's entry gates, clocked some 130 ps
 ahead of their registers, missed by 30.7 ps after the second route, and
 their registers' outputs had 40 to 190 ps to spare. Each SRAM whose lead

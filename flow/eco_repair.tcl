@@ -168,17 +168,42 @@ proc output_slack {inst} {
 # gate moves all of its registers. In run full-pass-layers the pool's entry
 # gates were clocked some 130 ps ahead of their registers and missed by 31 ps
 # after the second route, which lost 32 ps on the wires that setup repair had
-# changed, so the clock takes the first share here. Srams stay with their
-# lead windows.
+# changed, so the clock takes the first share here. Srams and the registers
+# that launch their inputs stay with the srams' lead windows.
 set port_pins {}
 foreach pin $ports {
   dict set port_pins [get_full_name $pin] 1
 }
+
+# registers that launch each sram's inputs
+set srams {}
+set sram_launch {}
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set launch {}
+  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+  foreach object [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[sta::object_type $object] eq "Pin" && [get_property $object lib_pin_name] eq "CLK"} {
+      lappend launch $object
+      dict set sram_launch [get_full_name $object] 1
+    }
+  }
+  dict set srams $sram $launch
+}
+
 # The path ends are read before any other timing query, which frees them.
+# Paths between the clocks are timed without clock latency and left out.
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max 10.0] {
-  lappend endpoints [get_property $path_end endpoint] [get_property $path_end slack]
+  set launch_clock [get_property $path_end startpoint_clock]
+  set capture_clock [get_property $path_end endpoint_clock]
+  if {$launch_clock ne "" && $capture_clock ne ""
+      && [get_property $launch_clock name] eq [get_property $capture_clock name]} {
+    lappend endpoints [get_property $path_end endpoint] [get_property $path_end slack]
+  }
 }
 set skew_report [open $reports/5_repair_setup_skew.rpt w]
 set moves {}
@@ -203,8 +228,11 @@ foreach {endpoint capture} $endpoints {
   }
   set launch 1e9
   foreach register $registers {
-    if {[[$register getMaster] isBlock]} {
+    set pin [get_pins -quiet [$register getName]/CLK]
+    if {[[$register getMaster] isBlock] || $pin eq ""
+        || [dict exists $sram_launch [get_full_name $pin]]} {
       set launch -1e9
+      break
     }
     set launch [expr {min($launch, [output_slack $register])}]
   }
@@ -248,21 +276,11 @@ utl::info FLW 85 "$inserted clock delay buffers at port registers"
 source [file dirname [info script]]/../scripts/sram_lead_window.tcl
 set lead_report [open $reports/5_repair_sram_clock.rpt w]
 set trimmed 0
-foreach sram [$block getInsts] {
-  if {![[$sram getMaster] isBlock]} {
-    continue
-  }
+dict for {sram launch} $srams {
   set key [string map {\\ ""} [$sram getName]]
   if {![dict exists $sram_lead_window $key slow] || ![dict exists $sram_lead_window $key fast]} {
     utl::warn FLW 92 "no lead window for $key"
     continue
-  }
-  set cell [get_cells [$sram getName]]
-  set launch {}
-  foreach object [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
-    if {[sta::object_type $object] eq "Pin" && [get_property $object lib_pin_name] eq "CLK"} {
-      lappend launch $object
-    }
   }
   set clock_pin [get_pins [$sram getName]/clk]
   set sram_time [pin_latency $clock_pin]
@@ -289,6 +307,9 @@ foreach sram [$block getInsts] {
 }
 close $lead_report
 utl::info FLW 93 "$trimmed clock delay buffers at srams for their lead windows"
+report_stage_timing clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  > $reports/5_repair_clock_skew.rpt
 
 # slew, then setup, then hold, as after the global route. Slew keeps 20%
 # below the limit, since the second route lays the nets again: at 10% one
