@@ -791,7 +791,15 @@ both routes and no diodes are inserted.
 
 The first detailed route is then repaired on its own extracted wires
 (``make repair``, ``flow/eco_repair.tcl``), inside an incremental global
-route: port registers more than 12 ps from the mean clock arrival get
+route. A clock gate whose port registers lie more than 20 ps after the
+mean clock arrival at either corner is hung one buffer up the tree, where
+its enable and every register that it clocks keep 10 ps of setup beyond
+that buffer's delay, and hold repair then sees the earlier launch. Repair stops on a
+net changed outside it (EST-0104) until the parasitics are estimated and
+the extraction read again, so the gates move first (lane 0's output
+registers, behind one gate, lay
+up to 36 ps late after the first route of run ``full-pass-layers``, with
+400 ps of setup to spare). Then port registers more than 12 ps early get
 clock delay buffers by the tree stage's rule, and a port register that
 misses setup takes further delay buffers while it stays within 25 ps of
 the mean at both corners and its outputs keep 10 ps of slack for each
@@ -804,7 +812,8 @@ are left to its lead window.
 In run ``full-pass-layers`` the pool's entry gates, clocked some 130 ps
 ahead of their registers, missed by 30.7 ps after the second route, and
 their registers' outputs had 40 to 190 ps to spare. Each SRAM whose lead
-has left its window also gets delay buffers on its clock pin, keeping 10 ps
+has left its window also gets delay buffers ahead of the buffer beside its
+clock pin, which keeps the pin's slew, keeping 10 ps
 at SS and 5 ps at FF inside the window's ends and 10 ps of setup on its
 read data (two SRAMs of run ``full-pass-layers`` left their windows by 12
 and 18 ps). Then slew with a 20% margin (with a BUFx4 at

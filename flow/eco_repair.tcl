@@ -45,6 +45,44 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# registers that a clock pin drives, through buffers and clock gates
+proc clocked_registers {iterm} {
+  set registers {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![$master isBlock] && [$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne ""} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 # Port registers are drawn to the mean arrival again on the extracted clock
 # wires, by the tree stage's rule: a register more than 12 ps early at either
 # corner gets delay buffers on its clock pin, about 18 ps at SS and 10 ps at
@@ -53,6 +91,128 @@ set delay_cell BUFx2_ASAP7_75t_L
 set ports [port_registers]
 set port_report [open $reports/5_repair_port_registers.rpt w]
 set latencies [register_latencies]
+
+# the clock gate that a clock pin hangs from, through buffers
+proc clock_gate_above {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return NULL
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+}
+
+# A clock gate with port registers more than 20 ps after the mean at either
+# corner is hung one buffer up the tree, its clock pin joining the input net
+# of the buffer that drives it, where its enable and every register that it
+# clocks keep 10 ps of setup beyond that buffer's delay at SS. Hold repair
+# below then sees the earlier launch. In run full-pass-layers
+# lane 0's output registers, all behind one gate, lay up to 36 ps late after
+# the first route with 400 ps of setup to spare. Repair stops on a net
+# changed outside it (EST-0104) until the parasitics are estimated and read
+# again, so the moves come first.
+set late_gates {}
+foreach clock {clk hclk} {
+  foreach corner {slow fast} {
+    set mean_arrival($clock,$corner) [mean [lmap {pin corners} [dict get $latencies $clock] {dict get $corners $corner}]]
+  }
+  foreach pin $ports {
+    if {![dict exists $latencies $clock $pin]} {
+      continue
+    }
+    if {[dict get $latencies $clock $pin slow] - $mean_arrival($clock,slow) > 20.0
+        || [dict get $latencies $clock $pin fast] - $mean_arrival($clock,fast) > 20.0} {
+      set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+      if {$gate ne "NULL"} {
+        dict set late_gates $gate $clock
+      }
+    }
+  }
+}
+set moved 0
+set gate_moves {}
+dict for {gate clock} $late_gates {
+  set clock_iterm [$gate findITerm CLK]
+  set driver NULL
+  foreach other [[$clock_iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set above [pin_latency [get_pins [$buffer getName]/A]]
+  set here [pin_latency [get_pins [$gate getName]/CLK]]
+  set step_slow [expr {[dict get $here slow] - [dict get $above slow]}]
+  set step_fast [expr {[dict get $here fast] - [dict get $above fast]}]
+  set worst [get_property [get_pins [$gate getName]/ENA] slack_max]
+  set hold 1e9
+  set registers [clocked_registers [$gate findITerm GCLK]]
+  foreach register $registers {
+    if {[[$register getMaster] isBlock]} {
+      set worst -1e9
+    }
+    foreach data {D SI} {
+      set pin [get_pins -quiet [$register getName]/$data]
+      if {$pin ne ""} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne ""} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+    foreach output [get_pins -of_objects [get_cells [$register getName]] -filter "direction == output"] {
+      set slack [get_property $output slack_min]
+      if {$slack ne ""} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  set verdict kept
+  if {$worst - $step_slow >= 10.0} {
+    lappend gate_moves $clock_iterm [$input getNet]
+    set verdict moved
+    incr moved
+  }
+  puts $port_report [format "gate %-56s %s above %s  %6.1f %6.1f ps  %4d registers  setup %6.1f  hold %6.1f" \
+    [$gate getName] $verdict [$buffer getName] $step_slow $step_fast [llength $registers] $worst $hold]
+}
+foreach {clock_iterm net} $gate_moves {
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+}
+if {$moved > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set latencies [register_latencies]
+}
+utl::info FLW 94 "$moved of [dict size $late_gates] clock gates with late port registers hung one buffer up"
+
 set inserted 0
 set offsets {}
 foreach clock {clk hclk} {
@@ -123,44 +283,6 @@ foreach pin $ports {
 }
 close $port_report
 utl::info FLW 90 "$skewed clock delay buffers at port registers for setup"
-
-# registers that a clock pin drives, through buffers and clock gates
-proc clocked_registers {iterm} {
-  set registers {}
-  set nets [list [$iterm getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$load getInst]
-      set master [$inst getMaster]
-      if {[string match ICG* [$master getName]]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {![$master isBlock] && [$inst findITerm Y] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend registers $inst
-      }
-    }
-  }
-  return $registers
-}
-
-proc output_slack {inst} {
-  set worst 1e9
-  foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    set slack [get_property $output slack_max]
-    if {$slack ne ""} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
 
 # Other registers and clock gates that come within 10 ps of missing setup
 # take delay buffers on their clock pin too, up to 20 ps of slack, as long as
@@ -269,8 +391,8 @@ foreach clock {clk hclk} {
 utl::info FLW 85 "$inserted clock delay buffers at port registers"
 
 # Each sram's lead over the registers that launch its inputs is brought back
-# inside its window (the tree stage's file) by delay buffers on its clock
-# pin, keeping 10 ps at SS and 5 ps at FF inside the window's ends for the
+# inside its window (the tree stage's file) by delay buffers ahead of its
+# clock buffer, keeping 10 ps at SS and 5 ps at FF inside the window's ends for the
 # second route, and 10 ps of setup on the read data. In run full-pass-layers
 # the leads grew by 25 to 45 ps from the tree to the final route.
 source [file dirname [info script]]/../scripts/sram_lead_window.tcl
@@ -284,6 +406,14 @@ dict for {sram launch} $srams {
   }
   set clock_pin [get_pins [$sram getName]/clk]
   set sram_time [pin_latency $clock_pin]
+
+  # ahead of the buffer beside the clock pin, which holds the pin's slew
+  set trim_pin $clock_pin
+  foreach other [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$other isOutputSignal] && [[$other getInst] findITerm A] ne "NULL"} {
+      set trim_pin [get_pins [[$other getInst] getName]/A]
+    }
+  }
   foreach corner {slow fast} {
     set times [lmap pin $launch {dict get [pin_latency $pin] $corner}]
     set first($corner) [expr {[tcl::mathfunc::min {*}$times] - [dict get $sram_time $corner]}]
@@ -300,16 +430,13 @@ dict for {sram launch} $srams {
   puts $lead_report [format "%-32s SS %6.1f to %6.1f in %6.1f to %6.1f  FF %6.1f to %6.1f in %6.1f to %6.1f  read %6.1f  %d buffers" \
     $key $first(slow) $last(slow) $least(slow) $most(slow) $first(fast) $last(fast) $least(fast) $most(fast) $read $count]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -buffer_name clock_sram_delay \
+    insert_buffer -buffer_cell $delay_cell -load_pins $trim_pin -buffer_name clock_sram_delay \
       -net_name clock_sram_delay
     incr trimmed
   }
 }
 close $lead_report
 utl::info FLW 93 "$trimmed clock delay buffers at srams for their lead windows"
-report_stage_timing clock_skew
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  > $reports/5_repair_clock_skew.rpt
 
 # slew, then setup, then hold, as after the global route. Slew keeps 20%
 # below the limit, since the second route lays the nets again: at 10% one
