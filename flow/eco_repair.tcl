@@ -86,7 +86,9 @@ proc output_slack {inst} {
 # Port registers are drawn to the mean arrival again on the extracted clock
 # wires, by the tree stage's rule: a register more than 12 ps early at either
 # corner gets delay buffers on its clock pin, about 18 ps at SS and 10 ps at
-# FF each.
+# FF each. No buffer takes a register beyond 18 ps after the mean, since the
+# second route moved port registers up to 11 ps against the specification's
+# 30 (runs full-pass-layers and full-pass-skew).
 set delay_cell BUFx2_ASAP7_75t_L
 set ports [port_registers]
 set port_report [open $reports/5_repair_port_registers.rpt w]
@@ -228,7 +230,7 @@ foreach clock {clk hclk} {
     set fast [expr {[dict get $latencies $clock $pin fast] - [dict get $means fast]}]
     puts $port_report [format "%-4s %-56s %7.1f %7.1f" $clock [get_full_name $pin] $slow $fast]
     set count 0
-    while {($slow < -12.0 || $fast < -12.0) && $slow + 18.0 < 25.0 && $fast + 10.0 < 25.0} {
+    while {($slow < -12.0 || $fast < -12.0) && $slow + 18.0 < 18.0 && $fast + 10.0 < 18.0} {
       set slow [expr {$slow + 18.0}]
       set fast [expr {$fast + 10.0}]
       incr count
@@ -243,7 +245,7 @@ foreach clock {clk hclk} {
 }
 
 # A port register that misses setup takes further delay buffers on its clock
-# pin while it stays within 25 ps of the mean at both corners and its own
+# pin while it stays within 18 ps of the mean at both corners and its own
 # outputs keep 10 ps of setup slack. Each buffer moves the capture edge about
 # 17 ps at SS once derated, and the launch from the register about 19 ps.
 set skewed 0
@@ -267,8 +269,8 @@ foreach pin $ports {
     }
   }
   set count 0
-  while {$capture + 17.0 * $count < 0.0 && $slow + 18.0 * ($count + 1) < 25.0
-         && $fast + 10.0 * ($count + 1) < 25.0 && $launch - 19.0 * ($count + 1) >= 10.0} {
+  while {$capture + 17.0 * $count < 0.0 && $slow + 18.0 * ($count + 1) < 18.0
+         && $fast + 10.0 * ($count + 1) < 18.0 && $launch - 19.0 * ($count + 1) >= 10.0} {
     incr count
   }
   if {$count > 0} {
@@ -470,11 +472,11 @@ report_stage_timing repair_slew
 # The second route lays every wire afresh, so setup and hold keep margins
 # for its differences. In run full-pass-reroute the worst setup lost 10.9 ps
 # from this stage's estimate to the second route's extraction, and hold
-# 3.5 ps.
+# 3.5 ps; in run full-pass-skew hold lost 10.5 ps at FF.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 -skip_last_gasp \
   -skip_buffer_removal -verbose
 report_stage_timing repair_setup
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer
 # ahead of its pin, up to three deep.
