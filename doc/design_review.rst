@@ -383,9 +383,12 @@ latest figures.
        40 ps at FF.
      - minor
      - The single window is replaced by each macro's own, derived from its
-       measured slack; the clock report holds each macro to it.
-     - run ``sram-lead-window``; clock report on run
-       ``full-pass-scan-order``
+       measured slack; the clock report holds each macro to it. The leads
+       drift 25 to 45 ps between the tree and the final route, so the
+       repair stage trims them back into their windows, and in run
+       ``full-pass-skew`` all eight SRAMs lie inside them at SS and FF.
+     - run ``sram-lead-window``; clock report on runs
+       ``full-pass-scan-order`` and ``full-pass-skew``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -425,7 +428,9 @@ latest figures.
        global route's repair fixed, the split took the worst setup from
        -92.2 to -54.7 ps at global route, and from -133.3 to -89.8 ps
        routed on the flow's own extraction (run ``full-pass-gate-split``,
-       not yet signed off). Open.
+       not yet signed off). In run ``full-pass-skew`` delay buffers ahead
+       of the gates took the worst enable from -30.7 to -32.2 ps, now at a
+       gate that no buffer could move. Open.
      - runs ``gateenable`` and ``full-pass-scan-order``
    * - C12
      - The setup repair of the global route stage detours long nets
@@ -504,7 +509,28 @@ latest figures.
        -30.7 ps (11 endpoints), on paths that the arbiter's compares
        launch into the write pool's entry clock gates and bank 1's data
        selects. As port registers the compares are drawn to the mean
-       clock arrival, 173 ps after the gates' clock. Open; registering
-       the series by the pins would free them (an RTL change, not made).
-     - runs ``grt-resistance-aware``, ``repair-setup-skew`` and
-       ``full-pass-layers``
+       clock arrival, 173 ps after the gates' clock. In run
+       ``full-pass-skew`` the repair stage gave registers and clock gates
+       that miss setup delay buffers on their clock pins where their own
+       outputs allow: bank 1's data selects and entry 6's first gate then
+       meet, but its second gate, below which one register launches a long
+       path to bank 0's write data with 18.5 ps to spare, misses by
+       32.2 ps. Open; registering the series by the pins would free the
+       compares (an RTL change, not made).
+     - runs ``grt-resistance-aware``, ``repair-setup-skew``,
+       ``full-pass-layers`` and ``full-pass-skew``
+   * - C17
+     - Lane 0's output registers, all behind one clock gate, lay up to
+       36.7 ps after the mean clock arrival after the first route, and one
+       of them 36.0 ps after it in the clock report of run
+       ``full-pass-layers`` (30 ps), because the tree's delay buffers only
+       make a register later.
+     - minor
+     - The repair stage hangs a clock gate with late port registers one
+       buffer up the tree where setup allows. In run ``full-pass-skew``
+       lane 0's output registers then meet the bound, and the ``clk``
+       port registers lie within -12.5 and +30.8 ps of the mean at SS;
+       the worst is now an arbiter compare that the repair stage had
+       delayed to within 25 ps of the mean and the second route moved.
+       Its delay buffers are now bounded at 18 ps, not yet run. Open.
+     - runs ``full-pass-layers`` and ``full-pass-skew`` (clock report)

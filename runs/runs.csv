@@ -103,3 +103,7 @@ full-pass-layers global route,2026-12-25,da6d8a0,global route with two repair ro
 full-pass-layers route,2026-12-25,da6d8a0,first detailed route,-72.0,-10.1,-26.4,,1,,"3,979 s on eight threads, 25.1 GB; one M2 spacing marker at bank 1's second SRAM (x = 75.23, y = 117.67 um), none in the old spot; figures on the repair stage's extraction"
 full-pass-layers repair,2026-12-25,95a90e7,repair stage on the first route's extraction,-7.0,-0.0,8.0,0,,,"702 clock delay buffers at port registers and 22 for setup at rotator compares; setup repair at 10 ps margin (655 resized, 518 of them in threshold voltage, 69 buffers); 1,111 hold buffers at 8 ps margin; 2,889 cells new or resized"
 full-pass-layers final,2026-12-25,95a90e7,second detailed route (clean from iteration 13) and ECO and finish,-30.7,-0.1,3.4,0,0,,"second route 3,992 s, 25.4 GB, no violation; extracted -38.7 ps at SS; ECO 306 cells to SLVT; left on the pool's entry 6 clock gate enables (-30.7, -23.7) and bank 1's data selects (-19.1 to -15.0); flow figures, sign-off pending"
+full-pass-skew trial 1,2026-12-26,19c30ed,repair stage (stopped),,,,,,,"signal 11 in the new clock step: path ends read after other timing queries had freed them"
+full-pass-skew trial 2,2026-12-26,9bb4371,repair stage and part of the second route (stopped),8.2,0.0,8.0,0,,,"1,000 clock delay buffers at 338 registers and gates, crossing reply registers and bank 0's write-data registers among them; SRAM trims on the SRAM's clock pin; stopped and changed"
+full-pass-skew repair,2026-12-26,d111338,repair stage on the first route of full-pass-layers,8.2,0.0,8.0,0,,,"two clock gates with late port registers hung one buffer up (clk port registers -27.5 to +10.4 ps of the mean, was +36.7); 857 clock delay buffers at 307 registers and gates; 3 SRAM trims; slew at 20% margin (344 buffers); 1,176 hold buffers"
+full-pass-skew final,2026-12-26,d111338,second detailed route (clean from iteration 14) and ECO and finish,-32.2,-0.0,-2.5,0,0,,"second route 4,111 s, 25.6 GB; extracted -39.2 ps at SS (lost 47.4), hold -2.5 at FF; ECO 134 cells to SLVT; left on entry 6's latch_part1 enable (-32.2) and entry 4's latch_part8 (-12.9); two scan inputs miss hold at FF"

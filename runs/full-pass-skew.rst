@@ -1,0 +1,127 @@
+full-pass-skew
+==============
+
+Run ``full-pass-layers`` ended 30.7 ps short of setup at SS, on the write
+pool's entry clock gate enables and bank 1's data selects, all launched by
+the arbiter's compares. Its clock report failed on one port register
+(lane 0's ``out_series[2]``, 36.0 ps after the mean against the
+specification's 30 ps) and on two SRAM lead windows, and one scan input
+ended 2.7 ps over the slew limit. This run takes that run's first detailed
+route (``5_route.odb``, whose inputs are unchanged) through a new repair
+stage and every stage after it, with ``make signoff
+SIGNOFF_FLAGS=--record RUN_NAME=full-pass-skew`` in a clone of commit
+d111338 whose ``build/`` held the copied stages up to the first route.
+
+Causes
+------
+
+The entry gates are clocked some 130 ps ahead of their registers (the
+gated branch below each gate), so an enable computed from the compares,
+which are port registers drawn to the mean clock arrival, has 173 ps less
+than a cycle. On the final database of run ``full-pass-layers`` the gates'
+registers had 40 to 190 ps of setup to spare on their outputs, and bank 1's
+data select registers 140 to 190 ps. The repair stage had closed these
+paths to -7.0 ps by data-path repair on placement estimates, and the second
+route took 31.7 ps of it back.
+
+Lane 0's output registers all hang below one clock gate
+(``lane[0].present.datapath.port_gate.latch``). The tree stage put them
+10 ps after the mean, and after the first route they lay 36.7 ps after it
+at SS (11.9 at FF), with 300 ps or more of setup on their inputs. The
+delay buffers of the tree stage only ever make a register later.
+
+The lead of bank 0's and bank 1's second SRAMs grew by 25 to 45 ps from the
+tree to the final route, beyond the windows. The slew pin is a scan input
+whose net the second route laid again after the repair stage had repaired
+it with a 10% margin.
+
+Changes
+-------
+
+The repair stage (``flow/eco_repair.tcl``) gains four steps ahead of its
+data-path repair, and repairs slew with a 20% margin in place of 10%:
+
+- A clock gate whose port registers lie more than 20 ps after the mean at
+  either corner is hung one buffer up the tree, where its enable and every
+  register below it keep 10 ps of setup beyond that buffer's delay. The
+  parasitics are then estimated and the extraction read again, since
+  repair otherwise stops on the changed net (EST-0104).
+- Any register or clock gate within 10 ps of missing setup, on a path
+  inside one clock, gets up to four delay buffers on its clock pin until
+  it has 20 ps, while every register that it clocks keeps 10 ps on its
+  outputs. Registers that launch an SRAM's inputs are left out.
+- Each SRAM whose lead has left its window gets delay buffers ahead of the
+  BUFx8 beside its clock pin.
+
+Three trials came first. The first stopped with signal 11 in the new
+clock step, which read its path ends after other timing queries had freed
+them; the path ends are now read first. The second gave 1,000 delay
+buffers to 338 registers and gates, among them the table crossing's reply
+registers, whose paths are timed without clock latency, and bank 0's
+write-data registers, whose delay took bank 0's second SRAM further out
+of its window; it also put its SRAM trims on the SRAM's 25 fF clock pin as
+BUFx2 cells. It was stopped in its second route, and the steps were
+changed as listed above. A trial of the gate move on the final database
+of run ``full-pass-layers`` moved lane 0's output gate 43 ps earlier at SS
+and 25 ps at FF.
+
+Repair stage
+------------
+
+On the first route's extraction (the same as run ``full-pass-layers``,
+-72.0 ps at SS, TNS -10.1 ns) the stage moved both gates that had late
+port registers, lane 0's output gate (85 registers, up the tree by 39.7 ps
+at SS) and the reprice request gate (26 registers, 26.1 ps), and the clock
+report of the stage then put the ``clk`` port registers within -27.5 and
++10.4 ps of the mean at SS (+36.7 before). It gave 857 delay buffers to
+307 registers and clock gates (114 of them four), among them the pool's
+entry 6 gate ``latch_part4`` (-44.3 ps, four buffers) and bank 0 to 3's
+data select registers. Entry 6's other gate, ``latch_part1``, stayed,
+since one of its 18 registers (``pool_record[1759]``) launches a 6-buffer
+path to bank 0's write data with 18.5 ps to spare; so did entry 4's
+``latch_part8``, whose register ``pool_record[1246]`` misses setup on its
+own output. Two SRAMs took trims (bank 0's second two buffers, bank 1's
+second one). Setup repair then reached +8.2 ps at SS (TNS 0.0) and hold
+repair at 8 ps inserted 1,176 buffers (5,190 hold buffers in all). The
+stage took 958 s.
+
+.. list-table:: Worst setup at SS (ps, TNS ns), worst hold at FF (ps)
+   :header-rows: 1
+
+   * - point
+     - full-pass-layers
+     - this run
+   * - first detailed route, extracted
+     - -72.0 (-10.1), -26.4
+     - -72.0 (-10.1), -26.4
+   * - after the repair stage
+     - -7.0 (-0.0), +8.0
+     - +8.2 (0.0), +8.0
+   * - second route, extracted
+     - -38.7 (-1.3), +3.4
+     - -39.2 (-0.6), -2.5
+   * - after ECO (final)
+     - -30.7 (-0.1), +3.4
+     - -32.2 (-0.0), -2.5
+
+Second route and ECO
+--------------------
+
+The second detailed route took 4,111 s (peak 25.6 GB) and ended with no
+violation from its fourteenth iteration on (91,470 after the first). On
+its extraction setup at SS was -39.2 ps, so the route lost 47.4 ps against
+the repair stage's estimate, and hold at FF -2.5 ps, 10.5 ps below the
+8 ps margin. The ECO stage moved 134 cells to SLVT and left::
+
+   arbiter.entry[6].gate.latch_part1/ENA (ICGx1_ASAP7_75t_L) 1294.5 1326.7  -32.2 (VIOLATED)
+   arbiter.entry[4].gate.latch_part8/ENA (ICGx1_ASAP7_75t_L) 1254.4 1267.2  -12.9 (VIOLATED)
+   rotator.lane[0].slice[7].pool_select[6]_reg/D (SDFHx1_ASAP7_75t_L) 1353.1 1354.0   -0.8 (VIOLATED)
+
+   arbiter.pool_record[185]_reg/SI (SDFHx1_ASAP7_75t_L)  379.1  376.6   -2.5 (VIOLATED)
+   arbiter.pool_record[228]_reg/SI (SDFHx1_ASAP7_75t_L)  379.1  378.4   -0.7 (VIOLATED)
+
+Bank 1's data selects and entry 6's ``latch_part4`` now meet. The worst
+path is the one that ended at ``latch_part4`` in run ``full-pass-layers``,
+from ``arbiter.same_bit[24]_reg`` through the same wire buffers, now into
+the gate beside it, which no delay buffer could move: its clock arrives at
+479.4 ps and the compare launches at 641.5 ps. Finishing took 566 s.
