@@ -63,6 +63,21 @@ selects; the compares behind the result series port meet
 (`runs/full-pass-layers.rst`). The sign-off then put the worst at
 -30.7 ps too.
 
+Run `full-pass-skew` took the first detailed route of run
+`full-pass-layers` through a new repair stage (d111338) and every stage
+after it, with `make signoff` in a checkout whose `build/` held the copied
+stages. The repair stage now hangs clock gates with late port registers
+one buffer up the tree, gives registers and clock gates that miss setup
+delay buffers on their clock pins where their own outputs allow, trims
+the SRAMs' clock leads back into their windows, and repairs slew with a
+20% margin. Its complete sign-off gives SIGNOFF FAIL: bank 1's data
+selects and the clock report's SRAM windows and lane 0 outputs are
+mended, but setup misses by 32.2 ps at SS at another of the pool's entry
+gates, hold misses by 2.5 ps at FF on two scan inputs, one clock gate
+enable is 7.5 ps over the slew limit, and one arbiter compare lies 30.8 ps
+after the mean (`runs/full-pass-skew.rst`). It is not better on every
+count, so the table below keeps run `full-pass-layers`.
+
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. One change has been made
 since: commit 5453b60 loads the result input register in every cycle in
@@ -133,13 +148,20 @@ Open, each in `signoff/pending`:
   `full-pass-layers` (sign-off; met at TT and FF), at the write pool's
   entry clock gate enables and bank 1's data selects, all launched by the
   arbiter's compares, which are port registers drawn late to the mean
-  clock arrival; registering the series by the pins would free them, an
-  RTL change not made;
-- one scan input pin 2.7 ps over the slew limit at SS;
+  clock arrival; clock delay buffers in the repair stage (run
+  `full-pass-skew`) left -32.2 ps at another entry gate, so registering
+  the series by the pins, an RTL change not made, is the attempt left;
+- one pin over the slew limit at SS (a scan input at 322.7 ps in run
+  `full-pass-layers`, a clock gate enable at 327.5 ps in run
+  `full-pass-skew`);
 - in the clock report at SS, one port register 36.0 ps after the mean
   (30 ps), and two SRAMs leading by more than the windows of run
   `full-pass-reroute` allow (estimates, from the SRAM's typical-only
-  Liberty);
+  Liberty); in run `full-pass-skew` the SRAMs are inside their windows
+  and one compare lies 30.8 ps after the mean;
+- hold at FF, met in run `full-pass-layers`, misses by 2.5 ps on two scan
+  inputs in run `full-pass-skew`; the repair stage's hold margin is now
+  12 ps, not yet run;
 - the lane fences shape global placement only.
 
 ## Documents
@@ -176,7 +198,7 @@ a trial run, 1,221 s, both over the 20 minutes aimed at. From a clean
 clone of 51e27c7, pinned to six cores beside a detailed route, it passed
 in 850 s, and from one of 44dcd77, pinned to seven cores beside a detailed
 route and the views' checks, in 889 s, and from one of 4ee9d92 alone on
-the machine in 922 s, and from clean clones of da6d8a0, 5963578 and e28ed15, pinned to seven to nine cores beside the layout run `full-pass-layers`, in 792, 676 and 703 s (`runs/ci-place-stage.rst` has the earlier timings). The
+the machine in 922 s, and from clean clones of da6d8a0, 5963578 and e28ed15, pinned to seven to nine cores beside the layout run `full-pass-layers`, in 792, 676 and 703 s, and from clean clones of 505e2dc and d111338, pinned to seven cores beside the layout run `full-pass-skew`, in 738 and 709 s (`runs/ci-place-stage.rst` has the earlier timings). The
 clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
