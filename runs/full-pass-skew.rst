@@ -125,3 +125,74 @@ path is the one that ended at ``latch_part4`` in run ``full-pass-layers``,
 from ``arbiter.same_bit[24]_reg`` through the same wire buffers, now into
 the gate beside it, which no delay buffer could move: its clock arrives at
 479.4 ps and the compare launches at 641.5 ps. Finishing took 566 s.
+
+Sign-off
+--------
+
+The complete sign-off run of ``make signoff`` read the pending rows of
+commit d111338, which still describe run ``full-pass-layers``. Its timing
+tables agree with the flow to the tenth of a picosecond: setup misses at
+SS by 32.2 ps in functional mode and meets at TT (+65.9 ps) and FF
+(+97.1 ps) and in shift mode (+7.4 ps at SS); hold meets at SS (+6.0 ps)
+and TT (+4.8 ps) and misses at FF by 2.5 ps in both modes, on the scan
+inputs of ``arbiter.pool_record[185]_reg`` and ``[228]_reg``. Electrical
+rules fail on one pin in both modes and at every corner, the enable of
+``arbiter.entry[4].gate.latch_part8`` (327.5 ps at SS against 320, 322.6
+at TT, 320.4 at FF); the scan input that failed in run ``full-pass-layers``
+is within the limit. Its cause was not read. DRC, LVS, the power grid,
+macros, placement, parasitics, corners, crossings, equivalence, gate
+simulation and the RTL checks pass, and the static drop is 0.87% and
+1.05% on the two rails (0.76% worst in run ``full-pass-layers``).
+
+The project's clock report on the final database (run by hand with
+``make clock-report`` on the run's ``6_final.odb`` and ``6_final.spef``
+before the run's own project checks) passes at FF and fails at SS on one
+item::
+
+   clk   port registers   737  from   -12.5 to   +30.8 around the mean  worst arbiter.same_bit[61]_reg/CLK  FAIL (within 30)
+   bank[0].store.sram1.macro    clock  337.2  launch 138 registers  543.1 to  594.4  lead 205.8 to 257.2  window 197.8 to 283.1  pass
+   bank[1].store.sram1.macro    clock  281.2  launch 138 registers  522.8 to  604.7  lead 241.6 to 323.5  window 226.8 to 332.0  pass
+
+All eight SRAMs lie inside their windows at both corners, and lane 0's
+output registers inside the bound. The worst port register is now an
+arbiter compare that the repair stage had delayed to within 25 ps of the
+mean, and that the second route moved a further 6 ps.
+
+.. list-table:: Sign-off against run full-pass-layers
+   :header-rows: 1
+
+   * - figure
+     - full-pass-layers
+     - full-pass-skew
+   * - setup at SS (func)
+     - -30.7 ps, 11 endpoints
+     - -32.2 ps
+   * - hold at FF
+     - +3.4 ps
+     - -2.5 ps (two scan inputs)
+   * - slew over the limit
+     - one scan input, 322.7 ps
+     - one clock gate enable, 327.5 ps
+   * - clk port registers around the mean (SS)
+     - -9.7 to +36.0 ps
+     - -12.5 to +30.8 ps
+   * - SRAMs outside their windows (SS)
+     - two
+     - none
+   * - static drop, worst rail
+     - 0.76%
+     - 1.05%
+
+Outcome
+-------
+
+The clock delay buffers mended what they could reach, but the worst
+gate of the class could not move, and the second route took 47.4 ps of
+the repair stage's estimate. This is the second flow attempt at the
+entry gates (after the split by register cluster, run ``gateenable``),
+and it leaves them 1.5 ps worse. The attempt left is in the RTL: register
+the result series by the pins, so that the compares are no longer port
+registers drawn to the mean clock arrival. The repair stage now repairs
+hold with a 12 ps margin and bounds the port registers' delay buffers at
+18 ps after the mean (commit 8129185); neither has been run. The table of
+targets keeps run ``full-pass-layers``.
