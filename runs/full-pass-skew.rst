@@ -130,7 +130,12 @@ Sign-off
 --------
 
 The complete sign-off run of ``make signoff`` read the pending rows of
-commit d111338, which still describe run ``full-pass-layers``. Its timing
+commit d111338, which still describe run ``full-pass-layers``, and ended
+in 5,304 s with::
+
+   SIGNOFF OPEN gallatin_tu (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its timing
 tables agree with the flow to the tenth of a picosecond: setup misses at
 SS by 32.2 ps in functional mode and meets at TT (+65.9 ps) and FF
 (+97.1 ps) and in shift mode (+7.4 ps at SS); hold meets at SS (+6.0 ps)
@@ -141,8 +146,13 @@ rules fail on one pin in both modes and at every corner, the enable of
 at TT, 320.4 at FF); the scan input that failed in run ``full-pass-layers``
 is within the limit. Its cause was not read. DRC, LVS, the power grid,
 macros, placement, parasitics, corners, crossings, equivalence, gate
-simulation and the RTL checks pass, and the static drop is 0.87% and
-1.05% on the two rails (0.76% worst in run ``full-pass-layers``).
+simulation, routing, the clocks (port skew 30.8 ps against sign-off's
+44.45, clock slew 49.7 ps at TT) and the RTL checks pass. The static drop
+is 0.87% and 1.05% (7.37 mV) on the two rails (0.76% worst in run
+``full-pass-layers``), and power on the workload's activity 133.0 mW
+(131.5 mW). Cell area is 21,366 um2 (21,244). The ``--record`` figures
+stayed in the run's checkout: ``runs/signoff.csv`` keeps those of run
+``full-pass-layers``, whose figures the README's table gives.
 
 The project's clock report on the final database (run by hand with
 ``make clock-report`` on the run's ``6_final.odb`` and ``6_final.spef``

@@ -106,4 +106,4 @@ full-pass-layers final,2026-12-25,95a90e7,second detailed route (clean from iter
 full-pass-skew trial 1,2026-12-26,19c30ed,repair stage (stopped),,,,,,,"signal 11 in the new clock step: path ends read after other timing queries had freed them"
 full-pass-skew trial 2,2026-12-26,9bb4371,repair stage and part of the second route (stopped),8.2,0.0,8.0,0,,,"1,000 clock delay buffers at 338 registers and gates, crossing reply registers and bank 0's write-data registers among them; SRAM trims on the SRAM's clock pin; stopped and changed"
 full-pass-skew repair,2026-12-26,d111338,repair stage on the first route of full-pass-layers,8.2,0.0,8.0,0,,,"two clock gates with late port registers hung one buffer up (clk port registers -27.5 to +10.4 ps of the mean, was +36.7); 857 clock delay buffers at 307 registers and gates; 3 SRAM trims; slew at 20% margin (344 buffers); 1,176 hold buffers"
-full-pass-skew final,2026-12-26,d111338,second detailed route (clean from iteration 14) and ECO and finish,-32.2,-0.0,-2.5,0,0,,"second route 4,111 s, 25.6 GB; extracted -39.2 ps at SS (lost 47.4), hold -2.5 at FF; ECO 134 cells to SLVT; left on entry 6's latch_part1 enable (-32.2) and entry 4's latch_part8 (-12.9); two scan inputs miss hold at FF"
+full-pass-skew final,2026-12-26,d111338,second detailed route (clean from iteration 14) and ECO and finish,-32.2,-0.0,-2.5,0,0,21366,"sign-off OPEN (26 pass; slack, electrical open); second route 4,111 s, 25.6 GB; extracted -39.2 ps at SS (lost 47.4), hold -2.5 at FF; ECO 134 cells to SLVT; left on entry 6's latch_part1 enable (-32.2) and entry 4's latch_part8 (-12.9); two scan inputs miss hold at FF"
