@@ -163,6 +163,14 @@ item::
    bank[0].store.sram1.macro    clock  337.2  launch 138 registers  543.1 to  594.4  lead 205.8 to 257.2  window 197.8 to 283.1  pass
    bank[1].store.sram1.macro    clock  281.2  launch 138 registers  522.8 to  604.7  lead 241.6 to 323.5  window 226.8 to 332.0  pass
 
+The run's own project checks then gave the same clock report, and the
+scan flush (16 chains, no mismatch), the four-state reset run on both
+netlists (666 samples, every control output known) and the SLVT share
+(8.7% of cells, 5.2% of area) pass. The views were written again under
+run ``full-pass-skew`` and commit ``d111338-dirty`` (the checkout held the
+``runs/signoff.csv`` that ``--record`` had written); their checks had not
+ended when this record was written, and are not given here.
+
 All eight SRAMs lie inside their windows at both corners, and lane 0's
 output registers inside the bound. The worst port register is now an
 arbiter compare that the repair stage had delayed to within 25 ps of the
