@@ -144,7 +144,11 @@ inputs of ``arbiter.pool_record[185]_reg`` and ``[228]_reg``. Electrical
 rules fail on one pin in both modes and at every corner, the enable of
 ``arbiter.entry[4].gate.latch_part8`` (327.5 ps at SS against 320, 322.6
 at TT, 320.4 at FF); the scan input that failed in run ``full-pass-layers``
-is within the limit. Its cause was not read. DRC, LVS, the power grid,
+is within the limit. The enable's net (``net4659``) runs from a BUFx16f
+repeater at x 175, y 93 um to two entry 4 gates near y 11 to 17 um, with
+55.5 fF of wire; the slew builds up along the wire, not at the driver,
+and it also sets that gate's setup time (84 ps) and its -12.9 ps.
+DRC, LVS, the power grid,
 macros, placement, parasitics, corners, crossings, equivalence, gate
 simulation, routing, the clocks (port skew 30.8 ps against sign-off's
 44.45, clock slew 49.7 ps at TT) and the RTL checks pass. The static drop
