@@ -9,7 +9,7 @@ PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HE
 
 # routing: threads pinned so that the result repeats, and an iteration bound
 # for detailed routing of a design that does not close
-PNR_THREADS := 8
+PNR_THREADS := 12
 PNR_ROUTE_ITERATIONS := 30
 PNR_ROUTE_VARIABLES := PNR_THREADS PNR_ROUTE_ITERATIONS
 

@@ -33,7 +33,7 @@ module tu_ahb_regs (
 
   localparam [31:0] ID_VALUE = 32'h4754_0001;
 
-  wire in_reset;
+  reg in_reset;
   wire onset;
   reg reset_q;
 
@@ -55,14 +55,19 @@ module tu_ahb_regs (
   wire finish;
   wire reply_load;
 
-  // the first edge of a reset is the one at which the synchronized reset is asserted
-  // and its registered copy is not yet
-  assign in_reset = ~hrst_n;
-  assign onset = in_reset & ~reset_q;
-
+  // The synchronizer's output asserts with the pin, at any time, so the logic here sees
+  // only its registered copy, and every decision taken at an edge, the table request's
+  // set term and the access fields' load enable among them, comes from signals that are
+  // stable around it. The logic enters reset at the first hclk edge after hresetn falls,
+  // or at the second when the pin falls inside the first one's setup window. The first
+  // edge of the reset is the one at which the registered copy is asserted and its second
+  // copy is not yet.
   always @(posedge hclk) begin
+    in_reset <= ~hrst_n;
     reset_q <= in_reset;
   end
+
+  assign onset = in_reset & ~reset_q;
 
   // the address phase has no reset of its own: it is cleared at the first edge of a reset
   // and keeps sampling the bus during it, so that a transfer issued after hresetn rises but
@@ -99,7 +104,7 @@ module tu_ahb_regs (
   assign reply_load = (state == WAIT) & table_ack;
 
   always @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (in_reset) begin
       state <= IDLE;
     end else begin
       case (state)

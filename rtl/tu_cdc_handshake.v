@@ -34,7 +34,11 @@ module tu_cdc_handshake #(
   wire reply_clk;
   wire request_seen;
 
-  // request (hclk)
+  // request (hclk). start, the set term, is also the access fields' load enable, and is
+  // taken from registers only, so it is stable around every edge. hrst_n is the
+  // synchronizer's output, which asserts at any time: a request that it stops at the first
+  // edge of a reset leaves the fields loaded and unused, and one that it lets through has
+  // its fields loaded at the same edge
   always @(posedge hclk) begin
     if (!hrst_n)
       request <= 1'b0;
