@@ -1,6 +1,6 @@
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: project-checks scan-flush reset-x slvt-share clock-report sram-slack
+.PHONY: project-checks scan-flush reset-x reset-edge slvt-share clock-report sram-slack
 
 # Each check reads its database or netlist from a variable below, which can be
 # given on the command line (make scan-flush SCAN_FLUSH_DB=...).
@@ -46,6 +46,22 @@ reset-x: $(RESET_X_NETLISTS) $(CHECK_MODELS)
 	  && timeout 20m vvp -n $$run.vvp > $$run.log 2>&1; status=$$?; \
 	  cat $$run.log 2>/dev/null; \
 	  test $$status -eq 0 && grep -q "^reset_x passed" $$run.log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# the table crossing at the first hclk edge of an AHB reset, on the RTL, three seeds
+RESET_EDGE_SEEDS := 1 2 3
+
+reset-edge: $(SYNTH_RTL_FILES) tb/tu_reset_edge_tb.v $(CHECK_MODELS)
+	rm -rf $(CHECKS_DIR)/reset_edge; mkdir -p $(CHECKS_DIR)/reset_edge
+	timeout 10m iverilog -g2005 -s tu_reset_edge_tb -o $(CHECKS_DIR)/reset_edge/bench.vvp \
+		tb/tu_reset_edge_tb.v $(SYNTH_RTL_FILES) $(CHECK_MODELS)
+	failed=0; \
+	for seed in $(RESET_EDGE_SEEDS); do \
+	  log=$(CHECKS_DIR)/reset_edge/seed_$$seed.log; \
+	  timeout 20m vvp -n $(CHECKS_DIR)/reset_edge/bench.vvp +seed=$$seed > $$log 2>&1; status=$$?; \
+	  tail -n 12 $$log; \
+	  test $$status -eq 0 && grep -q "^reset_edge passed" $$log || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 

@@ -1,10 +1,10 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-.PHONY: ci ci-bench ci-coverage ci-mutants ci-place ci-early ci-floorplan
+.PHONY: ci ci-bench ci-coverage ci-mutants ci-reset-edge ci-place ci-early ci-floorplan
 
 # the test command of the README
-ci: ci-bench ci-coverage ci-mutants ci-place ci-early ci-floorplan
+ci: ci-bench ci-coverage ci-mutants ci-reset-edge ci-place ci-early ci-floorplan
 	@echo "CI: all checks passed"
 
 ci-bench:
@@ -16,6 +16,8 @@ ci-coverage:
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants
+
+ci-reset-edge: reset-edge
 
 # The flow through its own placement stage, with repair and legalization,
 # because the outline was frozen on the utilization of that database.
