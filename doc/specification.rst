@@ -229,7 +229,9 @@ length therefore costs one lane slot.
 
 The underlying whose tick reached the intake register in the previous cycle
 takes the issue slot (a *fresh* underlying). Otherwise the slot goes round
-robin over the underlyings with series remaining.
+robin over the underlyings with series remaining, starting after the last
+underlying that round robin or a reserved slot granted. A fresh grant does
+not move this starting point.
 
 Issue takes two cycles. In the grant cycle the sequencer chooses the
 underlying and registers the grant, the two series and the banks they read.
