@@ -259,21 +259,21 @@ class TheoUpdater:
         reservation = self.reserved.pop(c, None)
         if reservation is not None:
             if reservation[0] == "pool":
-                return None
+                return None, False
             starved = reservation[1]
             if self.units[starved].remaining:
-                return starved
+                return starved, False
         fresh = self.fresh
         if fresh is not None and self.units[fresh].remaining:
-            return fresh
+            return fresh, True
         for step in range(1, UNDERLYINGS + 1):
             underlying = (self.round_robin + step) % UNDERLYINGS
             if self.units[underlying].remaining:
-                return underlying
-        return None
+                return underlying, False
+        return None, False
 
     def _issue(self, c):
-        underlying = self._choose_underlying(c)
+        underlying, fresh = self._choose_underlying(c)
         self.fresh = None
         if underlying is None:
             return []
@@ -289,7 +289,9 @@ class TheoUpdater:
             series = [first]
             unit.position = following
             unit.remaining -= 1
-        self.round_robin = underlying
+        # a fresh grant leaves the round robin where it was
+        if not fresh:
+            self.round_robin = underlying
         return [Issued(c, lane, number, underlying, unit.values, unit.table)
                 for lane, number in enumerate(series)]
 

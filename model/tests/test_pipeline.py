@@ -101,7 +101,16 @@ class Sweep(unittest.TestCase):
         configure(model, 2, base=200, count=8)
         trace = run(model, 14, ticks={0: tick(0, 1), 1: tick(1, 1), 4: tick(2, 1)})
         owners = [out.issued[0].underlying for out in trace if out.issued]
-        self.assertEqual(owners, [0, 1, 0, 1, 2, 0, 1, 2, 0, 1, 2, 2])
+        self.assertEqual(owners, [0, 1, 0, 1, 2, 2, 0, 1, 2, 0, 1, 2])
+
+    def test_fresh_grants_leave_the_round_robin(self):
+        model = loaded()
+        for underlying in (1, 2, 3):
+            configure(model, underlying, base=100 * underlying, count=20)
+        trace = run(model, 8, ticks={0: tick(3, 1), 1: tick(2, 1), 2: tick(1, 1)})
+        grants = [(out.cycle, tuple(item.series for item in out.issued)) for out in trace if out.issued]
+        self.assertEqual(grants[:4], [(GRANT_CYCLE, (300, 301)), (GRANT_CYCLE + 1, (200, 201)),
+                                      (GRANT_CYCLE + 2, (100, 101)), (GRANT_CYCLE + 3, (102, 103))])
 
     def test_disabled_tick_is_dropped(self):
         model = loaded()
