@@ -143,7 +143,9 @@ and at the compute reset status flag, each through a two-flop synchronizer
 and bounded by a maximum delay of 889 ps without clock latency (Gallatin-TU
 specification, Clocking and test). No port path runs from one clock to the
 other. The chip treats them as asynchronous clock groups and may source them
-from unrelated generators. Each clock has been timed only at its own period.
+from unrelated generators. Either clock may run slower than its rated
+period, at any ratio to the other. Each clock has been timed only at its own
+period.
 
 .. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-reroute``, ps)
 
@@ -242,12 +244,12 @@ its own clock and meets with at least 591.4 ps to spare at SS.
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
-   ===========  ===============================  =================
-   reset        minimum                          at 889 ps, 2.0 ns
-   ===========  ===============================  =================
-   ``rst_n``    8 ``clk`` and 4 ``hclk`` cycles  15.11 ns
-   ``hresetn``  8 ``hclk`` and 4 ``clk`` cycles  19.56 ns
-   ===========  ===============================  =================
+   ===========  ======================================================  =================
+   reset        minimum                                                 at 889 ps, 2.0 ns
+   ===========  ======================================================  =================
+   ``rst_n``    8 ``clk`` and 4 ``hclk`` cycles, and 14 ``clk`` cycles  15.11 ns
+   ``hresetn``  8 ``hclk`` and 4 ``clk`` cycles                         19.56 ns
+   ===========  ======================================================  =================
 
 The lengths count cycles of running clocks, so both clocks must run for the
 whole of either reset. A shorter pulse is not allowed and leaves the block

@@ -582,9 +582,12 @@ before the synchronizer releases the AHB logic is captured, held with
 ``hreadyout`` low, and executed once the logic is out of reset. The first
 access after ``hresetn`` rises is therefore never lost.
 
-Each reset must be held low for at least 8 cycles of its own clock plus 4
-cycles of the other clock. This clears every synchronizer's stages, the
-handshake in flight and the pipeline registers that the reset clears.
+``rst_n`` must be held low for at least 8 ``clk`` plus 4 ``hclk`` cycles, and
+for at least 14 ``clk`` cycles, because the theo output registers have no
+reset and are cleared by the pipeline running during the reset. ``hresetn``
+must be held low for at least 8 ``hclk`` plus 4 ``clk`` cycles. This clears
+every synchronizer's stages, the handshake in flight and the pipeline
+registers that the reset clears.
 
 Clocking and test
 -----------------
