@@ -215,8 +215,9 @@ issue (position) and the number of series still to issue (remaining).
   last series counts as a tick for an underlying with nothing remaining, and
   restarts at ``base``.
 - Clearing an underlying's enable bit sets remaining to 0 (see Table writes).
-  Nothing is issued for the underlying from that cycle on, and a tick still
-  in the intake register in that cycle is dropped.
+  Nothing is issued for the underlying after the cycle of the write. A tick
+  still in the intake register in that cycle starts no sweep, but its values
+  reach ``SPOT`` and ``VOL_TIME``.
 
 Each cycle the sequencer issues at most one *pair*: the series at the
 position to lane 0 and the next series of the range (wrapping from the last
