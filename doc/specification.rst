@@ -229,10 +229,10 @@ The second case happens only at the wrap from the last series of a range to
 length therefore costs one lane slot.
 
 The underlying whose tick reached the intake register in the previous cycle
-takes the issue slot (a *fresh* underlying). Otherwise the slot goes round
-robin over the underlyings with series remaining, starting after the last
-underlying that round robin or a reserved slot granted. A fresh grant does
-not move this starting point.
+takes the issue slot (a *fresh* underlying), unless its ``count`` is 0.
+Otherwise the slot goes round robin over the underlyings with series
+remaining, starting after the last underlying that round robin or a reserved
+slot granted. A fresh grant does not move this starting point.
 
 Issue takes two cycles. In the grant cycle the sequencer chooses the
 underlying and registers the grant, the two series and the banks they read.
@@ -260,7 +260,8 @@ pool counts, for each entry, the cycles it has waited to drain. An entry's
 count starts in its first cycle in the pool, and again in the first cycle
 after a write in flight when a newer result merged into it. When any count
 reaches 16 the sequencer raises its hold request. A pool entry that starts to
-drain in that cycle does not raise it. ``tick_ready`` is low in the
+drain in that cycle does not raise it, and neither does a sweep whose count
+reaches 16 at the edge at which a cancel stops it. ``tick_ready`` is low in the
 next cycle, for exactly one cycle, and guards are at least five cycles apart.
 The issue slot that a tick accepted in that cycle would have claimed is
 reserved. It goes round robin over the starved sweeps, and issues nothing when
