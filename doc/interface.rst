@@ -69,11 +69,16 @@ Tick in (``clk``)
    * - ``tick_ready``
      - out
      - 1
-     - high except in reset and for single cycles of the starvation guard
+     - high except for single cycles of the starvation guard; low in reset,
+       and can first be high in the cycle that starts at the third clk edge
+       after ``rst_n`` rises
    * - ``tick_data``
      - in
      - 64
-     - ``{u[2:0], S[23:0], V[15:0], T[15:0], 5'b0}``
+     - ``{u[2:0], S[23:0], V[15:0], T[15:0], reserved[4:0]}``, with the reserved
+       bits ignored
+
+An offer may be withdrawn or changed before it is taken.
 
 Theo out (``clk``, no ready)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,6 +173,8 @@ Reprice result (``clk``)
      - in
      - 256
      - the record, in the format of the specification
+
+An offer may be withdrawn or changed before it is taken.
 
 AHB-Lite slave (``hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
