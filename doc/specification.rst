@@ -215,8 +215,9 @@ issue (position) and the number of series still to issue (remaining).
   last series counts as a tick for an underlying with nothing remaining, and
   restarts at ``base``.
 - Clearing an underlying's enable bit sets remaining to 0 (see Table writes).
-  Nothing is issued for the underlying from that cycle on, and a tick still
-  in the intake register in that cycle is dropped.
+  Nothing is issued for the underlying after the cycle of the write. A tick
+  still in the intake register in that cycle starts no sweep, but its values
+  reach ``SPOT`` and ``VOL_TIME``.
 
 Each cycle the sequencer issues at most one *pair*: the series at the
 position to lane 0 and the next series of the range (wrapping from the last
@@ -228,8 +229,10 @@ The second case happens only at the wrap from the last series of a range to
 length therefore costs one lane slot.
 
 The underlying whose tick reached the intake register in the previous cycle
-takes the issue slot (a *fresh* underlying). Otherwise the slot goes round
-robin over the underlyings with series remaining.
+takes the issue slot (a *fresh* underlying), unless its ``count`` is 0.
+Otherwise the slot goes round robin over the underlyings with series
+remaining, starting after the last underlying that round robin or a reserved
+slot granted. A fresh grant does not move this starting point.
 
 Issue takes two cycles. In the grant cycle the sequencer chooses the
 underlying and registers the grant, the two series and the banks they read.
@@ -257,7 +260,8 @@ pool counts, for each entry, the cycles it has waited to drain. An entry's
 count starts in its first cycle in the pool, and again in the first cycle
 after a write in flight when a newer result merged into it. When any count
 reaches 16 the sequencer raises its hold request. A pool entry that starts to
-drain in that cycle does not raise it. ``tick_ready`` is low in the
+drain in that cycle does not raise it, and neither does a sweep whose count
+reaches 16 at the edge at which a cancel stops it. ``tick_ready`` is low in the
 next cycle, for exactly one cycle, and guards are at least five cycles apart.
 The issue slot that a tick accepted in that cycle would have claimed is
 reserved. It goes round robin over the starved sweeps, and issues nothing when
@@ -580,9 +584,12 @@ before the synchronizer releases the AHB logic is captured, held with
 ``hreadyout`` low, and executed once the logic is out of reset. The first
 access after ``hresetn`` rises is therefore never lost.
 
-Each reset must be held low for at least 8 cycles of its own clock plus 4
-cycles of the other clock. This clears every synchronizer's stages, the
-handshake in flight and the pipeline registers that the reset clears.
+``rst_n`` must be held low for at least 8 ``clk`` plus 4 ``hclk`` cycles, and
+for at least 14 ``clk`` cycles, because the theo output registers have no
+reset and are cleared by the pipeline running during the reset. ``hresetn``
+must be held low for at least 8 ``hclk`` plus 4 ``clk`` cycles. This clears
+every synchronizer's stages, the handshake in flight and the pipeline
+registers that the reset clears.
 
 Clocking and test
 -----------------
