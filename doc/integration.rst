@@ -279,17 +279,23 @@ zero until each lane's first result.
 AHB-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-From the first ``hclk`` edge of the reset, ``hreadyout`` is high and
-``hresp`` is OKAY. The compute side drops a half-finished table request, and
+From the first ``hclk`` edge after ``hresetn`` falls (the second when the pin
+falls inside that edge's setup window), ``hreadyout`` is high and ``hresp``
+is OKAY. A table write that the AHB side starts at that edge is applied whole
+or not at all. The compute side drops a half-finished table request, and
 a table write that it has already applied stays applied. The compute side,
 its table and its sweeps are not reset. A transfer whose address phase is
-sampled after ``hresetn`` rises, before the synchronizer releases, is held
+sampled after ``hresetn`` rises, before the AHB logic leaves reset, is held
 with ``hreadyout`` low and then executed, so the first access after the reset
 is never lost.
 
 The testbench runs each reset alone and both together in mid-traffic
 (tests ``reset_clk``, ``reset_ahb`` and ``reset_both``). They pass on the RTL
-and, without delays, on the synthesized and the final netlist.
+and, without delays, on the synthesized and the final netlist. The reset-edge
+test (``make reset-edge``, on the RTL) drops ``hresetn`` just before the edge
+at which a table write starts, and lets the request register and each access
+field bit take the value of its inputs from before or after the fall, at
+random. Over 600 trials the table applies only the write in flight.
 
 Scan
 ----

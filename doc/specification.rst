@@ -531,9 +531,14 @@ Resets
 
 ``rst_n`` resets the compute side and ``hresetn`` the AHB side. Each enters a
 two-flop synchronizer in its own domain that asserts asynchronously and
-releases on the clock. All other registers reset synchronously from that
-synchronizer's output (the first synchronizer of ``rst_n`` on the compute
-side). Every clock-gate enable includes the reset, except those of the
+releases on the clock. On the compute side all other registers reset
+synchronously from that synchronizer's output (from the first synchronizer of
+``rst_n``). On the AHB side the synchronizer's output is registered once, and
+the AHB logic resets from that copy, so it enters reset at the first ``hclk``
+edge after ``hresetn`` falls (at the second when the pin falls inside the
+first edge's setup window) and leaves it one edge after the synchronizer
+releases. The table request register alone is reset by the synchronizer's
+output itself. Every clock-gate enable includes the reset, except those of the
 table handshake's access and reply fields and of the AHB read data, which
 load only with a transfer and so stay stable while the other side may still
 sample them across a reset. The compute reset
@@ -574,13 +579,18 @@ that the compute side has not completed when ``rst_n`` arrives. An access
 that the compute side completed just before the reset can still end OKAY,
 and the reset then clears the table.
 
-While the AHB side is in reset, ``hreadyout`` is high and ``hresp`` OKAY from
-the first ``hclk`` edge of the reset on, and the compute side drops a
-half-finished table request. A write that the compute side had already
-applied stays applied.
+While the AHB logic is in reset, ``hreadyout`` is high and ``hresp`` OKAY,
+and the compute side drops a half-finished table request. A write that the
+compute side had already applied stays applied. The request's set term is
+also the load enable of the access fields, and both come from registers that
+the registered copy resets, so they are stable around every edge. A table
+write that starts at the first edge of an AHB reset therefore loads its
+fields, and its request is raised at that edge or stopped by the
+synchronizer's output, so the compute side applies that write whole or not
+at all, never a previous or a mixed access.
 
 An AHB transfer whose address phase is sampled after ``hresetn`` rises but
-before the synchronizer releases the AHB logic is captured, held with
+before the AHB logic leaves reset is captured, held with
 ``hreadyout`` low, and executed once the logic is out of reset. The first
 access after ``hresetn`` rises is therefore never lost.
 
