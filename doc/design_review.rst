@@ -306,6 +306,71 @@ specification's limits.
      - none (no test drives ``rst_n`` next to a clk edge)
 
 
+Review of the registered AHB reset
+----------------------------------
+
+The table request register and the access fields' clock gate both sampled
+``table_start``, which contained the AHB reset synchronizer's output and so
+fell with ``hresetn`` at any time. A reset just before the edge that starts a
+table write could raise the request while the fields kept the previous
+access's bits, or a mix, and the compute side would apply that access. The
+AHB logic now resets from a registered copy of the synchronizer's output
+(commit d5d878c). The reader of that change had the requirements, the
+specification and the interface, and worked ``hresetn`` falling well before
+and inside the window of the edge of each access state, a compute reset at
+the same time, both resets at minimum length, the first access after the
+AHB reset, ``clk`` at a tenth and at ten times ``hclk``, and scan shift.
+Every case gave the write whole or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - ``hresetn`` falls 50 ps before the edge at which a table write
+       starts. The request register takes its input from before the fall
+       and is set, and the clock gate's latch closes on the fallen enable,
+       so the fields keep the previous write. The compute side applies the
+       previous write again, or a mix of both.
+     - major
+     - The AHB logic, the request's set term and the fields' load enable
+       take the reset from the registered copy, and only the request
+       register takes the synchronizer's output, as its reset.
+     - ``make reset-edge`` (fails on the RTL before the change: 105 writes
+       other than the one in flight in 200 trials)
+   * - A2
+     - The Resets text said ``hreadyout`` is high while the AHB logic is in
+       reset, which contradicts the transfer captured after ``hresetn``
+       rises and held with ``hreadyout`` low.
+     - minor
+     - The specification names the held transfer as the exception.
+     - ``test=reset_ahb`` (access in the first cycle after the reset)
+   * - A3
+     - The text reset every AHB-side register from the copy, the status
+       synchronizer among them. Reset to 0, it would show the compute side
+       out of reset to the first access after a joint reset.
+     - minor
+     - None in the design, whose two-flop synchronizers have no reset. The
+       specification now says so.
+     - ``test=reset_both``
+   * - A4
+     - Until the registered copy asserts, ``hreadyout`` and ``hresp`` keep
+       their normal values, so ``hreadyout`` can be low, or the second
+       cycle of an ERROR response show, for up to two ``hclk`` edges after
+       ``hresetn`` falls, where the design before forced them from the pin.
+       The master, being in reset, ignores them.
+     - minor
+     - Not changed: the design was laid out with it. The specification and
+       integration notes state it. Forcing both outputs from the
+       synchronizer's output, which enters no register, would remove it.
+     - none (open)
+
+
 Findings of the routed runs
 ---------------------------
 

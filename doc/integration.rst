@@ -279,9 +279,11 @@ zero until each lane's first result.
 AHB-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-From the first ``hclk`` edge after ``hresetn`` falls (the second when the pin
-falls inside that edge's setup window), ``hreadyout`` is high and ``hresp``
-is OKAY. A table write that the AHB side starts at that edge is applied whole
+From the first ``hclk`` edge after ``hresetn`` falls (or the second, when the
+pin falls just before the first), ``hreadyout`` is high and ``hresp`` is
+OKAY, and before that edge they keep their normal values. A chip whose AHB
+checker expects ``hreadyout`` high from the moment ``hresetn`` falls must
+allow for that cycle. A table write that the AHB side starts at that edge is applied whole
 or not at all. The compute side drops a half-finished table request, and
 a table write that it has already applied stays applied. The compute side,
 its table and its sweeps are not reset. A transfer whose address phase is

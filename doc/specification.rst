@@ -534,11 +534,14 @@ two-flop synchronizer in its own domain that asserts asynchronously and
 releases on the clock. On the compute side all other registers reset
 synchronously from that synchronizer's output (from the first synchronizer of
 ``rst_n``). On the AHB side the synchronizer's output is registered once, and
-the AHB logic resets from that copy, so it enters reset at the first ``hclk``
-edge after ``hresetn`` falls (at the second when the pin falls inside the
-first edge's setup window) and leaves it one edge after the synchronizer
-releases. The table request register alone is reset by the synchronizer's
-output itself. Every clock-gate enable includes the reset, except those of the
+the AHB logic resets synchronously from that copy. It enters reset at the
+first or the second ``hclk`` edge after ``hresetn`` falls (the second only
+when the synchronizer's output falls inside the copy's setup window), and
+after ``hresetn`` rises the synchronizer releases at the second edge and the
+AHB logic at the third. The table request register alone is reset
+synchronously by the synchronizer's output itself. The two-flop synchronizers
+of the table handshake and of the compute reset status have no reset. Every
+clock-gate enable includes the reset, except those of the
 table handshake's access and reply fields and of the AHB read data, which
 load only with a transfer and so stay stable while the other side may still
 sample them across a reset. The compute reset
@@ -580,7 +583,10 @@ that the compute side completed just before the reset can still end OKAY,
 and the reset then clears the table.
 
 While the AHB logic is in reset, ``hreadyout`` is high and ``hresp`` OKAY,
-and the compute side drops a half-finished table request. A write that the
+except while a transfer captured after ``hresetn`` rises is held (below). Until
+the AHB logic enters reset, both keep their normal values, so in the cycle in
+which ``hresetn`` falls ``hreadyout`` can still be low. The compute side
+drops a half-finished table request. A write that the
 compute side had already applied stays applied. The request's set term is
 also the load enable of the access fields, and both come from registers that
 the registered copy resets, so they are stable around every edge. A table

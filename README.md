@@ -80,11 +80,18 @@ after the mean (`runs/full-pass-skew.rst`). It is not better on every
 count, so the table below keeps run `full-pass-layers`.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
-reason from a report, a review or a failing test. One change has been made
-since: commit 5453b60 loads the result input register in every cycle in
+reason from a report, a review or a failing test. Two changes have been made
+since. Commit 5453b60 loads the result input register in every cycle in
 place of a clock gate, because the sign-off setup report of run
 `full-pass-clock-first` had its worst endpoint (-393.8 ps) at that gate's
-enable. The bench, coverage and mutants pass on it as before. The frozen
+enable. Commit d5d878c registers the AHB reset synchronizer's output once
+before the AHB logic, because at the first edge of an AHB reset the table
+request and the load enable of its access fields sampled a signal that
+changed with the pin, so the compute side could apply a stale or mixed
+table write. The reset-edge test (`make reset-edge`, in CI) fails on the
+RTL before it (105 writes other than the one in flight over 200 trials)
+and passes on it. The bench, coverage and mutants pass on both changes.
+Every routed figure below is of RTL 5453b60. The frozen
 outline is a
 core of 279.504 x 186.300 um in a die of 281.664 x 188.460 um
 (die_area_um2 53,082), which puts the placed standard cells at 47.9% of the
@@ -184,7 +191,7 @@ The test command, run by `.ci/run` on every landing, is
     make -j2 --output-sync=target ci
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
-then `--only coverage` and `--only mutants`, the flow through the
+then `--only coverage` and `--only mutants`, the reset-edge test, the flow through the
 placement stage (`make place` after synthesis, floorplan and power grid,
 with repair and legalization), `signoff run --early` on the placed database
 `3_place.odb`, and the floorplan check on the same database. That is the
@@ -217,7 +224,8 @@ and the project's own checks on the final database; it takes hours, and
 `make model` (the Murphi ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
 arithmetic vectors in `tests/cases/`), and the project's own checks
-`make scan-flush`, `reset-x`, `slvt-share` and `clock-report`
+`make reset-edge` (the table crossing at an AHB reset's first edge, on the
+RTL), `scan-flush`, `reset-x`, `slvt-share` and `clock-report`
 (`mk/checks.mk`), and `make sram-slack`, which derives the SRAM clock lead
 windows from a routed database. Results go to `build/`, which is not
 committed. A stage reruns only when the content of its inputs changes.
