@@ -172,6 +172,20 @@ Open, each in `signoff/pending`:
   12 ps, not yet run;
 - the lane fences shape global placement only.
 
+Open without a pending row, found by reading and not shown by a failing
+test:
+
+- until the AHB logic's registered reset asserts, one or two `hclk` edges
+  after `hresetn` falls, `hreadyout` and `hresp` keep their normal values
+  (review finding A4 in `doc/design_review.rst`);
+- the reference model gives a reserved slot to the sweep that has waited
+  longest and, when that sweep has no series left, goes round robin over
+  all sweeps, where the RTL goes round robin over the starved sweeps only;
+  the testbench does not compare the grant order with the model;
+- the testbench holds `rst_n` low for 8 `clk` plus 4 `hclk` cycles, which
+  at `clk` periods above 1.333 ns is shorter than the specification's 14
+  `clk` cycles; it runs only at the rated 889 ps.
+
 ## Documents
 
 | document | contents |
