@@ -220,7 +220,7 @@ a trial run, 1,221 s, both over the 20 minutes aimed at. From a clean
 clone of 51e27c7, pinned to six cores beside a detailed route, it passed
 in 850 s, and from one of 44dcd77, pinned to seven cores beside a detailed
 route and the views' checks, in 889 s, and from one of 4ee9d92 alone on
-the machine in 922 s, and from clean clones of da6d8a0, 5963578 and e28ed15, pinned to seven to nine cores beside the layout run `full-pass-layers`, in 792, 676 and 703 s, and from clean clones of 505e2dc and d111338, pinned to seven cores beside the layout run `full-pass-skew`, in 738 and 709 s, and from ones of 468f586 and 8d4e4da, pinned to seven cores beside its sign-off and project checks, in 833 and 801 s (`runs/ci-place-stage.rst` has the earlier timings). The
+the machine in 922 s, and from clean clones of da6d8a0, 5963578 and e28ed15, pinned to seven to nine cores beside the layout run `full-pass-layers`, in 792, 676 and 703 s, and from clean clones of 505e2dc and d111338, pinned to seven cores beside the layout run `full-pass-skew`, in 738 and 709 s, and from ones of 468f586 and 8d4e4da, pinned to seven cores beside its sign-off and project checks, in 833 and 801 s, and from one of d95bf36, pinned to three cores beside the layout run `full-pass-crossing`, in 1,040 s (`runs/ci-place-stage.rst` has the earlier timings). The
 clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
