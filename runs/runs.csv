@@ -107,3 +107,7 @@ full-pass-skew trial 1,2026-12-26,19c30ed,repair stage (stopped),,,,,,,"signal 1
 full-pass-skew trial 2,2026-12-26,9bb4371,repair stage and part of the second route (stopped),8.2,0.0,8.0,0,,,"1,000 clock delay buffers at 338 registers and gates, crossing reply registers and bank 0's write-data registers among them; SRAM trims on the SRAM's clock pin; stopped and changed"
 full-pass-skew repair,2026-12-26,d111338,repair stage on the first route of full-pass-layers,8.2,0.0,8.0,0,,,"two clock gates with late port registers hung one buffer up (clk port registers -27.5 to +10.4 ps of the mean, was +36.7); 857 clock delay buffers at 307 registers and gates; 3 SRAM trims; slew at 20% margin (344 buffers); 1,176 hold buffers"
 full-pass-skew final,2026-12-26,d111338,second detailed route (clean from iteration 14) and ECO and finish,-32.2,-0.0,-2.5,0,0,21366,"sign-off OPEN (26 pass; slack, electrical open); second route 4,111 s, 25.6 GB; extracted -39.2 ps at SS (lost 47.4), hold -2.5 at FF; ECO 134 cells to SLVT; left on entry 6's latch_part1 enable (-32.2) and entry 4's latch_part8 (-12.9); two scan inputs miss hold at FF"
+full-pass-crossing global route,2026-12-26,89beb39,global route with two repair rounds,-3.0,-0.0,5.0,0,,,"make signoff from a clean clone, RTL d5d878c, twelve threads; -137.1 ps before repair; 3,209 hold buffers"
+full-pass-crossing route,2026-12-26,89beb39,first detailed route,-72.4,-7.6,-14.1,,1,,"3,923 s, 26.3 GB; one M2 spacing marker at bank 1's second SRAM (x = 75.23, y = 110.74 um)"
+full-pass-crossing repair,2026-12-26,89beb39,repair stage on the first route's extraction,-32.0,-0.0,12.0,0,,,"lane 0's output gate hung one buffer up; 699 clock delay buffers at 281 registers and gates, 449 at port registers; setup repair stopped at entry 6's gate.latch (its registers had 41.9 ps on their outputs); 6,654 hold buffers"
+full-pass-crossing final,2026-12-26,89beb39,second detailed route and ECO and finish,-41.7,-0.1,-3.1,0,1,21469,"second route 4,166 s, 26.8 GB, one M2 spacing marker at bank 1's second SRAM (x = 91.96, y = 110.34 um); extracted -41.7 ps at SS; ECO 91 cells to SLVT; sign-off: slack open, electrical only on a stale row, routing not ended when recorded; project checks pass but the clock report at SS (two SRAM windows)"
