@@ -451,9 +451,13 @@ latest figures.
        measured slack; the clock report holds each macro to it. The leads
        drift 25 to 45 ps between the tree and the final route, so the
        repair stage trims them back into their windows, and in run
-       ``full-pass-skew`` all eight SRAMs lie inside them at SS and FF.
+       ``full-pass-skew`` all eight SRAMs lie inside them at SS and FF. In
+       run ``full-pass-crossing`` two lie outside at SS, one whose read
+       data leaves no room for a trim and one whose lead is too short,
+       which a trim cannot mend. Open.
      - run ``sram-lead-window``; clock report on runs
-       ``full-pass-scan-order`` and ``full-pass-skew``
+       ``full-pass-scan-order``, ``full-pass-skew`` and
+       ``full-pass-crossing``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -495,8 +499,10 @@ latest figures.
        routed on the flow's own extraction (run ``full-pass-gate-split``,
        not yet signed off). In run ``full-pass-skew`` delay buffers ahead
        of the gates took the worst enable from -30.7 to -32.2 ps, now at a
-       gate that no buffer could move. Open.
-     - runs ``gateenable`` and ``full-pass-scan-order``
+       gate that no buffer could move, and in run ``full-pass-crossing``
+       the worst enable misses by 41.7 ps. Open.
+     - runs ``gateenable``, ``full-pass-scan-order`` and
+       ``full-pass-crossing``
    * - C12
      - The setup repair of the global route stage detours long nets
        across the die (bank data selects, the result series inputs to the
@@ -525,11 +531,14 @@ latest figures.
        corner, over the stacked vias of an M5 VDD and VSS strap pair, and
        a 7 x 7 um placement blockage now keeps cells out of it. Both
        detailed routes of run ``full-pass-layers`` left no marker there,
-       and its second route ended with none at all. The ECO route of
-       markers stays unsolved.
+       and its second route ended with none at all. Both detailed routes
+       of run ``full-pass-crossing`` ended with one M2 spacing marker at a
+       side edge of bank 1's second SRAM. The ECO route of markers stays
+       unsolved. Open.
      - runs ``full-pass-scan-order``, ``eco-route-markers``,
        ``full-pass-lead-window``, ``full-pass-gate-split`` and
-       ``full-pass-reroute``; ``full-pass-layers``
+       ``full-pass-reroute``; ``full-pass-layers`` and
+       ``full-pass-crossing``
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than
@@ -541,10 +550,11 @@ latest figures.
        route's extracted wires, with an 8 ps hold margin, and a second
        detailed route lays every net again from the guides. Hold then
        lost 3.5 ps of the margin at FF, and sign-off meets hold at every
-       corner (run ``full-pass-reroute``). Closed, at the cost of a
-       second detailed route in each run.
-     - records ``hold-loss-extraction``, ``eco-hold-threshold`` and
-       ``full-pass-reroute``
+       corner (run ``full-pass-reroute``). In run ``full-pass-crossing``
+       the second route lost 15.1 ps of a 12 ps margin at FF, and hold
+       misses by 3.1 ps on three registers. Open.
+     - records ``hold-loss-extraction``, ``eco-hold-threshold``,
+       ``full-pass-reroute`` and ``full-pass-crossing``
    * - C15
      - The tree stage drew its own list of port registers to the mean
        clock arrival, but left out the scan ports, while sign-off counts
@@ -580,10 +590,13 @@ latest figures.
        outputs allow: bank 1's data selects and entry 6's first gate then
        meet, but its second gate, below which one register launches a long
        path to bank 0's write data with 18.5 ps to spare, misses by
-       32.2 ps. Open; registering the series by the pins would free the
+       32.2 ps. In run ``full-pass-crossing``, a clean build of the same
+       flow, one compare launches every entry gate miss, the worst by
+       41.7 ps. Open; registering the series by the pins would free the
        compares (an RTL change, not made).
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
-       ``full-pass-layers`` and ``full-pass-skew``
+       ``full-pass-layers``, ``full-pass-skew`` and
+       ``full-pass-crossing``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -597,5 +610,8 @@ latest figures.
        port registers lie within -12.5 and +30.8 ps of the mean at SS;
        the worst is now an arbiter compare that the repair stage had
        delayed to within 25 ps of the mean and the second route moved.
-       Its delay buffers are now bounded at 18 ps, not yet run. Open.
-     - runs ``full-pass-layers`` and ``full-pass-skew`` (clock report)
+       With those delay buffers bounded at 18 ps, the ``clk`` port
+       registers of run ``full-pass-crossing`` lie within -9.6 and
+       +19.9 ps of the mean at SS. Closed.
+     - runs ``full-pass-layers``, ``full-pass-skew`` and
+       ``full-pass-crossing`` (clock report)
