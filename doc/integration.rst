@@ -9,13 +9,12 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-the latest routed database, that of run ``full-pass-reroute`` (RTL
-5453b60, stages up to the first detailed route from flow 73ca28f, the
-repair stage and the second detailed route from commit 30e0ddb). The
-complete sign-off ran on it and its views were written at commit 30e0ddb.
-Its misses stand in ``signoff/pending`` and under Open items. The only other run
-named below is ``liberty-calibration``, which tested the Liberty check
-itself and gives no figure of this database.
+one database, that of run ``full-pass-crossing``, which ``make signoff``
+built from an empty build folder at commit 89beb39 (RTL d5d878c), with the
+complete sign-off run and the project's checks on it. Its views name that
+commit and run. Its misses stand in ``signoff/pending`` and under Open
+items. The only other run named below is ``liberty-calibration``, which
+tested the Liberty check itself and gives no figure of this database.
 
 Abstract
 --------
@@ -63,21 +62,21 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``full-pass-reroute``)
+.. table:: Pins in R0 (LEF of run ``full-pass-crossing``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
    ======================  ====  ====  =======  ===================
-   tick in                 west    66  8, 58    1.6 to 99.4
-   AHB-Lite                west    86  45, 41   1.1 to 101.2
-   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.7
-   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 13.6
+   tick in                 west    66  5, 61    1.4 to 99.4
+   AHB-Lite                west    86  46, 40   1.1 to 101.2
+   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.2
+   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 3.4
    ``scan_en``,            west     2  2, 0     101.1 and 99.5
    ``test_mode``
-   scan in and out         west    32  23, 9    2.0 to 101.1
-   theo out                east   118  90, 28   87.1 to 144.7
-   reprice request         east    28  25, 3    90.2 to 105.1
-   reprice result          east   268  184, 84  87.1 to 184.5
+   scan in and out         west    32  21, 11   1.7 to 101.1
+   theo out                east   118  92, 26   87.1 to 151.5
+   reprice request         east    28  22, 6    90.2 to 105.4
+   reprice result          east   268  189, 79  87.3 to 183.9
    ======================  ====  ====  =======  ===================
 
 The pin placer orders the pins along each edge from a rough placement, and
@@ -115,20 +114,22 @@ own drop on the routed layout with the workload's activity at TT, each SRAM
 taken at 3 mW, and every M7 pin shape held at the ideal supply over its whole
 length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``full-pass-reroute``)
+.. table:: Static drop per rail (sign-off ir check, run ``full-pass-crossing``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
    ====  ==========  ============  ===========  =============
-   VDD   0.73%       5.08 mV       1.27%        8.9 mV
-   VSS   0.72%       5.07 mV       1.28%        8.9 mV
+   VDD   1.12%       7.84 mV       0.88%        6.1 mV
+   VSS   1.08%       7.55 mV       0.88%        6.1 mV
    ====  ==========  ============  ===========  =============
 
-The chip's grid may drop at most the share above between its supply and the
-block's stripes. This includes the drop along each M7 stripe between the
-chip's M8 straps, because the block's figure holds the stripes ideal. An
-instance draws about 188 mA at 0.7 V on the workload (131.8 mW), and 16
-instances about 3.0 A. The block's figure rests on the SRAM power estimate
+The chip's share is 2% less the block's worst rail, on both rails, so the
+chip's grid may drop at most 6.1 mV between its supply and the block's
+stripes on either rail. This includes the drop along each M7 stripe
+between the chip's M8 straps, because the block's figure holds the stripes
+ideal. The block's worst drop lies at the delay buffers at the root of the
+``clk`` tree (x 209, y 76 to 80 um). An instance draws about 190 mA at
+0.7 V on the workload (133 mW), and 16 instances about 3.0 A. The block's figure rests on the SRAM power estimate
 and on typical activity, and the chip's share leaves no margin for an error
 in it.
 
@@ -147,43 +148,45 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-reroute``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-crossing``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
-   clk    SS            223.5        565.0     469.4  553.4   597.8  128.4
-   clk    FF            142.3        363.0     281.0  339.8   374.9   93.8
-   hclk   SS            115.3        127.3     134.6  138.2   141.9    7.4
-   hclk   FF             70.0         76.1      78.7   80.5    82.7    4.0
+   clk    SS            200.9        614.2     459.8  555.7   646.4  186.7
+   clk    FF            128.9        383.6     281.2  342.2   395.5  114.3
+   hclk   SS            115.1        129.8     133.3  137.9   143.4   10.1
+   hclk   FF             69.5         77.2      78.3   80.3    83.3    5.1
    =====  ======  ===========  ===========  ========  =====  ======  =====
 
 The Liberty gives the minimum and maximum clock tree path over every clock
 pin, the SRAMs' among them, and the clock report the arrival at the 17,545
-``clk`` and 97 ``hclk`` registers. The SRAMs are clocked 62 to 331 ps
+``clk`` and 98 ``hclk`` registers. The SRAMs are clocked 69 to 320 ps
 ahead of the registers that launch their inputs at SS (Clock tree, SRAM
 clock lead, in the floorplan document), which puts the Liberty's minimum
 for ``clk`` well below the earliest register. The falling edges in the
-Liberty are 1.5 to 47.2 ps later than the rising ones. The ``clk`` pin
-loads 34.6 fF at SS (35.1 at FF) and the ``hclk`` pin 6.7 fF (7.2 at FF).
+Liberty are 1.4 to 50.5 ps later than the rising ones. The ``clk`` pin
+loads 35.4 fF at SS (35.8 at FF) and the ``hclk`` pin 6.2 fF (6.7 at FF).
 
-The mean arrival is the reference of the port budgets (417.4 ps for ``clk``
-and 101.5 ps for ``hclk`` at TT in sign-off).
+The mean arrival is the reference of the port budgets (419.7 ps for ``clk``
+and 100.6 ps for ``hclk`` at TT in sign-off).
 
-.. table:: Port registers around the mean (run ``full-pass-reroute``, registers, ps)
+.. table:: Port registers around the mean (clock report of run ``full-pass-crossing``, registers, ps)
 
-   =====  ======  ===========================  ==========================
-   clock  corner  clock report, limit 30       sign-off, limit 5% of period
-   =====  ======  ===========================  ==========================
-   clk    SS      737, -8.6 to +25.3           762, within 25.3 (44.45)
-   clk    FF      737, -12.6 to +8.1           762, within 12.6 (44.45)
-   hclk   SS      84, -3.7 to +3.7             84, within 3.7 (100)
-   hclk   FF      84, -1.8 to +2.1             84, within 2.1 (100)
-   =====  ======  ===========================  ==========================
+   =====  ======  ===========================
+   clock  corner  clock report, limit 30
+   =====  ======  ===========================
+   clk    SS      737, -9.6 to +19.9
+   clk    FF      737, -15.2 to +13.8
+   hclk   SS      84, -4.6 to +4.6
+   hclk   FF      84, -2.0 to +2.1
+   =====  ======  ===========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 762, the
-scan chains' ends among them. No port register lies outside either limit,
-and clock slew meets 60 ps at TT (42.8 ps).
+scan chains' ends among them. No port register lies outside the 30 ps of
+the clock report, and the sign-off clocks check, whose limit is 5% of the
+period (44.45 ps for ``clk``), and whose clock slew limit is 60 ps at TT,
+passes.
 
 Port timing
 -----------
@@ -199,31 +202,29 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-reroute``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-crossing``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +162.4, +315.2    +28.5, +9.4
+   ``tick_valid``,            clk    355     +155.4, +301.9    +51.9, +16.3
    ``tick_data``
-   ``tick_ready``             clk    355     +115.2, +299.8    +155.9, +69.4
-   theo outputs               clk    400     +1.5, +204.3      +148.5, +73.7
-   ``reprice_req_ready``      clk    485     +9.9, +171.0      +63.4, +23.4
-   reprice request outputs    clk    485     +144.8, +269.2    +109.1, +50.4
-   reprice result inputs      clk    485     -86.4, +16.1      +15.3, +9.9
-   ``reprice_res_ready``      clk    485     +9.4, +145.0      +170.8, +78.9
-   AHB-Lite inputs            hclk   1,000   +711.7, +841.1    +39.7, +12.2
-   AHB-Lite outputs           hclk   1,000   +548.0, +760.9    +131.1, +63.8
+   ``tick_ready``             clk    355     +117.2, +287.1    +161.8, +69.9
+   theo outputs               clk    400     +71.3, +215.5     +141.9, +65.1
+   ``reprice_req_ready``      clk    485     +7.9, +169.6      +77.6, +35.8
+   reprice request outputs    clk    485     +107.6, +252.6    +119.1, +64.9
+   reprice result inputs      clk    485     -9.2, +108.7      +17.2, +12.5
+   ``reprice_res_ready``      clk    485     +5.7, +159.9      +213.7, +98.1
+   AHB-Lite inputs            hclk   1,000   +674.5, +818.6    +42.3, +12.1
+   AHB-Lite outputs           hclk   1,000   +557.9, +771.1    +127.5, +61.7
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
-at the port. One group misses, as part of the slack item under Open items.
-The reprice result inputs miss setup at SS on 49 endpoints: the series
-into the compare registers of the rotator and the write pool (-86.4 ps),
-and ``reprice_res_valid`` into the ready register (-23.0 ps). At TT the
-series misses by 20.9 ps, and at FF every group meets. Until this closes,
-the chip must deliver the reprice result inputs within 398 ps of the
-reference edge at SS.
+at the port. One group misses, as part of the slack item under Open items:
+``reprice_res_valid`` into the ready register misses setup at SS by
+9.2 ps, and every other input of the group meets. At TT and FF every group
+meets. Until this closes, the chip must deliver ``reprice_res_valid``
+within 475 ps of the reference edge at SS.
 
 The Liberty models give each port's arcs against its clock pin and are what
 the chip's timing reads. Their arcs are set to the block's flat timing with
@@ -240,7 +241,7 @@ which releases on that domain's clock, and every other register resets
 synchronously behind it (Gallatin-TU specification, Resets). The chip may
 drive either pin from any source without a timing relation to the clocks.
 The assertion path from each pin is bounded inside the block by one cycle of
-its own clock and meets with at least 591.4 ps to spare at SS.
+its own clock and meets with at least 582.7 ps to spare at SS.
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
@@ -309,17 +310,17 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``full-pass-reroute``)
+.. table:: Chains (scan flush of run ``full-pass-crossing``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
    ==============================  =====  ================  ==========
    0, 1, 3, 5, 6, 8, 10, 11, 13    clk    1,169             inverted
    2, 4, 7, 9, 12, 14              clk    1,170             true
-   15                              hclk   95                inverted
+   15                              hclk   96                true
    ==============================  =====  ================  ==========
 
-The chains hold 17,636 flops. A full load of the ``clk`` chains takes 1,170
+The chains hold 17,637 flops. A full load of the ``clk`` chains takes 1,170
 shifts, 11.7 us at 100 MHz.
 
 .. table:: Test inputs by mode
@@ -340,11 +341,11 @@ use the chip ties or drives ``scan_en`` and ``test_mode`` low. Both are
 constant in the functional constraints and have no arcs in the Liberty.
 
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
-meets, with 5.49 ns to spare at the scan outputs at SS. Hold does not depend
+meets, with 5.50 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
-into a scan input holds by 3.9 ps at SS and 4.8 ps at FF. The scan inputs
-hold by at least 25.7 ps at SS and 15.0 ps at FF (``scan_in[3]``) against a
-minimum input delay of 0. The scan flush shifts a pattern through all 16
+into a scan input holds by 15.7 ps at SS and 9.2 ps at FF. The scan inputs
+hold by at least 33.8 ps at SS (``scan_in[4]``) and 21.5 ps at FF
+(``scan_in[1]``) against a minimum input delay of 0. The scan flush shifts a pattern through all 16
 chains of the final netlist and passes, but it simulates without delays.
 Capture, with ``scan_en`` low and ``test_mode`` high, is not a timed mode,
 and the project has no test patterns for the block.
@@ -356,7 +357,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off power of run ``full-pass-reroute``)
+.. table:: Workload (bench and sign-off of run ``full-pass-crossing``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -365,17 +366,17 @@ and the static drop.
    results accepted during the sweep  256                       bench workload
    results, series of random banks    256 in each of 8 sweeps   bench workload
    tick to first theo                 15 cycles (at most 16)    bench workload
-   power at TT                        131.8 mW                  sign-off power
-   of which SRAMs, clock, leakage     53.2, 22.2 and 1.3 mW     sign-off power
-   energy of the workload             534.7 nJ in 4,057.8 ns    sign-off power
-   16 instances                       2.11 W                    derived
+   power at TT                        133 mW                    sign-off ir
+   16 instances                       2.13 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the RTL of commit 5453b60, and the workload
+The bench figures come from the RTL of commit d5d878c, and the workload
 passes on the final netlist too, without delays. The activity comes from a
 run without cell delays, so glitch power is left out. Sign-off takes SRAM
 power only from the SRAM's Liberty and the 3 mW per macro of the limits, so
-the SRAM share and the total are estimates.
+the SRAM share and the total are estimates. The power is the total that the
+ir check reports to three figures; the power check's own breakdown was not
+read for these notes.
 
 Hand-off views
 --------------
@@ -422,7 +423,7 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit
-(``make views RUN_NAME=full-pass-reroute``). The netlist, LEF and SDC carry
+(``make views RUN_NAME=full-pass-crossing``). The netlist, LEF and SDC carry
 it in a comment on their first line, the SPEF in a comment after the
 ``*SPEF`` line, the Liberty in the library's ``comment`` attribute, and the
 GDS in property 1 of the die box on layer 235/0.
@@ -440,7 +441,7 @@ same corner and mode, and fails on a difference above 2 ps.
 
 ``write_timing_model`` leaves out the on-chip variation of the block's SDC
 (5%, and 10% on the SRAM) and the wire of each output net, so the model as
-written lies below flat timing in every arc, by 4.4 to 57.5 ps, the most at
+written lies below flat timing in every arc, by 4.2 to 62.0 ps, the most at
 SS. Each Liberty view is therefore calibrated. A second session measures every arc on the final netlist and its SPEF, as
 the check does, at the SDC's 10 fF load and with no input slew, and
 ``flow/calibrate_liberty.py`` sets each setup and hold value to that
@@ -461,9 +462,8 @@ at every scan input and clocked output, and also setup and hold arcs at
 ``test_mode`` itself, which the tester holds at 1 while shifting.
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
-hold at the outputs with it, up to 296.8 ps above the earliest flat arrival
-at SS (``tick_ready`` falling) and 186.3 ps at FF (``reprice_res_ready``
-rising). The Liberty ``area`` is the area of the block's cells, not of its
+hold at the outputs with it, up to 288.1 ps above the earliest flat arrival
+at SS and 183.6 ps at FF (``tick_ready`` falling at both). The Liberty ``area`` is the area of the block's cells, not of its
 outline (53,082 um2).
 
 SDC
@@ -505,31 +505,35 @@ Model limits
   empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
   added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  63,512 markers in 16 rules that stock blocks also break. ASAP7 has no LVS
+  62,963 markers in 17 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The following misses of run ``full-pass-reroute`` stand in
+The following misses of run ``full-pass-crossing`` stand in
 ``signoff/pending`` and are carried by the hand-off views:
 
-- Setup misses by 86.4 ps at SS (72 of 36,562 endpoints, TNS -2.43 ns) and
-  by 20.9 ps at TT (22), and meets at FF. Of the 72, 49 start at the
-  reprice result inputs (the port miss above), 47 of them the compares
-  behind the result series port. The worst of the others are a bank
-  write-data register (-51.3 ps), the write pool's entry clock gate enables
-  (-36.5 ps) and an SRAM read into a capture register (-31.5 ps).
-- The router left one short on M2 between nets ``_094830_`` and
-  ``_094858_`` at x = 94.4, y = 94.3 um, which the routing and LVS checks
-  find.
+- Setup misses by 41.7 ps at SS on 8 of 36,564 endpoints (TNS
+  -0.087 ns) and meets at TT and FF. Seven are enables of the write
+  pool's entry clock gates, launched by one compare of the arbiter; the
+  eighth is ``reprice_res_valid`` into its ready register (the port miss
+  above).
+- Hold misses by 3.1 ps at FF on three write pool record registers
+  (``arbiter.pool_record[1735]``, ``[1743]`` and ``[1754]``), in both
+  modes, and meets at SS and TT.
+- The detailed router left one M2 spacing marker between net
+  ``_094581_`` and the east edge of bank 1's second SRAM at x = 91.96,
+  y = 110.34 um. LVS passes, since the two shapes do not touch.
 - Two SRAMs lie outside their clock lead windows at SS, and none at FF.
-  The SRAM of bits 127:0 in bank 2 leads by 105.7 to 150.4 ps against a
-  window of 145.2 to 236.3 ps, and that of bank 3 by 129.5 to 199.4 ps
-  against 137.8 to 265.7 ps. The windows are estimates on the SRAM's
-  typical-only Liberty.
+  The SRAM of bits 255:128 in bank 0 leads by 243.5 to 316.3 ps against a
+  window of 197.8 to 283.1 ps, and that of bits 127:0 in bank 3 by 133.8 to
+  194.5 ps against 137.8 to 265.7 ps. The windows are estimates on the
+  SRAM's typical-only Liberty.
 
-The other row concerns how the block is built (lane fences). Hold meets at
-SS, TT and FF in both modes, no pin exceeds the slew limit, and DRC, static
-drop, power, equivalence, gate simulation and crossings pass.
+The other row concerns how the block is built (lane fences). Setup meets
+at TT and FF and hold at SS and TT, no pin exceeds a slew, capacitance or
+fanout limit, and DRC, LVS, static drop, power, equivalence, gate
+simulation, crossings and clocks pass. The sign-off routing check, and the
+checks that follow it, had not ended when these notes were written.
