@@ -192,10 +192,12 @@ SIGNOFF_TIMEOUT := 12h
 SIGNOFF_FLAGS :=
 
 # The project's own checks follow on the final database and netlist, whatever
-# the verdict, so that one run gives every miss.
+# the verdict, so that one run gives every miss. --record changes a committed
+# file, so the checks get this make's commit name, or they would write the
+# views again under a -dirty name.
 signoff: $(PNR_DIR)/6_final.gds views
 	status=0; timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k project-checks RESET_X_FINAL=$(PNR_DIR)/6_final.v CLOCK_REPORT_DB=$(PNR_DIR)/6_final.odb \
+	$(MAKE) -k project-checks VIEW_COMMIT='$(VIEW_COMMIT)' RESET_X_FINAL=$(PNR_DIR)/6_final.v CLOCK_REPORT_DB=$(PNR_DIR)/6_final.odb \
 		CLOCK_REPORT_SPEF=$(PNR_DIR)/6_final.spef || status=1; \
 	exit $$status
 
