@@ -129,7 +129,7 @@ stripes on either rail. This includes the drop along each M7 stripe
 between the chip's M8 straps, because the block's figure holds the stripes
 ideal. The block's worst drop lies at the delay buffers at the root of the
 ``clk`` tree (x 209, y 76 to 80 um). An instance draws about 190 mA at
-0.7 V on the workload (133 mW), and 16 instances about 3.0 A. The block's figure rests on the SRAM power estimate
+0.7 V on the workload (132.9 mW), and 16 instances about 3.0 A. The block's figure rests on the SRAM power estimate
 and on typical activity, and the chip's share leaves no margin for an error
 in it.
 
@@ -171,22 +171,20 @@ loads 35.4 fF at SS (35.8 at FF) and the ``hclk`` pin 6.2 fF (6.7 at FF).
 The mean arrival is the reference of the port budgets (419.7 ps for ``clk``
 and 100.6 ps for ``hclk`` at TT in sign-off).
 
-.. table:: Port registers around the mean (clock report of run ``full-pass-crossing``, registers, ps)
+.. table:: Port registers around the mean (run ``full-pass-crossing``, registers, ps)
 
-   =====  ======  ===========================
-   clock  corner  clock report, limit 30
-   =====  ======  ===========================
-   clk    SS      737, -9.6 to +19.9
-   clk    FF      737, -15.2 to +13.8
-   hclk   SS      84, -4.6 to +4.6
-   hclk   FF      84, -2.0 to +2.1
-   =====  ======  ===========================
+   =====  ======  ===========================  ==========================
+   clock  corner  clock report, limit 30       sign-off, limit 5% of period
+   =====  ======  ===========================  ==========================
+   clk    SS      737, -9.6 to +19.9           762, within 21.6 (44.45)
+   clk    FF      737, -15.2 to +13.8          762, within 15.2 (44.45)
+   hclk   SS      84, -4.6 to +4.6             84, within 4.6 (100)
+   hclk   FF      84, -2.0 to +2.1             84, within 2.1 (100)
+   =====  ======  ===========================  ==========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 762, the
-scan chains' ends among them. No port register lies outside the 30 ps of
-the clock report, and the sign-off clocks check, whose limit is 5% of the
-period (44.45 ps for ``clk``), and whose clock slew limit is 60 ps at TT,
-passes.
+scan chains' ends among them. No port register lies outside either limit,
+and clock slew meets 60 ps at TT (40.1 ps).
 
 Port timing
 -----------
@@ -366,7 +364,9 @@ and the static drop.
    results accepted during the sweep  256                       bench workload
    results, series of random banks    256 in each of 8 sweeps   bench workload
    tick to first theo                 15 cycles (at most 16)    bench workload
-   power at TT                        133 mW                    sign-off ir
+   power at TT                        132.9 mW                  sign-off power
+   of which SRAMs, clock, leakage     53.0, 23.6 and 1.3 mW     sign-off power
+   energy of the workload             539.3 nJ in 4,057.8 ns    sign-off power
    16 instances                       2.13 W                    derived
    =================================  ========================  ===============
 
@@ -374,9 +374,7 @@ The bench figures come from the RTL of commit d5d878c, and the workload
 passes on the final netlist too, without delays. The activity comes from a
 run without cell delays, so glitch power is left out. Sign-off takes SRAM
 power only from the SRAM's Liberty and the 3 mW per macro of the limits, so
-the SRAM share and the total are estimates. The power is the total that the
-ir check reports to three figures; the power check's own breakdown was not
-read for these notes.
+the SRAM share and the total are estimates.
 
 Hand-off views
 --------------
@@ -525,7 +523,8 @@ The following misses of run ``full-pass-crossing`` stand in
   modes, and meets at SS and TT.
 - The detailed router left one M2 spacing marker between net
   ``_094581_`` and the east edge of bank 1's second SRAM at x = 91.96,
-  y = 110.34 um. LVS passes, since the two shapes do not touch.
+  y = 110.34 um, which the routing check finds. LVS passes, since the two
+  shapes do not touch.
 - Two SRAMs lie outside their clock lead windows at SS, and none at FF.
   The SRAM of bits 255:128 in bank 0 leads by 243.5 to 316.3 ps against a
   window of 197.8 to 283.1 ps, and that of bits 127:0 in bank 3 by 133.8 to
@@ -535,5 +534,4 @@ The following misses of run ``full-pass-crossing`` stand in
 The other row concerns how the block is built (lane fences). Setup meets
 at TT and FF and hold at SS and TT, no pin exceeds a slew, capacitance or
 fanout limit, and DRC, LVS, static drop, power, equivalence, gate
-simulation, crossings and clocks pass. The sign-off routing check, and the
-checks that follow it, had not ended when these notes were written.
+simulation, crossings and clocks pass.

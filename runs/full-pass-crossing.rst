@@ -177,10 +177,12 @@ the result input registers that launch them are clocked at 307.2 ps.
 
 The sign-off run of ``make signoff`` (``signoff run
 signoff/gallatin_tu.toml --record``, started at 20:35) read the pending
-rows of commit 89beb39, which still described run ``full-pass-layers``.
-When this record was written, at 22:30, it had ended every check but
-routing, levels, goals, faults and record::
+rows of commit 89beb39, which still described run ``full-pass-layers``,
+and ended in 7,018 s with::
 
+   SIGNOFF FAIL gallatin_tu (not signed off): 25 passed; failed: routing, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  routing      5 of 6 items passed, 7018 s
+           fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: _094581_ and inst:bank[1].store.sram1.macro at 91.968 110.349 um
    FAIL  electrical   13 of 14 items passed, 3531 s
            fail pending/*: nothing fails under the pending row gallatin_tu:electrical: remove the row
    OPEN  slack        39 of 42 items passed, 3540 s
@@ -189,13 +191,10 @@ routing, levels, goals, faults and record::
            fail hold/shift/FF: -0.003123 ns (at least 0), arbiter.in_record[199]_reg/QN to arbiter.pool_record[1735]_reg/D; 3 of 36529 endpoints miss, by 0.007153 ns in all
    PASS  clocks       16 of 16 items passed, 6225 s
 
-and every other check passed or had nothing to judge (frozen, rebuilt,
-antenna). The routing check tests the layout in vertical strips; the strip
-from x 71.2 to 122.2 um, which holds both markers, took 78 minutes in four
-parts, and a second strip was still being tested. The run's verdict, its
-report and the figures that ``--record`` writes to ``runs/signoff.csv``
-were therefore not read, and ``runs/signoff.csv`` keeps run
-``full-pass-layers``.
+The routing check found the router's one marker and nothing else. With the
+pending rows of this commit (a routing row for the marker, the electrical
+row removed) the same results read SIGNOFF OPEN. ``--record`` renewed
+``runs/signoff.csv`` from this run.
 
 DRC passes (the deck on 111 of 551 windows, 62,963 markers in 17 rules
 that stock blocks break too) and so does LVS. No pin exceeds a slew,
@@ -204,8 +203,10 @@ stale pending row, which is removed. The static drop is 1.12% on
 VDD (7.84 mV) and 1.08% on VSS (7.55 mV), against 0.76% in run
 ``full-pass-layers``; the worst cells are the delay buffers at the root of
 the ``clk`` tree (``delaybuf_20_clk`` and ``delaybuf_22_clk``, x 209,
-y 76 to 80 um). The ir check puts the block's power at 133 mW. The clocks
-check passes, port-register skew and clock slew included.
+y 76 to 80 um). Power on the workload's activity at TT is 132.9 mW (53.0 mW
+of it the SRAMs, 23.6 mW the clock, 1.3 mW leakage). The clocks check
+passes: port registers within 21.6 ps of the mean at SS (44.45 ps),
+clock slew 40.1 ps at TT (60 ps).
 
 The make target runs the project's checks after the sign-off run, in a
 second make. Since ``--record`` renews ``runs/signoff.csv``, that make
@@ -269,7 +270,7 @@ Against run ``full-pass-layers``
      - 1.12% (7.84 mV)
    * - power on the workload (mW)
      - 131.5
-     - 133 (ir check)
+     - 132.9
    * - SLVT share of cells
      - 9.0%
      - 8.6%
@@ -283,8 +284,6 @@ netlist.
 Not checked
 -----------
 
-- The sign-off run's routing, levels, goals, faults and record checks had
-  not ended when this record was written (above).
 - An earlier build of the same flow inputs at the same thread count (a
   clean clone of d5d878c, on a machine that was later replaced, with its
   database and logs) did not repeat this one: its tree stage inserted

@@ -110,4 +110,4 @@ full-pass-skew final,2026-12-26,d111338,second detailed route (clean from iterat
 full-pass-crossing global route,2026-12-26,89beb39,global route with two repair rounds,-3.0,-0.0,5.0,0,,,"make signoff from a clean clone, RTL d5d878c, twelve threads; -137.1 ps before repair; 3,209 hold buffers"
 full-pass-crossing route,2026-12-26,89beb39,first detailed route,-72.4,-7.6,-14.1,,1,,"3,923 s, 26.3 GB; one M2 spacing marker at bank 1's second SRAM (x = 75.23, y = 110.74 um)"
 full-pass-crossing repair,2026-12-26,89beb39,repair stage on the first route's extraction,-32.0,-0.0,12.0,0,,,"lane 0's output gate hung one buffer up; 699 clock delay buffers at 281 registers and gates, 449 at port registers; setup repair stopped at entry 6's gate.latch (its registers had 41.9 ps on their outputs); 6,654 hold buffers"
-full-pass-crossing final,2026-12-26,89beb39,second detailed route and ECO and finish,-41.7,-0.1,-3.1,0,1,21469,"second route 4,166 s, 26.8 GB, one M2 spacing marker at bank 1's second SRAM (x = 91.96, y = 110.34 um); extracted -41.7 ps at SS; ECO 91 cells to SLVT; sign-off: slack open, electrical only on a stale row, routing not ended when recorded; project checks pass but the clock report at SS (two SRAM windows)"
+full-pass-crossing final,2026-12-26,89beb39,second detailed route and ECO and finish,-41.7,-0.1,-3.1,0,1,21469,"second route 4,166 s, 26.8 GB, one M2 spacing marker at bank 1's second SRAM (x = 91.96, y = 110.34 um); extracted -41.7 ps at SS; ECO 91 cells to SLVT; sign-off FAIL (25 pass; routing on the marker, electrical only on a stale row; slack open); project checks pass but the clock report at SS (two SRAM windows)"

@@ -24,14 +24,12 @@ level's own timing. It is **not signed off**. The handed-off database is
 that of run `full-pass-crossing`, which `make signoff
 SIGNOFF_FLAGS=--record RUN_NAME=full-pass-crossing` built from an empty
 `build/` in a clean clone of 89beb39 (RTL of commit d5d878c), every stage
-from synthesis to GDS and the views. When these files were written, its
-complete sign-off run had ended every check but routing and the levels,
-goals, faults and record checks after it: slack is open on its pending
-row, electrical rules failed only on a stale pending row (no pin is over a
-limit, and the row is removed), and every other check passes or has
-nothing to judge. The routing check was still testing the strips around
-the router's one marker, so the run's verdict and its `--record` figures
-are not in this commit. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
+from synthesis to GDS and the views. Its complete sign-off run gives
+SIGNOFF FAIL: 25 checks pass, slack is open on its pending row, routing
+fails on the router's one M2 spacing marker, now on a pending row of its
+own, and electrical rules fail only on a stale pending row (no pin is over
+a limit, and the row is removed). With this commit's pending rows the same
+results read SIGNOFF OPEN. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
 views` writes name their commit and run and carry these misses. The
 database is not an ECO of an earlier one, and no ECO script or patch
 applies to it.
@@ -79,7 +77,7 @@ drop are estimates.
 | compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-41.7 ps** routed (8 of 36,564 endpoints, TNS -0.087 ns): seven write pool entry clock gate enables launched by one arbiter compare, and `reprice_res_valid` into its ready register (-9.2 ps); met at TT (+66.8 ps) and FF (+108.3 ps) | `runs/full-pass-crossing.rst`, 89beb39 |
 | compute clock, hold at FF | 8 ps uncertainty | **-3.1 ps** at FF on 3 write pool record registers; met at SS (+14.6 ps) and TT (+13.5 ps), in both modes | `runs/full-pass-crossing.rst`, 89beb39 |
 | fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+1.4 ps at SS) | `runs/full-pass-crossing.rst`, 89beb39 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_valid` misses by 9.2 ps** at SS; every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -9.6 and +19.9 ps of the mean at SS and -15.2 and +13.8 ps at FF (`scripts/clock_report.tcl`, 30 ps); sign-off's clocks check passes (44.45 ps) | `runs/full-pass-crossing.rst`, 89beb39 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_valid` misses by 9.2 ps** at SS; every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -9.6 and +19.9 ps of the mean at SS and -15.2 and +13.8 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 21.6 ps in sign-off (44.45) | `runs/full-pass-crossing.rst`, 89beb39 |
 | modes | func, shift at 100 MHz | both timed routed; shift setup meets (+1.4 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/full-pass-crossing.rst`, 89beb39 |
 | throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 89beb39 |
 | tick latency | at most 16 cycles | 15 cycles | `test=workload`, 89beb39 |
@@ -87,9 +85,9 @@ drop are estimates.
 | SLVT share | at most 32% of cells | 8.6% of cells, 5.2% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-crossing.rst`, 89beb39 |
 | size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,552 cells, 17,643 flops, 17,715 um2 of standard cells at synthesis, within the size check's 150,000; 21,469 um2 of cells routed | `runs/full-pass-crossing.rst`, 89beb39 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; the router left one M2 spacing marker beside bank 1's second SRAM after both detailed routes; DRC and LVS pass; sign-off's routing check had not ended | `runs/full-pass-crossing.rst`, 89beb39 |
-| electrical | Liberty limits | no pin over a slew, capacitance or fanout limit at any corner; clock slew within 60 ps at TT (sign-off clocks) | `runs/full-pass-crossing.rst`, 89beb39 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.12% worst rail (7.84 mV on VDD; VSS 1.08%), at the delay buffers of the `clk` tree's root; 133 mW on the workload's activity | `runs/full-pass-crossing.rst`, 89beb39 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **one M2 spacing marker** beside bank 1's second SRAM after both detailed routes, which sign-off's routing check finds; DRC and LVS pass | `runs/full-pass-crossing.rst`, 89beb39 |
+| electrical | Liberty limits | no pin over a slew, capacitance or fanout limit at any corner; clock slew 40.1 ps at TT (60) | `runs/full-pass-crossing.rst`, 89beb39 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.12% worst rail (7.84 mV on VDD; VSS 1.08%), at the delay buffers of the `clk` tree's root; 132.9 mW on the workload's activity | `runs/full-pass-crossing.rst`, 89beb39 |
 | scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-crossing.rst`, 89beb39 |
 | reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist; `make reset-edge` passes on the RTL (600 trials) | `runs/full-pass-crossing.rst`, 89beb39 |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 89beb39 |
@@ -113,7 +111,7 @@ outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off checks on the database of run
 `full-pass-crossing` pass DRC, LVS, IR drop, power, equivalence, gate
-simulation, crossings and clocks, meet setup at TT and FF and hold at SS
+simulation, crossings, clocks and the goals, meet setup at TT and FF and hold at SS
 and TT, and find no pin over an electrical limit. The project's checks on
 it pass but for the clock report at SS.
 
