@@ -182,7 +182,9 @@ pinned to six to nine cores beside a layout run, and in 1,040 s pinned to
 three cores beside one (d95bf36). Pinned to three to five cores beside a
 detailed route, or beside the placement and clock tree of run
 `full-pass-crossing` (89beb39), it took 1,221, 1,368 and 1,464 s, over the
-20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier timings.
+20 minutes aimed at. From a clean clone of 43c0ab8, pinned to nine cores
+beside that run's last sign-off check and project checks, it passed in
+1,001 s. `runs/ci-place-stage.rst` has the earlier timings.
 The clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
