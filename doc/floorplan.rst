@@ -818,7 +818,7 @@ at SS and 5 ps at FF inside the window's ends and 10 ps of setup on its
 read data (two SRAMs of run ``full-pass-layers`` left their windows by 12
 and 18 ps). Then slew with a 20% margin (with a BUFx4 at
 the driver of any net that ``repair_design`` leaves over the limit), setup
-(as after the global route, with a 10 ps margin) and hold with a 12 ps margin, and a buffer ahead
+(as after the global route, with a 10 ps margin) and hold with a 16 ps margin, and a buffer ahead
 of any endpoint that hold repair leaves. From this stage's estimate to the
 second route's extraction, run ``full-pass-reroute`` lost 10.9 ps of worst
 setup slack, which set the setup margin, and 3.5 ps of hold, inside its
@@ -828,9 +828,10 @@ over the limit, hence the clock delay buffers ahead of setup repair and the
 20% slew margin. In run ``full-pass-skew`` the second route lost 47.4 ps
 of worst setup (+8.2 to -39.2 ps, at a clock gate whose registers could
 not be moved) and 10.5 ps of hold at FF, and one compare moved from within
-25 ps of the mean to 30.8 ps after it, which set the 12 ps hold margin and
-the 18 ps bound on the port registers' delay buffers (not yet tried in a
-run). Only new and resized cells are
+25 ps of the mean to 30.8 ps after it, which set the 18 ps bound on the
+port registers' delay buffers. The second route of run
+``full-pass-crossing`` lost 15.1 ps of hold at FF, against a 12 ps margin
+then, which set the 16 ps margin. Only new and resized cells are
 legalized. Every signal wire is then removed, and a second detailed route
 (``make reroute``) lays them all again from the guides. Routing only the
 changed nets among the others as routed stopped on pins without access

@@ -472,11 +472,12 @@ report_stage_timing repair_slew
 # The second route lays every wire afresh, so setup and hold keep margins
 # for its differences. In run full-pass-reroute the worst setup lost 10.9 ps
 # from this stage's estimate to the second route's extraction, and hold
-# 3.5 ps; in run full-pass-skew hold lost 10.5 ps at FF.
+# 3.5 ps; hold lost 10.5 ps at FF in run full-pass-skew and 15.1 ps in run
+# full-pass-crossing.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 -skip_last_gasp \
   -skip_buffer_removal -verbose
 report_stage_timing repair_setup
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 16 -verbose
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer
 # ahead of its pin, up to three deep.

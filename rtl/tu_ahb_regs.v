@@ -35,6 +35,7 @@ module tu_ahb_regs (
 
   reg in_reset;
   wire onset;
+  wire entering;
   reg reset_q;
 
   reg addr_valid;
@@ -55,19 +56,23 @@ module tu_ahb_regs (
   wire finish;
   wire reply_load;
 
-  // The synchronizer's output asserts with the pin, at any time, so the logic here sees
-  // only its registered copy, and every decision taken at an edge, the table request's
-  // set term and the access fields' load enable among them, comes from signals that are
-  // stable around it. The logic enters reset at the first hclk edge after hresetn falls,
-  // or at the second when the pin falls inside the first one's setup window. The first
-  // edge of the reset is the one at which the registered copy is asserted and its second
-  // copy is not yet.
+  // The synchronizer's output asserts with the pin, at any time, so every decision taken
+  // at an edge, the table request's set term and the access fields' load enable among
+  // them, comes from its registered copy, which is stable around the edge. The logic
+  // enters reset at the first hclk edge after hresetn falls, or at the second when the pin
+  // falls inside the first one's setup window. The first edge of the reset is the one at
+  // which the registered copy is asserted and its second copy is not yet. Only the
+  // response outputs see the synchronizer's output itself (entering below).
   always @(posedge hclk) begin
     in_reset <= ~hrst_n;
     reset_q <= in_reset;
   end
 
   assign onset = in_reset & ~reset_q;
+
+  // hresetn has fallen and the registered copy has not caught up; the synchronizer's output
+  // stays asserted for two edges after the pin rises, so this term is never true on the way out
+  assign entering = ~hrst_n & ~in_reset;
 
   // the address phase has no reset of its own: it is cleared at the first edge of a reset
   // and keeps sampling the bus during it, so that a transfer issued after hresetn rises but
@@ -139,8 +144,9 @@ module tu_ahb_regs (
 
   // response
   assign finish = ((state == IDLE) & local_read) | (state == DONE) | (state == ERROR_SECOND);
-  assign hreadyout = onset | ~(addr_valid & (in_reset | ~finish));
-  assign hresp = ~in_reset & (((state == IDLE) & addr_valid & refused) | (state == ERROR_FIRST) | (state == ERROR_SECOND));
+  // ready and OKAY from the moment hresetn falls
+  assign hreadyout = entering | onset | ~(addr_valid & (in_reset | ~finish));
+  assign hresp = ~entering & ~in_reset & (((state == IDLE) & addr_valid & refused) | (state == ERROR_FIRST) | (state == ERROR_SECOND));
   assign hrdata = (state == DONE) ? rdata_q : (status_hit ? {31'd0, compute_reset} : ID_VALUE);
 
 endmodule

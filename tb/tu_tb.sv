@@ -1430,7 +1430,7 @@ module tu_tb;
   logic other_rdy;
   bit  h_in_reset;
   bit  h_checking;
-  bit  h_reset_edge_seen;
+  int  h_resets_in_wait;
   int  ahb_errors_seen;
   int  ahb_okays_seen;
   int  ahb_max_wait;
@@ -1719,16 +1719,17 @@ module tu_tb;
     int k;
     hcyc++;
     if (!hresetn) begin
+      // every edge with hresetn low, the first one included
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b at an hclk edge with hresetn low%s", hreadyout, hresp,
+                       h_in_reset ? "" : " (its first edge)"));
       if (!h_in_reset) begin
         h_in_reset = 1;
         h_checking = 1;
-        h_reset_edge_seen = 0;
+        if (dp_ours && d_op >= 0 && dwait > 0)
+          h_resets_in_wait++;
         bfm_abort();
-      end else if (h_reset_edge_seen) begin
-        if (hreadyout !== 1'b1 || hresp !== 1'b0)
-          fail($sformatf("hreadyout %b hresp %b during hresetn", hreadyout, hresp));
       end
-      h_reset_edge_seen = 1;
       return;
     end
     if (h_in_reset)
@@ -3424,6 +3425,9 @@ module tu_tb;
       hreset(h_min, 0);
       rdc(0);
     end
+    if (h_resets_in_wait == 0)
+      fail("bench: no AHB reset fell in a wait state of a table transfer");
+    note($sformatf("%0d AHB resets fell in a wait state", h_resets_in_wait));
     tick(0, near_s(0, 3000), mk_v[0], mk_t[0], cyc + 2);
     settle(4);
   endtask
@@ -3951,7 +3955,7 @@ module tu_tb;
     other_rdy = 1;
     h_in_reset = 0;
     h_checking = 0;
-    h_reset_edge_seen = 0;
+    h_resets_in_wait = 0;
     ahb_errors_seen = 0;
     ahb_okays_seen = 0;
     ahb_max_wait = 0;
