@@ -105,6 +105,18 @@ foreach {gap side macro} $sram_columns {
   set x [expr {$x + $sram_width}]
 }
 
+# M3 stays 0.1 um off the macros' side edges. On the first M3 track beside a
+# macro, the via of an M2 jog leaves its M2 enclosure 15 nm from the macro's
+# M2 obstruction (18 nm needed), which is the one router marker that runs
+# full-pass-layers and full-pass-crossing kept beside bank 1's second SRAM.
+set m3 [$tech findLayer M3]
+set band [expr {round(0.1 * $dbu)}]
+dict for {key inst} $srams {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+}
+
 # keep-outs: rows are cut around every macro, wider on the pin side
 set halo_x 2.16
 set halo_y 1.08
