@@ -359,16 +359,19 @@ Every case gave the write whole or not at all.
        specification now says so.
      - ``test=reset_both``
    * - A4
-     - Until the registered copy asserts, ``hreadyout`` and ``hresp`` keep
-       their normal values, so ``hreadyout`` can be low, or the second
+     - Until the registered copy asserts, ``hreadyout`` and ``hresp`` kept
+       their normal values, so ``hreadyout`` could be low, or the second
        cycle of an ERROR response show, for up to two ``hclk`` edges after
-       ``hresetn`` falls, where the design before forced them from the pin.
-       The master, being in reset, ignores them.
-     - minor
-     - Not changed: the design was laid out with it. The specification and
-       integration notes state it. Forcing both outputs from the
-       synchronizer's output, which enters no register, would remove it.
-     - none (open)
+       ``hresetn`` falls. AHB-Lite asks every slave to keep ``hreadyout``
+       high during reset.
+     - major
+     - A term that is true while the synchronizer's output is asserted and
+       its registered copy is not forces ``hreadyout`` high and ``hresp``
+       OKAY. It is false after ``hresetn`` rises, so a transfer captured
+       then is still held.
+     - ``test=reset_ahb`` and ``test=reset_both`` (both outputs checked at
+       every ``hclk`` edge with ``hresetn`` low; both tests fail on the RTL
+       before the change)
 
 
 Findings of the routed runs

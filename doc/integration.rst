@@ -278,12 +278,10 @@ zero until each lane's first result.
 AHB-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-From the first ``hclk`` edge after ``hresetn`` falls (or the second, when the
-pin falls just before the first), ``hreadyout`` is high and ``hresp`` is
-OKAY, and before that edge they keep their normal values. A chip whose AHB
-checker expects ``hreadyout`` high from the moment ``hresetn`` falls must
-allow for that cycle. A table write that the AHB side starts at that edge is applied whole
-or not at all. The compute side drops a half-finished table request, and
+From the moment ``hresetn`` falls, ``hreadyout`` is high and ``hresp`` is
+OKAY at every ``hclk`` edge while the pin is low. A table write that the AHB
+side starts at the first ``hclk`` edge of the reset is applied whole or not
+at all. The compute side drops a half-finished table request, and
 a table write that it has already applied stays applied. The compute side,
 its table and its sweeps are not reset. A transfer whose address phase is
 sampled after ``hresetn`` rises, before the AHB logic leaves reset, is held

@@ -582,10 +582,12 @@ that the compute side has not completed when ``rst_n`` arrives. An access
 that the compute side completed just before the reset can still end OKAY,
 and the reset then clears the table.
 
-While the AHB logic is in reset, ``hreadyout`` is high and ``hresp`` OKAY,
-except while a transfer captured after ``hresetn`` rises is held (below). Until
-the AHB logic enters reset, both keep their normal values, so in the cycle in
-which ``hresetn`` falls ``hreadyout`` can still be low. The compute side
+From the moment ``hresetn`` falls until the AHB logic leaves reset,
+``hreadyout`` is high and ``hresp`` OKAY, except while a transfer captured
+after ``hresetn`` rises is held (below). Both outputs are forced by the
+synchronizer's output until its registered copy asserts, so a transfer in a
+wait state or in an ERROR response ends at the first ``hclk`` edge at which
+``hresetn`` is low. The compute side
 drops a half-finished table request. A write that the
 compute side had already applied stays applied. The request's set term is
 also the load enable of the access fields, and both come from registers that

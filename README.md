@@ -42,8 +42,12 @@ run lay at that gate's enable (`runs/full-pass-clock-first.rst`). Commit
 d5d878c registers the AHB reset synchronizer's output once before the AHB
 logic, so that the table request and the load enable of its access fields
 take one stable decision at the first edge of an AHB reset
-(`runs/full-pass-crossing.rst`, review finding A1). The bench, coverage
-and mutants pass on both. The frozen outline is a core of 279.504 x
+(`runs/full-pass-crossing.rst`, review finding A1). Commit 2099b4f forces
+`hreadyout` high and `hresp` OKAY from the moment `hresetn` falls, which
+the registered reset had delayed by one or two `hclk` edges (review
+finding A4); the handed-off database predates it, and no database of that
+RTL has been laid out yet. The bench, coverage and mutants pass on the
+first two changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
 (`scripts/frozen_outline.tcl`, run `place-freeze`).
@@ -135,9 +139,6 @@ Open, each in `signoff/pending`:
 Open without a pending row, found by reading and not shown by a failing
 test:
 
-- until the AHB logic's registered reset asserts, one or two `hclk` edges
-  after `hresetn` falls, `hreadyout` and `hresp` keep their normal values
-  (review finding A4 in `doc/design_review.rst`);
 - the reference model gives a reserved slot to the sweep that has waited
   longest and, when that sweep has no series left, goes round robin over
   all sweeps, where the RTL goes round robin over the starved sweeps only;
