@@ -108,7 +108,7 @@ class TheoUpdater:
         self.flight = []
         self.outputs = defaultdict(list)
         self.res_ready = True
-        self.reserved = {}
+        self.reserved = set()
         self.last_guard = -GUARD_SPACING
         self.queue = RepriceQueue()
         self.last_output = [None] * UNDERLYINGS
@@ -167,7 +167,7 @@ class TheoUpdater:
         guard = self._guard_due(c, drains)
         tick_ready = guard is None
         if guard is not None:
-            self.reserved[c + GRANT_CYCLE] = guard
+            self.reserved.add(c + GRANT_CYCLE)
             self.last_guard = c
         tick_accepted = tick is not None and tick_ready
         res_ready = self.res_ready
@@ -256,21 +256,21 @@ class TheoUpdater:
     # sweep sequencer
 
     def _choose_underlying(self, c):
-        reservation = self.reserved.pop(c, None)
-        if reservation is not None:
-            if reservation[0] == "pool":
-                return None, False
-            starved = reservation[1]
-            if self.units[starved].remaining:
-                return starved, False
+        if c in self.reserved:
+            self.reserved.remove(c)
+            return self._next_in_turn(starved_only=True), False
         fresh = self.fresh
         if fresh is not None and self.units[fresh].remaining:
             return fresh, True
+        return self._next_in_turn(starved_only=False), False
+
+    def _next_in_turn(self, starved_only):
         for step in range(1, UNDERLYINGS + 1):
             underlying = (self.round_robin + step) % UNDERLYINGS
-            if self.units[underlying].remaining:
-                return underlying, False
-        return None, False
+            unit = self.units[underlying]
+            if unit.remaining and (unit.wait >= GUARD_LIMIT or not starved_only):
+                return underlying
+        return None
 
     def _issue(self, c):
         underlying, fresh = self._choose_underlying(c)
@@ -316,9 +316,8 @@ class TheoUpdater:
     def _guard_due(self, c, drains):
         if c - self.last_guard < GUARD_SPACING:
             return None
-        waiting = [(unit.wait, -number) for number, unit in enumerate(self.units) if unit.remaining]
-        if waiting and max(waiting)[0] >= GUARD_LIMIT:
-            return ("sweep", -max(waiting)[1])
+        if any(unit.remaining and unit.wait >= GUARD_LIMIT for unit in self.units):
+            return ("sweep",)
         starting = [entry for entry, _ in drains]
         if any(entry.wait >= GUARD_LIMIT for entry in self.pool
                if not entry.draining and entry not in starting):

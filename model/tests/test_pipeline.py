@@ -297,6 +297,44 @@ class StarvationGuard(unittest.TestCase):
         self.assertEqual(owners[holds[0] + GRANT_CYCLE], 1)
         self.assertEqual(sum(1 for owner in owners.values() if owner == 1), 4)
 
+    def test_reserved_slot_goes_round_robin_over_starved_sweeps(self):
+        # the round robin last granted underlying 2, and underlying 3 is fresh in every slot
+        # from cycle 6. underlyings 1 and 5 both starve, 1 having waited a cycle longer, so
+        # the reserved slots go to 5 and then 1
+        model = loaded()
+        configure(model, 1, base=100, count=8)
+        configure(model, 2, base=200, count=4)
+        configure(model, 3, base=300, count=8)
+        configure(model, 5, base=500, count=8)
+        ticks = {cycle: tick(3, cycle) for cycle in range(4, 60)}
+        ticks.update({0: tick(2, 1), 2: tick(1, 1), 3: tick(5, 1)})
+        trace = run(model, 60, ticks=ticks)
+        owners = {out.cycle: out.issued[0].underlying for out in trace if out.issued}
+        self.assertEqual(owners[GRANT_CYCLE + 1], 2)
+        holds = [out.cycle for out in trace if not out.tick_ready]
+        self.assertEqual([owners[hold + GRANT_CYCLE] for hold in holds[:2]], [5, 1])
+
+    def test_reserved_slot_without_a_starved_sweep_issues_nothing(self):
+        # underlying 0 is fresh in every slot and never starves; underlying 1 starves, and
+        # its enable is cleared after the guard fires and before the reserved grant
+        model = loaded()
+        configure(model, 0, base=0, count=8)
+        configure(model, 1, base=100, count=8)
+        ticks = {cycle: tick(0, cycle) for cycle in range(1, 60)}
+        ticks[0] = tick(1, 1)
+        trace = []
+        for _ in range(40):
+            trace += run(model, 1, ticks=ticks)
+            if not trace[-1].tick_ready:
+                break
+        hold = trace[-1].cycle
+        self.assertFalse(trace[-1].tick_ready)
+        self.assertEqual(trace[-1].guard[0], "sweep")
+        model.set_enable(1, False)
+        trace += run(model, 10, ticks=ticks)
+        self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE].issued], [])
+        self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE + 1].issued], [4, 5])
+
     def test_returned_series_does_not_hold_back_an_older_entry(self):
         # series 4 is returned in every cycle, so results merge into its entry at its drain
         # and write edges; series 8, second in bank 0, must drain within 21 + 5 cycles of

@@ -136,13 +136,23 @@ Open, each in `signoff/pending`:
   (estimates, from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only.
 
-Open without a pending row, found by reading and not shown by a failing
+Open without a pending row, found by reading or by a probe outside the
+testbench, and not shown by a failing
 test:
 
-- the reference model gives a reserved slot to the sweep that has waited
-  longest and, when that sweep has no series left, goes round robin over
-  all sweeps, where the RTL goes round robin over the starved sweeps only;
-  the testbench does not compare the grant order with the model;
+- the reference model lowers `tick_ready` in the cycle in which a
+  starvation count reaches 16, while the RTL registers the hold request
+  and then the ready and lowers it two cycles later, as the specification
+  states, so each reserved slot of the model comes two cycles early; seen
+  by simulating the tick intake, sequencer and bank arbiter RTL beside the
+  model;
+- a tick accepted in the cycle of a write that sets its underlying's
+  enable bit starts a sweep in the RTL, which checks the bit in the intake
+  cycle only, while the reference model drops it as a tick for a clear
+  enable bit; seen in the same simulation;
+- the testbench does not check which sweep takes a reserved slot: it
+  fails only a reserved slot that issues nothing while a sweep has waited
+  24 cycles or more;
 - the testbench holds `rst_n` low for 8 `clk` plus 4 `hclk` cycles, which
   at `clk` periods above 1.333 ns is shorter than the specification's 14
   `clk` cycles; it runs only at the rated 889 ps;
