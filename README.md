@@ -137,8 +137,7 @@ Open, each in `signoff/pending`:
 - the lane fences shape global placement only.
 
 Open without a pending row, found by reading or by a probe outside the
-testbench, and not shown by a failing
-test:
+testbench, and not shown by a failing test:
 
 - the reference model lowers `tick_ready` in the cycle in which a
   starvation count reaches 16, while the RTL registers the hold request
