@@ -440,6 +440,15 @@ dict for {sram launch} $srams {
 close $lead_report
 utl::info FLW 93 "$trimmed clock delay buffers at srams for their lead windows"
 
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the SDC is read, and the clock moves above can shift that very
+# register. In run full-pass-ahb-ready three delay buffers ahead of the pool's
+# entry 0 gate put it 57 ps late, so every input path looked 57 ps worse and
+# every output path 57 ps better than sign-off sees them. The SDC is read
+# again so that they count from the mean of the moved tree.
+read_sdc $::env(PNR_SDC)
+report_stage_timing clock_moves
+
 # slew, then setup, then hold, as after the global route. Slew keeps 20%
 # below the limit, since the second route lays the nets again: at 10% one
 # scan input of run full-pass-layers ended at 322.7 ps against 320.
