@@ -816,7 +816,9 @@ has left its window also gets delay buffers ahead of the buffer beside its
 clock pin, which keeps the pin's slew, keeping 10 ps
 at SS and 5 ps at FF inside the window's ends and 10 ps of setup on its
 read data (two SRAMs of run ``full-pass-layers`` left their windows by 12
-and 18 ps). Then slew with a 20% margin (with a BUFx4 at
+and 18 ps). The SDC is then read again, because the port delays count
+from the register nearest the mean arrival and the moves can shift that
+register. Then slew with a 20% margin (with a BUFx4 at
 the driver of any net that ``repair_design`` leaves over the limit), setup
 (as after the global route, with a 10 ps margin) and hold with a 16 ps margin, and a buffer ahead
 of any endpoint that hold repair leaves. From this stage's estimate to the
