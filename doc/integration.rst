@@ -279,7 +279,10 @@ AHB-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 From the moment ``hresetn`` falls, ``hreadyout`` is high and ``hresp`` is
-OKAY at every ``hclk`` edge while the pin is low. A table write that the AHB
+OKAY at every ``hclk`` edge while the pin is low. At power-up the first
+``hclk`` edge finds the AHB logic's registers in their power-up state, and
+``hreadyout`` is high from the second edge of the power-on reset, given
+``hready`` high at the first. A table write that the AHB
 side starts at the first ``hclk`` edge of the reset is applied whole or not
 at all. The compute side drops a half-finished table request, and
 a table write that it has already applied stays applied. The compute side,
@@ -507,6 +510,12 @@ Model limits
 
 Open items
 ----------
+
+The views of run ``full-pass-crossing`` hold the RTL of commit d5d878c,
+which predates the AHB-Lite reset described above. In their netlist
+``hreadyout`` and ``hresp`` keep their normal values until the first or
+second ``hclk`` edge after ``hresetn`` falls. No database of the current
+RTL has been signed off yet.
 
 The following misses of run ``full-pass-crossing`` stand in
 ``signoff/pending`` and are carried by the hand-off views:

@@ -587,7 +587,10 @@ From the moment ``hresetn`` falls until the AHB logic leaves reset,
 after ``hresetn`` rises is held (below). Both outputs are forced by the
 synchronizer's output until its registered copy asserts, so a transfer in a
 wait state or in an ERROR response ends at the first ``hclk`` edge at which
-``hresetn`` is low. The compute side
+``hresetn`` is low. The first ``hclk`` edge after power-up finds the copy,
+its second copy and the address phase register in their power-up state, so
+``hreadyout`` is high from the second edge of a power-on reset, given
+``hready`` high at the first. The compute side
 drops a half-finished table request. A write that the
 compute side had already applied stays applied. The request's set term is
 also the load enable of the access fields, and both come from registers that

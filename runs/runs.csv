@@ -111,3 +111,7 @@ full-pass-crossing global route,2026-12-26,89beb39,global route with two repair 
 full-pass-crossing route,2026-12-26,89beb39,first detailed route,-72.4,-7.6,-14.1,,1,,"3,923 s, 26.3 GB; one M2 spacing marker at bank 1's second SRAM (x = 75.23, y = 110.74 um)"
 full-pass-crossing repair,2026-12-26,89beb39,repair stage on the first route's extraction,-32.0,-0.0,12.0,0,,,"lane 0's output gate hung one buffer up; 699 clock delay buffers at 281 registers and gates, 449 at port registers; setup repair stopped at entry 6's gate.latch (its registers had 41.9 ps on their outputs); 6,654 hold buffers"
 full-pass-crossing final,2026-12-26,89beb39,second detailed route and ECO and finish,-41.7,-0.1,-3.1,0,1,21469,"second route 4,166 s, 26.8 GB, one M2 spacing marker at bank 1's second SRAM (x = 91.96, y = 110.34 um); extracted -41.7 ps at SS; ECO 91 cells to SLVT; sign-off FAIL (25 pass; routing on the marker, electrical only on a stale row; slack open); project checks pass but the clock report at SS (two SRAM windows)"
+full-pass-ahb-ready global route,2026-12-27,fcf18bd,global route with two repair rounds,-3.1,-0.0,5.0,0,,,"make signoff from a clean clone, RTL 2099b4f, M3 kept 0.1 um off the SRAMs' side edges, twelve threads; -132.4 ps before repair; tree 2,598 hold buffers, 2,802 after the global route"
+full-pass-ahb-ready route,2026-12-27,fcf18bd,first detailed route,-74.8,-11.9,-15.7,,0,,"5,077 s, 26.3 GB; no violation from iteration 13 on"
+full-pass-ahb-ready repair with a moved reference,2026-12-27,fcf18bd,repair stage on the first route's extraction,-69.5,-1.7,16.0,,,,"clock moves put the port delays' reference register 57 ps late; setup repair stopped on reprice_res_valid (+7.4 ps in a fresh session); second route stopped in its first iteration"
+full-pass-ahb-ready repair,2026-12-27,ff357f9,repair stage on the first route's extraction,-19.4,-0.0,16.0,,,,"SDC read again after the clock moves (-58.1 ps, was -81.0); stopped on reprice_res_valid into its ready register; 6,567 hold buffers at a 16 ps margin, 9,369 in all"

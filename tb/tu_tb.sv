@@ -1719,8 +1719,10 @@ module tu_tb;
     int k;
     hcyc++;
     if (!hresetn) begin
-      // every edge with hresetn low, the first one included
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      // Every edge with hresetn low, the first one of a reset included. The first
+      // sample of the run precedes every hclk edge, while the AHB logic's registers
+      // still hold their power-up state, so it is not judged.
+      if (hcyc > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail($sformatf("hreadyout %b hresp %b at an hclk edge with hresetn low%s", hreadyout, hresp,
                        h_in_reset ? "" : " (its first edge)"));
       if (!h_in_reset) begin

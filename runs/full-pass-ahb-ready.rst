@@ -1,0 +1,147 @@
+full-pass-ahb-ready
+===================
+
+This run lays out the RTL of commit 2099b4f, which forces ``hreadyout``
+high and ``hresp`` OKAY from the moment ``hresetn`` falls, with the flow of
+run ``full-pass-crossing`` and two changes: the repair stage's hold margin
+of 16 ps (2099b4f) and an M3 routing obstruction along the SRAMs' side
+edges (fcf18bd). It is a complete ``make signoff SIGNOFF_FLAGS=--record
+RUN_NAME=full-pass-ahb-ready`` in a clean clone of commit fcf18bd with an
+empty ``build/``, on twelve threads.
+
+Ready during an AHB reset
+-------------------------
+
+AHB-Lite asks every slave to keep ``hreadyout`` high during reset. Since
+commit d5d878c the AHB side took ``hreadyout`` and ``hresp`` only from the
+registered copy of its reset synchronizer's output (``in_reset``) and from
+the onset register behind it, so both followed ``hresetn`` one hclk edge
+late, or two when the pin fell inside the copy's setup window. A table
+access in a wait state at the fall still showed ``hreadyout`` low at the
+first edge with ``hresetn`` low, and an ERROR response could show its
+second cycle in the same span.
+
+Commit 2099b4f adds a term that is true while the synchronizer's output is
+asserted and its copy is not yet (``entering``). It forces ``hreadyout``
+high and ``hresp`` OKAY. The synchronizer's output stays asserted for two
+edges after ``hresetn`` rises, while the copy is still asserted, so the term
+is never true on the way out of reset, and a transfer captured then is
+still held and executed. The request's set term and the access fields'
+load enable still come from the copy alone, and ``make reset-edge`` passes
+(200 trials on seed 1, the write in flight applied in 91 and dropped in
+109).
+
+The testbench now checks both outputs at every hclk edge with ``hresetn``
+low, the first one included, and the AHB reset test fails when none of its
+resets falls in a wait state of a table transfer. With the bench of
+2099b4f and the RTL before it, two tests fail::
+
+   BENCH FAIL test=reset_ahb clk_cycle=1138 time=1011447: hreadyout 0 hresp 0 at an hclk edge with hresetn low (its first edge)
+   BENCH FAIL test=reset_ahb errors=20
+   BENCH FAIL test=reset_both errors=15
+
+and on 2099b4f all sixteen bench items pass, with 21 AHB resets in a wait
+state in ``test=reset_ahb``.
+
+The router marker beside bank 1's second SRAM
+---------------------------------------------
+
+Runs ``full-pass-layers`` (first route) and ``full-pass-crossing`` (both
+routes) each kept one M2 spacing marker at a side edge of bank 1's second
+SRAM, about 7 um above its lower corners. In the second route of
+``full-pass-crossing`` net ``_094581_`` (a buffer with loads on both sides
+of the macro) ran down the macro's east edge on M3 at x 91.989 um, on the
+first M3 track beside the macro (91.960 um), and jogged east on M2 to the
+next track. The jog's via leaves its M2 enclosure 15 nm from the macro's
+M2 obstruction, where the rule asks 18 nm::
+
+   violation type: Metal Spacing
+   	srcs: net:_094581_ inst:bank\[1\].store.sram1.macro
+   	bbox = (91.9600, 110.3400) - (91.9750, 110.3580) on Layer M2
+
+The floorplan (fcf18bd) now places an M3 routing obstruction 0.1 um wide
+along both side edges of every SRAM, over the macro's height, so no
+vertical M3 wire takes those tracks. The SRAM pins are on M4 and keep their
+access.
+
+Hold margin
+-----------
+
+The second route of ``full-pass-crossing`` lost 15.1 ps of hold at FF
+against the repair stage's estimate, 3.1 ps more than its 12 ps margin, on
+three write pool record registers. The margin is now 16 ps (2099b4f).
+
+The repair stage's port reference
+---------------------------------
+
+The port delays of the SDC count from the register nearest the mean clock
+arrival, which ``at_mean_arrival`` chooses when the SDC is read. The repair
+stage read it once, before its clock moves. In this run the moves put
+three clock delay buffers ahead of the write pool's entry 0 clock gate,
+behind which that register lies, so the reference moved from about 570 ps
+to 628 ps at SS::
+
+   1.8  628.0 ^ arbiter.pool_record[150]_reg/CLK (SDFHx1_ASAP7_75t_L)
+ 485.0 1113.0 v input external delay
+   ...
+        -86.2   slack (VIOLATED)
+
+Every input path then looked 57 ps worse, and every output path 57 ps
+better, than sign-off times them. Setup repair stopped at -69.5 ps on
+``reprice_res_valid`` into ``arbiter.reprice_res_ready_reg``, a path that a
+fresh session on the repaired database, which reads the SDC again and
+finds its reference at 570.4 ps, times at +7.4 ps,
+and it left the real worst paths (-48.8 ps in that session, into lane 1's
+``pool_select`` registers from ``arbiter.in_series[0]``) largely as they
+were. The second route of that repair was stopped in its first iteration.
+
+Commit ff357f9 reads the SDC again after the clock moves, and the run went
+on from the repair stage with it, on the same first route.
+
+Stages
+------
+
+Each stage ran on twelve threads. The CI command ran twice beside the
+stages, on seven and on three other cores.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis
+     - 174
+     - 128,542 cells, 17,643 flops, 17,716 um2 of cells
+   * - floorplan, power grid, placement
+     - 122, 26, 611
+     - setup -3.9 ps at SS on placement estimates
+   * - clock tree
+     - 2,527
+     - -166.0 ps on the bare tree, -10.7 ps after repair; 2,598 hold
+       buffers
+   * - global route and its repair
+     - 1,162 and 1,335
+     - -132.4 ps before repair, -3.1 ps after; hold +6.9 ps at SS and
+       +5.0 ps at FF; 2,802 hold buffers; no overflow
+   * - first detailed route
+     - 5,077
+     - no violation from iteration 13 on; peak 26.3 GB; extracted
+       -74.8 ps at SS (TNS -11.9 ns), hold -15.7 ps at FF
+   * - repair on the extracted wires, reference moved
+     - 1,843
+     - estimate -69.5 ps at SS (above); second route stopped
+   * - repair on the extracted wires, SDC read again (ff357f9)
+     - 1,869
+     - -58.1 ps after the clock moves; setup repair stopped at -19.4 ps
+       on ``reprice_res_valid`` into its ready register (5 endpoints
+       left); hold +17.4 ps at SS and +16.0 ps at FF; 6,567 new hold
+       buffers, 9,369 in all
+
+The first route left no marker, where runs ``full-pass-layers`` and
+``full-pass-crossing`` each left one beside bank 1's second SRAM.
+
+Both repairs made the same clock moves: one clock gate with late port
+registers hung one buffer up the tree, 11 delay buffers at port registers
+and 1,008 at 344 registers and clock gates for setup, and 454 at port
+registers toward the mean, and none at the SRAMs.

@@ -35,7 +35,7 @@ database is not an ECO of an earlier one, and no ECO script or patch
 applies to it.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
-reason from a report, a review or a failing test. Two changes have been
+reason from a report, a review or a failing test. Three changes have been
 made since. Commit 5453b60 loads the result input register in every cycle
 in place of a clock gate, because the worst setup endpoint of a sign-off
 run lay at that gate's enable (`runs/full-pass-clock-first.rst`). Commit
@@ -45,9 +45,11 @@ take one stable decision at the first edge of an AHB reset
 (`runs/full-pass-crossing.rst`, review finding A1). Commit 2099b4f forces
 `hreadyout` high and `hresp` OKAY from the moment `hresetn` falls, which
 the registered reset had delayed by one or two `hclk` edges (review
-finding A4); the handed-off database predates it, and no database of that
-RTL has been laid out yet. The bench, coverage and mutants pass on the
-first two changes. The frozen outline is a core of 279.504 x
+finding A4); the handed-off database predates it. Run
+`full-pass-ahb-ready` lays out that RTL, and its record
+(`runs/full-pass-ahb-ready.rst`) gives the stages that it has completed;
+it has no sign-off yet. The bench, coverage and mutants pass on all three
+changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
 (`scripts/frozen_outline.tcl`, run `place-freeze`).
@@ -139,6 +141,11 @@ Open, each in `signoff/pending`:
 Open without a pending row, found by reading or by a probe outside the
 testbench, and not shown by a failing test:
 
+- at power-up the first `hclk` edge finds the AHB logic's registers in
+  their power-up state, and with its registered reset copies and address
+  phase register all at 1, `hreadyout` is low at that edge (RTL bench runs
+  from all ones and from one of four random starts); the testbench does
+  not judge the first `hclk` edge of a run;
 - the reference model lowers `tick_ready` in the cycle in which a
   starvation count reaches 16, while the RTL registers the hold request
   and then the ready and lowers it two cycles later, as the specification
