@@ -201,7 +201,10 @@ detailed route, or beside the placement and clock tree of run
 `full-pass-crossing` (89beb39), it took 1,221, 1,368 and 1,464 s, over the
 20 minutes aimed at. From a clean clone of 43c0ab8, pinned to nine cores
 beside that run's last sign-off check and project checks, it passed in
-1,001 s. `runs/ci-place-stage.rst` has the earlier timings.
+1,001 s. Beside run `full-pass-ahb-ready`, it passed in 1,285 s on seven
+cores during the placement (9fff13a) and in 1,812 s on four cores during
+the second detailed route (55a840b), both over the 20 minutes.
+`runs/ci-place-stage.rst` has the earlier timings.
 The clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
