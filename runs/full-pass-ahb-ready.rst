@@ -145,3 +145,62 @@ Both repairs made the same clock moves: one clock gate with late port
 registers hung one buffer up the tree, 11 delay buffers at port registers
 and 1,008 at 344 registers and clock gates for setup, and 454 at port
 registers toward the mean, and none at the SRAMs.
+
+.. list-table:: Stages after the repair
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - second detailed route
+     - 6,172
+     - no violation from iteration 16 on (one left in iterations 13 to
+       15); peak 26.9 GB; extracted -45.9 ps at SS (TNS -0.8 ns), hold
+       +17.6 ps at SS and +12.4 ps at FF
+   * - ECO (threshold voltage)
+     - about 700
+     - 124 cells to SLVT (none restored for hold); -28.0 ps at SS (TNS
+       -0.1 ns), hold +12.4 ps at FF
+
+Neither detailed route left a marker, so the M3 obstruction removed the
+one that runs ``full-pass-layers`` and ``full-pass-crossing`` kept. The
+second route lost 26.5 ps of setup against the repair stage's estimate
+(-19.4 ps), beyond its 10 ps margin, and 3.6 ps of hold at FF, inside the
+16 ps margin.
+
+.. list-table:: Against the last two runs (flow figures after the ECO stage)
+   :header-rows: 1
+
+   * - figure
+     - full-pass-layers
+     - full-pass-crossing
+     - this run
+   * - setup at SS (ps)
+     - -30.7
+     - -41.7
+     - -28.0
+   * - hold at FF (ps)
+     - +3.4
+     - -3.1
+     - +12.4
+   * - router markers after the second route
+     - 0
+     - 1
+     - 0
+   * - router markers after the first route
+     - 1
+     - 1
+     - 0
+
+The figures of the other two runs are their sign-off figures, which agreed
+with their flow's. This run's are the ECO stage's own, on its extraction.
+
+Not run or not checked
+----------------------
+
+- At this record, finishing, GDS, the views, the complete sign-off run and
+  the project's checks of this database had not run, so it has no
+  sign-off figure, and the handed-off database is still that of run
+  ``full-pass-crossing``.
+- The fix of the repair stage's reference was tried only on this first
+  route, and the first repair of this run is kept only in its logs.
