@@ -158,7 +158,7 @@ registers toward the mean, and none at the SRAMs.
        15); peak 26.9 GB; extracted -45.9 ps at SS (TNS -0.8 ns), hold
        +17.6 ps at SS and +12.4 ps at FF
    * - ECO (threshold voltage)
-     - about 700
+     - 704 and 25
      - 124 cells to SLVT (none restored for hold); -28.0 ps at SS (TNS
        -0.1 ns), hold +12.4 ps at FF
 
