@@ -161,6 +161,18 @@ registers toward the mean, and none at the SRAMs.
      - 704 and 25
      - 124 cells to SLVT (none restored for hold); -28.0 ps at SS (TNS
        -0.1 ns), hold +12.4 ps at FF
+   * - finishing
+     - 1,124
+     - final -28.0 ps at SS, +68.1 ps at FF; hold +17.6 ps at SS and
+       +12.4 ps at FF; the table crossing's max delay +5.0 ps
+
+The final report's worst setup endpoint is ``reprice_res_valid`` into
+``arbiter.reprice_res_ready_reg`` (-28.0 ps), where the repair stage had
+stopped, and then the ``same[1]`` registers of lane 1's rotator slices
+(-17.3 to -14.1 ps), launched by the arbiter's series registers::
+
+   arbiter.reprice_res_ready_reg/D (SDFHx1_ASAP7_75t_L) 1334.0 1361.9  -28.0 (VIOLATED)
+   rotator.lane[1].slice[4].same[1]_reg/D (SDFHx1_ASAP7_75t_L) 1322.3 1339.6  -17.3 (VIOLATED)
 
 Neither detailed route left a marker, so the M3 obstruction removed the
 one that runs ``full-pass-layers`` and ``full-pass-crossing`` kept. The
@@ -193,13 +205,14 @@ second route lost 26.5 ps of setup against the repair stage's estimate
      - 0
 
 The figures of the other two runs are their sign-off figures, which agreed
-with their flow's. This run's are the ECO stage's own, on its extraction.
+with their flow's. This run's are the flow's own final figures, on its
+extraction.
 
 Not run or not checked
 ----------------------
 
-- At this record, finishing, GDS, the views, the complete sign-off run and
-  the project's checks of this database had not run, so it has no
+- At this record, the GDS, the views, the complete sign-off run and the
+  project's checks of this database had not run, so it has no
   sign-off figure, and the handed-off database is still that of run
   ``full-pass-crossing``.
 - The fix of the repair stage's reference was tried only on this first

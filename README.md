@@ -48,11 +48,11 @@ the registered reset had delayed by one or two `hclk` edges (review
 finding A4); the handed-off database predates it. Run
 `full-pass-ahb-ready` lays out that RTL with the repair stage's hold
 margin at 16 ps, an M3 routing obstruction along the SRAMs' side edges,
-and the repair stage reading the SDC again after its clock moves. After
-its ECO stage the flow's own figures are setup -28.0 ps at SS, hold
-+12.4 ps at FF and no router marker, each better than the handed-off
-database, but its finishing, views, sign-off and project checks have not
-run (`runs/full-pass-ahb-ready.rst`). The bench, coverage and mutants pass on all three
+and the repair stage reading the SDC again after its clock moves. Its
+final database has, by the flow's own figures, setup -28.0 ps at SS
+(`reprice_res_valid` into its ready register), hold +12.4 ps at FF and no
+router marker, each better than the handed-off database, but its views,
+sign-off and project checks have not run (`runs/full-pass-ahb-ready.rst`). The bench, coverage and mutants pass on all three
 changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
