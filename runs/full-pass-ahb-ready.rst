@@ -208,6 +208,12 @@ The figures of the other two runs are their sign-off figures, which agreed
 with their flow's. This run's are the flow's own final figures, on its
 extraction.
 
+.. figure:: full-pass-ahb-ready.png
+
+   Second detailed route of this run, before fill, drawn by
+   ``scripts/layout_picture.py`` from ``5_reroute.def`` (colours as in the
+   README's picture).
+
 Not run or not checked
 ----------------------
 
