@@ -115,4 +115,5 @@ full-pass-ahb-ready global route,2026-12-27,fcf18bd,global route with two repair
 full-pass-ahb-ready route,2026-12-27,fcf18bd,first detailed route,-74.8,-11.9,-15.7,,0,,"5,077 s, 26.3 GB; no violation from iteration 13 on"
 full-pass-ahb-ready repair with a moved reference,2026-12-27,fcf18bd,repair stage on the first route's extraction,-69.5,-1.7,16.0,,,,"clock moves put the port delays' reference register 57 ps late; setup repair stopped on reprice_res_valid (+7.4 ps in a fresh session); second route stopped in its first iteration"
 full-pass-ahb-ready repair,2026-12-27,ff357f9,repair stage on the first route's extraction,-19.4,-0.0,16.0,,,,"SDC read again after the clock moves (-58.1 ps, was -81.0); stopped on reprice_res_valid into its ready register; 6,567 hold buffers at a 16 ps margin, 9,369 in all"
-full-pass-ahb-ready final,2026-12-27,ff357f9,second detailed route and ECO and finish,-28.0,-0.1,12.4,0,0,,"second route 6,172 s, 26.9 GB, no violation from iteration 16; extracted -45.9 ps at SS (lost 26.5 against the repair), hold +12.4 at FF; ECO 124 cells to SLVT; finish 1,124 s, final -28.0 ps at reprice_res_valid into its ready register; views and sign-off not run at this row"
+full-pass-ahb-ready final,2026-12-27,ff357f9,second detailed route and ECO and finish,-28.0,-0.1,12.4,0,0,,"second route 6,172 s, 26.9 GB, no violation from iteration 16; extracted -45.9 ps at SS (lost 26.5 against the repair), hold +12.4 at FF; ECO 124 cells to SLVT; finish 1,124 s, final -28.0 ps at reprice_res_valid into its ready register"
+full-pass-ahb-ready sign-off,2026-12-27,984d4d4,views and complete sign-off run and project checks,-28.8,-0.102,10.8,0,0,21660,"make signoff on the same build folder, no stage rerun; SIGNOFF FAIL (26 pass; routing only on the stale marker row, removed; slack open): 11 setup misses at SS, every one a reprice result input (reprice_res_valid -28.8 ps, lane 1 rotator same[1] compares -18.1 to -1.0 ps); hold met everywhere; IR 1.22%; 133.9 mW; project checks pass but the clock report at SS (four SRAM lead windows; every SRAM path has positive slack)"
