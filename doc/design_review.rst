@@ -457,10 +457,13 @@ latest figures.
        ``full-pass-skew`` all eight SRAMs lie inside them at SS and FF. In
        run ``full-pass-crossing`` two lie outside at SS, one whose read
        data leaves no room for a trim and one whose lead is too short,
-       which a trim cannot mend. Open.
+       which a trim cannot mend. In run ``full-pass-ahb-ready`` four lie
+       outside at SS for those reasons, while every SRAM path of that
+       database meets at SS and FF (``make sram-slack``, least read data
+       setup 20.2 ps). Open.
      - run ``sram-lead-window``; clock report on runs
-       ``full-pass-scan-order``, ``full-pass-skew`` and
-       ``full-pass-crossing``
+       ``full-pass-scan-order``, ``full-pass-skew``,
+       ``full-pass-crossing`` and ``full-pass-ahb-ready``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -503,9 +506,11 @@ latest figures.
        not yet signed off). In run ``full-pass-skew`` delay buffers ahead
        of the gates took the worst enable from -30.7 to -32.2 ps, now at a
        gate that no buffer could move, and in run ``full-pass-crossing``
-       the worst enable misses by 41.7 ps. Open.
-     - runs ``gateenable``, ``full-pass-scan-order`` and
-       ``full-pass-crossing``
+       the worst enable misses by 41.7 ps. In run ``full-pass-ahb-ready``,
+       whose repair stage reads the port delays' reference again after its
+       clock moves, every entry gate enable meets in sign-off. Closed.
+     - runs ``gateenable``, ``full-pass-scan-order``,
+       ``full-pass-crossing`` and ``full-pass-ahb-ready`` (sign-off)
    * - C12
      - The setup repair of the global route stage detours long nets
        across the die (bank data selects, the result series inputs to the
@@ -536,12 +541,16 @@ latest figures.
        detailed routes of run ``full-pass-layers`` left no marker there,
        and its second route ended with none at all. Both detailed routes
        of run ``full-pass-crossing`` ended with one M2 spacing marker at a
-       side edge of bank 1's second SRAM. The ECO route of markers stays
-       unsolved. Open.
+       side edge of bank 1's second SRAM, where a via's M2 enclosure on
+       the first M3 track beside the macro came 15 nm from its M2
+       obstruction. The floorplan now keeps M3 0.1 um off every SRAM's
+       side edges, and both detailed routes of run ``full-pass-ahb-ready``
+       ended with no marker; sign-off's routing check finds none. The ECO
+       route of markers stays unsolved, and no longer needed. Closed.
      - runs ``full-pass-scan-order``, ``eco-route-markers``,
        ``full-pass-lead-window``, ``full-pass-gate-split`` and
-       ``full-pass-reroute``; ``full-pass-layers`` and
-       ``full-pass-crossing``
+       ``full-pass-reroute``; ``full-pass-layers``,
+       ``full-pass-crossing`` and ``full-pass-ahb-ready``
    * - C14
      - Hold that meets on the global route misses once extracted (+5.0 to
        -21.1 ps at FF), because a few long clock trunks route longer than
@@ -555,9 +564,12 @@ latest figures.
        lost 3.5 ps of the margin at FF, and sign-off meets hold at every
        corner (run ``full-pass-reroute``). In run ``full-pass-crossing``
        the second route lost 15.1 ps of a 12 ps margin at FF, and hold
-       misses by 3.1 ps on three registers. Open.
+       misses by 3.1 ps on three registers. With a 16 ps margin the second
+       route of run ``full-pass-ahb-ready`` lost 3.6 ps at FF, and sign-off
+       meets hold at every corner in both modes (+10.8 ps at FF). Closed.
      - records ``hold-loss-extraction``, ``eco-hold-threshold``,
-       ``full-pass-reroute`` and ``full-pass-crossing``
+       ``full-pass-reroute``, ``full-pass-crossing`` and
+       ``full-pass-ahb-ready``
    * - C15
      - The tree stage drew its own list of port registers to the mean
        clock arrival, but left out the scan ports, while sign-off counts
@@ -595,11 +607,15 @@ latest figures.
        path to bank 0's write data with 18.5 ps to spare, misses by
        32.2 ps. In run ``full-pass-crossing``, a clean build of the same
        flow, one compare launches every entry gate miss, the worst by
-       41.7 ps. Open; registering the series by the pins would free the
-       compares (an RTL change, not made).
+       41.7 ps. In run ``full-pass-ahb-ready`` the entry gates meet, and
+       every setup miss at SS (-28.8 ps, 11 endpoints) lies on the inputs
+       themselves, ``reprice_res_valid`` into its ready register and the
+       series into lane 1's rotator compares, which sit 210 to 240 um from
+       the pins. Open; registering the result inputs by the pins would give
+       that crossing a cycle (an RTL change, not made).
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
-       ``full-pass-layers``, ``full-pass-skew`` and
-       ``full-pass-crossing``
+       ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``
+       and ``full-pass-ahb-ready``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -615,6 +631,7 @@ latest figures.
        delayed to within 25 ps of the mean and the second route moved.
        With those delay buffers bounded at 18 ps, the ``clk`` port
        registers of run ``full-pass-crossing`` lie within -9.6 and
-       +19.9 ps of the mean at SS. Closed.
-     - runs ``full-pass-layers``, ``full-pass-skew`` and
-       ``full-pass-crossing`` (clock report)
+       +19.9 ps of the mean at SS, and those of run
+       ``full-pass-ahb-ready`` within -12.0 and +18.2 ps. Closed.
+     - runs ``full-pass-layers``, ``full-pass-skew``,
+       ``full-pass-crossing`` and ``full-pass-ahb-ready`` (clock report)

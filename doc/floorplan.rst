@@ -833,7 +833,8 @@ not be moved) and 10.5 ps of hold at FF, and one compare moved from within
 25 ps of the mean to 30.8 ps after it, which set the 18 ps bound on the
 port registers' delay buffers. The second route of run
 ``full-pass-crossing`` lost 15.1 ps of hold at FF, against a 12 ps margin
-then, which set the 16 ps margin. Only new and resized cells are
+then, which set the 16 ps margin, and that of run ``full-pass-ahb-ready``
+lost 3.6 ps of hold at FF and 26.5 ps of worst setup. Only new and resized cells are
 legalized. Every signal wire is then removed, and a second detailed route
 (``make reroute``) lays them all again from the guides. Routing only the
 changed nets among the others as routed stopped on pins without access

@@ -9,12 +9,17 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-one database, that of run ``full-pass-crossing``, which ``make signoff``
-built from an empty build folder at commit 89beb39 (RTL d5d878c), with the
-complete sign-off run and the project's checks on it. Its views name that
-commit and run. Its misses stand in ``signoff/pending`` and under Open
-items. The only other run named below is ``liberty-calibration``, which
-tested the Liberty check itself and gives no figure of this database.
+one database, that of run ``full-pass-ahb-ready``, which holds the RTL of
+commit 2099b4f. The flow ran from an empty build folder, at commit fcf18bd
+from synthesis to the first detailed route and at commit ff357f9 from the
+repair stage on. The views, the complete sign-off run and the project's
+checks were then made on the same build folder at commit 984d4d4, whose
+flow inputs are those of ff357f9 (the build's content stamps agree). The
+views name commit 984d4d4 and the run. The misses stand in
+``signoff/pending`` and under Open items. Two other runs are named below.
+Run ``liberty-calibration`` tested the Liberty check itself, and the SRAM
+clock lead windows were derived on the routed design of run
+``full-pass-reroute``. Neither gives a figure of this database.
 
 Abstract
 --------
@@ -62,21 +67,21 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``full-pass-crossing``)
+.. table:: Pins in R0 (LEF of run ``full-pass-ahb-ready``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
    ======================  ====  ====  =======  ===================
-   tick in                 west    66  5, 61    1.4 to 99.4
-   AHB-Lite                west    86  46, 40   1.1 to 101.2
-   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.2
-   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 3.4
+   tick in                 west    66  5, 61    1.7 to 99.4
+   AHB-Lite                west    86  45, 41   1.1 to 101.2
+   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.7
+   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 2.1
    ``scan_en``,            west     2  2, 0     101.1 and 99.5
    ``test_mode``
-   scan in and out         west    32  21, 11   1.7 to 101.1
-   theo out                east   118  92, 26   87.1 to 151.5
-   reprice request         east    28  22, 6    90.2 to 105.4
-   reprice result          east   268  189, 79  87.3 to 183.9
+   scan in and out         west    32  19, 13   1.9 to 101.1
+   theo out                east   118  92, 26   87.1 to 140.8
+   reprice request         east    28  23, 5    90.3 to 106.2
+   reprice result          east   268  186, 82  87.1 to 183.4
    ======================  ====  ====  =======  ===================
 
 The pin placer orders the pins along each edge from a rough placement, and
@@ -89,8 +94,8 @@ Keep-outs
 ~~~~~~~~~
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
-over the whole outline, except for strips 0.139 um tall along the south edge
-and 0.445 um along the north edge where the block draws nothing. The chip
+over the whole outline, except for strips 0.043 um tall along the south edge
+and 0.526 um along the north edge where the block draws nothing. The chip
 routes over the block on M8 and M9 only. The block keeps its rows, cells and
 macros at least 1.08 um inside its outline and needs no halo of its own,
 so the only clearance is what the chip's router needs to reach 190 pins on
@@ -114,22 +119,23 @@ own drop on the routed layout with the workload's activity at TT, each SRAM
 taken at 3 mW, and every M7 pin shape held at the ideal supply over its whole
 length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``full-pass-crossing``)
+.. table:: Static drop per rail (sign-off ir check, run ``full-pass-ahb-ready``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
    ====  ==========  ============  ===========  =============
-   VDD   1.12%       7.84 mV       0.88%        6.1 mV
-   VSS   1.08%       7.55 mV       0.88%        6.1 mV
+   VDD   1.22%       8.51 mV       0.78%        5.4 mV
+   VSS   1.16%       8.15 mV       0.78%        5.4 mV
    ====  ==========  ============  ===========  =============
 
 The chip's share is 2% less the block's worst rail, on both rails, so the
-chip's grid may drop at most 6.1 mV between its supply and the block's
+chip's grid may drop at most 5.4 mV between its supply and the block's
 stripes on either rail. This includes the drop along each M7 stripe
 between the chip's M8 straps, because the block's figure holds the stripes
 ideal. The block's worst drop lies at the delay buffers at the root of the
-``clk`` tree (x 209, y 76 to 80 um). An instance draws about 190 mA at
-0.7 V on the workload (132.9 mW), and 16 instances about 3.0 A. The block's figure rests on the SRAM power estimate
+``clk`` tree (``delaybuf_20_clk``, at x 216, y 74 um, on both rails). An
+instance draws about 191 mA at 0.7 V on the workload (133.9 mW), and 16
+instances about 3.1 A. The block's figure rests on the SRAM power estimate
 and on typical activity, and the chip's share leaves no margin for an error
 in it.
 
@@ -148,43 +154,44 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-crossing``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-ahb-ready``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
-   clk    SS            200.9        614.2     459.8  555.7   646.4  186.7
-   clk    FF            128.9        383.6     281.2  342.2   395.5  114.3
-   hclk   SS            115.1        129.8     133.3  137.9   143.4   10.1
-   hclk   FF             69.5         77.2      78.3   80.3    83.3    5.1
+   clk    SS            189.5        585.4     430.4  535.2   616.9  186.5
+   clk    FF            124.3        363.0     264.9  330.6   375.1  110.3
+   hclk   SS            115.8        125.5     135.2  137.7   140.3    5.2
+   hclk   FF             70.0         75.0      79.1   80.2    81.6    2.6
    =====  ======  ===========  ===========  ========  =====  ======  =====
 
 The Liberty gives the minimum and maximum clock tree path over every clock
 pin, the SRAMs' among them, and the clock report the arrival at the 17,545
-``clk`` and 98 ``hclk`` registers. The SRAMs are clocked 69 to 320 ps
+``clk`` and 98 ``hclk`` registers. The SRAMs are clocked 74 to 345 ps
 ahead of the registers that launch their inputs at SS (Clock tree, SRAM
 clock lead, in the floorplan document), which puts the Liberty's minimum
 for ``clk`` well below the earliest register. The falling edges in the
 Liberty are 1.4 to 50.5 ps later than the rising ones. The ``clk`` pin
-loads 35.4 fF at SS (35.8 at FF) and the ``hclk`` pin 6.2 fF (6.7 at FF).
+loads 34.2 fF at SS (34.6 at FF) and the ``hclk`` pin 6.7 fF (7.2 at FF).
 
-The mean arrival is the reference of the port budgets (419.7 ps for ``clk``
-and 100.6 ps for ``hclk`` at TT in sign-off).
+The mean arrival is the reference of the port budgets. In sign-off at TT it
+is 404.9 ps for ``clk`` and 101.1 ps for ``hclk``, and the reference
+register of each clock sees its edge within 0.1 ps of that mean.
 
-.. table:: Port registers around the mean (run ``full-pass-crossing``, registers, ps)
+.. table:: Port registers around the mean (run ``full-pass-ahb-ready``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -9.6 to +19.9           762, within 21.6 (44.45)
-   clk    FF      737, -15.2 to +13.8          762, within 15.2 (44.45)
-   hclk   SS      84, -4.6 to +4.6             84, within 4.6 (100)
-   hclk   FF      84, -2.0 to +2.1             84, within 2.1 (100)
+   clk    SS      737, -12.0 to +18.2          761, within 18.2 (44.45)
+   clk    FF      737, -15.2 to +8.7           761, within 17.7 (44.45)
+   hclk   SS      85, -2.5 to +2.6             85, within 2.6 (100)
+   hclk   FF      85, -1.2 to +1.4             85, within 1.4 (100)
    =====  ======  ===========================  ==========================
 
-The clock report selects 737 ``clk`` port registers and sign-off 762, the
+The clock report selects 737 ``clk`` port registers and sign-off 761, the
 scan chains' ends among them. No port register lies outside either limit,
-and clock slew meets 60 ps at TT (40.1 ps).
+and clock slew meets 60 ps at TT (46.5 ps).
 
 Port timing
 -----------
@@ -200,29 +207,31 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-crossing``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-ahb-ready``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +155.4, +301.9    +51.9, +16.3
+   ``tick_valid``,            clk    355     +161.1, +317.8    +51.9, +15.8
    ``tick_data``
-   ``tick_ready``             clk    355     +117.2, +287.1    +161.8, +69.9
-   theo outputs               clk    400     +71.3, +215.5     +141.9, +65.1
-   ``reprice_req_ready``      clk    485     +7.9, +169.6      +77.6, +35.8
-   reprice request outputs    clk    485     +107.6, +252.6    +119.1, +64.9
-   reprice result inputs      clk    485     -9.2, +108.7      +17.2, +12.5
-   ``reprice_res_ready``      clk    485     +5.7, +159.9      +213.7, +98.1
-   AHB-Lite inputs            hclk   1,000   +674.5, +818.6    +42.3, +12.1
-   AHB-Lite outputs           hclk   1,000   +557.9, +771.1    +127.5, +61.7
+   ``tick_ready``             clk    355     +143.9, +299.4    +167.9, +77.1
+   theo outputs               clk    400     +66.2, +250.4     +147.7, +72.3
+   ``reprice_req_ready``      clk    485     +17.5, +184.0     +55.5, +20.7
+   reprice request outputs    clk    485     +155.9, +272.6    +105.9, +45.5
+   reprice result inputs      clk    485     -28.8, +88.8      +18.1, +14.4
+   ``reprice_res_ready``      clk    485     +78.4, +215.9     +174.8, +82.6
+   AHB-Lite inputs            hclk   1,000   +649.9, +811.4    +51.0, +17.3
+   AHB-Lite outputs           hclk   1,000   +514.9, +744.7    +128.0, +61.7
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
-at the port. One group misses, as part of the slack item under Open items:
-``reprice_res_valid`` into the ready register misses setup at SS by
-9.2 ps, and every other input of the group meets. At TT and FF every group
-meets. Until this closes, the chip must deliver ``reprice_res_valid``
-within 475 ps of the reference edge at SS.
+at the port. The reprice result inputs miss setup at SS by up to 28.8 ps,
+and this miss is the slack item under Open items. The inputs that miss are
+``reprice_res_valid`` (28.8 ps, into the arbiter's ready register) and
+``reprice_res_series`` (up to 18.1 ps, into compare registers). Every other
+group meets at SS, and every group meets at TT and FF. Until the miss is
+closed, the chip must deliver ``reprice_res_valid`` and
+``reprice_res_series`` within 456 ps of the reference edge at SS.
 
 The Liberty models give each port's arcs against its clock pin and are what
 the chip's timing reads. Their arcs are set to the block's flat timing with
@@ -239,7 +248,8 @@ which releases on that domain's clock, and every other register resets
 synchronously behind it (Gallatin-TU specification, Resets). The chip may
 drive either pin from any source without a timing relation to the clocks.
 The assertion path from each pin is bounded inside the block by one cycle of
-its own clock and meets with at least 582.7 ps to spare at SS.
+its own clock and meets with at least 567.7 ps to spare at SS (``rst_n``,
+and 1,976.4 ps from ``hresetn``).
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
@@ -309,7 +319,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``full-pass-crossing``)
+.. table:: Chains (scan flush of run ``full-pass-ahb-ready``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -340,12 +350,13 @@ use the chip ties or drives ``scan_en`` and ``test_mode`` low. Both are
 constant in the functional constraints and have no arcs in the Liberty.
 
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
-meets, with 5.50 ns to spare at the scan outputs at SS. Hold does not depend
+meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
-into a scan input holds by 15.7 ps at SS and 9.2 ps at FF. The scan inputs
-hold by at least 33.8 ps at SS (``scan_in[4]``) and 21.5 ps at FF
-(``scan_in[1]``) against a minimum input delay of 0. The scan flush shifts a pattern through all 16
-chains of the final netlist and passes, but it simulates without delays.
+into a scan input holds by 30.3 ps at SS and 12.4 ps at FF. The scan inputs
+hold by at least 40.1 ps at SS (``scan_in[5]``) and 25.2 ps at FF
+(``scan_in[0]``) against a minimum input delay of 0. The scan flush shifts
+a pattern through all 16 chains of the final netlist and passes, but it
+simulates without delays.
 Capture, with ``scan_en`` low and ``test_mode`` high, is not a timed mode,
 and the project has no test patterns for the block.
 
@@ -356,7 +367,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off of run ``full-pass-crossing``)
+.. table:: Workload (bench and sign-off of run ``full-pass-ahb-ready``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -365,15 +376,16 @@ and the static drop.
    results accepted during the sweep  256                       bench workload
    results, series of random banks    256 in each of 8 sweeps   bench workload
    tick to first theo                 15 cycles (at most 16)    bench workload
-   power at TT                        132.9 mW                  sign-off power
-   of which SRAMs, clock, leakage     53.0, 23.6 and 1.3 mW     sign-off power
-   energy of the workload             539.3 nJ in 4,057.8 ns    sign-off power
-   16 instances                       2.13 W                    derived
+   power at TT                        133.9 mW                  sign-off power
+   of which SRAMs, clock, leakage     53.0, 24.2 and 1.3 mW     sign-off power
+   energy of the workload             543.2 nJ in 4,057.8 ns    sign-off power
+   16 instances                       2.14 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the RTL of commit d5d878c, and the workload
-passes on the final netlist too, without delays. The activity comes from a
-run without cell delays, so glitch power is left out. Sign-off takes SRAM
+The bench figures come from the testbench of commit 984d4d4 on the RTL of
+commit 2099b4f. The workload passes on the final netlist too, without
+delays, as do all 24 items of the sign-off gate simulation. The activity
+comes from a run without cell delays, so glitch power is left out. Sign-off takes SRAM
 power only from the SRAM's Liberty and the 3 mW per macro of the limits, so
 the SRAM share and the total are estimates.
 
@@ -422,10 +434,10 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit
-(``make views RUN_NAME=full-pass-crossing``). The netlist, LEF and SDC carry
-it in a comment on their first line, the SPEF in a comment after the
-``*SPEF`` line, the Liberty in the library's ``comment`` attribute, and the
-GDS in property 1 of the die box on layer 235/0.
+(``RUN_NAME=full-pass-ahb-ready`` on the make command line). The netlist,
+LEF and SDC carry it in a comment on their first line, the SPEF in a
+comment after the ``*SPEF`` line, the Liberty in the library's ``comment``
+attribute, and the GDS in property 1 of the die box on layer 235/0.
 
 Liberty and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,9 +452,10 @@ same corner and mode, and fails on a difference above 2 ps.
 
 ``write_timing_model`` leaves out the on-chip variation of the block's SDC
 (5%, and 10% on the SRAM) and the wire of each output net, so the model as
-written lies below flat timing in every arc, by 4.2 to 62.0 ps, the most at
-SS. Each Liberty view is therefore calibrated. A second session measures every arc on the final netlist and its SPEF, as
-the check does, at the SDC's 10 fF load and with no input slew, and
+written lies below flat timing in every arc, by 4.2 to 62.9 ps, the most at
+SS. Each Liberty view is therefore calibrated. A second session measures
+every arc on the final netlist and its SPEF, as the check does, at the
+SDC's 10 fF load and with no input slew, and
 ``flow/calibrate_liberty.py`` sets each setup and hold value to that
 measure and moves each clock-to-output table by the difference at 10 fF.
 The tables keep the model's slope over the load, and the transition and
@@ -461,8 +474,9 @@ at every scan input and clocked output, and also setup and hold arcs at
 ``test_mode`` itself, which the tester holds at 1 while shifting.
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
-hold at the outputs with it, up to 288.1 ps above the earliest flat arrival
-at SS and 183.6 ps at FF (``tick_ready`` falling at both). The Liberty ``area`` is the area of the block's cells, not of its
+hold at the outputs with it, up to 304.7 ps above the earliest flat arrival
+at SS (``hrdata[22]`` falling) and 163.2 ps at FF (``tick_ready``
+falling). The Liberty ``area`` is the area of the block's cells, not of its
 outline (53,082 um2).
 
 SDC
@@ -490,9 +504,9 @@ Model limits
 ------------
 
 - The SRAM ``fakeram_256x128`` has only a typical Liberty view, which every
-  corner reads with 10% derate each way. The worst setup paths start at SRAM
-  outputs, and every timing figure through an SRAM, the block Liberty's arcs
-  that pass through one, the SRAM power and the static drop are estimates.
+  corner reads with 10% derate each way. Every timing figure through an
+  SRAM, the block Liberty's arcs that pass through one, the SRAM power and
+  the static drop are therefore estimates.
 - The kit has one set of extraction rules, so the SS and FF SPEF hold the
   same values and wire RC does not move with the corner.
 - The Liberty models equal flat timing only at the SDC's load and with no
@@ -504,41 +518,68 @@ Model limits
   empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
   added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  62,963 markers in 17 rules that stock blocks also break. ASAP7 has no LVS
+  62,740 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The views of run ``full-pass-crossing`` hold the RTL of commit d5d878c,
-which predates the AHB-Lite reset described above. In their netlist
-``hreadyout`` and ``hresp`` keep their normal values until the first or
-second ``hclk`` edge after ``hresetn`` falls. No database of the current
-RTL has been signed off yet.
-
-The following misses of run ``full-pass-crossing`` stand in
+The following misses of run ``full-pass-ahb-ready`` stand in
 ``signoff/pending`` and are carried by the hand-off views:
 
-- Setup misses by 41.7 ps at SS on 8 of 36,564 endpoints (TNS
-  -0.087 ns) and meets at TT and FF. Seven are enables of the write
-  pool's entry clock gates, launched by one compare of the arbiter; the
-  eighth is ``reprice_res_valid`` into its ready register (the port miss
-  above).
-- Hold misses by 3.1 ps at FF on three write pool record registers
-  (``arbiter.pool_record[1735]``, ``[1743]`` and ``[1754]``), in both
-  modes, and meets at SS and TT.
-- The detailed router left one M2 spacing marker between net
-  ``_094581_`` and the east edge of bank 1's second SRAM at x = 91.96,
-  y = 110.34 um, which the routing check finds. LVS passes, since the two
-  shapes do not touch.
-- Two SRAMs lie outside their clock lead windows at SS, and none at FF.
-  The SRAM of bits 255:128 in bank 0 leads by 243.5 to 316.3 ps against a
-  window of 197.8 to 283.1 ps, and that of bits 127:0 in bank 3 by 133.8 to
-  194.5 ps against 137.8 to 265.7 ps. The windows are estimates on the
-  SRAM's typical-only Liberty.
+- Setup misses by 28.8 ps at SS on 11 of 36,564 endpoints (TNS
+  -0.102 ns) and meets at TT (+50.4 ps) and FF (+68.1 ps). Paths inside
+  the block meet at SS, and all 11 misses are at reprice result inputs (the
+  port miss above):
+
+  .. table:: Setup misses at SS
+
+     =========================  ==============================  =============
+     input                      endpoint                        slack (ps)
+     =========================  ==============================  =============
+     ``reprice_res_valid``      arbiter's ready register        -28.8
+     ``reprice_res_series[1]``  ``same[1]`` of seven slices of  -18.1 to -1.0
+                                lane 1's rotator
+     ``reprice_res_series[0]``  arbiter's ``same_bit[60]``      -1.5
+     ``reprice_res_series[9]``  arbiter's ``same_bit[59]``      -0.8
+     ``reprice_res_series[2]``  ``same[2]`` of lane 1's         -0.3
+                                rotator slice 3
+     =========================  ==============================  =============
+
+  The result pins are on the east edge (x 281.6 um), while the arbiter's
+  ready logic and lane 1's rotator compare registers lie at x 43 to 76 um.
+  The inputs therefore cross about 210 to 240 um of the block, which takes
+  about 110 ps of repeaters on ``reprice_res_valid`` alone.
+- Four SRAMs lie outside their clock lead windows at SS, and none at FF.
+
+  .. table:: SRAMs outside their lead windows at SS (ps)
+
+     ======  =============  ==============  ==============
+     bank    SRAM bits      lead            window
+     ======  =============  ==============  ==============
+     0       255:128        236.9 to 324.9  197.8 to 283.1
+     1       255:128        222.7 to 344.9  226.8 to 332.0
+     2       127:0          133.3 to 201.1  145.2 to 236.3
+     3       127:0          108.2 to 168.8  137.8 to 265.7
+     ======  =============  ==============  ==============
+
+  The windows are those held in ``scripts/sram_lead_window.tcl``, derived
+  on the routed design of run ``full-pass-reroute``, and are estimates on
+  the SRAM's typical-only Liberty. On this database ``make sram-slack``
+  measured every SRAM's own paths with positive slack at SS and FF. The
+  least are 20.2 ps of read data setup and 17.6 ps of read hold, both at
+  SS and at the second SRAMs of banks 0 and 1, and input hold has at least
+  17.1 ps at FF.
 
 The other row concerns how the block is built (lane fences). Setup meets
-at TT and FF and hold at SS and TT, no pin exceeds a slew, capacitance or
-fanout limit, and DRC, LVS, static drop, power, equivalence, gate
-simulation, crossings and clocks pass.
+at TT and FF, and hold meets in every mode and corner (+10.8 ps at FF,
++17.6 ps at SS and +19.2 ps at TT). No pin exceeds a slew or capacitance
+limit (neither the Liberty nor the SDC limits fanout), and DRC, LVS, static drop, power, equivalence, gate
+simulation, crossings, clocks and routing pass. Neither detailed route
+left a marker, and the routing check finds none.
+
+The sign-off run recorded SIGNOFF FAIL, with 26 checks passing, because the
+pending rows of its checkout still held one for routing, under which nothing
+failed. That row is removed, and with the remaining rows the same results
+read SIGNOFF OPEN.

@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run full-pass-crossing](runs/full-pass-crossing.png)
+![routed design at the frozen outline, run full-pass-ahb-ready](runs/full-pass-ahb-ready.png)
 
-Routed design of run `full-pass-crossing` (second detailed route, before
+Routed design of run `full-pass-ahb-ready` (second detailed route, before
 fill), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
@@ -21,18 +21,20 @@ right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The handed-off database is
-that of run `full-pass-crossing`, which `make signoff
-SIGNOFF_FLAGS=--record RUN_NAME=full-pass-crossing` built from an empty
-`build/` in a clean clone of 89beb39 (RTL of commit d5d878c), every stage
-from synthesis to GDS and the views. Its complete sign-off run gives
-SIGNOFF FAIL: 25 checks pass, slack is open on its pending row, routing
-fails on the router's one M2 spacing marker, now on a pending row of its
-own, and electrical rules fail only on a stale pending row (no pin is over
-a limit, and the row is removed). With this commit's pending rows the same
-results read SIGNOFF OPEN. The GDS, LEF, Liberty, netlist, SPEF and SDC that `make
-views` writes name their commit and run and carry these misses. The
-database is not an ECO of an earlier one, and no ECO script or patch
-applies to it.
+that of run `full-pass-ahb-ready`, built from an empty `build/` in a clean
+clone on twelve threads: synthesis to the first detailed route at commit
+fcf18bd, the repair stage and everything after at ff357f9, and then `make
+signoff SIGNOFF_FLAGS=--record RUN_NAME=full-pass-ahb-ready` (views,
+complete sign-off run, project checks) at 984d4d4 on the same build
+folder, whose content stamps matched. Its RTL is that of commit 2099b4f,
+the current RTL. The sign-off run gives SIGNOFF FAIL: 26 checks pass,
+slack is open on its pending row, and routing fails only on a stale
+pending row, since the router left no marker (the row is removed). With
+this commit's pending rows the same results read SIGNOFF OPEN. Every
+setup miss is an input of the reprice result port at SS. The GDS, LEF,
+Liberty, netlist, SPEF and SDC that `make views` writes name commit
+984d4d4 and the run and carry these misses. The database is not an ECO
+of an earlier one, and no ECO script or patch applies to it.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Three changes have been
@@ -45,14 +47,7 @@ take one stable decision at the first edge of an AHB reset
 (`runs/full-pass-crossing.rst`, review finding A1). Commit 2099b4f forces
 `hreadyout` high and `hresp` OKAY from the moment `hresetn` falls, which
 the registered reset had delayed by one or two `hclk` edges (review
-finding A4); the handed-off database predates it. Run
-`full-pass-ahb-ready` lays out that RTL with the repair stage's hold
-margin at 16 ps, an M3 routing obstruction along the SRAMs' side edges,
-and the repair stage reading the SDC again after its clock moves. Its
-final database has, by the flow's own figures, setup -28.0 ps at SS
-(`reprice_res_valid` into its ready register), hold +12.4 ps at FF and no
-router marker, each better than the handed-off database, but its views,
-sign-off and project checks have not run (`runs/full-pass-ahb-ready.rst`). The bench, coverage and mutants pass on all three
+finding A4, `runs/full-pass-ahb-ready.rst`). The bench, coverage and mutants pass on all three
 changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
@@ -69,38 +64,42 @@ wires: it hangs clock gates with late port registers one buffer up the
 tree, gives registers and clock gates that miss setup delay buffers on
 their clock pins, trims SRAM leads back into their windows and repairs
 slew, setup and hold, and then every net is routed a second time
-(`runs/full-pass-reroute.rst`, `runs/full-pass-skew.rst`). The ECO stage
-moves cells on failing paths to SLVT.
+(`runs/full-pass-reroute.rst`, `runs/full-pass-skew.rst`), with the SDC
+read again after its clock moves, since the port delays count from a
+register that the moves can shift (`runs/full-pass-ahb-ready.rst`). The
+floorplan keeps M3 0.1 um off the SRAMs' side edges, where the router had
+left an M2 spacing marker. The ECO stage moves cells on failing paths to
+SLVT.
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` in `make signoff` on the database of run
-`full-pass-crossing` (commit 89beb39, RTL d5d878c) with extracted
+complete `signoff run --record` in `make signoff` at commit 984d4d4 on the
+database of run `full-pass-ahb-ready` (RTL 2099b4f) with extracted
 parasitics, and from the project's checks on that database. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
 drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-41.7 ps** routed (8 of 36,564 endpoints, TNS -0.087 ns): seven write pool entry clock gate enables launched by one arbiter compare, and `reprice_res_valid` into its ready register (-9.2 ps); met at TT (+66.8 ps) and FF (+108.3 ps) | `runs/full-pass-crossing.rst`, 89beb39 |
-| compute clock, hold at FF | 8 ps uncertainty | **-3.1 ps** at FF on 3 write pool record registers; met at SS (+14.6 ps) and TT (+13.5 ps), in both modes | `runs/full-pass-crossing.rst`, 89beb39 |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+1.4 ps at SS) | `runs/full-pass-crossing.rst`, 89beb39 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_valid` misses by 9.2 ps** at SS; every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -9.6 and +19.9 ps of the mean at SS and -15.2 and +13.8 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 21.6 ps in sign-off (44.45) | `runs/full-pass-crossing.rst`, 89beb39 |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+1.4 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/full-pass-crossing.rst`, 89beb39 |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 89beb39 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 89beb39 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 89beb39 |
-| SLVT share | at most 32% of cells | 8.6% of cells, 5.2% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-crossing.rst`, 89beb39 |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,552 cells, 17,643 flops, 17,715 um2 of standard cells at synthesis, within the size check's 150,000; 21,469 um2 of cells routed | `runs/full-pass-crossing.rst`, 89beb39 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-28.8 ps** routed (11 of 36,564 endpoints, TNS -0.102 ns), every one an input of the reprice result port: `reprice_res_valid` into its ready register, and result series bits into lane 1's rotator compares (-18.1 to -0.3 ps) and two arbiter compares; every path inside the block meets; met at TT (+50.4 ps) and FF (+68.1 ps) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +17.6 ps at SS and +19.2 ps at TT, in both modes | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the reprice result inputs miss by 28.8 ps** at SS (the setup misses above); every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -12.0 and +18.2 ps of the mean at SS and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 18.2 ps in sign-off (44.45) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 984d4d4 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 984d4d4 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 984d4d4 |
+| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,542 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,660 um2 of cells routed | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; **one M2 spacing marker** beside bank 1's second SRAM after both detailed routes, which sign-off's routing check finds; DRC and LVS pass | `runs/full-pass-crossing.rst`, 89beb39 |
-| electrical | Liberty limits | no pin over a slew, capacitance or fanout limit at any corner; clock slew 40.1 ps at TT (60) | `runs/full-pass-crossing.rst`, 89beb39 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.12% worst rail (7.84 mV on VDD; VSS 1.08%), at the delay buffers of the `clk` tree's root; 132.9 mW on the workload's activity | `runs/full-pass-crossing.rst`, 89beb39 |
-| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-crossing.rst`, 89beb39 |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist; `make reset-edge` passes on the RTL (600 trials) | `runs/full-pass-crossing.rst`, 89beb39 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 89beb39 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist; `make reset-edge` passes on the RTL (600 trials) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 984d4d4 |
 
 ## Status
 
@@ -120,26 +119,27 @@ own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off checks on the database of run
-`full-pass-crossing` pass DRC, LVS, IR drop, power, equivalence, gate
-simulation, crossings, clocks and the goals, meet setup at TT and FF and hold at SS
-and TT, and find no pin over an electrical limit. The project's checks on
-it pass but for the clock report at SS.
+`full-pass-ahb-ready` pass DRC, LVS, routing, IR drop, power, equivalence,
+gate simulation, crossings, clocks, electrical rules and the goals, and
+meet setup at TT and FF and hold at every corner in both modes. The
+project's checks on it (scan flush, four-state reset on both netlists,
+SLVT share, the four Liberty views and the LEF) pass but for the clock
+report at SS.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses at SS by 41.7 ps on 8 endpoints (met at TT and FF):
-  seven write pool entry clock gate enables, all launched by one arbiter
-  compare, which as a port register is drawn late to the mean clock
-  arrival, and `reprice_res_valid` into its ready register by 9.2 ps; the
-  gate split, clock delay buffers at registers and gates, and the global
-  route's resistance-aware layers are the attempts made, and registering
-  the series by the pins, an RTL change, is not made;
-- hold misses at FF by 3.1 ps on three write pool record registers, after
-  the second route lost 15.1 ps against the repair stage's 12 ps margin;
-- one M2 spacing marker that both detailed routes left beside bank 1's
-  second SRAM (review finding C13);
-- in the clock report at SS, two SRAMs outside their lead windows
-  (estimates, from the SRAM's typical-only Liberty);
+- routed setup misses at SS by 28.8 ps on 11 endpoints (met at TT and FF),
+  every one an input of the reprice result port: the pins are on the east
+  edge and the ready register and lane 1's rotator compares about 210 to
+  240 um west of them, which the 485 ps budget does not leave time to
+  cross; the gate split, clock delay buffers at registers and gates, and
+  the global route's resistance-aware layers are the attempts made (they
+  closed the write pool's entry gate enables), and registering the result
+  inputs by the pins, an RTL change, is not made;
+- in the clock report at SS, four SRAMs outside the lead windows derived
+  on an earlier run, while sign-off and `make sram-slack` find every
+  SRAM path of this database with positive slack at SS and FF (estimates,
+  from the SRAM's typical-only Liberty);
 - the lane fences shape global placement only.
 
 Open without a pending row, found by reading or by a probe outside the
