@@ -234,8 +234,10 @@ content stamp matched, and no layout stage ran again. The views took
 
 The routing check finds no violation, open or short, so it failed only on
 the pending row of the marker of run ``full-pass-crossing``, which is
-removed. With the pending rows that follow from this run the same results
-read SIGNOFF OPEN. ``--record`` renewed ``runs/signoff.csv``.
+removed. ``signoff run --only routing`` on the same database at commit
+20a0705, whose pending rows no longer hold it, passes (6 of 6 items). With
+those rows the results of the complete run read SIGNOFF OPEN; the complete
+run was not repeated. ``--record`` renewed ``runs/signoff.csv``.
 
 Hold meets in every mode and corner (+10.8 ps at FF, +17.6 ps at SS,
 +19.2 ps at TT), and setup at TT (+50.4 ps) and FF (+68.1 ps). At SS every
@@ -295,7 +297,9 @@ at TT (60 ps).
 
 The project's checks ran in the make target after the sign-off run, and
 first, with the same make targets, in a second clone of 984d4d4 whose
-targets read this run's files, beside the sign-off run:
+targets read this run's files, beside the sign-off run. Both gave the same
+results, and ``make signoff`` ended after 10,285 s with status 2, for the
+sign-off verdict and the clock report:
 
 - scan flush: passes, 17,637 scan flops in 16 chains;
 - four-state reset: passes on the synthesized and the final netlist (666
