@@ -207,7 +207,8 @@ detailed route, or beside the placement and clock tree of run
 beside that run's last sign-off check and project checks, it passed in
 1,001 s. Beside run `full-pass-ahb-ready`, it passed in 1,285 s on seven
 cores during the placement (9fff13a) and in 1,812 s on four cores during
-the second detailed route (55a840b), both over the 20 minutes.
+the second detailed route (55a840b), both over the 20 minutes. Pinned to
+twelve cores with no layout run beside it, 20a0705 passed in 1,040 s.
 `runs/ci-place-stage.rst` has the earlier timings.
 The clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
