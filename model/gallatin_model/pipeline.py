@@ -19,6 +19,13 @@ CAPTURE_CYCLE = BANK_CYCLE + 2
 LANE_STAGES = 9
 THEO_CYCLE = CAPTURE_CYCLE + LANE_STAGES + 1
 
+# starvation guard, in cycles after the one in which a count is 16 or more: the hold
+# request is registered, then tick_ready, and the reserved slot is the one that a tick
+# accepted in the low cycle would have claimed
+HOLD_DELAY = 1
+REFUSE_DELAY = HOLD_DELAY + 1
+RESERVED_DELAY = REFUSE_DELAY + GRANT_CYCLE
+
 # offsets from the grant, which is where the model keeps an issued series' cycle
 BANK_DELAY = BANK_CYCLE - GRANT_CYCLE
 CAPTURE_DELAY = CAPTURE_CYCLE - GRANT_CYCLE
@@ -26,6 +33,7 @@ OUTPUT_DELAY = THEO_CYCLE - GRANT_CYCLE
 
 # the intake register and the SRAM access are modelled as registers, not delays
 assert GRANT_CYCLE == 2 and CAPTURE_CYCLE - BANK_CYCLE == 2 and BANK_DELAY >= 0
+assert RESERVED_DELAY == 4 and RESERVED_DELAY < GUARD_SPACING
 
 
 @dataclass
@@ -108,6 +116,7 @@ class TheoUpdater:
         self.flight = []
         self.outputs = defaultdict(list)
         self.res_ready = True
+        self.refusing = {}
         self.reserved = set()
         self.last_guard = -GUARD_SPACING
         self.queue = RepriceQueue()
@@ -164,10 +173,13 @@ class TheoUpdater:
         read_banks = {item.series % BANKS for item in reading}
         drains = self._start_drains(read_banks)
 
-        guard = self._guard_due(c, drains)
+        # a guard raised two cycles ago lowers tick_ready now; one raised now reserves a slot
+        guard = self.refusing.pop(c, None)
         tick_ready = guard is None
-        if guard is not None:
-            self.reserved.add(c + GRANT_CYCLE)
+        raised = self._guard_due(c, drains)
+        if raised is not None:
+            self.refusing[c + REFUSE_DELAY] = raised
+            self.reserved.add(c + RESERVED_DELAY)
             self.last_guard = c
         tick_accepted = tick is not None and tick_ready
         res_ready = self.res_ready
@@ -314,6 +326,8 @@ class TheoUpdater:
     # starvation guard
 
     def _guard_due(self, c, drains):
+        # the hold request of the next cycle: a count of 16 or more in this cycle, no guard
+        # raised in the four cycles before, and no pool entry counted that drains now
         if c - self.last_guard < GUARD_SPACING:
             return None
         if any(unit.remaining and unit.wait >= GUARD_LIMIT for unit in self.units):

@@ -220,7 +220,10 @@ class WritePool(unittest.TestCase):
         results = {cycle: (4 * (cycle + 1), record(cycle)) for cycle in range(3, 40)}
         trace = run(model, 40, ticks=ticks, results=results)
         accepted = [out.cycle for out in trace if out.res_accepted]
-        self.assertEqual(accepted[:9], [3, 4, 5, 6, 7, 8, 9, 10, 24 + LATER])
+        # bank 0 is read in every cycle, so the first entry (in the pool from cycle 5, count
+        # of 16 in 21) drains only after its guard's empty slot in cycle 25, and the next
+        # result is accepted in the cycle after the drain
+        self.assertEqual(accepted[:9], [3, 4, 5, 6, 7, 8, 9, 10, 26 + LATER])
         self.assertFalse(trace[11].res_ready)
         run(model, 60)
         for cycle in accepted:
@@ -288,14 +291,83 @@ class StarvationGuard(unittest.TestCase):
         model = loaded()
         configure(model, 0, base=0, count=2)
         configure(model, 1, base=100, count=8)
-        ticks = {cycle: tick(0, cycle) for cycle in range(1, 60)}
+        ticks = {cycle: tick(0, cycle) for cycle in range(1, 70)}
         ticks[0] = tick(1, 1)
-        trace = run(model, 60, ticks=ticks)
+        trace = run(model, 70, ticks=ticks)
         holds = [out.cycle for out in trace if not out.tick_ready]
         owners = {out.cycle: out.issued[0].underlying for out in trace if out.issued}
-        self.assertTrue(holds)
+        self.assertEqual(holds, [21, 42, 63])
         self.assertEqual(owners[holds[0] + GRANT_CYCLE], 1)
         self.assertEqual(sum(1 for owner in owners.values() if owner == 1), 4)
+
+    def test_sweep_guard_timing(self):
+        # underlying 1's first pair is granted in cycle 2 and underlying 0 is fresh in every
+        # slot from 3, so underlying 1's count covers cycles 3 to 18 and is 16 in 19. The hold
+        # request is registered for 20, tick_ready is low in 21 alone, and the slot reserved is
+        # the one that a tick accepted in 21 would have claimed: 23, four cycles after 19
+        model = loaded()
+        configure(model, 0, base=0, count=8)
+        configure(model, 1, base=100, count=8)
+        ticks = {cycle: tick(0, cycle) for cycle in range(1, 40)}
+        ticks[0] = tick(1, 1)
+        trace, counts = [], []
+        for _ in range(40):
+            counts.append(model.units[1].wait)
+            trace += run(model, 1, ticks=ticks)
+        self.assertEqual(counts.index(16), 19)
+        self.assertEqual([out.cycle for out in trace if not out.tick_ready], [21])
+        self.assertEqual([out.cycle for out in trace if not out.tick_accepted], [21])
+        self.assertEqual(trace[21].guard, ("sweep",))
+        grants = [(out.cycle, tuple(item.series for item in out.issued)) for out in trace
+                  if out.issued and out.issued[0].underlying == 1]
+        self.assertEqual(grants, [(2, (100, 101)), (23, (102, 103))])
+        theos = [(out.cycle, tuple(item.series for item in out.theo)) for out in trace
+                 if out.theo and out.theo[0].underlying == 1]
+        self.assertEqual(theos, [(15, (100, 101)), (36, (102, 103))])
+
+    def test_pool_guard_timing(self):
+        # underlying 0 reads banks 0 and 1 in every cycle from 2. The result for series 4,
+        # accepted in 10, is in the pool from 12 and its count is 16 in 28, so tick_ready is low
+        # in 30, the slot of 32 issues nothing, and the entry drains in 33, 21 cycles after its
+        # count started, and is written at the end of 34
+        model = loaded()
+        configure(model, 0, base=0, count=2)
+        ticks = {cycle: tick(0, cycle) for cycle in range(40)}
+        trace, counts, stored = [], [], []
+        for _ in range(40):
+            counts.append(model.pool[0].wait if model.pool else None)
+            trace += run(model, 1, ticks=ticks, results={10: (4, record(-9))})
+            stored.append(Record.unpack(model.sram[4]).t0)
+        self.assertEqual(counts.index(0), 12)
+        self.assertEqual(counts.index(16), 28)
+        self.assertEqual([out.cycle for out in trace if not out.tick_ready], [30])
+        self.assertEqual(trace[30].guard, ("pool",))
+        self.assertEqual([out.cycle for out in trace[GRANT_CYCLE:] if not out.issued], [32])
+        self.assertEqual(stored.index(-9), 34)
+
+    def test_count_reaching_16_while_a_guard_is_pending(self):
+        # the stimulus of the round robin case below: underlying 1's count is 16 in cycle 21 and
+        # underlying 5's in 22, while the guard raised in 21 is pending. 5 raises none of its
+        # own and takes the reserved slot of 25 by round robin; 1, still starved, raises the
+        # next guard in 26, the first cycle five after 21, and takes its slot in 30
+        model = loaded()
+        configure(model, 1, base=100, count=8)
+        configure(model, 2, base=200, count=4)
+        configure(model, 3, base=300, count=8)
+        configure(model, 5, base=500, count=8)
+        ticks = {cycle: tick(3, cycle) for cycle in range(4, 40)}
+        ticks.update({0: tick(2, 1), 2: tick(1, 1), 3: tick(5, 1)})
+        trace, counts = [], {1: [], 5: []}
+        for _ in range(40):
+            for underlying, seen in counts.items():
+                seen.append(model.units[underlying].wait)
+            trace += run(model, 1, ticks=ticks)
+        self.assertEqual((counts[1].index(16), counts[5].index(16)), (21, 22))
+        self.assertEqual([out.cycle for out in trace if not out.tick_ready], [23, 28])
+        starved = [(out.cycle, tuple(item.series for item in out.issued)) for out in trace
+                   if out.issued and out.issued[0].underlying in (1, 5)]
+        self.assertEqual(starved, [(4, (100, 101)), (5, (500, 501)), (25, (502, 503)),
+                                   (30, (102, 103))])
 
     def test_reserved_slot_goes_round_robin_over_starved_sweeps(self):
         # the round robin last granted underlying 2, and underlying 3 is fresh in every slot
@@ -332,8 +404,9 @@ class StarvationGuard(unittest.TestCase):
         self.assertEqual(trace[-1].guard[0], "sweep")
         model.set_enable(1, False)
         trace += run(model, 10, ticks=ticks)
+        self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE - 1].issued], [6, 7])
         self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE].issued], [])
-        self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE + 1].issued], [4, 5])
+        self.assertEqual([item.series for item in trace[hold + GRANT_CYCLE + 1].issued], [0, 1])
 
     def test_returned_series_does_not_hold_back_an_older_entry(self):
         # series 4 is returned in every cycle, so results merge into its entry at its drain

@@ -150,12 +150,6 @@ testbench, and not shown by a failing test:
   phase register all at 1, `hreadyout` is low at that edge (RTL bench runs
   from all ones and from one of four random starts); the testbench does
   not judge the first `hclk` edge of a run;
-- the reference model lowers `tick_ready` in the cycle in which a
-  starvation count reaches 16, while the RTL registers the hold request
-  and then the ready and lowers it two cycles later, as the specification
-  states, so each reserved slot of the model comes two cycles early; seen
-  by simulating the tick intake, sequencer and bank arbiter RTL beside the
-  model;
 - a tick accepted in the cycle of a write that sets its underlying's
   enable bit starts a sweep in the RTL, which checks the bit in the intake
   cycle only, while the reference model drops it as a tick for a clear
