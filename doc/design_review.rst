@@ -362,16 +362,29 @@ Every case gave the write whole or not at all.
      - Until the registered copy asserts, ``hreadyout`` and ``hresp`` kept
        their normal values, so ``hreadyout`` could be low, or the second
        cycle of an ERROR response show, for up to two ``hclk`` edges after
-       ``hresetn`` falls. AHB-Lite asks every slave to keep ``hreadyout``
-       high during reset.
+       ``hresetn`` falls. ``hreadyout`` was also low at the first edge of a
+       power-on reset when both copies and the address phase register power
+       up set, and from the first edge of a reset that falls while a
+       transfer captured after a release is held. AHB-Lite asks every slave
+       to keep ``hreadyout`` high during reset.
      - major
-     - A term that is true while the synchronizer's output is asserted and
-       its registered copy is not forces ``hreadyout`` high and ``hresp``
-       OKAY. It is false after ``hresetn`` rises, so a transfer captured
-       then is still held.
-     - ``test=reset_ahb`` and ``test=reset_both`` (both outputs checked at
-       every ``hclk`` edge with ``hresetn`` low; both tests fail on the RTL
-       before the change)
+     - The synchronizer's first stage, which the pin sets at once and which
+       clears at the first edge after ``hresetn`` rises, forces
+       ``hreadyout`` high. The synchronizer's output forces ``hresp`` to
+       OKAY until the registered copy asserts. ``hreadyout`` is then high
+       and ``hresp`` OKAY at every ``hclk`` edge with ``hresetn`` low, the
+       first edge of a power-on reset included, and a transfer captured
+       after ``hresetn`` rises is still held.
+     - every run of the testbench, which judges both outputs at every
+       ``hclk`` edge with ``hresetn`` low, the first of the run included;
+       ``test=reset_ahb`` (``hresetn`` falls again one or two edges after
+       the edge that captures a transfer presented as it rises) and
+       ``test=reset_both``; ``make reset-edge`` (power-up from all ones and
+       from random states of the AHB side's registers). On the RTL before
+       the first stage forced ``hreadyout``, ``test=reset_ahb`` and ``make
+       reset-edge`` fail, and so does every run started from all ones. On
+       the RTL before either force, ``test=reset_ahb`` and
+       ``test=reset_both`` fail.
 
 
 Findings of the routed runs

@@ -288,11 +288,11 @@ zero until each lane's first result.
 AHB-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-From the moment ``hresetn`` falls, ``hreadyout`` is high and ``hresp`` is
-OKAY at every ``hclk`` edge while the pin is low. At power-up the first
-``hclk`` edge finds the AHB logic's registers in their power-up state, and
-``hreadyout`` is high from the second edge of the power-on reset, given
-``hready`` high at the first. A table write that the AHB
+``hreadyout`` is high and ``hresp`` is OKAY at every ``hclk`` edge at which
+``hresetn`` is low, the first edge of a power-on reset included, whatever
+state the AHB logic's registers power up in. This also holds when
+``hresetn`` falls again while a transfer captured after its release is
+still held. A table write that the AHB
 side starts at the first ``hclk`` edge of the reset is applied whole or not
 at all. The compute side drops a half-finished table request, and
 a table write that it has already applied stays applied. The compute side,
@@ -302,12 +302,19 @@ with ``hreadyout`` low and then executed, so the first access after the reset
 is never lost.
 
 The testbench runs each reset alone and both together in mid-traffic
-(tests ``reset_clk``, ``reset_ahb`` and ``reset_both``). They pass on the RTL
-and, without delays, on the synthesized and the final netlist. The reset-edge
-test (``make reset-edge``, on the RTL) drops ``hresetn`` just before the edge
-at which a table write starts, and lets the request register and each access
-field bit take the value of its inputs from before or after the fall, at
-random. Over 600 trials the table applies only the write in flight.
+(tests ``reset_clk``, ``reset_ahb`` and ``reset_both``). Every run judges
+``hreadyout`` and ``hresp`` at every ``hclk`` edge with ``hresetn`` low, the
+first edge of the run included, and ``reset_ahb`` lets ``hresetn`` fall again
+one or two edges after the edge that captures a transfer presented as it
+rises. The tests pass on the RTL and have not been run on a netlist of the
+current RTL. The reset-edge test (``make reset-edge``, on the RTL) drops
+``hresetn`` just before the edge at which a table write starts, and lets the
+request register and each access field bit take the value of its inputs from
+before or after the fall, at random. Over 600 trials the table applies only
+the write in flight. The same test powers the AHB side up 45 times, from all
+ones and from random register states, with ``hready`` held high or low at the
+first edges or following ``hreadyout``, and judges both outputs at every
+``hclk`` edge with ``hresetn`` low.
 
 Scan
 ----

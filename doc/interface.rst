@@ -328,6 +328,10 @@ Where requests meet
      - not accepted in that cycle
    * - a tick for a disabled underlying
      - accepted and dropped
+   * - ``hresetn`` low at an ``hclk`` edge, the first edge of a power-on
+       reset included
+     - ``hreadyout`` high and ``hresp`` OKAY at that edge; a transfer in its
+       data phase, held or in an ERROR response, ends there
    * - an AHB transfer in the cycle after ``hresetn`` rises
      - held with ``hreadyout`` low until the AHB logic leaves reset, then
        executed

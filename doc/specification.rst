@@ -582,15 +582,16 @@ that the compute side has not completed when ``rst_n`` arrives. An access
 that the compute side completed just before the reset can still end OKAY,
 and the reset then clears the table.
 
-From the moment ``hresetn`` falls until the AHB logic leaves reset,
-``hreadyout`` is high and ``hresp`` OKAY, except while a transfer captured
-after ``hresetn`` rises is held (below). Both outputs are forced by the
-synchronizer's output until its registered copy asserts, so a transfer in a
-wait state or in an ERROR response ends at the first ``hclk`` edge at which
-``hresetn`` is low. The first ``hclk`` edge after power-up finds the copy,
-its second copy and the address phase register in their power-up state, so
-``hreadyout`` is high from the second edge of a power-on reset, given
-``hready`` high at the first. The compute side
+``hreadyout`` is high and ``hresp`` OKAY at every ``hclk`` edge at which
+``hresetn`` is low, the first edge of a power-on reset included, whatever
+state the AHB logic's registers hold. The pin sets the synchronizer's first
+stage and clears its output at once. The first stage forces ``hreadyout``
+high until the first edge after ``hresetn`` rises. The cleared output
+forces ``hresp`` to OKAY, as the registered copy does once it asserts. A
+transfer in a wait state or in an ERROR response therefore ends at the
+first ``hclk`` edge at which ``hresetn`` is low. From that edge until the
+AHB logic leaves reset, ``hreadyout`` stays high except while a transfer
+captured after ``hresetn`` rises is held (below). The compute side
 drops a half-finished table request. A write that the
 compute side had already applied stays applied. The request's set term is
 also the load enable of the access fields, and both come from registers that

@@ -45,6 +45,7 @@ module gallatin_tu #(
   wire core_rst_n;
   wire port_rst_n;
   wire fabric_rst_n;
+  wire fabric_pin_reset;
 
   // tick intake and table
   wire intake_ready;
@@ -124,7 +125,8 @@ module gallatin_tu #(
   tu_reset_sync core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .pin_reset()
   );
 
   // A second synchronizer of rst_n stands by the east ports and forces their
@@ -134,19 +136,22 @@ module gallatin_tu #(
   tu_reset_sync port_reset (
     .clk(clk),
     .async_rst_n(rst_n),
-    .rst_n(port_rst_n)
+    .rst_n(port_rst_n),
+    .pin_reset()
   );
 
   tu_reset_sync fabric_reset (
     .clk(hclk),
     .async_rst_n(hresetn),
-    .rst_n(fabric_rst_n)
+    .rst_n(fabric_rst_n),
+    .pin_reset(fabric_pin_reset)
   );
 
   // AHB side and crossing
   tu_ahb_regs ahb (
     .hclk(hclk),
     .hrst_n(fabric_rst_n),
+    .hrst_pin(fabric_pin_reset),
     .test_mode(test_mode),
     .hsel(hsel),
     .haddr(haddr),

@@ -1,6 +1,7 @@
 module tu_ahb_regs (
   input hclk,
   input hrst_n,
+  input hrst_pin,
   input test_mode,
 
   input hsel,
@@ -62,7 +63,7 @@ module tu_ahb_regs (
   // enters reset at the first hclk edge after hresetn falls, or at the second when the pin
   // falls inside the first one's setup window. The first edge of the reset is the one at
   // which the registered copy is asserted and its second copy is not yet. Only the
-  // response outputs see the synchronizer's output itself (entering below).
+  // response outputs see the synchronizer's stages themselves (hrst_pin and entering below).
   always @(posedge hclk) begin
     in_reset <= ~hrst_n;
     reset_q <= in_reset;
@@ -144,8 +145,12 @@ module tu_ahb_regs (
 
   // response
   assign finish = ((state == IDLE) & local_read) | (state == DONE) | (state == ERROR_SECOND);
-  // ready and OKAY from the moment hresetn falls
-  assign hreadyout = entering | onset | ~(addr_valid & (in_reset | ~finish));
+  // Ready from the moment hresetn falls and at every edge while it is low: hrst_pin is the
+  // synchronizer's first stage, which the pin sets whatever the registers powered up in, and
+  // which clears at the first edge after the pin rises, so that a transfer captured there is
+  // held until the logic leaves reset. OKAY likewise: ~entering & ~in_reset is
+  // hrst_n & ~in_reset, and the pin clears hrst_n, the synchronizer's second stage, at once.
+  assign hreadyout = hrst_pin | entering | onset | ~(addr_valid & (in_reset | ~finish));
   assign hresp = ~entering & ~in_reset & (((state == IDLE) & addr_valid & refused) | (state == ERROR_FIRST) | (state == ERROR_SECOND));
   assign hrdata = (state == DONE) ? rdata_q : (status_hit ? {31'd0, compute_reset} : ID_VALUE);
 

@@ -1,7 +1,8 @@
 module tu_reset_sync (
   input clk,
   input async_rst_n,
-  output rst_n
+  output rst_n,
+  output pin_reset
 );
 
   wire held;
@@ -23,5 +24,9 @@ module tu_reset_sync (
     .SETN(async_rst_n),
     .QN(rst_n)
   );
+
+  // high while the pin is low and until the first edge after it rises, one edge before
+  // rst_n releases; it follows the pin whatever state the stages powered up in
+  assign pin_reset = held;
 
 endmodule

@@ -14,11 +14,15 @@ module tu_reset_edge_tb;
   localparam real HCLK_PERIOD = 2.0;
   localparam real HRESET_LENGTH = 8.0 * HCLK_PERIOD + 4.0 * CLK_PERIOD;
   localparam integer TRIALS = 200;
+  localparam integer RANDOM_STARTS = 12;
 
   reg clk = 1'b0;
   reg hclk = 1'b0;
-  reg rst_n = 1'b0;
-  reg hresetn = 1'b0;
+  reg hclk_on = 1'b0;
+  reg rst_n = 1'b1;
+  reg hresetn = 1'b1;
+  reg hready_held = 1'b0;
+  reg hready_level = 1'b1;
 
   reg hsel = 1'b0;
   reg [11:0] haddr = 12'd0;
@@ -78,11 +82,11 @@ module tu_reset_edge_tb;
     .hrdata(hrdata)
   );
 
-  // the only slave on the bus; an unknown hreadyout before the first reset reads as ready
-  assign hready = hreadyout !== 1'b0;
+  // the only slave on the bus, except while hready_held stands for the interconnect
+  // driving HREADY from another slave at the first edges of a power-up
+  assign hready = hready_held ? hready_level : hreadyout !== 1'b0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
-  always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
   integer seed;
   integer errors = 0;
@@ -90,6 +94,41 @@ module tu_reset_edge_tb;
   integer dropped = 0;
   integer raced = 0;
   integer fields_raced = 0;
+
+  // hclk stops low while hclk_on is clear. hreadyout and hresp are judged 20 ps before every
+  // rising edge with hresetn low, clear of the trials' fall 50 ps before an edge.
+  integer edge_in_reset = 0;
+  integer edges_judged = 0;
+  integer edges_failed = 0;
+  reg [8*32:1] start_name = "";
+  event hclk_tick;
+
+  task judge_reset_edge;
+    begin
+      edge_in_reset = edge_in_reset + 1;
+      edges_judged = edges_judged + 1;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        errors = errors + 1;
+        edges_failed = edges_failed + 1;
+        if (errors <= 10)
+          $display("%10.3f ns  hreadyout %b hresp %b at hclk edge %0d with hresetn low%0s%0s", $realtime, hreadyout, hresp,
+            edge_in_reset, hready ? "" : ", hready low", start_name);
+      end
+    end
+  endtask
+
+  always begin
+    #(HCLK_PERIOD / 2.0 - 0.02);
+    if (hclk_on && !hclk) begin
+      if (!hresetn)
+        judge_reset_edge;
+      else
+        edge_in_reset = 0;
+    end
+    #0.02;
+    hclk = hclk_on & ~hclk;
+    -> hclk_tick;
+  end
 
   // the one table access that may be applied now
   reg [5:0] expect_addr;
@@ -264,6 +303,88 @@ module tu_reset_edge_tb;
     end
   endtask
 
+  // Power-up. hclk stops low, the AHB side's registers and the fabric synchronizer's stages
+  // take all ones or random values, and both pins fall before hclk starts again. The fall
+  // presets the stages, and every other register keeps its start state up to the first edge.
+  // hready is held at level for the first edges, or follows hreadyout when edges is 0.
+  integer starts = 0;
+  integer starts_high = 0;
+  integer starts_low = 0;
+
+  function [31:0] start_bits;
+    input ones;
+    start_bits = ones ? 32'hffff_ffff : $random(seed);
+  endfunction
+
+  task power_up;
+    input ones;
+    input level;
+    input integer edges;
+    realtime fall;
+    integer failed;
+    begin
+      if (hclk_on) begin
+        hclk_on = 1'b0;
+        @(hclk_tick);
+      end
+      #0.1;
+      bus_idle;
+      start_name = ones ? ", power-up from all ones" : ", power-up from a random start";
+      dut.ahb.in_reset = start_bits(ones);
+      dut.ahb.reset_q = start_bits(ones);
+      dut.ahb.addr_valid = start_bits(ones);
+      dut.ahb.addr_write = start_bits(ones);
+      dut.ahb.addr_word = start_bits(ones);
+      dut.ahb.addr_q = start_bits(ones);
+      dut.ahb.state = start_bits(ones);
+      dut.ahb.rdata_q = start_bits(ones);
+      dut.crossing.request = start_bits(ones);
+      dut.crossing.acknowledge_sync.first = start_bits(ones);
+      dut.crossing.acknowledge_sync.second = start_bits(ones);
+      dut.crossing.status_sync.first = start_bits(ones);
+      dut.crossing.status_sync.second = start_bits(ones);
+      dut.fabric_reset.first.IQN = start_bits(ones);
+      dut.fabric_reset.second.IQN = start_bits(ones);
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      fall = $realtime;
+      hready_held = edges != 0;
+      hready_level = level;
+      failed = edges_failed;
+      starts = starts + 1;
+      if (edges != 0 && level)
+        starts_high = starts_high + 1;
+      if (edges != 0 && !level)
+        starts_low = starts_low + 1;
+
+      @(hclk_tick);
+      if (dut.fabric_reset.held !== 1'b1 || dut.fabric_rst_n !== 1'b0) begin
+        errors = errors + 1;
+        $display("%10.3f ns  bench: the synchronizer stages do not show hresetn low before the first edge", $realtime);
+      end
+      #(HCLK_PERIOD / 4.0);
+      hclk_on = 1'b1;
+      repeat (edges)
+        @(posedge hclk);
+      hready_held = 1'b0;
+
+      #(fall + HRESET_LENGTH - $realtime);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      start_name = "";
+      if (edges_failed != failed)
+        $display("%10.3f ns  power-up %0d from %0s, hready %0s: hreadyout or hresp wrong at %0d of its edges with hresetn low",
+          $realtime, starts, ones ? "all ones" : "a random start", edges == 0 ? "following hreadyout" : level ? "high at first" : "low at first",
+          edges_failed - failed);
+      next_edge;
+      repeat (8)
+        bus_cycle;
+      write(table_address($random(seed), 1 + $unsigned($random(seed)) % 4), $random(seed));
+      bus_cycle;
+      bus_cycle;
+    end
+  endtask
+
   reg [2:0] u_previous;
   reg [2:0] r_previous;
   reg [2:0] u_target;
@@ -276,12 +397,13 @@ module tu_reset_edge_tb;
     expect_addr = 6'd0;
     expect_wdata = 32'd0;
     target_seen = 1'b0;
-    #(HRESET_LENGTH);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    next_edge;
-    repeat (8)
-      bus_cycle;
+
+    // power-up from all ones and from random starts
+    power_up(1'b1, 1'b1, 3);
+    power_up(1'b1, 1'b0, 3);
+    power_up(1'b1, 1'b1, 0);
+    for (n = 0; n < RANDOM_STARTS; n = n + 1)
+      power_up(1'b0, n % 2, (n % 3 == 2) ? 0 : 1 + $unsigned($random(seed)) % 4);
 
     // registers 1 to 4 of underlyings that stay disabled
     for (n = 0; n < TRIALS; n = n + 1) begin
@@ -294,10 +416,14 @@ module tu_reset_edge_tb;
       trial(table_address(u_previous, r_previous), $random(seed), table_address(u_target, r_target), $random(seed));
     end
 
+    $display("reset_edge: %0d power-up starts (%0d from all ones, %0d random; hready held high at the first edges in %0d, low in %0d); %0d hclk edges with hresetn low judged",
+      starts, starts - RANDOM_STARTS, RANDOM_STARTS, starts_high, starts_low, edges_judged);
+    if (edges_failed != 0)
+      $display("reset_edge: hreadyout or hresp wrong at %0d of them", edges_failed);
     $display("reset_edge: %0d trials, the write in flight applied in %0d and dropped in %0d, the request's inputs differed across the fall in %0d and the fields' in %0d",
       TRIALS, applied, dropped, raced, fields_raced);
     if (errors != 0)
-      $display("reset_edge FAILED: %0d table writes other than the one in flight, or errors", errors);
+      $display("reset_edge FAILED with %0d errors", errors);
     else if (applied == 0 || dropped == 0 || raced == 0)
       $display("reset_edge FAILED: the trials did not reach both outcomes at a raced request");
     else

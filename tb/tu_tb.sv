@@ -1434,8 +1434,9 @@ module tu_tb;
   int  ahb_errors_seen;
   int  ahb_okays_seen;
   int  ahb_max_wait;
+  bit  hready_stall;
 
-  assign hready = dp_ours ? hreadyout : other_rdy;
+  assign hready = !hready_stall && (dp_ours ? hreadyout : other_rdy);
 
   function automatic int reg_class(logic [11:0] a, output int u, output int r);
     int off;
@@ -1719,12 +1720,10 @@ module tu_tb;
     int k;
     hcyc++;
     if (!hresetn) begin
-      // Every edge with hresetn low, the first one of a reset included. The first
-      // sample of the run precedes every hclk edge, while the AHB logic's registers
-      // still hold their power-up state, so it is not judged.
-      if (hcyc > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0))
-        fail($sformatf("hreadyout %b hresp %b at an hclk edge with hresetn low%s", hreadyout, hresp,
-                       h_in_reset ? "" : " (its first edge)"));
+      // every edge with hresetn low, the first of a power-on reset included
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b at hclk edge %0d of the run with hresetn low%0s%0s", hreadyout, hresp, hcyc,
+                       h_in_reset ? "" : " (its first edge)", hready ? "" : ", hready low"));
       if (!h_in_reset) begin
         h_in_reset = 1;
         h_checking = 1;
@@ -2091,11 +2090,17 @@ module tu_tb;
     end
   endtask
 
-  task automatic power_on();
+  // hready is held low at the first stall hclk edges, as while another slave stretches a transfer
+  task automatic power_on(int stall);
+    realtime t_fall;
     #0.1;
     set_rst(0);
     hresetn = 0;
-    #(c_min);
+    t_fall = $realtime;
+    hready_stall = stall > 0;
+    whclk(stall);
+    hready_stall = 0;
+    #(t_fall + c_min - $realtime);
     set_rst(1);
     #(h_min - c_min);
     hresetn = 1;
@@ -3371,9 +3376,62 @@ module tu_tb;
       end
   endtask
 
+  // hresetn falls again one or two edges after the edge that captures a transfer presented
+  // as it rises, before the AHB logic leaves reset. kind picks that transfer: a read of ID,
+  // a refused write to ID or a table read. The transfer presented at the last release must
+  // be held and executed.
+  task automatic reset_again(int edges, int kind);
+    int id;
+    int last;
+    realtime t_fall;
+    realtime t_rise;
+    hclk_safe_point();
+    hresetn = 0;
+    t_fall = $realtime;
+    whclk(2);
+    case (kind)
+      0: id = ahb_push(0, 0, 0, 3'b010, 0, 0, 0);
+      1: id = ahb_push(1, 0, rnd(), 3'b010, 0, 0, 0);
+      default: id = ahb_push(0, a_ctrl(7) + 8, 0, 3'b010, 0, 0, 0);
+    endcase
+    #(t_fall + h_min - $realtime);
+    @(posedge hclk);
+    #(hclk_hi - 0.1);
+    hresetn = 1;
+    t_rise = $realtime;
+
+    whclk(edges);
+    #(0.002 + (hclk_period - hclk_eps - 0.004) * real'(rrange(1, 95)) / 100.0);
+    hresetn = 0;
+    t_fall = $realtime;
+    if (tb_ops::ops[id % OPMAX].ta <= t_rise || tb_ops::ops[id % OPMAX].ta > t_rise + hclk_period)
+      fail("bench: the transfer presented as hresetn rose was not captured at the next edge");
+    whclk(2);
+    if (!tb_ops::ops[id % OPMAX].aborted)
+      fail($sformatf("transfer of 0x%03x captured before hresetn fell again ended before the AHB logic left reset",
+                     tb_ops::ops[id % OPMAX].addr));
+
+    last = (kind == 0) ? ahb_push(0, 0, 0, 3'b010, 0, 0, 0) : ahb_push(1, a_ctrl(7) + 4 * kind, rnd(), 3'b010, 0, 0, 0);
+    #(t_fall + h_min - $realtime);
+    @(posedge hclk);
+    #(hclk_hi - 0.1);
+    hresetn = 1;
+    t_rise = $realtime;
+    ahb_wait(last);
+    if (tb_ops::ops[last % OPMAX].aborted)
+      fail("transfer presented as hresetn rose after a second fall was lost");
+    else if (tb_ops::ops[last % OPMAX].ta > t_rise + hclk_period)
+      fail("bench: transfer after the second release was not presented in the first cycle");
+    else if (tb_ops::ops[last % OPMAX].waits == 0)
+      fail("transfer sampled before the AHB logic left reset completed without wait states");
+    if (kind != 0)
+      rdc(a_ctrl(7) + 4 * kind);
+  endtask
+
   // AHB reset alone
   task automatic test_reset_ahb();
     int id;
+    realtime t_fall;
     realtime t_rise;
     env_choose();
     eng_mode = 2;
@@ -3395,9 +3453,10 @@ module tu_tb;
     for (int k = 0; k < 6; k++) begin
       hclk_safe_point();
       hresetn = 0;
+      t_fall = $realtime;
       whclk(2);
       id = ahb_push(1, (k % 3 == 2) ? 0 : a_ctrl(7) + 4 * (1 + k % 4), rnd(), 3'b010, 0, 0, 0);
-      #(h_min - 2.0 * hclk_period);
+      #(t_fall + h_min - $realtime);
       @(posedge hclk);
       #(hclk_hi - 0.1);
       hresetn = 1;
@@ -3411,6 +3470,9 @@ module tu_tb;
         fail("transfer sampled before the AHB logic left reset completed without wait states");
       rdc(a_ctrl(7) + 4 * (1 + k % 4));
     end
+    // hresetn falls again while the transfer captured after its release is held
+    for (int k = 0; k < 6; k++)
+      reset_again(1 + k % 2, k / 2);
     // reset in each cycle of a table transfer
     for (int k = 0; k < 12; k++) begin
       id = ahb_push(1, a_ctrl(7) + 4 * (1 + k % 4), rnd(), 3'b010, 0, 0, 0);
@@ -3720,6 +3782,7 @@ module tu_tb;
     reprice_res_valid = 0;
     reprice_res_series = 0;
     reprice_res_record = 0;
+    hready_stall = 0;
     hsel = 0;
     haddr = 0;
     htrans = 0;
@@ -3756,7 +3819,7 @@ module tu_tb;
     h_min = 8.0 * hclk_period + 4.0 * clk_period + 0.002;
     max_cycles = 60000;
     clocks_go = 1;
-    power_on();
+    power_on((test_name inside {"ahb", "reset_clk", "reset_ahb", "reset_both"}) ? 3 : 0);
     start_test = 1;
     wait (test_done);
     settle(4);
