@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_eco.odb
+open_stage 5_late_eco.odb
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_physical_views
-read_verilog $::env(SYNTH_NETLIST)
+read_verilog $::env(LAYOUT_NETLIST)
 link_design $design
 read_sdc $::env(PNR_SDC)
 set_wire_parasitics

@@ -3,7 +3,7 @@ PNR_SDC := constraints/func.sdc
 PNR_TIMEOUT := 4h
 PNR_CORE_WIDTH := 279.504
 PNR_CORE_HEIGHT := 186.3
-PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HEIGHT SYNTH_NETLIST PLATFORM_DIR TECH_LEF \
+PNR_VARIABLES := FLOW_HOME DESIGN_TOP PNR_DIR PNR_SDC PNR_CORE_WIDTH PNR_CORE_HEIGHT LAYOUT_NETLIST PLATFORM_DIR TECH_LEF \
 	SC_LEFS SRAM_NAME SRAM_LEF SRAM_LIB SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
 	TIE_HI_CELL TIE_LO_CELL
 
@@ -21,7 +21,7 @@ run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/logs/seconds.txt; \
 	grep -h -o -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(PNR_DIR)/logs/$(1).log | sort | uniq -c
 
-.PHONY: floorplan pdn place cts global-route route repair reroute eco finish gds views signoff check-floorplan layout-picture \
+.PHONY: floorplan pdn place cts global-route route repair reroute eco late-eco finish gds views signoff check-floorplan layout-picture \
 	route-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -33,11 +33,12 @@ route: $(PNR_DIR)/5_route.odb
 repair: $(PNR_DIR)/5_repair.odb
 reroute: $(PNR_DIR)/5_reroute.odb
 eco: $(PNR_DIR)/5_eco.odb
+late-eco: $(PNR_DIR)/5_late_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/2_floorplan.sha256: $(SYNTH_NETLIST) $(PNR_SDC) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VARIABLES))
+$(PNR_DIR)/2_floorplan.sha256: $(LAYOUT_NETLIST) $(PNR_SDC) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(PNR_SDC) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/2_floorplan.sha256
 	@$(call run_openroad,floorplan)
@@ -103,7 +104,16 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 	@$(call run_openroad,eco)
 	@$(call run_openroad,eco_apply)
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_eco.odb FORCE
+# Changes after the swaps, on the routed database: the AHB reset term that
+# the layout's netlist lacks, and a repair of the reprice result inputs. The
+# routes of unchanged nets stay, so the router lays only the changed ones.
+$(PNR_DIR)/5_late_eco.sha256: $(PNR_DIR)/5_eco.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
+
+$(PNR_DIR)/5_late_eco.odb: $(PNR_DIR)/5_late_eco.sha256
+	@$(call run_openroad,late_eco,$(PNR_ROUTE_VARIABLES))
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_late_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256

@@ -9,6 +9,13 @@ synth = "build/synth/gallatin_tu.v"
 odb = "build/pnr/6_final.odb"
 gds = "build/pnr/6_final.gds"
 
+# the late ECO stage changes the routed database of the ECO stage, inside the
+# frozen outline and pins
+[frozen]
+start = "build/pnr/5_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the AHB reset term and the reprice result input repair are added to the routed database"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
