@@ -21,10 +21,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 50 "$renamed nets renamed apart from their driving cells"
 
-# extracted timing of the routed design, read as in the finishing stage
-set spef $pnr_dir/5_late_eco_routed.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# Timing on the ECO stage's extraction, whose wires these are. Extracting
+# here instead reorders the database's wires, and the detailed router then
+# finds breaks in nets that it did not touch.
+set spef $pnr_dir/5_eco_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

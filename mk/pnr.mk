@@ -108,7 +108,7 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 # the layout's netlist lacks, and a repair of the reprice result inputs. The
 # routes of unchanged nets stay, so the router lays only the changed ones.
 $(PNR_DIR)/5_late_eco.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
+	$(call content_stamp,$< $(PNR_DIR)/5_eco_routed.spef $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
 
 $(PNR_DIR)/5_late_eco.odb: $(PNR_DIR)/5_late_eco.sha256
 	@$(call run_openroad,late_eco,$(PNR_ROUTE_VARIABLES))
