@@ -44,12 +44,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Cells on result input paths within 5 ps of failing move to SLVT, which
+# Cells on result input paths within 10 ps of failing move to SLVT, which
 # keeps their footprints, and each input buffer weaker than BUFx12f grows to
 # it. Both are chosen on the extracted wires before any other change.
 set swapped 0
 foreach path_end [find_timing_paths -path_delay max -scenes slow -through $result_ports \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[string first / [get_full_name $pin]] < 0} {
@@ -214,9 +214,45 @@ place_at $oa $x $y
 place_at $ready $x $y
 utl::info FLW 97 "[$oa getName] and the ready register moved onto [$source getName]"
 
+# The move lengthens the register's other nets. A buffer by the driver of
+# its scan input takes that wire off the compare that shares the driver, a
+# buffer at its output drives the wire back to its loads, and the delay
+# buffer on its clock pin grows to BUFx4 to drive its longer wire.
+proc split_net {iterm master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  if {[$iterm isOutputSignal]} {
+    set loads [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $loads
+  } else {
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+  }
+  return $buffer
+}
+set scan_in [$ready findITerm SI]
+set scan_driver [[driver_of $scan_in] getInst]
+set scan_buffer [split_net $scan_in BUFx2_ASAP7_75t_L ready_scan_buffer]
+place_at $scan_buffer {*}[centre [list $scan_driver]]
+set output_buffer [split_net [$ready findITerm QN] BUFx6f_ASAP7_75t_SL ready_output_buffer]
+place_at $output_buffer $x $y
+set clock_buffer [[driver_of [$ready findITerm CLK]] getInst]
+if {[llength [[[$ready findITerm CLK] getNet] getITerms]] != 2 || ![string match BUF* [[$clock_buffer getMaster] getName]]} {
+  utl::error FLW 104 "the ready register's clock pin has no delay buffer of its own"
+}
+if {![$clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_L]]} {
+  utl::error FLW 105 "[$clock_buffer getName] does not grow to BUFx4"
+}
+
 # Only the new, grown and moved cells are legalized: every other cell
 # keeps its place, and takes its own status back afterwards.
-set moved [list $gate $clone $oa $ready {*}$grown]
+set moved [list $gate $clone $oa $ready $scan_buffer $output_buffer $clock_buffer {*}$grown]
 foreach inst [$block getInsts] {
   if {![dict exists $placed $inst] || [lindex [dict get $placed $inst] 0] != [[$inst getMaster] getWidth]} {
     if {[lsearch -exact $moved $inst] < 0} {
