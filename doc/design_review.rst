@@ -374,7 +374,12 @@ Every case gave the write whole or not at all.
        OKAY until the registered copy asserts. ``hreadyout`` is then high
        and ``hresp`` OKAY at every ``hclk`` edge with ``hresetn`` low, the
        first edge of a power-on reset included, and a transfer captured
-       after ``hresetn`` rises is still held.
+       after ``hresetn`` rises is still held. The late ECO stage adds the
+       term to the routed database as an OR2 at the port. Sign-off's
+       crossings check fails on it, because the first stage then feeds more
+       than the second stage and its output reaches the port unresolved,
+       and its electrical check fails on the port driven by the gate with
+       no buffer. Both are open.
      - every run of the testbench, which judges both outputs at every
        ``hclk`` edge with ``hresetn`` low, the first of the run included;
        ``test=reset_ahb`` (``hresetn`` falls again one or two edges after
@@ -473,10 +478,12 @@ latest figures.
        which a trim cannot mend. In run ``full-pass-ahb-ready`` four lie
        outside at SS for those reasons, while every SRAM path of that
        database meets at SS and FF (``make sram-slack``, least read data
-       setup 20.2 ps). Open.
+       setup 20.2 ps). Run ``ahb-reset-eco`` keeps that clock tree and
+       the same four outside. Open.
      - run ``sram-lead-window``; clock report on runs
        ``full-pass-scan-order``, ``full-pass-skew``,
-       ``full-pass-crossing`` and ``full-pass-ahb-ready``
+       ``full-pass-crossing``, ``full-pass-ahb-ready`` and
+       ``ahb-reset-eco``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -624,11 +631,15 @@ latest figures.
        every setup miss at SS (-28.8 ps, 11 endpoints) lies on the inputs
        themselves, ``reprice_res_valid`` into its ready register and the
        series into lane 1's rotator compares, which sit 210 to 240 um from
-       the pins. Open; registering the result inputs by the pins would give
-       that crossing a cycle (an RTL change, not made).
+       the pins. In run ``ahb-reset-eco`` the late ECO stage clones lane 1's
+       compare by its registers and moves the ready register and its OA21
+       onto the gate that drives the OA21's late input, with buffers for the
+       register's other nets: every result input meets at SS (+0.8 ps), and
+       the block's worst setup is -0.3 ps, on a path inside the arbiter.
+       Closed for the result inputs.
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
-       ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``
-       and ``full-pass-ahb-ready``
+       ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``,
+       ``full-pass-ahb-ready`` and ``ahb-reset-eco``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -645,6 +656,9 @@ latest figures.
        With those delay buffers bounded at 18 ps, the ``clk`` port
        registers of run ``full-pass-crossing`` lie within -9.6 and
        +19.9 ps of the mean at SS, and those of run
-       ``full-pass-ahb-ready`` within -12.0 and +18.2 ps. Closed.
+       ``full-pass-ahb-ready`` within -12.0 and +18.2 ps. In run
+       ``ahb-reset-eco`` the moved ready register is the latest, at
+       +23.4 ps. Closed.
      - runs ``full-pass-layers``, ``full-pass-skew``,
-       ``full-pass-crossing`` and ``full-pass-ahb-ready`` (clock report)
+       ``full-pass-crossing``, ``full-pass-ahb-ready`` and
+       ``ahb-reset-eco`` (clock report)

@@ -892,6 +892,17 @@ the routes need about 2.1 m, 54% of the supply. The demand is not spread evenly:
 lanes from the channel mouths, and the overflow of the earlier runs stood
 over the macro groups and at those mouths.
 
+The late ECO stage (``make late-eco``) changes the routed database after the
+threshold voltage swaps. It opens an increment of the global route before
+its changes and closes it after them, so that only the changed nets get new
+guides, and the detailed router keeps every other route and lays those
+nets among them. For the 13 new, grown and moved cells of run
+``ahb-reset-eco`` the router's first pass left 457 violations, and none
+remained after its fifth (13.6 minutes, 33.4 GB at the peak). The stage
+times its choices on the ECO stage's extraction of the same wires, because
+an extraction in the same session was followed by connectivity breaks in
+untouched nets when the router read the database.
+
 The GDS is streamed by KLayout from the final DEF (``flow/gds.py``), with the
 kit's LEF given by full path, because the technology file counts its LEF paths
 from the DEF's folder and would drop the vias with only a warning. The cells'

@@ -222,9 +222,11 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.py
 	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/3_place.def \
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@
 
-# the same picture of the routed design, before fill
-route-picture: $(PNR_DIR)/5_reroute.png
+# the same picture of the routed design after the late ECO stage, before fill
+route-picture: $(PNR_DIR)/5_late_eco.png
 
-$(PNR_DIR)/5_reroute.png: $(PNR_DIR)/5_reroute.odb scripts/layout_picture.py
-	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/5_reroute.def \
+$(PNR_DIR)/5_late_eco.png: $(PNR_DIR)/5_late_eco.odb scripts/layout_picture.py scripts/write_def.tcl
+	DEF_DB=$< DEF_OUT=$(PNR_DIR)/5_late_eco.def timeout 10m openroad -no_init -no_splash -exit scripts/write_def.tcl \
+		> $(PNR_DIR)/logs/late_eco_def.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/late_eco_def.log; exit 1; }
+	timeout 10m klayout -zz -r scripts/layout_picture.py -rd placed=$(PNR_DIR)/5_late_eco.def \
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" -rd png=$@

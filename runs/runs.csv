@@ -117,3 +117,6 @@ full-pass-ahb-ready repair with a moved reference,2026-12-27,fcf18bd,repair stag
 full-pass-ahb-ready repair,2026-12-27,ff357f9,repair stage on the first route's extraction,-19.4,-0.0,16.0,,,,"SDC read again after the clock moves (-58.1 ps, was -81.0); stopped on reprice_res_valid into its ready register; 6,567 hold buffers at a 16 ps margin, 9,369 in all"
 full-pass-ahb-ready final,2026-12-27,ff357f9,second detailed route and ECO and finish,-28.0,-0.1,12.4,0,0,,"second route 6,172 s, 26.9 GB, no violation from iteration 16; extracted -45.9 ps at SS (lost 26.5 against the repair), hold +12.4 at FF; ECO 124 cells to SLVT; finish 1,124 s, final -28.0 ps at reprice_res_valid into its ready register"
 full-pass-ahb-ready sign-off,2026-12-27,984d4d4,views and complete sign-off run and project checks,-28.8,-0.102,10.8,0,0,21660,"make signoff on the same build folder, no stage rerun; SIGNOFF FAIL (26 pass; routing only on the stale marker row, removed; slack open): 11 setup misses at SS, every one a reprice result input (reprice_res_valid -28.8 ps, lane 1 rotator same[1] compares -18.1 to -1.0 ps); hold met everywhere; IR 1.22%; 133.9 mW; project checks pass but the clock report at SS (four SRAM lead windows; every SRAM path has positive slack)"
+ahb-reset-eco first route,2026-12-27,5688cd3,late ECO stage and finish,-25.8,-0.1,12.4,0,0,,"AHB reset term as an OR2 at hreadyout; lane 1 same[1] compare cloned, ready register and OA21 moved onto the AOI22, 6 cells to SLVT, 6 input buffers to BUFx12f; incremental detailed route 431 to 0 violations in five passes, stage 1,892 s; ready register input +44.6 ps, worst other result input -0.3 ps, but reprice_res_ready -25.8 ps and ten arbiter endpoints to -8.0 ps through the moved register's output, clock and scan input"
+ahb-reset-eco final,2026-12-27,69b1b5d,late ECO stage and finish,-0.3,-0.0,12.4,0,0,,"adds a buffer at the moved register's scan input driver, a BUFx6f at its output and a BUFx4 clock delay buffer; SLVT within 10 ps (9 cells); 457 to 0 violations in five passes, 13.6 min, 33.4 GB; stage 1,726 s, finish 977 s; worst -0.3 ps on arbiter.bank_data[1].slice[4].chosen[7] (+0.2 ps before the stage), every reprice result input meets (same_bit[69] +0.4 ps)"
+ahb-reset-eco sign-off,2026-12-27,69b1b5d,views and complete sign-off run and project checks,-0.3,-0.0003,10.8,0,0,21662,"make signoff on the late ECO database; SIGNOFF FAIL: 25 pass, slack open (-0.3 ps on one arbiter path inside the block), crossings (AHB reset first stage feeds hreadyout), electrical (hreadyout without an output buffer) and frozen (start netlist does not load) fail; every reprice result input meets (+0.8 ps), reprice_res_ready +23.2 ps; hold +10.8 ps at FF; IR 1.22%; 133.9 mW; project checks in a clean clone pass but the clock report at SS (four SRAM lead windows); clk port registers -12.0 to +23.4 ps"

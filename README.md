@@ -8,10 +8,10 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run full-pass-ahb-ready](runs/full-pass-ahb-ready.png)
+![routed design at the frozen outline, run ahb-reset-eco](runs/ahb-reset-eco.png)
 
-Routed design of run `full-pass-ahb-ready` (second detailed route, before
-fill), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
+Routed design of run `ahb-reset-eco` (after the late ECO stage, before
+fill, drawn by the commands of `make route-picture`), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
 underlying table brown, AHB-Lite and table handshake pink, clock, repair
@@ -21,23 +21,34 @@ right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The handed-off database is
-that of run `full-pass-ahb-ready`, built from an empty `build/` in a clean
-clone on twelve threads: synthesis to the first detailed route at commit
-fcf18bd, the repair stage and everything after at ff357f9, and then `make
-signoff SIGNOFF_FLAGS=--record RUN_NAME=full-pass-ahb-ready` (views,
-complete sign-off run, project checks) at 984d4d4 on the same build
-folder, whose content stamps matched. Its RTL is that of commit 2099b4f,
-the current RTL. The sign-off run gives SIGNOFF FAIL: 26 checks pass,
-slack is open on its pending row, and routing fails only on a stale
-pending row, since the router left no marker (the row is removed). With
-this commit's pending rows the same results read SIGNOFF OPEN. Every
-setup miss is an input of the reprice result port at SS. The GDS, LEF,
-Liberty, netlist, SPEF and SDC that `make views` writes name commit
-984d4d4 and the run and carry these misses. The database is not an ECO
-of an earlier one, and no ECO script or patch applies to it.
+that of run `ahb-reset-eco`: the routed database of run
+`full-pass-ahb-ready` (synthesis to the first detailed route at commit
+fcf18bd and the repair stage to the ECO stage at ff357f9, from an empty
+`build/` in a clean clone on twelve threads), changed by the late ECO
+stage of commit 69b1b5d, which adds the AHB reset term of commit bba88b1
+and repairs the reprice result inputs, then finished and signed off by
+`make signoff SIGNOFF_FLAGS=--record RUN_NAME=ahb-reset-eco` at 69b1b5d on
+a copy of that build folder (`runs/ahb-reset-eco.rst`). Its final netlist
+holds the current RTL (bba88b1), and sign-off's equivalence and RTL checks
+pass on it. The sign-off run gives SIGNOFF FAIL: 25 checks pass, slack is
+open on its pending row (-0.3 ps at SS on one path inside the block), and
+crossings, electrical and frozen fail, each on one item that the late ECO
+stage brought and that now has a pending row: the AHB reset synchronizer's
+first stage feeds `hreadyout`, the OR2 drives that port with no buffer, and
+the frozen check could not load its start database's netlist. With this
+commit's pending rows the same results read SIGNOFF OPEN. The GDS, LEF,
+Liberty, netlist, SPEF and SDC were written again by `make views` in a
+clean clone of 69b1b5d on a second copy of the finished build folder, and
+name commit 69b1b5d and the run; the views that `make signoff` wrote name
+69b1b5d-dirty, because README edits were uncommitted in its checkout. The
+layout's netlist is synthesized from the RTL of commit 2099b4f
+(`flow/layout_base.patch`), so a new build from the RTL passes through the
+late ECO stage too, whose repair of the result inputs names this layout's
+cells and registers and stops with an error where it finds another
+structure.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
-reason from a report, a review or a failing test. Three changes have been
+reason from a report, a review or a failing test. Four changes have been
 made since. Commit 5453b60 loads the result input register in every cycle
 in place of a clock gate, because the worst setup endpoint of a sign-off
 run lay at that gate's enable (`runs/full-pass-clock-first.rst`). Commit
@@ -47,8 +58,12 @@ take one stable decision at the first edge of an AHB reset
 (`runs/full-pass-crossing.rst`, review finding A1). Commit 2099b4f forces
 `hreadyout` high and `hresp` OKAY from the moment `hresetn` falls, which
 the registered reset had delayed by one or two `hclk` edges (review
-finding A4, `runs/full-pass-ahb-ready.rst`). The bench, coverage and mutants pass on all three
-changes. The frozen outline is a core of 279.504 x
+finding A4, `runs/full-pass-ahb-ready.rst`). Commit bba88b1 forces
+`hreadyout` high from the AHB reset synchronizer's first stage, which the
+pin sets at once, so that it is high at every `hclk` edge with `hresetn`
+low, the first edge of a power-on reset included, whatever the registers
+powered up in (review finding A4, `runs/ahb-reset-eco.rst`). The bench,
+coverage and mutants pass on all four changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
 (`scripts/frozen_outline.tcl`, run `place-freeze`).
@@ -69,37 +84,44 @@ read again after its clock moves, since the port delays count from a
 register that the moves can shift (`runs/full-pass-ahb-ready.rst`). The
 floorplan keeps M3 0.1 um off the SRAMs' side edges, where the router had
 left an M2 spacing marker. The ECO stage moves cells on failing paths to
-SLVT.
+SLVT. The late ECO stage (`flow/late_eco.tcl`) then changes the routed
+database: it adds the AHB reset term of commit bba88b1, which the layout's
+netlist lacks, since that netlist is synthesized from the RTL with the term
+taken back out (`flow/layout_base.patch`), and it repairs the reprice
+result inputs by a cloned compare, two moved cells, SLVT swaps and larger
+input buffers. The detailed router lays only the changed nets and keeps
+every other route (`runs/ahb-reset-eco.rst`).
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` in `make signoff` at commit 984d4d4 on the
-database of run `full-pass-ahb-ready` (RTL 2099b4f) with extracted
-parasitics, and from the project's checks on that database. The SRAM has
+complete `signoff run --record` in `make signoff` at commit 69b1b5d on the
+database of run `ahb-reset-eco` (RTL bba88b1) with extracted parasitics,
+and from the project's checks on that database in a clean clone of the same
+commit. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
 drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-28.8 ps** routed (11 of 36,564 endpoints, TNS -0.102 ns), every one an input of the reprice result port: `reprice_res_valid` into its ready register, and result series bits into lane 1's rotator compares (-18.1 to -0.3 ps) and two arbiter compares; every path inside the block meets; met at TT (+50.4 ps) and FF (+68.1 ps) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +17.6 ps at SS and +19.2 ps at TT, in both modes | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **the reprice result inputs miss by 28.8 ps** at SS (the setup misses above); every other group meets at SS and FF (`scripts/port_slack.py`); clk port registers within -12.0 and +18.2 ps of the mean at SS and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 18.2 ps in sign-off (44.45) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 984d4d4 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 984d4d4 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 984d4d4 |
-| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,542 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis, within the size check's 150,000; 21,660 um2 of cells routed | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-0.3 ps** routed (1 of 37,558 endpoints, TNS -0.0003 ns) on `arbiter.bank_data[1].slice[4].chosen[7]_reg`, a path inside the block beside the late ECO's cells (+0.2 ps in run `full-pass-ahb-ready`); every reprice result input meets; met at TT (+50.3 ps) and FF (+68.0 ps) | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +17.6 ps at SS and +19.5 ps at TT, in both modes | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +0.8 ps at SS (were -28.8 ps) and `reprice_res_ready` by +23.2 ps (`scripts/port_slack.py`); clk port registers within -12.0 and +23.4 ps of the mean at SS (the ready register the latest) and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.4 ps in sign-off (44.45) | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 69b1b5d |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 69b1b5d |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 69b1b5d |
+| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-reset-eco.rst`, 69b1b5d |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| reset | no control output unknown after reset | four-state run passes on the synthesized and the final netlist; `make reset-edge` passes on the RTL (600 trials) | `runs/full-pass-ahb-ready.rst`, 984d4d4 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 984d4d4 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60); **`hreadyout` is driven by the late ECO's OR2 with no output buffer**, which the port-buffer item fails | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 69b1b5d |
 
 ## Status
 
@@ -114,46 +136,65 @@ there), the reset-edge test of the table crossing, synthesis, constraints
 for both modes, the open-band floorplan with the queue's region and the
 sequencer's fence, the frozen outline, power grid, placement, clock tree,
 global and detailed routing, the repair stage and second detailed route,
-the ECO stage, finishing, GDS and the hand-off views, and the project's
+the ECO stage, the late ECO stage, finishing, GDS and the hand-off views, and the project's
 own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off checks on the database of run
-`full-pass-ahb-ready` pass DRC, LVS, routing, IR drop, power, equivalence,
-gate simulation, crossings, clocks, electrical rules and the goals, and
-meet setup at TT and FF and hold at every corner in both modes. The
+`ahb-reset-eco` pass DRC, LVS, routing, IR drop, power, equivalence, the
+RTL check, gate simulation, clocks and the goals, meet setup at TT and FF
+and hold at every corner in both modes, and meet every port budget. The
 project's checks on it (scan flush, four-state reset on both netlists,
 SLVT share, the four Liberty views and the LEF) pass but for the clock
 report at SS.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses at SS by 28.8 ps on 11 endpoints (met at TT and FF),
-  every one an input of the reprice result port: the pins are on the east
-  edge and the ready register and lane 1's rotator compares about 210 to
-  240 um west of them, which the 485 ps budget does not leave time to
-  cross; the gate split, clock delay buffers at registers and gates, and
-  the global route's resistance-aware layers are the attempts made (they
-  closed the write pool's entry gate enables), and registering the result
-  inputs by the pins, an RTL change, is not made;
+- routed setup misses at SS by 0.3 ps on one path inside the block
+  (`arbiter.bank_data[1].slice[4].chosen[7]_reg`, +0.2 ps before the late
+  ECO stage), met at TT and FF;
+- the AHB reset synchronizer's first stage feeds `hreadyout` as well as
+  the second stage, so a release of `hresetn` inside its recovery window
+  could leave `hreadyout` unresolved for a cycle (crossings check); a term
+  from the pin itself is not tried;
+- `hreadyout` is driven by the late ECO's OR2 with no output buffer
+  (electrical check, port buffers); putting the gate ahead of the buffer
+  needs the late ECO stage, finishing and sign-off again;
+- the frozen check could not run, since its start database keeps nets named
+  as the clock delay buffers that drive them and its netlist does not load;
+  pins and their order were not compared with the start;
 - in the clock report at SS, four SRAMs outside the lead windows derived
-  on an earlier run, while sign-off and `make sram-slack` find every
-  SRAM path of this database with positive slack at SS and FF (estimates,
-  from the SRAM's typical-only Liberty);
+  on an earlier run, while sign-off and `make sram-slack` found every
+  SRAM path of run `full-pass-ahb-ready`, whose clock tree this database
+  keeps, with positive slack at SS and FF (estimates, from the SRAM's
+  typical-only Liberty);
 - the lane fences shape global placement only.
 
 Open without a pending row, found by reading or by a probe outside the
 testbench, and not shown by a failing test:
 
-- at power-up the first `hclk` edge finds the AHB logic's registers in
-  their power-up state, and with its registered reset copies and address
-  phase register all at 1, `hreadyout` is low at that edge (RTL bench runs
-  from all ones and from one of four random starts); the testbench does
-  not judge the first `hclk` edge of a run;
+- a transfer captured at the first `hclk` edge after `hresetn` rises is
+  held only if the synchronizer's first stage clears at that edge; if the
+  pin rises inside that stage's recovery window, the stage clears one edge
+  later, and the transfer ends OKAY at the next edge without being
+  executed (a forced RTL probe, no project test). A master that is reset by
+  `hresetn` drives IDLE at that edge, and AHB-Lite releases the reset
+  after an `hclk` edge, so the case needs a master outside the reset or a
+  release close to the next edge;
+- with the first stage's term in `hreadyout`, the older terms `entering`
+  and `onset` matter only for an `hresetn` pulse shorter than an `hclk`
+  cycle or a synchronizer powered up against its pin; each replaced by 0 by
+  hand still passes the bench, every start and `make reset-edge`, so a
+  mutant there would survive;
 - a tick accepted in the cycle of a write that sets its underlying's
   enable bit starts a sweep in the RTL, which checks the bit in the intake
   cycle only, while the reference model drops it as a tick for a clear
-  enable bit; seen in the same simulation;
+  enable bit; seen by simulating the tick intake, sequencer and bank
+  arbiter RTL beside the model;
+- for a sweep that a tick starts, the model counts the intake cycle in the
+  starvation count and the RTL does not; it never shows at the ports,
+  since such a sweep is always granted in the next cycle (found by reading
+  the model against the RTL);
 - the testbench does not check which sweep takes a reserved slot: it
   fails only a reserved slot that issues nothing while a sweep has waited
   24 cycles or more;
@@ -164,7 +205,12 @@ testbench, and not shown by a failing test:
   build of the same flow inputs on another machine, whose database was
   lost with that machine, inserted 2,940 hold buffers at the tree (3,042
   here) and ended at -53.7 ps at SS with hold met
-  (`runs/full-pass-crossing.rst`).
+  (`runs/full-pass-crossing.rst`); synthesis alone gave three different
+  netlists of the same RTL in three runs on this machine, two of which
+  differ in the net names of 276 connections and not in their cells;
+- the late ECO stage's repair of the result inputs finds its cells by the
+  registers that they drive and by this layout's distances, and a new
+  layout may need another repair or none.
 
 ## Documents
 
@@ -186,7 +232,7 @@ The test command, run by `.ci/run` on every landing, is
 
 It runs `signoff run signoff/gallatin_tu.toml --only lock,design,bench`,
 then `--only coverage` and `--only mutants`, the reset-edge test, the flow through the
-placement stage (`make place` after synthesis, floorplan and power grid,
+placement stage (`make place` after the synthesis of the layout's netlist, floorplan and power grid,
 with repair and legalization), `signoff run --early` on the placed database
 `3_place.odb`, and the floorplan check on the same database. That is the
 database on which the outline was frozen, so the check's utilization is
@@ -203,13 +249,16 @@ beside that run's last sign-off check and project checks, it passed in
 cores during the placement (9fff13a) and in 1,812 s on four cores during
 the second detailed route (55a840b), both over the 20 minutes. Pinned to
 twelve cores with no layout run beside it, 20a0705 passed in 1,040 s.
+Pinned to four cores beside the views of run `ahb-reset-eco`, 69b1b5d
+passed in 1,366 s, over the 20 minutes.
 `runs/ci-place-stage.rst` has the earlier timings.
 The clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
 
-Other targets: `make synth`, the layout stages in flow order (`make
+Other targets: `make synth` (the netlist of the RTL, which sign-off compares, and the layout's
+netlist), the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `repair`,
-`reroute`, `eco`, `finish`, `gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
+`reroute`, `eco`, `late-eco`, `finish`, `gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
 at SS and FF, SPEF at SS and FF, and the SDC of each mode, under
 `build/pnr/views/`, each naming the commit and `RUN_NAME`, the Liberty's
 port arcs set to flat timing), `make
@@ -233,4 +282,4 @@ The project needs the tools of the machine image: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3.11, GNU
-make, and `rumur` from Debian for `make model`.
+make, `patch`, and `rumur` from Debian for `make model`.
