@@ -907,8 +907,8 @@ The GDS is streamed by KLayout from the final DEF (``flow/gds.py``), with the
 kit's LEF given by full path, because the technology file counts its LEF paths
 from the DEF's folder and would drop the vias with only a warning. The cells'
 layout is merged from the kit's GDS. The kit ships no layout of
-``fakeram_256x128``, so the macro stays an empty cell, a black box for the
-layout checks.
+``fakeram_256x128``, so the GDS references the macro without defining it, a
+black box for the layout checks.
 
 Checks
 ------

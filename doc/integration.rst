@@ -9,13 +9,32 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-one database, that of run ``full-pass-ahb-ready``, which holds the RTL of
-commit 2099b4f. The flow ran from an empty build folder, at commit fcf18bd
-from synthesis to the first detailed route and at commit ff357f9 from the
-repair stage on. The views, the complete sign-off run and the project's
-checks were then made on the same build folder at commit 984d4d4, whose
-flow inputs are those of ff357f9 (the build's content stamps agree). The
-views name commit 984d4d4 and the run. The misses stand in
+one database, that of run ``ahb-reset-eco``. It starts from the routed
+database of run ``full-pass-ahb-ready``, which the flow built in a clean
+clone from an empty build folder on twelve threads, at commit fcf18bd from
+synthesis to the first detailed route and at commit ff357f9 from the repair
+stage to the ECO stage. The ECO stage's database of both runs is the same
+file. The layout's netlist is synthesized from the RTL
+with ``flow/layout_base.patch`` applied, which is the RTL of commit 2099b4f.
+The late ECO stage (``flow/late_eco.tcl`` of commit 69b1b5d) then changes
+that database in two ways. It adds the AHB reset term of commit bba88b1, for
+which the output buffer of ``hreadyout`` is replaced by an OR2x2 that also
+takes the first stage of the AHB reset synchronizer. It also repairs the
+reprice result inputs. Lane 1's ``same[1]`` compare is cloned beside its
+registers, and the arbiter's ready register and its OA21 are moved onto the
+AOI22 that drives the OA21, with a buffer on the register's scan input, a
+BUFx6f at its output and a BUFx4 delay buffer on its clock pin. Nine cells
+are moved to SLVT and six result input buffers are grown to BUFx12f. The
+final netlist therefore holds the current RTL (commit bba88b1), and
+sign-off's equivalence check compares it with that RTL. Finishing, the GDS,
+the views, the complete sign-off run and the project's checks were made on
+the same build folder at commit 69b1b5d. Those views name the run and commit
+``69b1b5d-dirty``, because the checkout held uncommitted changes outside the
+views' stamped inputs when they were written. The views were then written
+again from the same final database by ``make views`` in a clean clone of
+69b1b5d on a copy of the build folder, and name commit 69b1b5d. That second
+set is the hand-off, and the project's checks ran on it too, with the same
+results. The misses stand in
 ``signoff/pending`` and under Open items. Two other runs are named below.
 Run ``liberty-calibration`` tested the Liberty check itself, and the SRAM
 clock lead windows were derived on the routed design of run
@@ -67,7 +86,7 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``full-pass-ahb-ready``)
+.. table:: Pins in R0 (LEF of run ``ahb-reset-eco``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
@@ -99,8 +118,10 @@ and 0.526 um along the north edge where the block draws nothing. The chip
 routes over the block on M8 and M9 only. The block keeps its rows, cells and
 macros at least 1.08 um inside its outline and needs no halo of its own,
 so the only clearance is what the chip's router needs to reach 190 pins on
-the west edge and 414 on the east edge. The four soft placement blockages of
-the DEF (12 x 8 um, at the macro channels) act only inside the block.
+the west edge and 414 on the east edge. The placement blockages of the DEF
+act only inside the block. They are four soft blockages of 12 x 8 um at the
+macro channels and a hard one of 7 x 7 um at (91.96, 92.344) um, south-east
+of the north group's corner (Gallatin-TU floorplan, Keep-outs).
 
 Power
 -----
@@ -116,10 +137,10 @@ M7 is given in the floorplan document (Gallatin-TU floorplan, Power grid).
 Static drop is limited to 2% of the 0.7 V supply per rail for the chip and
 the block together, because their drops add. Sign-off measured the block's
 own drop on the routed layout with the workload's activity at TT, each SRAM
-taken at 3 mW, and every M7 pin shape held at the ideal supply over its whole
-length.
+taken at its Liberty power plus 3.00 mW (6.39 to 6.81 mW per SRAM), and
+every M7 pin shape held at the ideal supply over its whole length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``full-pass-ahb-ready``)
+.. table:: Static drop per rail (sign-off ir check, run ``ahb-reset-eco``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
@@ -154,13 +175,13 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``full-pass-ahb-ready``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-reset-eco``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clk    SS            189.5        585.4     430.4  535.2   616.9  186.5
-   clk    FF            124.3        363.0     264.9  330.6   375.1  110.3
+   clk    FF            124.3        363.0     264.8  330.6   375.1  110.2
    hclk   SS            115.8        125.5     135.2  137.7   140.3    5.2
    hclk   FF             70.0         75.0      79.1   80.2    81.6    2.6
    =====  ======  ===========  ===========  ========  =====  ======  =====
@@ -178,20 +199,21 @@ The mean arrival is the reference of the port budgets. In sign-off at TT it
 is 404.9 ps for ``clk`` and 101.1 ps for ``hclk``, and the reference
 register of each clock sees its edge within 0.1 ps of that mean.
 
-.. table:: Port registers around the mean (run ``full-pass-ahb-ready``, registers, ps)
+.. table:: Port registers around the mean (run ``ahb-reset-eco``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -12.0 to +18.2          761, within 18.2 (44.45)
+   clk    SS      737, -12.0 to +23.4          761, within 23.4 (44.45)
    clk    FF      737, -15.2 to +8.7           761, within 17.7 (44.45)
-   hclk   SS      85, -2.5 to +2.6             85, within 2.6 (100)
-   hclk   FF      85, -1.2 to +1.4             85, within 1.4 (100)
+   hclk   SS      86, -2.5 to +2.6             86, within 2.6 (100)
+   hclk   FF      86, -1.2 to +1.4             86, within 1.4 (100)
    =====  ======  ===========================  ==========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 761, the
-scan chains' ends among them. No port register lies outside either limit,
-and clock slew meets 60 ps at TT (46.5 ps).
+scan chains' ends among them. The latest at SS is the arbiter's ready
+register (+23.4 ps). No port register lies outside either limit, and clock
+slew meets 60 ps at TT (46.5 ps).
 
 Port timing
 -----------
@@ -207,31 +229,27 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``full-pass-ahb-ready``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-reset-eco``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +161.1, +317.8    +51.9, +15.8
+   ``tick_valid``,            clk    355     +162.4, +318.0    +53.1, +16.0
    ``tick_data``
-   ``tick_ready``             clk    355     +143.9, +299.4    +167.9, +77.1
-   theo outputs               clk    400     +66.2, +250.4     +147.7, +72.3
-   ``reprice_req_ready``      clk    485     +17.5, +184.0     +55.5, +20.7
-   reprice request outputs    clk    485     +155.9, +272.6    +105.9, +45.5
-   reprice result inputs      clk    485     -28.8, +88.8      +18.1, +14.4
-   ``reprice_res_ready``      clk    485     +78.4, +215.9     +174.8, +82.6
-   AHB-Lite inputs            hclk   1,000   +649.9, +811.4    +51.0, +17.3
+   ``tick_ready``             clk    355     +140.6, +296.9    +166.7, +77.0
+   theo outputs               clk    400     +65.0, +250.2     +146.5, +72.1
+   ``reprice_req_ready``      clk    485     +18.7, +184.2     +56.7, +20.8
+   reprice request outputs    clk    485     +154.7, +272.3    +104.7, +45.3
+   reprice result inputs      clk    485     +0.8, +87.9       +18.6, +14.5
+   ``reprice_res_ready``      clk    485     +23.2, +182.6     +173.6, +82.4
+   AHB-Lite inputs            hclk   1,000   +649.9, +811.4    +51.1, +17.3
    AHB-Lite outputs           hclk   1,000   +514.9, +744.7    +128.0, +61.7
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
-at the port. The reprice result inputs miss setup at SS by up to 28.8 ps,
-and this miss is the slack item under Open items. The inputs that miss are
-``reprice_res_valid`` (28.8 ps, into the arbiter's ready register) and
-``reprice_res_series`` (up to 18.1 ps, into compare registers). Every other
-group meets at SS, and every group meets at TT and FF. Until the miss is
-closed, the chip must deliver ``reprice_res_valid`` and
-``reprice_res_series`` within 456 ps of the reference edge at SS.
+at the port. Every group meets setup and hold at SS, TT and FF. The reprice
+result inputs have the least setup margin, 0.8 ps at SS
+(``reprice_res_series[9]`` into the arbiter's ``same_bit[69]`` register).
 
 The Liberty models give each port's arcs against its clock pin and are what
 the chip's timing reads. Their arcs are set to the block's flat timing with
@@ -246,10 +264,13 @@ Resets
 active low and asserts a two-flop synchronizer of its own domain at once,
 which releases on that domain's clock, and every other register resets
 synchronously behind it (Gallatin-TU specification, Resets). The chip may
-drive either pin from any source without a timing relation to the clocks.
-The assertion path from each pin is bounded inside the block by one cycle of
-its own clock and meets with at least 567.7 ps to spare at SS (``rst_n``,
-and 1,976.4 ps from ``hresetn``).
+drive ``rst_n`` from any source without a timing relation to the clocks,
+and assert ``hresetn`` at any time. ``hresetn`` should rise synchronously
+after a rising ``hclk`` edge, as AHB-Lite prescribes, because the first
+stage of its synchronizer also drives ``hreadyout`` (Open items). The
+assertion path from each pin is bounded inside the block by one cycle of its
+own clock and meets with at least 567.9 ps to spare at SS (``rst_n``, and
+1,976.4 ps from ``hresetn``).
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
@@ -306,9 +327,9 @@ The testbench runs each reset alone and both together in mid-traffic
 ``hreadyout`` and ``hresp`` at every ``hclk`` edge with ``hresetn`` low, the
 first edge of the run included, and ``reset_ahb`` lets ``hresetn`` fall again
 one or two edges after the edge that captures a transfer presented as it
-rises. The tests pass on the RTL and have not been run on a netlist of the
-current RTL. The reset-edge test (``make reset-edge``, on the RTL) drops
-``hresetn`` just before the edge at which a table write starts, and lets the
+rises. The tests pass on the RTL, and on the synthesized and the final
+netlist without delays. The reset-edge test (``make reset-edge``, on the
+RTL) drops ``hresetn`` just before the edge at which a table write starts, and lets the
 request register and each access field bit take the value of its inputs from
 before or after the fall, at random. Over 600 trials the table applies only
 the write in flight. The same test powers the AHB side up 45 times, from all
@@ -326,7 +347,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``full-pass-ahb-ready``)
+.. table:: Chains (scan flush of run ``ahb-reset-eco``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -360,7 +381,7 @@ Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
 meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
 into a scan input holds by 30.3 ps at SS and 12.4 ps at FF. The scan inputs
-hold by at least 40.1 ps at SS (``scan_in[5]``) and 25.2 ps at FF
+hold by at least 41.4 ps at SS (``scan_in[5]``) and 25.4 ps at FF
 (``scan_in[0]``) against a minimum input delay of 0. The scan flush shifts
 a pattern through all 16 chains of the final netlist and passes, but it
 simulates without delays.
@@ -374,7 +395,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off of run ``full-pass-ahb-ready``)
+.. table:: Workload (bench and sign-off of run ``ahb-reset-eco``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -385,16 +406,17 @@ and the static drop.
    tick to first theo                 15 cycles (at most 16)    bench workload
    power at TT                        133.9 mW                  sign-off power
    of which SRAMs, clock, leakage     53.0, 24.2 and 1.3 mW     sign-off power
-   energy of the workload             543.2 nJ in 4,057.8 ns    sign-off power
+   energy of the workload             543.3 nJ in 4,057.8 ns    sign-off power
    16 instances                       2.14 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the testbench of commit 984d4d4 on the RTL of
-commit 2099b4f. The workload passes on the final netlist too, without
-delays, as do all 24 items of the sign-off gate simulation. The activity
-comes from a run without cell delays, so glitch power is left out. Sign-off takes SRAM
-power only from the SRAM's Liberty and the 3 mW per macro of the limits, so
-the SRAM share and the total are estimates.
+The bench figures come from the testbench and the RTL of commit 69b1b5d,
+whose RTL is that of commit bba88b1. The workload passes on the final
+netlist too, without delays, as do all 24 items of the sign-off gate
+simulation. The activity comes from a run without cell delays, so glitch
+power is left out. Sign-off takes SRAM power only from the SRAM's Liberty
+and the 3 mW per macro of the limits, so the SRAM share and the total are
+estimates.
 
 Hand-off views
 --------------
@@ -441,7 +463,7 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit
-(``RUN_NAME=full-pass-ahb-ready`` on the make command line). The netlist,
+(``RUN_NAME=ahb-reset-eco`` on the make command line). The netlist,
 LEF and SDC carry it in a comment on their first line, the SPEF in a
 comment after the ``*SPEF`` line, the Liberty in the library's ``comment``
 attribute, and the GDS in property 1 of the die box on layer 235/0.
@@ -481,8 +503,8 @@ at every scan input and clocked output, and also setup and hold arcs at
 ``test_mode`` itself, which the tester holds at 1 while shifting.
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
-hold at the outputs with it, up to 304.7 ps above the earliest flat arrival
-at SS (``hrdata[22]`` falling) and 163.2 ps at FF (``tick_ready``
+hold at the outputs with it, up to 304.8 ps above the earliest flat arrival
+at SS (``hrdata[22]`` falling) and 165.5 ps at FF (``tick_ready``
 falling). The Liberty ``area`` is the area of the block's cells, not of its
 outline (53,082 um2).
 
@@ -499,13 +521,16 @@ model's arcs do.
 Layout
 ~~~~~~
 
-The PDK has no layout of ``fakeram_256x128``, so the GDS holds each SRAM as
-an empty cell of that name, to be filled from the memory's own GDS. The
-GDS also carries the four soft placement blockages of the DEF on layer 31/0,
-which is no layer of the PDK's map. The LEF and the GDS agree: the size is
-the die, 281.664 x 188.460 um, every LEF pin has its pin shape and label in
-the GDS, and the obstructions on M1 to M7 cover every shape of M1 to M7 and
-of the vias V0 to V6.
+The PDK has no layout of ``fakeram_256x128``, so the GDS defines no
+structure of that name. Its 8 references to ``fakeram_256x128`` must be
+resolved from the memory's own GDS. The GDS also carries the five placement
+blockages of the DEF, the four soft ones and the hard one, as 5 shapes on
+layer 31/0, which is no layer of the PDK's map. The LEF check passes on
+both sets of views, whose LEFs differ only in their stamp line. The LEF and
+the GDS agree: the
+size is the die, 281.664 x 188.460 um, every LEF pin has its pin shape and
+label in the GDS, and the obstructions on M1 to M7 cover every shape of M1
+to M7 and of the vias V0 to V6.
 
 Model limits
 ------------
@@ -521,43 +546,33 @@ Model limits
   no supply pins and no limits on pin slew or load.
 - The LEF carries no antenna data. The kit has
   no antenna rules, so no antenna check has been made on the block.
-- The kit ships no layout of ``fakeram_256x128``, so the eight SRAMs are
-  empty cells in the GDS and black boxes for DRC and LVS. No metal fill is
-  added.
+- The kit ships no layout of ``fakeram_256x128``, so the GDS only references
+  the eight SRAMs, without a structure of that name, and they are black boxes
+  for DRC and LVS. No metal fill is added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  62,740 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
+  62,775 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The following misses of run ``full-pass-ahb-ready`` stand in
-``signoff/pending`` and are carried by the hand-off views:
+The following misses of run ``ahb-reset-eco`` stand in ``signoff/pending``
+and are carried by the hand-off views:
 
-- Setup misses by 28.8 ps at SS on 11 of 36,564 endpoints (TNS
-  -0.102 ns) and meets at TT (+50.4 ps) and FF (+68.1 ps). Paths inside
-  the block meet at SS, and all 11 misses are at reprice result inputs (the
-  port miss above):
+- Setup misses by 0.3 ps at SS on 1 of 36,564 endpoints (TNS
+  -0.0003 ns) and meets at TT (+50.3 ps) and FF (+68.0 ps). The failing
+  path lies inside the arbiter, and every port meets (Port timing).
 
   .. table:: Setup misses at SS
 
-     =========================  ==============================  =============
-     input                      endpoint                        slack (ps)
-     =========================  ==============================  =============
-     ``reprice_res_valid``      arbiter's ready register        -28.8
-     ``reprice_res_series[1]``  ``same[1]`` of seven slices of  -18.1 to -1.0
-                                lane 1's rotator
-     ``reprice_res_series[0]``  arbiter's ``same_bit[60]``      -1.5
-     ``reprice_res_series[9]``  arbiter's ``same_bit[59]``      -0.8
-     ``reprice_res_series[2]``  ``same[2]`` of lane 1's         -0.3
-                                rotator slice 3
-     =========================  ==============================  =============
+     ===========================  ===================================  ==========
+     startpoint                   endpoint                             slack (ps)
+     ===========================  ===================================  ==========
+     ``arbiter.same_bit[3]_reg``  ``arbiter.bank_data[1].slice[4]``    -0.3
+                                  ``.chosen[7]_reg``
+     ===========================  ===================================  ==========
 
-  The result pins are on the east edge (x 281.6 um), while the arbiter's
-  ready logic and lane 1's rotator compare registers lie at x 43 to 76 um.
-  The inputs therefore cross about 210 to 240 um of the block, which takes
-  about 110 ps of repeaters on ``reprice_res_valid`` alone.
 - Four SRAMs lie outside their clock lead windows at SS, and none at FF.
 
   .. table:: SRAMs outside their lead windows at SS (ps)
@@ -566,27 +581,42 @@ The following misses of run ``full-pass-ahb-ready`` stand in
      bank    SRAM bits      lead            window
      ======  =============  ==============  ==============
      0       255:128        236.9 to 324.9  197.8 to 283.1
-     1       255:128        222.7 to 344.9  226.8 to 332.0
-     2       127:0          133.3 to 201.1  145.2 to 236.3
-     3       127:0          108.2 to 168.8  137.8 to 265.7
+     1       255:128        222.7 to 344.8  226.8 to 332.0
+     2       127:0          133.5 to 201.2  145.2 to 236.3
+     3       127:0          108.2 to 168.9  137.8 to 265.7
      ======  =============  ==============  ==============
 
   The windows are those held in ``scripts/sram_lead_window.tcl``, derived
   on the routed design of run ``full-pass-reroute``, and are estimates on
-  the SRAM's typical-only Liberty. On this database ``make sram-slack``
-  measured every SRAM's own paths with positive slack at SS and FF. The
-  least are 20.2 ps of read data setup and 17.6 ps of read hold, both at
-  SS and at the second SRAMs of banks 0 and 1, and input hold has at least
-  17.1 ps at FF.
+  the SRAM's typical-only Liberty. Sign-off's timing of this database gives
+  every SRAM's own paths positive slack at SS and FF. The least are 20.1 ps
+  of read data setup (the second SRAM of bank 1) and 17.6 ps of read hold
+  (the second SRAM of bank 0), both at SS, and input hold has at least
+  17.1 ps at FF. ``make sram-slack`` was not run on this database.
+- The crossing check fails at the AHB reset synchronizer. Its first stage
+  (``fabric_reset.first``) feeds the OR2x2 that drives ``hreadyout`` as
+  well as the second stage, so ``hreadyout`` can be unresolved for one
+  ``hclk`` cycle when ``hresetn`` rises inside that stage's recovery
+  window. AHB-Lite releases the reset after a rising ``hclk`` edge, which
+  leaves the stage most of the 2.0 ns cycle, but no test covers a release
+  near the edge.
+- The electrical check fails on its port buffer item, because the OR2x2
+  drives the ``hreadyout`` pin with no buffer between.
+- The frozen check could not run. The netlist that it writes from the ECO
+  stage's database does not load in Yosys, because a net there bears the
+  name of a clock delay buffer (``clock_port_delay11217``). Sign-off has
+  therefore not compared the final database's ports, pins, pin order and
+  outline with those of the ECO stage. The die area goal holds the outline
+  (53,082 um2).
 
-The other row concerns how the block is built (lane fences). Setup meets
-at TT and FF, and hold meets in every mode and corner (+10.8 ps at FF,
-+17.6 ps at SS and +19.2 ps at TT). No pin exceeds a slew or capacitance
-limit (neither the Liberty nor the SDC limits fanout), and DRC, LVS, static drop, power, equivalence, gate
-simulation, crossings, clocks and routing pass. Neither detailed route
-left a marker, and the routing check finds none.
+The other row concerns how the block is built (lane fences). Hold meets in
+every mode and corner (+10.8 ps at FF, +17.6 ps at SS and +19.5 ps at TT).
+No pin exceeds a slew or capacitance limit (neither the Liberty nor the SDC
+limits fanout), and DRC, LVS, static drop, power, equivalence, gate
+simulation, clocks and routing pass. No detailed route left a marker, the
+late ECO stage's included, and the routing check finds none.
 
-The sign-off run recorded SIGNOFF FAIL, with 26 checks passing, because the
-pending rows of its checkout still held one for routing, under which nothing
-failed. That row is removed, and with the remaining rows the same results
-read SIGNOFF OPEN.
+The sign-off run recorded SIGNOFF FAIL, with 25 checks passing. Its slack
+check read open under the pending row for setup. The crossing, electrical
+and frozen checks had no pending row in the sign-off's checkout, and their
+rows now stand in ``signoff/pending``.

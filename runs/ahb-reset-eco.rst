@@ -113,7 +113,7 @@ machine's clock), which renewed ``runs/signoff.csv``::
 
    SIGNOFF FAIL gallatin_tu (not signed off): 25 passed; failed: crossings, frozen, electrical; open: slack
 
-- slack: -0.3 ps at SS on one of 37,558 endpoints
+- slack: -0.3 ps at SS on one of 36,564 endpoints
   (``arbiter.bank_data[1].slice[4].chosen[7]_reg`` from the compare
   ``arbiter.same_bit[3]_reg``, +0.2 ps in run ``full-pass-ahb-ready``),
   +50.3 ps at TT, +68.0 ps at FF; hold +10.8 ps at FF, +17.6 ps at SS,

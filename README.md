@@ -105,7 +105,7 @@ drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-0.3 ps** routed (1 of 37,558 endpoints, TNS -0.0003 ns) on `arbiter.bank_data[1].slice[4].chosen[7]_reg`, a path inside the block beside the late ECO's cells (+0.2 ps in run `full-pass-ahb-ready`); every reprice result input meets; met at TT (+50.3 ps) and FF (+68.0 ps) | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-0.3 ps** routed (1 of 36,564 endpoints, TNS -0.0003 ns) on `arbiter.bank_data[1].slice[4].chosen[7]_reg`, a path inside the block beside the late ECO's cells (+0.2 ps in run `full-pass-ahb-ready`); every reprice result input meets; met at TT (+50.3 ps) and FF (+68.0 ps) | `runs/ahb-reset-eco.rst`, 69b1b5d |
 | compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +17.6 ps at SS and +19.5 ps at TT, in both modes | `runs/ahb-reset-eco.rst`, 69b1b5d |
 | fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-reset-eco.rst`, 69b1b5d |
 | port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +0.8 ps at SS (were -28.8 ps) and `reprice_res_ready` by +23.2 ps (`scripts/port_slack.py`); clk port registers within -12.0 and +23.4 ps of the mean at SS (the ready register the latest) and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.4 ps in sign-off (44.45) | `runs/ahb-reset-eco.rst`, 69b1b5d |
