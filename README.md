@@ -250,7 +250,8 @@ cores during the placement (9fff13a) and in 1,812 s on four cores during
 the second detailed route (55a840b), both over the 20 minutes. Pinned to
 twelve cores with no layout run beside it, 20a0705 passed in 1,040 s.
 Pinned to four cores beside the views of run `ahb-reset-eco`, 69b1b5d
-passed in 1,366 s, over the 20 minutes.
+passed in 1,366 s, over the 20 minutes, and pinned to twelve cores with
+nothing beside it, e0f7d50 passed in 715 s.
 `runs/ci-place-stage.rst` has the earlier timings.
 The clones stood outside the project's own folder, so the lock check had
 nothing to compare and read N/A.
