@@ -21,6 +21,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 50 "$renamed nets renamed apart from their driving cells"
 
+# The database as the stage starts from it, with only those nets renamed, is
+# the start of sign-off's frozen check: a netlist written from the ECO
+# stage's database does not load in Yosys, where a net and a cell may not
+# share a name.
+save_stage 5_eco_named.odb
+
 # Timing on the ECO stage's extraction, whose wires these are. Extracting
 # here instead reorders the database's wires, and the detailed router then
 # finds breaks in nets that it did not touch.
@@ -47,26 +53,63 @@ global_route -start_incremental
 # Cells on result input paths within 10 ps of failing move to SLVT, which
 # keeps their footprints, and each input buffer weaker than BUFx12f grows to
 # it. Both are chosen on the extracted wires before any other change.
-set swapped 0
-foreach path_end [find_timing_paths -path_delay max -scenes slow -through $result_ports \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
+set clocked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      dict set clocked [$iterm getInst] 1
+    }
+  }
+}
+proc swap_to_slvt {path_ends} {
+  set swapped {}
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::clocked $inst] || [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
+        continue
+      }
+      if {![$inst swapMaster [$::db findMaster ${base}_SL]]} {
+        utl::error FLW 102 "[$inst getName] does not swap to ${base}_SL"
+      }
+      dict set swapped $inst $master
+    }
+  }
+  return $swapped
+}
+set swapped [swap_to_slvt [find_timing_paths -path_delay max -scenes slow -through $result_ports \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0]]
+utl::info FLW 100 "[dict size $swapped] cells on result input paths moved to SLVT"
+
+# Paths inside the block that the ECO stage's swaps left within 3 ps of
+# failing at SS take SLVT too, since the cells that this stage moves and
+# adds change the coupling of wires beside them (in run ahb-reset-eco an
+# arbiter path at +0.2 ps before the stage missed by 0.3 ps after it). A
+# swapped cell on a path that then misses hold at FF goes back.
+set margin [swap_to_slvt [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 3.0]]
+set restored 0
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[string first / [get_full_name $pin]] < 0} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
-      continue
+    if {[dict exists $margin $inst]} {
+      $inst swapMaster [$db findMaster [dict get $margin $inst]]
+      dict unset margin $inst
+      incr restored
     }
-    if {![$inst swapMaster [$db findMaster ${base}_SL]]} {
-      utl::error FLW 102 "[$inst getName] does not swap to ${base}_SL"
-    }
-    incr swapped
   }
 }
-utl::info FLW 100 "$swapped cells on result input paths moved to SLVT"
+utl::info FLW 106 "[dict size $margin] cells on paths within 3 ps at SS moved to SLVT, $restored restored for hold"
 set grown {}
 foreach port $result_ports {
   set net [[$block findBTerm [get_full_name $port]] getNet]
@@ -117,7 +160,9 @@ proc centre {insts} {
 }
 
 # AHB reset term: hreadyout is also high while the first stage of the AHB
-# reset synchronizer is set, so the output buffer becomes an OR gate
+# reset synchronizer is set. An OR gate by the port's output buffer takes
+# the buffer's input and that stage's output, and drives the buffer, which
+# stays the only cell on the port's net.
 set port [$block findBTerm hreadyout]
 set out_net [$port getNet]
 set buffer NULL
@@ -126,23 +171,22 @@ foreach iterm [$out_net getITerms] {
     set buffer [$iterm getInst]
   }
 }
-if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
-  utl::error FLW 92 "hreadyout is not driven by a buffer"
+if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$out_net getITerms]] != 1} {
+  utl::error FLW 92 "hreadyout is not driven by a buffer of its own"
 }
-set in_net [[$buffer findITerm A] getNet]
+set buffer_input [$buffer findITerm A]
+set in_net [$buffer_input getNet]
 set first [db_inst fabric_reset.first]
 set pin_reset [[$first findITerm QN] getNet]
-set name [$buffer getName]
-set location [$buffer getLocation]
-set orient [$buffer getOrient]
-odb::dbInst_destroy $buffer
-set gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] $name]
-$gate setOrient $orient
-place_at $gate {*}$location
+set gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] hreadyout_reset_term]
+set gate_net [odb::dbNet_create $block hreadyout_reset_term_y]
+place_at $gate {*}[centre [list $buffer]]
 [$gate findITerm A] connect $in_net
 [$gate findITerm B] connect $pin_reset
-[$gate findITerm Y] connect $out_net
-utl::info FLW 93 "hreadyout driven by $name (OR2x2) from [$in_net getName] and [$pin_reset getName]"
+[$gate findITerm Y] connect $gate_net
+$buffer_input disconnect
+$buffer_input connect $gate_net
+utl::info FLW 93 "[$buffer getName] driving hreadyout takes the OR2x2 [$gate getName] of [$in_net getName] and [$pin_reset getName]"
 
 # The compare of reprice_res_series[1] for lane 1's same[1] registers sat
 # by the other compares at x 72 um, and its output ran back east to the

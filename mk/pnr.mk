@@ -107,6 +107,8 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 # Changes after the swaps, on the routed database: the AHB reset term that
 # the layout's netlist lacks, and a repair of the reprice result inputs. The
 # routes of unchanged nets stay, so the router lays only the changed ones.
+# The stage also saves its start with nets renamed apart from cells
+# (5_eco_named.odb), the start of sign-off's frozen check.
 $(PNR_DIR)/5_late_eco.sha256: $(PNR_DIR)/5_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_DIR)/5_eco_routed.spef $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
 
