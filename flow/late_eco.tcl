@@ -62,23 +62,25 @@ foreach net [$block getNets] {
   }
 }
 proc swap_to_slvt {path_ends} {
-  set swapped {}
+  set cells {}
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[string first / [get_full_name $pin]] < 0} {
-        continue
+      if {[string first / [get_full_name $pin]] >= 0} {
+        dict set cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
       }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master [[$inst getMaster] getName]
-      if {[dict exists $::clocked $inst] || [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
-        continue
-      }
-      if {![$inst swapMaster [$::db findMaster ${base}_SL]]} {
-        utl::error FLW 102 "[$inst getName] does not swap to ${base}_SL"
-      }
-      dict set swapped $inst $master
     }
+  }
+  set swapped {}
+  foreach inst [dict keys $cells] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::clocked $inst] || [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
+      continue
+    }
+    if {![$inst swapMaster [$::db findMaster ${base}_SL]]} {
+      utl::error FLW 102 "[$inst getName] does not swap to ${base}_SL"
+    }
+    dict set swapped $inst $master
   }
   return $swapped
 }
@@ -94,19 +96,21 @@ utl::info FLW 100 "[dict size $swapped] cells on result input paths moved to SLV
 set margin [swap_to_slvt [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 3.0]]
 set restored 0
+set holding {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[string first / [get_full_name $pin]] < 0} {
-      continue
+    if {[string first / [get_full_name $pin]] >= 0} {
+      dict set holding [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[dict exists $margin $inst]} {
-      $inst swapMaster [$db findMaster [dict get $margin $inst]]
-      dict unset margin $inst
-      incr restored
-    }
+  }
+}
+foreach inst [dict keys $holding] {
+  if {[dict exists $margin $inst]} {
+    $inst swapMaster [$db findMaster [dict get $margin $inst]]
+    dict unset margin $inst
+    incr restored
   }
 }
 utl::info FLW 106 "[dict size $margin] cells on paths within 3 ps at SS moved to SLVT, $restored restored for hold"
@@ -326,6 +330,58 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/5_late_eco_congestion.rpt
 report_checks -path_delay max -scenes slow -through $result_ports -format end -group_path_count 20 \
   -endpoint_path_count 1 -digits 1 > $reports/5_late_eco_placed.rpt
+
+# A result input register left within 5 ps of failing at SS takes its
+# clock later: the repair stage's BUFx2 delay buffers on its clock pin move
+# from LVT to RVT, which keeps every footprint and wire. A register whose
+# own paths then keep less than 10 ps of setup at SS, or whose input less
+# than 12 ps of hold at FF, takes its buffers back.
+set skewed 0
+set close {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -through $result_ports \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
+  lappend close [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint $close {
+  set data_pin [get_pins $endpoint]
+  set reg [sta::sta_to_db_inst [get_cells -of_objects $data_pin]]
+  set chain {}
+  set clock_pin [$reg findITerm CLK]
+  while {1} {
+    set net [$clock_pin getNet]
+    if {[llength [$net getITerms]] != 2} {
+      break
+    }
+    set delay [[driver_of $clock_pin] getInst]
+    if {[[$delay getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+      break
+    }
+    lappend chain $delay
+    set clock_pin [$delay findITerm A]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  foreach delay $chain {
+    $delay swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
+  }
+  set name [get_full_name [get_cells -of_objects $data_pin]]
+  set own [lindex [find_timing_paths -path_delay max -scenes slow -from [get_pins $name/CLK]] 0]
+  set own [expr {$own eq "" ? -1e9 : [get_property $own slack]}]
+  set hold [lindex [find_timing_paths -path_delay min -scenes fast -to $data_pin] 0]
+  set hold [expr {$hold eq "" ? -1e9 : [get_property $hold slack]}]
+  if {$own < 10.0 || $hold < 12.0} {
+    foreach delay $chain {
+      $delay swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+    }
+    utl::info FLW 108 "$name keeps its clock"
+    continue
+  }
+  incr skewed
+  utl::info FLW 109 [format "%s takes its clock later through %d RVT delay buffers, setup %.1f ps" $name \
+    [llength $chain] [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $data_pin] 0] slack]]
+}
+utl::info FLW 107 "$skewed result input registers take their clocks later"
 
 # The routes of every unchanged net stay, and the router lays the changed
 # ones among them.
