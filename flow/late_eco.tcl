@@ -331,20 +331,28 @@ global_route -end_incremental -congestion_report_file $reports/5_late_eco_conges
 report_checks -path_delay max -scenes slow -through $result_ports -format end -group_path_count 20 \
   -endpoint_path_count 1 -digits 1 > $reports/5_late_eco_placed.rpt
 
-# A result input register left within 5 ps of failing at SS takes its
+# A result input register left within 3 ps of failing at SS takes its
 # clock later: the repair stage's BUFx2 delay buffers on its clock pin move
-# from LVT to RVT, which keeps every footprint and wire. A register whose
-# own paths then keep less than 10 ps of setup at SS, or whose input less
-# than 12 ps of hold at FF, takes its buffers back.
+# from LVT to RVT one at a time, from the register up, until its input has
+# 8 ps of setup. Footprints and wires stay. Each buffer adds about 5 ps at
+# SS, and the fewest are taken because port registers must stay within
+# 30 ps of the mean clock arrival. A register whose own paths then keep
+# less than 10 ps of setup at SS, or whose data input less than 12 ps of
+# hold at FF, takes its buffers back.
+proc setup_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+  return [get_property $path_end slack]
+}
 set skewed 0
 set close {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -through $result_ports \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max 5.0] {
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 3.0] {
   lappend close [get_full_name [get_property $path_end endpoint]]
 }
 foreach endpoint $close {
   set data_pin [get_pins $endpoint]
   set reg [sta::sta_to_db_inst [get_cells -of_objects $data_pin]]
+  set name [get_full_name [get_cells -of_objects $data_pin]]
   set chain {}
   set clock_pin [$reg findITerm CLK]
   while {1} {
@@ -359,27 +367,32 @@ foreach endpoint $close {
     lappend chain $delay
     set clock_pin [$delay findITerm A]
   }
-  if {[llength $chain] == 0} {
-    continue
-  }
+  set before [setup_slack $data_pin]
+  set taken {}
   foreach delay $chain {
     $delay swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
+    lappend taken $delay
+    if {[setup_slack $data_pin] >= 8.0} {
+      break
+    }
   }
-  set name [get_full_name [get_cells -of_objects $data_pin]]
+  if {[llength $taken] == 0} {
+    continue
+  }
   set own [lindex [find_timing_paths -path_delay max -scenes slow -from [get_pins $name/CLK]] 0]
   set own [expr {$own eq "" ? -1e9 : [get_property $own slack]}]
   set hold [lindex [find_timing_paths -path_delay min -scenes fast -to $data_pin] 0]
   set hold [expr {$hold eq "" ? -1e9 : [get_property $hold slack]}]
   if {$own < 10.0 || $hold < 12.0} {
-    foreach delay $chain {
+    foreach delay $taken {
       $delay swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
     }
     utl::info FLW 108 "$name keeps its clock"
     continue
   }
   incr skewed
-  utl::info FLW 109 [format "%s takes its clock later through %d RVT delay buffers, setup %.1f ps" $name \
-    [llength $chain] [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $data_pin] 0] slack]]
+  utl::info FLW 109 [format "%s takes its clock later through %d of %d delay buffers at RVT, setup %.1f to %.1f ps" \
+    $name [llength $taken] [llength $chain] $before [setup_slack $data_pin]]
 }
 utl::info FLW 107 "$skewed result input registers take their clocks later"
 
