@@ -375,11 +375,10 @@ Every case gave the write whole or not at all.
        and ``hresp`` OKAY at every ``hclk`` edge with ``hresetn`` low, the
        first edge of a power-on reset included, and a transfer captured
        after ``hresetn`` rises is still held. The late ECO stage adds the
-       term to the routed database as an OR2 at the port. Sign-off's
-       crossings check fails on it, because the first stage then feeds more
-       than the second stage and its output reaches the port unresolved,
-       and its electrical check fails on the port driven by the gate with
-       no buffer. Both are open.
+       term to the routed database as an OR2 ahead of the port's output
+       buffer. Sign-off's crossings check fails on it, because the first
+       stage then feeds more than the second stage and its output reaches
+       the port unresolved. Open.
      - every run of the testbench, which judges both outputs at every
        ``hclk`` edge with ``hresetn`` low, the first of the run included;
        ``test=reset_ahb`` (``hresetn`` falls again one or two edges after
@@ -478,12 +477,12 @@ latest figures.
        which a trim cannot mend. In run ``full-pass-ahb-ready`` four lie
        outside at SS for those reasons, while every SRAM path of that
        database meets at SS and FF (``make sram-slack``, least read data
-       setup 20.2 ps). Run ``ahb-reset-eco`` keeps that clock tree and
-       the same four outside. Open.
+       setup 20.2 ps). Runs ``ahb-reset-eco`` and ``ahb-port-buffer`` keep
+       that clock tree and the same four outside. Open.
      - run ``sram-lead-window``; clock report on runs
        ``full-pass-scan-order``, ``full-pass-skew``,
-       ``full-pass-crossing``, ``full-pass-ahb-ready`` and
-       ``ahb-reset-eco``
+       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``
+       and ``ahb-port-buffer``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -636,10 +635,13 @@ latest figures.
        onto the gate that drives the OA21's late input, with buffers for the
        register's other nets: every result input meets at SS (+0.8 ps), and
        the block's worst setup is -0.3 ps, on a path inside the arbiter.
-       Closed for the result inputs.
+       In run ``ahb-port-buffer`` the stage also moves the cells of paths
+       within 3 ps of failing to SLVT and gives result input registers
+       within 5 ps a later clock, and setup meets at SS (+4.2 ps, on a
+       result input). Closed.
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
        ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``,
-       ``full-pass-ahb-ready`` and ``ahb-reset-eco``
+       ``full-pass-ahb-ready``, ``ahb-reset-eco`` and ``ahb-port-buffer``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -658,7 +660,9 @@ latest figures.
        +19.9 ps of the mean at SS, and those of run
        ``full-pass-ahb-ready`` within -12.0 and +18.2 ps. In run
        ``ahb-reset-eco`` the moved ready register is the latest, at
-       +23.4 ps. Closed.
+       +23.4 ps. In run ``ahb-port-buffer`` the late ECO stage moves the
+       three clock delay buffers of ``arbiter.ready_q_reg`` to RVT for its
+       setup, and that register lies at +32.3 ps. Open.
      - runs ``full-pass-layers``, ``full-pass-skew``,
-       ``full-pass-crossing``, ``full-pass-ahb-ready`` and
-       ``ahb-reset-eco`` (clock report)
+       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``
+       and ``ahb-port-buffer`` (clock report)

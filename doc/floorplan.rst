@@ -897,8 +897,10 @@ threshold voltage swaps. It opens an increment of the global route before
 its changes and closes it after them, so that only the changed nets get new
 guides, and the detailed router keeps every other route and lays those
 nets among them. For the 13 new, grown and moved cells of run
-``ahb-reset-eco`` the router's first pass left 457 violations, and none
-remained after its fifth (13.6 minutes, 33.4 GB at the peak). The stage
+``ahb-port-buffer`` the router's first pass left 883 violations, and none
+remained after its fifth (8.9 minutes, 32.8 GB at the peak). Its threshold
+voltage swaps, of data cells to SLVT and of clock delay buffers to RVT,
+keep every footprint and need no routing. The stage
 times its choices on the ECO stage's extraction of the same wires, because
 an extraction in the same session was followed by connectivity breaks in
 untouched nets when the router read the database.

@@ -9,36 +9,43 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-one database, that of run ``ahb-reset-eco``. It starts from the routed
+one database, that of run ``ahb-port-buffer``. It starts from the routed
 database of run ``full-pass-ahb-ready``, which the flow built in a clean
 clone from an empty build folder on twelve threads, at commit fcf18bd from
 synthesis to the first detailed route and at commit ff357f9 from the repair
 stage to the ECO stage. The ECO stage's database of both runs is the same
 file. The layout's netlist is synthesized from the RTL
 with ``flow/layout_base.patch`` applied, which is the RTL of commit 2099b4f.
-The late ECO stage (``flow/late_eco.tcl`` of commit 69b1b5d) then changes
-that database in two ways. It adds the AHB reset term of commit bba88b1, for
-which the output buffer of ``hreadyout`` is replaced by an OR2x2 that also
-takes the first stage of the AHB reset synchronizer. It also repairs the
+
+The late ECO stage (``flow/late_eco.tcl`` of commit 364a1e2) then changes
+that database. It adds the AHB reset term of commit bba88b1, an OR2x2
+(``hreadyout_reset_term``) that takes the input of the output buffer of
+``hreadyout`` and the first stage of the AHB reset synchronizer and drives
+that buffer, which stays the only cell on the port's net. The final netlist
+therefore holds the current RTL (commit bba88b1), and sign-off's
+equivalence check compares it with that RTL. The stage also repairs the
 reprice result inputs. Lane 1's ``same[1]`` compare is cloned beside its
 registers, and the arbiter's ready register and its OA21 are moved onto the
 AOI22 that drives the OA21, with a buffer on the register's scan input, a
 BUFx6f at its output and a BUFx4 delay buffer on its clock pin. Nine cells
-are moved to SLVT and six result input buffers are grown to BUFx12f. The
-final netlist therefore holds the current RTL (commit bba88b1), and
-sign-off's equivalence check compares it with that RTL. Finishing, the GDS,
-the views, the complete sign-off run and the project's checks were made on
-the same build folder at commit 69b1b5d. Those views name the run and commit
-``69b1b5d-dirty``, because the checkout held uncommitted changes outside the
-views' stamped inputs when they were written. The views were then written
-again from the same final database by ``make views`` in a clean clone of
-69b1b5d on a copy of the build folder, and name commit 69b1b5d. That second
-set is the hand-off, and the project's checks ran on it too, with the same
-results. The misses stand in
-``signoff/pending`` and under Open items. Two other runs are named below.
-Run ``liberty-calibration`` tested the Liberty check itself, and the SRAM
-clock lead windows were derived on the routed design of run
-``full-pass-reroute``. Neither gives a figure of this database.
+on result input paths are moved to SLVT and six result input buffers are
+grown to BUFx12f. Two result input registers (``arbiter.same_bit[69]_reg``
+and ``arbiter.ready_q_reg``) take their clocks later, because the three
+BUFx2 delay buffers on each clock pin are moved from LVT to RVT. Beyond the
+result inputs, the 21 cells on setup paths within 3 ps of failing at SS on
+the ECO stage's extraction are moved to SLVT as well. Before it changes
+anything, the stage saves its start with every net that bears a cell's name
+renamed apart (``build/pnr/5_eco_named.odb``), and sign-off's frozen check
+compares the final database with that start.
+
+Finishing, the GDS, the views, the complete sign-off run and the project's
+checks were made on the same build folder. The views, sign-off and checks
+ran in a clean checkout of commit 7de6914, which changes none of the flow's
+inputs after 364a1e2, and the views name that commit (Hand-off views). The
+misses are listed under Open items. Two other runs are named below. Run
+``liberty-calibration`` tested the Liberty check itself, and the SRAM clock
+lead windows were derived on the routed design of run ``full-pass-reroute``.
+Neither gives a figure of this database.
 
 Abstract
 --------
@@ -86,7 +93,7 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``ahb-reset-eco``)
+.. table:: Pins in R0 (LEF of run ``ahb-port-buffer``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
@@ -140,7 +147,7 @@ own drop on the routed layout with the workload's activity at TT, each SRAM
 taken at its Liberty power plus 3.00 mW (6.39 to 6.81 mW per SRAM), and
 every M7 pin shape held at the ideal supply over its whole length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``ahb-reset-eco``)
+.. table:: Static drop per rail (sign-off ir check, run ``ahb-port-buffer``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
@@ -175,13 +182,13 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-reset-eco``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-port-buffer``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clk    SS            189.5        585.4     430.4  535.2   616.9  186.5
-   clk    FF            124.3        363.0     264.8  330.6   375.1  110.2
+   clk    FF            124.3        363.0     264.9  330.6   375.1  110.2
    hclk   SS            115.8        125.5     135.2  137.7   140.3    5.2
    hclk   FF             70.0         75.0      79.1   80.2    81.6    2.6
    =====  ======  ===========  ===========  ========  =====  ======  =====
@@ -199,21 +206,22 @@ The mean arrival is the reference of the port budgets. In sign-off at TT it
 is 404.9 ps for ``clk`` and 101.1 ps for ``hclk``, and the reference
 register of each clock sees its edge within 0.1 ps of that mean.
 
-.. table:: Port registers around the mean (run ``ahb-reset-eco``, registers, ps)
+.. table:: Port registers around the mean (run ``ahb-port-buffer``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -12.0 to +23.4          761, within 23.4 (44.45)
-   clk    FF      737, -15.2 to +8.7           761, within 17.7 (44.45)
+   clk    SS      737, -11.9 to +32.3          761, within 32.3 (44.45)
+   clk    FF      737, -15.2 to +14.4          761, within 17.7 (44.45)
    hclk   SS      86, -2.5 to +2.6             86, within 2.6 (100)
    hclk   FF      86, -1.2 to +1.4             86, within 1.4 (100)
    =====  ======  ===========================  ==========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 761, the
-scan chains' ends among them. The latest at SS is the arbiter's ready
-register (+23.4 ps). No port register lies outside either limit, and clock
-slew meets 60 ps at TT (46.5 ps).
+scan chains' ends among them. The latest at SS is ``arbiter.ready_q_reg``
+(+32.3 ps), one of the two result input registers whose clocks the late ECO
+stage delays. It lies outside the 30 ps that the specification allows (Open
+items) and inside sign-off's limit. Clock slew meets 60 ps at TT (46.5 ps).
 
 Port timing
 -----------
@@ -229,27 +237,27 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-reset-eco``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-port-buffer``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +162.4, +318.0    +53.1, +16.0
+   ``tick_valid``,            clk    355     +161.5, +318.0    +53.2, +16.1
    ``tick_data``
-   ``tick_ready``             clk    355     +140.6, +296.9    +166.7, +77.0
-   theo outputs               clk    400     +65.0, +250.2     +146.5, +72.1
-   ``reprice_req_ready``      clk    485     +18.7, +184.2     +56.7, +20.8
-   reprice request outputs    clk    485     +154.7, +272.3    +104.7, +45.3
-   reprice result inputs      clk    485     +0.8, +87.9       +18.6, +14.5
-   ``reprice_res_ready``      clk    485     +23.2, +182.6     +173.6, +82.4
-   AHB-Lite inputs            hclk   1,000   +649.9, +811.4    +51.1, +17.3
+   ``tick_ready``             clk    355     +141.9, +298.2    +166.5, +76.6
+   theo outputs               clk    400     +65.3, +250.2     +146.8, +72.1
+   ``reprice_req_ready``      clk    485     +18.3, +184.2     +56.3, +20.8
+   reprice request outputs    clk    485     +155.0, +272.3    +105.0, +45.3
+   reprice result inputs      clk    485     +4.2, +91.6       +16.7, +14.6
+   ``reprice_res_ready``      clk    485     +23.4, +182.5     +174.0, +82.4
+   AHB-Lite inputs            hclk   1,000   +649.7, +811.3    +51.0, +17.3
    AHB-Lite outputs           hclk   1,000   +514.9, +744.7    +128.0, +61.7
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
 at the port. Every group meets setup and hold at SS, TT and FF. The reprice
-result inputs have the least setup margin, 0.8 ps at SS
-(``reprice_res_series[9]`` into the arbiter's ``same_bit[69]`` register).
+result inputs have the least setup margin, 4.2 ps at SS
+(``reprice_res_series[6]`` into the arbiter's ``same_bit[6]`` register).
 
 The Liberty models give each port's arcs against its clock pin and are what
 the chip's timing reads. Their arcs are set to the block's flat timing with
@@ -347,7 +355,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``ahb-reset-eco``)
+.. table:: Chains (scan flush of run ``ahb-port-buffer``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -380,13 +388,13 @@ constant in the functional constraints and have no arcs in the Liberty.
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
 meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
-into a scan input holds by 30.3 ps at SS and 12.4 ps at FF. The scan inputs
-hold by at least 41.4 ps at SS (``scan_in[5]``) and 25.4 ps at FF
-(``scan_in[0]``) against a minimum input delay of 0. The scan flush shifts
-a pattern through all 16 chains of the final netlist and passes, but it
-simulates without delays.
-Capture, with ``scan_en`` low and ``test_mode`` high, is not a timed mode,
-and the project has no test patterns for the block.
+into a scan input holds by 30.3 ps at SS and 10.3 ps at FF (into
+``arbiter.ready_q_reg``). The scan inputs hold by at least 41.0 ps at SS
+(``scan_in[5]``) and 25.4 ps at FF (``scan_in[0]``) against a minimum input
+delay of 0. The scan flush shifts a pattern through all 16 chains of the
+final netlist and passes, but it simulates without delays. Capture, with
+``scan_en`` low and ``test_mode`` high, is not a timed mode, and the project
+has no test patterns for the block.
 
 Workload figures
 ----------------
@@ -395,7 +403,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off of run ``ahb-reset-eco``)
+.. table:: Workload (bench and sign-off of run ``ahb-port-buffer``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -410,7 +418,7 @@ and the static drop.
    16 instances                       2.14 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the testbench and the RTL of commit 69b1b5d,
+The bench figures come from the testbench and the RTL of commit 7de6914,
 whose RTL is that of commit bba88b1. The workload passes on the final
 netlist too, without delays, as do all 24 items of the sign-off gate
 simulation. The activity comes from a run without cell delays, so glitch
@@ -462,11 +470,13 @@ the ports (in shift mode the scan inputs and outputs carry the chains), so
 each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
-run name is the make variable ``RUN_NAME``, which defaults to the commit
-(``RUN_NAME=ahb-reset-eco`` on the make command line). The netlist,
-LEF and SDC carry it in a comment on their first line, the SPEF in a
-comment after the ``*SPEF`` line, the Liberty in the library's ``comment``
-attribute, and the GDS in property 1 of the die box on layer 235/0.
+run name is the make variable ``RUN_NAME``, which defaults to the commit.
+The hand-off views of run ``ahb-port-buffer`` carry that default, 7de6914,
+as their run name, because the project checks wrote them again without
+``RUN_NAME``. The netlist, LEF and SDC carry it in a comment on their first
+line, the SPEF in a comment after the ``*SPEF`` line, the Liberty in the
+library's ``comment`` attribute, and the GDS in property 1 of the die box on
+layer 235/0.
 
 Liberty and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,7 +514,7 @@ at every scan input and clocked output, and also setup and hold arcs at
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
 hold at the outputs with it, up to 304.8 ps above the earliest flat arrival
-at SS (``hrdata[22]`` falling) and 165.5 ps at FF (``tick_ready``
+at SS (``hrdata[22]`` falling) and 164.6 ps at FF (``tick_ready``
 falling). The Liberty ``area`` is the area of the block's cells, not of its
 outline (53,082 um2).
 
@@ -525,12 +535,10 @@ The PDK has no layout of ``fakeram_256x128``, so the GDS defines no
 structure of that name. Its 8 references to ``fakeram_256x128`` must be
 resolved from the memory's own GDS. The GDS also carries the five placement
 blockages of the DEF, the four soft ones and the hard one, as 5 shapes on
-layer 31/0, which is no layer of the PDK's map. The LEF check passes on
-both sets of views, whose LEFs differ only in their stamp line. The LEF and
-the GDS agree: the
-size is the die, 281.664 x 188.460 um, every LEF pin has its pin shape and
-label in the GDS, and the obstructions on M1 to M7 cover every shape of M1
-to M7 and of the vias V0 to V6.
+layer 31/0, which is no layer of the PDK's map. The LEF check passes, so the
+LEF and the GDS agree: the size is the die, 281.664 x 188.460 um, every LEF
+pin has its pin shape and label in the GDS, and the obstructions on M1 to M7
+cover every shape of M1 to M7 and of the vias V0 to V6.
 
 Model limits
 ------------
@@ -550,28 +558,15 @@ Model limits
   the eight SRAMs, without a structure of that name, and they are black boxes
   for DRC and LVS. No metal fill is added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  62,775 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
+  62,779 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The following misses of run ``ahb-reset-eco`` stand in ``signoff/pending``
-and are carried by the hand-off views:
-
-- Setup misses by 0.3 ps at SS on 1 of 36,564 endpoints (TNS
-  -0.0003 ns) and meets at TT (+50.3 ps) and FF (+68.0 ps). The failing
-  path lies inside the arbiter, and every port meets (Port timing).
-
-  .. table:: Setup misses at SS
-
-     ===========================  ===================================  ==========
-     startpoint                   endpoint                             slack (ps)
-     ===========================  ===================================  ==========
-     ``arbiter.same_bit[3]_reg``  ``arbiter.bank_data[1].slice[4]``    -0.3
-                                  ``.chosen[7]_reg``
-     ===========================  ===================================  ==========
+The following misses of run ``ahb-port-buffer`` stand in
+``signoff/pending`` and are carried by the hand-off views:
 
 - Four SRAMs lie outside their clock lead windows at SS, and none at FF.
 
@@ -583,40 +578,48 @@ and are carried by the hand-off views:
      0       255:128        236.9 to 324.9  197.8 to 283.1
      1       255:128        222.7 to 344.8  226.8 to 332.0
      2       127:0          133.5 to 201.2  145.2 to 236.3
-     3       127:0          108.2 to 168.9  137.8 to 265.7
+     3       127:0          108.1 to 168.8  137.8 to 265.7
      ======  =============  ==============  ==============
 
   The windows are those held in ``scripts/sram_lead_window.tcl``, derived
   on the routed design of run ``full-pass-reroute``, and are estimates on
   the SRAM's typical-only Liberty. Sign-off's timing of this database gives
-  every SRAM's own paths positive slack at SS and FF. The least are 20.1 ps
+  every SRAM's own paths positive slack at SS and FF. The least are 20.2 ps
   of read data setup (the second SRAM of bank 1) and 17.6 ps of read hold
   (the second SRAM of bank 0), both at SS, and input hold has at least
   17.1 ps at FF. ``make sram-slack`` was not run on this database.
 - The crossing check fails at the AHB reset synchronizer. Its first stage
-  (``fabric_reset.first``) feeds the OR2x2 that drives ``hreadyout`` as
-  well as the second stage, so ``hreadyout`` can be unresolved for one
-  ``hclk`` cycle when ``hresetn`` rises inside that stage's recovery
-  window. AHB-Lite releases the reset after a rising ``hclk`` edge, which
-  leaves the stage most of the 2.0 ns cycle, but no test covers a release
-  near the edge.
-- The electrical check fails on its port buffer item, because the OR2x2
-  drives the ``hreadyout`` pin with no buffer between.
-- The frozen check could not run. The netlist that it writes from the ECO
-  stage's database does not load in Yosys, because a net there bears the
-  name of a clock delay buffer (``clock_port_delay11217``). Sign-off has
-  therefore not compared the final database's ports, pins, pin order and
-  outline with those of the ECO stage. The die area goal holds the outline
-  (53,082 um2).
+  (``fabric_reset.first``) feeds the second stage and also the OR2x2 ahead
+  of the output buffer of ``hreadyout``, so ``hreadyout`` can be unresolved
+  for one ``hclk`` cycle when ``hresetn`` rises inside that stage's
+  recovery window. AHB-Lite releases the reset after a rising ``hclk``
+  edge, which leaves the stage most of the 2.0 ns cycle, but no test covers
+  a release near the edge.
+- The clock report fails at SS on the ``clk`` port registers, which must
+  stay within 30 ps of the mean arrival (Gallatin-TU specification, Clocking
+  and test). ``arbiter.ready_q_reg`` lies 32.3 ps after the mean, because
+  the late ECO stage moves the three delay buffers on its clock pin to RVT.
+  The other register so delayed, ``arbiter.same_bit[69]_reg``, lies 12.3 ps
+  after the mean. Sign-off holds the port registers within 5% of the period
+  (44.45 ps) and passes, and every port group meets setup and hold (Port
+  timing).
 
-The other row concerns how the block is built (lane fences). Hold meets in
-every mode and corner (+10.8 ps at FF, +17.6 ps at SS and +19.5 ps at TT).
-No pin exceeds a slew or capacitance limit (neither the Liberty nor the SDC
-limits fanout), and DRC, LVS, static drop, power, equivalence, gate
-simulation, clocks and routing pass. No detailed route left a marker, the
-late ECO stage's included, and the routing check finds none.
+The other row concerns how the block is built (lane fences). Setup meets in
+every mode and corner, by at least 4.2 ps at SS (``reprice_res_series[6]``
+into ``arbiter.same_bit[6]_reg``), 50.4 ps at TT and 68.1 ps at FF. Hold
+meets in every mode and corner (+10.3 ps at FF, +16.7 ps at SS and +19.5 ps
+at TT). No pin exceeds a slew or capacitance limit (neither the Liberty nor
+the SDC limits fanout), and every port reaches its logic through a buffer.
+DRC, LVS, static drop, power, equivalence, gate simulation, clocks and
+routing pass, and the frozen check finds the ports, pins, pin order and
+outline of the final database unchanged from the late ECO stage's start. No
+detailed route left a marker, the late ECO stage's included, and the routing
+check finds none.
 
-The sign-off run recorded SIGNOFF FAIL, with 25 checks passing. Its slack
-check read open under the pending row for setup. The crossing, electrical
-and frozen checks had no pending row in the sign-off's checkout, and their
-rows now stand in ``signoff/pending``.
+The sign-off run recorded SIGNOFF OPEN, with 28 checks passing and the
+crossing check open under its pending row. The antenna, rebuilt, levels,
+faults and record checks do not apply to the block. Of the project's
+checks, the clock report fails at SS on the four SRAMs and the port
+register above and passes at FF. The scan flush, the reset simulation of
+the synthesized and the final netlist, the SLVT share (8.3% of cells
+against at most 32%), the four Liberty views and the LEF pass.

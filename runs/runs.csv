@@ -120,3 +120,6 @@ full-pass-ahb-ready sign-off,2026-12-27,984d4d4,views and complete sign-off run 
 ahb-reset-eco first route,2026-12-27,5688cd3,late ECO stage and finish,-25.8,-0.1,12.4,0,0,,"AHB reset term as an OR2 at hreadyout; lane 1 same[1] compare cloned, ready register and OA21 moved onto the AOI22, 6 cells to SLVT, 6 input buffers to BUFx12f; incremental detailed route 431 to 0 violations in five passes, stage 1,892 s; ready register input +44.6 ps, worst other result input -0.3 ps, but reprice_res_ready -25.8 ps and ten arbiter endpoints to -8.0 ps through the moved register's output, clock and scan input"
 ahb-reset-eco final,2026-12-27,69b1b5d,late ECO stage and finish,-0.3,-0.0,12.4,0,0,,"adds a buffer at the moved register's scan input driver, a BUFx6f at its output and a BUFx4 clock delay buffer; SLVT within 10 ps (9 cells); 457 to 0 violations in five passes, 13.6 min, 33.4 GB; stage 1,726 s, finish 977 s; worst -0.3 ps on arbiter.bank_data[1].slice[4].chosen[7] (+0.2 ps before the stage), every reprice result input meets (same_bit[69] +0.4 ps)"
 ahb-reset-eco sign-off,2026-12-27,69b1b5d,views and complete sign-off run and project checks,-0.3,-0.0003,10.8,0,0,21662,"make signoff on the late ECO database; SIGNOFF FAIL: 25 pass, slack open (-0.3 ps on one arbiter path inside the block), crossings (AHB reset first stage feeds hreadyout), electrical (hreadyout without an output buffer) and frozen (start netlist does not load) fail; every reprice result input meets (+0.8 ps), reprice_res_ready +23.2 ps; hold +10.8 ps at FF; IR 1.22%; 133.9 mW; project checks in a clean clone pass but the clock report at SS (four SRAM lead windows); clk port registers -12.0 to +23.4 ps"
+ahb-port-buffer first route,2026-12-27,a888092,late ECO stage and finish,-0.6,-0.0,12.4,0,0,,"OR2 of the AHB reset term ahead of hreadyout's output buffer; start saved with nets renamed apart for the frozen check; 21 cells on paths within 3 ps at SS to SLVT; 883 to 0 violations in five passes; stage 1,162 s, finish 539 s; worst arbiter.same_bit[69]_reg from reprice_res_series[9] -0.6 ps, every cell of the path SLVT, its own paths +62.3 ps"
+ahb-port-buffer final,2026-12-27,364a1e2,late ECO stage and finish,4.2,0.0,10.3,0,0,,"result input registers within 5 ps take their clock delay buffers at RVT: same_bit[69] +0.9 to +16.6 ps and ready_q +4.3 to +20.3 ps in the stage's estimate; same route, 883 to 0 violations, 8.9 min, 32.8 GB; stage 1,112 s, finish 548 s; worst +4.2 ps at same_bit[6]; hold +10.3 ps at ready_q's scan input"
+ahb-port-buffer sign-off,2026-12-27,7de6914,views and complete sign-off run and project checks,4.2,0.0,10.3,0,0,21662,"signoff run --record beside make views, then make -k project-checks, in a clean clone; SIGNOFF OPEN: 28 pass, crossings open on its pending row (the AHB reset first stage feeds hreadyout); setup met at every corner (+4.2 ps SS, +50.4 TT, +68.1 FF), hold +10.3 ps at FF; electrical and frozen pass; IR 1.22%; 133.9 mW; clock report fails at SS on four SRAM lead windows and on arbiter.ready_q_reg at +32.3 ps from the mean (30 ps)"

@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run ahb-reset-eco](runs/ahb-reset-eco.png)
+![routed design at the frozen outline, run ahb-port-buffer](runs/ahb-port-buffer.png)
 
-Routed design of run `ahb-reset-eco` (after the late ECO stage, before
+Routed design of run `ahb-port-buffer` (after the late ECO stage, before
 fill, drawn by the commands of `make route-picture`), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
@@ -21,31 +21,31 @@ right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The handed-off database is
-that of run `ahb-reset-eco`: the routed database of run
+that of run `ahb-port-buffer`: the routed database of run
 `full-pass-ahb-ready` (synthesis to the first detailed route at commit
 fcf18bd and the repair stage to the ECO stage at ff357f9, from an empty
 `build/` in a clean clone on twelve threads), changed by the late ECO
-stage of commit 69b1b5d, which adds the AHB reset term of commit bba88b1
-and repairs the reprice result inputs, then finished and signed off by
-`make signoff SIGNOFF_FLAGS=--record RUN_NAME=ahb-reset-eco` at 69b1b5d on
-a copy of that build folder (`runs/ahb-reset-eco.rst`). Its final netlist
-holds the current RTL (bba88b1), and sign-off's equivalence and RTL checks
-pass on it. The sign-off run gives SIGNOFF FAIL: 25 checks pass, slack is
-open on its pending row (-0.3 ps at SS on one path inside the block), and
-crossings, electrical and frozen fail, each on one item that the late ECO
-stage brought and that now has a pending row: the AHB reset synchronizer's
-first stage feeds `hreadyout`, the OR2 drives that port with no buffer, and
-the frozen check could not load its start database's netlist. With this
-commit's pending rows the same results read SIGNOFF OPEN. The GDS, LEF,
-Liberty, netlist, SPEF and SDC were written again by `make views` in a
-clean clone of 69b1b5d on a second copy of the finished build folder, and
-name commit 69b1b5d and the run; the views that `make signoff` wrote name
-69b1b5d-dirty, because README edits were uncommitted in its checkout. The
-layout's netlist is synthesized from the RTL of commit 2099b4f
-(`flow/layout_base.patch`), so a new build from the RTL passes through the
-late ECO stage too, whose repair of the result inputs names this layout's
-cells and registers and stops with an error where it finds another
-structure.
+stage of commit 364a1e2, which adds the AHB reset term of commit bba88b1
+and repairs the reprice result inputs, then finished on that build folder.
+In a clean clone of 7de6914 `make views RUN_NAME=ahb-port-buffer` and the
+two commands of `make signoff` ran on it: `signoff run --record`, beside
+the views, and then `make -k project-checks` (`runs/ahb-port-buffer.rst`).
+Its final netlist holds the current RTL (bba88b1), and sign-off's
+equivalence and RTL checks pass on it. The sign-off run gives SIGNOFF OPEN:
+28 checks pass, and only crossings is open, on its pending row, because the
+AHB reset synchronizer's first stage feeds `hreadyout`. Setup and hold are
+met in both modes at every corner. Of the project's checks, the clock
+report fails at SS (four SRAM lead windows, and `arbiter.ready_q_reg`
+32.3 ps after the mean clock arrival against the specification's 30 ps).
+The views name commit 7de6914; the project checks, run without the
+run's name, wrote them again with the commit in its place. The late
+ECO stage has since changed (commit 00502dd) so that it gives
+`arbiter.ready_q_reg` no later clock; the database that it builds has no
+sign-off at this commit. The layout's netlist is
+synthesized from the RTL of commit 2099b4f (`flow/layout_base.patch`), so
+a new build from the RTL passes through the late ECO stage too, whose
+repair of the result inputs names this layout's cells and registers and
+stops with an error where it finds another structure.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Four changes have been
@@ -62,7 +62,8 @@ finding A4, `runs/full-pass-ahb-ready.rst`). Commit bba88b1 forces
 `hreadyout` high from the AHB reset synchronizer's first stage, which the
 pin sets at once, so that it is high at every `hclk` edge with `hresetn`
 low, the first edge of a power-on reset included, whatever the registers
-powered up in (review finding A4, `runs/ahb-reset-eco.rst`). The bench,
+powered up in (review finding A4, `runs/ahb-reset-eco.rst`,
+`runs/ahb-port-buffer.rst`). The bench,
 coverage and mutants pass on all four changes. The frozen outline is a core of 279.504 x
 186.300 um in a die of 281.664 x 188.460 um (die_area_um2 53,082), which
 puts the placed standard cells at 47.9% of the core left by the macros
@@ -87,41 +88,42 @@ left an M2 spacing marker. The ECO stage moves cells on failing paths to
 SLVT. The late ECO stage (`flow/late_eco.tcl`) then changes the routed
 database: it adds the AHB reset term of commit bba88b1, which the layout's
 netlist lacks, since that netlist is synthesized from the RTL with the term
-taken back out (`flow/layout_base.patch`), and it repairs the reprice
-result inputs by a cloned compare, two moved cells, SLVT swaps and larger
-input buffers. The detailed router lays only the changed nets and keeps
-every other route (`runs/ahb-reset-eco.rst`).
+taken back out (`flow/layout_base.patch`), as an OR2 ahead of the port's
+output buffer. It repairs the reprice result inputs by a cloned compare,
+two moved cells, SLVT swaps, larger input buffers and later clocks at two
+of their registers, and moves the cells of paths within 3 ps of failing at
+SS to SLVT. The detailed router lays only the changed nets and keeps every
+other route (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`).
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` in `make signoff` at commit 69b1b5d on the
-database of run `ahb-reset-eco` (RTL bba88b1) with extracted parasitics,
-and from the project's checks on that database in a clean clone of the same
-commit. The SRAM has
+complete `signoff run --record` at commit 7de6914 on the database of run
+`ahb-port-buffer` (RTL bba88b1) with extracted parasitics, and from the
+project's checks on that database in the same clean clone. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
 drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **-0.3 ps** routed (1 of 36,564 endpoints, TNS -0.0003 ns) on `arbiter.bank_data[1].slice[4].chosen[7]_reg`, a path inside the block beside the late ECO's cells (+0.2 ps in run `full-pass-ahb-ready`); every reprice result input meets; met at TT (+50.3 ps) and FF (+68.0 ps) | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +17.6 ps at SS and +19.5 ps at TT, in both modes | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +0.8 ps at SS (were -28.8 ps) and `reprice_res_ready` by +23.2 ps (`scripts/port_slack.py`); clk port registers within -12.0 and +23.4 ps of the mean at SS (the ready register the latest) and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.4 ps in sign-off (44.45) | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 69b1b5d |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 69b1b5d |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 69b1b5d |
-| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-reset-eco.rst`, 69b1b5d |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | met routed, +4.2 ps at SS (`arbiter.same_bit[6]_reg` from `reprice_res_series[6]`), +50.4 ps at TT and +68.1 ps at FF, of 36,564 endpoints | `runs/ahb-port-buffer.rst`, 7de6914 |
+| compute clock, hold at FF | 8 ps uncertainty | met, +10.3 ps at FF (`arbiter.ready_q_reg` scan input), +16.7 ps at SS and +19.5 ps at TT, in both modes | `runs/ahb-port-buffer.rst`, 7de6914 |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-port-buffer.rst`, 7de6914 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +4.2 ps at SS and `reprice_res_ready` by +23.4 ps (`scripts/port_slack.py`); in sign-off the clk port registers lie within 32.3 ps of the mean at SS (44.45 allowed), and **`arbiter.ready_q_reg` at +32.3 ps misses the specification's 30 ps** in the clock report (`scripts/clock_report.tcl`) | `runs/ahb-port-buffer.rst`, 7de6914 |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-port-buffer.rst`, 7de6914 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 7de6914 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 7de6914 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 7de6914 |
+| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-port-buffer.rst`, 7de6914 |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-port-buffer.rst`, 7de6914 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60); **`hreadyout` is driven by the late ECO's OR2 with no output buffer**, which the port-buffer item fails | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails | `runs/ahb-reset-eco.rst`, 69b1b5d |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff --only coverage`, 69b1b5d |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-port-buffer.rst`, 7de6914 |
+| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/ahb-port-buffer.rst`, 7de6914 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-port-buffer.rst`, 7de6914 |
+| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-port-buffer.rst`, 7de6914 |
+| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/ahb-port-buffer.rst`, 7de6914 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 7de6914 |
 
 ## Status
 
@@ -141,28 +143,25 @@ own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off checks on the database of run
-`ahb-reset-eco` pass DRC, LVS, routing, IR drop, power, equivalence, the
-RTL check, gate simulation, clocks and the goals, meet setup at TT and FF
-and hold at every corner in both modes, and meet every port budget. The
-project's checks on it (scan flush, four-state reset on both netlists,
-SLVT share, the four Liberty views and the LEF) pass but for the clock
-report at SS.
+`ahb-port-buffer` pass all but crossings: DRC, LVS, routing, IR drop,
+power, electrical, equivalence, the RTL check, gate simulation, clocks,
+frozen and the goals pass, setup and hold are met at every corner in both
+modes, and every port budget is met. The project's checks on it (scan
+flush, four-state reset on both netlists, SLVT share, the four Liberty
+views and the LEF) pass but for the clock report at SS.
 
 Open, each in `signoff/pending`:
 
-- routed setup misses at SS by 0.3 ps on one path inside the block
-  (`arbiter.bank_data[1].slice[4].chosen[7]_reg`, +0.2 ps before the late
-  ECO stage), met at TT and FF;
 - the AHB reset synchronizer's first stage feeds `hreadyout` as well as
   the second stage, so a release of `hresetn` inside its recovery window
   could leave `hreadyout` unresolved for a cycle (crossings check); a term
-  from the pin itself is not tried;
-- `hreadyout` is driven by the late ECO's OR2 with no output buffer
-  (electrical check, port buffers); putting the gate ahead of the buffer
-  needs the late ECO stage, finishing and sign-off again;
-- the frozen check could not run, since its start database keeps nets named
-  as the clock delay buffers that drive them and its netlist does not load;
-  pins and their order were not compared with the start;
+  from the pin itself is not tried, and by the check's rule for resets,
+  that the raw reset reaches only synchronizer chains, it would fail too;
+- in the clock report at SS, `arbiter.ready_q_reg` lies 32.3 ps after the
+  mean clock arrival, over the specification's 30 ps for port registers,
+  because the late ECO stage moved its three clock delay buffers to RVT
+  for 16 ps more setup on its result input (sign-off's port skew check
+  allows 44.45 ps and passes);
 - in the clock report at SS, four SRAMs outside the lead windows derived
   on an earlier run, while sign-off and `make sram-slack` found every
   SRAM path of run `full-pass-ahb-ready`, whose clock tree this database
@@ -237,24 +236,17 @@ with repair and legalization), `signoff run --early` on the placed database
 `3_place.odb`, and the floorplan check on the same database. That is the
 database on which the outline was frozen, so the check's utilization is
 the frozen quantity (48.0% to 48.1%). The two jobs run the sign-off checks
-of the RTL beside the flow. From a clean clone with an empty HOME it passed
-in 851 s on a machine with nothing else running (a683701), in 676 to 889 s
-pinned to six to nine cores beside a layout run, and in 1,040 s pinned to
-three cores beside one (d95bf36). Pinned to three to five cores beside a
-detailed route, or beside the placement and clock tree of run
-`full-pass-crossing` (89beb39), it took 1,221, 1,368 and 1,464 s, over the
-20 minutes aimed at. From a clean clone of 43c0ab8, pinned to nine cores
-beside that run's last sign-off check and project checks, it passed in
-1,001 s. Beside run `full-pass-ahb-ready`, it passed in 1,285 s on seven
-cores during the placement (9fff13a) and in 1,812 s on four cores during
-the second detailed route (55a840b), both over the 20 minutes. Pinned to
-twelve cores with no layout run beside it, 20a0705 passed in 1,040 s.
-Pinned to four cores beside the views of run `ahb-reset-eco`, 69b1b5d
-passed in 1,366 s, over the 20 minutes, and pinned to twelve cores with
-nothing beside it, e0f7d50 passed in 715 s.
-`runs/ci-place-stage.rst` has the earlier timings.
-The clones stood outside the project's own folder, so the lock check had
-nothing to compare and read N/A.
+of the RTL beside the flow. From clean clones with an empty HOME it passed
+in 715 to 1,040 s with nothing else running (a683701, 20a0705, e0f7d50),
+and in 676 to 1,040 s pinned to three to nine cores beside a layout or
+sign-off run, most recently in 822 s on five cores beside the sign-off of
+run `ahb-port-buffer` (7de6914). Six runs pinned to three to seven cores
+beside a placement, a detailed route or the views took 1,221 to 1,812 s,
+over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
+timings.
+The lock check compares the project with the locked limits where they lie
+beside the checkout and reads N/A elsewhere; the clone of 7de6914 had them,
+and it passed.
 
 Other targets: `make synth` (the netlist of the RTL, which sign-off compares, and the layout's
 netlist), the layout stages in flow order (`make
