@@ -477,12 +477,12 @@ latest figures.
        which a trim cannot mend. In run ``full-pass-ahb-ready`` four lie
        outside at SS for those reasons, while every SRAM path of that
        database meets at SS and FF (``make sram-slack``, least read data
-       setup 20.2 ps). Runs ``ahb-reset-eco`` and ``ahb-port-buffer`` keep
-       that clock tree and the same four outside. Open.
+       setup 20.2 ps). The runs of the late ECO stage keep that clock tree
+       and the same four outside. Open.
      - run ``sram-lead-window``; clock report on runs
        ``full-pass-scan-order``, ``full-pass-skew``,
-       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``
-       and ``ahb-port-buffer``
+       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``,
+       ``ahb-port-buffer`` and ``ahb-port-skew``
    * - C8
      - Mutants 102, 107 and 109 (a macro enable or a clock gate held on)
        survive, since no port shows them.
@@ -638,10 +638,12 @@ latest figures.
        In run ``ahb-port-buffer`` the stage also moves the cells of paths
        within 3 ps of failing to SLVT and gives result input registers
        within 5 ps a later clock, and setup meets at SS (+4.2 ps, on a
-       result input). Closed.
+       result input). In run ``ahb-port-skew``, with the fewest delay
+       buffers, it meets by +3.6 ps. Closed.
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
        ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``,
-       ``full-pass-ahb-ready``, ``ahb-reset-eco`` and ``ahb-port-buffer``
+       ``full-pass-ahb-ready``, ``ahb-reset-eco``, ``ahb-port-buffer`` and
+       ``ahb-port-skew``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -662,7 +664,10 @@ latest figures.
        ``ahb-reset-eco`` the moved ready register is the latest, at
        +23.4 ps. In run ``ahb-port-buffer`` the late ECO stage moves the
        three clock delay buffers of ``arbiter.ready_q_reg`` to RVT for its
-       setup, and that register lies at +32.3 ps. Open.
+       setup, and that register lies at +32.3 ps. The stage then takes only
+       registers within 3 ps of failing and the fewest buffers, and in run
+       ``ahb-port-skew`` the ``clk`` port registers lie within -11.9 and
+       +23.4 ps. Closed.
      - runs ``full-pass-layers``, ``full-pass-skew``,
-       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``
-       and ``ahb-port-buffer`` (clock report)
+       ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``,
+       ``ahb-port-buffer`` and ``ahb-port-skew`` (clock report)

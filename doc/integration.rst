@@ -9,7 +9,7 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-one database, that of run ``ahb-port-buffer``. It starts from the routed
+one database, that of run ``ahb-port-skew``. It starts from the routed
 database of run ``full-pass-ahb-ready``, which the flow built in a clean
 clone from an empty build folder on twelve threads, at commit fcf18bd from
 synthesis to the first detailed route and at commit ff357f9 from the repair
@@ -17,7 +17,7 @@ stage to the ECO stage. The ECO stage's database of both runs is the same
 file. The layout's netlist is synthesized from the RTL
 with ``flow/layout_base.patch`` applied, which is the RTL of commit 2099b4f.
 
-The late ECO stage (``flow/late_eco.tcl`` of commit 364a1e2) then changes
+The late ECO stage (``flow/late_eco.tcl`` of commit 00502dd) then changes
 that database. It adds the AHB reset term of commit bba88b1, an OR2x2
 (``hreadyout_reset_term``) that takes the input of the output buffer of
 ``hreadyout`` and the first stage of the AHB reset synchronizer and drives
@@ -29,9 +29,9 @@ registers, and the arbiter's ready register and its OA21 are moved onto the
 AOI22 that drives the OA21, with a buffer on the register's scan input, a
 BUFx6f at its output and a BUFx4 delay buffer on its clock pin. Nine cells
 on result input paths are moved to SLVT and six result input buffers are
-grown to BUFx12f. Two result input registers (``arbiter.same_bit[69]_reg``
-and ``arbiter.ready_q_reg``) take their clocks later, because the three
-BUFx2 delay buffers on each clock pin are moved from LVT to RVT. Beyond the
+grown to BUFx12f. One result input register (``arbiter.same_bit[69]_reg``)
+takes its clock later, because two of the three BUFx2 delay buffers on its
+clock pin are moved from LVT to RVT. Beyond the
 result inputs, the 21 cells on setup paths within 3 ps of failing at SS on
 the ECO stage's extraction are moved to SLVT as well. Before it changes
 anything, the stage saves its start with every net that bears a cell's name
@@ -40,8 +40,9 @@ compares the final database with that start.
 
 Finishing, the GDS, the views, the complete sign-off run and the project's
 checks were made on the same build folder. The views, sign-off and checks
-ran in a clean checkout of commit 7de6914, which changes none of the flow's
-inputs after 364a1e2, and the views name that commit (Hand-off views). The
+ran in clean checkouts of commit 00502dd, the project checks other than
+those of the views on a copy of the finished build folder, and the views
+name that commit and the run (Hand-off views). The
 misses are listed under Open items. Two other runs are named below. Run
 ``liberty-calibration`` tested the Liberty check itself, and the SRAM clock
 lead windows were derived on the routed design of run ``full-pass-reroute``.
@@ -93,7 +94,7 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``ahb-port-buffer``)
+.. table:: Pins in R0 (LEF of run ``ahb-port-skew``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
@@ -147,7 +148,7 @@ own drop on the routed layout with the workload's activity at TT, each SRAM
 taken at its Liberty power plus 3.00 mW (6.39 to 6.81 mW per SRAM), and
 every M7 pin shape held at the ideal supply over its whole length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``ahb-port-buffer``)
+.. table:: Static drop per rail (sign-off ir check, run ``ahb-port-skew``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
@@ -182,7 +183,7 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-port-buffer``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-port-skew``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
@@ -206,22 +207,20 @@ The mean arrival is the reference of the port budgets. In sign-off at TT it
 is 404.9 ps for ``clk`` and 101.1 ps for ``hclk``, and the reference
 register of each clock sees its edge within 0.1 ps of that mean.
 
-.. table:: Port registers around the mean (run ``ahb-port-buffer``, registers, ps)
+.. table:: Port registers around the mean (run ``ahb-port-skew``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -11.9 to +32.3          761, within 32.3 (44.45)
-   clk    FF      737, -15.2 to +14.4          761, within 17.7 (44.45)
+   clk    SS      737, -11.9 to +23.4          761, within 23.4 (44.45)
+   clk    FF      737, -15.2 to +8.7           761, within 17.7 (44.45)
    hclk   SS      86, -2.5 to +2.6             86, within 2.6 (100)
    hclk   FF      86, -1.2 to +1.4             86, within 1.4 (100)
    =====  ======  ===========================  ==========================
 
 The clock report selects 737 ``clk`` port registers and sign-off 761, the
-scan chains' ends among them. The latest at SS is ``arbiter.ready_q_reg``
-(+32.3 ps), one of the two result input registers whose clocks the late ECO
-stage delays. It lies outside the 30 ps that the specification allows (Open
-items) and inside sign-off's limit. Clock slew meets 60 ps at TT (46.5 ps).
+scan chains' ends among them. The latest at SS is the arbiter's ready
+register (+23.4 ps), which the late ECO stage moved. Clock slew meets 60 ps at TT (46.5 ps).
 
 Port timing
 -----------
@@ -237,26 +236,26 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-port-buffer``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-port-skew``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +161.5, +318.0    +53.2, +16.1
+   ``tick_valid``,            clk    355     +160.9, +318.2    +52.6, +16.3
    ``tick_data``
-   ``tick_ready``             clk    355     +141.9, +298.2    +166.5, +76.6
-   theo outputs               clk    400     +65.3, +250.2     +146.8, +72.1
-   ``reprice_req_ready``      clk    485     +18.3, +184.2     +56.3, +20.8
-   reprice request outputs    clk    485     +155.0, +272.3    +105.0, +45.3
-   reprice result inputs      clk    485     +4.2, +91.6       +16.7, +14.6
-   ``reprice_res_ready``      clk    485     +23.4, +182.5     +174.0, +82.4
+   ``tick_ready``             clk    355     +142.5, +297.9    +167.1, +76.4
+   theo outputs               clk    400     +66.0, +250.0     +147.5, +71.9
+   ``reprice_req_ready``      clk    485     +17.6, +184.4     +55.7, +21.0
+   reprice request outputs    clk    485     +155.6, +272.1    +105.7, +45.1
+   reprice result inputs      clk    485     +3.6, +90.3       +16.1, +14.8
+   ``reprice_res_ready``      clk    485     +24.0, +182.3     +174.6, +82.2
    AHB-Lite inputs            hclk   1,000   +649.7, +811.3    +51.0, +17.3
    AHB-Lite outputs           hclk   1,000   +514.9, +744.7    +128.0, +61.7
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
 at the port. Every group meets setup and hold at SS, TT and FF. The reprice
-result inputs have the least setup margin, 4.2 ps at SS
+result inputs have the least setup margin, 3.6 ps at SS
 (``reprice_res_series[6]`` into the arbiter's ``same_bit[6]`` register).
 
 The Liberty models give each port's arcs against its clock pin and are what
@@ -355,7 +354,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``ahb-port-buffer``)
+.. table:: Chains (scan flush of run ``ahb-port-skew``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -388,9 +387,9 @@ constant in the functional constraints and have no arcs in the Liberty.
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
 meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
-into a scan input holds by 30.3 ps at SS and 10.3 ps at FF (into
-``arbiter.ready_q_reg``). The scan inputs hold by at least 41.0 ps at SS
-(``scan_in[5]``) and 25.4 ps at FF (``scan_in[0]``) against a minimum input
+into a scan input holds by 30.3 ps at SS and 12.4 ps at FF. The scan
+inputs hold by at least 40.4 ps at SS (``scan_in[5]``) and 25.6 ps at FF
+(``scan_in[0]``) against a minimum input
 delay of 0. The scan flush shifts a pattern through all 16 chains of the
 final netlist and passes, but it simulates without delays. Capture, with
 ``scan_en`` low and ``test_mode`` high, is not a timed mode, and the project
@@ -403,7 +402,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off of run ``ahb-port-buffer``)
+.. table:: Workload (bench and sign-off of run ``ahb-port-skew``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -418,7 +417,7 @@ and the static drop.
    16 instances                       2.14 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the testbench and the RTL of commit 7de6914,
+The bench figures come from the testbench and the RTL of commit 00502dd,
 whose RTL is that of commit bba88b1. The workload passes on the final
 netlist too, without delays, as do all 24 items of the sign-off gate
 simulation. The activity comes from a run without cell delays, so glitch
@@ -471,9 +470,7 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit.
-The hand-off views of run ``ahb-port-buffer`` carry that default, 7de6914,
-as their run name, because the project checks wrote them again without
-``RUN_NAME``. The netlist, LEF and SDC carry it in a comment on their first
+The hand-off views name commit 00502dd and run ``ahb-port-skew``. The netlist, LEF and SDC carry it in a comment on their first
 line, the SPEF in a comment after the ``*SPEF`` line, the Liberty in the
 library's ``comment`` attribute, and the GDS in property 1 of the die box on
 layer 235/0.
@@ -565,7 +562,7 @@ Model limits
 Open items
 ----------
 
-The following misses of run ``ahb-port-buffer`` stand in
+The following misses of run ``ahb-port-skew`` stand in
 ``signoff/pending`` and are carried by the hand-off views:
 
 - Four SRAMs lie outside their clock lead windows at SS, and none at FF.
@@ -595,19 +592,11 @@ The following misses of run ``ahb-port-buffer`` stand in
   recovery window. AHB-Lite releases the reset after a rising ``hclk``
   edge, which leaves the stage most of the 2.0 ns cycle, but no test covers
   a release near the edge.
-- The clock report fails at SS on the ``clk`` port registers, which must
-  stay within 30 ps of the mean arrival (Gallatin-TU specification, Clocking
-  and test). ``arbiter.ready_q_reg`` lies 32.3 ps after the mean, because
-  the late ECO stage moves the three delay buffers on its clock pin to RVT.
-  The other register so delayed, ``arbiter.same_bit[69]_reg``, lies 12.3 ps
-  after the mean. Sign-off holds the port registers within 5% of the period
-  (44.45 ps) and passes, and every port group meets setup and hold (Port
-  timing).
 
 The other row concerns how the block is built (lane fences). Setup meets in
-every mode and corner, by at least 4.2 ps at SS (``reprice_res_series[6]``
+every mode and corner, by at least 3.6 ps at SS (``reprice_res_series[6]``
 into ``arbiter.same_bit[6]_reg``), 50.4 ps at TT and 68.1 ps at FF. Hold
-meets in every mode and corner (+10.3 ps at FF, +16.7 ps at SS and +19.5 ps
+meets in every mode and corner (+10.8 ps at FF, +16.1 ps at SS and +19.4 ps
 at TT). No pin exceeds a slew or capacitance limit (neither the Liberty nor
 the SDC limits fanout), and every port reaches its logic through a buffer.
 DRC, LVS, static drop, power, equivalence, gate simulation, clocks and
@@ -619,7 +608,6 @@ check finds none.
 The sign-off run recorded SIGNOFF OPEN, with 28 checks passing and the
 crossing check open under its pending row. The antenna, rebuilt, levels,
 faults and record checks do not apply to the block. Of the project's
-checks, the clock report fails at SS on the four SRAMs and the port
-register above and passes at FF. The scan flush, the reset simulation of
+checks, the clock report fails at SS on the four SRAMs and passes at FF. The scan flush, the reset simulation of
 the synthesized and the final netlist, the SLVT share (8.3% of cells
 against at most 32%), the four Liberty views and the LEF pass.

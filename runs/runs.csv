@@ -123,3 +123,5 @@ ahb-reset-eco sign-off,2026-12-27,69b1b5d,views and complete sign-off run and pr
 ahb-port-buffer first route,2026-12-27,a888092,late ECO stage and finish,-0.6,-0.0,12.4,0,0,,"OR2 of the AHB reset term ahead of hreadyout's output buffer; start saved with nets renamed apart for the frozen check; 21 cells on paths within 3 ps at SS to SLVT; 883 to 0 violations in five passes; stage 1,162 s, finish 539 s; worst arbiter.same_bit[69]_reg from reprice_res_series[9] -0.6 ps, every cell of the path SLVT, its own paths +62.3 ps"
 ahb-port-buffer final,2026-12-27,364a1e2,late ECO stage and finish,4.2,0.0,10.3,0,0,,"result input registers within 5 ps take their clock delay buffers at RVT: same_bit[69] +0.9 to +16.6 ps and ready_q +4.3 to +20.3 ps in the stage's estimate; same route, 883 to 0 violations, 8.9 min, 32.8 GB; stage 1,112 s, finish 548 s; worst +4.2 ps at same_bit[6]; hold +10.3 ps at ready_q's scan input"
 ahb-port-buffer sign-off,2026-12-27,7de6914,views and complete sign-off run and project checks,4.2,0.0,10.3,0,0,21662,"signoff run --record beside make views, then make -k project-checks, in a clean clone; SIGNOFF OPEN: 28 pass, crossings open on its pending row (the AHB reset first stage feeds hreadyout); setup met at every corner (+4.2 ps SS, +50.4 TT, +68.1 FF), hold +10.3 ps at FF; electrical and frozen pass; IR 1.22%; 133.9 mW; clock report fails at SS on four SRAM lead windows and on arbiter.ready_q_reg at +32.3 ps from the mean (30 ps)"
+ahb-port-skew final,2026-12-27,00502dd,late ECO stage and finish,4.2,0.0,12.4,0,0,,"result input registers within 3 ps take the fewest clock delay buffers at RVT: same_bit[69] two of three (+0.9 to +11.0 ps in the stage's estimate), ready_q none; same route (883, 76, 37, 2, 0 violations), 10.0 min, 32.8 GB; stage 1,265 s, finish 654 s"
+ahb-port-skew sign-off,2026-12-27,00502dd,views and complete sign-off run and project checks,3.6,0.0,10.8,0,0,21662,"signoff run --record beside make views in a clean clone, view checks after, the other project checks in a second clone on a copy; SIGNOFF OPEN: 28 pass, crossings open on its pending row; setup +3.6 ps SS, +50.4 TT, +68.1 FF; hold +10.8 ps FF; port skew 23.4 ps; IR 1.22%; 133.9 mW; clock report fails at SS only on four SRAM lead windows; clk port registers -11.9 to +23.4 ps"

@@ -12,11 +12,11 @@ gallatin_tu,core_area_um2,52071.6
 gallatin_tu,die_area_um2,53082.4
 gallatin_tu,excepted_endpoints,3328
 gallatin_tu,exceptions,18
-gallatin_tu,hold_slack_ns,0.010345
+gallatin_tu,hold_slack_ns,0.010806
 gallatin_tu,max_delays_ns,2.889
 gallatin_tu,period_ns,0.889
-gallatin_tu,power_mw,133.895
-gallatin_tu,setup_slack_ns,0.004237
+gallatin_tu,power_mw,133.896
+gallatin_tu,setup_slack_ns,0.003595
 gallatin_tu,synth_cells,128543
 gallatin_tu,timed_endpoints,73534
 gallatin_tu,wire_length_um,1.47533e+06

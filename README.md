@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run ahb-port-buffer](runs/ahb-port-buffer.png)
+![routed design at the frozen outline, run ahb-port-skew](runs/ahb-port-skew.png)
 
-Routed design of run `ahb-port-buffer` (after the late ECO stage, before
+Routed design of run `ahb-port-skew` (after the late ECO stage, before
 fill, drawn by the commands of `make route-picture`), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
@@ -21,27 +21,24 @@ right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
 level's own timing. It is **not signed off**. The handed-off database is
-that of run `ahb-port-buffer`: the routed database of run
+that of run `ahb-port-skew`: the routed database of run
 `full-pass-ahb-ready` (synthesis to the first detailed route at commit
 fcf18bd and the repair stage to the ECO stage at ff357f9, from an empty
 `build/` in a clean clone on twelve threads), changed by the late ECO
-stage of commit 364a1e2, which adds the AHB reset term of commit bba88b1
+stage of commit 00502dd, which adds the AHB reset term of commit bba88b1
 and repairs the reprice result inputs, then finished on that build folder.
-In a clean clone of 7de6914 `make views RUN_NAME=ahb-port-buffer` and the
+In a clean clone of 00502dd `make views RUN_NAME=ahb-port-skew` and the
 two commands of `make signoff` ran on it: `signoff run --record`, beside
-the views, and then `make -k project-checks` (`runs/ahb-port-buffer.rst`).
-Its final netlist holds the current RTL (bba88b1), and sign-off's
-equivalence and RTL checks pass on it. The sign-off run gives SIGNOFF OPEN:
-28 checks pass, and only crossings is open, on its pending row, because the
-AHB reset synchronizer's first stage feeds `hreadyout`. Setup and hold are
-met in both modes at every corner. Of the project's checks, the clock
-report fails at SS (four SRAM lead windows, and `arbiter.ready_q_reg`
-32.3 ps after the mean clock arrival against the specification's 30 ps).
-The views name commit 7de6914; the project checks, run without the
-run's name, wrote them again with the commit in its place. The late
-ECO stage has since changed (commit 00502dd) so that it gives
-`arbiter.ready_q_reg` no later clock; the database that it builds has no
-sign-off at this commit. The layout's netlist is
+the views, and the project checks, whose view checks ran there after the
+views and whose other checks ran in a second clean clone on a copy of the
+finished build folder (`runs/ahb-port-skew.rst`). Its final netlist holds
+the current RTL (bba88b1), and sign-off's equivalence and RTL checks pass
+on it. The sign-off run gives SIGNOFF OPEN: 28 checks pass, and only
+crossings is open, on its pending row, because the AHB reset
+synchronizer's first stage feeds `hreadyout`. Setup and hold are met in
+both modes at every corner. Of the project's checks, the clock report
+fails at SS on four SRAM lead windows. The views name commit 00502dd and
+the run. The layout's netlist is
 synthesized from the RTL of commit 2099b4f (`flow/layout_base.patch`), so
 a new build from the RTL passes through the late ECO stage too, whose
 repair of the result inputs names this layout's cells and registers and
@@ -90,40 +87,40 @@ database: it adds the AHB reset term of commit bba88b1, which the layout's
 netlist lacks, since that netlist is synthesized from the RTL with the term
 taken back out (`flow/layout_base.patch`), as an OR2 ahead of the port's
 output buffer. It repairs the reprice result inputs by a cloned compare,
-two moved cells, SLVT swaps, larger input buffers and later clocks at two
+two moved cells, SLVT swaps, larger input buffers and a later clock at one
 of their registers, and moves the cells of paths within 3 ps of failing at
 SS to SLVT. The detailed router lays only the changed nets and keeps every
-other route (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`).
+other route (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`, `runs/ahb-port-skew.rst`).
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` at commit 7de6914 on the database of run
-`ahb-port-buffer` (RTL bba88b1) with extracted parasitics, and from the
-project's checks on that database in the same clean clone. The SRAM has
+complete `signoff run --record` at commit 00502dd on the database of run
+`ahb-port-skew` (RTL bba88b1) with extracted parasitics, and from the
+project's checks on that database in clean clones of the same commit. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
 drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | met routed, +4.2 ps at SS (`arbiter.same_bit[6]_reg` from `reprice_res_series[6]`), +50.4 ps at TT and +68.1 ps at FF, of 36,564 endpoints | `runs/ahb-port-buffer.rst`, 7de6914 |
-| compute clock, hold at FF | 8 ps uncertainty | met, +10.3 ps at FF (`arbiter.ready_q_reg` scan input), +16.7 ps at SS and +19.5 ps at TT, in both modes | `runs/ahb-port-buffer.rst`, 7de6914 |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-port-buffer.rst`, 7de6914 |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +4.2 ps at SS and `reprice_res_ready` by +23.4 ps (`scripts/port_slack.py`); in sign-off the clk port registers lie within 32.3 ps of the mean at SS (44.45 allowed), and **`arbiter.ready_q_reg` at +32.3 ps misses the specification's 30 ps** in the clock report (`scripts/clock_report.tcl`) | `runs/ahb-port-buffer.rst`, 7de6914 |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-port-buffer.rst`, 7de6914 |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 7de6914 |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 7de6914 |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 7de6914 |
-| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-port-buffer.rst`, 7de6914 |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-port-buffer.rst`, 7de6914 |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | met routed, +3.6 ps at SS (`arbiter.same_bit[6]_reg` from `reprice_res_series[6]`), +50.4 ps at TT and +68.1 ps at FF, of 36,564 endpoints | `runs/ahb-port-skew.rst`, 00502dd |
+| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +16.1 ps at SS and +19.4 ps at TT, in both modes | `runs/ahb-port-skew.rst`, 00502dd |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-port-skew.rst`, 00502dd |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +3.6 ps at SS and `reprice_res_ready` by +24.0 ps (`scripts/port_slack.py`); clk port registers within -11.9 and +23.4 ps of the mean at SS (the ready register the latest) and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.4 ps in sign-off (44.45) | `runs/ahb-port-skew.rst`, 00502dd |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-port-skew.rst`, 00502dd |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 00502dd |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 00502dd |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 00502dd |
+| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-port-skew.rst`, 00502dd |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-port-skew.rst`, 00502dd |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-port-buffer.rst`, 7de6914 |
-| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/ahb-port-buffer.rst`, 7de6914 |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-port-buffer.rst`, 7de6914 |
-| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-port-buffer.rst`, 7de6914 |
-| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/ahb-port-buffer.rst`, 7de6914 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 7de6914 |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-port-skew.rst`, 00502dd |
+| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/ahb-port-skew.rst`, 00502dd |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-port-skew.rst`, 00502dd |
+| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-port-skew.rst`, 00502dd |
+| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/ahb-port-skew.rst`, 00502dd |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 00502dd |
 
 ## Status
 
@@ -143,7 +140,7 @@ own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The sign-off checks on the database of run
-`ahb-port-buffer` pass all but crossings: DRC, LVS, routing, IR drop,
+`ahb-port-skew` pass all but crossings: DRC, LVS, routing, IR drop,
 power, electrical, equivalence, the RTL check, gate simulation, clocks,
 frozen and the goals pass, setup and hold are met at every corner in both
 modes, and every port budget is met. The project's checks on it (scan
@@ -157,11 +154,6 @@ Open, each in `signoff/pending`:
   could leave `hreadyout` unresolved for a cycle (crossings check); a term
   from the pin itself is not tried, and by the check's rule for resets,
   that the raw reset reaches only synchronizer chains, it would fail too;
-- in the clock report at SS, `arbiter.ready_q_reg` lies 32.3 ps after the
-  mean clock arrival, over the specification's 30 ps for port registers,
-  because the late ECO stage moved its three clock delay buffers to RVT
-  for 16 ps more setup on its result input (sign-off's port skew check
-  allows 44.45 ps and passes);
 - in the clock report at SS, four SRAMs outside the lead windows derived
   on an earlier run, while sign-off and `make sram-slack` found every
   SRAM path of run `full-pass-ahb-ready`, whose clock tree this database
@@ -209,7 +201,10 @@ testbench, and not shown by a failing test:
   differ in the net names of 276 connections and not in their cells;
 - the late ECO stage's repair of the result inputs finds its cells by the
   registers that they drive and by this layout's distances, and a new
-  layout may need another repair or none.
+  layout may need another repair or none; when it gives a register a later
+  clock, it tests the hold of that register's data input but not of its
+  scan input, and judges the spread of port registers only through the
+  clock report afterwards.
 
 ## Documents
 
@@ -239,14 +234,15 @@ the frozen quantity (48.0% to 48.1%). The two jobs run the sign-off checks
 of the RTL beside the flow. From clean clones with an empty HOME it passed
 in 715 to 1,040 s with nothing else running (a683701, 20a0705, e0f7d50),
 and in 676 to 1,040 s pinned to three to nine cores beside a layout or
-sign-off run, most recently in 822 s on five cores beside the sign-off of
-run `ahb-port-buffer` (7de6914). Six runs pinned to three to seven cores
+sign-off run, in 822 s on five cores beside the sign-off of run
+`ahb-port-buffer` (7de6914), and in 1,032 s on four cores beside the
+sign-off and views of run `ahb-port-skew` (72c163c). Six runs pinned to three to seven cores
 beside a placement, a detailed route or the views took 1,221 to 1,812 s,
 over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
 timings.
 The lock check compares the project with the locked limits where they lie
-beside the checkout and reads N/A elsewhere; the clone of 7de6914 had them,
-and it passed.
+beside the checkout and reads N/A elsewhere; the clones of 7de6914 and
+72c163c had them, and it passed.
 
 Other targets: `make synth` (the netlist of the RTL, which sign-off compares, and the layout's
 netlist), the layout stages in flow order (`make
@@ -258,7 +254,8 @@ port arcs set to flat timing), `make
 -k view-checks` (the Liberty against flat timing, the LEF against the GDS), `make
 signoff` (everything to GDS and views, then the complete `signoff run`
 and the project's own checks on the final database; it takes hours, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`),
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make project-checks`
+run alone needs the `RUN_NAME` of the views, or it writes them again),
 `make check-floorplan`, `make layout-picture`, `make route-picture`,
 `make model` (the Murphi ordering models, outside CI; needs the Debian package `rumur`),
 `make model-test` and `make cases` (reference model tests and the
