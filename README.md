@@ -232,7 +232,8 @@ with repair and legalization), `signoff run --early` on the placed database
 database on which the outline was frozen, so the check's utilization is
 the frozen quantity (48.0% to 48.1%). The two jobs run the sign-off checks
 of the RTL beside the flow. From clean clones with an empty HOME it passed
-in 715 to 1,040 s with nothing else running (a683701, 20a0705, e0f7d50),
+in 715 to 1,040 s with nothing else running (a683701, 20a0705, e0f7d50,
+and 776 s on twelve cores at ab90ebc),
 and in 676 to 1,040 s pinned to three to nine cores beside a layout or
 sign-off run, in 822 s on five cores beside the sign-off of run
 `ahb-port-buffer` (7de6914), and in 1,032 s on four cores beside the
