@@ -480,6 +480,10 @@ module tu_tb;
   int  q_removals;
   int  q_ties;
   int  q_max_fill;
+  // pairs that reach a full queue with no pop, lane 0 inserting a new series
+  // and lane 1 naming a queued one, by {lane 0 ahead of the last entry, lane
+  // 1 names the last entry, lane 1 stays queued}
+  int  q_full_pair [8];
   bit  req_prev_wait;
   int  req_prev_s;
   int  req_prev_b;
@@ -790,6 +794,8 @@ module tu_tb;
       end else
         r_v = 0;
     end
+    if (q2_n == 2 && q_n == 32 && q2_o[0] && q_find(q2_s[0]) < 0 && q_find(q2_s[1]) >= 0)
+      q_full_pair[{q2_b[0] > q_b[31], q_find(q2_s[1]) == 31, q2_o[1]}]++;
     for (int k = 0; k < q2_n; k++)
       q_apply(q2_s[k], q2_b[k], q2_o[k]);
     q2_n = q1_n;
@@ -2424,6 +2430,71 @@ module tu_tb;
     set_enable(2, 0);
   endtask
 
+  // a pair of results on a full queue with the engine stalled, so that no
+  // head is popped: lane 0 inserts a new series, which puts 33 entries in
+  // order and drops the last, and lane 1 removes or moves a queued series.
+  // underlying 3 queues 32 series (300 to 331, bounds 2000 down to 450 in
+  // steps of 50), whose first goes to the request register; underlying 4
+  // queues 401 as the 32nd entry, ahead of 331 (bound 1025) or last (bound
+  // 300), and its next sweep gives 400 a bound ahead of the last entry
+  // (1010) or equal to it, and removes 401 or moves it ahead (1505) or to the
+  // end (150). the drained queue then shows which entry was dropped
+  task automatic queue_full_pairs();
+    logic [23:0] sref3;
+    logic [23:0] sref4;
+    int last_b;
+    int b0;
+    int b1;
+    market(3);
+    market(4);
+    sref3 = mk_s[3];
+    sref4 = mk_s[4];
+    eng_mode = 0;
+    program_u(3, 300, 32, rand_exps(0), 0, 15, 15, 18, 100, 0);
+    program_u(4, 400, 2, rand_exps(0), 0, 15, 15, 18, 100, 0);
+    for (int k = 0; k < 32; k++)
+      result(300 + k, q_bound_rec(3, sref3, 2000 - 50 * k), 0);
+    results_drain();
+    wr(a_ctrl(3), 1);
+    wr(a_ctrl(4), 1);
+    for (int variant = 0; variant < 12; variant++) begin
+      bit lead0;
+      bit last1;
+      lead0 = variant % 2;
+      last1 = (variant / 2) % 2;
+      last_b = last1 ? 300 : 450;
+      b0 = lead0 ? 1010 : last_b;
+      case (variant / 4)
+        0: b1 = 50;
+        1: b1 = 1505;
+        default: b1 = 150;
+      endcase
+      eng_mode = 0;
+      result(400, q_bound_rec(4, sref4, 50), 0);
+      result(401, q_bound_rec(4, sref4, last1 ? 300 : 1025), 0);
+      results_drain();
+      wclk(4);
+      tick(3, sref3, mk_v[3], mk_t[3], cyc + 2);
+      settle(4);
+      tick(4, sref4, mk_v[4], mk_t[4], cyc + 2);
+      settle(4);
+      if (q_n != 32)
+        fail($sformatf("queue pair case %0d: %0d entries before the pair, 32 expected", variant, q_n));
+      result(400, q_bound_rec(4, sref4, b0), 0);
+      result(401, q_bound_rec(4, sref4, b1), 0);
+      results_drain();
+      wclk(4);
+      tick(4, sref4, mk_v[4], mk_t[4], cyc + 2);
+      settle(4);
+      eng_mode = 1;
+      wclk(60);
+      if (r_v || q_n != 0)
+        fail($sformatf("queue not empty after the engine drained it (full pair case %0d)", variant));
+    end
+    set_enable(3, 0);
+    set_enable(4, 0);
+  endtask
+
   task automatic test_queue();
     logic [23:0] sref0;
     logic [23:0] sref1;
@@ -2482,8 +2553,15 @@ module tu_tb;
     eng_mode = 1;
     wclk(80);
     queue_edges();
+    queue_full_pairs();
     note($sformatf("queue coverage: drops %0d, updates %0d, removals %0d, ties %0d, fill %0d", q_drops, q_updates,
                    q_removals, q_ties, q_max_fill));
+    note($sformatf("full queue pairs by (lane 0 ahead of last, lane 1 names last, lane 1 stays): %0d %0d %0d %0d %0d %0d %0d %0d",
+                   q_full_pair[0], q_full_pair[1], q_full_pair[2], q_full_pair[3], q_full_pair[4], q_full_pair[5],
+                   q_full_pair[6], q_full_pair[7]));
+    for (int k = 0; k < 8; k++)
+      if (q_full_pair[k] == 0)
+        fail($sformatf("full queue pair case %0d not reached", k));
     if (q_drops == 0 || q_updates == 0 || q_removals == 0 || q_ties == 0 || q_max_fill < 32)
       fail("queue cases not all reached (drops, updates, removals, ties, full queue)");
     if (r_v || q_n != 0)
@@ -3966,6 +4044,8 @@ module tu_tb;
     q_removals = 0;
     q_ties = 0;
     q_max_fill = 0;
+    for (int k = 0; k < 8; k++)
+      q_full_pair[k] = 0;
     req_prev_wait = 0;
     req_prev_s = 0;
     req_prev_b = 0;
