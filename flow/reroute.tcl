@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_repair.odb
+open_stage 5_netlist_eco.odb
 set_routing_limits
 set reports $pnr_dir/reports
 

@@ -21,7 +21,7 @@ run_openroad = mkdir -p $(PNR_DIR)/logs; rm -f $@; start=$$(date +%s); \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/logs/seconds.txt; \
 	grep -h -o -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(PNR_DIR)/logs/$(1).log | sort | uniq -c
 
-.PHONY: floorplan pdn place cts global-route route repair reroute eco late-eco finish gds views signoff check-floorplan layout-picture \
+.PHONY: floorplan pdn place cts global-route route repair netlist-eco reroute eco late-eco finish gds views signoff check-floorplan layout-picture \
 	route-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -31,6 +31,7 @@ cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_global_route.odb
 route: $(PNR_DIR)/5_route.odb
 repair: $(PNR_DIR)/5_repair.odb
+netlist-eco: $(PNR_DIR)/5_netlist_eco.odb
 reroute: $(PNR_DIR)/5_reroute.odb
 eco: $(PNR_DIR)/5_eco.odb
 late-eco: $(PNR_DIR)/5_late_eco.odb
@@ -87,7 +88,16 @@ $(PNR_DIR)/5_repair.sha256: $(PNR_DIR)/5_route.odb FORCE
 $(PNR_DIR)/5_repair.odb: $(PNR_DIR)/5_repair.sha256
 	@$(call run_openroad,eco_repair,PNR_THREADS)
 
-$(PNR_DIR)/5_reroute.sha256: $(PNR_DIR)/5_repair.odb FORCE
+# Changes of cells and connections on the repaired placement, before the
+# second route: the AHB reset term that the layout's netlist lacks, and a
+# repair of the reprice result inputs.
+$(PNR_DIR)/5_netlist_eco.sha256: $(PNR_DIR)/5_repair.odb FORCE
+	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/netlist_eco.tcl,$(PNR_VARIABLES) PNR_THREADS)
+
+$(PNR_DIR)/5_netlist_eco.odb: $(PNR_DIR)/5_netlist_eco.sha256
+	@$(call run_openroad,netlist_eco,PNR_THREADS)
+
+$(PNR_DIR)/5_reroute.sha256: $(PNR_DIR)/5_netlist_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/reroute.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
 
 $(PNR_DIR)/5_reroute.odb: private PNR_TIMEOUT := 9h
@@ -104,16 +114,15 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.sha256
 	@$(call run_openroad,eco)
 	@$(call run_openroad,eco_apply)
 
-# Changes after the swaps, on the routed database: the AHB reset term that
-# the layout's netlist lacks, and a repair of the reprice result inputs. The
-# routes of unchanged nets stay, so the router lays only the changed ones.
-# The stage also saves its start with nets renamed apart from cells
+# Threshold voltage swaps after the ECO stage's, on the routed database,
+# for the reprice result inputs and a margin at SS; no wire changes. The
+# stage also saves its start with nets renamed apart from cells
 # (5_eco_named.odb), the start of sign-off's frozen check.
 $(PNR_DIR)/5_late_eco.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$< $(PNR_DIR)/5_eco_routed.spef $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES) $(PNR_ROUTE_VARIABLES))
+	$(call content_stamp,$< $(PNR_DIR)/5_eco_routed.spef $(PNR_SDC) flow/common.tcl flow/late_eco.tcl,$(PNR_VARIABLES))
 
 $(PNR_DIR)/5_late_eco.odb: $(PNR_DIR)/5_late_eco.sha256
-	@$(call run_openroad,late_eco,$(PNR_ROUTE_VARIABLES))
+	@$(call run_openroad,late_eco)
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_late_eco.odb FORCE
 	$(call content_stamp,$< $(PNR_SDC) flow/common.tcl flow/finish.tcl,$(PNR_VARIABLES))

@@ -6,7 +6,8 @@ SYNTH_VARIABLES := FLOW_HOME DESIGN_TOP SYNTH_DIR SYNTH_RTL_FILES SYNTH_PARAMETE
 	TIE_HI_CELL TIE_LO_CELL BUFFER_CELL SYNTH_DRIVER_CELL SYNTH_LOAD_FF
 
 # The layout was drawn from the RTL before the AHB reset term hrst_pin, which
-# the late ECO stage adds to the routed database. Its netlist is synthesized
+# the netlist ECO stage adds to the placed database before the second route
+# (flow/netlist_eco.tcl). The layout's netlist is synthesized
 # from a copy of the RTL with that change taken back out, and sign-off's
 # equivalence check holds the final netlist to the synthesis of the RTL.
 LAYOUT_BASE_PATCH := flow/layout_base.patch

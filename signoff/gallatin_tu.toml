@@ -9,13 +9,14 @@ synth = "build/synth/gallatin_tu.v"
 odb = "build/pnr/6_final.odb"
 gds = "build/pnr/6_final.gds"
 
-# the late ECO stage changes the routed database of the ECO stage, inside the
-# frozen outline and pins; it saves that database with the nets that bore a
-# cell's name renamed apart (5_eco_named.odb) before it changes anything
+# the late ECO stage swaps threshold voltages in the routed database of the
+# ECO stage, inside the frozen outline and pins; it saves that database with
+# the nets that bore a cell's name renamed apart (5_eco_named.odb) before it
+# changes anything
 [frozen]
 start = "build/pnr/5_eco_named.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the AHB reset term and the reprice result input repair are added to the routed database"
+reason = "threshold voltage swaps for the reprice result inputs and a setup margin at SS are made in the routed database"
 
 [[mode]]
 name = "func"
