@@ -892,18 +892,24 @@ the routes need about 2.1 m, 54% of the supply. The demand is not spread evenly:
 lanes from the channel mouths, and the overflow of the earlier runs stood
 over the macro groups and at those mouths.
 
-The late ECO stage (``make late-eco``) changes the routed database after the
-threshold voltage swaps. It opens an increment of the global route before
-its changes and closes it after them, so that only the changed nets get new
-guides, and the detailed router keeps every other route and lays those
-nets among them. For the 13 new, grown and moved cells of run
-``ahb-port-buffer`` the router's first pass left 883 violations, and none
-remained after its fifth (8.9 minutes, 32.8 GB at the peak). Its threshold
-voltage swaps, of data cells to SLVT and of clock delay buffers to RVT,
-keep every footprint and need no routing. The stage
-times its choices on the ECO stage's extraction of the same wires, because
-an extraction in the same session was followed by connectivity breaks in
-untouched nets when the router read the database.
+Changes of cells and connections after the repair stage are made by the
+netlist ECO stage (``make netlist-eco``) on the repair stage's database,
+whose signal wires that stage removes. It opens an increment of the global
+route before its changes and closes it after them, so that the changed nets
+get guides, legalizes only the new, grown and moved cells, and the second
+detailed route then lays every net. The late ECO stage (``make late-eco``)
+follows the ECO stage on the routed database and only swaps threshold
+voltages, of data cells to SLVT and of clock delay buffers to RVT, which
+keep every footprint and need no routing. It times its choices on the ECO
+stage's extraction of the same wires, because an extraction in the same
+session re-encodes the wires of the database that it saves. Up to run
+``ahb-port-skew`` the late ECO stage also made the changes of cells and
+connections and routed them among the kept routes; for the 13 new, grown
+and moved cells of run ``ahb-port-buffer`` the router's first pass left 883
+violations, and none remained after its fifth (8.9 minutes, 32.8 GB at the
+peak). In builds of commit f805ca7 from a clean checkout on two other
+machines that route stopped on pins without access points (DRT-1231, read
+in their log, not repeated here; ``runs/clean-checkout.rst``).
 
 The GDS is streamed by KLayout from the final DEF (``flow/gds.py``), with the
 kit's LEF given by full path, because the technology file counts its LEF paths

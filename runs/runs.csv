@@ -125,3 +125,5 @@ ahb-port-buffer final,2026-12-27,364a1e2,late ECO stage and finish,4.2,0.0,10.3,
 ahb-port-buffer sign-off,2026-12-27,7de6914,views and complete sign-off run and project checks,4.2,0.0,10.3,0,0,21662,"signoff run --record beside make views, then make -k project-checks, in a clean clone; SIGNOFF OPEN: 28 pass, crossings open on its pending row (the AHB reset first stage feeds hreadyout); setup met at every corner (+4.2 ps SS, +50.4 TT, +68.1 FF), hold +10.3 ps at FF; electrical and frozen pass; IR 1.22%; 133.9 mW; clock report fails at SS on four SRAM lead windows and on arbiter.ready_q_reg at +32.3 ps from the mean (30 ps)"
 ahb-port-skew final,2026-12-27,00502dd,late ECO stage and finish,4.2,0.0,12.4,0,0,,"result input registers within 3 ps take the fewest clock delay buffers at RVT: same_bit[69] two of three (+0.9 to +11.0 ps in the stage's estimate), ready_q none; same route (883, 76, 37, 2, 0 violations), 10.0 min, 32.8 GB; stage 1,265 s, finish 654 s"
 ahb-port-skew sign-off,2026-12-27,00502dd,views and complete sign-off run and project checks,3.6,0.0,10.8,0,0,21662,"signoff run --record beside make views in a clean clone, view checks after, the other project checks in a second clone on a copy; SIGNOFF OPEN: 28 pass, crossings open on its pending row; setup +3.6 ps SS, +50.4 TT, +68.1 FF; hold +10.8 ps FF; port skew 23.4 ps; IR 1.22%; 133.9 mW; clock report fails at SS only on four SRAM lead windows; clk port registers -11.9 to +23.4 ps"
+clean-checkout route,2026-12-28,f805ca7,synthesis to the first detailed route,-20.8,-0.0,5.0,0,0,,"clean clone, empty build folder, twelve routing threads; global route with repair -20.8 ps; first route 87,071 to 0 violations in 17 passes, 48 min, 26.0 GB peak"
+clean-checkout final,2026-12-28,002304f,repair to finish and GDS,-21.6,-0.0,9.5,0,0,,"repair estimate -0.5 ps; netlist ECO stage 12 cells; second route 90,016 to 0 violations in 13 passes, 2,977 s; ECO -61.8 to -21.6 ps with 112 SLVT; late ECO 65 SLVT, one RVT delay buffer; final -21.6 ps at arbiter.entry[7].gate.latch/ENA, reprice_res_ready -6.5, ready_q -3.8, entry[4] gate -2.8; hold +9.5 ps FF"

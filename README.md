@@ -40,9 +40,18 @@ both modes at every corner. Of the project's checks, the clock report
 fails at SS on four SRAM lead windows. The views name commit 00502dd and
 the run. The layout's netlist is
 synthesized from the RTL of commit 2099b4f (`flow/layout_base.patch`), so
-a new build from the RTL passes through the late ECO stage too, whose
-repair of the result inputs names this layout's cells and registers and
-stops with an error where it finds another structure.
+a new build from the RTL passes through the netlist ECO stage too, which
+adds the term, and whose repair of the result inputs names this layout's
+cells and registers and stops with an error where it finds another
+structure. The handed-off database cannot be rebuilt by `make`: its stages
+ran at several commits on one build folder, and its late ECO stage, which
+also made the changes of cells and connections and routed them among the
+finished routes, stops on a build from a clean checkout, and its build
+folder is not on this machine. Run `clean-checkout`, the current flow
+from a clean checkout (commit 002304f from the repair stage on), reaches
+the GDS with no router violation and misses setup by 21.6 ps at SS in the
+flow's own timing, at the enable of a write pool entry's clock gate, with
+hold met (+9.5 ps at FF) (`runs/clean-checkout.rst`).
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Four changes have been
@@ -82,15 +91,22 @@ read again after its clock moves, since the port delays count from a
 register that the moves can shift (`runs/full-pass-ahb-ready.rst`). The
 floorplan keeps M3 0.1 um off the SRAMs' side edges, where the router had
 left an M2 spacing marker. The ECO stage moves cells on failing paths to
-SLVT. The late ECO stage (`flow/late_eco.tcl`) then changes the routed
-database: it adds the AHB reset term of commit bba88b1, which the layout's
-netlist lacks, since that netlist is synthesized from the RTL with the term
-taken back out (`flow/layout_base.patch`), as an OR2 ahead of the port's
-output buffer. It repairs the reprice result inputs by a cloned compare,
-two moved cells, SLVT swaps, larger input buffers and a later clock at one
-of their registers, and moves the cells of paths within 3 ps of failing at
-SS to SLVT. The detailed router lays only the changed nets and keeps every
-other route (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`, `runs/ahb-port-skew.rst`).
+SLVT. Changes of cells and connections are made before the second
+detailed route, by the netlist ECO stage (`flow/netlist_eco.tcl`) on the
+repair stage's database, whose signal wires are removed: it adds the AHB
+reset term of commit bba88b1, which the layout's netlist lacks, since that
+netlist is synthesized from the RTL with the term taken back out
+(`flow/layout_base.patch`), as an OR2 ahead of the port's output buffer,
+and repairs the reprice result inputs by a cloned compare, two moved cells
+with a buffer at each of the moved register's scan input and output, a
+larger delay buffer on its clock and larger input buffers. The late ECO
+stage (`flow/late_eco.tcl`) then swaps threshold voltages in the routed
+database, which keeps every wire, and runs no detailed route: SLVT on the
+result input paths within 10 ps and on every path within 3 ps at SS, and
+RVT clock delay buffers for a later clock at result input registers within
+3 ps (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`,
+`runs/ahb-port-skew.rst`, in which the late ECO stage still made the other
+changes and routed them, and `runs/clean-checkout.rst`).
 
 ## Targets and results
 
@@ -199,9 +215,10 @@ testbench, and not shown by a failing test:
   (`runs/full-pass-crossing.rst`); synthesis alone gave three different
   netlists of the same RTL in three runs on this machine, two of which
   differ in the net names of 276 connections and not in their cells;
-- the late ECO stage's repair of the result inputs finds its cells by the
-  registers that they drive and by this layout's distances, and a new
-  layout may need another repair or none; when it gives a register a later
+- the netlist ECO stage's repair of the result inputs finds its cells by
+  the registers that they drive and by the distances of the layout of run
+  `ahb-reset-eco`, and a new layout may need another repair or none; when
+  the late ECO stage gives a register a later
   clock, it tests the hold of that register's data input but not of its
   scan input, and judges the spread of port registers only through the
   clock report afterwards.
@@ -241,6 +258,12 @@ sign-off and views of run `ahb-port-skew` (72c163c). Six runs pinned to three to
 beside a placement, a detailed route or the views took 1,221 to 1,812 s,
 over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
 timings.
+CI stops at placement. The layout stages after it, the ECO stages among
+them, take two to three hours and the sign-off run and views about two
+more, so they run only in `make signoff` from a clean checkout, outside CI:
+a fault that shows only there, such as a stage that stops on another
+layout, passes CI, and such a run is the test for it
+(`runs/clean-checkout.rst`).
 The lock check compares the project with the locked limits where they lie
 beside the checkout and reads N/A elsewhere; the clones of 7de6914 and
 72c163c had them, and it passed.
@@ -248,7 +271,7 @@ beside the checkout and reads N/A elsewhere; the clones of 7de6914 and
 Other targets: `make synth` (the netlist of the RTL, which sign-off compares, and the layout's
 netlist), the layout stages in flow order (`make
 floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `repair`,
-`reroute`, `eco`, `late-eco`, `finish`, `gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
+`netlist-eco`, `reroute`, `eco`, `late-eco`, `finish`, `gds`), `make views` (GDS, netlist, LEF abstract, Liberty of each mode
 at SS and FF, SPEF at SS and FF, and the SDC of each mode, under
 `build/pnr/views/`, each naming the commit and `RUN_NAME`, the Liberty's
 port arcs set to flat timing), `make
