@@ -112,7 +112,69 @@ result input repair of the netlist ECO stage was drawn for that layout.
 Sign-off
 --------
 
-The sign-off run (``signoff run --record``), the views
-(``make views RUN_NAME=clean-checkout``) and the project checks on a copy
-of the build folder started on the finished database; they had
-not ended when this record was first written.
+In the same clone, at commit 002304f, ``make views RUN_NAME=clean-checkout``
+(2,667 s) and ``signoff run signoff/gallatin_tu.toml --record`` ran side
+by side on the finished database, and ``make -k view-checks`` after the
+views. The other project checks (scan flush, four-state reset on both
+netlists, SLVT share, clock report) ran in a second clean clone of 002304f
+on a copy of the finished build folder (605 s). CI of 0b4834f ran beside
+them on four cores. The sign-off run ended with::
+
+   SIGNOFF FAIL gallatin_tu (not signed off): 27 passed; failed: slack; open: crossings; not applicable: antenna, rebuilt, levels, faults, record
+
+   FAIL  slack        40 of 42 items passed, 1921 s
+           fail setup/func/SS: -0.021608 ns (at least 0), arbiter.pool_valid[5]_reg/QN to arbiter.entry[7].gate.latch/ENA; 3 of 36564 endpoints miss, by 0.02814 ns in all
+           fail output_setup/func/SS: -0.006593 ns (at least 0), arbiter.reprice_res_ready_reg/QN to reprice_res_ready; 1 of 197 endpoints miss, by 0.006593 ns in all
+
+The two slack items had no pending row in that checkout; commit 06803d1
+adds them. Crossings is open on its row (the AHB reset synchronizer's
+first stage feeds ``hreadyout``). Every other check passes: lock, size,
+structure, design, bench, coverage (100% of lines and branches), equiv,
+mutants, frozen (from ``5_eco_named.odb``; the late ECO stage changes only
+threshold voltages), gatesim (24 of 24), rtl, DRC, placement, parasitics,
+electrical, corners, LVS, power (133.1 mW at TT on the workload, 53.0 mW
+of it the SRAMs, 23.4 mW the clock, 1.3 mW leakage), grid, clocks (port
+registers within 23.9 ps, 44.45 allowed; clock slew 45.9 ps at TT),
+exceptions, constrained, SDC, IR drop (1.09% on VSS, 7.60 mV at
+``clock_setup_delay11714``; 1.04% on VDD), macros, routing and goals.
+
+.. list-table:: Worst slack by mode and corner (sign-off)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - -21.6 ps
+     - +61.1 ps
+     - +94.4 ps
+     - +15.0 ps
+     - +18.9 ps
+     - +9.5 ps
+   * - shift
+     - +20.4 ps
+     - +296.1 ps
+     - +432.7 ps
+     - +15.0 ps
+     - +18.9 ps
+     - +9.5 ps
+
+Project checks: the scan flush passes (16 chains, 15 of 1,169 or 1,170
+flops on ``clk`` and one of 96 on ``hclk``); the four-state reset passes on
+the synthesized and the final netlist (666 samples each); SLVT share 8.5%
+of cells (5.3% of area); the four Liberty views match flat timing within
+2 ps (0.00 ps worst, over 1,976 values in functional and 1,984 in shift
+mode), and the LEF matches the GDS. The clock report passes at FF and
+fails at SS on two SRAM lead
+windows::
+
+   clk   port registers   737  from    -9.3 to   +23.9 around the mean  worst arbiter.reprice_res_ready_reg/CLK  pass (within 30)
+   bank[0].store.sram1.macro    clock  272.6  launch 138 registers  522.7 to  585.0  lead 250.1 to 312.4  window 197.8 to 283.1  FAIL
+   bank[1].store.sram1.macro    clock  270.0  launch 138 registers  522.2 to  609.4  lead 252.1 to 339.3  window 226.8 to 332.0  FAIL
+   clock report FAILED at slow: 2 items
+
+At FF the port registers lie within -15.7 and +9.7 ps of the mean.

@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run ahb-port-skew](runs/ahb-port-skew.png)
+![routed design at the frozen outline, run clean-checkout](runs/clean-checkout.png)
 
-Routed design of run `ahb-port-skew` (after the late ECO stage, before
+Routed design of run `clean-checkout` (after the late ECO stage, before
 fill, drawn by the commands of `make route-picture`), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
@@ -20,38 +20,36 @@ and 1) at the top left, the south group (banks 2 and 3) at the bottom
 right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**. The handed-off database is
-that of run `ahb-port-skew`: the routed database of run
-`full-pass-ahb-ready` (synthesis to the first detailed route at commit
-fcf18bd and the repair stage to the ECO stage at ff357f9, from an empty
-`build/` in a clean clone on twelve threads), changed by the late ECO
-stage of commit 00502dd, which adds the AHB reset term of commit bba88b1
-and repairs the reprice result inputs, then finished on that build folder.
-In a clean clone of 00502dd `make views RUN_NAME=ahb-port-skew` and the
-two commands of `make signoff` ran on it: `signoff run --record`, beside
-the views, and the project checks, whose view checks ran there after the
-views and whose other checks ran in a second clean clone on a copy of the
-finished build folder (`runs/ahb-port-skew.rst`). Its final netlist holds
-the current RTL (bba88b1), and sign-off's equivalence and RTL checks pass
-on it. The sign-off run gives SIGNOFF OPEN: 28 checks pass, and only
-crossings is open, on its pending row, because the AHB reset
-synchronizer's first stage feeds `hreadyout`. Setup and hold are met in
-both modes at every corner. Of the project's checks, the clock report
-fails at SS on four SRAM lead windows. The views name commit 00502dd and
-the run. The layout's netlist is
-synthesized from the RTL of commit 2099b4f (`flow/layout_base.patch`), so
-a new build from the RTL passes through the netlist ECO stage too, which
-adds the term, and whose repair of the result inputs names this layout's
-cells and registers and stops with an error where it finds another
-structure. The handed-off database cannot be rebuilt by `make`: its stages
-ran at several commits on one build folder, and its late ECO stage, which
-also made the changes of cells and connections and routed them among the
-finished routes, stops on a build from a clean checkout, and its build
-folder is not on this machine. Run `clean-checkout`, the current flow
-from a clean checkout (commit 002304f from the repair stage on), reaches
-the GDS with no router violation and misses setup by 21.6 ps at SS in the
-flow's own timing, at the enable of a write pool entry's clock gate, with
-hold met (+9.5 ps at FF) (`runs/clean-checkout.rst`).
+level's own timing. It is **not signed off**. The database that the
+current flow builds is that of run `clean-checkout`: `make` from a clean
+clone with an empty `build/` on twelve routing threads, synthesis to the
+first detailed route at commit f805ca7 and the repair stage to the GDS at
+commit 002304f, whose inputs to the earlier stages are the same. In that
+clone `make views RUN_NAME=clean-checkout` and `signoff run --record` ran
+side by side, the view checks after the views, and the other project
+checks in a second clean clone on a copy of the finished build folder
+(`runs/clean-checkout.rst`). Its final netlist holds the current RTL
+(bba88b1), and sign-off's equivalence and RTL checks pass on it. The
+sign-off run gives SIGNOFF FAIL: 27 checks pass, slack fails at SS (setup
+-21.6 ps at the enable of a write pool entry's clock gate, and -6.6 ps on
+the `reprice_res_ready` budget), which now stand in pending rows, and
+crossings is open on its pending row, because the AHB reset
+synchronizer's first stage feeds `hreadyout`. Hold is met in both modes
+at every corner, and setup at TT and FF. Of the project's checks, the
+clock report fails at SS on two SRAM lead windows. The views name commit
+002304f and the run. The layout's netlist is synthesized from the RTL of
+commit 2099b4f (`flow/layout_base.patch`), so a build from the RTL passes
+through the netlist ECO stage, which adds the term, and whose repair of
+the result inputs names cells and registers of the layout of run
+`ahb-reset-eco` and stops with an error where it finds another structure.
+
+The database handed off before this run, that of run `ahb-port-skew`
+(`runs/ahb-port-skew.rst`, commit 00502dd), met setup and hold at every
+corner and had only crossings open, but it cannot be rebuilt by `make`:
+its stages ran at several commits on one build folder, which is not on
+this machine, and its late ECO stage, which also made the changes of
+cells and connections and routed them among the finished routes, stops on
+a build from a clean checkout (`runs/clean-checkout.rst`).
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Four changes have been
@@ -112,31 +110,32 @@ changes and routed them, and `runs/clean-checkout.rst`).
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` at commit 00502dd on the database of run
-`ahb-port-skew` (RTL bba88b1) with extracted parasitics, and from the
-project's checks on that database in clean clones of the same commit. The SRAM has
+complete `signoff run --record` at commit 002304f on the database of run
+`clean-checkout` (RTL bba88b1), built by `make` from a clean checkout, with
+extracted parasitics, and from the project's checks on that database in
+clean clones of the same commit. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
 drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | met routed, +3.6 ps at SS (`arbiter.same_bit[6]_reg` from `reprice_res_series[6]`), +50.4 ps at TT and +68.1 ps at FF, of 36,564 endpoints | `runs/ahb-port-skew.rst`, 00502dd |
-| compute clock, hold at FF | 8 ps uncertainty | met, +10.8 ps at FF, +16.1 ps at SS and +19.4 ps at TT, in both modes | `runs/ahb-port-skew.rst`, 00502dd |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+5.0 ps at SS) | `runs/ahb-port-skew.rst`, 00502dd |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; every group meets at SS and FF, the reprice result inputs by +3.6 ps at SS and `reprice_res_ready` by +24.0 ps (`scripts/port_slack.py`); clk port registers within -11.9 and +23.4 ps of the mean at SS (the ready register the latest) and -15.2 and +8.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.4 ps in sign-off (44.45) | `runs/ahb-port-skew.rst`, 00502dd |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+5.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ahb-port-skew.rst`, 00502dd |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 00502dd |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 00502dd |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival | `test=queue`, 00502dd |
-| SLVT share | at most 32% of cells | 8.3% of cells, 5.1% of area, routed (`scripts/slvt_share.tcl`) | `runs/ahb-port-skew.rst`, 00502dd |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,662 um2 of cells routed | `runs/ahb-port-skew.rst`, 00502dd |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **missed** routed, -21.6 ps at SS (`arbiter.entry[7].gate.latch/ENA` from `arbiter.pool_valid[5]_reg`; 3 of 36,564 endpoints miss, by 28.1 ps in all; pending), +61.1 ps at TT and +94.4 ps at FF; run `ahb-port-skew` (00502dd) met it at +3.6 ps but cannot be rebuilt | `runs/clean-checkout.rst`, 002304f |
+| compute clock, hold at FF | 8 ps uncertainty | met, +9.5 ps at FF, +15.0 ps at SS and +18.9 ps at TT, in both modes | `runs/clean-checkout.rst`, 002304f |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+20.4 ps at SS) | `runs/clean-checkout.rst`, 002304f |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_ready` misses by 6.6 ps at SS** (pending) and meets at TT (+94.5) and FF; every other output and every input meets; clk port registers within -9.3 and +23.9 ps of the mean at SS (the ready register the latest) and -15.7 and +9.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.9 ps in sign-off (44.45) | `runs/clean-checkout.rst`, 002304f |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+20.4 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/clean-checkout.rst`, 002304f |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 002304f |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 002304f |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival; full-queue pairs of both lanes with no pop checked in every class (`runs/queue-full-pairs.rst`) | `test=queue`, 002304f |
+| SLVT share | at most 32% of cells | 8.5% of cells, 5.3% of area, routed (`scripts/slvt_share.tcl`) | `runs/clean-checkout.rst`, 002304f |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,606 um2 of cells routed | `runs/clean-checkout.rst`, 002304f |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no marker after either detailed route or the late ECO's route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ahb-port-skew.rst`, 00502dd |
-| electrical | Liberty limits | no pin over a slew or capacitance limit at any corner (worst slew 309.9 ps against 320 at SS); every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 46.5 ps at TT (60) | `runs/ahb-port-skew.rst`, 00502dd |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.22% worst rail (8.51 mV on VDD; VSS 1.16%), at the delay buffers of the `clk` tree's root; 133.9 mW on the workload's activity | `runs/ahb-port-skew.rst`, 00502dd |
-| scan | full scan, 16 chains | 17,637 scan flops in 16 chains (15 of 1,169 or 1,170 on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ahb-port-skew.rst`, 00502dd |
-| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist; every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/ahb-port-skew.rst`, 00502dd |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 00502dd |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no violation after either detailed route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/clean-checkout.rst`, 002304f |
+| electrical | Liberty limits | sign-off's electrical check passes: no pin over a slew or capacitance limit at any corner, every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 45.9 ps at TT (60) | `runs/clean-checkout.rst`, 002304f |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.09% worst rail (7.60 mV on VSS; VDD 1.04%), at the delay buffers of the `clk` tree's root; 133.1 mW on the workload's activity | `runs/clean-checkout.rst`, 002304f |
+| scan | full scan, 16 chains | 16 chains (15 of 1,169 or 1,170 flops on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/clean-checkout.rst`, 002304f |
+| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist (666 samples each); every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/clean-checkout.rst`, 002304f |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 002304f |
 
 ## Status
 
@@ -155,13 +154,18 @@ the ECO stage, the late ECO stage, finishing, GDS and the hand-off views, and th
 own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
-specification (Size), and the size check passes on it. The sign-off checks on the database of run
-`ahb-port-skew` pass all but crossings: DRC, LVS, routing, IR drop,
-power, electrical, equivalence, the RTL check, gate simulation, clocks,
-frozen and the goals pass, setup and hold are met at every corner in both
-modes, and every port budget is met. The project's checks on it (scan
-flush, four-state reset on both netlists, SLVT share, the four Liberty
-views and the LEF) pass but for the clock report at SS.
+specification (Size), and the size check passes on it. The complete sign-off run on the database of run
+`clean-checkout`, the current flow from a clean checkout, gives SIGNOFF
+FAIL with 27 checks passing: DRC, LVS, routing, IR drop, power,
+electrical, equivalence, the RTL check, gate simulation, clocks, frozen and
+the goals pass, hold is met at every corner in both modes, and setup at TT
+and FF; slack fails on setup at SS (-21.6 ps) and on the `reprice_res_ready`
+budget at SS (-6.6 ps), which now have pending rows, and crossings is open
+on its pending row. The project's checks on it (scan flush, four-state
+reset on both netlists, SLVT share) pass, and the clock report passes at FF
+and fails at SS on two SRAM lead windows. The database of run
+`ahb-port-skew`, whose sign-off had only crossings open and met setup and
+hold at every corner, cannot be rebuilt by `make`.
 
 Open, each in `signoff/pending`:
 
@@ -170,11 +174,16 @@ Open, each in `signoff/pending`:
   could leave `hreadyout` unresolved for a cycle (crossings check); a term
   from the pin itself is not tried, and by the check's rule for resets,
   that the raw reset reaches only synchronizer chains, it would fail too;
-- in the clock report at SS, four SRAMs outside the lead windows derived
-  on an earlier run, while sign-off and `make sram-slack` found every
-  SRAM path of run `full-pass-ahb-ready`, whose clock tree this database
-  keeps, with positive slack at SS and FF (estimates, from the SRAM's
-  typical-only Liberty);
+- setup at SS in run `clean-checkout`: -21.6 ps at the enable of a write
+  pool entry's clock gate and two more internal endpoints, and -6.6 ps on
+  the `reprice_res_ready` budget from the ready register that the netlist
+  ECO stage moves; that stage's repair of the result inputs was drawn for
+  the layout of run `ahb-reset-eco`, and neither ECO stage swaps cells on
+  clock nets;
+- in the clock report at SS, two SRAMs of run `clean-checkout` outside the
+  lead windows derived on an earlier run, while sign-off's timing finds no
+  SRAM path among its misses (estimates, from the SRAM's typical-only
+  Liberty);
 - the lane fences shape global placement only.
 
 Open without a pending row, found by reading or by a probe outside the
@@ -254,7 +263,10 @@ and 776 s on twelve cores at ab90ebc),
 and in 676 to 1,040 s pinned to three to nine cores beside a layout or
 sign-off run, in 822 s on five cores beside the sign-off of run
 `ahb-port-buffer` (7de6914), and in 1,032 s on four cores beside the
-sign-off and views of run `ahb-port-skew` (72c163c). Six runs pinned to three to seven cores
+sign-off and views of run `ahb-port-skew` (72c163c), in 826 s on four
+cores beside a clock tree and global route (a687133) and in 1,037 s on
+four cores beside the sign-off, views and project checks of run
+`clean-checkout` (0b4834f). Six runs pinned to three to seven cores
 beside a placement, a detailed route or the views took 1,221 to 1,812 s,
 over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
 timings.
