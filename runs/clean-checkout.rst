@@ -169,8 +169,7 @@ the synthesized and the final netlist (666 samples each); SLVT share 8.5%
 of cells (5.3% of area); the four Liberty views match flat timing within
 2 ps (0.00 ps worst, over 1,976 values in functional and 1,984 in shift
 mode), and the LEF matches the GDS. The clock report passes at FF and
-fails at SS on two SRAM lead
-windows::
+fails at SS on two SRAM lead windows::
 
    clk   port registers   737  from    -9.3 to   +23.9 around the mean  worst arbiter.reprice_res_ready_reg/CLK  pass (within 30)
    bank[0].store.sram1.macro    clock  272.6  launch 138 registers  522.7 to  585.0  lead 250.1 to 312.4  window 197.8 to 283.1  FAIL
