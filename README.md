@@ -149,8 +149,8 @@ second build, which a release run does not count, so it reads 17 of 20
 there), the reset-edge test of the table crossing, synthesis, constraints
 for both modes, the open-band floorplan with the queue's region and the
 sequencer's fence, the frozen outline, power grid, placement, clock tree,
-global and detailed routing, the repair stage and second detailed route,
-the ECO stage, the late ECO stage, finishing, GDS and the hand-off views, and the project's
+global and detailed routing, the repair stage, the netlist ECO stage and
+second detailed route, the ECO stage, the late ECO stage, finishing, GDS and the hand-off views, and the project's
 own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
@@ -162,7 +162,8 @@ the goals pass, hold is met at every corner in both modes, and setup at TT
 and FF; slack fails on setup at SS (-21.6 ps) and on the `reprice_res_ready`
 budget at SS (-6.6 ps), which now have pending rows, and crossings is open
 on its pending row. The project's checks on it (scan flush, four-state
-reset on both netlists, SLVT share) pass, and the clock report passes at FF
+reset on both netlists, SLVT share, the four Liberty views and the LEF)
+pass, and the clock report passes at FF
 and fails at SS on two SRAM lead windows. The database of run
 `ahb-port-skew`, whose sign-off had only crossings open and met setup and
 hold at every corner, cannot be rebuilt by `make`.
