@@ -272,8 +272,8 @@ beside a placement, a detailed route or the views took 1,221 to 1,812 s,
 over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
 timings.
 CI stops at placement. The layout stages after it, the ECO stages among
-them, take two to three hours and the sign-off run and views about two
-more, so they run only in `make signoff` from a clean checkout, outside CI:
+them, took about three hours in run `clean-checkout` and the sign-off run
+78 minutes more, with the views beside it, so they run only in `make signoff` from a clean checkout, outside CI:
 a fault that shows only there, such as a stage that stops on another
 layout, passes CI, and such a run is the test for it
 (`runs/clean-checkout.rst`).
