@@ -127,7 +127,8 @@ them on four cores. The sign-off run ended with::
            fail output_setup/func/SS: -0.006593 ns (at least 0), arbiter.reprice_res_ready_reg/QN to reprice_res_ready; 1 of 197 endpoints miss, by 0.006593 ns in all
 
 The two slack items had no pending row in that checkout; commit 06803d1
-adds them. Crossings is open on its row (the AHB reset synchronizer's
+adds them, and ``signoff run --only slack`` in the clone moved to that
+commit read ``OPEN  slack`` on the same database (1,338 s). Crossings is open on its row (the AHB reset synchronizer's
 first stage feeds ``hreadyout``). Every other check passes: lock, size,
 structure, design, bench, coverage (100% of lines and branches), equiv,
 mutants, frozen (from ``5_eco_named.odb``; the late ECO stage changes only
