@@ -102,115 +102,101 @@ $buffer_input disconnect
 $buffer_input connect $gate_net
 utl::info FLW 93 "[$buffer getName] driving hreadyout takes the OR2x2 [$gate getName] of [$in_net getName] and [$pin_reset getName]"
 
-# In run ahb-reset-eco the compare of reprice_res_series[1] for lane 1's
-# same[1] registers sat by the other compares at x 72 um, and its output
-# ran back east to the registers at x 97 to 114 um, past which the series
-# wire had come. A clone by the registers taps the series wire on its way
-# and feeds every register more than 30 um east of the compare.
-set far {}
-set near {}
-set compare NULL
-foreach slice {0 1 2 3 4 5 6 7} {
-  set reg [db_inst "rotator.lane\[1\].slice\[$slice\].same\[1\]_reg"]
-  set driver [driver_of [$reg findITerm D]]
-  if {$compare eq "NULL"} {
-    set compare [$driver getInst]
-  } elseif {[$driver getInst] ne $compare} {
-    utl::error FLW 94 "lane 1's same\[1\] registers have more than one compare"
-  }
-  if {[lindex [$reg getLocation] 0] - [lindex [$compare getLocation] 0] > 30 * $dbu} {
-    lappend far $reg
-  } else {
-    lappend near $reg
-  }
-}
-set master [$compare getMaster]
-if {![string match XNOR2* [$master getName]] || [llength $far] == 0} {
-  utl::error FLW 95 "unexpected compare [$compare getName] ([$master getName]) with [llength $far] far registers"
-}
-set series [[$compare findITerm A] getNet]
-while {1} {
-  set repeater [[driver_of [lindex [$series getITerms] 0]] getInst]
-  if {![string match BUF* [[$repeater getMaster] getName]] || [llength [$series getITerms]] > 2} {
-    break
-  }
-  set series [[$repeater findITerm A] getNet]
-}
-set series_net [$series getName]
-set clone [odb::dbInst_create $block $master [$compare getName]_clone]
-place_at $clone {*}[centre $far]
-[$clone findITerm A] connect $series
-[$clone findITerm B] connect [[$compare findITerm B] getNet]
-set clone_net [odb::dbNet_create $block [$compare getName]_clone_y]
-[$clone findITerm Y] connect $clone_net
-foreach reg $far {
-  set d [$reg findITerm D]
-  $d disconnect
-  $d connect $clone_net
-}
-utl::info FLW 96 "compare [$compare getName] cloned for [llength $far] registers, input from net $series_net"
-
-# The ready register's next state is an OA21, which stood east of the gates
-# that take reprice_res_valid in run ahb-reset-eco, with the register
-# further east again. Both move onto the gate that drives the OA21's late
-# input, as the placement's estimated wires time it.
-set ready [db_inst arbiter.reprice_res_ready_reg]
-set oa [[driver_of [$ready findITerm D]] getInst]
-set latest ""
-set worst 1e9
-foreach iterm [$oa getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-    set slack [get_property [get_pins [$oa getName]/[[$iterm getMTerm] getName]] slack_max]
-    if {$slack < $worst} {
-      set worst $slack
-      set latest $iterm
+# Each bit of a lane's result series compare drives that bit's register in
+# all eight slices of the lane, which spread across it. Where the registers
+# more than 30 um from the compare are left within 50 ps of failing at SS as
+# placed, a clone of the compare by them taps the series wire ahead of the
+# buffers that serve the compare alone, and feeds them. In run ahb-reset-eco
+# the compare for lane 1's bit 1 sat at x 72 um and seven of its registers
+# at x 97 to 114 um, which the series wire had passed on its way from the
+# east pins. The margin is wide because the placed estimate of the valid's
+# path into arbiter.ready_q_reg was 43 ps ahead of sign-off's extracted
+# timing in run clean-checkout.
+proc series_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return [[lindex [$net getBTerms] 0] getName]
 }
-set source [[driver_of $latest] getInst]
-lassign [centre [list $source]] x y
-place_at $oa $x $y
-place_at $ready $x $y
-utl::info FLW 97 "[$oa getName] and the ready register moved onto [$source getName]"
 
-# The move lengthens the register's other nets. A buffer by the driver of
-# its scan input takes that wire off the compare that shares the driver, a
-# buffer at its output drives the wire back to its loads, and the delay
-# buffer on its clock pin grows to BUFx4 to drive its longer wire.
-proc split_net {iterm master name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  if {[$iterm isOutputSignal]} {
-    set loads [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $loads
-  } else {
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
+set clones {}
+foreach lane {0 1} {
+  foreach bit {0 1 2 3 4 5 6 7 8 9} {
+    set registers {}
+    foreach slice {0 1 2 3 4 5 6 7} {
+      set cells [get_cells -quiet "rotator.lane\[$lane\].slice\[$slice\].same\[$bit\]_reg"]
+      if {[llength $cells] == 1} {
+        lappend registers [sta::sta_to_db_inst $cells]
+      }
+    }
+    set drivers {}
+    foreach reg $registers {
+      dict set drivers [[driver_of [$reg findITerm D]] getInst] 1
+    }
+    set compare [lindex [dict keys $drivers] 0]
+    if {[llength $registers] != 8 || [dict size $drivers] != 1 || ![string match XNOR2* [[$compare getMaster] getName]]} {
+      utl::info FLW 94 "lane $lane bit $bit: [llength $registers] registers on [dict size $drivers] drivers, not cloned"
+      continue
+    }
+    set series_pin ""
+    foreach pin {A B} {
+      if {[string match reprice_res_series* [series_port [[$compare findITerm $pin] getNet]]]} {
+        set series_pin $pin
+      }
+    }
+    lassign [centre [list $compare]] compare_x compare_y
+    set far {}
+    set worst 1e9
+    foreach reg $registers {
+      lassign [centre [list $reg]] x y
+      if {abs($x - $compare_x) + abs($y - $compare_y) > 30 * $dbu} {
+        lappend far $reg
+        set worst [expr {min($worst, [get_property [get_pins [$reg getName]/D] slack_max])}]
+      }
+    }
+    if {$series_pin eq "" || [llength $far] == 0 || $worst >= 50.0} {
+      utl::info FLW 95 [format "lane %d bit %d: compare %s, %d far registers%s, not cloned" $lane $bit \
+        [$compare getName] [llength $far] [expr {[llength $far] ? [format ", worst %.1f ps" $worst] : ""}]]
+      continue
+    }
+    set other_pin [expr {$series_pin eq "A" ? "B" : "A"}]
+    set series [[$compare findITerm $series_pin] getNet]
+    while {1} {
+      set repeater [[driver_of [lindex [$series getITerms] 0]] getInst]
+      if {![string match BUF* [[$repeater getMaster] getName]] || [llength [$series getITerms]] > 2} {
+        break
+      }
+      set series [[$repeater findITerm A] getNet]
+    }
+    set clone [odb::dbInst_create $block [$compare getMaster] [$compare getName]_clone]
+    place_at $clone {*}[centre $far]
+    [$clone findITerm $series_pin] connect $series
+    [$clone findITerm $other_pin] connect [[$compare findITerm $other_pin] getNet]
+    set clone_net [odb::dbNet_create $block [$compare getName]_clone_y]
+    [$clone findITerm Y] connect $clone_net
+    foreach reg $far {
+      set d [$reg findITerm D]
+      $d disconnect
+      $d connect $clone_net
+    }
+    lappend clones $clone
+    utl::info FLW 96 [format "lane %d bit %d: compare %s cloned for %d registers at %.1f ps, input from net %s" \
+      $lane $bit [$compare getName] [llength $far] $worst [$series getName]]
   }
-  return $buffer
 }
-set scan_in [$ready findITerm SI]
-set scan_driver [[driver_of $scan_in] getInst]
-set scan_buffer [split_net $scan_in BUFx2_ASAP7_75t_L ready_scan_buffer]
-place_at $scan_buffer {*}[centre [list $scan_driver]]
-set output_buffer [split_net [$ready findITerm QN] BUFx6f_ASAP7_75t_SL ready_output_buffer]
-place_at $output_buffer $x $y
-set clock_buffer [[driver_of [$ready findITerm CLK]] getInst]
-if {[llength [[[$ready findITerm CLK] getNet] getITerms]] != 2 || ![string match BUF* [[$clock_buffer getMaster] getName]]} {
-  utl::error FLW 104 "the ready register's clock pin has no delay buffer of its own"
-}
-if {![$clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_L]]} {
-  utl::error FLW 105 "[$clock_buffer getName] does not grow to BUFx4"
-}
+
 # Only the new, grown and moved cells are legalized: every other cell
 # keeps its place, and takes its own status back afterwards.
-set moved [list $gate $clone $oa $ready $scan_buffer $output_buffer $clock_buffer {*}$grown]
+set moved [list $gate {*}$clones {*}$grown]
 foreach inst [$block getInsts] {
   if {![dict exists $placed $inst] || [lindex [dict get $placed $inst] 0] != [[$inst getMaster] getWidth]} {
     if {[lsearch -exact $moved $inst] < 0} {
@@ -240,6 +226,8 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/5_netlist_eco_congestion.rpt
 report_checks -path_delay max -scenes slow -through $result_ports -format end -group_path_count 20 \
   -endpoint_path_count 1 -digits 1 > $reports/5_netlist_eco_placed.rpt
+report_checks -path_delay max -scenes slow -to [get_ports reprice_res_ready] -format end -digits 1 \
+  >> $reports/5_netlist_eco_placed.rpt
 report_stage_timing netlist_eco
 
 save_stage 5_netlist_eco.odb

@@ -11,6 +11,86 @@ set block [ord::get_db_block]
 global_placement -max_phi_coef 1.03 -density [placement_density] -pad_left 1 -pad_right 1
 report_stage_timing global
 
+# The reprice result port's two ready registers, and the gates between
+# reprice_res_valid and them, move beside the port's pins. Global placement
+# puts them with the pool and sequencer state that feeds them, about 230 um
+# west of the pins, where the valid's path in and the ready's path out are
+# mostly buffered wire across the core, and both missed their 485 ps budgets
+# by a few ps routed (run clean-checkout). Beside the pins the state's paths
+# cross the core instead. They have the whole cycle, and most of their delay
+# is in gates, which the repair and ECO stages can size and swap. Half way,
+# both kinds were left at about 45 ps as placed, which routing takes most
+# of, and the repair stages do not work on paths with positive slack.
+set sequential {}
+foreach cell [all_registers] {
+  dict set sequential [sta::sta_to_db_inst $cell] 1
+}
+
+proc combinational {inst sequential} {
+  return [expr {![dict exists $sequential $inst] && ![[$inst getMaster] isBlock]}]
+}
+
+set from_valid {}
+set nets [list [[$block findBTerm reprice_res_valid] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [combinational $inst $sequential] && ![dict exists $from_valid $inst]} {
+        dict set from_valid $inst 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
+set ready_group {}
+set inputs {}
+foreach name {arbiter.ready_q_reg arbiter.reprice_res_ready_reg} {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    utl::error FLW 14 "no register $name"
+  }
+  lappend ready_group $register
+  lappend inputs [$register findITerm D]
+}
+while {[llength $inputs] > 0} {
+  set next {}
+  foreach input $inputs {
+    foreach iterm [[$input getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [dict exists $from_valid $inst] && [lsearch -exact $ready_group $inst] < 0} {
+        lappend ready_group $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next $pin
+          }
+        }
+      }
+    }
+  }
+  set inputs $next
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ready_x [expr {[[$block getCoreArea] xMax] - 4 * $dbu}]
+set ready_y 0
+foreach port {reprice_res_valid reprice_res_ready} {
+  set box [[$block findBTerm $port] getBBox]
+  incr ready_y [expr {([$box yMin] + [$box yMax]) / 4}]
+}
+foreach inst $ready_group {
+  $inst setLocation $ready_x $ready_y
+}
+utl::info FLW 15 [format "%d cells of the result port's ready moved to (%.1f, %.1f): %s" [llength $ready_group] \
+  [expr {$ready_x / double($dbu)}] [expr {$ready_y / double($dbu)}] [lmap inst $ready_group {$inst getName}]]
+
 # scan chains by location, then port buffers, so that the scan ports get theirs
 source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports -inputs -outputs
