@@ -232,6 +232,21 @@ edge. Beside the reset pin, its force on the east ports crossed the core
 (run ``floorplan-open-band``). The second synchronizer of ``rst_n``, which
 forces the east ports, joins the queue's region beside them.
 
+The result port's two ready registers (``arbiter.ready_q_reg`` and the
+port's own copy, ``arbiter.reprice_res_ready_reg``) and the gates between
+``reprice_res_valid`` and them are moved beside the port's pins after global
+placement, 4 um inside the core's east edge. The placer puts them with the
+pool and sequencer state that feeds them, about 230 um west of the pins,
+where both the valid's path in and the ready's path out cross the core
+within their 485 ps budgets. Those paths are mostly buffered wire, which
+no later stage can shorten, and they missed by 3.7 and 6.6 ps at SS (run
+``clean-checkout``). Beside the pins the state's paths cross the core
+instead. They have the whole cycle, and most of their delay is in gates
+that the repair and ECO stages can size and swap. Moved half way, both
+kinds were left about 45 ps from failing as placed (run
+``ready-half-way``), which the routes of earlier runs took most of, while
+the repair stages work only on paths that fail.
+
 Keep-outs
 ---------
 

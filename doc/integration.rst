@@ -12,11 +12,12 @@ The block is not signed off. The views and every figure below come from
 one database, that of run ``ahb-port-skew``, which met setup and hold at
 every corner. That database cannot be rebuilt by ``make``: its stages ran
 at several commits on one build folder, which is not on this machine, and
-its late ECO stage stops on a new layout. The views that ``make views``
-builds from the current flow come from a new layout, that of run
-``clean-checkout``, which misses setup at SS by 21.6 ps on three internal
-endpoints and by 6.6 ps on ``reprice_res_ready`` (``runs/clean-checkout.rst``);
-its figures are not those below. It starts from the routed
+its late ECO stage stops on a new layout. The last layout that the flow
+finished is that of run ``clean-checkout`` (commit 002304f), which misses
+setup at SS by 21.6 ps on three internal endpoints and by 6.6 ps on
+``reprice_res_ready`` (``runs/clean-checkout.rst``); its figures are not
+those below. The flow of the current commit places the result port's ready
+registers beside its pins and has not been run past placement. It starts from the routed
 database of run ``full-pass-ahb-ready``, which the flow built in a clean
 clone from an empty build folder on twelve threads, at commit fcf18bd from
 synthesis to the first detailed route and at commit ff357f9 from the repair

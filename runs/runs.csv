@@ -128,3 +128,4 @@ ahb-port-skew sign-off,2026-12-27,00502dd,views and complete sign-off run and pr
 clean-checkout route,2026-12-28,f805ca7,synthesis to the first detailed route,-20.8,-0.0,5.0,0,0,,"clean clone, empty build folder, twelve routing threads; global route with repair -20.8 ps; first route 87,071 to 0 violations in 17 passes, 48 min, 26.0 GB peak"
 clean-checkout final,2026-12-28,002304f,repair to finish and GDS,-21.6,-0.0,9.5,0,0,,"repair estimate -0.5 ps; netlist ECO stage 12 cells; second route 90,016 to 0 violations in 13 passes, 2,977 s; ECO -61.8 to -21.6 ps with 112 SLVT; late ECO 65 SLVT, one RVT delay buffer; final -21.6 ps at arbiter.entry[7].gate.latch/ENA, reprice_res_ready -6.5, ready_q -3.8, entry[4] gate -2.8; hold +9.5 ps FF"
 clean-checkout sign-off,2026-12-28,002304f,views and complete sign-off run and project checks,-21.6,-0.028,9.5,0,0,21606,"signoff run --record beside make views in the clean clone, view checks after, the other project checks in a second clone on a copy; SIGNOFF FAIL: 27 pass, slack fails (setup -21.6 ps SS at arbiter.entry[7].gate.latch/ENA, 3 endpoints; reprice_res_ready -6.6 ps), crossings open; setup +61.1 TT, +94.4 FF; hold +9.5 FF; port skew 23.9 ps; IR 1.09%; 133.1 mW; clock report fails at SS on two SRAM lead windows"
+ready-half-way placement,2026-12-22,240532c,placement (clock tree not finished),,,,,,,"flow/place.tcl of 240532c with the ready group moved to x 162.9 um, half way to the pins, not committed; placed estimates at SS: reprice_res_ready output +47.6 ps, worst state path into the port register +45.0 ps; stopped in the clock tree (runs/ready-beside-pins.rst)"

@@ -20,36 +20,19 @@ and 1) at the top left, the south group (banks 2 and 3) at the bottom
 right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**. The database that the
-current flow builds is that of run `clean-checkout`: `make` from a clean
-clone with an empty `build/` on twelve routing threads, synthesis to the
-first detailed route at commit f805ca7 and the repair stage to the GDS at
-commit 002304f, whose inputs to the earlier stages are the same. In that
-clone `make views RUN_NAME=clean-checkout` and `signoff run --record` ran
-side by side, the view checks after the views, and the other project
-checks in a second clean clone on a copy of the finished build folder
-(`runs/clean-checkout.rst`). Its final netlist holds the current RTL
-(bba88b1), and sign-off's equivalence and RTL checks pass on it. The
-sign-off run gives SIGNOFF FAIL: 27 checks pass, slack fails at SS (setup
--21.6 ps at the enable of a write pool entry's clock gate, and -6.6 ps on
-the `reprice_res_ready` budget), which now stand in pending rows, and
-crossings is open on its pending row, because the AHB reset
-synchronizer's first stage feeds `hreadyout`. Hold is met in both modes
-at every corner, and setup at TT and FF. Of the project's checks, the
-clock report fails at SS on two SRAM lead windows. The views name commit
-002304f and the run. The layout's netlist is synthesized from the RTL of
-commit 2099b4f (`flow/layout_base.patch`), so a build from the RTL passes
-through the netlist ECO stage, which adds the term, and whose repair of
-the result inputs names cells and registers of the layout of run
-`ahb-reset-eco` and stops with an error where it finds another structure.
-
-The database handed off before this run, that of run `ahb-port-skew`
-(`runs/ahb-port-skew.rst`, commit 00502dd), met setup and hold at every
-corner and had only crossings open, but it cannot be rebuilt by `make`:
-its stages ran at several commits on one build folder, which is not on
-this machine, and its late ECO stage, which also made the changes of
-cells and connections and routed them among the finished routes, stops on
-a build from a clean checkout (`runs/clean-checkout.rst`).
+level's own timing. It is **not signed off**. The last layout that the
+flow finished is that of run `clean-checkout` (`runs/clean-checkout.rst`):
+`make` from a clean clone with an empty `build/` on twelve routing
+threads, synthesis to the first detailed route at commit f805ca7 and the
+repair stage to the GDS at commit 002304f. Its complete sign-off run gives
+SIGNOFF FAIL: 27 checks pass, slack fails at SS (setup -21.6 ps at the
+enable of a write pool entry's clock gate, and -6.6 ps on the
+`reprice_res_ready` budget), and crossings is open on its pending row.
+The table and the figures below are of that database. Commit 240532c
+changed the placement stage and the netlist ECO stage (see below), so
+`make` at the current commit no longer builds that database, and the flow
+at the current commit has not been run past placement: its layout and
+sign-off are not done.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Four changes have been
@@ -95,9 +78,17 @@ repair stage's database, whose signal wires are removed: it adds the AHB
 reset term of commit bba88b1, which the layout's netlist lacks, since that
 netlist is synthesized from the RTL with the term taken back out
 (`flow/layout_base.patch`), as an OR2 ahead of the port's output buffer,
-and repairs the reprice result inputs by a cloned compare, two moved cells
-with a buffer at each of the moved register's scan input and output, a
-larger delay buffer on its clock and larger input buffers. The late ECO
+grows the result input buffers to BUFx12f, and clones a lane's result
+series compare beside those of its registers that lie more than 30 um away
+when they are left within 50 ps of failing at SS as placed. The placement
+stage puts the result port's two ready registers, and the gates from
+`reprice_res_valid` to them, beside the port's pins after global placement,
+so that neither the valid's path in nor the ready's path out crosses the
+core (Gallatin-TU floorplan, Placement fences). Up to commit 05849fb the
+netlist ECO stage moved the port's ready register instead, onto the gate
+that drives its next state's latest input; that script is kept outside the
+build as `eco/ready_register_move.tcl` and runs only in the netlist ECO
+stage of that commit. The late ECO
 stage (`flow/late_eco.tcl`) then swaps threshold voltages in the routed
 database, which keeps every wire, and runs no detailed route: SLVT on the
 result input paths within 10 ps and on every path within 3 ps at SS, and
@@ -119,7 +110,7 @@ drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **missed** routed, -21.6 ps at SS (`arbiter.entry[7].gate.latch/ENA` from `arbiter.pool_valid[5]_reg`; 3 of 36,564 endpoints miss, by 28.1 ps in all; pending), +61.1 ps at TT and +94.4 ps at FF; run `ahb-port-skew` (00502dd) met it at +3.6 ps but cannot be rebuilt | `runs/clean-checkout.rst`, 002304f |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **missed** routed, -21.6 ps at SS (`arbiter.entry[7].gate.latch/ENA` from `arbiter.pool_valid[5]_reg`; 3 of 36,564 endpoints miss, by 28.1 ps in all; pending), +61.1 ps at TT and +94.4 ps at FF | `runs/clean-checkout.rst`, 002304f |
 | compute clock, hold at FF | 8 ps uncertainty | met, +9.5 ps at FF, +15.0 ps at SS and +18.9 ps at TT, in both modes | `runs/clean-checkout.rst`, 002304f |
 | fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+20.4 ps at SS) | `runs/clean-checkout.rst`, 002304f |
 | port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_ready` misses by 6.6 ps at SS** (pending) and meets at TT (+94.5) and FF; every other output and every input meets; clk port registers within -9.3 and +23.9 ps of the mean at SS (the ready register the latest) and -15.7 and +9.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.9 ps in sign-off (44.45) | `runs/clean-checkout.rst`, 002304f |
@@ -155,7 +146,7 @@ own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The complete sign-off run on the database of run
-`clean-checkout`, the current flow from a clean checkout, gives SIGNOFF
+`clean-checkout`, the last finished layout, gives SIGNOFF
 FAIL with 27 checks passing: DRC, LVS, routing, IR drop, power,
 electrical, equivalence, the RTL check, gate simulation, clocks, frozen and
 the goals pass, hold is met at every corner in both modes, and setup at TT
@@ -164,9 +155,8 @@ budget at SS (-6.6 ps), which now have pending rows, and crossings is open
 on its pending row. The project's checks on it (scan flush, four-state
 reset on both netlists, SLVT share, the four Liberty views and the LEF)
 pass, and the clock report passes at FF
-and fails at SS on two SRAM lead windows. The database of run
-`ahb-port-skew`, whose sign-off had only crossings open and met setup and
-hold at every corner, cannot be rebuilt by `make`.
+and fails at SS on two SRAM lead windows. The flow of the current commit has
+not been run past placement.
 
 Open, each in `signoff/pending`:
 
@@ -178,9 +168,9 @@ Open, each in `signoff/pending`:
 - setup at SS in run `clean-checkout`: -21.6 ps at the enable of a write
   pool entry's clock gate and two more internal endpoints, and -6.6 ps on
   the `reprice_res_ready` budget from the ready register that the netlist
-  ECO stage moves; that stage's repair of the result inputs was drawn for
-  the layout of run `ahb-reset-eco`, and neither ECO stage swaps cells on
-  clock nets;
+  ECO stage of that run moved 238 um from the port; neither ECO stage swaps
+  cells on clock nets; the current flow places the ready registers beside
+  the port's pins instead, and has not been laid out;
 - in the clock report at SS, two SRAMs of run `clean-checkout` outside the
   lead windows derived on an earlier run, while sign-off's timing finds no
   SRAM path among its misses (estimates, from the SRAM's typical-only
@@ -225,9 +215,11 @@ testbench, and not shown by a failing test:
   (`runs/full-pass-crossing.rst`); synthesis alone gave three different
   netlists of the same RTL in three runs on this machine, two of which
   differ in the net names of 276 connections and not in their cells;
-- the netlist ECO stage's repair of the result inputs finds its cells by
-  the registers that they drive and by the distances of the layout of run
-  `ahb-reset-eco`, and a new layout may need another repair or none; when
+- the netlist ECO stage clones a result series compare only where its far
+  registers are left within 50 ps of failing at SS as placed, a margin
+  taken from the 43 ps by which the route of run `clean-checkout` took the
+  placement estimate of one result path; a layout whose route takes more
+  could miss at those registers; when
   the late ECO stage gives a register a later
   clock, it tests the hold of that register's data input but not of its
   scan input, and judges the spread of port registers only through the
