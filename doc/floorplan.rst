@@ -245,7 +245,11 @@ instead. They have the whole cycle, and most of their delay is in gates
 that the repair and ECO stages can size and swap. Moved half way, both
 kinds were left about 45 ps from failing as placed (run
 ``ready-half-way``), which the routes of earlier runs took most of, while
-the repair stages work only on paths that fail.
+the repair stages work only on paths that fail. With the group beside the
+pins, ``reprice_res_ready`` meets at SS (run ``ready-beside-pins``). The
+result series compares of the two lanes stay where the placer puts them,
+and in that run ``reprice_res_series[1]`` reached its two compares through
+225 ps of buffered wire and missed setup at SS (``signoff/pending``).
 
 Keep-outs
 ---------

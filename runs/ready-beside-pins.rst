@@ -3,7 +3,9 @@ ready-beside-pins
 
 This run builds the design from a clean checkout with the result port's
 ready registers placed beside the port's pins, to meet the
-``reprice_res_ready`` budget that run ``clean-checkout`` missed at SS.
+``reprice_res_ready`` budget that run ``clean-checkout`` missed at SS. It
+meets that budget, and misses setup at SS at the result series bit 1
+compares instead.
 
 Cause and fix
 -------------
@@ -61,8 +63,125 @@ which the repair stages size and swap.
 The run
 -------
 
-The layout of commit 240532c from a clean clone with an empty build folder
-has not finished: no stage after placement has a result in this record.
+A clean clone of commit 240532c, with ``build/`` linked to an empty folder,
+ran ``make gds`` on twelve routing threads. Synthesis gave the netlist of
+run ``clean-checkout`` again (128,542 cells, 17,643 flops, the same cell
+names), and placement moved the same eight cells as in the commit's CI
+run::
+
+   [INFO FLW-0015] 8 cells of the result port's ready moved to (276.6, 98.7): arbiter.ready_q_reg arbiter.reprice_res_ready_reg _118479_ _118559_ _118478_ _118475_ _118474_ _118473_
+
+.. list-table:: Stages (setup at SS, hold at the worse of SS and FF)
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, power grid
+     - 106 + 85 + 25 s
+     - 128,542 cells
+   * - placement
+     - 379 s
+     - setup -6.2 ps (estimated wires)
+   * - clock tree
+     - 1,718 s
+     - setup -31.5 ps, 2,671 hold buffers
+   * - global route with repair
+     - 775 + 825 s
+     - setup -0.6 ps, hold +5.0 ps
+   * - first detailed route
+     - 3,651 s (25.9 GB peak)
+     - violations 85,356 after the first pass, 0 after the 15th
+   * - repair stage
+     - 1,167 s
+     - setup -24.3 ps, hold +16.0 ps (9,265 hold buffers in all)
+   * - netlist ECO stage
+     - 102 s
+     - 9 cells: the AHB reset OR2 and 8 result input buffers grown to
+       BUFx12f; no compare cloned (the far registers of the eight
+       compares that have them were left 51.6 to 76.1 ps as placed)
+   * - second detailed route
+     - 4,329 s (26.4 GB peak)
+     - violations 88,071 after the first pass, 0 after the 15th
+   * - ECO stage
+     - 472 + 17 s
+     - extracted -39.3 ps, after 130 SLVT swaps -39.2 ps; hold +6.2 ps
+   * - late ECO stage
+     - 438 s
+     - 4 cells on result input paths and 28 within 3 ps to SLVT; 39
+       result input registers take their clock later, setup -39.2 to
+       -28.1 ps
+   * - finishing and GDS
+     - 736 s
+     - setup -28.1 ps at SS, hold +6.2 ps at FF and +6.5 ps at SS
+
+The ready group did what it was moved for. At the ECO stage's extraction
+``reprice_res_ready`` has 94.7 ps at SS, and the worst path through
+``reprice_res_valid`` 45.3 ps (into ``arbiter.in_valid_reg``).
+
+Setup at SS now misses at the result series bit 1 compares of both lanes.
+At the ECO stage every one of the 16 registers that ``reprice_res_series[1]``
+reaches through lane 0's and lane 1's XNOR2 missed, by 23.0 to 39.2 ps::
+
+   rotator.lane[0].slice[5].same[1]_reg/D (SDFHx1_ASAP7_75t_L) 1347.0 1386.2  -39.2 (VIOLATED)
+   rotator.lane[1].slice[1].same[1]_reg/D (SDFHx1_ASAP7_75t_L) 1353.8 1385.1  -31.3 (VIOLATED)
+   ...
+   rotator.lane[1].slice[7].same[1]_reg/D (SDFHx1_ASAP7_75t_L) 1363.7 1386.7  -23.0 (VIOLATED)
+
+The worst path at SS, from a timing session on the ECO stage's database
+and extraction::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+   -------------------------------------------------------------------------
+                           0.0    0.0   clock clk (rise edge)
+                         600.7  600.7   clock network delay (propagated)
+                         485.0 1085.7 v input external delay
+        1    3.1   17.5    5.2 1090.9 v reprice_res_series[1] (in)
+                   17.5    0.0 1090.9 v input826/A (BUFx12f_ASAP7_75t_SL)
+        1   22.5   18.6   20.0 1110.9 v input826/Y (BUFx12f_ASAP7_75t_SL)
+                   78.6   25.7 1136.6 v wire4631/A (BUFx12f_ASAP7_75t_SL)
+        1   33.9   18.7   31.7 1168.3 v wire4631/Y (BUFx12f_ASAP7_75t_SL)
+                  165.8   54.9 1223.1 v wire4630/A (BUFx16f_ASAP7_75t_SL)
+        3   21.3   29.0   47.8 1270.9 v wire4630/Y (BUFx16f_ASAP7_75t_SL)
+                   64.1   18.8 1289.7 v rebuffer10762/A (BUFx6f_ASAP7_75t_SL)
+        1    1.4   12.0   26.3 1316.0 v rebuffer10762/Y (BUFx6f_ASAP7_75t_SL)
+                   12.0    0.2 1316.2 v _209477_/A (XNOR2x2_ASAP7_75t_SL)
+        8   15.8   92.9   56.1 1372.2 ^ _209477_/Y (XNOR2x2_ASAP7_75t_SL)
+                   99.6   14.0 1386.2 ^ rotator.lane[0].slice[5].same[1]_reg/D (SDFHx1_ASAP7_75t_L)
+                               1386.2   data arrival time
+   
+                         889.0  889.0   clock clk (rise edge)
+                         524.9 1413.9   clock network delay (propagated)
+                         -27.0 1386.9   clock uncertainty
+                           0.0 1386.9   clock reconvergence pessimism
+                               1386.9 ^ rotator.lane[0].slice[5].same[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                         -39.9 1347.0   library setup time
+                               1347.0   data required time
+   -------------------------------------------------------------------------
+                               1347.0   data required time
+                               -1386.2   data arrival time
+
+The input takes 225 ps of buffered wire from the pin to the compare, all
+of it at SLVT, and at SS the register's clock, derated early, arrives
+76 ps before the late-derated mean arrival that the budget counts from. The
+late ECO stage moved every delay buffer on these registers' clock pins to
+RVT, which left lane 0's slice 5 at -28.1 ps and the other 15 at -15.6 to
+-5.1 ps. Those later clocks put lane 1's slice 7 register 33.3 ps after the
+mean clock arrival at SS in the clock report, over its 30 ps for port
+registers. The netlist ECO stage
+cloned no compare: as placed, the far registers of both bit 1 compares had
+51.6 and 65.8 ps, above its 50 ps margin, and the second route took about
+90 ps from that estimate. A clone would not have served, since the
+compare's near registers miss as well. The compares would have to lie
+nearer the pins, or the input be registered beside them, which changes the
+RTL's timing by a cycle; neither was tried in this run.
+
+The repair stage already ended at -24.3 ps on the first route's wires.
+An earlier build of the same commit, whose build folder was lost with its
+machine before the second route finished, ended the repair stage at
++3.2 ps and its clock tree with three hold buffers fewer (2,668), so the
+flow did not repeat exactly from the clock tree on, although synthesis and
+placement gave the same cells and names.
 
 Sign-off
 --------

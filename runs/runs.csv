@@ -129,3 +129,5 @@ clean-checkout route,2026-12-28,f805ca7,synthesis to the first detailed route,-2
 clean-checkout final,2026-12-28,002304f,repair to finish and GDS,-21.6,-0.0,9.5,0,0,,"repair estimate -0.5 ps; netlist ECO stage 12 cells; second route 90,016 to 0 violations in 13 passes, 2,977 s; ECO -61.8 to -21.6 ps with 112 SLVT; late ECO 65 SLVT, one RVT delay buffer; final -21.6 ps at arbiter.entry[7].gate.latch/ENA, reprice_res_ready -6.5, ready_q -3.8, entry[4] gate -2.8; hold +9.5 ps FF"
 clean-checkout sign-off,2026-12-28,002304f,views and complete sign-off run and project checks,-21.6,-0.028,9.5,0,0,21606,"signoff run --record beside make views in the clean clone, view checks after, the other project checks in a second clone on a copy; SIGNOFF FAIL: 27 pass, slack fails (setup -21.6 ps SS at arbiter.entry[7].gate.latch/ENA, 3 endpoints; reprice_res_ready -6.6 ps), crossings open; setup +61.1 TT, +94.4 FF; hold +9.5 FF; port skew 23.9 ps; IR 1.09%; 133.1 mW; clock report fails at SS on two SRAM lead windows"
 ready-half-way placement,2026-12-22,240532c,placement (clock tree not finished),,,,,,,"flow/place.tcl of 240532c with the ready group moved to x 162.9 um, half way to the pins, not committed; placed estimates at SS: reprice_res_ready output +47.6 ps, worst state path into the port register +45.0 ps; stopped in the clock tree (runs/ready-beside-pins.rst)"
+ready-beside-pins route,2026-12-29,240532c,synthesis to the first detailed route and repair stage,-24.3,-0.2,16.0,0,0,,"clean clone, empty build folder, twelve routing threads; ready group moved beside the pins (8 cells to 276.6, 98.7); clock tree 2,671 hold buffers; global route with repair -0.6 ps; first route 85,356 to 0 violations in 15 passes; repair stage -24.3 ps, hold +16.0 ps"
+ready-beside-pins final,2026-12-29,240532c,netlist ECO to finish and GDS,-28.1,-0.2,6.2,0,0,,"netlist ECO stage 9 cells, no compare cloned; second route 88,071 to 0 violations in 15 passes, 4,329 s; ECO stage -39.2 ps after 130 SLVT swaps (reprice_res_series[1] into the bit 1 compare registers); late ECO stage 32 SLVT swaps and 39 later register clocks, -28.1 ps; reprice_res_ready +94.7 ps at the ECO stage"
