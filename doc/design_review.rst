@@ -639,11 +639,16 @@ latest figures.
        within 3 ps of failing to SLVT and gives result input registers
        within 5 ps a later clock, and setup meets at SS (+4.2 ps, on a
        result input). In run ``ahb-port-skew``, with the fewest delay
-       buffers, it meets by +3.6 ps. Closed.
+       buffers, it meets by +3.6 ps. In run ``ready-beside-pins``, a build
+       from a clean checkout whose placement puts the ready registers
+       beside the pins, ``reprice_res_ready`` meets by 95.2 ps, and
+       ``reprice_res_series[1]`` misses by 28.7 ps at SS into both lanes'
+       bit 1 compare registers, 225 ps of buffered wire from the pins.
+       Open, in ``signoff/pending``.
      - runs ``grt-resistance-aware``, ``repair-setup-skew``,
        ``full-pass-layers``, ``full-pass-skew``, ``full-pass-crossing``,
-       ``full-pass-ahb-ready``, ``ahb-reset-eco``, ``ahb-port-buffer`` and
-       ``ahb-port-skew``
+       ``full-pass-ahb-ready``, ``ahb-reset-eco``, ``ahb-port-buffer``,
+       ``ahb-port-skew`` and ``ready-beside-pins``
    * - C17
      - Lane 0's output registers, all behind one clock gate, lay up to
        36.7 ps after the mean clock arrival after the first route, and one
@@ -667,7 +672,10 @@ latest figures.
        setup, and that register lies at +32.3 ps. The stage then takes only
        registers within 3 ps of failing and the fewest buffers, and in run
        ``ahb-port-skew`` the ``clk`` port registers lie within -11.9 and
-       +23.4 ps. Closed.
+       +23.4 ps. In run ``ready-beside-pins`` the stage gives the bit 1
+       compare registers, which miss, every delay buffer, and one of them
+       lies at +33.3 ps at SS. Open, in ``signoff/pending``.
      - runs ``full-pass-layers``, ``full-pass-skew``,
        ``full-pass-crossing``, ``full-pass-ahb-ready``, ``ahb-reset-eco``,
-       ``ahb-port-buffer`` and ``ahb-port-skew`` (clock report)
+       ``ahb-port-buffer``, ``ahb-port-skew`` and ``ready-beside-pins``
+       (clock report)

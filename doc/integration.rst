@@ -9,52 +9,39 @@ netlist, SPEF at SS and FF and the SDC of each mode, which ``make views`` and
 ``make gds`` build from the final database.
 
 The block is not signed off. The views and every figure below come from
-one database, that of run ``ahb-port-skew``, which met setup and hold at
-every corner. That database cannot be rebuilt by ``make``: its stages ran
-at several commits on one build folder, which is not on this machine, and
-its late ECO stage stops on a new layout. The last layout that the flow
-finished is that of run ``clean-checkout`` (commit 002304f), which misses
-setup at SS by 21.6 ps on three internal endpoints and by 6.6 ps on
-``reprice_res_ready`` (``runs/clean-checkout.rst``); its figures are not
-those below. The flow of the current commit places the result port's ready
-registers beside its pins and has not been run past placement. It starts from the routed
-database of run ``full-pass-ahb-ready``, which the flow built in a clean
-clone from an empty build folder on twelve threads, at commit fcf18bd from
-synthesis to the first detailed route and at commit ff357f9 from the repair
-stage to the ECO stage. The ECO stage's database of both runs is the same
-file. The layout's netlist is synthesized from the RTL
-with ``flow/layout_base.patch`` applied, which is the RTL of commit 2099b4f.
+one database, that of run ``ready-beside-pins``, which ``make`` built from a
+clean clone of commit 240532c with an empty build folder on twelve routing
+threads. The views, the complete sign-off run and the view checks ran in
+the same clone at commit 16551b4, whose flow inputs are the same, and the
+other project checks in a second clean clone of 16551b4 on a copy of the
+finished build folder. The views name that commit and the run (Hand-off
+views). The layout's netlist is synthesized from the RTL with
+``flow/layout_base.patch`` applied, which is the RTL of commit 2099b4f.
 
-The late ECO stage (``flow/late_eco.tcl`` of commit 00502dd) then changes
-that database. It adds the AHB reset term of commit bba88b1, an OR2x2
-(``hreadyout_reset_term``) that takes the input of the output buffer of
-``hreadyout`` and the first stage of the AHB reset synchronizer and drives
-that buffer, which stays the only cell on the port's net. The final netlist
-therefore holds the current RTL (commit bba88b1), and sign-off's
-equivalence check compares it with that RTL. The stage also repairs the
-reprice result inputs. Lane 1's ``same[1]`` compare is cloned beside its
-registers, and the arbiter's ready register and its OA21 are moved onto the
-AOI22 that drives the OA21, with a buffer on the register's scan input, a
-BUFx6f at its output and a BUFx4 delay buffer on its clock pin. Nine cells
-on result input paths are moved to SLVT and six result input buffers are
-grown to BUFx12f. One result input register (``arbiter.same_bit[69]_reg``)
-takes its clock later, because two of the three BUFx2 delay buffers on its
-clock pin are moved from LVT to RVT. Beyond the
-result inputs, the 21 cells on setup paths within 3 ps of failing at SS on
-the ECO stage's extraction are moved to SLVT as well. Before it changes
-anything, the stage saves its start with every net that bears a cell's name
-renamed apart (``build/pnr/5_eco_named.odb``), and sign-off's frozen check
-compares the final database with that start.
+After global placement the placement stage moves the result port's two
+ready registers, and the gates between ``reprice_res_valid`` and them,
+beside the port's pins (Gallatin-TU floorplan, Placement fences). The
+netlist ECO stage (``flow/netlist_eco.tcl``) then changes the repair
+stage's database before the second detailed route. It adds the AHB reset
+term of commit bba88b1, an OR2x2 (``hreadyout_reset_term``) that takes the
+input of the output buffer of ``hreadyout`` and the first stage of the AHB
+reset synchronizer and drives that buffer, which stays the only cell on
+the port's net. The final netlist therefore holds the current RTL (commit
+bba88b1), and sign-off's equivalence check compares it with that RTL. The
+stage also grows eight result input buffers to BUFx12f, and cloned no
+compare in this run. The late ECO stage (``flow/late_eco.tcl``) swaps
+threshold voltages in the routed database: 4 cells on result input paths
+and 28 cells on paths within 3 ps of failing at SS move to SLVT, and 39
+result input registers take their clock later, because delay buffers on
+their clock pins move from LVT to RVT. Before it changes anything, the
+stage saves its start with every net that bears a cell's name renamed
+apart (``build/pnr/5_eco_named.odb``), and sign-off's frozen check compares
+the final database with that start.
 
-Finishing, the GDS, the views, the complete sign-off run and the project's
-checks were made on the same build folder. The views, sign-off and checks
-ran in clean checkouts of commit 00502dd, the project checks other than
-those of the views on a copy of the finished build folder, and the views
-name that commit and the run (Hand-off views). The
-misses are listed under Open items. Two other runs are named below. Run
-``liberty-calibration`` tested the Liberty check itself, and the SRAM clock
-lead windows were derived on the routed design of run ``full-pass-reroute``.
-Neither gives a figure of this database.
+The misses are listed under Open items. Two other runs are named below.
+Run ``liberty-calibration`` tested the Liberty check itself, and the SRAM
+clock lead windows were derived on the routed design of run
+``full-pass-reroute``. Neither gives a figure of this database.
 
 Abstract
 --------
@@ -102,21 +89,21 @@ edge. Pins of one layer are at least two tracks apart (0.096 um on M4,
 103.344 um) and the east pins above the south group (to y 85.080 um), so
 that their wires reach open core (Gallatin-TU floorplan, Pins).
 
-.. table:: Pins in R0 (LEF of run ``ahb-port-skew``)
+.. table:: Pins in R0 (LEF of run ``ready-beside-pins``)
 
    ======================  ====  ====  =======  ===================
    group                   edge  pins  M4, M6   y (um)
    ======================  ====  ====  =======  ===================
-   tick in                 west    66  5, 61    1.7 to 99.4
-   AHB-Lite                west    86  45, 41   1.1 to 101.2
-   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.7
-   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 2.1
+   tick in                 west    66  5, 61    2.1 to 99.4
+   AHB-Lite                west    86  46, 40   1.1 to 101.2
+   ``clk``, ``hclk``       west     2  2, 0     101.3 and 1.9
+   ``rst_n``, ``hresetn``  west     2  1, 1     94.0 and 1.7
    ``scan_en``,            west     2  2, 0     101.1 and 99.5
    ``test_mode``
-   scan in and out         west    32  19, 13   1.9 to 101.1
-   theo out                east   118  92, 26   87.1 to 140.8
-   reprice request         east    28  23, 5    90.3 to 106.2
-   reprice result          east   268  186, 82  87.1 to 183.4
+   scan in and out         west    32  20, 12   1.9 to 101.1
+   theo out                east   118  96, 22   87.1 to 140.0
+   reprice request         east    28  21, 7    90.9 to 105.7
+   reprice result          east   268  191, 77  87.1 to 183.9
    ======================  ====  ====  =======  ===================
 
 The pin placer orders the pins along each edge from a rough placement, and
@@ -129,8 +116,8 @@ Keep-outs
 ~~~~~~~~~
 
 The abstract obstructs M1 to M7 and the threshold-voltage implant layers
-over the whole outline, except for strips 0.043 um tall along the south edge
-and 0.526 um along the north edge where the block draws nothing. The chip
+over the whole outline, except for strips 0.031 um tall along the south edge
+and 0.445 um along the north edge where the block draws nothing. The chip
 routes over the block on M8 and M9 only. The block keeps its rows, cells and
 macros at least 1.08 um inside its outline and needs no halo of its own,
 so the only clearance is what the chip's router needs to reach 190 pins on
@@ -153,26 +140,26 @@ M7 is given in the floorplan document (Gallatin-TU floorplan, Power grid).
 Static drop is limited to 2% of the 0.7 V supply per rail for the chip and
 the block together, because their drops add. Sign-off measured the block's
 own drop on the routed layout with the workload's activity at TT, each SRAM
-taken at its Liberty power plus 3.00 mW (6.39 to 6.81 mW per SRAM), and
+taken at its Liberty power plus 3.00 mW (6.39 to 6.77 mW per SRAM), and
 every M7 pin shape held at the ideal supply over its whole length.
 
-.. table:: Static drop per rail (sign-off ir check, run ``ahb-port-skew``)
+.. table:: Static drop per rail (sign-off ir check, run ``ready-beside-pins``)
 
    ====  ==========  ============  ===========  =============
    rail  block       block worst   chip share   chip share
    ====  ==========  ============  ===========  =============
-   VDD   1.22%       8.51 mV       0.78%        5.4 mV
-   VSS   1.16%       8.15 mV       0.78%        5.4 mV
+   VDD   1.07%       7.51 mV       0.88%        6.1 mV
+   VSS   1.12%       7.86 mV       0.88%        6.1 mV
    ====  ==========  ============  ===========  =============
 
 The chip's share is 2% less the block's worst rail, on both rails, so the
-chip's grid may drop at most 5.4 mV between its supply and the block's
+chip's grid may drop at most 6.1 mV between its supply and the block's
 stripes on either rail. This includes the drop along each M7 stripe
 between the chip's M8 straps, because the block's figure holds the stripes
 ideal. The block's worst drop lies at the delay buffers at the root of the
-``clk`` tree (``delaybuf_20_clk``, at x 216, y 74 um, on both rails). An
-instance draws about 191 mA at 0.7 V on the workload (133.9 mW), and 16
-instances about 3.1 A. The block's figure rests on the SRAM power estimate
+``clk`` tree (``delaybuf_28_clk``, at x 209, y 79 um, on both rails). An
+instance draws about 190 mA at 0.7 V on the workload (132.9 mW), and 16
+instances about 3.0 A. The block's figure rests on the SRAM power estimate
 and on typical activity, and the chip's share leaves no margin for an error
 in it.
 
@@ -191,44 +178,46 @@ from unrelated generators. Either clock may run slower than its rated
 period, at any ratio to the other. Each clock has been timed only at its own
 period.
 
-.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ahb-port-skew``, ps)
+.. table:: Clock insertion, rising edge (Liberty models and clock report of run ``ready-beside-pins``, ps)
 
    =====  ======  ===========  ===========  ========  =====  ======  =====
    clock  corner  Liberty min  Liberty max  earliest  mean   latest  skew
    =====  ======  ===========  ===========  ========  =====  ======  =====
-   clk    SS            189.5        585.4     430.4  535.2   616.9  186.5
-   clk    FF            124.3        363.0     264.9  330.6   375.1  110.2
-   hclk   SS            115.8        125.5     135.2  137.7   140.3    5.2
-   hclk   FF             70.0         75.0      79.1   80.2    81.6    2.6
+   clk    SS            245.7        622.5     475.3  563.6   654.4  179.1
+   clk    FF            157.1        390.6     287.6  348.5   401.6  114.1
+   hclk   SS            115.8        124.1     134.0  136.2   137.7    3.7
+   hclk   FF             69.9         74.4      78.6   79.6   80.5    1.9
    =====  ======  ===========  ===========  ========  =====  ======  =====
 
 The Liberty gives the minimum and maximum clock tree path over every clock
 pin, the SRAMs' among them, and the clock report the arrival at the 17,545
-``clk`` and 98 ``hclk`` registers. The SRAMs are clocked 74 to 345 ps
+``clk`` and 98 ``hclk`` registers. The SRAMs are clocked 60 to 336 ps
 ahead of the registers that launch their inputs at SS (Clock tree, SRAM
 clock lead, in the floorplan document), which puts the Liberty's minimum
 for ``clk`` well below the earliest register. The falling edges in the
-Liberty are 1.4 to 50.5 ps later than the rising ones. The ``clk`` pin
-loads 34.2 fF at SS (34.6 at FF) and the ``hclk`` pin 6.7 fF (7.2 at FF).
+Liberty are 1.4 to 60.4 ps later than the rising ones. The ``clk`` pin
+loads 35.4 fF at SS (35.9 at FF) and the ``hclk`` pin 6.2 fF (6.7 at FF).
 
 The mean arrival is the reference of the port budgets. In sign-off at TT it
-is 404.9 ps for ``clk`` and 101.1 ps for ``hclk``, and the reference
+is 426.6 ps for ``clk`` and 100.2 ps for ``hclk``, and the reference
 register of each clock sees its edge within 0.1 ps of that mean.
 
-.. table:: Port registers around the mean (run ``ahb-port-skew``, registers, ps)
+.. table:: Port registers around the mean (run ``ready-beside-pins``, registers, ps)
 
    =====  ======  ===========================  ==========================
    clock  corner  clock report, limit 30       sign-off, limit 5% of period
    =====  ======  ===========================  ==========================
-   clk    SS      737, -11.9 to +23.4          761, within 23.4 (44.45)
-   clk    FF      737, -15.2 to +8.7           761, within 17.7 (44.45)
-   hclk   SS      86, -2.5 to +2.6             86, within 2.6 (100)
-   hclk   FF      86, -1.2 to +1.4             86, within 1.4 (100)
+   clk    SS      737, -13.8 to **+33.3**      763, within 33.3 (44.45)
+   clk    FF      737, -18.1 to +8.6           763, within 18.1 (44.45)
+   hclk   SS      86, -2.2 to +1.5             86, within 2.2 (100)
+   hclk   FF      86, -1.0 to +0.9             86, within 1.0 (100)
    =====  ======  ===========================  ==========================
 
-The clock report selects 737 ``clk`` port registers and sign-off 761, the
-scan chains' ends among them. The latest at SS is the arbiter's ready
-register (+23.4 ps), which the late ECO stage moved. Clock slew meets 60 ps at TT (46.5 ps).
+The clock report selects 737 ``clk`` port registers and sign-off 763, the
+scan chains' ends among them. The latest at SS is
+``rotator.lane[1].slice[7].same[1]_reg`` (+33.3 ps), to which the late ECO
+stage gives a later clock for its setup (Open items). Clock slew meets
+60 ps at TT (42.3 ps).
 
 Port timing
 -----------
@@ -244,27 +233,28 @@ change before it. Sign-off drives every input from a ``BUFx4_ASAP7_75t_L``
 and loads every output with 10 fF, and a chip that differs must time those
 ports with the Liberty.
 
-.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ahb-port-skew``, ``scripts/port_slack.py``, ps)
+.. table:: Port budgets and worst slack in functional mode (sign-off of run ``ready-beside-pins``, ``scripts/port_slack.py``, ps)
 
    =========================  =====  ======  ================  ===============
    ports                      clock  budget  setup, SS and FF  hold, SS and FF
    =========================  =====  ======  ================  ===============
-   ``tick_valid``,            clk    355     +160.9, +318.2    +52.6, +16.3
+   ``tick_valid``,            clk    355     +168.2, +296.5    +54.7, +15.7
    ``tick_data``
-   ``tick_ready``             clk    355     +142.5, +297.9    +167.1, +76.4
-   theo outputs               clk    400     +66.0, +250.0     +147.5, +71.9
-   ``reprice_req_ready``      clk    485     +17.6, +184.4     +55.7, +21.0
-   reprice request outputs    clk    485     +155.6, +272.1    +105.7, +45.1
-   reprice result inputs      clk    485     +3.6, +90.3       +16.1, +14.8
-   ``reprice_res_ready``      clk    485     +24.0, +182.3     +174.6, +82.2
-   AHB-Lite inputs            hclk   1,000   +649.7, +811.3    +51.0, +17.3
-   AHB-Lite outputs           hclk   1,000   +514.9, +744.7    +128.0, +61.7
+   ``tick_ready``             clk    355     +123.8, +304.9    +164.6, +69.4
+   theo outputs               clk    400     +58.6, +251.1     +128.0, +58.2
+   ``reprice_req_ready``      clk    485     +47.7, +183.1     +36.6, +21.4
+   reprice request outputs    clk    485     +134.9, +268.6    +108.1, +49.9
+   reprice result inputs      clk    485     **-28.7**, +81.7  +10.7, +13.4
+   ``reprice_res_ready``      clk    485     +95.2, +246.9     +214.3, +87.8
+   AHB-Lite inputs            hclk   1,000   +650.7, +813.1    +49.6, +15.7
+   AHB-Lite outputs           hclk   1,000   +501.9, +740.8    +122.9, +60.0
    =========================  =====  ======  ================  ===============
 
 For an input the slack is that of the worst endpoint whose worst path starts
-at the port. Every group meets setup and hold at SS, TT and FF. The reprice
-result inputs have the least setup margin, 3.6 ps at SS
-(``reprice_res_series[6]`` into the arbiter's ``same_bit[6]`` register).
+at the port. Every group meets hold at SS, TT and FF, and setup at TT and
+FF. At SS the reprice result inputs miss setup by 28.7 ps
+(``reprice_res_series[1]`` into ``rotator.lane[0].slice[5].same[1]_reg``,
+Open items), and every other group meets.
 
 The Liberty models give each port's arcs against its clock pin and are what
 the chip's timing reads. Their arcs are set to the block's flat timing with
@@ -284,8 +274,8 @@ and assert ``hresetn`` at any time. ``hresetn`` should rise synchronously
 after a rising ``hclk`` edge, as AHB-Lite prescribes, because the first
 stage of its synchronizer also drives ``hreadyout`` (Open items). The
 assertion path from each pin is bounded inside the block by one cycle of its
-own clock and meets with at least 567.9 ps to spare at SS (``rst_n``, and
-1,976.4 ps from ``hresetn``).
+own clock and meets with at least 608.0 ps to spare at SS (``rst_n``, and
+1,982.6 ps from ``hresetn``).
 
 .. table:: Minimum reset length (Gallatin-TU specification, Resets)
 
@@ -362,7 +352,7 @@ flops, cut into 15 vertical strips of equal count, and chain 15 holds the
 inverted output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. table:: Chains (scan flush of run ``ahb-port-skew``)
+.. table:: Chains (scan flush of run ``ready-beside-pins``)
 
    ==============================  =====  ================  ==========
    chains                          clock  flops each        scan_out
@@ -393,11 +383,11 @@ use the chip ties or drives ``scan_en`` and ``test_mode`` low. Both are
 constant in the functional constraints and have no arcs in the Liberty.
 
 Shift is timed at 100 MHz with the scan ports given 40% of the period. Setup
-meets, with 5.47 ns to spare at the scan outputs at SS. Hold does not depend
+meets, with 5.51 ns to spare at the scan outputs at SS. Hold does not depend
 on the shift clock, and the scan paths meet it in both modes. The worst path
-into a scan input holds by 30.3 ps at SS and 12.4 ps at FF. The scan
-inputs hold by at least 40.4 ps at SS (``scan_in[5]``) and 25.6 ps at FF
-(``scan_in[0]``) against a minimum input
+into a scan input holds by 6.5 ps at SS and 7.7 ps at FF. The scan
+inputs hold by at least 40.9 ps at SS (``scan_in[4]``) and 9.5 ps at FF
+(``scan_in[1]``) against a minimum input
 delay of 0. The scan flush shifts a pattern through all 16 chains of the
 final netlist and passes, but it simulates without delays. Capture, with
 ``scan_en`` low and ``test_mode`` high, is not a timed mode, and the project
@@ -410,7 +400,7 @@ The sustained workload of the testbench sweeps one underlying of 512 series
 with a reprice result offered in every cycle. Its activity gives the power
 and the static drop.
 
-.. table:: Workload (bench and sign-off of run ``ahb-port-skew``)
+.. table:: Workload (bench and sign-off of run ``ready-beside-pins``)
 
    =================================  ========================  ===============
    figure                             value                     source
@@ -419,13 +409,13 @@ and the static drop.
    results accepted during the sweep  256                       bench workload
    results, series of random banks    256 in each of 8 sweeps   bench workload
    tick to first theo                 15 cycles (at most 16)    bench workload
-   power at TT                        133.9 mW                  sign-off power
-   of which SRAMs, clock, leakage     53.0, 24.2 and 1.3 mW     sign-off power
-   energy of the workload             543.3 nJ in 4,057.8 ns    sign-off power
-   16 instances                       2.14 W                    derived
+   power at TT                        132.9 mW                  sign-off power
+   of which SRAMs, clock, leakage     52.9, 23.4 and 1.3 mW     sign-off power
+   energy of the workload             539.4 nJ in 4,057.8 ns    sign-off power
+   16 instances                       2.13 W                    derived
    =================================  ========================  ===============
 
-The bench figures come from the testbench and the RTL of commit 00502dd,
+The bench figures come from the testbench and the RTL of commit 16551b4,
 whose RTL is that of commit bba88b1. The workload passes on the final
 netlist too, without delays, as do all 24 items of the sign-off gate
 simulation. The activity comes from a run without cell delays, so glitch
@@ -478,7 +468,7 @@ each has its own Liberty file.
 
 Every view names the commit of the checkout that wrote it and the run. The
 run name is the make variable ``RUN_NAME``, which defaults to the commit.
-The hand-off views name commit 00502dd and run ``ahb-port-skew``. The netlist, LEF and SDC carry it in a comment on their first
+The hand-off views name commit 16551b4 and run ``ready-beside-pins``. The netlist, LEF and SDC carry it in a comment on their first
 line, the SPEF in a comment after the ``*SPEF`` line, the Liberty in the
 library's ``comment`` attribute, and the GDS in property 1 of the die box on
 layer 235/0.
@@ -496,7 +486,7 @@ same corner and mode, and fails on a difference above 2 ps.
 
 ``write_timing_model`` leaves out the on-chip variation of the block's SDC
 (5%, and 10% on the SRAM) and the wire of each output net, so the model as
-written lies below flat timing in every arc, by 4.2 to 62.9 ps, the most at
+written lies below flat timing in every arc, by 4.1 to 62.7 ps, the most at
 SS. Each Liberty view is therefore calibrated. A second session measures
 every arc on the final netlist and its SPEF, as the check does, at the
 SDC's 10 fF load and with no input slew, and
@@ -518,8 +508,8 @@ at every scan input and clocked output, and also setup and hold arcs at
 ``test_mode`` itself, which the tester holds at 1 while shifting.
 
 Liberty keeps one clock-to-output value, the latest, so a top level times
-hold at the outputs with it, up to 304.8 ps above the earliest flat arrival
-at SS (``hrdata[22]`` falling) and 164.6 ps at FF (``tick_ready``
+hold at the outputs with it, up to 320.8 ps above the earliest flat arrival
+at SS (``hrdata[20]`` falling) and 166.3 ps at FF (``tick_ready``
 falling). The Liberty ``area`` is the area of the block's cells, not of its
 outline (53,082 um2).
 
@@ -563,36 +553,47 @@ Model limits
   the eight SRAMs, without a structure of that name, and they are black boxes
   for DRC and LVS. No metal fill is added.
 - The sign-off DRC ran the deck on 111 of the die's 551 windows, and left
-  62,779 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
+  61,463 markers in 18 rules that stock blocks also break. ASAP7 has no LVS
   deck, so LVS traced the metal and vias to the cells' pins and extracted no
   device.
 
 Open items
 ----------
 
-The following misses of run ``ahb-port-skew`` stand in
+The following misses of run ``ready-beside-pins`` stand in
 ``signoff/pending`` and are carried by the hand-off views:
 
-- Four SRAMs lie outside their clock lead windows at SS, and none at FF.
+- Setup at SS misses on the result series bit 1 input. ``reprice_res_series[1]``
+  reaches lane 0's and lane 1's bit 1 compares through 225 ps of buffered
+  wire. At SS, 19 of 36,564 endpoints miss setup, by 213 ps in all: 15 of
+  the 16 registers that the two compares feed (-28.7 to -5.7 ps), three of
+  the arbiter's result compare registers of bit 1 (-11.1 to -3.5 ps) and
+  one of bit 5 (-1.0 ps). A chip that uses this block must
+  deliver those inputs 28.7 ps earlier than the 485 ps budget at SS, or
+  accept the miss. Every other input and output meets its budget, and
+  ``reprice_res_ready`` meets by 95.2 ps at SS.
+- The clock report puts the ``clk`` port registers from -13.8 to +33.3 ps
+  around the mean arrival at SS, against 30 ps. The latest is
+  ``rotator.lane[1].slice[7].same[1]_reg``, which the late ECO stage gives
+  a later clock for its setup. At FF they lie from -18.1 to +8.6 ps, and
+  sign-off's own port skew check puts them within 33.3 ps at SS, against
+  its 44.45 ps, and passes.
+- Two SRAMs lie outside their clock lead windows at SS and one at FF.
 
-  .. table:: SRAMs outside their lead windows at SS (ps)
+  .. table:: SRAMs outside their lead windows (ps)
 
-     ======  =============  ==============  ==============
-     bank    SRAM bits      lead            window
-     ======  =============  ==============  ==============
-     0       255:128        236.9 to 324.9  197.8 to 283.1
-     1       255:128        222.7 to 344.8  226.8 to 332.0
-     2       127:0          133.5 to 201.2  145.2 to 236.3
-     3       127:0          108.1 to 168.8  137.8 to 265.7
-     ======  =============  ==============  ==============
+     ======  ======  =============  ==============  ==============
+     corner  bank    SRAM bits      lead            window
+     ======  ======  =============  ==============  ==============
+     SS      0       255:128        213.5 to 293.0  197.8 to 283.1
+     SS      1       255:128        229.2 to 336.3  226.8 to 332.0
+     FF      2       255:128        31.6 to 80.6    33.3 to 184.9
+     ======  ======  =============  ==============  ==============
 
   The windows are those held in ``scripts/sram_lead_window.tcl``, derived
   on the routed design of run ``full-pass-reroute``, and are estimates on
-  the SRAM's typical-only Liberty. Sign-off's timing of this database gives
-  every SRAM's own paths positive slack at SS and FF. The least are 20.2 ps
-  of read data setup (the second SRAM of bank 1) and 17.6 ps of read hold
-  (the second SRAM of bank 0), both at SS, and input hold has at least
-  17.1 ps at FF. ``make sram-slack`` was not run on this database.
+  the SRAM's typical-only Liberty. Sign-off's timing of this database finds no SRAM path among its misses. The least read data setup is 53.8 ps (bank 2's first SRAM) and the least read hold 18.5 ps (bank 0's second), both at SS, and input hold has at least 8.7 ps at FF (bank 1's first). ``make sram-slack`` was
+  not run on this database.
 - The crossing check fails at the AHB reset synchronizer. Its first stage
   (``fabric_reset.first``) feeds the second stage and also the OR2x2 ahead
   of the output buffer of ``hreadyout``, so ``hreadyout`` can be unresolved
@@ -601,21 +602,20 @@ The following misses of run ``ahb-port-skew`` stand in
   edge, which leaves the stage most of the 2.0 ns cycle, but no test covers
   a release near the edge.
 
-The other row concerns how the block is built (lane fences). Setup meets in
-every mode and corner, by at least 3.6 ps at SS (``reprice_res_series[6]``
-into ``arbiter.same_bit[6]_reg``), 50.4 ps at TT and 68.1 ps at FF. Hold
-meets in every mode and corner (+10.8 ps at FF, +16.1 ps at SS and +19.4 ps
-at TT). No pin exceeds a slew or capacitance limit (neither the Liberty nor
-the SDC limits fanout), and every port reaches its logic through a buffer.
-DRC, LVS, static drop, power, equivalence, gate simulation, clocks and
-routing pass, and the frozen check finds the ports, pins, pin order and
-outline of the final database unchanged from the late ECO stage's start. No
-detailed route left a marker, the late ECO stage's included, and the routing
-check finds none.
+The other row concerns how the block is built (lane fences). Setup meets
+at TT (+42.5 ps) and FF (+81.7 ps) and in shift mode, and hold meets in
+every mode and corner (+6.2 ps at FF, +6.5 ps at SS and +6.1 ps at TT). No
+pin exceeds a slew or capacitance limit (neither the Liberty nor the SDC
+limits fanout), and every port reaches its logic through a buffer. DRC,
+LVS, static drop, power, equivalence, gate simulation, clocks and routing
+pass, and the frozen check finds the ports, pins, pin order and outline of
+the final database unchanged from the late ECO stage's start. Neither
+detailed route left a marker, and the routing check finds none.
 
-The sign-off run recorded SIGNOFF OPEN, with 28 checks passing and the
-crossing check open under its pending row. The antenna, rebuilt, levels,
-faults and record checks do not apply to the block. Of the project's
-checks, the clock report fails at SS on the four SRAMs and passes at FF. The scan flush, the reset simulation of
-the synthesized and the final netlist, the SLVT share (8.3% of cells
+The sign-off run recorded SIGNOFF OPEN, with 27 checks passing and the
+crossing and slack checks open under their pending rows. The antenna,
+rebuilt, levels, faults and record checks do not apply to the block. Of
+the project's checks, the clock report fails at SS on the port register and
+the two SRAMs and at FF on one SRAM. The scan flush, the reset simulation
+of the synthesized and the final netlist, the SLVT share (8.5% of cells
 against at most 32%), the four Liberty views and the LEF pass.

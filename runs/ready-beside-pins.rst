@@ -186,4 +186,76 @@ placement gave the same cells and names.
 Sign-off
 --------
 
-Not run.
+In the same clone at commit 16551b4, whose flow inputs are those of
+240532c and whose pending rows no longer list ``reprice_res_ready``,
+``make views RUN_NAME=ready-beside-pins`` and ``signoff run
+signoff/gallatin_tu.toml --record`` ran side by side on the finished
+database (sign-off 5,901 s), and ``make -k view-checks`` after the views.
+The other project checks (scan flush, four-state reset on both netlists,
+SLVT share, clock report) ran in a second clean clone of 16551b4 on a copy
+of the finished build folder. The sign-off run ended with::
+
+   SIGNOFF OPEN gallatin_tu (not signed off): 27 passed; open: crossings, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+   OPEN  slack        41 of 42 items passed, 3032 s
+           fail setup/func/SS: -0.028678 ns (at least 0), reprice_res_series[1] to rotator.lane[0].slice[5].same[1]_reg/D; 19 of 36564 endpoints miss, by 0.213 ns in all
+
+``output_setup/func/SS`` passes: ``reprice_res_ready`` meets by 95.2 ps at
+SS. Of the 19 setup misses, 18 lie behind ``reprice_res_series[1]`` (15
+lane compare registers, -28.7 to -5.7 ps, and three arbiter compare
+registers, -11.1 to -3.5 ps) and one behind ``reprice_res_series[5]``
+(``arbiter.same_bit[75]_reg``, -1.0 ps).
+
+.. list-table:: Sign-off against run ``clean-checkout``
+   :header-rows: 1
+
+   * - figure
+     - ``clean-checkout``
+     - this run
+   * - ``reprice_res_ready`` at SS
+     - -6.6 ps
+     - +95.2 ps
+   * - worst setup at SS
+     - -21.6 ps, 3 endpoints
+     - -28.7 ps, 19 endpoints
+   * - setup at TT and FF
+     - +61.1, +94.4 ps
+     - +42.5, +81.7 ps
+   * - hold at FF, SS and TT
+     - +9.5, +15.0, +18.9 ps
+     - +6.2, +6.5, +6.1 ps
+   * - router violations after both routes
+     - 0 and 0
+     - 0 and 0
+   * - static drop, worst rail
+     - 1.09%
+     - 1.12%
+   * - SLVT share of cells
+     - 8.5%
+     - 8.5%
+   * - clock report at SS
+     - two SRAM windows
+     - a port register at +33.3 ps and two SRAM windows (one more at FF)
+
+Every other check passes: lock, size, structure, design, bench, coverage
+(100% of lines and branches), equiv, mutants, frozen (133 cells resized,
+none added or moved), placement, gatesim (24 of 24), rtl, DRC (61,463
+markers in the 18 rules that stock blocks break), LVS, power (132.9 mW at
+TT on the workload), grid, electrical, parasitics, corners, macros,
+exceptions, clocks (port registers within 33.3 ps, 44.45 allowed; clock
+slew 42.3 ps at TT), constrained, SDC, IR drop (1.12% on VSS at
+``delaybuf_28_clk``, 1.07% on VDD), routing and goals. Crossings is open on
+its row. The project checks: scan flush, reset on both netlists and SLVT
+share (8.5% of cells) pass; the clock report fails at SS on
+``rotator.lane[1].slice[7].same[1]_reg`` at +33.3 ps and on two SRAM lead
+windows, and at FF on bank 2's second SRAM. The view checks pass: the four Liberty views
+agree with flat timing (1,976 values in functional and 1,984 in shift
+mode), and the LEF with the GDS.
+
+Worst setup at SS is 7.1 ps worse than in run ``clean-checkout``. No layout with the compares nearer the pins, or with
+the input registered beside them, was tried.
+
+.. figure:: ready-beside-pins.png
+
+   Routed design of this run after the late ECO stage, before fill, drawn
+   by the commands of ``make route-picture``, coloured as in the README.

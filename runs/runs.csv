@@ -131,3 +131,4 @@ clean-checkout sign-off,2026-12-28,002304f,views and complete sign-off run and p
 ready-half-way placement,2026-12-22,240532c,placement (clock tree not finished),,,,,,,"flow/place.tcl of 240532c with the ready group moved to x 162.9 um, half way to the pins, not committed; placed estimates at SS: reprice_res_ready output +47.6 ps, worst state path into the port register +45.0 ps; stopped in the clock tree (runs/ready-beside-pins.rst)"
 ready-beside-pins route,2026-12-29,240532c,synthesis to the first detailed route and repair stage,-24.3,-0.2,16.0,0,0,,"clean clone, empty build folder, twelve routing threads; ready group moved beside the pins (8 cells to 276.6, 98.7); clock tree 2,671 hold buffers; global route with repair -0.6 ps; first route 85,356 to 0 violations in 15 passes; repair stage -24.3 ps, hold +16.0 ps"
 ready-beside-pins final,2026-12-29,240532c,netlist ECO to finish and GDS,-28.1,-0.2,6.2,0,0,,"netlist ECO stage 9 cells, no compare cloned; second route 88,071 to 0 violations in 15 passes, 4,329 s; ECO stage -39.2 ps after 130 SLVT swaps (reprice_res_series[1] into the bit 1 compare registers); late ECO stage 32 SLVT swaps and 39 later register clocks, -28.1 ps; reprice_res_ready +94.7 ps at the ECO stage"
+ready-beside-pins sign-off,2026-12-29,16551b4,views and complete sign-off run and project checks,-28.7,-0.213,6.2,0,0,21626,"signoff run --record beside make views RUN_NAME=ready-beside-pins in the clean clone (5,901 s), view checks after, the other project checks in a second clean clone on a copy of the build folder; SIGNOFF OPEN: 27 pass, slack open (setup -28.7 ps at SS, 19 endpoints, reprice_res_series[1] into the bit 1 compare registers), crossings open; reprice_res_ready +95.2 ps at SS; hold +6.2 ps FF; IR 1.12%; clock report fails on a port register (+33.3 ps) and SRAM windows"

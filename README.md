@@ -8,9 +8,9 @@ underlying's tolerance for a full reprice. It holds 1,024 series records in
 eight 256 x 128 SRAMs, computes two series per cycle in two lanes, and is
 hardened as an ASAP7 macro at 1.125 GHz that the chip places 16 times.
 
-![routed design at the frozen outline, run clean-checkout](runs/clean-checkout.png)
+![routed design at the frozen outline, run ready-beside-pins](runs/ready-beside-pins.png)
 
-Routed design of run `clean-checkout` (after the late ECO stage, before
+Routed design of run `ready-beside-pins` (after the late ECO stage, before
 fill, drawn by the commands of `make route-picture`), standard cells coloured by unit: lane 0 red, lane 1 orange, rotator
 blue, bank arbiter and write pool cyan, the banks' write-data registers
 purple, reprice queue green, sweep sequencer olive, tick intake and
@@ -20,19 +20,26 @@ and 1) at the top left, the south group (banks 2 and 3) at the bottom
 right.
 
 The design is one flat level, `gallatin_tu`, so its flat timing is the
-level's own timing. It is **not signed off**. The last layout that the
-flow finished is that of run `clean-checkout` (`runs/clean-checkout.rst`):
-`make` from a clean clone with an empty `build/` on twelve routing
-threads, synthesis to the first detailed route at commit f805ca7 and the
-repair stage to the GDS at commit 002304f. Its complete sign-off run gives
-SIGNOFF FAIL: 27 checks pass, slack fails at SS (setup -21.6 ps at the
-enable of a write pool entry's clock gate, and -6.6 ps on the
-`reprice_res_ready` budget), and crossings is open on its pending row.
-The table and the figures below are of that database. Commit 240532c
-changed the placement stage and the netlist ECO stage (see below), so
-`make` at the current commit no longer builds that database, and the flow
-at the current commit has not been run past placement: its layout and
-sign-off are not done.
+level's own timing. It is **not signed off**. The database that the flow
+builds is that of run `ready-beside-pins` (`runs/ready-beside-pins.rst`):
+`make gds` in a clean clone of commit 240532c with an empty `build/` on
+twelve routing threads, then, in the same clone at commit 16551b4, whose
+flow inputs are the same, `make views RUN_NAME=ready-beside-pins` and
+`signoff run --record` side by side, and the other project checks in a
+second clean clone of 16551b4 on a copy of the finished build folder. Its
+final netlist holds the current RTL (bba88b1). The
+sign-off run gives SIGNOFF OPEN: 27 checks pass, and slack and crossings
+are open on their pending rows. `reprice_res_ready` meets its budget at
+SS by 95.2 ps (-6.6 ps in run `clean-checkout`), but setup at SS misses
+by 28.7 ps on `reprice_res_series[1]` into the two lanes' bit 1 compare
+registers, worse than the -21.6 ps of run `clean-checkout`, and crossings
+is open because the AHB reset synchronizer's first stage feeds
+`hreadyout`. Hold is met in both modes at every corner, and setup at TT
+and FF. Of the project's checks, the clock report fails on a port
+register and on SRAM lead windows. The views name
+commit 16551b4 and the run. The layout's netlist is synthesized from the
+RTL of commit 2099b4f (`flow/layout_base.patch`), and the netlist ECO
+stage adds the AHB reset term that the later RTL holds.
 
 The RTL is frozen at commit 5ef79f9. From then on an RTL change needs a
 reason from a report, a review or a failing test. Four changes have been
@@ -95,14 +102,14 @@ result input paths within 10 ps and on every path within 3 ps at SS, and
 RVT clock delay buffers for a later clock at result input registers within
 3 ps (`runs/ahb-reset-eco.rst`, `runs/ahb-port-buffer.rst`,
 `runs/ahb-port-skew.rst`, in which the late ECO stage still made the other
-changes and routed them, and `runs/clean-checkout.rst`).
+changes and routed them, and `runs/ready-beside-pins.rst`).
 
 ## Targets and results
 
 Figures name the run (a testbench run, or a record under `runs/`) and the
 commit that made them. Routed figures come from the sign-off checks of the
-complete `signoff run --record` at commit 002304f on the database of run
-`clean-checkout` (RTL bba88b1), built by `make` from a clean checkout, with
+complete `signoff run --record` at commit 16551b4 on the database of run
+`ready-beside-pins` (RTL bba88b1), built by `make` from a clean checkout, with
 extracted parasitics, and from the project's checks on that database in
 clean clones of the same commit. The SRAM has
 only a typical Liberty view, read at every corner, so timing, power and IR
@@ -110,23 +117,23 @@ drop are estimates.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **missed** routed, -21.6 ps at SS (`arbiter.entry[7].gate.latch/ENA` from `arbiter.pool_valid[5]_reg`; 3 of 36,564 endpoints miss, by 28.1 ps in all; pending), +61.1 ps at TT and +94.4 ps at FF | `runs/clean-checkout.rst`, 002304f |
-| compute clock, hold at FF | 8 ps uncertainty | met, +9.5 ps at FF, +15.0 ps at SS and +18.9 ps at TT, in both modes | `runs/clean-checkout.rst`, 002304f |
-| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+20.4 ps at SS) | `runs/clean-checkout.rst`, 002304f |
-| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; **`reprice_res_ready` misses by 6.6 ps at SS** (pending) and meets at TT (+94.5) and FF; every other output and every input meets; clk port registers within -9.3 and +23.9 ps of the mean at SS (the ready register the latest) and -15.7 and +9.7 ps at FF (`scripts/clock_report.tcl`, 30 ps); within 23.9 ps in sign-off (44.45) | `runs/clean-checkout.rst`, 002304f |
-| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+20.4 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/clean-checkout.rst`, 002304f |
-| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 002304f |
-| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 002304f |
-| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival; full-queue pairs of both lanes with no pop checked in every class (`runs/queue-full-pairs.rst`) | `test=queue`, 002304f |
-| SLVT share | at most 32% of cells | 8.5% of cells, 5.3% of area, routed (`scripts/slvt_share.tcl`) | `runs/clean-checkout.rst`, 002304f |
-| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,606 um2 of cells routed | `runs/clean-checkout.rst`, 002304f |
+| compute clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% OCV | **missed** routed, -28.7 ps at SS (`rotator.lane[0].slice[5].same[1]_reg` from `reprice_res_series[1]`; 19 of 36,564 endpoints miss, by 213 ps in all, 18 of them behind `reprice_res_series[1]`; pending), +42.5 ps at TT and +81.7 ps at FF | `runs/ready-beside-pins.rst`, 16551b4 |
+| compute clock, hold at FF | 8 ps uncertainty | met, +6.2 ps at FF, +6.5 ps at SS and +6.1 ps at TT, in both modes | `runs/ready-beside-pins.rst`, 16551b4 |
+| fabric clock | 2.0 ns | met routed in both modes; the table crossing meets its 889 ps max delay (+12.0 ps at SS) | `runs/ready-beside-pins.rst`, 16551b4 |
+| port budgets | tick 355, theo 400, reprice 485, AHB 1,000 ps | counted from the mean clock arrival; `reprice_res_ready` meets, +95.2 ps at SS; **the reprice result inputs miss by 28.7 ps at SS** (the setup row above) and meet at TT and FF; every other output and input meets; clk port registers within -13.8 and **+33.3 ps** of the mean at SS (`scripts/clock_report.tcl`, 30 ps; pending) and -18.1 and +8.6 ps at FF; within 33.3 ps in sign-off (44.45) | `runs/ready-beside-pins.rst`, 16551b4 |
+| modes | func, shift at 100 MHz | both timed routed; shift setup meets (+12.0 ps at SS, on the table crossing's max delay, as in func), shift hold as func | `runs/ready-beside-pins.rst`, 16551b4 |
+| throughput | 512 series in 256 cycles, a result accepted every cycle | 512 series in 256 cycles, 256 results accepted; with result series at random banks 256 in each of 8 sweeps | `test=workload`, 16551b4 |
+| tick latency | at most 16 cycles | 15 cycles | `test=workload`, 16551b4 |
+| queue order | both bounds sorted within 2 cycles | sorted at the end of the cycle after arrival; full-queue pairs of both lanes with no pop checked in every class (`runs/queue-full-pairs.rst`) | `test=queue`, 16551b4 |
+| SLVT share | at most 32% of cells | 8.5% of cells, 5.3% of area, routed (`scripts/slvt_share.tcl`) | `runs/ready-beside-pins.rst`, 16551b4 |
+| size | about 50,000 cells (estimate); planned 100,000 in the locked limits, 128,521 at `LANES` = 2 in the specification (Size) | 128,543 cells, 17,643 flops, 17,716 um2 of standard cells at synthesis of the current RTL, within the size check's 150,000; 21,626 um2 of cells routed | `runs/ready-beside-pins.rst`, 16551b4 |
 | outline | 3:2, utilization 48% at freeze | frozen: core 279.504 x 186.300 um, placed cells at 48.1% of the free area on the flow's placement, as CI builds it (`scripts/check_floorplan.tcl`) | `runs/ci-place-stage.rst`, 1e4028c |
-| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no violation after either detailed route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/clean-checkout.rst`, 002304f |
-| electrical | Liberty limits | sign-off's electrical check passes: no pin over a slew or capacitance limit at any corner, every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 45.9 ps at TT (60) | `runs/clean-checkout.rst`, 002304f |
-| static IR drop | 2% per rail, SRAMs at 3 mW | 1.09% worst rail (7.60 mV on VSS; VDD 1.04%), at the delay buffers of the `clk` tree's root; 133.1 mW on the workload's activity | `runs/clean-checkout.rst`, 002304f |
-| scan | full scan, 16 chains | 16 chains (15 of 1,169 or 1,170 flops on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/clean-checkout.rst`, 002304f |
-| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist (666 samples each); every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/clean-checkout.rst`, 002304f |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 002304f |
+| layers | M1 to M7 | signals on M2 to M7, clocks on M4 to M7, supplies to M7; no global-route overflow; no violation after either detailed route, and sign-off's routing check finds no violation; DRC and LVS pass | `runs/ready-beside-pins.rst`, 16551b4 |
+| electrical | Liberty limits | sign-off's electrical check passes: no pin over a slew or capacitance limit at any corner, every port meets a buffer; neither the Liberty nor the SDC limits fanout; clock slew 42.3 ps at TT (60) | `runs/ready-beside-pins.rst`, 16551b4 |
+| static IR drop | 2% per rail, SRAMs at 3 mW | 1.12% worst rail (7.86 mV on VSS; VDD 1.07%), at the delay buffers of the `clk` tree's root; 132.9 mW on the workload's activity | `runs/ready-beside-pins.rst`, 16551b4 |
+| scan | full scan, 16 chains | 16 chains (15 of 1,169 or 1,170 flops on `clk`, one of 96 on `hclk`); the scan flush passes on the final netlist | `runs/ready-beside-pins.rst`, 16551b4 |
+| reset | no control output unknown after reset; `hreadyout` high at every `hclk` edge with `hresetn` low | four-state run passes on the synthesized and the final netlist (666 samples each); every bench run judges `hreadyout` at each edge with `hresetn` low, the first included, and passes on the RTL and, without delays, on both netlists; `make reset-edge` passes on the RTL (600 trials and 45 power-ups from all ones and random states); **the AHB reset synchronizer's first stage feeds `hreadyout`**, which the crossings check fails (pending) | `runs/ready-beside-pins.rst`, 16551b4 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (one exclusion, with its reason) | `signoff run --record`, 16551b4 |
 
 ## Status
 
@@ -146,17 +153,14 @@ own checks (scan flush, four-state reset, SLVT share, clock report, frozen
 outline, floorplan, view checks), each seen to fail on a bad input. The
 planned size is corrected to the synthesized 128,521 cells in the
 specification (Size), and the size check passes on it. The complete sign-off run on the database of run
-`clean-checkout`, the last finished layout, gives SIGNOFF
-FAIL with 27 checks passing: DRC, LVS, routing, IR drop, power,
-electrical, equivalence, the RTL check, gate simulation, clocks, frozen and
-the goals pass, hold is met at every corner in both modes, and setup at TT
-and FF; slack fails on setup at SS (-21.6 ps) and on the `reprice_res_ready`
-budget at SS (-6.6 ps), which now have pending rows, and crossings is open
-on its pending row. The project's checks on it (scan flush, four-state
-reset on both netlists, SLVT share, the four Liberty views and the LEF)
-pass, and the clock report passes at FF
-and fails at SS on two SRAM lead windows. The flow of the current commit has
-not been run past placement.
+`ready-beside-pins` gives SIGNOFF OPEN with 27 checks passing: DRC, LVS,
+routing, IR drop, power, electrical, equivalence, the RTL check, gate
+simulation, clocks, frozen and the goals pass, hold is met at every corner
+in both modes, and setup at TT and FF; slack is open on setup at SS
+(-28.7 ps) and crossings on its row. The project's checks on it (scan
+flush, four-state reset on both netlists, SLVT share, the four Liberty
+views and the LEF) pass, and the clock report fails at SS on a port
+register (+33.3 ps against 30) and two SRAM lead windows, and at FF on one.
 
 Open, each in `signoff/pending`:
 
@@ -165,15 +169,18 @@ Open, each in `signoff/pending`:
   could leave `hreadyout` unresolved for a cycle (crossings check); a term
   from the pin itself is not tried, and by the check's rule for resets,
   that the raw reset reaches only synchronizer chains, it would fail too;
-- setup at SS in run `clean-checkout`: -21.6 ps at the enable of a write
-  pool entry's clock gate and two more internal endpoints, and -6.6 ps on
-  the `reprice_res_ready` budget from the ready register that the netlist
-  ECO stage of that run moved 238 um from the port; neither ECO stage swaps
-  cells on clock nets; the current flow places the ready registers beside
-  the port's pins instead, and has not been laid out;
-- in the clock report at SS, two SRAMs of run `clean-checkout` outside the
-  lead windows derived on an earlier run, while sign-off's timing finds no
-  SRAM path among its misses (estimates, from the SRAM's typical-only
+- setup at SS in run `ready-beside-pins`: -28.7 ps on
+  `reprice_res_series[1]` into lane 0's and lane 1's bit 1 compare
+  registers, which it reaches through 225 ps of buffered wire from the
+  east pins, after the late ECO stage has given those registers every
+  later clock that it can; the compares would need to lie nearer the pins,
+  or the input be registered beside them, and neither was tried; this is
+  worse than the -21.6 ps of run `clean-checkout`;
+- in the clock report at SS, a result compare register 33.3 ps after the
+  mean arrival (30 ps), given its later clock by the late ECO stage;
+- in the clock report, two SRAMs outside the lead windows derived on an
+  earlier run at SS and one at FF, while sign-off's timing finds no SRAM
+  path among its misses (estimates, from the SRAM's typical-only
   Liberty);
 - the lane fences shape global placement only.
 
@@ -208,18 +215,18 @@ testbench, and not shown by a failing test:
 - the testbench holds `rst_n` low for 8 `clk` plus 4 `hclk` cycles, which
   at `clk` periods above 1.333 ns is shorter than the specification's 14
   `clk` cycles; it runs only at the rated 889 ps;
-- the flow does not repeat exactly at a pinned thread count: an earlier
-  build of the same flow inputs on another machine, whose database was
-  lost with that machine, inserted 2,940 hold buffers at the tree (3,042
-  here) and ended at -53.7 ps at SS with hold met
-  (`runs/full-pass-crossing.rst`); synthesis alone gave three different
-  netlists of the same RTL in three runs on this machine, two of which
-  differ in the net names of 276 connections and not in their cells;
+- the flow does not repeat exactly at a pinned thread count: synthesis
+  and placement of commit 240532c gave the same cells and names in two
+  builds, but an earlier build, lost with its machine before its second
+  route finished, inserted 2,668 hold buffers at the tree (2,671 in run
+  `ready-beside-pins`) and ended the repair stage at +3.2 ps at SS
+  (-24.3 ps here), so a build from a clean checkout can end with other
+  misses than those listed;
 - the netlist ECO stage clones a result series compare only where its far
-  registers are left within 50 ps of failing at SS as placed, a margin
-  taken from the 43 ps by which the route of run `clean-checkout` took the
-  placement estimate of one result path; a layout whose route takes more
-  could miss at those registers; when
+  registers are left within 50 ps of failing at SS as placed; in run
+  `ready-beside-pins` the route took about 90 ps from that estimate at the
+  bit 1 compares, whose near registers miss as well, so a clone does not
+  serve there; when
   the late ECO stage gives a register a later
   clock, it tests the hold of that register's data input but not of its
   scan input, and judges the spread of port registers only through the
@@ -264,11 +271,11 @@ beside a placement, a detailed route or the views took 1,221 to 1,812 s,
 over the 20 minutes aimed at. `runs/ci-place-stage.rst` has the earlier
 timings.
 CI stops at placement. The layout stages after it, the ECO stages among
-them, took about three hours in run `clean-checkout` and the sign-off run
-78 minutes more, with the views beside it, so they run only in `make signoff` from a clean checkout, outside CI:
+them, took about three and a half hours in run `ready-beside-pins` and
+the sign-off run 98 minutes more, with the views beside it, so they run only in `make signoff` from a clean checkout, outside CI:
 a fault that shows only there, such as a stage that stops on another
 layout, passes CI, and such a run is the test for it
-(`runs/clean-checkout.rst`).
+(`runs/ready-beside-pins.rst`).
 The lock check compares the project with the locked limits where they lie
 beside the checkout and reads N/A elsewhere; the clones of 7de6914 and
 72c163c had them, and it passed.
